@@ -10,7 +10,7 @@ TOP_RESULTS := build/stx_top/results/ihp-sg13g2/stx_top/base
 	mutants mutants-engine mutants-top engine-gpl engine-place top-synth top-place \
 	abstract early early-engine early-top check-placed check-placed-fault proofs ci clean \
 	coverage four-state four-state-netlist four-state-fault scan-shift scan-shift-top scan-shift-fixture \
-	supply-em ir-check supply-em-fault ir-check-fault flat-timing
+	supply-em ir-check supply-em-fault ir-check-fault trunk-check trunk-check-fault flat-timing
 
 all: engine-place top-place
 
@@ -148,15 +148,110 @@ ir-check-fault:
 	sed -E 's/"text": "[0-9.e+-]+ % \(at most/"text": "9 % (at most/' $(LEVEL_RUN)/report.json >build/ir_check_fault/report.json
 	! $(PYTHON) scripts/ir_check.py build/ir_check_fault/report.json
 
+# drawn width and spacing of a level's clock trunk nets
+TRUNK_ODB ?= build/$(LEVEL)/results/ihp-sg13g2/$(LEVEL)/base/6_final.odb
+trunk-check:
+	TRUNK_ODB=$(TRUNK_ODB) TRUNK_LEVEL=$(LEVEL) openroad -no_splash -no_init -threads 2 -exit scripts/check_trunk.tcl
+
+# the same check on a trunk segment redrawn at the default width and on another net's wire laid
+# beside the trunk at the minimum spacing, each of which must fail
+trunk-check-fault:
+	TRUNK_ODB=$(TRUNK_ODB) TRUNK_LEVEL=$(LEVEL) bash scripts/check_trunk_fault.sh
+
 # flat timing of both levels, each mode and corner in a session of its own
-FLAT_ENGINE_NETLIST ?= $(ENGINE_RESULTS)/6_final.v
+FLAT_ENGINE_NETLIST ?= $(ENGINE_RESULTS)/6_eco.v
 FLAT_ENGINE_SPEF ?= $(ENGINE_RESULTS)/6_final.spef
+FLAT_ENGINE_SPEF_DIR ?= build/signoff/engine_full/parasitics
+FLAT_TOP_SPEF_DIR ?= build/signoff/top_full/parasitics
 flat-timing:
 	mkdir -p build/flat_timing
 	status=0; \
 	for mode in func shift mbist; do for corner in slow fast; do \
 	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP_RESULTS=$(TOP_RESULTS) \
 	  FLAT_ENGINE_NETLIST=$(FLAT_ENGINE_NETLIST) FLAT_ENGINE_SPEF=$(FLAT_ENGINE_SPEF) \
+	  FLAT_ENGINE_SPEF_DIR=$(FLAT_ENGINE_SPEF_DIR) FLAT_TOP_SPEF_DIR=$(FLAT_TOP_SPEF_DIR) \
 	  sta -no_init -exit scripts/flat_timing.tcl > build/flat_timing/$$mode.$$corner.log 2>&1 || status=1; \
 	  grep -h "^flat \|^FLAT\|^Error" build/flat_timing/$$mode.$$corner.log || status=1; \
 	done; done; exit $$status
+
+# full build and sign-off of both levels
+# Each level is built to GDS, timed by sign-off, repaired by its post-route ECO and signed off whole.
+# A failing sign-off run does not stop the build, so that every level and script gets its verdict, and
+# signoff-verdicts fails at the end unless every run passed.
+ENGINE_FINAL_TIMING := build/signoff/engine_final_timing
+ENGINE_ECO_TIMING := build/signoff/engine_eco_timing
+ENGINE_SIGNOFF := build/signoff/engine_full
+TOP_SIGNOFF := build/signoff/top_full
+VERDICTS := build/signoff/verdicts
+
+.PHONY: signoff engine-final engine-eco engine-eco-timing signoff-engine top-views top-final signoff-top signoff-scripts \
+	signoff-verdicts
+
+signoff: signoff-engine signoff-top signoff-scripts
+	$(MAKE) signoff-verdicts
+
+engine-final:
+	$(MAKE) -C flow/stx_engine finish
+
+engine-eco: engine-final
+	-signoff run signoff/stx_engine.toml -D stage=6_final --only timing --out $(ENGINE_FINAL_TIMING)
+	$(MAKE) -C flow/stx_engine eco SIGNOFF_RUN=$(abspath $(ENGINE_FINAL_TIMING))
+
+signoff-engine: engine-eco
+	mkdir -p $(VERDICTS)
+	signoff run signoff/stx_engine.toml --out $(ENGINE_SIGNOFF) > $(VERDICTS)/stx_engine.log 2>&1; \
+	  echo "stx_engine $$?" > $(VERDICTS)/stx_engine.status; tail -1 $(VERDICTS)/stx_engine.log
+
+# The top's views take sign-off's extraction of the repaired engine, so the top can start while the
+# engine's full run goes on.
+engine-eco-timing: engine-eco
+	-signoff run signoff/stx_engine.toml --only timing --out $(ENGINE_ECO_TIMING)
+
+top-views: engine-eco-timing
+	$(MAKE) -C flow/stx_top abstract ENGINE_ODB=$(abspath $(ENGINE_RESULTS))/6_eco.odb \
+	  ENGINE_SPEF_DIR=$(abspath $(ENGINE_ECO_TIMING))/parasitics
+
+top-final: top-views
+	$(MAKE) -C flow/stx_top finish
+
+signoff-top: top-final
+	mkdir -p $(VERDICTS)
+	signoff run signoff/stx_top.toml --out $(TOP_SIGNOFF) > $(VERDICTS)/stx_top.log 2>&1; \
+	  echo "stx_top $$?" > $(VERDICTS)/stx_top.status; tail -1 $(VERDICTS)/stx_top.log
+
+# own scripts on the signed-off databases, each with its verdict
+SIGNOFF_SCRIPTS := supply-em-engine supply-em-top ir-check-engine ir-check-top flat-timing \
+	scan-shift-final trunk-check-engine trunk-check-top four-state four-state-netlist
+
+signoff-scripts: signoff-engine signoff-top
+	mkdir -p $(VERDICTS)
+	for script in $(SIGNOFF_SCRIPTS); do \
+	  $(MAKE) $$script > $(VERDICTS)/$$script.log 2>&1; echo "$$script $$?" > $(VERDICTS)/$$script.status; \
+	  cat $(VERDICTS)/$$script.status; \
+	done
+
+signoff-verdicts:
+	cat $(VERDICTS)/*.status
+	! grep -qv ' 0$$' $(VERDICTS)/*.status
+
+supply-em-engine:
+	$(MAKE) supply-em LEVEL=stx_engine LEVEL_RUN=$(ENGINE_SIGNOFF)
+
+supply-em-top:
+	$(MAKE) supply-em LEVEL=stx_top LEVEL_RUN=$(TOP_SIGNOFF)
+
+ir-check-engine:
+	$(MAKE) ir-check LEVEL=stx_engine LEVEL_RUN=$(ENGINE_SIGNOFF)
+
+ir-check-top:
+	$(MAKE) ir-check LEVEL=stx_top LEVEL_RUN=$(TOP_SIGNOFF)
+
+scan-shift-final:
+	$(PYTHON) scripts/scan_shift.py $(TOP_RESULTS)/6_final.odb $(ENGINE_RESULTS)/6_eco.odb --top stx_top \
+	  --work build/scan_shift/stx_top_final
+
+trunk-check-engine:
+	$(MAKE) trunk-check LEVEL=stx_engine TRUNK_ODB=$(ENGINE_RESULTS)/6_eco.odb
+
+trunk-check-top:
+	$(MAKE) trunk-check LEVEL=stx_top TRUNK_ODB=$(TOP_RESULTS)/6_final.odb

@@ -91,3 +91,27 @@ The top's grid ends on TopMetal2, with three taps for each rail on the north
 edge and three on the south edge, where the chip's core ring lands. The
 grid is sized for 150 mW, and the static drop is limited to 2% at 1.25 times
 the peak workload's power, 1% for each level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - TopMetal2 strap (10 um wide), centre y
+     - Tap x
+   * - VSS, south
+     - 39.78 um
+     - 605.76, 1,817.28 and 3,028.80 um
+   * - VDD, south
+     - 53.78 um
+     - as above
+   * - VSS, north
+     - 2,573.46 um
+     - as above
+   * - VDD, north
+     - 2,587.46 um
+     - as above
+
+Each tap strap lies 36 um inside its edge, over the engines, so that it
+crosses every engine's TopMetal1 straps along that edge. The core ring must
+therefore reach these straps with its own TopMetal2 fingers; the narrower
+straps between them and the die edge are not meant for the ring.

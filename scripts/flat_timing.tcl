@@ -26,10 +26,25 @@ read_verilog $top_dir/6_final.v
 link_design stx_top
 
 # parasitics of each level
-read_spef $top_dir/6_final.spef
+# A folder of sign-off's extraction gives each level the corner's own parasitics.
+set top_spef $top_dir/6_final.spef
+if {[info exists ::env(FLAT_TOP_SPEF_DIR)] && $::env(FLAT_TOP_SPEF_DIR) ne ""} {
+  set top_spef $::env(FLAT_TOP_SPEF_DIR)/$stdcell_corner.spef
+}
+if {[info exists ::env(FLAT_ENGINE_SPEF_DIR)] && $::env(FLAT_ENGINE_SPEF_DIR) ne ""} {
+  set engine_spef $::env(FLAT_ENGINE_SPEF_DIR)/$stdcell_corner.spef
+}
+foreach spef [list $top_spef $engine_spef] {
+  if {![file exists $spef]} {
+    puts "FLAT TIMING FAIL: no parasitics $spef"
+    exit 1
+  }
+}
+read_spef $top_spef
 foreach engine {u_engine0 u_engine1 u_engine2 u_engine3} {
   read_spef -path $engine $engine_spef
 }
+puts "flat parasitics: $top_spef $engine_spef"
 
 # constraints of the mode
 set ::clock_tree_built 1

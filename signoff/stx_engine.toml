@@ -1,10 +1,14 @@
 include = "signoff/stx_engine.limits.toml"
 design = "designs/stx_engine.json"
 
+# The post-route ECO's database is signed off. Its input is timed with -D stage=6_final.
+[vars]
+stage = "6_eco"
+
 [files]
 synth = "build/stx_engine/results/ihp-sg13g2/stx_engine/base/1_2_yosys.v"
-odb = "build/stx_engine/results/ihp-sg13g2/stx_engine/base/6_eco.odb"
-gds = "build/stx_engine/results/ihp-sg13g2/stx_engine/base/6_eco.gds"
+odb = "build/stx_engine/results/ihp-sg13g2/stx_engine/base/$stage.odb"
+gds = "build/stx_engine/results/ihp-sg13g2/stx_engine/base/$stage.gds"
 
 # boundary budgets
 # Every engine input is registered at its pin and every output comes from a

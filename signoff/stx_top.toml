@@ -59,12 +59,12 @@ driver = "sg13g2_buf_4"
 load_ff = 10
 
 # supply taps
-# Three taps for each rail on the north edge and three on the south edge, on
-# the TopMetal2 straps nearest each edge, at a sixth, a half and five sixths
-# of the die's width, where the chip's core ring lands.
+# Three taps for each rail on the north edge and three on the south edge, at a sixth, a half and
+# five sixths of the die's width, where the chip's core ring lands. Each lies on the TopMetal2 pair
+# 36 um inside its edge (flow/stx_top/pdn.tcl), the first that crosses the engines' straps.
 [power]
-sources.VDD = [["TopMetal2", 605.76, 18.18], ["TopMetal2", 1817.28, 18.18], ["TopMetal2", 3028.80, 18.18], ["TopMetal2", 605.76, 2583.14], ["TopMetal2", 1817.28, 2583.14], ["TopMetal2", 3028.80, 2583.14]]
-sources.VSS = [["TopMetal2", 605.76, 9.78], ["TopMetal2", 1817.28, 9.78], ["TopMetal2", 3028.80, 9.78], ["TopMetal2", 605.76, 2574.74], ["TopMetal2", 1817.28, 2574.74], ["TopMetal2", 3028.80, 2574.74]]
+sources.VDD = [["TopMetal2", 605.76, 53.78], ["TopMetal2", 1817.28, 53.78], ["TopMetal2", 3028.80, 53.78], ["TopMetal2", 605.76, 2587.46], ["TopMetal2", 1817.28, 2587.46], ["TopMetal2", 3028.80, 2587.46]]
+sources.VSS = [["TopMetal2", 605.76, 39.78], ["TopMetal2", 1817.28, 39.78], ["TopMetal2", 3028.80, 39.78], ["TopMetal2", 605.76, 2573.46], ["TopMetal2", 1817.28, 2573.46], ["TopMetal2", 3028.80, 2573.46]]
 
 [[mode]]
 name = "func"

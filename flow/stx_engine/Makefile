@@ -39,21 +39,23 @@ finish:
 	$(ORFS) finish
 
 # post-route repair on sign-off's parasitics
-SIGNOFF_RUN ?= $(PROJECT_ROOT)/build/signoff/engine_full
+SIGNOFF_RUN ?= $(PROJECT_ROOT)/build/signoff/engine_final_timing
+ECO_INPUT ?= 6_final
+ECO_OUTPUT ?= 6_eco
 KLAYOUT_TECH = $(PROJECT_ROOT)/build/stx_engine/objects/ihp-sg13g2/stx_engine/base/klayout.lyt
 
 .PHONY: eco
 eco:
-	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/stx_engine/eco.tcl RUN_LOG_NAME_STEM=6_eco \
-	  ECO_SDC=$(PROJECT_ROOT)/constraints/stx_engine/func.sdc ECO_PARASITICS=$(SIGNOFF_RUN)/parasitics
-	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_.*' klayout -zz -rd design_name=stx_engine -rd in_def=$(RESULTS)/6_eco.def \
-	  -rd in_files="$(PLATFORM_GDS) $(SRAM_GDS)" -rd seal_file="" -rd out_file=$(RESULTS)/6_eco.gds \
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=$(ECO_OUTPUT) \
+	  ECO_INPUT=$(ECO_INPUT) ECO_OUTPUT=$(ECO_OUTPUT) ECO_SDC=$(PROJECT_ROOT)/constraints/stx_engine/func.sdc ECO_PARASITICS=$(SIGNOFF_RUN)/parasitics
+	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_.*' klayout -zz -rd design_name=stx_engine -rd in_def=$(RESULTS)/$(ECO_OUTPUT).def \
+	  -rd in_files="$(PLATFORM_GDS) $(SRAM_GDS)" -rd seal_file="" -rd out_file=$(RESULTS)/$(ECO_OUTPUT).gds \
 	  -rd tech_file=$(KLAYOUT_TECH) -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py
 
 # lef and one liberty per corner for the top
 .PHONY: views
-views: finish
-	$(MAKE) -C $(PROJECT_ROOT)/flow/stx_top abstract ENGINE_ODB=$(RESULTS)/6_final.odb
+views:
+	$(MAKE) -C $(PROJECT_ROOT)/flow/stx_top abstract ENGINE_ODB=$(RESULTS)/$(ECO_OUTPUT).odb
 
 .PHONY: clean
 clean:

@@ -5,13 +5,14 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 ENGINE_RESULTS = $(PROJECT_ROOT)/build/stx_engine/results/ihp-sg13g2/stx_engine/base
 ENGINE_ODB ?= $(ENGINE_RESULTS)/3_place.odb
 ABSTRACT_DIR = $(PROJECT_ROOT)/build/stx_top/abstract
+ENGINE_SPEF_DIR ?=
 
 # engine views, one openroad session each
 .PHONY: abstract
 abstract:
 	mkdir -p $(ABSTRACT_DIR)
 	for view in lef slow typ fast; do \
-	  ABSTRACT_VIEW=$$view ENGINE_ODB=$(ENGINE_ODB) ENGINE_SDC=$(PROJECT_ROOT)/constraints/stx_engine/func.sdc \
+	  ABSTRACT_VIEW=$$view ENGINE_ODB=$(ENGINE_ODB) ENGINE_SPEF_DIR=$(ENGINE_SPEF_DIR) ENGINE_SDC=$(PROJECT_ROOT)/constraints/stx_engine/func.sdc \
 	  ABSTRACT_DIR=$(ABSTRACT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  openroad -no_init -threads 4 -exit $(PROJECT_ROOT)/flow/stx_top/make_abstract.tcl \
 	    > $(ABSTRACT_DIR)/abstract_$$view.log 2>&1 || exit 1; \
@@ -20,6 +21,10 @@ abstract:
 .PHONY: synth
 synth:
 	$(ORFS) synth
+
+.PHONY: floorplan
+floorplan:
+	$(ORFS) floorplan
 
 .PHONY: gpl
 gpl:
@@ -54,6 +59,23 @@ route:
 .PHONY: finish
 finish:
 	$(ORFS) finish
+
+# post-route repair on sign-off's parasitics
+RESULTS = $(PROJECT_ROOT)/build/stx_top/results/ihp-sg13g2/stx_top/base
+SIGNOFF_RUN ?= $(PROJECT_ROOT)/build/signoff/top_final_timing
+ECO_INPUT ?= 6_final
+ECO_OUTPUT ?= 6_eco
+KLAYOUT_TECH = $(PROJECT_ROOT)/build/stx_top/objects/ihp-sg13g2/stx_top/base/klayout.lyt
+
+.PHONY: eco
+eco:
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=$(ECO_OUTPUT) \
+	  ECO_INPUT=$(ECO_INPUT) ECO_OUTPUT=$(ECO_OUTPUT) ECO_SDC=$(PROJECT_ROOT)/constraints/stx_top/func.sdc \
+	  ECO_PARASITICS=$(SIGNOFF_RUN)/parasitics
+	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_.*' klayout -zz -rd design_name=stx_top -rd in_def=$(RESULTS)/$(ECO_OUTPUT).def \
+	  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(ENGINE_RESULTS)/6_eco.gds" -rd seal_file="" \
+	  -rd out_file=$(RESULTS)/$(ECO_OUTPUT).gds -rd tech_file=$(KLAYOUT_TECH) -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py
 
 # timing and clock figures of a stage
 STAGE ?= 4_cts

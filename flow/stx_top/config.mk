@@ -13,7 +13,7 @@ export ADDITIONAL_LEFS = $(ENGINE_ABSTRACT)/stx_engine.lef
 export ADDITIONAL_TYP_LIBS = $(ENGINE_ABSTRACT)/stx_engine_typ.lib
 export ADDITIONAL_SLOW_LIBS = $(ENGINE_ABSTRACT)/stx_engine_slow.lib
 export ADDITIONAL_FAST_LIBS = $(ENGINE_ABSTRACT)/stx_engine_fast.lib
-export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/stx_engine/results/ihp-sg13g2/stx_engine/base/6_final.gds
+export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/stx_engine/results/ihp-sg13g2/stx_engine/base/6_eco.gds
 export CORNERS = slow fast
 
 # synthesis
@@ -59,6 +59,9 @@ export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
+# The earlier routed top missed setup by 0.19 ns after extraction, so the tree and global-route
+# repairs keep a setup margin.
+export SETUP_SLACK_MARGIN = 0.2
 
 # routing
 export MAX_ROUTING_LAYER = Metal5

@@ -94,7 +94,14 @@ read_sdc $::env(ENGINE_SDC)
 source $platform/setRC.tcl
 set stage 0
 regexp {^([0-9])_} [file tail $database] -> stage
+# Sign-off's extraction of the corner is taken where a run is given, else the flow's own.
 set spef [file rootname $database].spef
+if {[info exists ::env(ENGINE_SPEF_DIR)] && $::env(ENGINE_SPEF_DIR) ne ""} {
+  set spef $::env(ENGINE_SPEF_DIR)/$stdcell_corner.spef
+  if {![file exists $spef]} {
+    error "no parasitics of corner $view: $spef"
+  }
+}
 if {[file exists $spef]} {
   read_spef $spef
 } elseif {$stage >= 3} {

@@ -39,12 +39,19 @@ add_pdn_stripe -grid top -layer TopMetal1 -width $strap_width -spacing $strap_sp
   -offset $offset
 
 # topmetal2 over the whole die
-# The pitch is stretched so that a pair runs along the north edge and one along the south edge,
-# where the supply taps land.
-set edge_offset 6.0
-set span [expr {[ord::dbu_to_microns [$core dy]] - 2 * $edge_offset - $pair_pitch}]
+# The supply taps land on the pair nearest each edge. That pair lies over the engines, 36 um inside
+# the core, so that it crosses every engine TopMetal1 strap along the edge and a tap's current
+# spreads over their TopVia2 arrays; a pair in the edge strip met only the channel straps and put
+# a tap's whole current through one via array. The straps are 10 um wide, so that a pair carries
+# the current of its taps in both directions. The pitch is stretched so that the last pair lies as
+# far inside the north edge.
+set top2_width 10.0
+set top2_spacing 4.0
+set top2_pair_pitch [expr {$top2_width + $top2_spacing}]
+set edge_offset 36.0
+set span [expr {[ord::dbu_to_microns [$core dy]] - 2 * $edge_offset - $top2_pair_pitch}]
 set pitch [format %.2f [expr {$span / round($span / 75.6)}]]
-add_pdn_stripe -grid top -layer TopMetal2 -width $strap_width -spacing $strap_spacing -pitch $pitch \
+add_pdn_stripe -grid top -layer TopMetal2 -width $top2_width -spacing $top2_spacing -pitch $pitch \
   -offset $edge_offset -extend_to_boundary
 
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}

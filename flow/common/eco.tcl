@@ -1,5 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+load_design $::env(ECO_INPUT).odb 6_final.sdc
 set block [ord::get_db_block]
 
 # sign-off parasitics and constraints
@@ -160,10 +160,12 @@ remove_fillers
 global_route -start_incremental
 
 # slew and capacitance
-repair_design -slew_margin 15 -cap_margin 15 -verbose
+# The repaired nets are timed without wire parasitics (EST-0027), which left the first round
+# 0.22 ns and 0.016 ns of slew short at sign-off, so the margins cover that.
+repair_design -slew_margin 25 -cap_margin 15 -verbose
 
 # setup, then hold
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 0.3 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.06 -verbose
 
 # Resizing a clock sink would move its pin off the routed clock wire, so those cells get their
@@ -218,10 +220,10 @@ foreach net [$block getNets] {
 puts "nets with destroyed wires: $destroyed"
 
 source $::env(FASTROUTE_TCL)
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_congestion.rpt
 
 # detailed route
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -or_seed 1 -droute_end_iter 64 -verbose 1]
+set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt -or_seed 1 -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
 set violations [drt::detailed_route_num_drvs]
 
@@ -230,7 +232,7 @@ if {[repair_antennas]} {
   detailed_route {*}$route_args
   set violations [drt::detailed_route_num_drvs]
 }
-check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_antennas.log
 
 # trunk stubs
 set open_stubs 0
@@ -241,7 +243,7 @@ foreach net $clock_nets {
   foreach patch $patches {
     lassign $patch x0 y0 x1 y1
     set margin [expr {2 * [$block getDbUnitsPerMicron]}]
-    set report $::env(REPORTS_DIR)/6_eco_mend_drc_[$net getName]_${x0}_${y0}.rpt
+    set report $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_mend_drc_[$net getName]_${x0}_${y0}.rpt
     drt::check_drc -box [list [expr {min($x0, $x1) - $margin}] [expr {min($y0, $y1) - $margin}] \
       [expr {max($x0, $x1) + $margin}] [expr {max($y0, $y1) + $margin}]] -output_file $report
     set stream [open $report]
@@ -266,9 +268,9 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-orfs_write_db $::env(RESULTS_DIR)/6_eco.odb
-write_def $::env(RESULTS_DIR)/6_eco.def
-write_verilog $::env(RESULTS_DIR)/6_eco.v
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
+write_def $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).def
+write_verilog $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).v
 
 if {$violations > 0 || $open_stubs > 0} {
   error "eco routing is not clean"
