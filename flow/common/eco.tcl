@@ -164,6 +164,44 @@ global_route -start_incremental
 # 0.22 ns and 0.016 ns of slew short at sign-off, so the margins cover that.
 repair_design -slew_margin 25 -cap_margin 15 -verbose
 
+# macro inputs near their limit
+# An SRAM input that repair_design leaves just under its 0.595 ns limit can end over it once its
+# net is routed again, so drivers of macro inputs above 85% of the limit get the next drive strength.
+set macro_slew_limit 0.5952
+set macro_drivers {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    if {[get_property $pin direction] ne "input"} continue
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew < 0.85 * $macro_slew_limit} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction==output"] {
+      lappend macro_drivers [list [get_full_name [get_cells -of_objects $driver]] [get_full_name $pin] $slew]
+    }
+  }
+}
+set upsized 0
+foreach entry [lsort -unique -index 0 $macro_drivers] {
+  lassign $entry name pin slew
+  set driver [$block findInst $name]
+  set master [[$driver getMaster] getName]
+  if {![regexp {^(.*_)([0-9]+)$} $master -> stem strength]} continue
+  set stronger ""
+  foreach candidate {2 4 8 16} {
+    if {$candidate <= $strength} continue
+    set stronger [[ord::get_db] findMaster $stem$candidate]
+    if {$stronger ne "NULL"} break
+  }
+  if {$stronger eq "" || $stronger eq "NULL"} {
+    puts "no stronger cell for $name ($master) at $pin"
+    continue
+  }
+  $driver swapMaster $stronger
+  puts [format "macro input %s at %.3f ns: %s from %s to %s" $pin $slew $name $master [$stronger getName]]
+  incr upsized
+}
+puts "macro input drivers upsized: $upsized"
+
 # setup, then hold
 repair_timing -setup -setup_margin 0.3 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.06 -verbose
