@@ -10,7 +10,7 @@ TOP_RESULTS := build/stx_top/results/ihp-sg13g2/stx_top/base
 	mutants mutants-engine mutants-top engine-gpl engine-place top-synth top-place \
 	abstract early early-engine early-top check-placed check-placed-fault proofs ci clean \
 	coverage four-state four-state-netlist four-state-fault scan-shift scan-shift-top scan-shift-fixture \
-	supply-em ir-check supply-em-fault ir-check-fault trunk-check trunk-check-fault flat-timing
+	supply-em ir-check supply-em-fault ir-check-fault trunk-check trunk-check-fault flat-timing flat-timing-fault four-state-final
 
 all: engine-place top-place
 
@@ -163,16 +163,28 @@ FLAT_ENGINE_NETLIST ?= $(ENGINE_RESULTS)/6_eco.v
 FLAT_ENGINE_SPEF ?= $(ENGINE_RESULTS)/6_final.spef
 FLAT_ENGINE_SPEF_DIR ?= build/signoff/engine_full/parasitics
 FLAT_TOP_SPEF_DIR ?= build/signoff/top_full/parasitics
+FLAT_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+FLAT_ENV = FLAT_TOP_RESULTS=$(TOP_RESULTS) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	FLAT_ENGINE_NETLIST=$(FLAT_ENGINE_NETLIST) FLAT_ENGINE_SPEF=$(FLAT_ENGINE_SPEF) \
+	FLAT_ENGINE_SPEF_DIR=$(FLAT_ENGINE_SPEF_DIR) FLAT_TOP_SPEF_DIR=$(FLAT_TOP_SPEF_DIR)
 flat-timing:
 	mkdir -p build/flat_timing
 	status=0; \
 	for mode in func shift mbist; do for corner in slow fast; do \
-	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP_RESULTS=$(TOP_RESULTS) \
-	  FLAT_ENGINE_NETLIST=$(FLAT_ENGINE_NETLIST) FLAT_ENGINE_SPEF=$(FLAT_ENGINE_SPEF) \
-	  FLAT_ENGINE_SPEF_DIR=$(FLAT_ENGINE_SPEF_DIR) FLAT_TOP_SPEF_DIR=$(FLAT_TOP_SPEF_DIR) \
-	  sta -no_init -exit scripts/flat_timing.tcl > build/flat_timing/$$mode.$$corner.log 2>&1 || status=1; \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner $(FLAT_ENV) sta -no_init -exit scripts/flat_timing.tcl > build/flat_timing/$$mode.$$corner.log 2>&1 || status=1; \
 	  grep -h "^flat \|^FLAT\|^Error" build/flat_timing/$$mode.$$corner.log || status=1; \
 	done; done; exit $$status
+
+# the same timing with the core period cut by a fifth, and with the engine's parasitics missing,
+# each of which must fail
+flat-timing-fault:
+	mkdir -p build/flat_timing_fault
+	! FLAT_MODE=func FLAT_CORNER=slow FLAT_PERIOD_SCALE=0.8 $(FLAT_ENV) \
+	  sta -no_init -exit scripts/flat_timing.tcl > build/flat_timing_fault/period.log 2>&1
+	grep -h "^flat \|^FLAT" build/flat_timing_fault/period.log
+	! FLAT_MODE=func FLAT_CORNER=slow $(FLAT_ENV) FLAT_ENGINE_SPEF_DIR=build/flat_timing_fault/none \
+	  sta -no_init -exit scripts/flat_timing.tcl > build/flat_timing_fault/parasitics.log 2>&1
+	grep -h "^FLAT" build/flat_timing_fault/parasitics.log
 
 # full build and sign-off of both levels
 # Each level is built to GDS, timed by sign-off, repaired by its post-route ECO and signed off whole.
@@ -221,7 +233,7 @@ signoff-top: top-final
 
 # own scripts on the signed-off databases, each with its verdict
 SIGNOFF_SCRIPTS := supply-em-engine supply-em-top ir-check-engine ir-check-top flat-timing \
-	scan-shift-final trunk-check-engine trunk-check-top four-state four-state-netlist
+	scan-shift-final trunk-check-engine trunk-check-top four-state four-state-final
 
 signoff-scripts: signoff-engine signoff-top
 	mkdir -p $(VERDICTS)
@@ -249,6 +261,9 @@ ir-check-top:
 scan-shift-final:
 	$(PYTHON) scripts/scan_shift.py $(TOP_RESULTS)/6_final.odb $(ENGINE_RESULTS)/6_eco.odb --top stx_top \
 	  --work build/scan_shift/stx_top_final
+
+four-state-final:
+	bash scripts/four_state.sh $(TOP_RESULTS)/1_2_yosys.v
 
 trunk-check-engine:
 	$(MAKE) trunk-check LEVEL=stx_engine TRUNK_ODB=$(ENGINE_RESULTS)/6_eco.odb

@@ -22,7 +22,11 @@ foreach sram {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist
 
 # both netlists, linked flat
 read_verilog $engine_netlist
-read_verilog $top_dir/6_final.v
+set top_netlist $top_dir/6_final.v
+if {[info exists ::env(FLAT_TOP_NETLIST)] && $::env(FLAT_TOP_NETLIST) ne ""} {
+  set top_netlist $::env(FLAT_TOP_NETLIST)
+}
+read_verilog $top_netlist
 link_design stx_top
 
 # parasitics of each level
