@@ -111,6 +111,26 @@ commit.
      - 0
      - 0
      - 48.1% of rows after the tree
+   * - engine_route_
+     - 913fc5f
+     - engine
+     - rebuild from a clean build folder, to GDS
+     - -0.21 (sign-off -0.648)
+     - -2.17
+     - -0.016 (sign-off -0.077 slow)
+     - 0
+     - 0
+     - 546,300 (52.0%)
+   * - engine_route_
+     - ecf72a0
+     - engine
+     - second post-route ECO, full sign-off: SIGNOFF PASS
+     - +0.016 (sign-off)
+     - 0.00
+     - 0.054
+     - 0
+     - 0
+     - 550,195 (52.2%)
 
 .. _engine_synthesis: engine_synthesis.rst
 .. _engine_placement: engine_placement.rst

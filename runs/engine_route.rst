@@ -448,3 +448,80 @@ by the same code in a session of their own. ``eco.tcl`` has not run in one
 piece since. The stub mending has met this one case only. The ``eco`` target
 reads the SPEFs in ``build/signoff/engine_full``, which the sign-off run on
 ``6_eco`` has replaced, so a rerun repairs on the ECO's own parasitics.
+
+Rebuild and second ECO
+----------------------
+
+The engine was built again from a clean ``build/`` with ``make -C
+flow/stx_engine finish`` (8 threads, OR_SEED 1) at commit 913fc5f. The flow
+took 32 minutes and gave the same ``6_final`` as before (flow -0.21 ns and
+-2.17 ns, sign-off timing -0.648 ns setup and -0.077 ns hold), so the run is
+repeatable. ``signoff run -D stage=6_final --only timing`` took 2.5 minutes
+and gave the parasitics that the ECO reads.
+
+The first ECO round had left the session 0.22 ns better than sign-off on the
+repaired paths, because nets that the repair changes are timed without wire
+parasitics (``EST-0027``). The ECO now repairs setup to a margin of 0.3 ns
+and slew to a margin of 25%. With those margins alone the timing group on
+the new ``6_eco`` read +0.017 ns setup and one slew miss::
+
+    fail slew/func/slow_1p08V_125C: 1 pins over; worst u_path_cost.u_macro/A_MEN 0.5965 ns (at most 0.5952)
+
+The pin is driven by an ``sg13g2_nand2_1`` on a 27 fF net, which
+``repair_design`` had left at 0.595 ns. The ECO therefore gives every driver
+of an SRAM input above 85% of the 0.595 ns limit the next drive strength
+before the setup repair::
+
+    macro input u_path_cost.u_macro/A_MEN at 0.595 ns: _52799_ from sg13g2_nand2_1 to sg13g2_nand2_2
+    [INFO RSZ-0051] Resized 25 instances: 25 up, 0 up match, 0 down, 0 VT
+    [INFO RSZ-0032] Inserted 222 hold buffers.
+    nets with destroyed wires: 304
+    router violations: 0, open trunk stubs: 0, clock nets rewritten by the router: 85
+
+The ECO took 10 minutes on 8 threads. ``signoff run signoff/stx_engine.toml
+--record`` on the new ``6_eco`` (6 cores, 24 minutes) ended::
+
+    SIGNOFF PASS stx_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Sign-off on ``6_final``
+     - First ECO
+     - Second ECO
+   * - setup, func and mbist, slow (ns)
+     - -0.648
+     - -0.113
+     - +0.016
+   * - hold, worst corner (ns)
+     - -0.077
+     - +0.053
+     - +0.054
+   * - slew and capacitance misses
+     - 3 and 1
+     - 1 and 0
+     - 0 and 0
+   * - cell area (um2)
+     - 546,300
+     - 550,030
+     - 550,195
+   * - power, bench run ``onerow`` (mW)
+     - 31.7
+     - 31.7
+     - 31.7
+   * - static IR drop
+     - 
+     - 0.047%
+     - 0.047%
+   * - DRC, LVS
+     - 0, pass
+     - 0, pass
+     - 0, pass
+
+``make supply-em-engine`` on that run found the worst segment at 0.50 of
+the bar (a Metal1 rail), ``make ir-check-engine`` 0.059% at 1.25 times the
+power, and ``make trunk-check-engine`` measured the trunk net ``clk`` at
+0.400 um wide on Metal3 and at least 0.495 um from other shapes, against
+0.400 um and 0.420 um. The figures are in ``runs/signoff.csv``. The DRC
+deck's density rules were not run.

@@ -1,10 +1,14 @@
 include = "signoff/stx_top.limits.toml"
 design = "design.json"
 
+[vars]
+results = "build/stx_top/results/ihp-sg13g2/stx_top/base"
+stage = "6_final"
+
 [files]
-synth = "build/stx_top/results/ihp-sg13g2/stx_top/base/1_2_yosys.v"
-odb = "build/stx_top/results/ihp-sg13g2/stx_top/base/6_final.odb"
-gds = "build/stx_top/results/ihp-sg13g2/stx_top/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/$stage.odb"
+gds = "$results/$stage.gds"
 
 # test-mode port budgets
 # The locked budgets cover func and mbist; shift mode keeps the same
@@ -63,6 +67,8 @@ load_ff = 10
 # five sixths of the die's width, where the chip's core ring lands. Each lies on the TopMetal2 pair
 # 36 um inside its edge (flow/stx_top/pdn.tcl), the first that crosses the engines' straps.
 [power]
+# each engine at its own sign-off run's figure (engine_full, bench run onerow)
+macro_mw.stx_engine = 31.72
 sources.VDD = [["TopMetal2", 605.76, 53.78], ["TopMetal2", 1817.28, 53.78], ["TopMetal2", 3028.80, 53.78], ["TopMetal2", 605.76, 2587.46], ["TopMetal2", 1817.28, 2587.46], ["TopMetal2", 3028.80, 2587.46]]
 sources.VSS = [["TopMetal2", 605.76, 39.78], ["TopMetal2", 1817.28, 39.78], ["TopMetal2", 3028.80, 39.78], ["TopMetal2", 605.76, 2573.46], ["TopMetal2", 1817.28, 2573.46], ["TopMetal2", 3028.80, 2573.46]]
 
@@ -102,6 +108,7 @@ reason = "Scan flops are replaced and the chains stitched in the floorplan step,
 
 [[macro]]
 name = "stx_engine"
+report = "build/signoff/engine_full/report.json"
 lef = "build/stx_top/abstract/stx_engine.lef"
 lib = { slow = "build/stx_top/abstract/stx_engine_slow.lib", typical = "build/stx_top/abstract/stx_engine_typ.lib", fast = "build/stx_top/abstract/stx_engine_fast.lib" }
 

@@ -164,13 +164,13 @@ global_route -start_incremental
 # 0.22 ns and 0.016 ns of slew short at sign-off, so the margins cover that.
 repair_design -slew_margin 25 -cap_margin 15 -verbose
 
-# macro inputs near their limit
+# sram inputs near their limit
 # An SRAM input that repair_design leaves just under its 0.595 ns limit can end over it once its
 # net is routed again, so drivers of macro inputs above 85% of the limit get the next drive strength.
 set macro_slew_limit 0.5952
 set macro_drivers {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
   foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
     if {[get_property $pin direction] ne "input"} continue
     set slew [get_property $pin slew_max]

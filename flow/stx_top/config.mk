@@ -43,6 +43,10 @@ export TAPCELL_TCL = $(TOP_FLOW)/rows.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 
 # placement
+# Long nets round the engines came out of sign-off's extraction with up to 1.6 times the capacitance
+# that the flow had estimated, so slew and capacitance are repaired with margins.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl
 export IO_PLACER_V = Metal2 Metal4
 export GPL_TIMING_DRIVEN = 0

@@ -8,6 +8,8 @@ set core [$block getCoreArea]
 set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set channel_west [$core xMin]
 set channel_east [$core xMax]
+set engines_west [$core xMax]
+set engines_east [$core xMin]
 foreach instance [$block getInsts] {
   if {[[$instance getMaster] getName] ne "stx_engine"} continue
   set box [$instance getBBox]
@@ -16,7 +18,11 @@ foreach instance [$block getInsts] {
   } else {
     set channel_east [expr {min($channel_east, [$box xMin])}]
   }
+  set engines_west [expr {min($engines_west, [$box xMin])}]
+  set engines_east [expr {max($engines_east, [$box xMax])}]
 }
+set edge_west [ord::dbu_to_microns [expr {$engines_west - [$core xMin]}]]
+set edge_east [ord::dbu_to_microns [expr {[$core xMax] - $engines_east}]]
 set channel_centre [ord::dbu_to_microns [expr {($channel_west + $channel_east) / 2 - [$core xMin]}]]
 
 # straps twice the platform's width, sized for 150 mW
@@ -31,12 +37,27 @@ add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
 
 # topmetal1 in the spine, edge strips and channels
 # The engines' own TopMetal1 blocks these straps over them, so they stay in the spine, the edge
-# strips and the channels. A pair is centred in each channel (offsets run from the core's corner to
-# a strap's centre).
+# strips and the channels. The straps in the channels and edge strips are the only vertical path
+# from the taps to the spine, and at the platform's width the spine dropped 1.16% at the workload,
+# so a wide pair fills each channel and each edge strip. The 4.4 um straps of the spine sit half a
+# pitch off the channel. pdngen takes an offset from the core's corner to a strap's centre, but
+# wants the whole pair inside the core from that offset, which limits the east pair to 6.5 um.
 set pitch 75.6
-set offset [format %.2f [expr {fmod($channel_centre - $pair_pitch / 2, $pitch)}]]
+set offset [format %.2f [expr {fmod($channel_centre + $pitch / 2 - $pair_pitch / 2, $pitch)}]]
 add_pdn_stripe -grid top -layer TopMetal1 -width $strap_width -spacing $strap_spacing -pitch $pitch \
   -offset $offset
+
+set wide_width 6.5
+set wide_spacing 3.0
+set wide_pair [expr {2 * $wide_width + $wide_spacing}]
+set core_width [ord::dbu_to_microns [$core dx]]
+foreach pair_start [list [expr {$channel_centre - $wide_pair / 2}] \
+                         [expr {($edge_west - $wide_pair) / 2}] \
+                         [expr {$core_width - ($edge_east + $wide_pair) / 2}]] {
+  set wide_offset [expr {min($pair_start + $wide_width / 2, $core_width - $wide_pair)}]
+  add_pdn_stripe -grid top -layer TopMetal1 -width $wide_width -spacing $wide_spacing \
+    -pitch [format %.2f $core_width] -number_of_straps 1 -offset [format %.2f $wide_offset]
+}
 
 # topmetal2 over the whole die
 # The supply taps land on the pair nearest each edge. That pair lies over the engines, 36 um inside
