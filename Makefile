@@ -163,7 +163,7 @@ FLAT_ENGINE_NETLIST ?= $(ENGINE_RESULTS)/6_eco.v
 FLAT_ENGINE_SPEF ?= $(ENGINE_RESULTS)/6_final.spef
 FLAT_ENGINE_SPEF_DIR ?= build/signoff/engine_full/parasitics
 FLAT_TOP_SPEF_DIR ?= build/signoff/top_full/parasitics
-FLAT_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+FLAT_TOP_NETLIST ?= $(TOP_RESULTS)/6_eco.v
 FLAT_ENV = FLAT_TOP_RESULTS=$(TOP_RESULTS) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
 	FLAT_ENGINE_NETLIST=$(FLAT_ENGINE_NETLIST) FLAT_ENGINE_SPEF=$(FLAT_ENGINE_SPEF) \
 	FLAT_ENGINE_SPEF_DIR=$(FLAT_ENGINE_SPEF_DIR) FLAT_TOP_SPEF_DIR=$(FLAT_TOP_SPEF_DIR)
@@ -193,10 +193,11 @@ flat-timing-fault:
 ENGINE_FINAL_TIMING := build/signoff/engine_final_timing
 ENGINE_ECO_TIMING := build/signoff/engine_eco_timing
 ENGINE_SIGNOFF := build/signoff/engine_full
+TOP_FINAL_TIMING := build/signoff/top_final_timing
 TOP_SIGNOFF := build/signoff/top_full
 VERDICTS := build/signoff/verdicts
 
-.PHONY: signoff engine-final engine-eco engine-eco-timing signoff-engine top-views top-final signoff-top signoff-scripts \
+.PHONY: signoff engine-final engine-eco engine-eco-timing signoff-engine top-views top-final top-eco signoff-top signoff-scripts \
 	signoff-verdicts
 
 signoff: signoff-engine signoff-top signoff-scripts
@@ -226,7 +227,11 @@ top-views: engine-eco-timing
 top-final: top-views
 	$(MAKE) -C flow/stx_top finish
 
-signoff-top: top-final
+top-eco: top-final
+	-signoff run signoff/stx_top.toml -D stage=6_final --only timing --out $(TOP_FINAL_TIMING)
+	$(MAKE) -C flow/stx_top eco SIGNOFF_RUN=$(abspath $(TOP_FINAL_TIMING))
+
+signoff-top: top-eco
 	mkdir -p $(VERDICTS)
 	signoff run signoff/stx_top.toml --out $(TOP_SIGNOFF) > $(VERDICTS)/stx_top.log 2>&1; \
 	  echo "stx_top $$?" > $(VERDICTS)/stx_top.status; tail -1 $(VERDICTS)/stx_top.log
@@ -259,7 +264,7 @@ ir-check-top:
 	$(MAKE) ir-check LEVEL=stx_top LEVEL_RUN=$(TOP_SIGNOFF)
 
 scan-shift-final:
-	$(PYTHON) scripts/scan_shift.py $(TOP_RESULTS)/6_final.odb $(ENGINE_RESULTS)/6_eco.odb --top stx_top \
+	$(PYTHON) scripts/scan_shift.py $(TOP_RESULTS)/6_eco.odb $(ENGINE_RESULTS)/6_eco.odb --top stx_top \
 	  --work build/scan_shift/stx_top_final
 
 four-state-final:
@@ -269,4 +274,4 @@ trunk-check-engine:
 	$(MAKE) trunk-check LEVEL=stx_engine TRUNK_ODB=$(ENGINE_RESULTS)/6_eco.odb
 
 trunk-check-top:
-	$(MAKE) trunk-check LEVEL=stx_top TRUNK_ODB=$(TOP_RESULTS)/6_final.odb
+	$(MAKE) trunk-check LEVEL=stx_top TRUNK_ODB=$(TOP_RESULTS)/6_eco.odb

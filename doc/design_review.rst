@@ -84,9 +84,8 @@ R10 to R13 rest on layout runs, whose state is given in the row.
      - high
      - 25 um margin round every edge; channels without rows or via stacks.
      - Top floorplan and global route overflow in the channels: 0
-       overflow in the channels in the first global route after the clock
-       tree; the route is not finished, with 224 overflowing gcells at the
-       spine centre (runs/top_route.rst).
+       overflow anywhere in the first global route with the 200 um spine,
+       and the detailed route ends with no violation (runs/top_route.rst).
    * - R11
      - SRAM input hold of 1.05 ns at the slow corner exceeds the early SRAM
        clock plus clock-to-output.
@@ -98,8 +97,8 @@ R10 to R13 rest on layout runs, whose state is given in the row.
        (runs/engine_placement.rst); after the tree, with the SRAM clocks
        0.47 to 0.71 ns early, every input passes at the fast corner and the
        worst at the slow one is -0.007 ns; after routing and the post-route
-       ECO the engine's sign-off run passes hold at every corner (+0.053 ns)
-       (runs/engine_route.rst).
+       ECO the engine's sign-off run passes hold at every corner (+0.054 ns
+       on the rebuilt engine, SIGNOFF PASS) (runs/engine_route.rst).
    * - R12
      - The grid sized for 100 mW reads 1.04 to 1.2% against 0.8%.
      - medium
@@ -114,7 +113,9 @@ R10 to R13 rest on layout runs, whose state is given in the row.
      - Balance within each clock domain; the core domain sets the count.
      - Chain lengths from the global-placement check and the flows' scan
        reports: engine chains 1,004 to 1,005 flops; top core chains 1,216
-       to 1,217, APB chain 308, TAP chain 70 (runs/top_route.rst).
+       to 1,217, APB chain 308, TAP chain 70 (runs/top_route.rst). Every
+       chain of the routed top, through the engines' chains, shifts in the
+       scan shift simulation (``make scan-shift-final``).
    * - R14
      - A restart that drains at a counted column boundary waits forever
        after the matcher stopped in mid-column, or realigns the count by
