@@ -163,7 +163,7 @@ FLAT_ENGINE_NETLIST ?= $(ENGINE_RESULTS)/6_eco.v
 FLAT_ENGINE_SPEF ?= $(ENGINE_RESULTS)/6_final.spef
 FLAT_ENGINE_SPEF_DIR ?= build/signoff/engine_full/parasitics
 FLAT_TOP_SPEF_DIR ?= build/signoff/top_full/parasitics
-FLAT_TOP_NETLIST ?= $(TOP_RESULTS)/6_eco.v
+FLAT_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
 FLAT_ENV = FLAT_TOP_RESULTS=$(TOP_RESULTS) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
 	FLAT_ENGINE_NETLIST=$(FLAT_ENGINE_NETLIST) FLAT_ENGINE_SPEF=$(FLAT_ENGINE_SPEF) \
 	FLAT_ENGINE_SPEF_DIR=$(FLAT_ENGINE_SPEF_DIR) FLAT_TOP_SPEF_DIR=$(FLAT_TOP_SPEF_DIR)
@@ -227,11 +227,13 @@ top-views: engine-eco-timing
 top-final: top-views
 	$(MAKE) -C flow/stx_top finish
 
+# The top's post-route ECO is not part of the build: its detailed route broke two trunk nets in one
+# attempt and did not converge in others (runs/top_route.rst), so the top is signed off on 6_final.
 top-eco: top-final
-	-signoff run signoff/stx_top.toml -D stage=6_final --only timing --out $(TOP_FINAL_TIMING)
+	-signoff run signoff/stx_top.toml --only timing --out $(TOP_FINAL_TIMING)
 	$(MAKE) -C flow/stx_top eco SIGNOFF_RUN=$(abspath $(TOP_FINAL_TIMING))
 
-signoff-top: top-eco
+signoff-top: top-final
 	mkdir -p $(VERDICTS)
 	signoff run signoff/stx_top.toml --out $(TOP_SIGNOFF) > $(VERDICTS)/stx_top.log 2>&1; \
 	  echo "stx_top $$?" > $(VERDICTS)/stx_top.status; tail -1 $(VERDICTS)/stx_top.log
@@ -264,7 +266,7 @@ ir-check-top:
 	$(MAKE) ir-check LEVEL=stx_top LEVEL_RUN=$(TOP_SIGNOFF)
 
 scan-shift-final:
-	$(PYTHON) scripts/scan_shift.py $(TOP_RESULTS)/6_eco.odb $(ENGINE_RESULTS)/6_eco.odb --top stx_top \
+	$(PYTHON) scripts/scan_shift.py $(TOP_RESULTS)/6_final.odb $(ENGINE_RESULTS)/6_eco.odb --top stx_top \
 	  --work build/scan_shift/stx_top_final
 
 four-state-final:
@@ -274,4 +276,4 @@ trunk-check-engine:
 	$(MAKE) trunk-check LEVEL=stx_engine TRUNK_ODB=$(ENGINE_RESULTS)/6_eco.odb
 
 trunk-check-top:
-	$(MAKE) trunk-check LEVEL=stx_top TRUNK_ODB=$(TOP_RESULTS)/6_eco.odb
+	$(MAKE) trunk-check LEVEL=stx_top TRUNK_ODB=$(TOP_RESULTS)/6_final.odb

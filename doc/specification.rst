@@ -14,6 +14,12 @@ The design is built in IHP SG13G2 with the kit's SRAM macros. The core clock
 runs at 115 MHz (8.696 ns). The ports, registers and record formats are
 defined in the interface document (doc/interface.rst).
 
+The RTL is frozen at commit 901508e, the last change to ``rtl/``, after
+both levels were routed and run through sign-off with it. A later change to the
+function goes in as an ECO: a script on the routed database, with any RTL or
+test change as a patch in ``eco/`` that ``make`` applies to a copy, so that
+the frozen RTL still rebuilds its own database.
+
 Levels and names
 ----------------
 

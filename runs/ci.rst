@@ -1,31 +1,31 @@
 Continuous integration
 ======================
 
-``bash .ci/run`` in a fresh clone of commit 4e4079d, with an empty ``HOME``
-and an empty ``build/``, while two flow runs shared the machine::
+``bash .ci/run`` in a fresh clone of commit b9c3d35, with an empty ``HOME``
+and an empty ``build/``, while a flow run of the top shared the machine::
 
     --- model passed (2 s)
-    --- cases passed (13 s)
-    --- function_engine passed (10 s)
-    --- function_top passed (23 s)
-    --- mutants_engine passed (104 s)
-    --- mutants_top passed (464 s)
-    --- coverage passed (36 s)
+    --- cases passed (10 s)
+    --- function_engine passed (11 s)
+    --- function_top passed (21 s)
+    --- mutants_engine passed (113 s)
+    --- mutants_top passed (330 s)
+    --- coverage passed (32 s)
     --- four_state passed (0 s)
     --- four_state_fault passed (1 s)
-    --- scan_shift_fixture passed (15 s)
-    --- engine_gpl passed (243 s)
-    --- check_placed passed (129 s)
+    --- scan_shift_fixture passed (12 s)
+    --- engine_gpl passed (152 s)
+    --- check_placed passed (97 s)
     --- check_placed_fault passed (2 s)
-    --- scan_shift passed (173 s)
-    --- proofs passed (4 s)
-    --- early_engine passed (28 s)
-    --- early_top passed (46 s)
+    --- scan_shift passed (145 s)
+    --- proofs passed (5 s)
+    --- early_engine passed (23 s)
+    --- early_top passed (44 s)
     ci: 17 passed, 0 failed
 
-1293 s in all, about 22 minutes. The lock check found no locked limits
+1000 s in all, about 17 minutes. The lock check found no locked limits
 beside that clone, so it was not applicable there; it runs and passes in
-the working tree.
+the working tree. The earlier run at commit 4e4079d took 1293 s.
 
 .. list-table:: Mutants
    :header-rows: 1

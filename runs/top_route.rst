@@ -371,3 +371,87 @@ merged again. The specification still gives a 166 um spine and a die of
 3,634.6 x 2,593.1 um. Setup still misses by 0.19 ns, the routed widths of
 the trunk nets were not measured, and the stitched chains have not been
 shifted in simulation.
+
+Rebuild on the signed-off engine
+--------------------------------
+
+The top was built again from synthesis on views written from the engine's
+repaired ``6_eco`` with sign-off's extraction of each corner (``make -C
+flow/stx_top abstract ENGINE_SPEF_DIR=...``, one session a view). The views
+give a mean register latency of 2.164 ns (slow), 1.412 ns (typical) and
+0.993 ns (fast). Each run went from synthesis to GDS on 8 threads (OR_SEED 7)
+and was judged with ``signoff run --only timing`` and ``--only power,ir``.
+
+The first run (commit 913fc5f, 31 minutes) met the flow's own timing at
+-0.00 ns, but sign-off found four kinds of miss::
+
+    fail setup/func/slow_1p08V_125C: -0.44947 ns ... u_collect.current[2]$_DFFE_PN0P_/Q to u_collect.record_data[16]$_DFF_PN0_/D; 8 of 8382 endpoints miss
+    fail slew/func/slow_1p08V_125C: 46 pins over; worst _12043_/D 3.172 ns (at most 2.507)
+    fail capacitance/func/slow_1p08V_125C: 65 pins over; worst u_apb_regs.apb_prdata[7]$_DFF_PN0_/Q 475.8 fF (at most 300)
+    fail slew/func/typ_1p20V_25C: 463.18 ps (at most 150), u_apb_regs.apb_prdata[12]$_DFF_PN0_/CLK; 23 of 3766 pins over
+    ir drop/VDD 1.1565 % (at most 0.8), 13.9 mV at clkbuf_leaf_2_clk_regs (43.44, 1262.01)
+
+The APB read-data registers sit by their pins in the north strip, and the
+tree drove them from buffers in the spine, 1.2 mm away round an engine.
+``post_cts.tcl`` now gives register and clock-gate pins more than 500 um from
+their clock driver a buffer of their own at their centre (eight nets, four
+of them the APB registers'), and the clock slew check then passed. The spine
+drew its current through the one 4.4 um pair in the centre channel and the
+edge strips, since the engines' straps end at their edges and TopMetal2
+runs east and west; the drop map showed 12.5 to 13.9 mV along the whole spine
+against 5 to 6 mV at the engines. ``pdn.tcl`` now fills the channel and both
+edge strips with 6.5 um pairs, and the drop fell to 0.54%. The supply taps
+now land on the pair 36 um inside each edge, over the engines' straps, and
+the worst TopVia2 array carries 0.13 of the EM bar, where a trial on the old
+edge-strip taps had read 4.8 times it.
+
+The capacitance and slew misses are long nets on Metal5. The platform's
+Metal5 figure is 0.086 fF/um, and the routed nets came out near 0.25 fF/um
+in sign-off's extraction::
+
+    ld_wr_data[24]: 981 um on Metal5, 565 on Metal4; 223 fF estimated at global route, 376 fF extracted
+    _06381_:        506 um on Metal5, 102 on Metal4;  72 fF estimated,              155 fF extracted
+
+Slew and capacitance margins of 20% in the flow did not cover that. A run
+that set Metal5 to 0.25 fF/um ahead of the repairs after global routing was
+stopped after 14 minutes in the incremental global route that follows
+``repair_design`` (it had taken 7 seconds without the change), and the change
+was taken out again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First run
+     - Second run (far clock sinks, wide straps)
+   * - own cells, utilization of the rows
+     - 15,907, 49.4% (global route)
+     - 16,080, 50.1%
+   * - global route overflow, detailed route violations
+     - 0, 0
+     - 0, 0
+   * - flow timing, extracted (setup / hold, ns)
+     - -0.00 / 
+     - -0.191 / -0.027
+   * - sign-off setup / hold (ns)
+     - -0.449 / -0.032
+     - -0.853 / -0.059
+   * - slew / capacitance / clock-slew pins over
+     - 46 / 65 / 23
+     - 67 / 42 / 0
+   * - power at the workload, IR drop (VDD)
+     - 136.9 mW, 1.157%
+     - 137.0 mW, 0.537%
+   * - worst supply EM ratio
+     - not run
+     - 0.51 (Metal1 rail), TopVia2 0.13
+   * - clk_core insertion mean, skew (slow)
+     - 2.959, 0.333 (global route)
+     - 2.715, 0.366
+   * - engines' registers against the top's (slow)
+     - +0.01 ns (global route)
+     - +0.03 ns
+
+The second run's routed database was signed off whole (below). The hold
+miss is ``scan_in[11]`` to a scan flop's ``SCD`` pin, 0.059 ns at the fast
+corner.
