@@ -104,9 +104,11 @@ R10 to R13 rest on layout runs, whose state is given in the row.
      - medium
      - Grids sized for 150 mW with straps at least twice the platform
        default.
-     - ``power_mw`` and ``ir_drop_pct`` of the first routed run at each
-       level: engine 31.7 mW and 0.047% (its own bench's first run); the
-       top is not routed yet.
+     - ``power_mw`` and ``ir_drop_pct`` of each level's full sign-off
+       run: engine 31.7 mW and 0.047% (its own bench's run ``onerow``); top
+       137 mW at the workload with each engine at 31.72 mW and 0.537%,
+       after the straps in the channels and edge strips were widened to
+       6.5 um pairs (1.157% before) (runs/top_route.rst).
    * - R13
      - Chains balanced within 10% across domains need about 130 chains.
      - medium

@@ -131,6 +131,46 @@ commit.
      - 0
      - 0
      - 550,195 (52.2%)
+   * - top_route_
+     - 913fc5f
+     - top
+     - rebuild on the signed-off engine's views, to GDS
+     - -0.449 (sign-off)
+     - -1.39
+     - -0.032 (sign-off)
+     - 0
+     - 0
+     - 15,907 cells (49.4%)
+   * - top_route_
+     - d24a439
+     - top
+     - far clock sinks buffered, wide straps; to GDS, full sign-off
+     - -0.853 (sign-off)
+     - -3.52
+     - -0.059 (sign-off)
+     - 0
+     - 0 (router)
+     - 16,080 cells (50.1%)
+   * - top_route_
+     - d24a439*
+     - top
+     - Metal5 at 0.25 fF/um for the repairs after global route; stopped
+     - 
+     - 
+     - 
+     - 0
+     - not run
+     - 
+   * - top_route_
+     - d0305ce*
+     - top
+     - post-route ECO, four attempts; none signed off
+     - +0.14 (ECO session)
+     - 
+     - 0.06 (ECO session)
+     - 
+     - 17,640 after the first pass (last attempt)
+     - 
 
 .. _engine_synthesis: engine_synthesis.rst
 .. _engine_placement: engine_placement.rst

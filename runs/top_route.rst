@@ -455,3 +455,39 @@ was taken out again.
 The second run's routed database was signed off whole (below). The hold
 miss is ``scan_in[11]`` to a scan flop's ``SCD`` pin, 0.059 ns at the fast
 corner.
+
+Post-route ECO attempts
+-----------------------
+
+``flow/common/eco.tcl``, which closed the engine, was run on the second
+run's ``6_final`` with sign-off's parasitics (``make -C flow/stx_top eco``).
+Its session repaired 82 slew and 42 capacitance misses and reached +0.14 ns
+of setup, but none of its results could be signed off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - What happened
+   * - as for the engine
+     - Routed with no violation, but sign-off's extraction found
+       ``clock_trunk_spine_net`` and ``clock_trunk_engine3_net`` open, and
+       the capacitance misses were back (450 fF on ``ld_wr_data[24]``): the
+       step that gives resized clock sinks their masters back had undone the
+       upsizing of the registers that drive those nets.
+   * - registers set dont_touch during the repair
+     - Stopped at once: ``RSZ-3006 Failed to insert buffer before loads``,
+       since a dont_touch register's D pin cannot take a buffer.
+   * - trunk wires copied aside and put back after the route
+     - 17,836 violations after the first pass of the detailed route, 4,421
+       and 3,909 after the next; stopped.
+   * - registers restored with a buffer beside them
+     - 17,640 violations after the first pass, 4,439 and 4,103 after the next
+       two (about five minutes each); stopped.
+
+The third attempt's copies were detached wires, which the router may have
+seen as shapes of no net; that was not confirmed. The fourth shows that the
+high count comes with the buffers beside restored registers (42 of them, in
+the busy spine) rather than with the copies, but the cause was not traced
+further. The restore with a buffer stays in ``eco.tcl``, where it writes the
+same engine DEF as before, and the top's build leaves the ECO out.

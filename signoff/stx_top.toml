@@ -113,9 +113,9 @@ reason = "Registers are word-aligned, so the byte address bits are not decoded, 
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_engine*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "Scan flops are replaced and the chains stitched in the floorplan step, each core chain running through a segment of the top's flops into an engine's scan_in, and functional mode holds scan_en and scan_mode low."
+reason = "Scan flops are replaced and the chains stitched in the floorplan step, and functional mode holds scan_en and scan_mode low."
 
 [[macro]]
 name = "stx_engine"
