@@ -100,6 +100,36 @@ model = ["tests/models/RM_IHPSG13_1P_256x48_c2_bm_bist.sv"]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 model = ["tests/models/RM_IHPSG13_1P_512x32_c2_bm_bist.sv"]
 
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.request_n", "u_apb_regs.restart_request", "u_control.restart_busy", "u_mbist_seq.bist_ack", "u_mbist_seq.done", "u_mbist_seq.running", "u_mbist_seq.waiting", "u_settings.acknowledge", "u_tap.bist_request", "u_core_reset_sync.stage2"]
+reason = "Each is a level that is held until the other side answers, or a status flag, and enters the other domain through a two-flop synchronizer."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_apb_sync.stage1", "u_core_reset_apb_sync.stage2", "u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
+reason = "rst_n is asserted asynchronously and released through a two-flop synchronizer in each domain that it resets."
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.stage1", "u_apb_reset_sync.stage2"]
+reason = "presetn is asserted asynchronously and released through the APB domain's two-flop synchronizer."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.transfer"]
+to = ["u_settings.settings"]
+reason = "The settings copy is loaded only while the request, synchronized into the core domain, is up, and the transfer register holds still from the request until the acknowledge returns."
+
+[[crossing]]
+scheme = "static"
+from = ["u_mbist_seq.fail"]
+to = ["u_tap.data_shift"]
+reason = "BIST_STATUS is read over JTAG once the synchronized done flag shows the run finished, and the fail flags do not change again until the next BIST start."
+
 # ports without logic behind them
 [[allow]]
 what = "constant_output"
@@ -120,6 +150,7 @@ reason = "Scan flops are replaced and the chains stitched in the floorplan step,
 [[macro]]
 name = "stx_engine"
 report = "build/signoff/engine_full/report.json"
+gds = "build/stx_engine/results/ihp-sg13g2/stx_engine/base/6_eco.gds"
 lef = "build/stx_top/abstract/stx_engine.lef"
 lib = { slow = "build/stx_top/abstract/stx_engine_slow.lib", typical = "build/stx_top/abstract/stx_engine_typ.lib", fast = "build/stx_top/abstract/stx_engine_fast.lib" }
 
