@@ -491,3 +491,50 @@ high count comes with the buffers beside restored registers (42 of them, in
 the busy spine) rather than with the copies, but the cause was not traced
 further. The restore with a buffer stays in ``eco.tcl``, where it writes the
 same engine DEF as before, and the top's build leaves the ECO out.
+
+Sign-off
+--------
+
+``signoff run signoff/stx_top.toml -D stage=6_final`` (6 cores) ran on the
+second run's routed database with the engine's full run as its macro
+report. The checks that had ended before the DRC deck:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design, size, placement, antenna, grid, macros, parasitics,
+       corners, bench, routing, power, exceptions, clocks, constrained,
+       sdc, coverage, ir, gatesim, mutants
+     - pass
+   * - slack
+     - setup -0.853 ns (10 endpoints, func and mbist, slow); hold -0.059 ns
+       at one scan input path
+   * - electrical
+     - 67 slew pins (3.139 ns against 2.507 ns) and 42 capacitance pins
+       (458 fF against 300 fF) at the slow corner
+   * - structure
+     - 10 constant outputs and 4 unread inputs not listed
+   * - crossings
+     - 167 crossings in six groups without an entry
+   * - equiv, rtl
+     - 16 engine ``scan_in`` pins differ from the netlist and RTL, which
+       tie them to 0
+   * - lvs
+     - error: the engine's GDS was not named, so nothing showed it clean
+
+The configuration then gained the outputs, inputs, crossings and the
+engine's GDS, and partial runs passed them (``--only structure``: 7 of 7,
+``--only crossings``: 9 of 9, ``--only lvs``: 10 of 10). The engines'
+``scan_in`` pins cannot be listed, because ``[[inserted]]`` names ports
+only, so the next stitch runs each core chain from its port straight into
+its engine and the top's segment after it (signoff/pending).
+
+The own scripts on the same database: ``make scan-shift-final`` shifts all
+18 chains (19,842 flops) and passes; ``make supply-em-top`` finds no row over
+the bar (worst 0.51, a Metal1 rail; TopMetal2 at the taps 0.29; the
+engines' TopMetal1 straps 0.17); ``make flat-timing`` fails with -1.000 ns
+setup on the same collector paths and -0.110 ns hold on the same scan input
+path, and no path inside an engine misses; ``make trunk-check-top`` fails on
+38 shapes of six trunk nets, 31 of them within 7 um of a pin.

@@ -40,7 +40,7 @@ one hold endpoint and slew and capacitance on long Metal5 nets
 | Supply EM | under 35% of the LEF DC limit at 1.25 times the current | engine worst 0.50 of the bar; top worst 0.51 (Metal1 rail), TopMetal2 at the taps 0.29, TopVia2 0.13, engines' TopMetal1 straps 0.17 | `make supply-em-engine`, `make supply-em-top` on those runs |
 | Clock trunks | double width, double spacing | engine trunk measures 0.40 um wide, 0.495 um from its neighbours (met); top: 38 shapes on six trunk nets narrower or closer than the rule (open) | `make trunk-check-engine`, `make trunk-check-top` |
 | Scan | every chain shifts | engine 4 chains; top 18 chains through the engines' chains, 19,842 flops | `make scan-shift`, `make scan-shift-final` |
-| DRC, LVS | clean, no waiver | engine: DRC 0, LVS pass; top: see runs/top_route.rst | engine_full and top_full sign-off runs |
+| DRC, LVS | clean, no waiver | engine: DRC 0, LVS pass; top: LVS pass with the engine's GDS, router 0 violations; the top's DRC deck: see runs/top_route.rst | engine_full sign-off run; top_lvs partial run; top_full sign-off run |
 
 ## Closed and open
 
