@@ -1,31 +1,32 @@
 Continuous integration
 ======================
 
-``bash .ci/run`` in a fresh clone of commit b9c3d35, with an empty ``HOME``
-and an empty ``build/``, while a flow run of the top shared the machine::
+``bash .ci/run`` in a fresh clone of commit 0cf7c62, with an empty ``HOME``
+and an empty ``build/``, while the top's sign-off run shared the machine::
 
-    --- model passed (2 s)
-    --- cases passed (10 s)
+    --- model passed (1 s)
+    --- cases passed (12 s)
     --- function_engine passed (11 s)
-    --- function_top passed (21 s)
-    --- mutants_engine passed (113 s)
-    --- mutants_top passed (330 s)
-    --- coverage passed (32 s)
-    --- four_state passed (0 s)
-    --- four_state_fault passed (1 s)
-    --- scan_shift_fixture passed (12 s)
-    --- engine_gpl passed (152 s)
-    --- check_placed passed (97 s)
+    --- function_top passed (22 s)
+    --- mutants_engine passed (110 s)
+    --- mutants_top passed (355 s)
+    --- coverage passed (33 s)
+    --- four_state passed (1 s)
+    --- four_state_fault passed (0 s)
+    --- scan_shift_fixture passed (11 s)
+    --- engine_gpl passed (184 s)
+    --- check_placed passed (141 s)
     --- check_placed_fault passed (2 s)
-    --- scan_shift passed (145 s)
-    --- proofs passed (5 s)
-    --- early_engine passed (23 s)
-    --- early_top passed (44 s)
+    --- scan_shift passed (170 s)
+    --- proofs passed (6 s)
+    --- early_engine passed (26 s)
+    --- early_top passed (42 s)
     ci: 17 passed, 0 failed
 
-1000 s in all, about 17 minutes. The lock check found no locked limits
+1127 s in all, about 19 minutes. The lock check found no locked limits
 beside that clone, so it was not applicable there; it runs and passes in
-the working tree. The earlier run at commit 4e4079d took 1293 s.
+the working tree. Earlier runs took 1000 s at commit b9c3d35 and 1293 s at
+commit 4e4079d.
 
 .. list-table:: Mutants
    :header-rows: 1

@@ -28,12 +28,12 @@ one hold endpoint and slew and capacitance on long Metal5 nets
 | Core clock, slow corner (1.08 V, 125 C) | 115 MHz (8.696 ns), 0.26 ns uncertainty, 5% derate | engine +0.016 ns (met); top -0.853 ns on 10 endpoints (open); flat across both levels -1.000 ns (open) | engine_full and top_full sign-off runs; `make flat-timing` (runs/engine_route.rst, runs/top_route.rst) |
 | Hold, every corner | 50 ps uncertainty | engine +0.054 ns (met); top -0.059 ns at one scan input path (open) | as above |
 | Engine column time | at most 18,000 cycles | 17,214 cycles for 256 one-row segments (engine bench `onerow`) | engine_full sign-off run |
-| Top column time | at most 18,000 cycles | workload 16,734; burst of four worst-case columns 17,973; full latency 32,421 | `make ci` at b9c3d35 |
+| Top column time | at most 18,000 cycles | workload 16,734; burst of four worst-case columns 17,973; full latency 32,421 | `make ci` at 0cf7c62 |
 | Engine size | estimate 14,000 cells, `UPPER_BOUNDS` 2 to 3 | 26,768 cells at P = 2 (kept), 35,670 at P = 3 | runs/engine_synthesis.rst at 7ae0a88 |
 | Top size | estimate 12,000 own cells | 10,674 after synthesis, 16,080 routed (with repair, hold and tree buffers) | runs/top_placement.rst at 901508e; runs/top_route.rst |
 | Engine floorplan | 1.5:1 at 52% utilization | 1,770 x 1,179 um core, 1.50:1, 52.2% routed | engine_full sign-off run |
 | Top floorplan | near 1.4:1, engines 2x2, channels at most 25 um | 3,635 x 2,627 um, 1.38:1, 24 um channels, 200 um spine, 50.1% of the rows | runs/top_route.rst |
-| Mutants | 85% of 30, 70% of 20 in control | engine 26 of 30, 19 of 20; top 28 of 30, 14 of 20 | `make ci` at b9c3d35 |
+| Mutants | 85% of 30, 70% of 20 in control | engine 26 of 30, 19 of 20; top 28 of 30, 14 of 20 | `make ci` at 0cf7c62 |
 | Coverage | 90% of lines and branches | engine 100% of lines, 100% of branches; top 100%, 99.35% | `make coverage` at 5807331; sign-off runs |
 | Power | grid sized for 150 mW | engine 31.7 mW (bench run `onerow`); top 137 mW at the workload, with each engine at 31.72 mW | engine_full and top_full sign-off runs |
 | Static IR drop | 0.8% a level at the workload (2% at 1.25 times for both) | engine 0.047%; top 0.537% | engine_full and top_full sign-off runs; `make ir-check-engine` |
