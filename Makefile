@@ -233,7 +233,8 @@ top-eco: top-final
 	-signoff run signoff/stx_top.toml --only timing --out $(TOP_FINAL_TIMING)
 	$(MAKE) -C flow/stx_top eco SIGNOFF_RUN=$(abspath $(TOP_FINAL_TIMING))
 
-signoff-top: top-final
+# The top's run reads the engine's full run as its macro report.
+signoff-top: top-final signoff-engine
 	mkdir -p $(VERDICTS)
 	signoff run signoff/stx_top.toml --out $(TOP_SIGNOFF) > $(VERDICTS)/stx_top.log 2>&1; \
 	  echo "stx_top $$?" > $(VERDICTS)/stx_top.status; tail -1 $(VERDICTS)/stx_top.log
