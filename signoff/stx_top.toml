@@ -142,10 +142,10 @@ names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "Registers are word-aligned, so the byte address bits are not decoded, and no register is wider than 30 bits."
 
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0, scan_mode = 0, "scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "Scan flops are replaced and the chains stitched in the floorplan step, and functional mode holds scan_en and scan_mode low."
+reason = "Scan flops are replaced and the chains stitched in the floorplan step. Each core chain enters its engine straight from its scan_in port, where the RTL ties the engine's scan_in to 0, and functional mode holds scan_en, scan_mode and the scan inputs low."
 
 [[macro]]
 name = "stx_engine"

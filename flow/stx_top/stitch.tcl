@@ -107,9 +107,12 @@ proc release {terminal} {
 
 # Each flop takes the chain from the one before it and the enable from scan_en, and the last one
 # drives the chain's end.
-proc stitch {block chain instances end} {
+proc stitch {block chain instances end {start NULL}} {
   set enable [[$block findBTerm scan_en] getNet]
-  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set previous $start
+  if {$previous eq "NULL"} {
+    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  }
   set index 0
   foreach instance $instances {
     [$instance findITerm SCE] connect $enable
@@ -139,9 +142,10 @@ set engines [lsort -dictionary [lmap instance [$block getInsts] {
 }]]
 
 # top segments of the core chains
-# Chain 4e+j runs from scan_in through its top segment into chain j of engine e and out of that
-# engine to scan_out, so no core chain ends on a synchronizer. Segments are sized so that every
-# chain has the same length counting its engine chain.
+# Chain 4e+j runs from scan_in straight into chain j of engine e, as the RTL ties the engine's
+# scan_in, and out of that engine through its top segment to scan_out. A synchronizer's first stage
+# goes to the front of a segment, so no chain ends on one. Segments are sized so that every chain
+# has the same length counting its engine chain.
 set core [dict get $flops clk]
 set total [llength $core]
 dict for {chain length} $lengths {
@@ -197,18 +201,21 @@ dict for {east half} $halves {
       for {set j 0} {$j < $engine_chains} {incr j} {
         set chain [expr {$engine_index * $engine_chains + $j}]
         set size [lindex $sizes $chain]
-        set segment [nearest_order [lrange $quadrant 0 [expr {$size - 1}]] \
-          [port_location $block "scan_in\[$chain\]"]]
-        set quadrant [lrange $quadrant $size end]
         set engine_instance [$block findInst $engine]
-        stitch $block $chain $segment [$engine_instance findITerm "scan_in\[$j\]"]
-        set port [$block findBTerm "scan_out\[$chain\]"]
-        release $port
-        set net [odb::dbNet_create $block "scan_out\[$chain\]"]
-        $port connect $net
-        [$engine_instance findITerm "scan_out\[$j\]"] connect $net
-        puts [format "scan chain %2d: %4d top flops, then %s chain %d of %d flops, %d in all" $chain \
-          $size $engine $j [dict get $lengths $j] [expr {$size + [dict get $lengths $j]}]]
+        set engine_out [$engine_instance findITerm "scan_out\[$j\]"]
+        lassign [$engine_out getAvgXY] - out_x out_y
+        set segment [nearest_order [lrange $quadrant 0 [expr {$size - 1}]] \
+          [list [ord::dbu_to_microns $out_x] [ord::dbu_to_microns $out_y]]]
+        set segment [concat [lmap instance $segment { expr {[first_stage $instance] ? $instance : [continue]} }] \
+          [lmap instance $segment { expr {[first_stage $instance] ? [continue] : $instance} }]]
+        set quadrant [lrange $quadrant $size end]
+        set engine_in [$engine_instance findITerm "scan_in\[$j\]"]
+        release $engine_in
+        $engine_in connect [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        stitch $block $chain $segment [$block findBTerm "scan_out\[$chain\]"] \
+          [scan_net $block $engine_out "scan_engine_out$chain"]
+        puts [format "scan chain %2d: %s chain %d of %d flops, then %4d top flops, %d in all" $chain \
+          $engine $j [dict get $lengths $j] $size [expr {$size + [dict get $lengths $j]}]]
       }
     }
   }
