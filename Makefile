@@ -197,6 +197,20 @@ TOP_FINAL_TIMING := build/signoff/top_final_timing
 TOP_SIGNOFF := build/signoff/top_full
 VERDICTS := build/signoff/verdicts
 
+# wire capacitance per layer, fitted to a routed level's sign-off extraction (flow/stx_top/setRC.tcl)
+RC_ODB ?= $(ENGINE_RESULTS)/6_final.odb
+RC_SPEF ?= build/signoff/engine_final_timing/parasitics/slow_1p08V_125C.spef
+.PHONY: rc-fit rc-fit-fault
+rc-fit:
+	mkdir -p build/rc
+	RC_ODB=$(RC_ODB) RC_OUT=build/rc/$(LEVEL).csv openroad -no_splash -no_init -threads 2 -exit scripts/rc_layers.tcl
+	$(PYTHON) scripts/rc_fit.py build/rc/$(LEVEL).csv $(RC_SPEF)
+
+# the fit on a SPEF with no net and on two nets' lengths, each of which must fail
+rc-fit-fault:
+	! $(PYTHON) scripts/rc_fit.py tests/cases/rc_fit/lengths.csv tests/cases/rc_fit/no_nets.spef
+	! $(PYTHON) scripts/rc_fit.py tests/cases/rc_fit/lengths.csv tests/cases/rc_fit/two_nets.spef --min-length 0
+
 .PHONY: signoff engine-final engine-eco engine-eco-timing signoff-engine top-views top-final top-eco signoff-top signoff-scripts \
 	signoff-verdicts
 
