@@ -235,3 +235,41 @@ foreach {chain domains} {16 pclk 17 {tck {tck falling}}} {
   puts [format "scan chain %2d: %4d flops on %s, last %s" $chain [llength $members] $domains \
     [[lindex $members end] getName]]
 }
+
+# buffers at the scan ports
+# The flow buffers ports before global placement, while the scan ports are still unread or tied
+# off, and skips scan_mode, which the functional constraints hold by case analysis. Each scan port
+# and scan_mode gets a buffer here, at the port, between it and the logic.
+proc port_buffer {block name} {
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  set tag [string map {[ _ ] {}} $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] ${tag}_port_buffer]
+  set inner [odb::dbNet_create $block ${tag}_port_net]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+  }
+  lassign [port_location $block $name] x y
+  $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $buffer setPlacementStatus PLACED
+}
+
+set buffered 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[string match {scan_in\[*} $name] || [string match {scan_out\[*} $name] || $name eq "scan_mode"} {
+    port_buffer $block $name
+    incr buffered
+  }
+}
+puts "scan port buffers: $buffered"
