@@ -1,11 +1,22 @@
 FLOW_HOME ?= /opt/orfs/flow
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/stx_top/config.mk
-PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+STOCK_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 ENGINE_RESULTS = $(PROJECT_ROOT)/build/stx_engine/results/ihp-sg13g2/stx_engine/base
 ENGINE_ODB ?= $(ENGINE_RESULTS)/3_place.odb
 ABSTRACT_DIR = $(PROJECT_ROOT)/build/stx_top/abstract
 ENGINE_SPEF_DIR ?=
+
+# Run-time copy of the platform, whose setRC.tcl is the top's own (flow/stx_top/setRC.tcl): links
+# to the platform's files, and a copy of the project's setRC.tcl, made afresh before each step.
+RC_PLATFORM ?= $(PROJECT_ROOT)/build/platform/ihp-sg13g2
+.PHONY: rc_platform
+rc_platform:
+	rm -rf $(RC_PLATFORM)
+	mkdir -p $(RC_PLATFORM)
+	for entry in $(FLOW_HOME)/platforms/ihp-sg13g2/*; do ln -s $$entry $(RC_PLATFORM)/; done
+	rm $(RC_PLATFORM)/setRC.tcl
+	cp $(PROJECT_ROOT)/flow/stx_top/setRC.tcl $(RC_PLATFORM)/setRC.tcl
 
 # engine views, one openroad session each
 .PHONY: abstract
@@ -13,51 +24,51 @@ abstract:
 	mkdir -p $(ABSTRACT_DIR)
 	for view in lef slow typ fast; do \
 	  ABSTRACT_VIEW=$$view ENGINE_ODB=$(ENGINE_ODB) ENGINE_SPEF_DIR=$(ENGINE_SPEF_DIR) ENGINE_SDC=$(PROJECT_ROOT)/constraints/stx_engine/func.sdc \
-	  ABSTRACT_DIR=$(ABSTRACT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  ABSTRACT_DIR=$(ABSTRACT_DIR) PLATFORM_DIR=$(STOCK_PLATFORM) \
 	  openroad -no_init -threads 4 -exit $(PROJECT_ROOT)/flow/stx_top/make_abstract.tcl \
 	    > $(ABSTRACT_DIR)/abstract_$$view.log 2>&1 || exit 1; \
 	done
 
 .PHONY: synth
-synth:
+synth: rc_platform
 	$(ORFS) synth
 
 .PHONY: floorplan
-floorplan:
+floorplan: rc_platform
 	$(ORFS) floorplan
 
 .PHONY: gpl
-gpl:
+gpl: rc_platform
 	$(ORFS) 3_3_place_gp
 
 .PHONY: place
-place:
+place: rc_platform
 	$(ORFS) place place_repair_timing
 
 # placed timing by mode
 .PHONY: report_placed
 report_placed: place
 	for mode in func shift mbist; do \
-	  PLATFORM_DIR=$(PLATFORM_DIR) ENGINE_ABSTRACT=$(ABSTRACT_DIR) \
+	  PLATFORM_DIR=$(RC_PLATFORM) ENGINE_ABSTRACT=$(ABSTRACT_DIR) \
 	  PLACED_ODB=$(PROJECT_ROOT)/build/stx_top/results/ihp-sg13g2/stx_top/base/3_6_place_repair_timing.odb \
 	  MODE_SDC=$(PROJECT_ROOT)/constraints/stx_top/$$mode.sdc \
 	  openroad -no_init -threads 8 -exit $(PROJECT_ROOT)/flow/stx_top/report_placed.tcl || exit 1; \
 	done
 
 .PHONY: cts
-cts:
+cts: rc_platform
 	$(ORFS) cts
 
 .PHONY: grt
-grt:
+grt: rc_platform
 	$(ORFS) grt
 
 .PHONY: route
-route:
+route: rc_platform
 	$(ORFS) route
 
 .PHONY: finish
-finish:
+finish: rc_platform
 	$(ORFS) finish
 
 # post-route repair on sign-off's parasitics
@@ -68,12 +79,12 @@ ECO_OUTPUT ?= 6_eco
 KLAYOUT_TECH = $(PROJECT_ROOT)/build/stx_top/objects/ihp-sg13g2/stx_top/base/klayout.lyt
 
 .PHONY: eco
-eco:
+eco: rc_platform
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=$(ECO_OUTPUT) \
 	  ECO_INPUT=$(ECO_INPUT) ECO_OUTPUT=$(ECO_OUTPUT) ECO_SDC=$(PROJECT_ROOT)/constraints/stx_top/func.sdc \
 	  ECO_PARASITICS=$(SIGNOFF_RUN)/parasitics
 	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_.*' klayout -zz -rd design_name=stx_top -rd in_def=$(RESULTS)/$(ECO_OUTPUT).def \
-	  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(ENGINE_RESULTS)/6_eco.gds" -rd seal_file="" \
+	  -rd in_files="$(STOCK_PLATFORM)/gds/sg13g2_stdcell.gds $(ENGINE_RESULTS)/6_eco.gds" -rd seal_file="" \
 	  -rd out_file=$(RESULTS)/$(ECO_OUTPUT).gds -rd tech_file=$(KLAYOUT_TECH) -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py
 
@@ -81,7 +92,7 @@ eco:
 STAGE ?= 4_cts
 .PHONY: report_stage
 report_stage:
-	PLATFORM_DIR=$(PLATFORM_DIR) ENGINE_ABSTRACT=$(ABSTRACT_DIR) \
+	PLATFORM_DIR=$(RC_PLATFORM) ENGINE_ABSTRACT=$(ABSTRACT_DIR) \
 	  STAGE_ODB=$(PROJECT_ROOT)/build/stx_top/results/ihp-sg13g2/stx_top/base/$(STAGE).odb \
 	  MODE_SDC=$(PROJECT_ROOT)/constraints/stx_top/func.sdc \
 	  openroad -no_init -threads 4 -exit $(PROJECT_ROOT)/flow/stx_top/report_stage.tcl

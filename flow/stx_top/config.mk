@@ -6,6 +6,9 @@ export TOP_FLOW = $(PROJECT_ROOT)/flow/stx_top
 export WORK_HOME = $(PROJECT_ROOT)/build/stx_top
 export NUM_CORES = 8
 export OR_SEED = 7
+# The flow estimates wires with the top's own figures (setRC.tcl), from a run-time copy of the
+# platform that flow/stx_top/Makefile makes before each step.
+export PLATFORM_DIR = $(PROJECT_ROOT)/build/platform/ihp-sg13g2
 
 # engine abstract
 export ENGINE_ABSTRACT = $(PROJECT_ROOT)/build/stx_top/abstract
@@ -69,7 +72,12 @@ export SETUP_SLACK_MARGIN = 0.2
 
 # routing
 export MAX_ROUTING_LAYER = Metal5
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/antennas.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_grt.tcl
+# The incremental global route after the repairs at this stage stopped with GRT-0232 (routing
+# congestion too high) after 11 and 16 minutes of maze routing in two runs, and had not ended after
+# 14 minutes in a third. The repairs after the tree already see the top's own wire capacitance, so
+# the repairs after global routing are left out.
+export SKIP_INCREMENTAL_REPAIR = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/pre_drt.tcl
 
