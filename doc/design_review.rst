@@ -106,18 +106,21 @@ R10 to R13 rest on layout runs, whose state is given in the row.
        default.
      - ``power_mw`` and ``ir_drop_pct`` of each level's full sign-off
        run: engine 31.7 mW and 0.047% (its own bench's run ``onerow``); top
-       137 mW at the workload with each engine at 31.72 mW and 0.537%,
-       after the straps in the channels and edge strips were widened to
-       6.5 um pairs (1.157% before) (runs/top_route.rst).
+       136.9 mW at the workload with each engine at 31.72 mW and 0.559%
+       (run top_full on the third build), after the straps in the channels
+       and edge strips were widened to 6.5 um pairs (1.157% before)
+       (runs/top_route.rst).
    * - R13
      - Chains balanced within 10% across domains need about 130 chains.
      - medium
      - Balance within each clock domain; the core domain sets the count.
      - Chain lengths from the global-placement check and the flows' scan
        reports: engine chains 1,004 to 1,005 flops; top core chains 1,216
-       to 1,217, APB chain 308, TAP chain 70 (runs/top_route.rst). Every
-       chain of the routed top, through the engines' chains, shifts in the
-       scan shift simulation (``make scan-shift-final``).
+       to 1,217 (each an engine chain, then a top segment), APB chain 308,
+       TAP chain 70 (runs/top_route.rst). Every chain of the routed top,
+       through the engines' chains, shifts in the scan shift simulation
+       (``make scan-shift-final`` on the third build: 18 chains, 19,842
+       flops).
    * - R14
      - A restart that drains at a counted column boundary waits forever
        after the matcher stopped in mid-column, or realigns the count by

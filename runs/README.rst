@@ -171,6 +171,66 @@ commit.
      - 
      - 17,640 after the first pass (last attempt)
      - 
+   * - engine_route_
+     - 8ac3f24
+     - engine
+     - rebuild from a clean build/ to GDS and ECO, full sign-off (SIGNOFF PASS)
+     - +0.016 (sign-off)
+     - 0
+     - 0.054 (sign-off)
+     - 0
+     - 0
+     - 550,195 (52.2%)
+   * - top_route_
+     - 80d4e8d
+     - top
+     - build A: scan chains from the ports into the engines; to GDS
+     - -0.953 (sign-off)
+     - -4.07
+     - 0.004 (sign-off)
+     - 0
+     - pass (sign-off)
+     - 15,953 cells
+   * - top_route_
+     - 32575a1*
+     - top
+     - build RC: the engine's fitted capacitance; GRT-0232 in antenna repair, then routed without it
+     - -0.654 (sign-off)
+     - -2.61
+     - 0.006 (sign-off)
+     - 0
+     - not run
+     - 
+   * - top_route_
+     - 8c345f4*
+     - top
+     - builds F2, F3, v1: the top's fitted capacitance; global route failed or did not end
+     - 
+     - 
+     - 
+     - 1 (F2, F3)
+     - not run
+     - 
+   * - top_route_
+     - 8c345f4*
+     - top
+     - build v2 (of record): fitted capacitance, Metal3 0.15 and Metal5 0.10, no repairs after global route; full sign-off
+     - -0.611 (sign-off)
+     - -1.12
+     - -0.061 (sign-off; -0.153 slow)
+     - 0
+     - pass (sign-off)
+     - 16,088 cells, 389,970
+   * - top_route_
+     - 8c345f4*
+     - top
+     - build v3: v2 with clock wires at 0.205 fF/um and 0.1 ns hold margin; worse
+     - -1.315 (sign-off)
+     - -7.97
+     - -0.015 (sign-off)
+     - 0
+     - not run
+     - 
 
 .. _engine_synthesis: engine_synthesis.rst
 .. _engine_placement: engine_placement.rst

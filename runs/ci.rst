@@ -1,32 +1,35 @@
 Continuous integration
 ======================
 
-``bash .ci/run`` in a fresh clone of commit 0cf7c62, with an empty ``HOME``
-and an empty ``build/``, while the top's sign-off run shared the machine::
+``bash .ci/run`` in a fresh clone of commit 8c345f4, with an empty ``HOME``
+and an empty ``build/``, while the top's sign-off run and a top build shared
+the machine::
 
-    --- model passed (1 s)
-    --- cases passed (12 s)
-    --- function_engine passed (11 s)
-    --- function_top passed (22 s)
-    --- mutants_engine passed (110 s)
-    --- mutants_top passed (355 s)
-    --- coverage passed (33 s)
+    --- model passed (2 s)
+    --- cases passed (8 s)
+    --- function_engine passed (9 s)
+    --- function_top passed (15 s)
+    --- mutants_engine passed (144 s)
+    --- mutants_top passed (468 s)
+    --- coverage passed (32 s)
     --- four_state passed (1 s)
-    --- four_state_fault passed (0 s)
-    --- scan_shift_fixture passed (11 s)
-    --- engine_gpl passed (184 s)
-    --- check_placed passed (141 s)
-    --- check_placed_fault passed (2 s)
-    --- scan_shift passed (170 s)
-    --- proofs passed (6 s)
-    --- early_engine passed (26 s)
-    --- early_top passed (42 s)
-    ci: 17 passed, 0 failed
+    --- four_state_fault passed (1 s)
+    --- scan_shift_fixture passed (12 s)
+    --- rc_fit_fault passed (1 s)
+    --- engine_gpl passed (152 s)
+    --- check_placed passed (122 s)
+    --- check_placed_fault passed (1 s)
+    --- scan_shift passed (149 s)
+    --- proofs passed (3 s)
+    --- early_engine passed (23 s)
+    --- early_top passed (40 s)
+    ci: 18 passed, 0 failed
 
-1127 s in all, about 19 minutes. The lock check found no locked limits
+1,181 s in all, about 20 minutes. The lock check found no locked limits
 beside that clone, so it was not applicable there; it runs and passes in
-the working tree. Earlier runs took 1000 s at commit b9c3d35 and 1293 s at
-commit 4e4079d.
+the working tree. Earlier runs took 1127 s at commit 0cf7c62, 1000 s at
+commit b9c3d35 and 1293 s at commit 4e4079d. The mutant counts of this run
+are those of the table below; its survivors were not read again.
 
 .. list-table:: Mutants
    :header-rows: 1
