@@ -492,8 +492,8 @@ the busy spine) rather than with the copies, but the cause was not traced
 further. The restore with a buffer stays in ``eco.tcl``, where it writes the
 same engine DEF as before, and the top's build leaves the ECO out.
 
-Sign-off
---------
+Sign-off of the second run
+--------------------------
 
 ``signoff run signoff/stx_top.toml -D stage=6_final`` (6 cores) ran on the
 second run's routed database with the engine's full run as its macro
@@ -538,3 +538,223 @@ engines' TopMetal1 straps 0.17); ``make flat-timing`` fails with -1.000 ns
 setup on the same collector paths and -0.110 ns hold on the same scan input
 path, and no path inside an engine misses; ``make trunk-check-top`` fails on
 38 shapes of six trunk nets, 31 of them within 7 um of a pin.
+
+Third build: restitched scan and the top's own wire capacitance
+---------------------------------------------------------------
+
+The build directory was lost between sessions, so both levels were built
+again from a clean ``build/``. The engine (``make engine-eco-timing``, 8
+threads) gave the same figures as before: sign-off timing on ``6_final``
+-0.648 ns, and after the ECO +0.016 ns setup and +0.054 ns hold; its full
+run (``signoff run signoff/stx_engine.toml -j 3``, 42 minutes) ended in
+SIGNOFF PASS with 30 checks.
+
+Scan
+~~~~
+
+``stitch.tcl`` now runs each core chain ``4e + j`` from its ``scan_in`` port
+straight into chain ``j`` of engine ``e``, and from that engine's
+``scan_out`` through the top's segment to the ``scan_out`` port, with
+synchronizer first stages at the front of the segment. The engines'
+``scan_in`` pins therefore take a port that functional mode holds at 0
+(``[[inserted]]`` hold), as the RTL's tie does, and sign-off's ``rtl`` and
+``equiv`` checks no longer see 16 differing macro inputs (run top_v2_full:
+``nothing fails under the pending row``). The stitch gave 16 core chains of
+1,216 and 1,217 flops (1,004 or 1,005 in the engine, 211 to 213 at the top)
+and the pclk and tck chains as before.
+
+Sign-off 1.6d's ``port_buffers`` item then failed on 24 ports: the flow
+buffers ports before global placement, while the scan ports are unread or
+tied, and skips ``scan_mode``, which its SDC holds by case analysis. The
+stitch now puts an ``sg13g2_buf_2`` at each of the 36 scan ports and at
+``scan_mode`` (37 in all), and the item passes (run top_v2_timing).
+
+Wire capacitance
+~~~~~~~~~~~~~~~~
+
+``make rc-fit`` (``scripts/rc_layers.tcl`` and ``scripts/rc_fit.py``) fits
+each routed net's extracted capacitance as per-layer capacitance times its
+routed length on that layer, over nets of 50 um or more:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fF/um, slow corner
+     - Metal2
+     - Metal3
+     - Metal4
+     - Metal5
+   * - platform's ``setRC.tcl``
+     - 0.169
+     - 0.183
+     - 0.166
+     - 0.086
+   * - engine ``6_final`` (8,423 nets, median error 13%)
+     - 0.144
+     - 0.169
+     - 0.140
+     - 0.209
+   * - top, build A (6,021 nets, median error 11%)
+     - 0.192
+     - 0.193
+     - 0.235
+     - 0.226
+   * - top, build v2, clock nets (943 nets)
+     - 0.184
+     - 0.216
+     - 0.188
+     - 0.221
+
+The top's long nets run in the channels and edge strips under the 6.5 um
+TopMetal1 pairs, which is the likely reason that every layer there extracts
+above the engine's figures; that was not measured separately. The flow's
+estimates now use the top's own figures (``flow/stx_top/setRC.tcl``, in a
+run-time copy of the platform): the fitted layer values, 0.209 fF/um for
+signal wires before routing and 0.205 fF/um for clock wires.
+
+Builds
+~~~~~~
+
+Each build ran on 8 threads with OR_SEED 7 from the same engine views. The
+later builds restarted from the saved database of the stage before the
+change (placement for v3, the clock tree for v1 and v2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Change
+     - Result
+   * - A
+     - restitch, platform figures
+     - routed in 31 minutes; sign-off timing (top_final_timing): setup
+       -0.953 ns (12 endpoints), hold +0.004 ns, 83 slew and 43
+       capacitance pins over, 24 scan ports unbuffered; ``--only drc``
+       (top_a_drc, 4 cores, 21 minutes): pass
+   * - RC
+     - engine's fit, Metal5 0.25
+     - ``GRT-0232`` (routing congestion too high) in the antenna repair
+       after global routing, 16 minutes in; routed again from the tree
+       with that repair left to the router (40 minutes, one antenna miss
+       left on ``res_data[185]``); sign-off timing (top_rc_timing): setup
+       -0.654 ns, hold +0.006 ns, 0 slew and 4 capacitance pins
+   * - F2
+     - the top's fit, scan port buffers
+     - first global route left one overflow on Metal3 (``GRT-0116``) at
+       the north strip beside engine 2's north-east corner, in gcells that
+       reach 3.15 um into the engine's unobstructed edge band
+   * - F2, allowed
+     - ``-allow_congestion``
+     - the incremental route after ``repair_design`` ran 11 minutes in maze
+       routing and stopped with ``GRT-0232``
+   * - F3
+     - no repairs after global routing
+     - the incremental route of ``recover_power`` stopped with ``GRT-0116``
+   * - v1
+     - Metal3 0.15, Metal5 0.10 at global routing
+     - first route 0 overflow; the incremental route after the setup and
+       hold repairs had not ended after 14 minutes in maze routing; stopped
+   * - v2
+     - v1 without the repairs after global routing
+     - routed, 0 router and 0 antenna violations; sign-off timing
+       (top_v2_timing): setup -0.611 ns (4 endpoints), hold -0.153 ns (65
+       endpoints, slow), 8 slew and 20 capacitance pins over
+   * - v3
+     - v2 with clock wires at 0.205 fF/um and a hold margin of 0.1 ns
+       after the tree
+     - 862 hold buffers after the tree (348 in v2), 14,854 violations
+       after the router's first pass, five antenna rounds; sign-off timing
+       and antenna (top_v3_timing): setup -1.315 ns, hold -0.015 ns, 103
+       slew and 62 capacitance pins over, one antenna net (ratio 251 against
+       200), clock checks failing
+
+A fifth attempt ran the flow's repairs in a hook after global routing (v2's
+tree, the repairs on global-route parasitics, legalization, then a fresh
+global route in place of the incremental one). ``repair_design`` stopped at
+once with ``EST-0104 inconsistent parasitics state``, twice, also after a
+fresh global route ahead of it; the cause was not traced, and the hook was
+not kept.
+
+Build v2 is the top of record: ``flow/stx_top/config.mk`` now gives its
+settings (the fitted figures in ``setRC.tcl``, ``pre_grt.tcl`` and
+``SKIP_INCREMENTAL_REPAIR``). Two differences from the run as made: v2
+restarted from the tree of a run whose placement had the same settings but
+the antenna repair after global routing switched off (which only that step
+reads), and its first global route had ``-allow_congestion``, which left no
+overflow; the committed flow leaves that flag out. ``make -C flow/stx_top
+finish`` from a clean ``build/`` was not run on the committed settings.
+
+The v2 setup misses are the prefix sums: ``u_prefix.square_first`` drives
+the select of every running sum through four levels of ``sg13g2_buf_1``
+fanout buffers (1.6 ns), and the capture registers sit behind
+``u_prefix.u_sum_clock_gate``, 0.26 ns earlier than the launch register's
+gate. The hold misses are scan-data paths between entries of
+``u_collect.receive[0]`` behind different clock gates; in build A the
+repairs after global routing had mended their kind, and v2 has none.
+
+Sign-off of build v2
+~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/stx_top.toml`` (6 cores, 31 minutes; run top_full)
+ended::
+
+    SIGNOFF FAIL stx_top (not signed off): 26 passed; failed: equiv, rtl; open: slack, electrical, record
+
+``equiv`` and ``rtl`` failed only on their pending rows for the engines'
+``scan_in`` pins, under which nothing failed any more; the rows were removed.
+``drc`` passed 3 of 3 items (the deck ran 862 rules; the engines are black
+boxes here, judged by their own run). A run with the rows removed and
+``--record`` (10 cores, 35 minutes; run top_full_record) wrote the top's
+figures to ``runs/signoff.csv`` and ended::
+
+    SIGNOFF FAIL stx_top (not signed off): 28 passed; failed: record; open: slack, electrical; not applicable: frozen, rebuilt, faults
+
+``record`` failed only on its own pending row, under which nothing failed
+once the figures were written; the row was removed. No full run has been
+made since, so the top's last verdict is the one above: not signed off,
+with slack and electrical open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Build v2 (top_full)
+   * - setup, func and mbist, slow
+     - -0.611 ns, 4 of 8,382 endpoints, -1.117 ns in all
+   * - hold, worst corner
+     - -0.153 ns (slow), 65 to 72 endpoints at each corner, -0.061 ns fast
+   * - slew, capacitance pins over (slow)
+     - 8 (antenna diodes at engine inputs, 3.75 ns against 2.507) and 20
+       (``u_load.ld_wr_data`` registers, 385 fF against 300)
+   * - power at the workload, IR drop
+     - 136.9 mW, 0.559% (VDD; ``make ir-check-top``: 0.699% at 1.25 times)
+   * - cells, cell area, wire
+     - 16,088 standard cells, 389,970 um2, 1.53 m of signal wire
+   * - DRC, LVS, antenna, router
+     - pass, pass (with the engine's GDS), pass, 0 violations
+
+Own scripts on build v2 (``build/signoff/verdicts``, with the engine's
+``6_eco`` and its run engine_full):
+
+- ``make supply-em-top``: pass, worst 0.874 of the bar on a VDD Metal1 rail
+  in the spine at (1183.6, 1300.3); TopMetal2 0.29, TopVia2 0.13, the
+  engines' TopMetal1 straps 0.17. ``make supply-em-engine``: pass.
+- ``make ir-check-top`` and ``make ir-check-engine``: pass.
+- ``make scan-shift-final``: 18 chains, 19,842 flops, pass.
+- ``make four-state`` and ``make four-state-final``: pass.
+- ``make trunk-check-engine``: pass (89 shapes). ``make trunk-check-top``:
+  fail on 32 shapes of seven trunk nets (0.20 um Metal2 wires and Metal3 or
+  Metal4 patches, and four Metal2 wires touching an engine's obstruction at
+  its ``clk`` pin).
+- ``make flat-timing``: fail; setup -0.906 ns at the slow corner in func
+  and mbist (``u_prefix.sum_sky[15]``, the same paths as the top's own
+  run), hold -0.200 ns slow and -0.090 ns fast at the same ``u_collect``
+  scan-data endpoints. The script lists three endpoints a path group, and
+  every listed miss is in the top's own logic; misses inside the engines
+  were not counted separately. Its sessions warn that some nets of the
+  top's SPEF named after the engine-input antenna diodes
+  (``engine_diode_106`` and others) are not in the netlist; that was not
+  traced.
+
+A stricter copy of the kit's antenna deck, one that does not count a driver
+that only a higher metal joins, was not run on this GDS.
