@@ -558,7 +558,7 @@ straight into chain ``j`` of engine ``e``, and from that engine's
 synchronizer first stages at the front of the segment. The engines'
 ``scan_in`` pins therefore take a port that functional mode holds at 0
 (``[[inserted]]`` hold), as the RTL's tie does, and sign-off's ``rtl`` and
-``equiv`` checks no longer see 16 differing macro inputs (run top_v2_full:
+``equiv`` checks no longer see 16 differing macro inputs (run top_full:
 ``nothing fails under the pending row``). The stitch gave 16 core chains of
 1,216 and 1,217 flops (1,004 or 1,005 in the engine, 211 to 213 at the top)
 and the pclk and tck chains as before.
@@ -579,7 +579,7 @@ routed length on that layer, over nets of 50 um or more:
 .. list-table::
    :header-rows: 1
 
-   * - fF/um, slow corner
+   * - fF/um (fits: sign-off's slow-corner extraction)
      - Metal2
      - Metal3
      - Metal4
@@ -757,4 +757,10 @@ Own scripts on build v2 (``build/signoff/verdicts``, with the engine's
   traced.
 
 A stricter copy of the kit's antenna deck, one that does not count a driver
-that only a higher metal joins, was not run on this GDS.
+that only a higher metal joins, was run on this GDS with the engines' GDS
+merged (``klayout -b``, 13 minutes). It gave 214 markers against the limit
+of 200: 162 in the top's own cell, 74 of them above a ratio of 220 and the
+highest 370, and 52 in the engine's cell, 24 of them above 220 and the
+highest 227. Sign-off's antenna check passes at both levels; the markers
+were not traced to their nets or to the diodes beside the engines' pins,
+and stay open in signoff/pending.

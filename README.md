@@ -68,7 +68,9 @@ at 0.25 fF/um ahead of the repairs after global routing, the post-route
 ECO, the fitted estimates, and the repairs in a hook after global routing
 (stopped at once with EST-0104). Flat timing shows the same top paths, and
 the trunk rule misses on 32 shapes of the top's trunk near its buffers and
-the engines' clock pins. The engine is 91% over its cell estimate with the
+the engines' clock pins. A stricter copy of the kit's antenna deck, beyond
+sign-off's antenna check (which passes), marks 98 places above a ratio of
+220 in the top's GDS, the highest 370; they are not yet traced. The engine is 91% over its cell estimate with the
 same function (runs/engine_synthesis.rst), so its core is larger than the
 plan's and the top with it.
 
