@@ -682,7 +682,10 @@ restarted from the tree of a run whose placement had the same settings but
 the antenna repair after global routing switched off (which only that step
 reads), and its first global route had ``-allow_congestion``, which left no
 overflow; the committed flow leaves that flag out. ``make -C flow/stx_top
-finish`` from a clean ``build/`` was not run on the committed settings.
+finish`` on the committed settings (commit 35e3739, 8 threads, 29 minutes,
+in a work folder of its own with the same engine views) then gave the same
+``6_final.v`` and ``6_final.def`` byte for byte, and the same flow SPEF but
+for its date line, so build v2 is what the repository builds.
 
 The v2 setup misses are the prefix sums: ``u_prefix.square_first`` drives
 the select of every running sum through four levels of ``sg13g2_buf_1``
