@@ -542,7 +542,7 @@ path, and no path inside an engine misses; ``make trunk-check-top`` fails on
 Third build: restitched scan and the top's own wire capacitance
 ---------------------------------------------------------------
 
-The build directory was lost between sessions, so both levels were built
+The earlier build directory was lost, so both levels were built
 again from a clean ``build/``. The engine (``make engine-eco-timing``, 8
 threads) gave the same figures as before: sign-off timing on ``6_final``
 -0.648 ns, and after the ECO +0.016 ns setup and +0.054 ns hold; its full
