@@ -36,3 +36,7 @@ top_supply_layer = "TopMetal1"
 [[goal]]
 figure = "bench_column_cycles"
 max = 18000
+
+[[goal]]
+figure = "die_area_um2"
+max = 2115000

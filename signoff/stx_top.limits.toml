@@ -80,3 +80,7 @@ top_supply_layer = "TopMetal2"
 [[goal]]
 figure = "bench_column_cycles"
 max = 18000
+
+[[goal]]
+figure = "die_area_um2"
+max = 9730000
