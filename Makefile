@@ -148,6 +148,39 @@ ir-check-fault:
 	sed -E 's/"text": "[0-9.e+-]+ % \(at most/"text": "9 % (at most/' $(LEVEL_RUN)/report.json >build/ir_check_fault/report.json
 	! $(PYTHON) scripts/ir_check.py build/ir_check_fault/report.json
 
+# supply em, static drop and feed point currents of both levels, per rail, from their sign-off runs
+EM_IR_OUT ?= build/em_ir
+.PHONY: em-ir-report em-ir-level em-ir-report-fault
+em-ir-report:
+	rm -rf $(EM_IR_OUT)
+	status=0; \
+	$(MAKE) em-ir-level LEVEL=stx_engine LEVEL_RUN=$(ENGINE_SIGNOFF) || status=1; \
+	$(MAKE) em-ir-level LEVEL=stx_top LEVEL_RUN=$(TOP_SIGNOFF) || status=1; \
+	exit $$status
+
+# The report judges supply_em.tcl's log and table itself, so its exit status is not needed here.
+em-ir-level:
+	mkdir -p $(EM_IR_OUT)
+	rm -f $(EM_IR_OUT)/$(LEVEL).supply_em.tsv $(EM_IR_OUT)/$(LEVEL).supply_em.log
+	-SIGNOFF_RUN=$(LEVEL_RUN) JUDGED_PINS="$(JUDGED_PINS_$(LEVEL))" SUPPLY_EM_TABLE=$(EM_IR_OUT)/$(LEVEL).supply_em.tsv \
+	  $(SUPPLY_EM) > $(EM_IR_OUT)/$(LEVEL).supply_em.log 2>&1
+	$(PYTHON) scripts/em_ir_report.py --level $(LEVEL) --run $(LEVEL_RUN) --supply-em $(EM_IR_OUT)/$(LEVEL).supply_em \
+	  --limits signoff/$(LEVEL).limits.toml --out $(EM_IR_OUT)
+
+# the same report on a copy of the top's run with a voltage file cut short and with a log missing,
+# each of which must fail
+EM_IR_FAULT := build/em_ir_fault
+em-ir-report-fault:
+	rm -rf $(EM_IR_FAULT)
+	mkdir -p $(EM_IR_FAULT)
+	cp -rs $(abspath $(TOP_SIGNOFF)) $(EM_IR_FAULT)/cut
+	rm $(EM_IR_FAULT)/cut/ir/VSS.voltage.csv
+	head -n 1000 $(TOP_SIGNOFF)/ir/VSS.voltage.csv | sed '$$ s/,[^,]*,[^,]*$$//' > $(EM_IR_FAULT)/cut/ir/VSS.voltage.csv
+	! $(MAKE) em-ir-level LEVEL=stx_top LEVEL_RUN=$(EM_IR_FAULT)/cut EM_IR_OUT=$(EM_IR_FAULT)/cut_report
+	cp -rs $(abspath $(TOP_SIGNOFF)) $(EM_IR_FAULT)/missing
+	rm $(EM_IR_FAULT)/missing/ir/VDD.log
+	! $(MAKE) em-ir-level LEVEL=stx_top LEVEL_RUN=$(EM_IR_FAULT)/missing EM_IR_OUT=$(EM_IR_FAULT)/missing_report
+
 # drawn width and spacing of a level's clock trunk nets
 TRUNK_ODB ?= build/$(LEVEL)/results/ihp-sg13g2/$(LEVEL)/base/6_final.odb
 trunk-check:

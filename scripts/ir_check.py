@@ -12,10 +12,46 @@ SHARE_PCT = 1.0
 DROP = re.compile(r"^\s*([-+0-9.eE]+)\s*%")
 
 
+class ReportError(Exception):
+    pass
+
+
 def fail(message):
     print(f"ir-check: {message}")
     print("IR FAIL")
     sys.exit(1)
+
+
+def read_drops(path):
+    try:
+        with open(path) as stream:
+            report = json.load(stream)
+    except (OSError, ValueError) as error:
+        raise ReportError(f"cannot read {path}: {error}")
+
+    # drop of each supply net
+    check = report.get("checks", {}).get("ir")
+    if not isinstance(check, dict):
+        raise ReportError("the report holds no ir check")
+    drops = {}
+    texts = {}
+    for item in check.get("items", []):
+        name = item.get("name", "")
+        if not name.startswith("drop/"):
+            continue
+        match = DROP.match(item.get("text", ""))
+        if item.get("status") == "error" or not match:
+            raise ReportError(f"{name} gives no drop: {item.get('text', '')}")
+        drops[name[len("drop/"):]] = float(match.group(1))
+        texts[name[len("drop/"):]] = item["text"]
+    if not drops:
+        raise ReportError("the ir check reports no supply net")
+
+    # the level's figure
+    figure = report.get("figures", {}).get("ir_drop_pct")
+    if isinstance(figure, bool) or not isinstance(figure, (int, float)) or not math.isfinite(figure):
+        raise ReportError(f"the figure ir_drop_pct is missing (got {figure!r})")
+    return drops, figure, texts
 
 
 def main():
@@ -24,31 +60,9 @@ def main():
     arguments = parser.parse_args()
 
     try:
-        with open(arguments.report) as stream:
-            report = json.load(stream)
-    except (OSError, ValueError) as error:
-        fail(f"cannot read {arguments.report}: {error}")
-
-    # drop of each supply net
-    check = report.get("checks", {}).get("ir")
-    if not isinstance(check, dict):
-        fail("the report holds no ir check")
-    drops = {}
-    for item in check.get("items", []):
-        name = item.get("name", "")
-        if not name.startswith("drop/"):
-            continue
-        match = DROP.match(item.get("text", ""))
-        if item.get("status") == "error" or not match:
-            fail(f"{name} gives no drop: {item.get('text', '')}")
-        drops[name[len("drop/"):]] = float(match.group(1))
-    if not drops:
-        fail("the ir check reports no supply net")
-
-    # the level's figure
-    figure = report.get("figures", {}).get("ir_drop_pct")
-    if isinstance(figure, bool) or not isinstance(figure, (int, float)) or not math.isfinite(figure):
-        fail(f"the figure ir_drop_pct is missing (got {figure!r})")
+        drops, figure, _ = read_drops(arguments.report)
+    except ReportError as error:
+        fail(str(error))
 
     print(f"{'net':<8} {'drop %':>10} {'x ' + str(FACTOR):>10} {'share %':>8}")
     failures = 0

@@ -148,7 +148,8 @@ if {[catch {
   close $stream
 
   # layout
-  read_db $run/layout/final.odb
+  set layout [expr {[info exists ::env(SUPPLY_EM_ODB)] ? $::env(SUPPLY_EM_ODB) : "$run/layout/final.odb"}]
+  read_db $layout
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   set dbu [$block getDbUnitsPerMicron]
@@ -242,6 +243,39 @@ if {[catch {
     }
   }
 
+  # feed points
+  # The analysis script of each net records the boxes that it held at the supply voltage. A row
+  # with exactly one end in a box carries that feed point's current.
+  set feeds {}
+  foreach path $current_files {
+    set net_name [lindex [split [file tail $path] .] 0]
+    set script [file join [file dirname $path] $net_name.tcl]
+    if {![file exists $script]} continue
+    set stream [open $script]
+    set line [lsearch -inline [split [read $stream] "\n"] {set ::so::sources *}]
+    close $stream
+    if {$line eq ""} {
+      error "$script records no feed points"
+    }
+    set reader [interp create -safe]
+    $reader eval {namespace eval ::so {}}
+    $reader eval $line
+    set index 0
+    foreach source [$reader eval {set ::so::sources}] {
+      lassign $source layer box
+      dict set feeds $net_name $index [list $layer {*}$box]
+      if {![info exists feed_layers($net_name)] || $layer ni $feed_layers($net_name)} {
+        lappend feed_layers($net_name) $layer
+      }
+      set feed_current($net_name,$index) 0.0
+      incr index
+    }
+    interp delete $reader
+    if {$index == 0} {
+      error "$script records no feed points"
+    }
+  }
+
   # rows against shapes
   set wire_items {}
   set layer_rows {}
@@ -266,6 +300,29 @@ if {[catch {
       set y0 [expr {round($y0 * $dbu)}]
       set x1 [expr {round($x1 * $dbu)}]
       set y1 [expr {round($y1 * $dbu)}]
+
+      # feed point current
+      if {[info exists feed_layers($net_name)]
+          && ($layer0 in $feed_layers($net_name) || $layer1 in $feed_layers($net_name))} {
+        set ends {}
+        foreach layer [list $layer0 $layer1] x [list $x0 $x1] y [list $y0 $y1] {
+          set found -1
+          dict for {index box} [dict get $feeds $net_name] {
+            lassign $box feed_layer xlo ylo xhi yhi
+            if {$layer eq $feed_layer && $x >= $xlo && $x <= $xhi && $y >= $ylo && $y <= $yhi} {
+              set found $index
+              break
+            }
+          }
+          lappend ends $found
+        }
+        lassign $ends end0 end1
+        if {($end0 < 0) != ($end1 < 0)} {
+          set index [expr {max($end0, $end1)}]
+          set feed_current($net_name,$index) [expr {$feed_current($net_name,$index) + $current}]
+        }
+      }
+
       set current [expr {abs($current)}]
 
       # wire segment
@@ -312,7 +369,7 @@ if {[catch {
         set allowed [expr {$share * [dict get $limits $layer0] * $width / $dbu}]
         set ratio [expr {$factor * $current / $allowed}]
         lappend wire_items [list $ratio $net_name $layer0 $current \
-          [format "%.2f um" [expr {double($width) / $dbu}]] "[place_text $x0 $y0 $x1 $y1], $kind" $class]
+          [format "%.2f um" [expr {double($width) / $dbu}]] "[place_text $x0 $y0 $x1 $y1], $kind" $class $allowed]
         continue
       }
 
@@ -395,10 +452,11 @@ if {[catch {
       error "the technology LEF gives $cut_layer no DC current limit"
     }
     set cuts [dict get $group_cuts $group]
-    set ratio [expr {$factor * $current / ($share * [dict get $limits $cut_layer] * $cuts)}]
+    set allowed [expr {$share * [dict get $limits $cut_layer] * $cuts}]
+    set ratio [expr {$factor * $current / $allowed}]
     lassign [dict get $group_place $group] x y
     lappend via_items [list $ratio $net_name $cut_layer $current "$cuts cuts" \
-      "[place_text $x $y $x $y], [dict get $group_rows $group] rows" grid]
+      "[place_text $x $y $x $y], [dict get $group_rows $group] rows" grid $allowed]
   }
 
   # summary by layer
@@ -434,12 +492,55 @@ if {[catch {
     }
   }
 
+  # feed points
+  dict for {net_name boxes} $feeds {
+    puts ""
+    puts "Current of $net_name at its [dict size $boxes] feed points:"
+    set total 0.0
+    dict for {index box} $boxes {
+      lassign $box layer xlo ylo xhi yhi
+      set current $feed_current($net_name,$index)
+      set total [expr {$total + $current}]
+      puts [format "%-4s %-10s %9.4f mA  %s" $net_name $layer [expr {$current * 1e3}] \
+        [place_text [expr {($xlo + $xhi) / 2}] [expr {($ylo + $yhi) / 2}] [expr {($xlo + $xhi) / 2}] [expr {($ylo + $yhi) / 2}]]]
+    }
+    puts [format "%-4s %-10s %9.4f mA" $net_name total [expr {$total * 1e3}]]
+  }
+
   # worst rows
   puts ""
   puts "Worst rows (via rows of one group shown once):"
   foreach item [lrange [lsort -real -decreasing -index 0 [concat $wire_items $via_items]] 0 9] {
     lassign $item ratio net_name layer current size place
     puts [format "%-4s %-10s %8.4f %9.4f mA %10s  %s" $net_name $layer $ratio [expr {$current * 1e3}] $size $place]
+  }
+
+  # table for the report
+  if {[info exists ::env(SUPPLY_EM_TABLE)]} {
+    set stream [open $::env(SUPPLY_EM_TABLE) w]
+    puts $stream [join {net kind layer class rows ratio current_ma allowed_ma size place} "\t"]
+    foreach key [lsort [dict keys $layer_worst]] {
+      lassign [dict get $layer_worst $key] ratio net_name layer current size place class allowed
+      set kind [expr {[[$tech findLayer $layer] getRoutingLevel] > 0 ? "segment" : "via"}]
+      puts $stream [join [list $net_name $kind $layer $class [dict get $layer_rows $key] [format %.4f $ratio] \
+        [format %.4f [expr {$current * 1e3}]] [format %.4f [expr {$allowed * 1e3}]] $size $place] "\t"]
+    }
+    dict for {key rows} $pin_rows {
+      lassign [split $key ,] net_name layer master
+      puts $stream [join [list $net_name pins $layer $master $rows "" \
+        [format %.4f [expr {[dict get $pin_current $key] * 1e3}]] "" "" ""] "\t"]
+    }
+    dict for {net_name boxes} $feeds {
+      dict for {index box} $boxes {
+        lassign $box layer xlo ylo xhi yhi
+        puts $stream [join [list $net_name feed $layer "" "" "" \
+          [format %.4f [expr {$feed_current($net_name,$index) * 1e3}]] "" \
+          "[um [expr {$xhi - $xlo}]] x [um [expr {$yhi - $ylo}]] um" \
+          [place_text [expr {($xlo + $xhi) / 2}] [expr {($ylo + $yhi) / 2}] [expr {($xlo + $xhi) / 2}] [expr {($ylo + $yhi) / 2}]]] "\t"]
+      }
+    }
+    puts $stream [join [list end $row_total [llength $wire_items] [llength $via_rows] [llength $unmatched] $factor $share] "\t"]
+    close $stream
   }
 
   # verdict
