@@ -132,6 +132,23 @@ supply-em:
 ir-check:
 	$(PYTHON) scripts/ir_check.py $(LEVEL_RUN)/report.json
 
+# The sign-off configurations' faults of these checks run on small cases cut from the engine's run,
+# because a fault's copy of the build holds only the report of a sign-off run.
+SUPPLY_EM_CASE_ODB ?= $(ENGINE_RESULTS)/6_eco.odb
+.PHONY: supply-em-case ir-check-case fault-cases
+supply-em-case:
+	SIGNOFF_RUN=tests/cases/supply_em SUPPLY_EM_ODB=$(SUPPLY_EM_CASE_ODB) $(SUPPLY_EM)
+
+ir-check-case:
+	$(PYTHON) scripts/ir_check.py tests/cases/ir_check/report.json
+
+fault-cases:
+	mkdir -p tests/cases/ir_check tests/cases/supply_em/ir
+	$(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	  print(json.dumps({"checks": {"ir": report["checks"]["ir"]}, "figures": {"ir_drop_pct": report["figures"]["ir_drop_pct"]}}, indent=1))' \
+	  $(ENGINE_SIGNOFF)/report.json > tests/cases/ir_check/report.json
+	awk 'NR == 1 || NR % 2000 == 0' $(ENGINE_SIGNOFF)/ir/VDD.current.csv > tests/cases/supply_em/ir/VDD.current.csv
+
 # the same checks on 100 times the current, on a Metal1 row moved half a cell row off the rail,
 # and on a report with every drop raised to 9%, each of which must fail
 supply-em-fault:
@@ -160,6 +177,7 @@ em-ir-report:
 
 # The report judges supply_em.tcl's log and table itself, so its exit status is not needed here.
 em-ir-level:
+	$(PYTHON) -c 'import matplotlib' 2>/dev/null || $(PYTHON) -m pip install -q matplotlib
 	mkdir -p $(EM_IR_OUT)
 	rm -f $(EM_IR_OUT)/$(LEVEL).supply_em.tsv $(EM_IR_OUT)/$(LEVEL).supply_em.log
 	-SIGNOFF_RUN=$(LEVEL_RUN) JUDGED_PINS="$(JUDGED_PINS_$(LEVEL))" SUPPLY_EM_TABLE=$(EM_IR_OUT)/$(LEVEL).supply_em.tsv \

@@ -145,6 +145,11 @@ if [ $? -ne 0 ] || [ ! -f "$work/neighbour.odb" ] || [ ! -f "$work/narrow.odb" ]
 fi
 grep "^longest segment" "$work/derive.log"
 
+# the sign-off's fault run takes only the derived databases
+if [ -n "${TRUNK_DERIVE_ONLY:-}" ]; then
+    exit 0
+fi
+
 # the check must fail on each, and for the fault put in
 status=0
 for fault in narrow neighbour; do

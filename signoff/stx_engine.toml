@@ -82,3 +82,31 @@ scheme = "reset"
 from = ["rst_n"]
 to = ["u_reset_sync.stage1", "u_reset_sync.stage2"]
 reason = "rst_n is asserted asynchronously and released through the engine's own two-flop synchronizer."
+
+# faults of the project's own checks
+# Each runs in the sign-off's copy of the project and its build, so every path is relative. A
+# sign-off run's folder is copied with its report alone, so the supply EM and drop checks run on
+# cases cut from the engine's run (make fault-cases).
+[[fault]]
+name = "supply_em_current"
+build = '''awk -F, -v OFS=, 'NR > 1 {$7 *= 100} {print}' tests/cases/supply_em/ir/VDD.current.csv > current.csv && mv -f current.csv tests/cases/supply_em/ir/VDD.current.csv'''
+command = "make supply-em-case"
+says = "SUPPLY EM FAIL"
+
+[[fault]]
+name = "ir_check_drop"
+build = '''sed -i -E 's/"text": "[0-9.e+-]+ % \(at most/"text": "9 % (at most/' tests/cases/ir_check/report.json'''
+command = "make ir-check-case"
+says = "IR FAIL"
+
+[[fault]]
+name = "trunk_rule"
+build = "TRUNK_ODB=build/stx_engine/results/ihp-sg13g2/stx_engine/base/6_eco.odb TRUNK_LEVEL=stx_engine TRUNK_DERIVE_ONLY=1 bash scripts/check_trunk_fault.sh && mv -f build/trunk_check/fault_stx_engine/narrow.odb build/stx_engine/results/ihp-sg13g2/stx_engine/base/6_eco.odb"
+command = "make trunk-check-engine"
+says = "narrow wire"
+
+[[fault]]
+name = "placed_design"
+build = "mkdir -p build/check_placed_fault && PLACED_ODB=build/stx_engine/results/ihp-sg13g2/stx_engine/base/3_place.odb FAULT_ODB=build/check_placed_fault/turned.odb openroad -no_init -exit tests/faults/turn_macro.tcl && mv -f build/check_placed_fault/turned.odb build/stx_engine/results/ihp-sg13g2/stx_engine/base/3_place.odb"
+command = "openroad -no_init -exit scripts/check_placed.tcl"
+says = "FAIL macros"

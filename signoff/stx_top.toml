@@ -184,3 +184,17 @@ reason = "The restart state register uses codes 0 to 4, and no transition leads 
 module = "stx_top_settings"
 text = ["else if (apply)"]
 reason = "The settings register's clock gate opens only with apply, so a clock edge without apply comes only with scan_en high, where the flops shift their chain instead."
+
+# faults of the project's own checks
+# Each runs in the sign-off's copy of the project and its build, so every path is relative.
+[[fault]]
+name = "four_state_reset"
+build = '''sed -i "0,/done <= 1'b0;/{/done <= 1'b0;/d}" rtl/stx_mbist.v'''
+command = "bash scripts/four_state.sh RTL"
+says = "unknown outputs after reset"
+
+[[fault]]
+name = "scan_shift_chain"
+build = "cp tests/cases/scan_shift/broken_chain.v tests/cases/scan_shift/two_chains.v"
+command = "python3 scripts/scan_shift.py tests/cases/scan_shift/two_chains.v --work build/scan_shift/two_chains"
+says = "shifted bit 4 differs"
