@@ -133,7 +133,9 @@ ir-check:
 	$(PYTHON) scripts/ir_check.py $(LEVEL_RUN)/report.json
 
 # The sign-off configurations' faults of these checks run on small cases cut from the engine's run,
-# because a fault's copy of the build holds only the report of a sign-off run.
+# because a fault's copy of the build holds only the report of a sign-off run. The supply EM case
+# leaves out the Metal1 rows, whose ends follow the placed cells, so that it still matches the grid
+# of a rebuilt engine with the same floorplan.
 SUPPLY_EM_CASE_ODB ?= $(ENGINE_RESULTS)/6_eco.odb
 .PHONY: supply-em-case ir-check-case fault-cases
 supply-em-case:
@@ -147,7 +149,8 @@ fault-cases:
 	$(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); \
 	  print(json.dumps({"checks": {"ir": report["checks"]["ir"]}, "figures": {"ir_drop_pct": report["figures"]["ir_drop_pct"]}}, indent=1))' \
 	  $(ENGINE_SIGNOFF)/report.json > tests/cases/ir_check/report.json
-	awk 'NR == 1 || NR % 2000 == 0' $(ENGINE_SIGNOFF)/ir/VDD.current.csv > tests/cases/supply_em/ir/VDD.current.csv
+	awk -F, 'NR == 1 || !($$1 == "Metal1" && $$4 == "Metal1") && ++kept % 1000 == 0' \
+	  $(ENGINE_SIGNOFF)/ir/VDD.current.csv > tests/cases/supply_em/ir/VDD.current.csv
 
 # the same checks on 100 times the current, on a Metal1 row moved half a cell row off the rail,
 # and on a report with every drop raised to 9%, each of which must fail
