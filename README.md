@@ -38,8 +38,8 @@ scan-data endpoints) and slew and capacitance on a few long nets
 | Mutants | 85% of 30, 70% of 20 in control | engine 26 of 30, 19 of 20; top 28 of 30, 14 of 20 | `make ci` at 0cf7c62 |
 | Coverage | 90% of lines and branches | engine 100% of lines, 100% of branches; top 100%, 99.35% | `make coverage` at 5807331; sign-off runs |
 | Power | grid sized for 150 mW | engine 31.7 mW (bench run `onerow`); top 136.9 mW at the workload, with each engine at 31.72 mW | engine_full and top_full sign-off runs |
-| Static IR drop | 0.8% a level at the workload (2% at 1.25 times for both) | engine 0.047%; top 0.559% (0.699% at 1.25 times) | engine_full and top_full sign-off runs; `make ir-check-engine`, `make ir-check-top` |
-| Supply EM | under 35% of the LEF DC limit at 1.25 times the current | engine worst 0.50 of the bar; top worst 0.874 (a Metal1 rail in the spine), TopMetal2 at the taps 0.29, TopVia2 0.13, engines' TopMetal1 straps 0.17 | `make supply-em-engine`, `make supply-em-top` on those runs |
+| Static IR drop | 0.8% a level at the workload (2% at 1.25 times for both) | engine 0.047%; top 0.559% (0.699% at 1.25 times) | engine_full and top_full sign-off runs; `make ir-check-engine`, `make ir-check-top`; runs/em_ir.rst |
+| Supply EM | under 35% of the LEF DC limit at 1.25 times the current | engine worst 0.50 of the bar; top worst 0.874 (a Metal1 rail in the spine), TopMetal2 at the taps 0.29, TopVia2 0.13, engines' TopMetal1 straps 0.17 | `make supply-em-engine`, `make supply-em-top` on those runs; runs/em_ir.rst |
 | Clock trunks | double width, double spacing | engine trunk measures 0.40 um wide, 0.495 um from its neighbours (met); top: 32 shapes on seven trunk nets narrower or closer than the rule (open) | `make trunk-check-engine`, `make trunk-check-top` |
 | Scan | every chain shifts | engine 4 chains; top 18 chains through the engines' chains, 19,842 flops | `make scan-shift`, `make scan-shift-final` |
 | DRC, LVS | clean, no waiver | engine: DRC 0, LVS pass; top: DRC pass (engines as black boxes, judged by their own run), LVS pass with the engine's GDS, router 0 violations, antenna pass | engine_full and top_full sign-off runs |
@@ -122,6 +122,8 @@ its SRAM macros in `PDK_ROOT` (default `/opt/pdk`).
 | `make flat-timing`, `make flat-timing-fault` | both levels timed flat in sta with each level's sign-off parasitics, each mode and corner; the fault run must fail |
 | `make supply-em-engine`, `make supply-em-top`, `make ir-check-engine`, `make ir-check-top` | supply EM at 1.25 times the current and IR of a level from its full sign-off run |
 | `make supply-em-fault`, `make ir-check-fault` | the same checks on damaged inputs, which must fail |
+| `make em-ir-report`, `make em-ir-report-fault` | for each level and rail, the worst segment and via on every layer, the static drop against the level's share, the current of each feed point and a drop map, from both full sign-off runs (`build/em_ir/`, runs/em_ir.rst); the fault run on a cut and a missing input must fail |
+| `make fault-cases` | cuts the drop and supply EM cases of the sign-off faults from the engine's full run (tests/cases/README.rst) |
 | `make trunk-check-engine`, `make trunk-check-top`, `make trunk-check-fault` | drawn width and spacing of the core clock's trunk nets against twice the layer minimum, and its fault run |
 | `make rc-fit LEVEL=... RC_ODB=... RC_SPEF=...`, `make rc-fit-fault` | wire capacitance per routing layer fitted to a routed level's sign-off extraction (the figures of flow/stx_top/setRC.tcl), and its fault run |
 | `make scan-shift-final`, `make four-state-final` | scan shift through every chain of the routed top with the engines' netlists, and the four-state check on the top's netlist |
