@@ -1,41 +1,60 @@
-# diodes at the engines' edges
-# The engine's abstract carries no antenna areas, so the router can't see the gates behind its
-# inputs or the diffusion behind its outputs. A diode goes beside each engine input and beside each
-# gate that an engine output drives, before the first route.
+# diodes at the engines' outputs
+# The engine's abstract gives each input its gate area and each output its driver's diffusion, with
+# the layer at which they join the pin inside the engine (pin_antennas.py), so the top's own
+# antenna repair sees the gates behind the inputs and needs no diode there. The checker reads no
+# layer from these figures, though, nor the engine's own metal on the pin's net: where an output's
+# driver joins its pin only above the pin's layer, it takes the top's gates as protected, while the
+# engine's lower metal charges them with no diffusion yet. A diode goes beside each gate that such
+# an output drives, before the first route.
 set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
-set count 0
 
-proc add_diode {block diode net location name} {
-  set instance [odb::dbInst_create $block $diode $name]
-  set held [$net isDoNotTouch]
-  $net setDoNotTouch 0
-  [$instance findITerm A] connect $net
-  $net setDoNotTouch $held
-  lassign $location x y
-  $instance setLocation $x $y
-  $instance setPlacementStatus PLACED
+set lef [open $::env(ENGINE_ABSTRACT)/stx_engine.lef]
+set pin ""
+set gated 0
+set late_drivers {}
+while {[gets $lef line] >= 0} {
+  if {[regexp {^  PIN (\S+)$} $line -> pin]} {
+    set pin_layer ""
+    set driver_layer ""
+    set output 0
+  } elseif {[regexp {DIRECTION OUTPUT} $line]} {
+    set output 1
+  } elseif {[regexp {ANTENNAGATEAREA} $line]} {
+    incr gated
+  } elseif {[regexp {ANTENNADIFFAREA \S+ LAYER (\S+) ;} $line -> layer] && $driver_layer eq ""} {
+    set driver_layer $layer
+  } elseif {[regexp {^      LAYER (\S+) ;} $line -> layer] && $pin_layer eq ""} {
+    set pin_layer $layer
+    if {$output && $driver_layer ne "" && $driver_layer ne $pin_layer} { lappend late_drivers $pin }
+  }
+}
+close $lef
+if {$gated == 0} {
+  error "$::env(ENGINE_ABSTRACT)/stx_engine.lef has no antenna areas: write the abstract again"
 }
 
+set count 0
 foreach engine [$block getInsts] {
   if {[[$engine getMaster] getName] ne "stx_engine"} continue
   foreach pin [$engine getITerms] {
     set net [$pin getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    if {[$pin isInputSignal]} {
-      lassign [$pin getAvgXY] - x y
-      add_diode $block $diode $net [list $x $y] engine_diode_$count
+    if {$net eq "NULL" || ![$pin isOutputSignal] || [[$pin getMTerm] getName] ni $late_drivers} continue
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal] || [$load getInst] eq $engine} continue
+      set instance [odb::dbInst_create $block $diode engine_diode_$count]
+      set held [$net isDoNotTouch]
+      $net setDoNotTouch 0
+      [$instance findITerm A] connect $net
+      $net setDoNotTouch $held
+      lassign [[$load getInst] getLocation] x y
+      $instance setLocation $x $y
+      $instance setPlacementStatus PLACED
       incr count
-    } elseif {[$pin isOutputSignal]} {
-      foreach load [$net getITerms] {
-        if {![$load isInputSignal] || [$load getInst] eq $engine} continue
-        add_diode $block $diode $net [[$load getInst] getLocation] engine_diode_$count
-        incr count
-      }
     }
   }
 }
-puts "antenna diodes at the engines: $count"
+puts "antenna diodes at the engines' outputs: $count ([llength $late_drivers] outputs joined late)"
 
 global_connect
 detailed_placement

@@ -18,8 +18,15 @@ proc net_driver {net} {
   return NULL
 }
 
+set pin_antennas [file join [file dirname [file normalize [info script]]] pin_antennas.py]
+
 if {$view eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $output/stx_engine.lef
+
+  # antenna areas of the pins
+  # write_abstract_lef writes none, so the top's checker would see neither the gates behind the
+  # engine's inputs nor the drivers behind its outputs. They are read from the routed database.
+  puts [exec openroad -python -no_init -threads 1 -exit $pin_antennas 2>@1]
 
   set block [ord::get_db_block]
   set scan_flops 0
