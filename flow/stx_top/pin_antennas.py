@@ -11,6 +11,8 @@ db = odb.dbDatabase.create()
 odb.read_db(db, database)
 block = db.getChip().getBlock()
 dbu = block.getDbUnitsPerMicron()
+if not any(net.getWire() is not None for net in block.getNets()):
+    sys.exit(f"{database} has no routed wires: the pins' antenna areas are read from the routed engine")
 
 
 def largest(pairs):
