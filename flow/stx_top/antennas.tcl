@@ -41,7 +41,7 @@ foreach engine [$block getInsts] {
     set net [$pin getNet]
     if {$net eq "NULL" || ![$pin isOutputSignal] || [[$pin getMTerm] getName] ni $late_drivers} continue
     foreach load [$net getITerms] {
-      if {![$load isInputSignal] || [$load getInst] eq $engine} continue
+      if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
       set instance [odb::dbInst_create $block $diode engine_diode_$count]
       set held [$net isDoNotTouch]
       $net setDoNotTouch 0
