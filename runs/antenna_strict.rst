@@ -161,8 +161,11 @@ whose driver joins late it takes the top's gates as protected from Metal2
 up, so ``flow/stx_top/antennas.tcl`` still puts a diode beside each gate
 that such an output drives (248 diodes on the top_full netlist, against
 1,084 before) and no longer any beside the engine inputs. It stops with an
-error if the engine's LEF carries no antenna areas (seen once with the old
-abstract).
+error if the engine's LEF carries no antenna areas, or if the database's
+engine master has none (seen once each, with the old abstract and on the
+top_full ``4_cts.odb``). The top reads the engine's LEF only at synthesis
+(``1_synth.log``), so the new data reaches its checker only in a run from the
+start.
 
 The top's check was repeated in scratch sessions that read the platform's
 technology, standard-cell and SRAM LEFs, one engine LEF, and the top_full

@@ -34,6 +34,16 @@ if {$gated == 0} {
   error "$::env(ENGINE_ABSTRACT)/stx_engine.lef has no antenna areas: write the abstract again"
 }
 
+# The database keeps the engine master that was read at synthesis, so an abstract written later
+# reaches the checker only through a run from the start.
+set modelled 0
+foreach mterm [[[ord::get_db] findMaster stx_engine] getMTerms] {
+  incr modelled [$mterm hasDefaultAntennaModel]
+}
+if {$modelled == 0} {
+  error "the database's stx_engine master has no antenna areas: run the top again from synthesis"
+}
+
 set count 0
 foreach engine [$block getInsts] {
   if {[[$engine getMaster] getName] ne "stx_engine"} continue
