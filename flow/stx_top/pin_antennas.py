@@ -11,8 +11,11 @@ db = odb.dbDatabase.create()
 odb.read_db(db, database)
 block = db.getChip().getBlock()
 dbu = block.getDbUnitsPerMicron()
+# A placed engine has no wires to measure. Its abstract serves synthesis and placement of the top
+# and keeps no antenna areas, which flow/stx_top/antennas.tcl refuses before global routing.
 if not any(net.getWire() is not None for net in block.getNets()):
-    sys.exit(f"{database} has no routed wires: the pins' antenna areas are read from the routed engine")
+    print(f"note: {database} has no routed wires, so the abstract carries no antenna areas")
+    sys.exit(0)
 
 
 def largest(pairs):
