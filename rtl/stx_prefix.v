@@ -16,7 +16,12 @@ module stx_prefix (
     reg        square_valid;
     reg [15:0] square;
     reg [7:0]  square_row;
-    reg        square_first;
+    reg        square_first_ground;
+    reg        square_first_sky;
+    reg        square_first_square_low;
+    reg        square_first_square_high;
+    reg        square_first_count;
+    reg        square_first_disparity;
     reg [7:0]  square_disparity;
     reg        square_disparity_valid;
     reg [7:0]  square_ground;
@@ -53,7 +58,6 @@ module stx_prefix (
         if (!rst_n) begin
             square <= 16'd0;
             square_row <= 8'd0;
-            square_first <= 1'b0;
             square_disparity <= 8'd0;
             square_disparity_valid <= 1'b0;
             square_ground <= 8'd0;
@@ -61,11 +65,34 @@ module stx_prefix (
         end else begin
             square <= cost_disparity * cost_disparity;
             square_row <= cost_row;
-            square_first <= (cost_row == 8'd0);
             square_disparity <= cost_disparity;
             square_disparity_valid <= cost_disparity_valid;
             square_ground <= cost_ground;
             square_sky <= cost_sky;
+        end
+    end
+
+    // row-0 flag, one copy for each running sum and two for the square sum
+    // Each copy drives the select of one field only, and keep stops synthesis from merging the
+    // equal copies back into one flop.
+    wire cost_first = cost_row == 8'd0;
+
+    (* keep *)
+    always @(posedge square_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            square_first_ground <= 1'b0;
+            square_first_sky <= 1'b0;
+            square_first_square_low <= 1'b0;
+            square_first_square_high <= 1'b0;
+            square_first_count <= 1'b0;
+            square_first_disparity <= 1'b0;
+        end else begin
+            square_first_ground <= cost_first;
+            square_first_sky <= cost_first;
+            square_first_square_low <= cost_first;
+            square_first_square_high <= cost_first;
+            square_first_count <= cost_first;
+            square_first_disparity <= cost_first;
         end
     end
 
@@ -88,11 +115,13 @@ module stx_prefix (
             sum_disparity <= 16'd0;
             prefix_row <= 8'd0;
         end else begin
-            sum_ground <= (square_first ? 16'd0 : sum_ground) + {8'd0, square_ground};
-            sum_sky <= (square_first ? 16'd0 : sum_sky) + {8'd0, square_sky};
-            sum_square <= (square_first ? 24'd0 : sum_square) + {8'd0, square};
-            sum_count <= (square_first ? 8'd0 : sum_count) + {7'd0, square_disparity_valid};
-            sum_disparity <= (square_first ? 16'd0 : sum_disparity) + {8'd0, square_disparity};
+            sum_ground <= (square_first_ground ? 16'd0 : sum_ground) + {8'd0, square_ground};
+            sum_sky <= (square_first_sky ? 16'd0 : sum_sky) + {8'd0, square_sky};
+            sum_square <= {square_first_square_high ? 12'd0 : sum_square[23:12],
+                           square_first_square_low ? 12'd0 : sum_square[11:0]} + {8'd0, square};
+            sum_count <= (square_first_count ? 8'd0 : sum_count) + {7'd0, square_disparity_valid};
+            sum_disparity <= (square_first_disparity ? 16'd0 : sum_disparity)
+                             + {8'd0, square_disparity};
             prefix_row <= square_row;
         end
     end
