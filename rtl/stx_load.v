@@ -16,15 +16,15 @@ module stx_load (
     output reg         grant,
     output wire        idle,
     output reg         column_handed,
-    output reg  [3:0]  ld_wr_valid,
-    output reg         ld_wr_half,
-    output reg  [7:0]  ld_wr_row,
-    output reg  [79:0] ld_wr_data,
-    output reg  [3:0]  ld_col_valid,
-    output reg         ld_col_half,
-    output reg  [8:0]  ld_col_index,
-    output reg  [89:0] cfg_penalty,
-    output reg  [2:0]  cfg_object_shift
+    output reg  [3:0]   ld_wr_valid,
+    output wire [3:0]   ld_wr_half,
+    output wire [31:0]  ld_wr_row,
+    output wire [319:0] ld_wr_data,
+    output reg  [3:0]   ld_col_valid,
+    output wire [3:0]   ld_col_half,
+    output wire [35:0]  ld_col_index,
+    output wire [359:0] cfg_penalty,
+    output wire [11:0]  cfg_object_shift
 );
 
     reg [8:0] column;
@@ -36,6 +36,7 @@ module stx_load (
     reg       grant_pending;
     reg [3:0] release_valid;
     reg [3:0] release_half;
+    reg [1:0] handed_engine;
 
     wire [1:0] engine = column[1:0];
     wire       half = half_next[engine];
@@ -128,15 +129,6 @@ module stx_load (
     end
 
     // row writes
-    wire write_clk;
-
-    stx_clock_gate u_write_clock_gate (
-        .clk(clk),
-        .enable(row_valid),
-        .test_enable(scan_en),
-        .gated_clk(write_clk)
-    );
-
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             ld_wr_valid <= 4'd0;
@@ -144,32 +136,17 @@ module stx_load (
             ld_wr_valid <= row_valid ? (4'd1 << engine) : 4'd0;
     end
 
-    always @(posedge write_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            ld_wr_half <= 1'b0;
-            ld_wr_row <= 8'd0;
-            ld_wr_data <= 80'd0;
-        end else begin
-            ld_wr_half <= half;
-            ld_wr_row <= row;
-            ld_wr_data <= row_data;
-        end
-    end
-
     // hand-over one cycle after the last row
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             ld_col_valid <= 4'd0;
-            ld_col_half <= 1'b0;
-            ld_col_index <= 9'd0;
+            handed_engine <= 2'd0;
             column_handed <= 1'b0;
         end else begin
-            ld_col_valid <= handing ? (4'd1 << ld_col_index[1:0]) : 4'd0;
+            ld_col_valid <= handing ? (4'd1 << handed_engine) : 4'd0;
             column_handed <= handing;
-            if (last) begin
-                ld_col_half <= half;
-                ld_col_index <= column;
-            end
+            if (last)
+                handed_engine <= engine;
         end
     end
 
@@ -185,14 +162,71 @@ module stx_load (
         .gated_clk(settings_clk)
     );
 
-    always @(posedge settings_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            cfg_penalty <= 90'd0;
-            cfg_object_shift <= 3'd0;
-        end else begin
-            cfg_penalty <= penalty;
-            cfg_object_shift <= object_shift;
+    // load registers, one bank for each engine
+    // Each engine's bank is placed beside its pins. The row and column registers load only
+    // for their own engine, and the settings load in every bank at once.
+    genvar g;
+
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : engine_load
+            wire        write_clk;
+            reg         wr_half;
+            reg  [7:0]  wr_row;
+            reg  [79:0] wr_data;
+            reg         col_half;
+            reg  [8:0]  col_index;
+            reg  [89:0] settings_penalty;
+            reg  [2:0]  settings_object_shift;
+
+            stx_clock_gate u_write_clock_gate (
+                .clk(clk),
+                .enable(row_valid && engine == g),
+                .test_enable(scan_en),
+                .gated_clk(write_clk)
+            );
+
+            always @(posedge write_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    wr_half <= 1'b0;
+                    wr_row <= 8'd0;
+                    wr_data <= 80'd0;
+                end else begin
+                    wr_half <= half;
+                    wr_row <= row;
+                    wr_data <= row_data;
+                end
+            end
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    col_half <= 1'b0;
+                    col_index <= 9'd0;
+                end else if (last && engine == g) begin
+                    col_half <= half;
+                    col_index <= column;
+                end
+            end
+
+            // The settings banks are equal, and keep stops synthesis from merging them.
+            (* keep *)
+            always @(posedge settings_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    settings_penalty <= 90'd0;
+                    settings_object_shift <= 3'd0;
+                end else begin
+                    settings_penalty <= penalty;
+                    settings_object_shift <= object_shift;
+                end
+            end
+
+            assign ld_wr_half[g] = wr_half;
+            assign ld_wr_row[8*g +: 8] = wr_row;
+            assign ld_wr_data[80*g +: 80] = wr_data;
+            assign ld_col_half[g] = col_half;
+            assign ld_col_index[9*g +: 9] = col_index;
+            assign cfg_penalty[90*g +: 90] = settings_penalty;
+            assign cfg_object_shift[3*g +: 3] = settings_object_shift;
         end
-    end
+    endgenerate
 
 endmodule

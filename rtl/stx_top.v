@@ -248,17 +248,17 @@ module stx_top (
     );
 
     // loader
-    wire [3:0]  ld_wr_valid;
-    wire        ld_wr_half;
-    wire [7:0]  ld_wr_row;
-    wire [79:0] ld_wr_data;
-    wire [3:0]  ld_col_valid;
-    wire        ld_col_half;
-    wire [8:0]  ld_col_index;
-    wire [89:0] cfg_penalty;
-    wire [2:0]  cfg_object_shift;
-    wire [3:0]  ld_release;
-    wire [3:0]  ld_release_half;
+    wire [3:0]   ld_wr_valid;
+    wire [3:0]   ld_wr_half;
+    wire [31:0]  ld_wr_row;
+    wire [319:0] ld_wr_data;
+    wire [3:0]   ld_col_valid;
+    wire [3:0]   ld_col_half;
+    wire [35:0]  ld_col_index;
+    wire [359:0] cfg_penalty;
+    wire [11:0]  cfg_object_shift;
+    wire [3:0]   ld_release;
+    wire [3:0]   ld_release_half;
 
     stx_load u_load (
         .clk(clk),
@@ -298,14 +298,14 @@ module stx_top (
         .clk(clk),
         .rst_n(core_rst_n),
         .ld_wr_valid(ld_wr_valid[0]),
-        .ld_wr_half(ld_wr_half),
-        .ld_wr_row(ld_wr_row),
-        .ld_wr_data(ld_wr_data),
+        .ld_wr_half(ld_wr_half[0]),
+        .ld_wr_row(ld_wr_row[7:0]),
+        .ld_wr_data(ld_wr_data[79:0]),
         .ld_col_valid(ld_col_valid[0]),
-        .ld_col_half(ld_col_half),
-        .ld_col_index(ld_col_index),
-        .cfg_penalty(cfg_penalty),
-        .cfg_object_shift(cfg_object_shift),
+        .ld_col_half(ld_col_half[0]),
+        .ld_col_index(ld_col_index[8:0]),
+        .cfg_penalty(cfg_penalty[89:0]),
+        .cfg_object_shift(cfg_object_shift[2:0]),
         .ld_release(ld_release[0]),
         .ld_release_half(ld_release_half[0]),
         .res_valid(res_valid[0]),
@@ -325,14 +325,14 @@ module stx_top (
         .clk(clk),
         .rst_n(core_rst_n),
         .ld_wr_valid(ld_wr_valid[1]),
-        .ld_wr_half(ld_wr_half),
-        .ld_wr_row(ld_wr_row),
-        .ld_wr_data(ld_wr_data),
+        .ld_wr_half(ld_wr_half[1]),
+        .ld_wr_row(ld_wr_row[15:8]),
+        .ld_wr_data(ld_wr_data[159:80]),
         .ld_col_valid(ld_col_valid[1]),
-        .ld_col_half(ld_col_half),
-        .ld_col_index(ld_col_index),
-        .cfg_penalty(cfg_penalty),
-        .cfg_object_shift(cfg_object_shift),
+        .ld_col_half(ld_col_half[1]),
+        .ld_col_index(ld_col_index[17:9]),
+        .cfg_penalty(cfg_penalty[179:90]),
+        .cfg_object_shift(cfg_object_shift[5:3]),
         .ld_release(ld_release[1]),
         .ld_release_half(ld_release_half[1]),
         .res_valid(res_valid[1]),
@@ -352,14 +352,14 @@ module stx_top (
         .clk(clk),
         .rst_n(core_rst_n),
         .ld_wr_valid(ld_wr_valid[2]),
-        .ld_wr_half(ld_wr_half),
-        .ld_wr_row(ld_wr_row),
-        .ld_wr_data(ld_wr_data),
+        .ld_wr_half(ld_wr_half[2]),
+        .ld_wr_row(ld_wr_row[23:16]),
+        .ld_wr_data(ld_wr_data[239:160]),
         .ld_col_valid(ld_col_valid[2]),
-        .ld_col_half(ld_col_half),
-        .ld_col_index(ld_col_index),
-        .cfg_penalty(cfg_penalty),
-        .cfg_object_shift(cfg_object_shift),
+        .ld_col_half(ld_col_half[2]),
+        .ld_col_index(ld_col_index[26:18]),
+        .cfg_penalty(cfg_penalty[269:180]),
+        .cfg_object_shift(cfg_object_shift[8:6]),
         .ld_release(ld_release[2]),
         .ld_release_half(ld_release_half[2]),
         .res_valid(res_valid[2]),
@@ -379,14 +379,14 @@ module stx_top (
         .clk(clk),
         .rst_n(core_rst_n),
         .ld_wr_valid(ld_wr_valid[3]),
-        .ld_wr_half(ld_wr_half),
-        .ld_wr_row(ld_wr_row),
-        .ld_wr_data(ld_wr_data),
+        .ld_wr_half(ld_wr_half[3]),
+        .ld_wr_row(ld_wr_row[31:24]),
+        .ld_wr_data(ld_wr_data[319:240]),
         .ld_col_valid(ld_col_valid[3]),
-        .ld_col_half(ld_col_half),
-        .ld_col_index(ld_col_index),
-        .cfg_penalty(cfg_penalty),
-        .cfg_object_shift(cfg_object_shift),
+        .ld_col_half(ld_col_half[3]),
+        .ld_col_index(ld_col_index[35:27]),
+        .cfg_penalty(cfg_penalty[359:270]),
+        .cfg_object_shift(cfg_object_shift[11:9]),
         .ld_release(ld_release[3]),
         .ld_release_half(ld_release_half[3]),
         .res_valid(res_valid[3]),
