@@ -3,11 +3,13 @@ Design review
 
 The plan was reviewed before design work by working concrete cases through
 it. Findings R1 to R13 come from the first review of the plan, and R14 to
-R19 from a second review of the plan against the requirements. Every finding
-below held for the plan as it then stood. The fix column gives what the
-specification now says, and the last column the test or run that shows it
-settled. Every bench run named below passed at commit 4e4079d (``make ci``);
-R10 to R13 rest on layout runs, whose state is given in the row.
+R19 from a second review of the plan against the requirements. R20 and R21
+come from the top's sign-off run top_full on the RTL of commit 901508e, after
+the freeze. Every finding below held for the plan or RTL as it then stood.
+The fix column gives what the specification now says, and the last column
+the test or run that shows it settled. Every bench run named in R1 to R19
+passed at commit 4e4079d (``make ci``); R10 to R13 rest on layout runs,
+whose state is given in the row.
 
 .. list-table::
    :header-rows: 1
@@ -170,3 +172,32 @@ R10 to R13 rest on layout runs, whose state is given in the row.
        A copy corrupted while the core captures it cannot be made visible
        at the pins, because ``presetn`` also withdraws the request, so that
        part rests on the transfer register having no ``presetn`` reset.
+   * - R20
+     - Top sign-off run top_full: setup -0.611 ns at the slow corner on four
+       endpoints, ``u_prefix.square_first`` to ``u_prefix.sum_sky[15]``. The
+       one row-0 flag selects all 80 bits of the running sums (111 loads in
+       the synthesized netlist), and the flow built four levels of
+       ``sg13g2_buf_1`` on it.
+     - high
+     - Six equal copies of the flag, one for each sum field and two for the
+       24-bit ``PQ``, kept apart in synthesis. Each drives at most 23 loads
+       in the top's synthesized netlist at this change.
+     - Sign-off run function_top: bench 16 of 16 runs pass, with the same
+       column figures as before (16,734, 32,421 and 17,973 cycles). Run
+       mutants_top: 27 of 30 and 14 of 20 in control caught. Run cov_top:
+       100% of lines, 99.35% of branches. ``make four-state`` passes. The
+       physical effect is not yet measured, because the top has not been
+       rebuilt with this change.
+   * - R21
+     - Top sign-off run top_full: 20 capacitance misses at the slow corner,
+       worst ``u_load.ld_wr_data[31]`` at 385 fF against 300 fF. One bank of
+       load registers drove all four engines' load inputs along the
+       3,600 um spine.
+     - high
+     - A bank of load and settings registers for each engine
+       (``u_load.engine_load[e]``), placed beside its pins. Row and column
+       registers load for their own engine only, so every engine sees the
+       same values whenever its valid is asserted.
+     - The runs of R20, made on both changes together. The physical effect
+       is not yet measured, because the top has not been rebuilt with the
+       banks placed at the engines.

@@ -14,11 +14,15 @@ The design is built in IHP SG13G2 with the kit's SRAM macros. The core clock
 runs at 115 MHz (8.696 ns). The ports, registers and record formats are
 defined in the interface document (doc/interface.rst).
 
-The RTL is frozen at commit 901508e, the last change to ``rtl/``, after
-both levels were routed and run through sign-off with it. A later change to the
-function goes in as an ECO: a script on the routed database, with any RTL or
-test change as a patch in ``eco/`` that ``make`` applies to a copy, so that
-the frozen RTL still rebuilds its own database.
+The RTL was frozen at commit 901508e, after both levels were routed and run
+through sign-off with it. The engine RTL has not changed since. The top's
+prefix builder and loader were changed afterwards without a change of
+function, because the top's sign-off run (top_full) showed a setup miss on
+the select of the running sums and capacitance misses on the load data (see
+Load registers, and findings R20 and R21 in doc/design_review.rst). A later
+change to the function goes in as an ECO: a script on the routed database,
+with any RTL or test change as a patch in ``eco/`` that ``make`` applies to
+a copy, so that the frozen RTL still rebuilds its own database.
 
 Levels and names
 ----------------
@@ -260,6 +264,91 @@ writes row 0, writes 256 rows, and then hands over the column number with the
 column's penalties. Halves of one engine are used alternately. The engine
 releases a half when the backtrace of its column has pushed its last record,
 and the loader clears its flag on that release.
+
+Load registers
+--------------
+
+The loader drives each engine's load and settings inputs from a bank of
+registers of its own, ``u_load.engine_load[e]`` for engine ``e``, which is
+placed beside that engine's pins. A single bank at the spine centre drove the
+inputs of all four engines along the 3,600 um spine, and in the top's
+sign-off run (top_full) 20 of its outputs exceeded the 300 fF capacitance
+limit at the slow corner (385 fF on ``ld_wr_data[31]``). With a bank for each
+engine the long wire runs from the prefix builder's sum registers to the four
+banks, and each bank's outputs stay local.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Loaded
+     - Engine port
+   * - ``wr_half``
+     - 1
+     - with every row written to this engine
+     - ``ld_wr_half``
+   * - ``wr_row``
+     - 8
+     - with every row written to this engine
+     - ``ld_wr_row``
+   * - ``wr_data``
+     - 80
+     - with every row written to this engine
+     - ``ld_wr_data``
+   * - ``col_half``
+     - 1
+     - at the last row of a column for this engine
+     - ``ld_col_half``
+   * - ``col_index``
+     - 9
+     - at the last row of a column for this engine
+     - ``ld_col_index``
+   * - ``settings_penalty``
+     - 90
+     - at row 1 of every column, in all four banks
+     - ``cfg_penalty``
+   * - ``settings_object_shift``
+     - 3
+     - at row 1 of every column, in all four banks
+     - ``cfg_object_shift``
+
+The row and column registers load only for their own engine, so a row write
+toggles no more flops than it did in the single bank. Whenever
+``ld_wr_valid`` or ``ld_col_valid`` of an engine is asserted, its ports carry
+the same values as with the single bank. In other cycles a bank holds the
+last values written to its engine, which the engine does not sample. The
+settings registers load in all four banks at once, as the single bank did,
+so their values are the same in every cycle. Synthesis would merge these
+four equal copies into one, so their always block carries the ``keep``
+attribute. ``ld_wr_valid`` and ``ld_col_valid`` stay in the loader, one flop
+for each engine.
+
+The prefix builder restarts its running sums at row 0 with a registered
+row-0 flag, held in six equal flops so that each selects fewer of the sum
+bits. With one flop, the flag fed 111 inputs of the sum logic in the
+synthesized netlist and missed setup by 0.611 ns at the slow corner in
+top_full behind four levels of buffers. Each copy now feeds at most 23
+(synthesis of the top at this change, ``1_2_yosys.v``). These flops also carry
+``keep``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Selects
+   * - ``square_first_ground``
+     - ``PG``
+   * - ``square_first_sky``
+     - ``PS``
+   * - ``square_first_square_low``
+     - ``PQ`` bits 11 to 0
+   * - ``square_first_square_high``
+     - ``PQ`` bits 23 to 12
+   * - ``square_first_count``
+     - ``PN``
+   * - ``square_first_disparity``
+     - ``PD``
 
 Settings and their application
 ------------------------------

@@ -231,9 +231,20 @@ commit.
      - 0
      - not run
      - 
+   * - top_rtl_copies_
+     - 5aeb2cd
+     - top
+     - synthesis and floorplan, register copies for R20 and R21
+     -  
+     -  
+     -  
+     - not run
+     - not run
+     - 279,247 (floorplan)
 
 .. _engine_synthesis: engine_synthesis.rst
 .. _engine_placement: engine_placement.rst
 .. _top_placement: top_placement.rst
 .. _engine_route: engine_route.rst
 .. _top_route: top_route.rst
+.. _top_rtl_copies: top_rtl_copies.rst

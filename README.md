@@ -19,7 +19,10 @@ views, with wire estimates fitted to its own extraction, and passes DRC,
 LVS, antenna, power, IR drop, equivalence and function in its full sign-off
 run, which fails on setup (-0.611 ns at four endpoints), hold (-0.153 ns at
 scan-data endpoints) and slew and capacitance on a few long nets
-(signoff/pending, runs/top_route.rst). The RTL is frozen at commit 901508e.
+(signoff/pending, runs/top_route.rst). The engine RTL is frozen at commit
+901508e. The top's prefix builder and loader were changed after it for
+findings R20 and R21 of doc/design_review.rst, and the top has not yet been
+rebuilt with them.
 
 ![Top after routing](runs/pictures/top_routed.png)
 
@@ -47,7 +50,7 @@ scan-data endpoints) and slew and capacitance on a few long nets
 ## Closed and open
 
 Closed: the specification and interface, the reference model and cases, the
-RTL of both levels (frozen at 901508e), both testbenches with the mutant
+RTL of both levels (the engine's frozen at 901508e), both testbenches with the mutant
 bars and coverage met at both levels, the four-state reset check, one SDC
 per mode and level, the engine to GDS with SIGNOFF PASS, the top to GDS with
 its full sign-off run (DRC, LVS, antenna, equivalence and RTL comparison
