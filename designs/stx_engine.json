@@ -43,6 +43,7 @@
   "seconds": 20,
   "plusargs": [
    "+test=onerow",
+   "+test=urban",
    "+test=pair",
    "+test=flat",
    "+test=wrap",

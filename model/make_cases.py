@@ -91,13 +91,21 @@ class Writer:
         self.summary.append((name, len(columns), len(records), results))
         return results
 
-    def engine_case(self, name, columns):
-        """columns holds (prefix table, penalty, invalid shift, column number)."""
+    def engine_case(self, name, columns, engine=None):
+        """columns holds (prefix table, penalty, invalid shift, column number).
+
+        With an engine number, the columns are the whole sequence on the shared
+        load bus, and only those whose number selects that engine are its own.
+        """
         prefix_lines = []
+        owned = []
         records = []
         results = []
         for prefix, penalty, shift, index in columns:
             prefix_lines.extend(f"{pack_prefix(entry):020x}" for entry in prefix)
+            owned.append(engine is None or index % ENGINES == engine)
+            if not owned[-1]:
+                continue
             result = segment_column(prefix, penalty, shift)
             results.append(result)
             own = column_records(result, index, 0)
@@ -110,6 +118,7 @@ class Writer:
         write_hex(folder / "penalty.hex", [f"{penalty_vector(c[1]):023x}" for c in columns])
         write_hex(folder / "index.hex", [f"{c[3]:03x}" for c in columns])
         write_hex(folder / "shift.hex", [f"{c[2]:01x}" for c in columns])
+        write_hex(folder / "own.hex", [f"{int(own):01x}" for own in owned])
         write_hex(folder / "records.hex", [f"{record:016x}" for record in records])
         write_hex(folder / "meta.hex", meta_lines([len(columns), len(records)]))
         self.summary.append((name, len(columns), len(records), results))
@@ -180,6 +189,12 @@ def generate(root):
     writer.engine_case("engine_onerow", [
         engine_column(burst[0][0], scenes.BURST_SETTINGS, 0),
         engine_column(burst[1][0], scenes.BURST_SETTINGS, 4)])
+
+    # engine 0's share of the workload case, with the other engines' columns on the bus
+    writer.engine_case("engine_urban", [
+        engine_column(cells, scenes.WORKLOAD_SETTINGS, index,
+                      scenes.WORKLOAD_SETTINGS.object_invalid_shift)
+        for index, cells in enumerate(workload)], engine=0)
 
     noisy = prefix_column(scenes.random_rows(300, "uniform"))
     writer.engine_case("engine_pair", [

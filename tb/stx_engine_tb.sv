@@ -74,6 +74,8 @@ module stx_engine_tb;
   logic [89:0] penalties [MAX_COLUMNS];
   logic [2:0] shifts [MAX_COLUMNS];
   logic [8:0] indices [MAX_COLUMNS];
+  logic own [MAX_COLUMNS];
+  int own_column [MAX_COLUMNS];
   logic [63:0] expected [MAX_RECORDS];
   logic [31:0] meta [8];
   int columns;
@@ -94,6 +96,9 @@ module stx_engine_tb;
   bit checking;
   bit clock_held;
   bit failed = 1'b0;
+  bit bus_replay;
+  real busy_from_ns;
+  real busy_to_ns;
   logic [3:0] ready_history;
 
   // $finish ends the run only at the end of the time step, so the caller is parked
@@ -116,11 +121,13 @@ module stx_engine_tb;
   endtask
 
   task automatic load_case(string name);
+    int owned;
     read_file(name, "meta.hex");
     read_file(name, "prefix.hex");
     read_file(name, "penalty.hex");
     read_file(name, "shift.hex");
     read_file(name, "index.hex");
+    read_file(name, "own.hex");
     read_file(name, "records.hex");
     $readmemh({"tests/cases/", name, "/meta.hex"}, meta);
     columns = meta[0];
@@ -131,7 +138,18 @@ module stx_engine_tb;
     $readmemh({"tests/cases/", name, "/penalty.hex"}, penalties, 0, columns - 1);
     $readmemh({"tests/cases/", name, "/shift.hex"}, shifts, 0, columns - 1);
     $readmemh({"tests/cases/", name, "/index.hex"}, indices, 0, columns - 1);
+    $readmemh({"tests/cases/", name, "/own.hex"}, own, 0, columns - 1);
     $readmemh({"tests/cases/", name, "/records.hex"}, expected, 0, records - 1);
+
+    // columns of other engines pass only on the shared bus of a replay
+    owned = 0;
+    for (int column = 0; column < columns; column++)
+      if (own[column]) begin
+        own_column[owned] = column;
+        owned = owned + 1;
+      end
+    if (owned == 0 || (owned < columns && !bus_replay))
+      fail($sformatf("%s: %0d of %0d columns are this engine's", name, owned, columns));
   endtask
 
   function automatic string describe(logic [63:0] record);
@@ -171,6 +189,7 @@ module stx_engine_tb;
         if (!half_busy[ld_release_half])
           fail($sformatf("release of half %0d, which holds no column", ld_release_half));
         half_busy[ld_release_half] = 1'b0;
+        busy_to_ns = $realtime;
       end
 
       if (res_valid === 1'b1) begin
@@ -181,14 +200,14 @@ module stx_engine_tb;
                          res_data, describe(res_data)));
         if (res_data !== expected[received]) begin
           $display("record %0d of column %0d (ld_col_index %0d)", received, columns_done,
-                   indices[columns_done]);
+                   indices[own_column[columns_done]]);
           $display("  expected %h %s", expected[received], describe(expected[received]));
           $display("  received %h %s", res_data, describe(res_data));
           fail($sformatf("record %0d differs", received));
         end
         if (res_data[63:62] == 2'b10) begin
           longint start;
-          start = handover_cycle[columns_done];
+          start = handover_cycle[own_column[columns_done]];
           if (columns_done > 0 && end_cycle[columns_done - 1] > start)
             start = end_cycle[columns_done - 1];
           end_cycle[columns_done] = cycle;
@@ -292,6 +311,71 @@ module stx_engine_tb;
       end
       hand_over(column, half);
     end
+  endtask
+
+  // The top's loader sends one row a cycle to the four engines on a shared
+  // bus with no gap between columns, and only ld_wr_valid and ld_col_valid
+  // select the engine. The hand-over of a column comes with row 0 of the next,
+  // the penalties and shift follow row 1, the column number and half follow
+  // row 255, and every shared input holds its value between columns.
+  task automatic replay_bus();
+    bit half_next [4];
+    bit handing;
+    int handing_column;
+    half_next = '{4{1'b0}};
+    handing = 1'b0;
+    for (int column = 0; column < columns; column++) begin
+      bit half;
+      half = half_next[indices[column][1:0]];
+      if (own[column] && half_busy[half]) begin
+        ld_wr_valid = 1'b0;
+        if (handing) begin
+          ld_col_valid = 1'b1;
+          handover_cycle[handing_column] = cycle;
+          last_progress = cycle;
+          handing = 1'b0;
+          @(negedge clk);
+          ld_col_valid = 1'b0;
+        end
+        wait_free(half);
+      end
+      if (own[column])
+        half_busy[half] = 1'b1;
+      for (int row = 0; row < ROWS; row++) begin
+        ld_wr_valid = own[column];
+        ld_wr_half = half;
+        ld_wr_row = 8'(row);
+        ld_wr_data = prefix_rows[column * ROWS + row];
+        ld_col_valid = row == 0 && handing;
+        if (ld_col_valid) begin
+          handover_cycle[handing_column] = cycle;
+          last_progress = cycle;
+          handing = 1'b0;
+        end
+        if (row == 1) begin
+          cfg_penalty = penalties[column];
+          cfg_object_shift = shifts[column];
+        end
+        if (row == ROWS - 1) begin
+          ld_col_index = indices[column];
+          ld_col_half = half;
+        end
+        @(negedge clk);
+      end
+      if (own[column]) begin
+        handing = 1'b1;
+        handing_column = column;
+      end
+      half_next[indices[column][1:0]] = !half;
+    end
+    ld_wr_valid = 1'b0;
+    ld_col_valid = handing;
+    if (handing) begin
+      handover_cycle[handing_column] = cycle;
+      last_progress = cycle;
+    end
+    @(negedge clk);
+    ld_col_valid = 1'b0;
   endtask
 
   task automatic wait_records(int count);
@@ -422,6 +506,7 @@ module stx_engine_tb;
     half_busy[0] = 1'b0;
     half_busy[1] = 1'b0;
     stall = test == "stall";
+    bus_replay = test == "urban";
     hold = 1'b0;
     checking = 1'b0;
     clock_held = 1'b0;
@@ -429,6 +514,7 @@ module stx_engine_tb;
 
     case (test)
       "onerow": case_name = "engine_onerow";
+      "urban": case_name = "engine_urban";
       "pair": case_name = "engine_pair";
       "flat": case_name = "engine_flat";
       "wrap": case_name = "engine_wrap";
@@ -438,14 +524,27 @@ module stx_engine_tb;
     load_case(case_name);
     $display("test %s: case %s, %0d columns, %0d records", test, case_name, columns, records);
 
+    // the loader's registers start from reset
+    if (bus_replay) begin
+      ld_wr_half = 1'b0;
+      ld_wr_row = 8'd0;
+      ld_wr_data = 80'd0;
+      ld_col_half = 1'b0;
+      ld_col_index = 9'd0;
+      cfg_penalty = 90'd0;
+      cfg_object_shift = 3'd0;
+    end
+
     repeat (5) @(negedge clk);
     rst_n = 1'b1;
     repeat (8) @(negedge clk);
     last_progress = cycle;
     checking = 1'b1;
+    busy_from_ns = $realtime;
 
     case (test)
       "onerow": run_columns(0, columns - 1, 1'b1, 1'b0);
+      "urban": replay_bus();
       "pair", "flat", "wrap": run_columns(0, columns - 1, 1'b0, 1'b0);
       "random": run_columns(0, columns - 1, 1'b0, 1'b1);
       "stall": begin
@@ -510,8 +609,15 @@ module stx_engine_tb;
     wait_records(records);
     wait_released();
     repeat (QUIET_CYCLES) @(negedge clk);
-    if (!stall && columns_done > 0)
-      $display("FIGURE column_cycles %0d", column_cycles);
+    // The power window runs from the first row write to the last release. The
+    // replay prints no column time, because the power run's figure would stand
+    // in for the one-row run's longer columns.
+    if (!stall && columns_done > 0) begin
+      if (!bus_replay)
+        $display("FIGURE column_cycles %0d", column_cycles);
+      $display("FIGURE busy_from_ns %0.3f", busy_from_ns);
+      $display("FIGURE busy_to_ns %0.3f", busy_to_ns);
+    end
 
     // bist_done is held until a reset, which must clear it without a clock edge
     if (test == "bist") begin
