@@ -1,4 +1,6 @@
 name,figure,value
+stx_engine,bench_busy_from_ns,113.048
+stx_engine,bench_busy_to_ns,292994
 stx_engine,bench_column_cycles,17214
 stx_engine,cell_area_um2,550195
 stx_engine,core_area_um2,2.08775e+06
@@ -8,7 +10,7 @@ stx_engine,exceptions,12
 stx_engine,hold_slack_ns,0.054156
 stx_engine,max_delays_ns,19.4784
 stx_engine,period_ns,8.696
-stx_engine,power_mw,31.7177
+stx_engine,power_mw,52.1872
 stx_engine,setup_slack_ns,0.016103
 stx_engine,synth_cells,32452
 stx_engine,timed_endpoints,37928

@@ -4,6 +4,16 @@ design = "designs/stx_engine.json"
 # The post-route ECO's database is signed off. Its input is timed with -D stage=6_final.
 [vars]
 stage = "6_eco"
+power_run = "test=urban"
+
+# workload power
+# The urban run replays engine 0's share of the top's workload. The window
+# leaves out the bench's quiet time after the last column, in which the engine
+# draws next to nothing. -D power_run=test=onerow measures the one-row run.
+[power]
+workload = "$power_run"
+from_ns = "busy_from_ns"
+to_ns = "busy_to_ns"
 
 [files]
 synth = "build/stx_engine/results/ihp-sg13g2/stx_engine/base/1_2_yosys.v"
