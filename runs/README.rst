@@ -231,9 +231,20 @@ commit.
      - 0
      - not run
      - 
+   * - engine_power_
+     - fab247c
+     - engine
+     - power of 6_eco on the bench runs onerow and urban; 52.19 mW (urban, first row write to last release)
+     -  
+     -  
+     -  
+     -  
+     -  
+     -  
 
 .. _engine_synthesis: engine_synthesis.rst
 .. _engine_placement: engine_placement.rst
 .. _top_placement: top_placement.rst
 .. _engine_route: engine_route.rst
 .. _top_route: top_route.rst
+.. _engine_power: engine_power.rst

@@ -67,8 +67,8 @@ load_ff = 10
 # five sixths of the die's width, where the chip's core ring lands. Each lies on the TopMetal2 pair
 # 36 um inside its edge (flow/stx_top/pdn.tcl), the first that crosses the engines' straps.
 [power]
-# each engine at its own sign-off run's figure (engine_full, bench run onerow)
-macro_mw.stx_engine = 31.72
+# each engine at its own sign-off figure (engine_power, bench run urban from its first row write to its last release)
+macro_mw.stx_engine = 52.19
 sources.VDD = [["TopMetal2", 605.76, 53.78], ["TopMetal2", 1817.28, 53.78], ["TopMetal2", 3028.80, 53.78], ["TopMetal2", 605.76, 2587.46], ["TopMetal2", 1817.28, 2587.46], ["TopMetal2", 3028.80, 2587.46]]
 sources.VSS = [["TopMetal2", 605.76, 39.78], ["TopMetal2", 1817.28, 39.78], ["TopMetal2", 3028.80, 39.78], ["TopMetal2", 605.76, 2573.46], ["TopMetal2", 1817.28, 2573.46], ["TopMetal2", 3028.80, 2573.46]]
 
