@@ -241,6 +241,16 @@ commit.
      - not run
      - not run
      - 279,247 (floorplan)
+   * - engine_power_
+     - fab247c
+     - engine
+     - power of 6_eco on the bench runs onerow and urban; 52.19 mW (urban, first row write to last release)
+     -  
+     -  
+     -  
+     -  
+     -  
+     -  
 
 .. _engine_synthesis: engine_synthesis.rst
 .. _engine_placement: engine_placement.rst
@@ -248,3 +258,4 @@ commit.
 .. _engine_route: engine_route.rst
 .. _top_route: top_route.rst
 .. _top_rtl_copies: top_rtl_copies.rst
+.. _engine_power: engine_power.rst
