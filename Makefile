@@ -255,7 +255,7 @@ signoff-top: top-final signoff-engine
 
 # own scripts on the signed-off databases, each with its verdict
 SIGNOFF_SCRIPTS := supply-em-engine supply-em-top ir-check-engine ir-check-top flat-timing \
-	scan-shift-final trunk-check-engine trunk-check-top four-state four-state-final
+	scan-shift-final trunk-check-engine trunk-check-top four-state four-state-final views
 
 signoff-scripts: signoff-engine signoff-top
 	mkdir -p $(VERDICTS)
@@ -292,3 +292,65 @@ trunk-check-engine:
 
 trunk-check-top:
 	$(MAKE) trunk-check LEVEL=stx_top TRUNK_ODB=$(TOP_RESULTS)/6_final.odb
+
+# hand-off views of both levels
+# GDS, the engine's abstract and Liberty and both levels' parasitics are copied from the build and
+# the sign-off runs; the top's abstract and Liberty, the netlists and one SDC per mode are written
+# from the final databases, each in an openroad session of its own.
+VIEWS ?= build/views
+VIEW_ENGINE_ODB ?= $(ENGINE_RESULTS)/6_eco.odb
+VIEW_TOP_ODB ?= $(TOP_RESULTS)/6_final.odb
+VIEW_ABSTRACT ?= build/stx_top/abstract
+VIEW_SESSION = PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 VIEW_DIR=$(VIEWS) \
+	openroad -no_splash -no_init -threads 2 -exit scripts/views.tcl
+VIEW_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+
+.PHONY: views views-check views-fault
+views:
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)/stx_engine $(VIEWS)/stx_top $(VIEWS)/logs
+	cp $(ENGINE_RESULTS)/6_eco.gds $(VIEWS)/stx_engine/stx_engine.gds
+	cp $(TOP_RESULTS)/6_final.gds $(VIEWS)/stx_top/stx_top.gds
+	cp $(VIEW_ABSTRACT)/stx_engine.lef $(VIEWS)/stx_engine/stx_engine.lef
+	for pair in $(VIEW_CORNERS); do \
+	  corner=$${pair%%:*}; name=$${pair#*:}; \
+	  cp $(VIEW_ABSTRACT)/stx_engine_$$corner.lib $(VIEWS)/stx_engine/stx_engine_$$corner.lib || exit 1; \
+	  cp $(ENGINE_SIGNOFF)/parasitics/$$name.spef $(VIEWS)/stx_engine/stx_engine_$$corner.spef || exit 1; \
+	  cp $(TOP_SIGNOFF)/parasitics/$$name.spef $(VIEWS)/stx_top/stx_top_$$corner.spef || exit 1; \
+	done
+	VIEW_LEVEL=stx_top VIEW_KIND=lef VIEW_ODB=$(VIEW_TOP_ODB) $(VIEW_SESSION) > $(VIEWS)/logs/stx_top_lef.log 2>&1
+	VIEW_LEVEL=stx_engine VIEW_KIND=netlist VIEW_ODB=$(VIEW_ENGINE_ODB) $(VIEW_SESSION) > $(VIEWS)/logs/stx_engine_netlist.log 2>&1
+	VIEW_LEVEL=stx_top VIEW_KIND=netlist VIEW_ODB=$(VIEW_TOP_ODB) $(VIEW_SESSION) > $(VIEWS)/logs/stx_top_netlist.log 2>&1
+	for corner in slow typ fast; do \
+	  VIEW_LEVEL=stx_top VIEW_KIND=lib VIEW_CORNER=$$corner VIEW_ODB=$(VIEW_TOP_ODB) $(VIEW_SESSION) \
+	    > $(VIEWS)/logs/stx_top_$$corner.log 2>&1 || exit 1; \
+	done
+	for mode in func shift mbist; do \
+	  VIEW_LEVEL=stx_engine VIEW_KIND=sdc VIEW_MODE=$$mode VIEW_ODB=$(VIEW_ENGINE_ODB) $(VIEW_SESSION) \
+	    > $(VIEWS)/logs/stx_engine_$$mode.log 2>&1 || exit 1; \
+	  VIEW_LEVEL=stx_top VIEW_KIND=sdc VIEW_MODE=$$mode VIEW_ODB=$(VIEW_TOP_ODB) $(VIEW_SESSION) \
+	    > $(VIEWS)/logs/stx_top_$$mode.log 2>&1 || exit 1; \
+	done
+	$(MAKE) views-check
+
+views-check:
+	$(PYTHON) scripts/check_views.py $(VIEWS)
+
+# the check on a Liberty cut short, on an SDC whose core period was edited, and on a missing SPEF,
+# each of which must fail
+VIEWS_FAULT := build/views_fault
+views-fault:
+	for fault in liberty sdc spef; do \
+	  rm -rf $(VIEWS_FAULT)/$$fault; mkdir -p $(VIEWS_FAULT)/$$fault; \
+	  cp -al $(VIEWS)/stx_engine $(VIEWS)/stx_top $(VIEWS)/slack $(VIEWS_FAULT)/$$fault/ || exit 1; \
+	done
+	head -c 100000 $(VIEWS)/stx_engine/stx_engine_slow.lib > $(VIEWS_FAULT)/liberty/stx_engine/cut.lib
+	mv $(VIEWS_FAULT)/liberty/stx_engine/cut.lib $(VIEWS_FAULT)/liberty/stx_engine/stx_engine_slow.lib
+	sed 's/-period 8.696000/-period 8.000000/' $(VIEWS)/stx_engine/stx_engine_func.sdc > $(VIEWS_FAULT)/sdc/stx_engine/edited.sdc
+	mv $(VIEWS_FAULT)/sdc/stx_engine/edited.sdc $(VIEWS_FAULT)/sdc/stx_engine/stx_engine_func.sdc
+	rm $(VIEWS_FAULT)/spef/stx_top/stx_top_fast.spef
+	for fault in liberty:stx_engine_slow.lib sdc:"written SDC gives" spef:stx_top_fast.spef; do \
+	  ! $(PYTHON) scripts/check_views.py $(VIEWS_FAULT)/$${fault%%:*} > $(VIEWS_FAULT)/$${fault%%:*}.log 2>&1 || exit 1; \
+	  grep "^FAULT.*$${fault#*:}" $(VIEWS_FAULT)/$${fault%%:*}.log || exit 1; \
+	  tail -1 $(VIEWS_FAULT)/$${fault%%:*}.log; \
+	done
