@@ -354,3 +354,10 @@ views-fault:
 	  grep "^FAULT.*$${fault#*:}" $(VIEWS_FAULT)/$${fault%%:*}.log || exit 1; \
 	  tail -1 $(VIEWS_FAULT)/$${fault%%:*}.log; \
 	done
+
+# tables of doc/integration.rst and doc/specification.rst, from the final databases, the views and
+# the top's sign-off run
+.PHONY: integration-tables
+integration-tables:
+	$(PYTHON) scripts/integration_tables.py --top-odb $(VIEW_TOP_ODB) --engine-odb $(VIEW_ENGINE_ODB) \
+	  --views $(VIEWS) --run $(TOP_SIGNOFF)

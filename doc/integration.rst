@@ -1,117 +1,341 @@
 Integration notes
 =================
 
-Rubirizi-STX is delivered as one hardened top, ``stx_top``, which contains
-four copies of the hardened engine ``stx_engine``. The chip places the top
-as a macro with its pins on the edges given in the interface document.
+Rubirizi-STX is delivered as one hardened block, ``stx_top``, which contains
+four copies of the hardened engine ``stx_engine``. The chip places
+``stx_top`` as a macro, connects its pins on the four edges, lands its core
+ring on the supply taps and drives its three clocks. The engines are inside
+the block and need no connection of their own, but their views are delivered
+too, because the block's netlist, parasitics and GDS refer to them.
+
+The tables marked as generated are written by ``make integration-tables``
+(``scripts/integration_tables.py``) from the top's final database, the views
+below and the top's sign-off run. They must be written again on the final
+build, after ``make views``, so that they match the delivered views.
 
 Views
 -----
 
-The hand-off views of each level are written from its final database. The
-README says how far the flows have been run.
+``make views`` writes the views of both levels into ``build/views/stx_top``
+and ``build/views/stx_engine``, and ``make views-check`` then reads each one
+back. ``make views`` runs among the sign-off scripts of ``make signoff`` and
+fails when any view is missing, empty or unreadable.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - Files (``LEVEL`` is ``stx_top`` or ``stx_engine``)
      - Source
    * - GDS
-     - ``6_final.gds`` of each level's flow
+     - ``LEVEL.gds``
+     - the engine's ``6_eco.gds`` and the top's ``6_final.gds``, which
+       contains the engine's cell
    * - LEF
-     - ``write_abstract_lef`` on the final database
+     - ``LEVEL.lef``
+     - the engine's abstract from ``make abstract``, with pins,
+       obstructions and antenna areas, and the top's abstract written by
+       ``write_abstract_lef`` from its final database
    * - Liberty
-     - one file per corner (slow 1.08 V 125 C, typical 1.20 V 25 C, fast
-       1.32 V -40 C), each written in its own session from the final
-       database and its parasitics
+     - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - ``write_timing_model`` in one openroad session for each corner, on the
+       final database with sign-off's parasitics of that corner and the
+       ``func`` constraints
    * - netlist
-     - the final Verilog netlist of each level
+     - ``LEVEL.v``, ``LEVEL_physical.v``
+     - ``write_verilog`` on the final database, the first without fill,
+       decap, tap, end-cap and antenna cells, the second with every cell
    * - SPEF
-     - extracted from the final database at each corner
+     - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
+     - the parasitics folder of the level's full sign-off run
+       (``engine_full``, ``top_full``)
    * - SDC
-     - ``constraints/stx_top/func.sdc``, ``shift.sdc`` and ``mbist.sdc``
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_mbist.sdc``
+     - ``write_sdc`` after reading ``constraints/LEVEL/MODE.sdc`` on the
+       final database and the parasitics of all three corners
 
-Clocks and resets
------------------
+The check requires antenna areas on every signal pin of the engine's
+abstract, and fails while ``build/stx_top/abstract`` holds an abstract
+without them (``signoff/pending``). The top's abstract carries no antenna
+areas, because ``write_abstract_lef`` writes none, so an antenna check of
+the chip must read the block's GDS.
 
-The three clocks (``clk`` 115 MHz, ``pclk`` 50 MHz, ``tck`` 20 MHz) are
-asynchronous to each other and need no phase relation. ``clk`` enters at the
-south edge at the mouth of the south channel. ``rst_n`` and ``presetn`` may
-be asserted asynchronously, and each is released through the block's own
-synchronizer. ``trst_n`` goes to the TAP directly and must meet recovery and
-removal against ``tck``. The behaviour after each reset alone is given in
-the specification (Resets).
+The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
+(1.32 V, -40 C). The SRAMs inside the engines are timed from the kit's
+Liberty at 1.32 V and -55 C for the fast corner.
+
+The written SDC stands alone. It sources no file, defines no procedure or
+variable, and gives every delay as a number. The project's constraints count
+port delays from the mean clock arrival at the port registers, and the
+written file keeps that as a ``-reference_pin`` on the register nearest the
+mean at every corner. It is therefore valid with the block's own netlist, and
+the reason for each exception is given in the project's file. The check times
+each level with the written SDC in ``sta`` and requires the worst setup and
+hold slack and the ``check_setup`` report of the project's SDC.
+
+The Liberty views of the top include the engines through their own Liberty
+views, and both levels' views are written with no driving cell on the clock
+ports, because ``write_timing_model`` would otherwise add that cell's delay
+to every arc.
+
+Placement and pins
+------------------
+
+The block is 3,634.56 x 2,627.10 um (LEF ``SIZE``), with its origin at the
+lower left corner and no orientation of its own. It uses Metal1 to Metal5 for
+signals and TopMetal1 and TopMetal2 for its grid. The abstract obstructs every
+layer that the block uses over the whole outline, so the chip routes no wire
+across it. Every signal pin lies on the die edge, 0.72 um deep (``clk``
+1.0 um). Positions run along the edge, y on the west and east edges and x on
+the north and south edges.
+
+.. include:: generated/top_pins.rst
+
+The link and the stream sit at the ends of the spine, between the engines,
+and the APB, test and clock pins at the mouths of the north and south
+channels. ``clk`` is placed alone at the middle of the south channel, where
+the clock trunk starts.
+
+Supply
+------
+
+The block has one supply, VDD and VSS, at 1.2 V. Its pins are the TopMetal2
+straps that cross the die. The chip's core ring must land on the six taps of
+each rail, three on the north edge and three on the south edge. Each tap
+lies on the strap pair 36 um inside its edge, which crosses every engine's
+TopMetal1 straps. The narrower straps between that pair and the die edge
+are not meant for the ring.
+
+.. include:: generated/top_supply.rst
+
+The grid is sized for 150 mW. Each level holds its static drop to 0.8% at the
+workload (1% at 1.25 times its power), so that the two levels together stay
+within the chip's 2% at 1.25 times. The top's sign-off run ``top_full``
+measured 0.559% (6.7 mV) with each engine at the 31.72 mW of its own run,
+and the engine's run ``engine_full`` measured 0.047%.
+
+Clocks
+------
+
+The three clocks are asynchronous to each other and need no phase
+relation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Clock
+     - Function mode
+     - Memory BIST
+     - Scan shift
+   * - ``clk``
+     - ``clk_core``
+     - 115 MHz
+     - 115 MHz
+     - 25 MHz
+   * - ``pclk``
+     - ``clk_apb``
+     - 50 MHz
+     - 50 MHz
+     - 25 MHz
+   * - ``tck``
+     - ``clk_tck``
+     - 20 MHz
+     - 20 MHz
+     - 25 MHz
+
+Each clock pin drives a ``sg13g2_buf_16`` in the edge strip beside it, whose
+net runs up the channel to a second buffer at the middle of the spine. The
+core clock's spine buffer feeds the top's tree and one buffer beside each
+engine's ``clk`` pin. The insertion delay below runs from the pin, driven by
+the constraints' ``sg13g2_buf_4``, to the register clock pins. It was measured
+in ``sta`` on both levels' netlists, flat, with the sign-off parasitics of each
+corner and the written ``func`` SDC, one corner a session
+(``scripts/clock_insertion.tcl``). Each pin's delay is taken midway between
+its early and late arrival, which carry the 5% derates.
+
+.. include:: generated/top_clocks.rst
+
+The SRAM clock pins are fed from an earlier point of each engine's tree, which
+puts them about 0.5 ns ahead of the engine's registers at the slow corner.
 
 Port timing
 -----------
 
 The port budgets are counted from the mean clock arrival at the port
-registers:
+registers, which is the top's mean in the clock table above. An outside
+register whose clock arrives together with the block's port registers (the
+block's clock pin plus that insertion delay) therefore has the whole outside
+budget.
+Port delays are relative to the clock of the port's own interface
+(``clk_core`` for ``disp_*`` and ``stx_*``, ``clk_apb`` for ``apb_*``,
+``clk_tck`` for the JTAG pins, and the shift clock of the chain for
+``scan_*``).
+
+.. include:: generated/top_budgets.rst
+
+``jtag_tms``, ``jtag_tdi`` and ``trst_n`` are launched by the host on the
+falling edge of ``tck``, and ``jtag_tdo`` is driven from a flop on the
+falling edge. ``rst_n`` and ``presetn`` have no input delay in the function
+modes. Each reaches only its reset synchronizers, and its wire is bounded to
+one period of its clock (8.696 ns and 20 ns).
+
+Resets and start-up
+-------------------
+
+``rst_n`` (core) and ``presetn`` (APB) are asserted asynchronously and
+released through a two-flop synchronizer in each domain they reset.
+``trst_n`` resets the TAP directly, and its release is timed for recovery
+and removal against the rising edge of ``tck``. The resets may be released
+in any order, and each may be asserted alone. The specification gives the
+effect of each reset alone.
+
+.. list-table:: Start-up
+   :header-rows: 1
+
+   * - Step
+     - Action
+     - The block
+   * - 1
+     - Run ``clk``, ``pclk`` and ``tck``, with ``scan_mode``, ``scan_en``
+       and every ``scan_in`` held low. Hold ``rst_n``, ``presetn`` and
+       ``trst_n`` low.
+     - ``disp_ready`` and ``stx_valid`` are low.
+   * - 2
+     - Release ``presetn``, then program the settings over APB and write
+       ``CTRL.COMMIT``.
+     - The registers hold the settings. The copy to the core waits until
+       the core leaves reset.
+   * - 3
+     - Release ``rst_n``.
+     - The core leaves reset through its synchronizer, the APB side copies
+       the settings, and ``disp_ready`` rises once the copy is applied.
+   * - 4
+     - Start the matcher.
+     - The link holds the matcher until ``disp_ready`` rises, so the first
+       column is processed with the programmed settings.
+   * - 5
+     - Release ``trst_n`` when JTAG is needed.
+     - The TAP is in Test-Logic-Reset with IDCODE selected.
+
+If ``rst_n`` is released before the settings are programmed, the block copies
+the reset values and opens the link. Settings written later take effect at a
+column boundary. A frame restart (``CTRL.RESTART``) realigns the column count
+with the matcher.
+
+Test modes
+----------
 
 .. list-table::
    :header-rows: 1
 
-   * - Ports
-     - Outside the block (input and output)
-   * - ``disp_*`` (west)
-     - 5.65 ns of 8.696 ns
-   * - ``stx_*`` (east)
-     - 3.9 ns of 8.696 ns
-   * - ``apb_*`` (north)
-     - 8 ns of 20 ns
-   * - ``jtag_*``, ``trst_n`` (south)
-     - 10 ns of 50 ns
-   * - ``scan_*`` (south)
-     - 3 ns of 40 ns in scan shift
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Clocks
+     - Use
+   * - function (``func``)
+     - 0
+     - 0
+     - functional
+     - normal operation
+   * - memory BIST (``mbist``)
+     - 0
+     - 0
+     - functional
+     - March C- on every SRAM, started over JTAG
+   * - scan shift (``shift``)
+     - 1
+     - 1
+     - 25 MHz on each clock pin
+     - shift every chain
+   * - scan capture
+     - 1
+     - 0
+     - from the tester
+     - not timed by the project's constraints
 
-Start-up
---------
+With ``scan_mode`` high the reset synchronizers are bypassed, so ``rst_n`` and
+``presetn`` reach their flops directly and are driven by the tester like any
+input. ``scan_en`` is also the test enable of every clock gate.
 
-After ``rst_n`` and ``presetn`` are released, the block copies the APB
-settings to the core on its own and opens the disparity link when the copy
-has been applied. A host that programs the settings writes the registers,
-writes ``CTRL.COMMIT`` and waits for ``STATUS.CFG_PENDING`` to read 0 before
-the matcher starts the frame. Settings written later take effect at a column
-boundary, as the specification describes. A frame restart
-(``CTRL.RESTART``) realigns the column count with the matcher.
+.. list-table:: Scan chains
+   :header-rows: 1
 
-Memory BIST and scan
---------------------
+   * - Chains
+     - Shift clock
+     - Flops a chain
+     - Path
+   * - 0 to 15
+     - ``clk``
+     - 1,216 or 1,217
+     - ``scan_in[4e+j]``, chain ``j`` of engine ``e`` (1,004 or 1,005
+       flops), the top's core-domain flops on that engine's side, then
+       ``scan_out[4e+j]``
+   * - 16
+     - ``pclk``
+     - 308
+     - the APB domain
+   * - 17
+     - ``tck``
+     - 70
+     - the TAP, ending on the falling-edge ``tdo`` flop
 
-Memory BIST is started over JTAG (instruction BIST_START) and reported by
-BIST_STATUS. It waits for the columns in flight to leave the block, so the
-stream output must keep draining during a BIST request. Scan uses
-``scan_mode`` held high, ``scan_en`` for shift, chains 0 to 15 on ``clk``,
-chain 16 on ``pclk`` and chain 17 on ``tck``, each shifted at 25 MHz.
+The 18 chains hold 19,842 flops, and ``make scan-shift-final`` shifts a
+pattern through every chain of the routed netlists of both levels.
 
-Supply
-------
+Memory BIST over JTAG
+---------------------
 
-The top's grid ends on TopMetal2, with three taps for each rail on the north
-edge and three on the south edge, where the chip's core ring lands. The
-grid is sized for 150 mW, and the static drop is limited to 2% at 1.25 times
-the peak workload's power, 1% for each level.
+The TAP has a 4-bit instruction register, which captures ``0001``, and
+IDCODE 0x1057_1001. BIST is started and read through two instructions.
 
 .. list-table::
    :header-rows: 1
 
-   * - Rail
-     - TopMetal2 strap (10 um wide), centre y
-     - Tap x
-   * - VSS, south
-     - 39.78 um
-     - 605.76, 1,817.28 and 3,028.80 um
-   * - VDD, south
-     - 53.78 um
-     - as above
-   * - VSS, north
-     - 2,573.46 um
-     - as above
-   * - VDD, north
-     - 2,587.46 um
-     - as above
+   * - Code
+     - Instruction
+     - Data register
+   * - ``1000``
+     - BIST_START
+     - 1 bit, a 1 shifted in and updated requests a run
+   * - ``1001``
+     - BIST_STATUS
+     - 24 bits: waiting (0), running (1), done (2), refused (3), and the
+       fail bits ``[23:4]``, engine ``e`` macro ``m`` at bit ``4 + 5e + m``
 
-Each tap strap lies 36 um inside its edge, over the engines, so that it
-crosses every engine's TopMetal1 straps along that edge. The core ring must
-therefore reach these straps with its own TopMetal2 fingers; the narrower
-straps between them and the die edge are not meant for the ring.
+.. list-table:: BIST sequence
+   :header-rows: 1
+
+   * - Step
+     - JTAG
+     - The block
+   * - 1
+     - Load BIST_START in Shift-IR and Update-IR.
+     -
+   * - 2
+     - Shift a 1 through the data register and pass Update-DR.
+     - The request goes to the core. It is refused, and refused is set,
+       while the core is in reset.
+   * - 3
+     - Load BIST_STATUS, then capture and shift it until done reads 1.
+     - The input closes at the next column boundary, the columns in flight
+       leave at ``stx_data``, and the status reads waiting, then running.
+   * - 4
+     - Read the fail bits with done set.
+     - The engines have run March C- on their five macros and the link has
+       reopened at the next column.
+
+A run takes 5,123 core cycles (44.55 us at 115 MHz) plus the time that the
+columns in flight need to leave, so the stream output must keep draining
+while a run waits. BIST leaves the SRAM contents undefined, and every column
+after it is processed normally.
+
+Open items
+----------
+
+The items that still fail sign-off or the project's own checks, with their
+figures, are kept in ``signoff/pending``. The table below is generated from
+it.
+
+.. include:: generated/pending.rst
