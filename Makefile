@@ -360,4 +360,4 @@ views-fault:
 .PHONY: integration-tables
 integration-tables:
 	$(PYTHON) scripts/integration_tables.py --top-odb $(VIEW_TOP_ODB) --engine-odb $(VIEW_ENGINE_ODB) \
-	  --views $(VIEWS) --run $(TOP_SIGNOFF)
+	  --views $(VIEWS) --run $(TOP_SIGNOFF) --abstract $(VIEW_ABSTRACT)

@@ -348,7 +348,7 @@ def clock_counts(facts, level):
     return table(f"Clock cells of the {level}", ["Cells", "Count"], rows)
 
 
-def engine_floorplan(facts, config):
+def engine_floorplan(facts, config, abstract):
     die = facts["die"]
     core = facts["core"]
     site, row = facts["site"]
@@ -377,6 +377,14 @@ def engine_floorplan(facts, config):
          f"east of the near row and its {number(keepout)} um keep-out"],
         ["pin field", f"{len(pins)} pins at {number(min(pin_x))} to {number(max(pin_x))} um", "north edge"],
     ]
+    latencies = []
+    for corner, label in CORNERS:
+        path = os.path.join(abstract, f"stx_engine_{corner}.latency")
+        if not os.path.exists(path):
+            sys.exit(f"missing {path}")
+        latencies.append(f"{float(open(path).read()):.2f} ns {corner}")
+    rows.append(["register clock latency behind ``clk``", ", ".join(latencies),
+                 "mean clock arrival at the registers in the abstract's Liberty views (make abstract)"])
     body = table("Engine floorplan as built", ["Quantity", "Value", "Derivation"], rows, widths=[20, 30, 50])
     macro_rows = [[f"``{role}``", f"``{m['master']}``", m["orient"], f"{number(m['box'][0])}, {number(m['box'][1])}",
                    f"{number(m['box'][2] - m['box'][0])} x {number(m['box'][3] - m['box'][1])}"]
@@ -392,6 +400,7 @@ def main():
     parser.add_argument("--engine-odb", default="build/stx_engine/results/ihp-sg13g2/stx_engine/base/6_eco.odb")
     parser.add_argument("--views", default="build/views")
     parser.add_argument("--run", default="build/signoff/top_full")
+    parser.add_argument("--abstract", default="build/stx_top/abstract")
     parser.add_argument("--work", default="build/integration")
     parser.add_argument("--out", default="doc/generated")
     parser.add_argument("--jobs", type=int, default=2)
@@ -429,8 +438,9 @@ def main():
     write(arguments.out, "pending.rst", "signoff/pending", pending_table("signoff/pending"))
     write(arguments.out, "top_floorplan.rst", f"{top_odb} and flow/stx_top/config.mk",
           top_floorplan(top, "flow/stx_top/config.mk"))
-    write(arguments.out, "engine_floorplan.rst", f"{arguments.engine_odb} and flow/stx_engine/config.mk",
-          engine_floorplan(engine, "flow/stx_engine/config.mk"))
+    write(arguments.out, "engine_floorplan.rst",
+          f"{arguments.engine_odb}, flow/stx_engine/config.mk and {arguments.abstract}",
+          engine_floorplan(engine, "flow/stx_engine/config.mk", arguments.abstract))
 
 
 if __name__ == "__main__":
