@@ -55,9 +55,7 @@ fails when any view is missing, empty or unreadable.
        final database and the parasitics of all three corners
 
 The check requires antenna areas on every signal pin of the engine's
-abstract, and fails while ``build/stx_top/abstract`` holds an abstract
-without them (``signoff/pending``). The top's abstract carries no antenna
-areas, because ``write_abstract_lef`` writes none, so an antenna check of
+abstract. The top's abstract carries no antenna areas, because ``write_abstract_lef`` writes none, so an antenna check of
 the chip must read the block's GDS.
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast

@@ -231,9 +231,20 @@ commit.
      - 0
      - not run
      - 
+   * - views_
+     - 5c3d7bc
+     - both
+     - hand-off views written and read back (pass)
+     - 0.016, -0.611 (written SDC)
+     - 
+     - 0.054, -0.061 (written SDC)
+     - 
+     - 
+     - 
 
 .. _engine_synthesis: engine_synthesis.rst
 .. _engine_placement: engine_placement.rst
 .. _top_placement: top_placement.rst
 .. _engine_route: engine_route.rst
 .. _top_route: top_route.rst
+.. _views: views.rst

@@ -305,7 +305,7 @@ def top_floorplan(facts, config):
         ["margins south, north", f"{number(margins[2])}, {number(margins[3])} um",
          f"the {number(margin)} um setting, rounded to the row"],
         ["channel between the engines", f"{number(east - west)} um",
-         f"the {number(channel)} um setting less the site rounding of the engines' places; no rows"],
+         f"the {number(channel)} um setting less the site rounding of the engines' places, with no rows"],
         ["spine between the engines", f"{number(north - south)} um",
          f"the {number(spine)} um setting plus the row rounding of the die"],
     ]
