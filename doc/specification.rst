@@ -936,9 +936,12 @@ spine and in the strips between the core's north and south edges and the
 engines, each stopping a 5 um halo short of the engines. The strips beside the
 engines and the channels have no rows, so their Metal2 and Metal4 tracks stay
 free of rails and via stacks, and hard blockages keep the placer out of them.
-At this build the spine has no placement regions. The link input and
-reduction are placed at its west end, the loader, collector, APB registers,
-TAP and BIST sequencer at its centre, and the stream output at its east end.
+At this build the spine has no placement regions, and the placer has put the
+units in data-flow order along it. The link receiver is at the west end, the
+reduction, scoring and prefix units follow eastwards, the loader, settings,
+APB registers, TAP and BIST sequencer sit just west of the centre, the
+collector spreads over most of the eastern half, and the stream output lies
+about 500 um short of the east end (table of units below).
 
 The link pins lie on the west edge and the stream pins on the east edge,
 each within the spine's span. The APB pins, ``pclk`` and ``presetn`` lie on
@@ -952,10 +955,11 @@ The top's grid has Metal1 rails in its rows, 4.4 um TopMetal1 straps at a
 75.6 um pitch in the spine, and a pair of 6.5 um TopMetal1 straps filling
 each channel and edge strip, which are the only vertical path from the taps
 to the spine. Over the engines their own TopMetal1 straps serve instead, joined
-to TopMetal2 at every crossing. The 10 um TopMetal2 straps run across the whole
-die in pairs, the first 36 um inside the south edge of the core, at a pitch stretched from 75.6 um so that the last
-pair lies as far inside the north edge. The six supply taps of each rail sit
-on the outermost pairs (Integration notes, Supply).
+to TopMetal2 at every crossing. The 10 um TopMetal2 straps run across the
+whole die in pairs, the first 36 um inside the south edge of the core, at a
+pitch stretched from 75.6 um so that the last pair lies as far inside the
+north edge. The six supply taps of each rail sit on the outermost pairs
+(Integration notes, Supply).
 
 Clocking
 ~~~~~~~~
@@ -968,10 +972,9 @@ that the tree builder made for the top's own registers (clusters of 8, a
 buffer every 100 um). The engines' clk pins are kept out of the builder's
 tree and joined to the trunk afterwards, because the builder would balance
 the top's registers against the insertion delay that the engine's views give
-at that pin. Delay cells then go into
-whichever branch is early until the engines' registers, which sit the
-abstract's latency behind their clk pin, arrive within 0.1 ns of the top's
-mean at the slow corner. At this build one delay cell went into the top's
+at that pin. Delay cells then go into whichever branch is early until the
+engines' registers, which sit the abstract's latency behind their clk pin,
+arrive within 0.1 ns of the top's mean at the slow corner. At this build one delay cell went into the top's
 branch. Clock sinks more than 500 um from their tree driver (the APB port
 registers in the north strip) get a buffer of their own at their centre.
 

@@ -52,7 +52,7 @@ def write(out, name, inputs, body):
 
 # layout facts
 def read_facts(path):
-    facts = {"pin": [], "macro": [], "row_band": [], "trunk": [], "cells": {}, "clock": {}, "region": []}
+    facts = {"pin": [], "macro": [], "row_band": [], "trunk": [], "cells": {}, "clock": {}, "region": [], "unit": {}}
     for line in open(path):
         words = line.split()
         key, rest = words[0], words[1:]
@@ -78,6 +78,8 @@ def read_facts(path):
             facts["cells"][rest[0]] = int(rest[1])
         elif key == "clock":
             facts["clock"][rest[0]] = int(rest[1])
+        elif key == "unit":
+            facts["unit"].setdefault(rest[0], []).append((float(rest[1]), float(rest[2])))
         elif key == "region":
             facts["region"].append([rest[0]] + [float(value) for value in rest[1:5]])
     return facts
@@ -333,11 +335,27 @@ def top_floorplan(facts, config):
     field_rows = [[edge, len(fields[edge]), f"{number(min(fields[edge]))} to {number(max(fields[edge]))} um"]
                   for edge in EDGES if edge in fields]
     body += "\n" + table("Pin fields of the top", ["Edge", "Pins", "Span"], field_rows)
+    body += "\n" + unit_table(facts)
     clock_rows = [[f"``{trunk['name']}``", f"``{trunk['master']}``", f"{number(trunk['x'])}, {number(trunk['y'])}"]
                   for trunk in facts["trunk"]]
     body += "\n" + table("Trunk cells of the top", ["Instance", "Cell", "Location (um)"], clock_rows)
     body += "\n" + clock_counts(facts, "top")
     return body
+
+
+def spread(values):
+    values = sorted(values)
+    low = values[int(0.1 * (len(values) - 1))]
+    high = values[int(0.9 * (len(values) - 1))]
+    return f"{number(low, 0)} to {number(high, 0)}"
+
+
+def unit_table(facts):
+    rows = []
+    for unit, places in sorted(facts["unit"].items(), key=lambda item: sum(x for x, _ in item[1]) / len(item[1])):
+        rows.append([f"``{unit}``", len(places), spread([x for x, _ in places]), spread([y for _, y in places])])
+    return table("Units of the top as placed (cells that keep their unit's name, mostly registers), "
+                 "tenth to ninetieth percentile", ["Unit", "Cells", "x (um)", "y (um)"], rows)
 
 
 def clock_counts(facts, level):

@@ -120,6 +120,15 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# placed cells of each unit
+# Cells keep the instance name of their unit as the first part of their own name.
+foreach instance [$block getInsts] {
+  if {[[$instance getMaster] getType] ne "CORE"} continue
+  if {![regexp {^\\?(u_[^./]+)[./]} [$instance getName] -> unit]} continue
+  set box [$instance getBBox]
+  puts $facts "unit $unit [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]"
+}
+
 # clock buffers of the trunk
 foreach instance [$block getInsts] {
   if {![string match *_trunk_* [$instance getName]]} continue
