@@ -357,7 +357,16 @@ views-fault:
 
 # tables of doc/integration.rst and doc/specification.rst, from the final databases, the views and
 # the top's sign-off run
-.PHONY: integration-tables
+.PHONY: integration-tables integration-tables-fault
 integration-tables:
 	$(PYTHON) scripts/integration_tables.py --top-odb $(VIEW_TOP_ODB) --engine-odb $(VIEW_ENGINE_ODB) \
 	  --views $(VIEWS) --run $(TOP_SIGNOFF) --abstract $(VIEW_ABSTRACT)
+
+# the tap currents against a report whose power was raised, which must fail
+integration-tables-fault:
+	rm -rf build/integration_fault
+	mkdir -p build/integration_fault
+	ln -s $(abspath $(TOP_SIGNOFF))/ir build/integration_fault/ir
+	sed -E 's/"power_mw": ([0-9.]+)/"power_mw": 2\1/' $(TOP_SIGNOFF)/report.json > build/integration_fault/report.json
+	! $(PYTHON) -c 'import sys; sys.path.insert(0, "scripts"); import integration_tables; \
+	  integration_tables.tap_table("build/integration_fault", "signoff/stx_top.toml")'

@@ -62,6 +62,12 @@ its own fault::
     FAULT sta stx_engine_func_slow: written SDC gives setup -0.6799 hold 0.1473 ns, the project's 0.0161 and 0.1473
     FAULT .../spef/stx_top/stx_top_fast.spef: missing
 
+``make integration-tables`` requires the currents of each rail's taps to add up
+to the top run's power within 1%. ``make integration-tables-fault`` gives it a
+copy of the report with the power raised to 2,136.9 mW, and it stops::
+
+    VDD: the taps carry 114.09 mA, the run's power gives 1780.76 mA
+
 Not checked: the arcs of the top's Liberty against the timing of its netlist,
 and the top's abstract for antenna areas, which ``write_abstract_lef`` does not
 write.

@@ -126,7 +126,7 @@ its SRAM macros in `PDK_ROOT` (default `/opt/pdk`).
 | `make rc-fit LEVEL=... RC_ODB=... RC_SPEF=...`, `make rc-fit-fault` | wire capacitance per routing layer fitted to a routed level's sign-off extraction (the figures of flow/stx_top/setRC.tcl), and its fault run |
 | `make scan-shift-final`, `make four-state-final` | scan shift through every chain of the routed top with the engines' netlists, and the four-state check on the top's netlist |
 | `make views`, `make views-check`, `make views-fault` | the hand-off views of both levels in `build/views/` (GDS, LEF, Liberty and SPEF at each corner, netlists with and without physical-only cells, one standalone SDC per mode), each read back by openroad, sta and klayout, as part of `make signoff`, with a fault run that must fail |
-| `make integration-tables` | the generated tables of doc/integration.rst and doc/specification.rst (`doc/generated/`), from the final databases, the views and the top's sign-off run |
+| `make integration-tables`, `make integration-tables-fault` | the generated tables of doc/integration.rst and doc/specification.rst (`doc/generated/`), from the final databases, the views and the top's sign-off run, and a fault run of its supply-current sum, which must fail |
 
 The top's post-route ECO (`make -C flow/stx_top eco`) is not part of
 `make signoff`: it broke two trunk nets in one attempt and did not converge
