@@ -251,6 +251,16 @@ commit.
      -  
      -  
      -  
+   * - views_
+     - 5c3d7bc
+     - both
+     - hand-off views written and read back (pass)
+     - 0.016, -0.611 (written SDC)
+     - 
+     - 0.054, -0.061 (written SDC)
+     - 
+     - 
+     - 
 
 .. _engine_synthesis: engine_synthesis.rst
 .. _engine_placement: engine_placement.rst
@@ -259,3 +269,4 @@ commit.
 .. _top_route: top_route.rst
 .. _top_rtl_copies: top_rtl_copies.rst
 .. _engine_power: engine_power.rst
+.. _views: views.rst
