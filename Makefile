@@ -309,7 +309,7 @@ signoff-top: top-final signoff-engine
 
 # own scripts on the signed-off databases, each with its verdict
 SIGNOFF_SCRIPTS := supply-em-engine supply-em-top ir-check-engine ir-check-top flat-timing \
-	scan-shift-final trunk-check-engine trunk-check-top four-state four-state-final views
+	scan-shift-final trunk-check-engine trunk-check-top four-state four-state-final views em-ir-report
 
 signoff-scripts: signoff-engine signoff-top
 	mkdir -p $(VERDICTS)
@@ -424,3 +424,12 @@ integration-tables-fault:
 	sed -E 's/"power_mw": ([0-9.]+)/"power_mw": 2\1/' $(TOP_SIGNOFF)/report.json > build/integration_fault/report.json
 	! $(PYTHON) -c 'import sys; sys.path.insert(0, "scripts"); import integration_tables; \
 	  integration_tables.tap_table("build/integration_fault", "signoff/stx_top.toml")'
+
+# placed top with its cells coloured by unit
+.PHONY: top-placed-picture
+top-placed-picture:
+	mkdir -p build/pictures
+	PICTURE_ODB=$(TOP_RESULTS)/3_place.odb PICTURE_CSV=build/pictures/top_placed.csv \
+	  openroad -no_splash -no_init -threads 1 -exit scripts/unit_cells.tcl
+	$(PYTHON) scripts/unit_picture.py build/pictures/top_placed.csv runs/pictures/top_placed.png \
+	  "stx_top after placement, cells by unit"
