@@ -69,8 +69,8 @@ load_ff = 10
 [power]
 # each engine at its own sign-off figure (engine_power, bench run urban from its first row write to its last release)
 macro_mw.stx_engine = 52.19
-sources.VDD = [["TopMetal2", 605.76, 53.78], ["TopMetal2", 1817.28, 53.78], ["TopMetal2", 3028.80, 53.78], ["TopMetal2", 605.76, 2587.46], ["TopMetal2", 1817.28, 2587.46], ["TopMetal2", 3028.80, 2587.46]]
-sources.VSS = [["TopMetal2", 605.76, 39.78], ["TopMetal2", 1817.28, 39.78], ["TopMetal2", 3028.80, 39.78], ["TopMetal2", 605.76, 2573.46], ["TopMetal2", 1817.28, 2573.46], ["TopMetal2", 3028.80, 2573.46]]
+sources.VDD = [["TopMetal2", 605.76, 53.78], ["TopMetal2", 1817.28, 53.78], ["TopMetal2", 3028.80, 53.78], ["TopMetal2", 605.76, 2632.68], ["TopMetal2", 1817.28, 2632.68], ["TopMetal2", 3028.80, 2632.68]]
+sources.VSS = [["TopMetal2", 605.76, 39.78], ["TopMetal2", 1817.28, 39.78], ["TopMetal2", 3028.80, 39.78], ["TopMetal2", 605.76, 2618.68], ["TopMetal2", 1817.28, 2618.68], ["TopMetal2", 3028.80, 2618.68]]
 
 [[mode]]
 name = "func"

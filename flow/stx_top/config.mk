@@ -35,8 +35,10 @@ export REMOVE_ABC_BUFFERS = 1
 export STX_EDGE_MARGIN = 25
 export STX_CHANNEL_WIDTH = 24.5
 # The spine is taller than its rows need, so that the buses crossing its centre find enough
-# horizontal tracks.
-export STX_SPINE_HEIGHT = 200
+# horizontal tracks. At 200 um the global route with the units in their regions overflowed on
+# 1,668 gcells, most of them where the west load banks meet the APB registers, and 245 um is what
+# the die-area goal leaves.
+export STX_SPINE_HEIGHT = 245
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/die.tcl
 export MAKE_TRACKS = $(PROJECT_ROOT)/flow/common/make_tracks.tcl
 export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
@@ -52,8 +54,14 @@ export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl
 export IO_PLACER_V = Metal2 Metal4
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/regions.tcl
+export STX_REGION_DENSITY = 0.6
+# Timing-driven placement stops in the resizer with regions (RSZ-2008, buffering pin ...: wire step
+# options empty), with its buffers kept or virtual, and runs without them. The regions place the
+# units, and the repairs after placement and after the tree take the timing.
 export GPL_TIMING_DRIVEN = 0
 export PLACE_DENSITY = 0.70
+export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/release_regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/stitch.tcl
 
 # clock tree
