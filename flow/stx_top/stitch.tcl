@@ -74,6 +74,38 @@ proc nearest_order {instances start} {
   return $order
 }
 
+# Flops behind one clock gate stay together, nearest first, and the chain moves on to the nearest
+# flop of another gate only when the gate's flops are used up. A shift path between two gates'
+# branches carries their skew, which the scan data paths cannot afford at hold.
+proc gated_order {instances start} {
+  set order {}
+  set point $start
+  while {[llength $instances]} {
+    lassign $point x y
+    set first [lindex $instances 0]
+    set best_distance Inf
+    foreach instance $instances {
+      lassign [location $instance] u v
+      set distance [expr {abs($u - $x) + abs($v - $y)}]
+      if {$distance < $best_distance} {
+        set first $instance
+        set best_distance $distance
+      }
+    }
+    set clock [[$first findITerm CLK] getNet]
+    set group [lmap instance $instances {
+      expr {[[$instance findITerm CLK] getNet] eq $clock ? $instance : [continue]}
+    }]
+    set instances [lmap instance $instances {
+      expr {[[$instance findITerm CLK] getNet] eq $clock ? [continue] : $instance}
+    }]
+    set group [nearest_order $group $point]
+    lappend order {*}$group
+    set point [location [lindex $group end]]
+  }
+  return $order
+}
+
 proc sort_by {instances axis} {
   set keyed [lmap instance $instances { list [lindex [location $instance] $axis] $instance }]
   return [lmap pair [lsort -real -index 0 $keyed] { lindex $pair 1 }]
@@ -204,7 +236,7 @@ dict for {east half} $halves {
         set engine_instance [$block findInst $engine]
         set engine_out [$engine_instance findITerm "scan_out\[$j\]"]
         lassign [$engine_out getAvgXY] - out_x out_y
-        set segment [nearest_order [lrange $quadrant 0 [expr {$size - 1}]] \
+        set segment [gated_order [lrange $quadrant 0 [expr {$size - 1}]] \
           [list [ord::dbu_to_microns $out_x] [ord::dbu_to_microns $out_y]]]
         set segment [concat [lmap instance $segment { expr {[first_stage $instance] ? $instance : [continue]} }] \
           [lmap instance $segment { expr {[first_stage $instance] ? [continue] : $instance} }]]
