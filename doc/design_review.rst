@@ -5,11 +5,22 @@ The plan was reviewed before design work by working concrete cases through
 it. Findings R1 to R13 come from the first review of the plan, and R14 to
 R19 from a second review of the plan against the requirements. R20 and R21
 come from the top's sign-off run top_full on the RTL of commit 901508e, after
-the freeze. Every finding below held for the plan or RTL as it then stood.
-The fix column gives what the specification now says, and the last column
-the test or run that shows it settled. Every bench run named in R1 to R19
-passed at commit 4e4079d (``make ci``); R10 to R13 rest on layout runs,
-whose state is given in the row.
+the freeze. R22 to R27 come from a review of the change made for R20 and
+R21 (commits c912ed0, 5aeb2cd and 8e91422), by a reviewer who had no part
+in it. The review read the change, the specification, the interface and the
+RTL of the prefix builder, the loader and the top. It ran the bench,
+coverage and mutants, a proof that the loader and the prefix builder give
+the engines the same values as their versions at the freeze, 14 faults
+planted in copies of them, and the top flow through placement
+(runs/top_rtl_review.rst). The proof found no difference at the engine
+ports, and the bench caught every planted fault that changes a port value,
+so R22 to R27 concern the physical result, scan, tests and documents. Every
+finding below held for the plan or
+RTL as it then stood. The fix column gives what the specification now says,
+or for an open row what is to be done, and the last column the test or run
+that shows it settled or open. Every bench run named in R1 to R19 passed at
+commit 4e4079d (``make ci``); R10 to R13 rest on layout runs, whose state is
+given in the row.
 
 .. list-table::
    :header-rows: 1
@@ -201,3 +212,90 @@ whose state is given in the row.
      - The runs of R20, made on both changes together. The physical effect
        is not yet measured, because the top has not been rebuilt with the
        banks placed at the engines.
+   * - R22
+     - Run top_rtl_review: each sum register of ``u_prefix`` now drives the
+       four banks at both pairs of engine pins, up to 943 um of
+       half-perimeter and 240 fF estimated after placement, 80% of the
+       300 fF limit of its ``sg13g2_sdfrbpq_1`` (46 fF at most in build
+       v2's placement). The single bank's outputs read 232 fF (77%) in
+       build v2's placement with the same estimate and 385 fF in top_full,
+       so the capacitance misses of R21 are expected to return on
+       ``u_prefix.sum_*``.
+     - high
+     - Open. No RTL change is needed, because the banks' inputs have a
+       whole cycle (5.5 ns of slack after placement). The top flow must
+       buffer or upsize the sum registers' outputs with a margin that
+       covers extraction, for example a maximum capacitance on
+       ``u_prefix.sum_*`` in the flow's constraints with its reason.
+     - Run top_rtl_review (capacitance from the placement estimate with the
+       top's fitted wire figures). Settled only by the capacitance check of
+       the next top build's sign-off run.
+   * - R23
+     - The specification (Load registers) and R21 say that the single bank
+       drove the engines along the 3,600 um spine and that each bank is
+       placed beside its engine's pins. In build v2 the four engines'
+       ``ld_wr_data`` pins lie between x = 1,513 and 2,122 um, at
+       y = 1,213 and 1,414 um, and no floorplan or placement script places
+       the banks.
+     - low
+     - Reword both: the pins span about 610 by 200 um round the spine
+       centre, and the banks are placed by the global placer without a
+       constraint.
+     - Pin locations in build v2's ``6_final.odb``. In run top_rtl_review
+       668 of the 699 bank flops that drive an engine pin directly sit
+       within 100 um of it, and the farthest is 586 um away (bank 1's
+       ``col_index[2]``), so the intent holds for most of the bank in that
+       placement.
+   * - R24
+     - Run top_rtl_review: chains 4 and 11 end on bank flops
+       (``engine_load[1].wr_data[31]`` and
+       ``engine_load[3].settings_penalty[26]``), so the net from the bank
+       to engine 1's ``ld_wr_data[31]`` also runs to the ``scan_out[4]``
+       buffer at the south edge (1,627 um half-perimeter, 349 fF
+       estimated), and that bank output is not local.
+     - low
+     - Open. ``stitch.tcl`` should end a chain on a flop that drives no
+       engine pin, or buffer the chain's last output.
+     - Stitch log and net report of run top_rtl_review. Open until the next
+       top build.
+   * - R25
+     - The engine view gives 22 of the ``ld_wr_data`` inputs 360 to 454 fF
+       each (``stx_engine_slow.lib``), because the engine's input buffer
+       sits far from the pin (``ld_wr_data[4]``: pin at x = 1,532 um, its
+       buffer at x = 121 um in ``6_eco``). A bank output to such a pin
+       cannot be made small by placing the bank.
+     - low
+     - None at the top. The flow sized these bank flops to
+       ``sg13g2_sdfrbpq_2`` (600 fF limit). The engine is frozen, so the
+       inputs stay as they are, and the top build must keep drivers of at
+       least that strength on them.
+     - Run top_rtl_review: worst bank output 473 fF, 79% of its limit.
+       Settled by the capacitance check of the next top build.
+   * - R26
+     - No test of the repository checks the load registers at the engine
+       ports, and none of the 50 mutants drawn by run review_mutants lies
+       in the banks or the flag copies. Of 14 faults planted for this
+       review, a stale settings bank (bank 1 not loaded after column 4) and
+       either half of the square-sum flag stuck at 0 fail one bench run
+       each (``apb_write``, ``flat``). The write gates' test enable tied
+       low passes the bench.
+     - low
+     - All 12 planted faults that change a port value are caught, so
+       function is covered today. A proof of the loader in
+       ``tests/proofs`` (at ``ld_wr_valid[e]`` bank ``e`` holds the row,
+       half and data of the cycle before, at ``ld_col_valid[e]`` the column
+       and half of that engine's last row, and all settings banks are
+       equal) would keep that for later changes. The test enables are
+       covered by ``make scan-shift-final`` on the next top netlist.
+     - Run review_bench: bench 16 of 16. Run review_mutants: 27 of 30 and
+       14 of 20 in control (the bar), coverage 100% of lines and 99.35% of
+       branches. The planted faults and the proofs of run
+       top_rtl_review.
+   * - R27
+     - The specification's Scan section gives 211 to 213 top flops in each
+       core chain and 1,216 or 1,217 in all. With the banks the stitch
+       gives 248 or 249 and 1,252 or 1,253.
+     - low
+     - Update the figures from the next top build's stitch.
+     - Stitch log of run top_rtl_review. The chains stay balanced within
+       0.1%.

@@ -241,6 +241,16 @@ commit.
      - not run
      - not run
      - 279,247 (floorplan)
+   * - top_rtl_review_
+     - 8e91422
+     - top
+     - placement with timing repair, review of the register copies
+     - -0.04
+     - -0.29
+     -  
+     - not run
+     - not run
+     - 
 
 .. _engine_synthesis: engine_synthesis.rst
 .. _engine_placement: engine_placement.rst
@@ -248,3 +258,4 @@ commit.
 .. _engine_route: engine_route.rst
 .. _top_route: top_route.rst
 .. _top_rtl_copies: top_rtl_copies.rst
+.. _top_rtl_review: top_rtl_review.rst
