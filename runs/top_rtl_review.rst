@@ -111,6 +111,16 @@ The worst slack of the placement is -0.04 ns (TNS -0.29 ns), on a reset
 path into ``u_stream_tx``, outside the change. The enables of the four write
 gates have at least 5.6 ns of slack and the banks' data inputs 5.5 ns.
 
+Sign-off configuration
+----------------------
+
+``signoff/stx_top.toml`` needs no change for the copies. No crossing,
+coverage exclusion or allowance names the changed registers, and coverage
+and mutants pass without one. The rows of ``signoff/pending`` for setup and
+capacitance name ``u_prefix.square_first`` and ``u_load.ld_wr_data``, which
+no longer exist. They describe top_full and are to be rewritten from the
+next top build's sign-off run.
+
 Not run: clock tree, routing, extraction and the top's sign-off with the
 change, so setup with the clock gates' skew, capacitance after extraction
 and the scan shift simulation through the new flops are not measured.
