@@ -260,6 +260,15 @@ commit.
      - 0.054, -0.061 (written SDC)
      - 
      - 
+   * - top_rtl_review_
+     - 8e91422
+     - top
+     - placement with timing repair, review of the register copies
+     - -0.04
+     - -0.29
+     -  
+     - not run
+     - not run
      - 
 
 .. _engine_synthesis: engine_synthesis.rst
@@ -270,3 +279,4 @@ commit.
 .. _top_rtl_copies: top_rtl_copies.rst
 .. _engine_power: engine_power.rst
 .. _views: views.rst
+.. _top_rtl_review: top_rtl_review.rst
