@@ -120,3 +120,4 @@ name = "placed_design"
 build = "mkdir -p build/check_placed_fault && PLACED_ODB=build/stx_engine/results/ihp-sg13g2/stx_engine/base/3_place.odb FAULT_ODB=build/check_placed_fault/turned.odb openroad -no_init -exit tests/faults/turn_macro.tcl && mv -f build/check_placed_fault/turned.odb build/stx_engine/results/ihp-sg13g2/stx_engine/base/3_place.odb"
 command = "openroad -no_init -exit scripts/check_placed.tcl"
 says = "FAIL macros"
+needs = ["build/stx_engine/results/ihp-sg13g2/stx_engine/base/3_place.odb"]
