@@ -81,11 +81,9 @@ export SETUP_SLACK_MARGIN = 0.2
 # routing
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_grt.tcl
-# The incremental global route after the repairs at this stage stopped with GRT-0232 (routing
-# congestion too high) after 11 and 16 minutes of maze routing in two runs, and had not ended after
-# 14 minutes in a third. The repairs after the tree already see the top's own wire capacitance, so
-# the repairs after global routing are left out.
-export SKIP_INCREMENTAL_REPAIR = 1
+# The repairs after global routing run with the incremental routes allowed to end congested
+# (pre_grt.tcl).
+export SKIP_INCREMENTAL_REPAIR = 0
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/pre_drt.tcl
 
