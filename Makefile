@@ -186,6 +186,19 @@ flat-timing-fault:
 	  sta -no_init -exit scripts/flat_timing.tcl > build/flat_timing_fault/parasitics.log 2>&1
 	grep -h "^FLAT" build/flat_timing_fault/parasitics.log
 
+# memory BIST through the TAP on the final netlists, with the delays of sign-off's parasitics at one
+# corner, and a fault run for each SRAM type that must report its engine and macro
+.PHONY: bist-final
+BIST_CORNERS ?= typ slow fast
+BIST_TOP_SPEF_DIR ?= build/signoff/top_full/parasitics
+BIST_ENGINE_SPEF_DIR ?= build/signoff/engine_full/parasitics
+bist-final:
+	status=0; \
+	for corner in $(BIST_CORNERS); do \
+	  BIST_FINAL_CORNER=$$corner bash scripts/bist_final.sh $(TOP_RESULTS)/6_final.v $(ENGINE_RESULTS)/6_eco.v \
+	    $(BIST_TOP_SPEF_DIR) $(BIST_ENGINE_SPEF_DIR) || status=1; \
+	done; exit $$status
+
 # full build and sign-off of both levels
 # Each level is built to GDS, timed by sign-off, repaired by its post-route ECO and signed off whole.
 # A failing sign-off run does not stop the build, so that every level and script gets its verdict, and

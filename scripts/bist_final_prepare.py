@@ -281,6 +281,8 @@ def main():
         counts[f"wires left out, {kind}"] += 1
         lost[kind] = max(lost[kind], wires[(path, pin)])
 
+    shortest = min(delay for values in access.values() for delay in values.values())
+    (arguments.out / "read_delay.txt").write_text(f"{shortest:.4f}\n")
     for cell_type, values in sorted(access.items()):
         delays = ", ".join(f"{port} {delay:.3f} ns" for port, delay in sorted(values.items()))
         print(f"bist-final: {cell_type} read delay {delays}")

@@ -72,10 +72,14 @@ module stx_top_bist_final_tb;
         .scan_out(scan_out)
     );
 
-    // clocks
+    // clocks, the core period shortened on request
+    real period_ns;
+
     initial begin
+        period_ns = 8.696;
+        void'($value$plusargs("period_ns=%f", period_ns));
         clk = 1'b0;
-        forever #4.348 clk = ~clk;
+        forever #(period_ns / 2.0) clk = ~clk;
     end
 
     initial begin
