@@ -62,52 +62,53 @@ if ! iverilog -g2012 -s stx_top_bist_final_tb -o "$work/sim.vvp" \
     tail -n 20 "$work/build.log"
     fail "iverilog could not build the simulation (log in $work/build.log)"
 fi
+if [ "$delays" = sdf ] && ! iverilog -g2012 -s stx_top_bist_final_tb -s bist_final_late_read -o "$work/late.vvp" \
+        tb/stx_top_bist_final_tb.sv "${sources[@]}" "${design[@]}" "$work/late_read.v" > "$work/build_late.log" 2>&1; then
+    tail -n 20 "$work/build_late.log"
+    fail "iverilog could not build the simulation with a late read (log in $work/build_late.log)"
+fi
 built=$(seconds)
 label="$delays delays"
 [ "$delays" = sdf ] && label="delays of the $corner corner"
 echo "bist-final: $label, prepared in $((prepared - started)) s, built in $((built - prepared)) s"
 
-# runs: name, fault, fail bits expected (bit 5e + m for macro m of engine e), core period
+# runs: name, fault, fail bits expected (bit 5e + m for macro m of engine e), simulation
 runs=(
-    "clean||00000|8.696"
-    "2P_512x32|engine0.u_prefix_b.b|00002|8.696"
-    "2P_512x16|engine1.u_prefix_c.a|00080|8.696"
-    "1P_256x48|engine2.u_path_cost.a|02000|8.696"
-    "1P_512x32|engine3.u_backptr.a|80000|8.696"
-    "unexpected|engine0.u_prefix_a.a|00000|8.696"
+    "clean||00000|sim"
+    "2P_512x32|engine0.u_prefix_b.b|00002|sim"
+    "2P_512x16|engine1.u_prefix_c.a|00080|sim"
+    "1P_256x48|engine2.u_path_cost.a|02000|sim"
+    "1P_512x32|engine3.u_backptr.a|80000|sim"
+    "unexpected|engine0.u_prefix_a.a|00000|sim"
 )
 
-# With delays, a core period of three quarters of the shortest read delay must fail every macro.
-if [ "$delays" = sdf ]; then
-    read -r read_delay < "$work/read_delay.txt" || fail "no read delay in $work"
-    runs+=("short_clock||00000|$(awk -v delay="$read_delay" 'BEGIN {printf "%.2f", 0.75 * delay}')")
-fi
+# With delays, the read port of engine 2's path_cost macro one period late must fail that macro alone.
+[ "$delays" = sdf ] && runs+=("late_read||02000|late")
 
 run_one() {
-    local name="$1" fault="$2" expected="$3" period="$4" begin status
+    local name="$1" fault="$2" expected="$3" simulation="$4" begin status
     begin=$(seconds)
-    timeout -s KILL "$run_limit" vvp -n "$work/sim.vvp" ${fault:+"+memory_fault=$fault"} \
-        "+expect_fail=$expected" "+period_ns=$period" > "$work/$name.log" 2>&1
+    timeout -s KILL "$run_limit" vvp -n "$work/$simulation.vvp" ${fault:+"+memory_fault=$fault"} \
+        "+expect_fail=$expected" > "$work/$name.log" 2>&1
     status=$?
     echo "$status $(( $(seconds) - begin ))" > "$work/$name.status"
 }
 
 for entry in "${runs[@]}"; do
-    IFS='|' read -r name fault expected period <<< "$entry"
+    IFS='|' read -r name fault expected simulation <<< "$entry"
     while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
         wait -n
     done
-    run_one "$name" "$fault" "$expected" "$period" &
+    run_one "$name" "$fault" "$expected" "$simulation" &
 done
 wait
 
 # verdicts
-# The run named unexpected injects a fault and expects none, and short_clock runs the core faster
-# than the macros can be read, so the bench must fail on the fail bits in both.
+# The run named unexpected injects a fault and expects none, so its bench must fail on the fail bits.
 problems=0
-printf "%-11s %-22s %-8s %-7s %-8s %s\n" run fault expected period seconds result
+printf "%-11s %-22s %-8s %-8s %s\n" run fault expected seconds result
 for entry in "${runs[@]}"; do
-    IFS='|' read -r name fault expected period <<< "$entry"
+    IFS='|' read -r name fault expected simulation <<< "$entry"
     log="$work/$name.log"
     read -r status elapsed < "$work/$name.status" 2>/dev/null || { status=none; elapsed=0; }
     shown=$(grep -h "^bist-final: BIST_STATUS\|^BIST-FINAL FAIL" "$log" | head -n 1)
@@ -116,14 +117,12 @@ for entry in "${runs[@]}"; do
         verdict="time limit of $run_limit s"
     elif [ "$name" = unexpected ]; then
         grep -q "^BIST-FINAL FAIL BIST_STATUS .* fail bits 00001, expected 00000" "$log" || verdict="bench did not fail"
-    elif [ "$name" = short_clock ]; then
-        grep -q "^BIST-FINAL FAIL BIST_STATUS .* fail bits fffff, expected 00000" "$log" || verdict="bench did not fail"
     elif [ "$status" != 0 ] || [ "$(grep -c '^BIST-FINAL PASS$' "$log")" -ne 1 ] || grep -q "^BIST-FINAL FAIL" "$log"; then
         verdict="failed"
     fi
     [ "$verdict" = pass ] || problems=$((problems + 1))
-    printf "%-11s %-22s %-8s %-7s %-8s %s (%s)\n" "$name" "${fault:-none}" "$expected" "$period" "$elapsed" \
-        "$verdict" "${shown:-no status}"
+    printf "%-11s %-22s %-8s %-8s %s (%s)\n" "$name" "${fault:-none}" "$expected" "$elapsed" "$verdict" \
+        "${shown:-no status}"
 done
 echo "bist-final: runs ended $(( $(seconds) - built )) s after the build, logs in $work"
 [ $problems -eq 0 ] || fail "$problems of ${#runs[@]} runs went wrong"

@@ -1,16 +1,4 @@
 #!/usr/bin/env python3
-"""Final netlists with the delays of an SDF written into them as instance parameters.
-
-Icarus's $sdf_annotate finds every instance by a linear search of its scope,
-which on the flat design (about 160,000 cells and 280,000 wires) takes more
-than half an hour for each run. Instead every cell is placed in a wrapper
-whose inputs are delayed by the wire to the pin and, for combinational cells,
-by the cell's arc from that pin, the mean of its rising and falling delay.
-Flops and clock gates take the arc on their output, so that they sample at
-the clock pin's own arrival. Each SRAM wrapper delays its read port by the
-largest clock-to-output delay of its type. The engine module is written once
-for each engine instance, since the four differ at their ports.
-"""
 
 import argparse
 import re
@@ -176,6 +164,10 @@ def main():
             fail(f"no file {path}")
     arguments.out.mkdir(parents=True, exist_ok=True)
 
+    # Icarus's $sdf_annotate finds each instance by a linear search of its scope and takes over half an
+    # hour a run on this design, so the delays are written into the netlists instead. A cell's inputs are
+    # delayed by their wires and, for combinational cells, by the arc from the pin (mean of rise and fall).
+    # Flops and clock gates take their arc on the output, so that they sample at their clock pin's arrival.
     wires, cells = read_sdf(arguments.sdf)
     ports = kit_ports(arguments.cells)
     counts = Counter()
@@ -183,7 +175,8 @@ def main():
     lost = Counter()
     removed = set()
 
-    # read port delays of the macros
+    # The SRAM models have no timing, so each wrapper delays a read port by the largest
+    # clock-to-output delay of its type.
     access = defaultdict(lambda: defaultdict(float))
     for path, (cell_type, arcs) in cells.items():
         if MACRO.match(cell_type):
@@ -253,7 +246,7 @@ def main():
             lines.append(line)
         return "".join(lines), wrapped
 
-    # top, then one engine module for each engine instance
+    # top, then an engine module for each engine instance, since their delays differ at the ports
     top_text, wrapped = rewrite(arguments.top.read_text(), (), "stx_engine_")
     engine_text = arguments.engine.read_text()
     if not re.search(r"^module stx_engine\b", engine_text, re.M):
@@ -281,8 +274,12 @@ def main():
         counts[f"wires left out, {kind}"] += 1
         lost[kind] = max(lost[kind], wires[(path, pin)])
 
-    shortest = min(delay for values in access.values() for delay in values.values())
-    (arguments.out / "read_delay.txt").write_text(f"{shortest:.4f}\n")
+    # the same design with one read a period late, for the run that shows the delays are applied
+    late = access["RM_IHPSG13_1P_256x48_c2_bm_bist"]["A"] + 8.696
+    (arguments.out / "late_read.v").write_text(
+        "module bist_final_late_read;\n"
+        f"    defparam stx_top_bist_final_tb.dut.u_engine2.\\u_path_cost.u_macro .A_ACCESS = {late:.4f};\n"
+        "endmodule\n")
     for cell_type, values in sorted(access.items()):
         delays = ", ".join(f"{port} {delay:.3f} ns" for port, delay in sorted(values.items()))
         print(f"bist-final: {cell_type} read delay {delays}")
