@@ -72,14 +72,10 @@ module stx_top_bist_final_tb;
         .scan_out(scan_out)
     );
 
-    // clocks, the core period shortened on request
-    real period_ns;
-
+    // clocks
     initial begin
-        period_ns = 8.696;
-        void'($value$plusargs("period_ns=%f", period_ns));
         clk = 1'b0;
-        forever #(period_ns / 2.0) clk = ~clk;
+        forever #4.348 clk = ~clk;
     end
 
     initial begin
