@@ -97,7 +97,7 @@ def kit_ports(cell_models):
 
 
 def sequential(cell):
-    return re.match(r"sg13g2_(sdf|df|dl|sl|lgcp)", cell) is not None
+    return re.match(r"sg13g2_(sdf|dfr|dfs|dll|dlh|slgcp|lgcp)", cell) is not None
 
 
 def cell_wrapper(cell, inputs, outputs):
@@ -201,6 +201,8 @@ def main():
         if cell_type != cell:
             fail(f"{'.'.join(path)} is {cell} in the netlist but {cell_type} in the SDF")
         inputs, outputs = ports[cell]
+        if sequential(cell) != any(source == "CLK" for source, _ in arcs):
+            fail(f"{cell} is {'' if sequential(cell) else 'not '}taken as a flop or clock gate, against its arcs")
         values = {}
         for pin in inputs:
             wire = wires.get((path, pin), 0.0)
@@ -211,7 +213,9 @@ def main():
         if sequential(cell):
             for pin in outputs:
                 values[pin] = max((delay for (source, sink), delay in arcs.items()
-                                   if sink == pin and source in ("CLK", "GATE_N")), default=0.0)
+                                   if sink == pin and source == "CLK"), default=0.0)
+                if values[pin] <= 0.0:
+                    fail(f"{'.'.join(path)} has no clock-to-output delay at {pin}")
         counts["cells with delays"] += 1
         return ", ".join(f".D_{pin}({value:.4f})" for pin, value in values.items() if value)
 
