@@ -232,8 +232,21 @@ commit.
      - not run
      - 
 
+   * - bist_final_
+     - 17d99c2
+     - top with engines
+     - memory BIST through the TAP on the final netlists with sign-off's delays, three corners: every macro
+       passes, and each of four injected SRAM faults is reported at its own engine and macro
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+
 .. _engine_synthesis: engine_synthesis.rst
 .. _engine_placement: engine_placement.rst
 .. _top_placement: top_placement.rst
 .. _engine_route: engine_route.rst
 .. _top_route: top_route.rst
+.. _bist_final: bist_final.rst
