@@ -186,7 +186,7 @@ flat-timing-fault:
 	  sta -no_init -exit scripts/flat_timing.tcl > build/flat_timing_fault/parasitics.log 2>&1
 	grep -h "^FLAT" build/flat_timing_fault/parasitics.log
 
-# memory BIST through the TAP on the final netlists, with the delays of sign-off's parasitics at one
+# memory BIST through the TAP on the final netlists, with the delays of sign-off's parasitics at each
 # corner, and a fault run for each SRAM type that must report its engine and macro
 .PHONY: bist-final
 BIST_CORNERS ?= typ slow fast
