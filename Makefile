@@ -5,6 +5,8 @@ export TMPDIR := /tmp
 
 ENGINE_RESULTS := build/stx_engine/results/ihp-sg13g2/stx_engine/base
 TOP_RESULTS := build/stx_top/results/ihp-sg13g2/stx_top/base
+# the top's database of record: the flow's 6_final, or 6_eco after the post-route ECO
+TOP_STAGE ?= 6_final
 
 .PHONY: all cases model-check cases-check function function-engine function-top \
 	mutants mutants-engine mutants-top engine-gpl engine-place top-synth top-place \
@@ -217,7 +219,7 @@ FLAT_ENGINE_NETLIST ?= $(ENGINE_RESULTS)/6_eco.v
 FLAT_ENGINE_SPEF ?= $(ENGINE_RESULTS)/6_final.spef
 FLAT_ENGINE_SPEF_DIR ?= build/signoff/engine_full/parasitics
 FLAT_TOP_SPEF_DIR ?= build/signoff/top_full/parasitics
-FLAT_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+FLAT_TOP_NETLIST ?= $(TOP_RESULTS)/$(TOP_STAGE).v
 FLAT_ENV = FLAT_TOP_RESULTS=$(TOP_RESULTS) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
 	FLAT_ENGINE_NETLIST=$(FLAT_ENGINE_NETLIST) FLAT_ENGINE_SPEF=$(FLAT_ENGINE_SPEF) \
 	FLAT_ENGINE_SPEF_DIR=$(FLAT_ENGINE_SPEF_DIR) FLAT_TOP_SPEF_DIR=$(FLAT_TOP_SPEF_DIR)
@@ -249,7 +251,7 @@ BIST_ENGINE_SPEF_DIR ?= build/signoff/engine_full/parasitics
 bist-final:
 	status=0; \
 	for corner in $(BIST_CORNERS); do \
-	  BIST_FINAL_CORNER=$$corner bash scripts/bist_final.sh $(TOP_RESULTS)/6_final.v $(ENGINE_RESULTS)/6_eco.v \
+	  BIST_FINAL_CORNER=$$corner bash scripts/bist_final.sh $(TOP_RESULTS)/$(TOP_STAGE).v $(ENGINE_RESULTS)/6_eco.v \
 	    $(BIST_TOP_SPEF_DIR) $(BIST_ENGINE_SPEF_DIR) || status=1; \
 	done; exit $$status
 
@@ -322,7 +324,8 @@ signoff-top: top-final signoff-engine
 
 # own scripts on the signed-off databases, each with its verdict
 SIGNOFF_SCRIPTS := supply-em-engine supply-em-top ir-check-engine ir-check-top flat-timing \
-	scan-shift-final trunk-check-engine trunk-check-top four-state four-state-final views em-ir-report
+	scan-shift-final trunk-check-engine trunk-check-top four-state four-state-final views em-ir-report \
+	bist-final
 
 signoff-scripts: signoff-engine signoff-top
 	mkdir -p $(VERDICTS)
@@ -348,7 +351,7 @@ ir-check-top:
 	$(MAKE) ir-check LEVEL=stx_top LEVEL_RUN=$(TOP_SIGNOFF)
 
 scan-shift-final:
-	$(PYTHON) scripts/scan_shift.py $(TOP_RESULTS)/6_final.odb $(ENGINE_RESULTS)/6_eco.odb --top stx_top \
+	$(PYTHON) scripts/scan_shift.py $(TOP_RESULTS)/$(TOP_STAGE).odb $(ENGINE_RESULTS)/6_eco.odb --top stx_top \
 	  --work build/scan_shift/stx_top_final
 
 four-state-final:
@@ -358,7 +361,7 @@ trunk-check-engine:
 	$(MAKE) trunk-check LEVEL=stx_engine TRUNK_ODB=$(ENGINE_RESULTS)/6_eco.odb
 
 trunk-check-top:
-	$(MAKE) trunk-check LEVEL=stx_top TRUNK_ODB=$(TOP_RESULTS)/6_final.odb
+	$(MAKE) trunk-check LEVEL=stx_top TRUNK_ODB=$(TOP_RESULTS)/$(TOP_STAGE).odb
 
 # hand-off views of both levels
 # GDS, the engine's abstract and Liberty and both levels' parasitics are copied from the build and
@@ -366,7 +369,7 @@ trunk-check-top:
 # from the final databases, each in an openroad session of its own.
 VIEWS ?= build/views
 VIEW_ENGINE_ODB ?= $(ENGINE_RESULTS)/6_eco.odb
-VIEW_TOP_ODB ?= $(TOP_RESULTS)/6_final.odb
+VIEW_TOP_ODB ?= $(TOP_RESULTS)/$(TOP_STAGE).odb
 VIEW_ABSTRACT ?= build/stx_top/abstract
 VIEW_SESSION = PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 VIEW_DIR=$(VIEWS) \
 	openroad -no_splash -no_init -threads 2 -exit scripts/views.tcl
@@ -377,7 +380,7 @@ views:
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)/stx_engine $(VIEWS)/stx_top $(VIEWS)/logs
 	cp $(ENGINE_RESULTS)/6_eco.gds $(VIEWS)/stx_engine/stx_engine.gds
-	cp $(TOP_RESULTS)/6_final.gds $(VIEWS)/stx_top/stx_top.gds
+	cp $(TOP_RESULTS)/$(TOP_STAGE).gds $(VIEWS)/stx_top/stx_top.gds
 	cp $(VIEW_ABSTRACT)/stx_engine.lef $(VIEWS)/stx_engine/stx_engine.lef
 	for pair in $(VIEW_CORNERS); do \
 	  corner=$${pair%%:*}; name=$${pair#*:}; \
