@@ -265,6 +265,8 @@ ENGINE_SIGNOFF := build/signoff/engine_full
 TOP_FINAL_TIMING := build/signoff/top_final_timing
 TOP_SIGNOFF := build/signoff/top_full
 VERDICTS := build/signoff/verdicts
+# threads of each sign-off run, so that the engine's and the top's runs share the machine
+SIGNOFF_JOBS ?= 6
 
 # wire capacitance per layer, fitted to a routed level's sign-off extraction (flow/stx_top/setRC.tcl)
 RC_ODB ?= $(ENGINE_RESULTS)/6_final.odb
@@ -290,18 +292,18 @@ engine-final:
 	$(MAKE) -C flow/stx_engine finish
 
 engine-eco: engine-final
-	-signoff run signoff/stx_engine.toml -D stage=6_final --only timing --out $(ENGINE_FINAL_TIMING)
+	-signoff run -j $(SIGNOFF_JOBS) signoff/stx_engine.toml -D stage=6_final --only timing --out $(ENGINE_FINAL_TIMING)
 	$(MAKE) -C flow/stx_engine eco SIGNOFF_RUN=$(abspath $(ENGINE_FINAL_TIMING))
 
 signoff-engine: engine-eco
 	mkdir -p $(VERDICTS)
-	signoff run signoff/stx_engine.toml --out $(ENGINE_SIGNOFF) > $(VERDICTS)/stx_engine.log 2>&1; \
+	signoff run -j $(SIGNOFF_JOBS) signoff/stx_engine.toml --out $(ENGINE_SIGNOFF) > $(VERDICTS)/stx_engine.log 2>&1; \
 	  echo "stx_engine $$?" > $(VERDICTS)/stx_engine.status; tail -1 $(VERDICTS)/stx_engine.log
 
 # The top's views take sign-off's extraction of the repaired engine, so the top can start while the
 # engine's full run goes on.
 engine-eco-timing: engine-eco
-	-signoff run signoff/stx_engine.toml --only timing --out $(ENGINE_ECO_TIMING)
+	-signoff run -j $(SIGNOFF_JOBS) signoff/stx_engine.toml --only timing --out $(ENGINE_ECO_TIMING)
 
 top-views: engine-eco-timing
 	$(MAKE) -C flow/stx_top abstract ENGINE_ODB=$(abspath $(ENGINE_RESULTS))/6_eco.odb \
@@ -313,13 +315,13 @@ top-final: top-views
 # The top's post-route ECO is not part of the build: its detailed route broke two trunk nets in one
 # attempt and did not converge in others (runs/top_route.rst), so the top is signed off on 6_final.
 top-eco: top-final
-	-signoff run signoff/stx_top.toml --only timing --out $(TOP_FINAL_TIMING)
+	-signoff run -j $(SIGNOFF_JOBS) signoff/stx_top.toml --only timing --out $(TOP_FINAL_TIMING)
 	$(MAKE) -C flow/stx_top eco SIGNOFF_RUN=$(abspath $(TOP_FINAL_TIMING))
 
 # The top's run reads the engine's full run as its macro report.
 signoff-top: top-final signoff-engine
 	mkdir -p $(VERDICTS)
-	signoff run signoff/stx_top.toml --out $(TOP_SIGNOFF) > $(VERDICTS)/stx_top.log 2>&1; \
+	signoff run -j $(SIGNOFF_JOBS) signoff/stx_top.toml --out $(TOP_SIGNOFF) > $(VERDICTS)/stx_top.log 2>&1; \
 	  echo "stx_top $$?" > $(VERDICTS)/stx_top.status; tail -1 $(VERDICTS)/stx_top.log
 
 # own scripts on the signed-off databases, each with its verdict
