@@ -1,6 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
-ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/stx_engine/config.mk
+ORFS = $(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/stx_engine/config.mk
 RESULTS = $(PROJECT_ROOT)/build/stx_engine/results/ihp-sg13g2/stx_engine/base
 PLATFORM_GDS = $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds
 SRAM_GDS = $(foreach sram,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist \

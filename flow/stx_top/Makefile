@@ -1,6 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
-ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/stx_top/config.mk
+ORFS = $(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/stx_top/config.mk
 STOCK_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 ENGINE_RESULTS = $(PROJECT_ROOT)/build/stx_engine/results/ihp-sg13g2/stx_engine/base
 ENGINE_ODB ?= $(ENGINE_RESULTS)/3_place.odb
