@@ -1,31 +1,34 @@
 Continuous integration
 ======================
 
-``bash .ci/run`` in a fresh clone of commit 8c345f4, with an empty ``HOME``
-and an empty ``build/``, while the top's sign-off run and a top build shared
-the machine::
+``bash .ci/run`` in a fresh clone of commit 8be1ab0, with an empty ``HOME``
+and an empty ``build/``, while two top builds shared the machine::
 
-    --- model passed (2 s)
-    --- cases passed (8 s)
+    --- model passed (3 s)
+    --- cases passed (10 s)
     --- function_engine passed (9 s)
-    --- function_top passed (15 s)
-    --- mutants_engine passed (144 s)
-    --- mutants_top passed (468 s)
-    --- coverage passed (32 s)
+    --- function_top passed (20 s)
+    --- mutants_engine passed (111 s)
+    --- mutants_top passed (483 s)
+    --- coverage passed (36 s)
     --- four_state passed (1 s)
-    --- four_state_fault passed (1 s)
-    --- scan_shift_fixture passed (12 s)
-    --- rc_fit_fault passed (1 s)
-    --- engine_gpl passed (152 s)
-    --- check_placed passed (122 s)
+    --- four_state_fault passed (0 s)
+    --- scan_shift_fixture passed (16 s)
+    --- rc_fit_fault passed (0 s)
+    --- engine_gpl passed (169 s)
+    --- check_placed passed (92 s)
     --- check_placed_fault passed (1 s)
-    --- scan_shift passed (149 s)
-    --- proofs passed (3 s)
-    --- early_engine passed (23 s)
-    --- early_top passed (40 s)
+    --- scan_shift passed (125 s)
+    --- proofs passed (4 s)
+    --- early_engine passed (18 s)
+    --- early_top passed (31 s)
     ci: 18 passed, 0 failed
 
-1,181 s in all, about 20 minutes. The lock check found no locked limits
+1,129 s in all. The clone holds the per-engine load registers, the engine
+bench run ``urban`` and the engine abstract's pin antenna data; the top's
+early run reads the placed engine's abstract, which carries no antenna
+areas. The run of commit 8c345f4 took 1,181 s and gave the same 18 passes.
+The lock check found no locked limits
 beside that clone, so it was not applicable there; it runs and passes in
 the working tree. Earlier runs took 1127 s at commit 0cf7c62, 1000 s at
 commit b9c3d35 and 1293 s at commit 4e4079d. The mutant counts of this run
@@ -45,9 +48,11 @@ are those of the table below; its survivors were not read again.
        reloads with the same value); 101 in control (a stored minimum that
        follows the running minimum after it has been used)
    * - top
-     - 28 caught, 3 equivalent, 1 set aside
+     - 27 caught, 1 equivalent, 2 set aside
      - 14 caught, 2 equivalent
-     - 21 and 32 in all: write-through reads that nothing uses, and a
+     - 2 in all: an inverted state bit of engine 1's BIST controller, which
+       an earlier run proved equivalent and whose proof now ended undecided
+       within the check's limit; 21 and 32 in all: write-through reads that nothing uses, and a
        clock-gate enable held on (power only); 93, 96, 100, 101, 103 and 105
        in control: a pending flag cleared late while idle, one cycle more of
        synchronizer latency after a reset, BIST read enables in a cycle where
