@@ -60,7 +60,10 @@ export STX_REGION_DENSITY = 0.6
 # options empty), with its buffers kept or virtual, and runs without them. The regions place the
 # units, and the repairs after placement and after the tree take the timing.
 export GPL_TIMING_DRIVEN = 0
-export PLACE_DENSITY = 0.70
+# At 0.70 the detailed route stopped improving at 244 violations, all between x = 1,606 and
+# 1,647 um where the west load banks, the APB registers and the trunk to the west engines' clk pins
+# meet, and the cells there stood at 85 to 95% of the rows (r4) against 47% in the spine as a whole.
+export PLACE_DENSITY = 0.55
 export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/release_regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/stitch.tcl
 

@@ -21,8 +21,10 @@ if {[info commands flow_global_route] eq ""} {
     }
     flow_global_route {*}$args
   }
+  # The repair after global routing left no violation on its estimate, and the detailed route then
+  # showed 63, so it works to a ratio margin.
   rename repair_antennas flow_repair_antennas
   proc repair_antennas {args} {
-    flow_repair_antennas {*}$args -allow_congestion
+    flow_repair_antennas {*}$args -ratio_margin 30 -allow_congestion
   }
 }
