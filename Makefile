@@ -330,11 +330,16 @@ SIGNOFF_SCRIPTS := supply-em-engine supply-em-top ir-check-engine ir-check-top f
 	bist-final
 
 signoff-scripts: signoff-engine signoff-top
+	$(MAKE) own-scripts
+
+# Each script is a target of its own, so that make -j runs them side by side.
+VERDICT_TARGETS := $(addprefix verdict-,$(SIGNOFF_SCRIPTS))
+.PHONY: own-scripts $(VERDICT_TARGETS)
+own-scripts: $(VERDICT_TARGETS)
+
+$(VERDICT_TARGETS): verdict-%:
 	mkdir -p $(VERDICTS)
-	for script in $(SIGNOFF_SCRIPTS); do \
-	  $(MAKE) $$script > $(VERDICTS)/$$script.log 2>&1; echo "$$script $$?" > $(VERDICTS)/$$script.status; \
-	  cat $(VERDICTS)/$$script.status; \
-	done
+	$(MAKE) $* > $(VERDICTS)/$*.log 2>&1; echo "$* $$?" > $(VERDICTS)/$*.status; cat $(VERDICTS)/$*.status
 
 signoff-verdicts:
 	cat $(VERDICTS)/*.status
@@ -357,7 +362,7 @@ scan-shift-final:
 	  --work build/scan_shift/stx_top_final
 
 four-state-final:
-	bash scripts/four_state.sh $(TOP_RESULTS)/1_2_yosys.v
+	FOUR_STATE_WORK=build/four_state_final bash scripts/four_state.sh $(TOP_RESULTS)/1_2_yosys.v
 
 trunk-check-engine:
 	$(MAKE) trunk-check LEVEL=stx_engine TRUNK_ODB=$(ENGINE_RESULTS)/6_eco.odb
