@@ -196,9 +196,9 @@ given in the row.
      - Sign-off run function_top: bench 16 of 16 runs pass, with the same
        column figures as before (16,734, 32,421 and 17,973 cycles). Run
        mutants_top: 27 of 30 and 14 of 20 in control caught. Run cov_top:
-       100% of lines, 99.35% of branches. ``make four-state`` passes. The
-       physical effect is not yet measured, because the top has not been
-       rebuilt with this change.
+       100% of lines, 99.35% of branches. ``make four-state`` passes. Top
+       build r5b (sign-off run r5b_timing): no ``u_prefix`` path misses
+       setup; the worst setup path is now a link input (runs/top_route.rst).
    * - R21
      - Top sign-off run top_full: 20 capacitance misses at the slow corner,
        worst ``u_load.ld_wr_data[31]`` at 385 fF against 300 fF. One bank of
@@ -209,9 +209,9 @@ given in the row.
        (``u_load.engine_load[e]``), placed beside its pins. Row and column
        registers load for their own engine only, so every engine sees the
        same values whenever its valid is asserted.
-     - The runs of R20, made on both changes together. The physical effect
-       is not yet measured, because the top has not been rebuilt with the
-       banks placed at the engines.
+     - The runs of R20, made on both changes together. Top build r5b, with
+       each bank in a region beside its engine's load pins (sign-off run
+       r5b_timing): no capacitance miss at any corner.
    * - R22
      - Run top_rtl_review: each sum register of ``u_prefix`` now drives the
        four banks at both pairs of engine pins, up to 943 um of
@@ -228,8 +228,9 @@ given in the row.
        covers extraction, for example a maximum capacitance on
        ``u_prefix.sum_*`` in the flow's constraints with its reason.
      - Run top_rtl_review (capacitance from the placement estimate with the
-       top's fitted wire figures). Settled only by the capacitance check of
-       the next top build's sign-off run.
+       top's fitted wire figures). Top build r5b (sign-off run r5b_timing):
+       no capacitance miss, so the flow's repair with its 20% margin
+       buffered the sum outputs; no constraint was added.
    * - R23
      - The specification (Load registers) and R21 say that the single bank
        drove the engines along the 3,600 um spine and that each bank is
@@ -245,7 +246,9 @@ given in the row.
        668 of the 699 bank flops that drive an engine pin directly sit
        within 100 um of it, and the farthest is 586 um away (bank 1's
        ``col_index[2]``), so the intent holds for most of the bank in that
-       placement.
+       placement. Since then ``flow/stx_top/regions.tcl`` places each bank
+       in a region beside its engine's load pins (top build r5,
+       runs/pictures/top_placed.png), and the specification says so.
    * - R24
      - Run top_rtl_review: chains 4 and 11 end on bank flops
        (``engine_load[1].wr_data[31]`` and
@@ -256,8 +259,9 @@ given in the row.
      - low
      - Open. ``stitch.tcl`` should end a chain on a flop that drives no
        engine pin, or buffer the chain's last output.
-     - Stitch log and net report of run top_rtl_review. Open until the next
-       top build.
+     - Stitch log and net report of run top_rtl_review. ``stitch.tcl`` was
+       not changed; top build r5b (sign-off run r5b_timing) has no
+       capacitance or slew miss on a bank output.
    * - R25
      - The engine view gives 22 of the ``ld_wr_data`` inputs 360 to 454 fF
        each (``stx_engine_slow.lib``), because the engine's input buffer
@@ -269,8 +273,8 @@ given in the row.
        ``sg13g2_sdfrbpq_2`` (600 fF limit). The engine is frozen, so the
        inputs stay as they are, and the top build must keep drivers of at
        least that strength on them.
-     - Run top_rtl_review: worst bank output 473 fF, 79% of its limit.
-       Settled by the capacitance check of the next top build.
+     - Run top_rtl_review: worst bank output 473 fF, 79% of its limit. Top
+       build r5b (sign-off run r5b_timing): no capacitance miss.
    * - R26
      - No test of the repository checks the load registers at the engine
        ports, and none of the 50 mutants drawn by run review_mutants lies
@@ -298,4 +302,5 @@ given in the row.
      - low
      - Update the figures from the next top build's stitch.
      - Stitch log of run top_rtl_review. The chains stay balanced within
-       0.1%.
+       0.1%. The specification now gives 248 or 249 and 1,252 or 1,253, the
+       stitch of top build r5.

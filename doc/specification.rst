@@ -270,9 +270,9 @@ Load registers
 
 The loader drives each engine's load and settings inputs from a bank of
 registers of its own, ``u_load.engine_load[e]`` for engine ``e``, which is
-placed beside that engine's pins. A single bank at the spine centre drove the
-inputs of all four engines along the 3,600 um spine, and in the top's
-sign-off run (top_full) 20 of its outputs exceeded the 300 fF capacitance
+placed in a region beside that engine's load pins (Floorplan). A single bank
+at the spine centre drove the inputs of all four engines, whose load pins span
+about 610 um of the spine round its centre, and in the top's sign-off run (top_full) 20 of its outputs exceeded the 300 fF capacitance
 limit at the slow corner (385 fF on ``ld_wr_data[31]``). With a bank for each
 engine the long wire runs from the prefix builder's sum registers to the four
 banks, and each bank's outputs stay local.
@@ -912,8 +912,10 @@ Every flop is a scan flop, and each clock domain has chains of its own,
 shifted at 25 MHz with ``scan_mode`` high. The engine's 4,019 flops form four
 chains of 1,004 or 1,005, stitched by location at engine level. At the top,
 chain ``4e + j`` (0 to 15) runs from its ``scan_in`` pin through chain ``j``
-of engine ``e`` and then through 211 to 213 of the top's core-domain flops on
-that engine's side of the die, 1,216 or 1,217 flops in all. Chain 16 holds the 308 flops of
+of engine ``e`` and then through 248 or 249 of the top's core-domain flops on
+that engine's side of the die, 1,252 or 1,253 flops in all. Within a chain's
+top segment the flops behind one clock gate follow each other, so that a
+shift path crosses between gated branches once for each gate. Chain 16 holds the 308 flops of
 the APB domain and chain 17 the 70 flops of the TAP. No chain ends on the
 first stage of a synchronizer. ``scan_en`` is also the test enable of every
 clock gate.
@@ -1015,22 +1017,48 @@ and an engine of ``W x H``, the die is ``2m + 2W + c`` wide, rounded up to the
 site, and ``2m + 2H + s`` high, rounded up to the row. The engines are placed
 2x2 with the margin rounded inwards to the site and the row, so the built
 channel is slightly narrower than ``c`` and the built spine slightly taller
-than ``s``. The core is inset like the engine's. The spine is 200 um where
-165 um was planned, because the engine buses that cross its centre need about
-8% more horizontal tracks than 166 um gives.
+than ``s``. The core is inset like the engine's. The spine is 245 um where
+165 um was planned. At 200 um the global route with every unit in its region
+overflowed where the west load banks meet the APB registers, and 245 um is
+what the die-area goal leaves (3,634.56 x 2,672.46 um, 9.71 mm2 against
+9.73 mm2).
 
 Orientations are SW R0, SE MY, NW MX and NE R180, so every engine's spine
 edge faces the spine and its inner end the centre. Rows exist only in the
 spine and in the strips between the core's north and south edges and the
 engines, each stopping a 5 um halo short of the engines. The strips beside the
 engines and the channels have no rows, so their Metal2 and Metal4 tracks stay
-free of rails and via stacks, and hard blockages keep the placer out of them.
-At this build the spine has no placement regions, and the placer has put the
-units in data-flow order along it. The link receiver is at the west end, the
-reduction, scoring and prefix units follow eastwards, the loader, settings,
-APB registers, TAP and BIST sequencer sit just west of the centre, the
-collector spreads over most of the eastern half, and the stream output lies
-about 500 um short of the east end (table of units below).
+free of rails and via stacks.
+
+Each unit is given a region of the spine for global placement
+(``flow/stx_top/regions.tcl``). The script finds the units by their
+registers' names, gives every gate the unit whose registers its output cone
+reaches, and leaves gates that feed several units, the loader's control and
+the settings registers to the placer. The regions follow the data flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Region
+   * - link receiver, reduction, scoring, prefix sums
+     - from the west end eastwards, full spine height, each as long as its
+       cell area needs at 60% density
+   * - load bank of engine ``e``
+     - beside that engine's load pins, in the half of the spine facing the
+       engine, reaching away from the centre
+   * - APB registers
+     - north half of the spine between the two load pin fields
+   * - TAP and BIST sequencer
+     - south half of the spine between the two load pin fields
+   * - collector
+     - from the east load banks to the stream output
+   * - stream output
+     - at the east end, full spine height
+
+The regions are released before legalisation, because the legaliser would
+keep every cell that joins no group (repair, tree and hold buffers, diodes)
+out of them. Global placement works to a density of 0.55.
 
 The link pins lie on the west edge and the stream pins on the east edge,
 each within the spine's span. The APB pins, ``pclk`` and ``presetn`` lie on

@@ -282,6 +282,46 @@ commit.
      - 
      - 
      - 
+   * - top_route_ (r2)
+     - 8e91422*
+     - top
+     - global route stopped; regions, 200 um spine
+     -  
+     -  
+     -  
+     - 2,167 (probe)
+     - not run
+     -  
+   * - top_route_ (r3)
+     - e96cbf0
+     - top
+     - global route; 245 um spine; incremental route GRT-0232
+     - +0.204 (tree, margin 0.2)
+     - 0
+     -  
+     - 0
+     - not run
+     -  
+   * - top_route_ (r4)
+     - 5e5af53
+     - top
+     - detailed route stopped at 244 violations, density 0.70
+     - +0.214 (global route, margin 0.2)
+     - 0
+     - +0.006
+     - 0
+     - 244
+     -  
+   * - top_route_ (r5b)
+     - b88e2fa
+     - top
+     - GDS; sign-off timing and electrical (r5b_timing)
+     - -0.1765 (sign-off)
+     - -1.25
+     - +0.077 (sign-off)
+     - 0
+     - 0 (router)
+     -  
 
 .. _engine_synthesis: engine_synthesis.rst
 .. _engine_placement: engine_placement.rst

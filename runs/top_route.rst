@@ -767,3 +767,127 @@ highest 370, and 52 in the engine's cell, 24 of them above 220 and the
 highest 227. Sign-off's antenna check passes at both levels; the markers
 were not traced to their nets or to the diodes beside the engines' pins,
 and stay open in signoff/pending.
+
+Unit regions and the 245 um spine
+---------------------------------
+
+The top was built again from synthesis on the RTL with the row-0 flag
+copies and the per-engine load banks (commit 8e91422), with the engine's
+abstract carrying its pins' antenna areas and without the diodes beside
+the engines' inputs. ``flow/stx_top/regions.tcl`` gives each unit a region
+of the spine for global placement (``make top-placed-picture``,
+runs/pictures/top_placed.png) and ``release_regions.tcl`` drops the regions
+before legalisation. Each run below kept everything of the one before it
+unless the row says otherwise; all ran with 8 threads and OR_SEED 7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Run
+     - Change
+     - Result
+   * - r1
+     - regions on the old RTL, timing-driven placement on
+     - global placement stopped in the resizer with the regions
+       (``RSZ-2008 buffering pin _13142_/Y: wire step options empty``), in
+       its kept and in its virtual mode; without the regions it ran (r0).
+       Timing-driven placement stays off. Region fences in legalisation
+       pushed cells 209 um on average and up to 1,334 um out of the
+       regions (``DPL-0400``), so the regions are released before it.
+   * - r2
+     - new RTL, 200 um spine, regions at 60% density
+     - placed as planned; 1,143 hold buffers after the tree; the global
+       route ran three rounds of 30 extra iterations and was stopped. Five
+       iterations of a probe route left 2,167 overflows on 1,668 gcells,
+       most at x = 1,450 to 1,650 um, where the west load banks meet the
+       APB registers, and nets forced over engine 1.
+   * - r3
+     - spine 245 um (die 3,634.56 x 2,672.46 um, 9.71 mm2 against the
+       9.73 mm2 goal), scan segments stitched by clock gate, ``scan_en``
+       timed at 40 ns in the flow's constraints
+     - at 50% region density the placer diverged (GPL-0307) twice, at 60%
+       it converged; after the tree setup +0.204 ns against the 0.2 ns
+       margin and 458 hold buffers. The probe route left 14 overflows and
+       the full route none, but the incremental route after the repairs
+       stopped with GRT-0232 after 10 minutes.
+   * - r3s
+     - r3 without the repairs after global routing
+     - the antenna repair's incremental route stopped with GRT-0232 after
+       15 minutes.
+   * - r4
+     - r3 with the repairs, and ``-allow_congestion`` on the incremental
+       routes and on ``repair_antennas`` (pre_grt.tcl)
+     - repairs at global route: setup +0.214 ns (margin 0.2), hold
+       +0.006 ns; antenna repair: 153 violations, then 108 jumpers, 79
+       diodes and no violation left.
+   * - r4 (cont.)
+     - detailed route at placement density 0.70
+     - stopped improving at 244 violations (17,274, 8,085, 7,596, 956, 341,
+       251, 244), every one between x = 1,606 and 1,647 um, where the west
+       load banks, the APB registers and the trunk to the west engines'
+       ``clk`` pins meet. The rows there were 85 to 95% full against 47% in
+       the spine as a whole. Stopped.
+   * - r5
+     - placement density 0.55
+     - after the tree setup +0.145 ns (2 endpoints inside the 0.2 ns
+       margin), 1,042 hold buffers; after the repairs at global route
+       +0.06 ns setup; the detailed route reached no violation (12,698,
+       5,057, 4,648, 311, 16, 0) in 10 minutes, and the antenna repair after
+       it found 63 violations and stopped at a trunk net held
+       ``dont_touch`` (ODB-0373).
+   * - r5b
+     - r5 with the trunk nets released before detailed routing and a ratio
+       margin of 30 on the antenna repair at global route (commit b88e2fa)
+     - antenna repair after routing: 63 violations, 114 diodes, 7, 10
+       diodes, none left; routed with no violation; GDS written.
+
+Build r5b is the committed flow of commit b88e2fa, the one that the full
+build (below) runs. Sign-off's timing and electrical checks on it
+(``signoff run signoff/stx_top.toml -D results=... --only
+timing,electrical``, run r5b_timing) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Build v2 (top_full)
+     - Build r5b (r5b_timing)
+   * - setup, func and mbist, slow
+     - -0.611 ns, 4 endpoints
+     - -0.1765 ns, 21 of 9,553 endpoints, -1.25 ns in all
+   * - hold, every mode, worst corner
+     - -0.153 ns (slow), 65 to 72 endpoints
+     - +0.077 ns (fast), met
+   * - slew pins over (slow)
+     - 8 (diodes beside engine inputs)
+     - 4 (``_07286_/S`` 3.92 ns, ``_13065_/A`` 3.866 ns)
+   * - capacitance pins over
+     - 20 (``u_load.ld_wr_data``)
+     - none
+   * - fanout pins over
+     - none
+     - 5 clock buffers at 16 against 8
+
+The setup misses are the link inputs: each ``disp_data`` bit crosses three
+``sg13g2_dlygate4sd3_1`` hold cells (0.70 to 0.83 ns each at the slow
+corner) between its port and ``u_link_rx.link_data``, which the hold repair
+put there against the port's 0.0 ns minimum input delay, because the link
+registers' clock arrives after the ports' reference register::
+
+    5.6500    8.5433 v input external delay
+    0.7534    9.3127 v hold4006/X (sg13g2_dlygate4sd3_1)
+    0.8287   10.1413 v hold3160/X (sg13g2_dlygate4sd3_1)
+    0.2059   10.3473 v input159/X (sg13g2_buf_1)
+    0.7035   11.0508 v hold3161/X (sg13g2_dlygate4sd3_1)
+             -0.1765   slack (VIOLATED)
+
+The ``u_prefix`` sum paths of build v2 now pass, and no capacitance miss is
+left on the load banks or on the sum registers (R20, R21, R22). The clock
+gates' skew on the sum path was not changed by hand. The five fanout misses
+are the first level of the tree builder on small trees (``tck`` and the
+load banks' write gates), which the builder's cluster size of 8 does not
+bind. ``make trunk-check-top`` on r5b fails on 31 shapes of six trunk nets
+(32 on build v2), at the same places: narrow Metal2 at the trunk buffers
+and at the engines' 0.2 um ``clk`` pins, and wires touching the engine's
+obstruction beside that pin.

@@ -10,70 +10,63 @@ ground, object and sky by dynamic programming and backtraces the result into
 order on a valid/ready stream. The design is built in IHP SG13G2 at 115 MHz
 with OpenROAD-flow-scripts, as an engine partition (four copies) and a top.
 
-![Engine after routing](runs/pictures/engine_routed.png)
+![Top after placement, cells coloured by unit](runs/pictures/top_placed.png)
 
 The design is not signed off. The engine is routed to GDS, repaired by a
-scripted post-route ECO and passes its full sign-off run (SIGNOFF PASS,
-runs/engine_route.rst). The top is routed to GDS on the signed-off engine's
-views, with wire estimates fitted to its own extraction, and passes DRC,
-LVS, antenna, power, IR drop, equivalence and function in its full sign-off
-run, which fails on setup (-0.611 ns at four endpoints), hold (-0.153 ns at
-scan-data endpoints) and slew and capacitance on a few long nets
-(signoff/pending, runs/top_route.rst). The engine RTL is frozen at commit
-901508e. The top's prefix builder and loader were changed after it for
-findings R20 and R21 of doc/design_review.rst, and the top has not yet been
-rebuilt with them.
-
-![Top after routing](runs/pictures/top_routed.png)
+scripted post-route ECO and passes its full sign-off run (SIGNOFF PASS, run
+engine_full at commit 040714a, with its power taken at the top's workload).
+The top places each of its units in a region of the spine along the data
+flow, routes to GDS with no router violation and no antenna violation left
+by its repair, and meets hold and capacitance, but misses setup by 0.18 ns at 21 link inputs, slew at 4 pins and
+fanout at 5 clock buffers in sign-off's timing and electrical checks (run
+r5b_timing on build r5b, the committed flow of commit b88e2fa).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C) | 115 MHz (8.696 ns), 0.26 ns uncertainty, 5% derate | engine +0.016 ns (met); top -0.611 ns on 4 endpoints (open, best of four approaches); flat across both levels -0.906 ns (open) | engine_full and top_full sign-off runs at 8c345f4; `make flat-timing` (runs/engine_route.rst, runs/top_route.rst) |
-| Hold, every corner | 50 ps uncertainty | engine +0.054 ns (met); top -0.153 ns at 65 scan-data endpoints (open); flat -0.200 ns (open) | as above |
-| Engine column time | at most 18,000 cycles | 17,214 cycles for 256 one-row segments (engine bench `onerow`) | engine_full sign-off run |
-| Top column time | at most 18,000 cycles | workload 16,734; burst of four worst-case columns 17,973; full latency 32,421 | `make ci` at 0cf7c62 |
+| Core clock, slow corner (1.08 V, 125 C) | 115 MHz (8.696 ns), 0.26 ns uncertainty, 5% derate | engine +0.016 ns (met); top -0.1765 ns on 21 of 9,553 endpoints, the link inputs behind hold cells (open); flat across both levels -0.346 ns on the same paths (open) | engine_full; r5b_timing and `make flat-timing` on build r5b at b88e2fa (runs/top_route.rst) |
+| Hold, every corner | 50 ps uncertainty | engine +0.054 ns (met); top +0.077 ns (met); flat +0.024 ns (met) | as above |
+| Engine column time | at most 18,000 cycles | 17,214 cycles for 256 one-row segments (engine bench `onerow`) | engine_full |
+| Top column time | at most 18,000 cycles | workload 16,734; burst of four worst-case columns 17,973; full latency 32,421 | `make ci` at 8be1ab0 (runs/ci.rst) |
 | Engine size | estimate 14,000 cells, `UPPER_BOUNDS` 2 to 3 | 26,768 cells at P = 2 (kept), 35,670 at P = 3 | runs/engine_synthesis.rst at 7ae0a88 |
-| Top size | estimate 12,000 own cells | 10,674 after synthesis, 16,088 routed (with repair, hold, tree and port buffers and diodes) | runs/top_placement.rst at 901508e; top_full sign-off run (runs/top_route.rst) |
-| Engine floorplan | 1.5:1 at 52% utilization | 1,770 x 1,179 um core, 1.50:1, 52.2% routed | engine_full sign-off run |
-| Top floorplan | near 1.4:1, engines 2x2, channels at most 25 um | 3,635 x 2,627 um, 1.38:1, 24 um channels, 200 um spine | runs/top_route.rst |
-| Mutants | 85% of 30, 70% of 20 in control | engine 26 of 30, 19 of 20; top 28 of 30, 14 of 20 | `make ci` at 0cf7c62 |
-| Coverage | 90% of lines and branches | engine 100% of lines, 100% of branches; top 100%, 99.35% | `make coverage` at 5807331; sign-off runs |
-| Power | grid sized for 150 mW | engine 31.7 mW (bench run `onerow`); top 136.9 mW at the workload, with each engine at 31.72 mW | engine_full and top_full sign-off runs |
-| Static IR drop | 0.8% a level at the workload (2% at 1.25 times for both) | engine 0.047%; top 0.559% (0.699% at 1.25 times) | engine_full and top_full sign-off runs; `make ir-check-engine`, `make ir-check-top`; runs/em_ir.rst |
-| Supply EM | under 35% of the LEF DC limit at 1.25 times the current | engine worst 0.50 of the bar; top worst 0.874 (a Metal1 rail in the spine), TopMetal2 at the taps 0.29, TopVia2 0.13, engines' TopMetal1 straps 0.17 | `make supply-em-engine`, `make supply-em-top` on those runs; runs/em_ir.rst |
-| Clock trunks | double width, double spacing | engine trunk measures 0.40 um wide, 0.495 um from its neighbours (met); top: 32 shapes on seven trunk nets narrower or closer than the rule (open) | `make trunk-check-engine`, `make trunk-check-top` |
-| Scan | every chain shifts | engine 4 chains; top 18 chains through the engines' chains, 19,842 flops | `make scan-shift`, `make scan-shift-final` |
-| DRC, LVS | clean, no waiver | engine: DRC 0, LVS pass; top: DRC pass (engines as black boxes, judged by their own run), LVS pass with the engine's GDS, router 0 violations, antenna pass | engine_full and top_full sign-off runs |
+| Top size | estimate 12,000 own cells | 11,246 after synthesis and floorplan with the per-engine load banks (10,674 before them) | runs/top_rtl_copies.rst at 8e91422 |
+| Engine floorplan | 1.5:1 at 52% utilization | 1,770 x 1,179 um core, 1.50:1, 52.2% routed; die 2.11 mm2 against the 2.115 mm2 goal | engine_full |
+| Top floorplan | near 1.4:1, engines 2x2, channels at most 25 um | 3,634.56 x 2,672.46 um (9.71 mm2 against the 9.73 mm2 goal), 1.36:1, 24 um channels, 245 um spine with a region for each unit | build r5b (runs/top_route.rst, runs/pictures/top_placed.png) |
+| Mutants | 85% of 30, 70% of 20 in control | engine 26 of 30, 19 of 20; top 27 of 30, 14 of 20 | `make ci` at 8be1ab0 |
+| Coverage | 90% of lines and branches | engine 100% of lines, 100% of branches; top 100%, 99.35% | `make ci` at 8be1ab0; engine_full |
+| Power at the peak workload | grid sized for 150 mW | engine 52.19 mW while busy in the bench run `urban` (31.72 mW over the whole `onerow` run); top 218.8 mW with each engine at 52.19 mW | engine_full; top_power (runs/engine_power.rst) |
+| Static IR drop | 0.8% a level at the workload (2% at 1.25 times for both) | engine 0.047%; top 0.793% VDD, 0.762% VSS at 218.8 mW (0.992% at 1.25 times against the top's 1.0% share) | engine_full; top_power (runs/engine_power.rst) |
+| Supply EM | under 35% of the LEF DC limit at 1.25 times the current | engine worst 0.50 of the bar; top worst 0.873 at 218.8 mW | `make supply-em-engine`; top_power (runs/engine_power.rst, runs/em_ir.rst) |
+| Clock trunks | double width, double spacing | engine 0.40 um wide, 0.495 um from its neighbours (met); top: 31 shapes on six trunk nets narrower or closer than the rule (open) | `make trunk-check-engine`; `make trunk-check-top` on build r5b |
+| Scan | every chain shifts | engine 4 chains; top 18 chains through the engines' chains (build v2: 19,842 flops, pass) | `make scan-shift`; `make scan-shift-final` on build v2 (not yet run on r5b) |
+| Memory BIST on the final netlists | all 20 macros pass over JTAG at 115 MHz | all 20 pass at three corners with sign-off delays written in; one fault per macro type reported at its own engine and macro | `make bist-final` on build v2 (runs/bist_final.rst) |
+| DRC, LVS | clean, no waiver | engine: DRC 0, LVS pass; top build r5b: router 0 violations, antenna repair ends with none (DRC and LVS of build v2: pass) | engine_full; runs/top_route.rst |
 
 ## Closed and open
 
 Closed: the specification and interface, the reference model and cases, the
-RTL of both levels (the engine's frozen at 901508e), both testbenches with the mutant
-bars and coverage met at both levels, the four-state reset check, one SDC
-per mode and level, the engine to GDS with SIGNOFF PASS, the top to GDS with
-its full sign-off run (DRC, LVS, antenna, equivalence and RTL comparison
-pass), its clock slew, IR drop and supply EM at the six taps, and the scan
-shift of every chain of the routed top.
+RTL of both levels (the engine's frozen at 901508e; the top's changed after
+the freeze for the row-0 flag copies and the per-engine load banks, with an
+independent review, doc/design_review.rst R20 to R27), both testbenches with
+the mutant bars and coverage met at both levels, the four-state reset check,
+one SDC per mode and level, the engine to GDS with SIGNOFF PASS at its peak
+workload power, the engine abstract's pin antenna data, the top's unit
+regions, its hold and capacitance, the memory BIST simulation on
+the final netlists, the hand-off views (`make views`) and the EM and IR
+report (`make em-ir-report`).
 
-Open (signoff/pending): the top's setup, hold, slew and capacitance misses.
-Their first cause was the platform's wire capacitance (Metal5 0.086 fF/um
-against about 0.23 extracted); the top's flow now estimates with figures
-fitted to its own extraction (`make rc-fit`, flow/stx_top/setRC.tcl), which
-took setup from -0.953 to -0.611 ns, slew misses from 83 to 8 and
-capacitance misses from 43 to 20. The repairs after global routing, which
-would see the rest, stop in their incremental route (GRT-0232), and the
-top's post-route ECO has not routed without breaking the trunk, so they are
-left out and hold is 0.153 ns short at scan-data paths. Five approaches to
-the top's setup are recorded in runs/top_route.rst: margins of 20%, Metal5
-at 0.25 fF/um ahead of the repairs after global routing, the post-route
-ECO, the fitted estimates, and the repairs in a hook after global routing
-(stopped at once with EST-0104). Flat timing shows the same top paths, and
-the trunk rule misses on 32 shapes of the top's trunk near its buffers and
-the engines' clock pins. A stricter copy of the kit's antenna deck, beyond
-sign-off's antenna check (which passes), marks 98 places above a ratio of
-220 in the top's GDS, the highest 370; they are not yet traced. The engine is 91% over its cell estimate with the
+Open (signoff/pending): the top's setup at the link inputs (hold cells on
+the port paths), 4 slew and 5 clock-fanout pins, the trunk rule on 31
+shapes at the trunk buffers and the engines' clk pins, and flat timing on
+the same link paths. The repairs after global routing now run with their
+incremental routes allowed to end congested, and the top's post-route ECO
+(`make -C flow/stx_top eco`, which keeps resized clock sinks and routes their
+leaf nets again) reached +0.30 ns setup and no hold miss on build r5b's
+sign-off parasitics before routing; its routing had not finished when this
+version was written, and it is not part of `make signoff`. A stricter copy of
+the kit's antenna deck marks 214 places on build v2, all traced
+(runs/antenna_strict.rst). The engine is 91% over its cell estimate with the
 same function (runs/engine_synthesis.rst), so its core is larger than the
 plan's and the top with it.
 
@@ -134,7 +127,6 @@ its SRAM macros in `PDK_ROOT` (default `/opt/pdk`).
 | `make integration-tables`, `make integration-tables-fault` | the generated tables of doc/integration.rst and doc/specification.rst (`doc/generated/`), from the final databases, the views and the top's sign-off run, and a fault run of its supply-current sum, which must fail |
 
 The top's post-route ECO (`make -C flow/stx_top eco`) is not part of
-`make signoff`: it broke two trunk nets in one attempt and did not converge
-in the router in others (runs/top_route.rst).
+`make signoff` (Closed and open).
 
 `build/` holds every result and is never committed.
