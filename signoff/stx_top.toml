@@ -1,9 +1,10 @@
 include = "signoff/stx_top.limits.toml"
 design = "design.json"
 
+# The post-route ECO's database is signed off. Its input is timed with -D stage=6_final.
 [vars]
 results = "build/stx_top/results/ihp-sg13g2/stx_top/base"
-stage = "6_final"
+stage = "6_eco"
 
 [files]
 synth = "$results/1_2_yosys.v"

@@ -186,9 +186,11 @@ global_route -start_incremental
 repair_design -slew_margin 25 -cap_margin 15 -verbose
 
 # A register that the repair had sized up for its load is a clock sink, so it gets its master back
-# and a buffer beside it takes the load.
+# and a buffer beside it takes the load. Where ECO_CLOCK_SINKS is resize, a leaf clock net whose
+# sinks changed is routed again instead, and the register keeps its size.
+set resize_sinks [expr {[info exists ::env(ECO_CLOCK_SINKS)] && $::env(ECO_CLOCK_SINKS) eq "resize"}]
 set drive_index 0
-foreach inst [restore_clock_sinks $clock_nets $placements] {
+foreach inst [expr {$resize_sinks ? {} : [restore_clock_sinks $clock_nets $placements]}] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
@@ -243,7 +245,13 @@ puts "macro input drivers upsized: $upsized"
 repair_timing -setup -setup_margin 0.3 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.06 -verbose
 
-set restored [llength [restore_clock_sinks $clock_nets $placements]]
+if {$resize_sinks} {
+  set restored [llength [restore_clock_sinks [lmap net $clock_nets {
+    expr {[$net getNonDefaultRule] ne "NULL" ? $net : [continue]}
+  }] $placements]]
+} else {
+  set restored [llength [restore_clock_sinks $clock_nets $placements]]
+}
 puts "clock cells restored: $restored"
 report_worst_slack -max
 report_worst_slack -min
@@ -272,7 +280,7 @@ foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
   if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [net_signature $net]} continue
-  if {[$net getSigType] eq "CLOCK"} {
+  if {[$net getSigType] eq "CLOCK" && !($resize_sinks && [$net getNonDefaultRule] eq "NULL")} {
     error "clock net $name changed in the repair"
   }
   if {[$net getWire] ne "NULL"} {
@@ -282,8 +290,15 @@ foreach net [$block getNets] {
 }
 puts "nets with destroyed wires: $destroyed"
 
+# The top's incremental routes report congestion that its full route does not have (GRT-0232 after
+# a few dozen new buffers, with no overflow before), so there the route goes on and detailed routing
+# judges it.
 source $::env(FASTROUTE_TCL)
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_congestion.rpt
+set incremental_args [list -congestion_report_file $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_congestion.rpt]
+if {[info exists ::env(ECO_ALLOW_CONGESTION)] && $::env(ECO_ALLOW_CONGESTION)} {
+  lappend incremental_args -allow_congestion
+}
+global_route -end_incremental {*}$incremental_args
 
 # detailed route
 set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt -or_seed 1 -droute_end_iter 64 -verbose 1]

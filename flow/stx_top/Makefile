@@ -81,7 +81,7 @@ KLAYOUT_TECH = $(PROJECT_ROOT)/build/stx_top/objects/ihp-sg13g2/stx_top/base/kla
 .PHONY: eco
 eco: rc_platform
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=$(ECO_OUTPUT) \
-	  ECO_INPUT=$(ECO_INPUT) ECO_OUTPUT=$(ECO_OUTPUT) ECO_SDC=$(PROJECT_ROOT)/constraints/stx_top/func.sdc \
+	  ECO_INPUT=$(ECO_INPUT) ECO_OUTPUT=$(ECO_OUTPUT) ECO_SDC=$(PROJECT_ROOT)/constraints/stx_top/func.sdc ECO_CLOCK_SINKS=resize ECO_ALLOW_CONGESTION=1 \
 	  ECO_PARASITICS=$(SIGNOFF_RUN)/parasitics
 	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_.*' klayout -zz -rd design_name=stx_top -rd in_def=$(RESULTS)/$(ECO_OUTPUT).def \
 	  -rd in_files="$(STOCK_PLATFORM)/gds/sg13g2_stdcell.gds $(ENGINE_RESULTS)/6_eco.gds" -rd seal_file="" \
