@@ -5,8 +5,8 @@ export TMPDIR := /tmp
 
 ENGINE_RESULTS := build/stx_engine/results/ihp-sg13g2/stx_engine/base
 TOP_RESULTS := build/stx_top/results/ihp-sg13g2/stx_top/base
-# the top's database of record, after its post-route ECO
-TOP_STAGE ?= 6_eco
+# the top's database of record: the flow's 6_final, or 6_eco after the post-route ECO
+TOP_STAGE ?= 6_final
 
 .PHONY: all cases model-check cases-check function function-engine function-top \
 	mutants mutants-engine mutants-top engine-gpl engine-place top-synth top-place \
@@ -312,14 +312,15 @@ top-views: engine-eco-timing
 top-final: top-views
 	$(MAKE) -C flow/stx_top finish
 
-# The top's post-route ECO repairs slew, capacitance and setup on sign-off's extraction of 6_final,
-# and the top is signed off on its 6_eco.
+# The top's post-route ECO is not part of the build. It met setup and hold on sign-off's extraction
+# of build r5b, but its detailed route left two trunk nets open and shorted a trunk wire to an
+# engine's obstruction at its clk pin (runs/top_route.rst), so the top is signed off on 6_final.
 top-eco: top-final
 	-signoff run -j $(SIGNOFF_JOBS) signoff/stx_top.toml -D stage=6_final --only timing --out $(TOP_FINAL_TIMING)
 	$(MAKE) -C flow/stx_top eco SIGNOFF_RUN=$(abspath $(TOP_FINAL_TIMING))
 
 # The top's run reads the engine's full run as its macro report.
-signoff-top: top-eco signoff-engine
+signoff-top: top-final signoff-engine
 	mkdir -p $(VERDICTS)
 	signoff run -j $(SIGNOFF_JOBS) signoff/stx_top.toml --out $(TOP_SIGNOFF) > $(VERDICTS)/stx_top.log 2>&1; \
 	  echo "stx_top $$?" > $(VERDICTS)/stx_top.status; tail -1 $(VERDICTS)/stx_top.log

@@ -1,10 +1,10 @@
 include = "signoff/stx_top.limits.toml"
 design = "design.json"
 
-# The post-route ECO's database is signed off. Its input is timed with -D stage=6_final.
+# The flow's database is signed off; -D stage=6_eco signs off the post-route ECO's.
 [vars]
 results = "build/stx_top/results/ihp-sg13g2/stx_top/base"
-stage = "6_eco"
+stage = "6_final"
 
 [files]
 synth = "$results/1_2_yosys.v"
