@@ -79,7 +79,7 @@ to every arc.
 Placement and pins
 ------------------
 
-The block is 3,634.56 x 2,627.10 um (LEF ``SIZE``), with its origin at the
+The block is 3,634.56 x 2,672.46 um (LEF ``SIZE``), with its origin at the
 lower left corner and no orientation of its own. It uses Metal1 to Metal5 for
 signals and TopMetal1 and TopMetal2 for its grid. The abstract obstructs every
 layer that the block uses over the whole outline, so the chip routes no wire
@@ -106,11 +106,13 @@ are not meant for the ring.
 
 .. include:: generated/top_supply.rst
 
-The grid is sized for 150 mW. Each level holds its static drop to 0.8% at the
-workload (1% at 1.25 times its power), so that the two levels together stay
-within the chip's 2% at 1.25 times. The top's sign-off run ``top_full``
-measured 0.559% (6.7 mV) with each engine at the 31.72 mW of its own run,
-and the engine's run ``engine_full`` measured 0.047%.
+The grid was sized for 150 mW; the peak workload draws 219.6 mW (all four
+engines busy on two columns each, each engine at 52.19 mW). Each level holds
+its static drop to 0.8% at the workload (1% at 1.25 times its power), so
+that the two levels together stay within the chip's 2% at 1.25 times. The
+top's sign-off run ``top_full`` of the full build at 20be578 measured
+0.782% (9.38 mV) on VDD and 0.764% on VSS, and the engine's run
+``engine_full`` measured 0.047%.
 
 Clocks
 ------
@@ -279,7 +281,7 @@ input. ``scan_en`` is also the test enable of every clock gate.
      - 70
      - the TAP, ending on the falling-edge ``tdo`` flop
 
-The 18 chains hold 19,842 flops, and ``make scan-shift-final`` shifts a
+The 18 chains hold 20,425 flops, and ``make scan-shift-final`` shifts a
 pattern through every chain of the routed netlists of both levels.
 
 Memory BIST over JTAG

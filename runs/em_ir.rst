@@ -13,16 +13,45 @@ the workload's current against 35% of the technology LEF's DC limit (ratio
 1% at 1.25 times the power is 0.8% at the workload, the ``ir_drop_pct`` of
 each level's limits.
 
-The figures below come from the runs ``engine_full`` (stx_engine, SIGNOFF
-PASS) and ``top_full`` (stx_top, verdict FAIL, where equiv and rtl fail and slack,
-electrical and record are open). The engine's power is 31.72 mW on the bench
-run ``onerow``. The top's run takes 136.9 mW on the bench run ``workload``,
-with each engine at the engine run's 31.72 mW (``[power] macro_mw``). Neither
-is yet the activity of all four engines on two columns each of the dense
-urban scene, so these reports are not at the peak workload. The engine's
-power is Liberty's at the typical corner, and the top treats the engines as
-four supply points, so the top's drop inside each engine is the engine's own
-run.
+Peak workload
+-------------
+
+In the full build from a clean checkout (runs/signoff_build.rst) the engine
+takes 52.19 mW, its power while busy in the bench run ``urban``, which
+replays what one engine receives in the top's workload (runs/engine_power.rst).
+The top's run takes 219.6 mW on its bench run ``workload``, in which all
+four engines are busy on two columns each of the dense urban scene at full
+input rate, with each engine at 52.19 mW. Activity was annotated on 100% of
+the top's 62,866 pins. ``make em-ir-report`` on those runs (engine_full and
+top_full of that build) gave, for the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - VDD
+     - VSS
+   * - worst segment, ratio at 1.25 times (layer)
+     - 0.4259 (Metal1 rail)
+     - 0.4645 (TopMetal2 at the south middle tap)
+   * - worst TopMetal2, TopVia2
+     - 0.3904, 0.2065
+     - 0.4645, 0.1868
+   * - engines' TopMetal1 straps
+     - 0.2709
+     - 0.2257
+   * - static drop at the workload (at 1.25 times, share 1%)
+     - 0.7817% (0.9772%)
+     - 0.7641% (0.9551%)
+   * - tap currents, mA (south west, middle, east; north west, middle, east)
+     - 28.52, 32.27, 28.38, 30.66, 32.71, 30.47 (183.0 in all)
+     - 27.52, 33.93, 27.46, 29.52, 35.07, 29.48 (183.0 in all)
+
+The engine's figures are those of its own run below (31.72 mW was the
+whole ``onerow`` run; at 52.19 mW its grid was judged by sign-off's IR check,
+which passed). The drop maps in runs/pictures are of this build. The tables
+below are of the earlier runs, build v2's top_full at 136.9 mW with each
+engine at 31.72 mW, and are kept for comparison.
 
 Supply EM
 ---------

@@ -891,3 +891,44 @@ bind. ``make trunk-check-top`` on r5b fails on 31 shapes of six trunk nets
 (32 on build v2), at the same places: narrow Metal2 at the trunk buffers
 and at the engines' 0.2 um ``clk`` pins, and wires touching the engine's
 obstruction beside that pin.
+
+Post-route ECO on build r5b
+---------------------------
+
+The top's 6_final of build r5b is byte for byte the one of the full build
+from a clean checkout (runs/signoff_build.rst; equal ``6_final.v`` and
+``6_final.def``), so the ECO on r5b is the ECO of that build. The ECO used
+to give each register that repair had resized its own master back, because
+a resized clock sink moves its pin off the routed clock wire, and to put a
+buffer beside it, which gave 17,000 router violations in the busy spine.
+With ``ECO_CLOCK_SINKS=resize`` (``flow/common/eco.tcl``) a leaf clock net
+whose sinks changed is routed again instead, and only the trunk nets keep
+their sinks. On sign-off's extraction of r5b (run r5b_timing) it read::
+
+    worst slack max -0.17
+    worst slack min 0.08
+    [INFO RSZ-0038] Inserted 43 buffers in 49 nets.
+    [INFO RSZ-0051] Resized 168 instances: 168 up, 0 up match, 0 down, 0 VT
+    [INFO RSZ-0033] No hold violations found.
+    clock cells restored: 0
+    worst slack max 0.30
+    router violations: 0, open trunk stubs: 3, clock nets rewritten by the router: 12
+
+It took 8 minutes on 6 threads. Three trunk points have no via of their own
+net on their line to be joined to, and are left to sign-off's LVS.
+
+The full sign-off run of the ECO's database (``signoff run
+signoff/stx_top.toml -D results=... -D stage=6_eco``, run r5b_eco_full)
+met setup and hold in every mode and corner, but failed routing and LVS::
+
+    fail opens: 2 of 17311 signal nets open: clock_trunk_root_net (...), clock_trunk_spine_net (...)
+    fail rules/Short/Metal2: 3 ...: clock_trunk_engine1_net and inst:u_engine1 at 1991.850 1213.380 um
+    fail opens: 2 opens: clock_trunk_spine_net is in 3 pieces, ... clock_trunk_root_net is in 2 pieces
+
+The router rewrote 12 clock nets that the ECO had not touched, trunk nets
+among them, and left the trunk open at the three points that
+``mend_trunk_stubs`` could not join. The electrical misses stayed: the same
+4 slew pins (the net of the ``scan_mode`` port buffer), 5 clock-fanout pins,
+and one new capacitance pin (``fanout4580/X``, 306.8 fF). The ECO therefore
+stays out of ``make signoff``; holding the trunk nets during its route is
+the open step.

@@ -1,0 +1,68 @@
+Full build from a clean checkout
+================================
+
+``make -j2 signoff`` was started at 22:57 in a fresh clone of commit
+2599233 with an empty ``build/`` (a link to a cache folder). A first start
+from commit 5693ef0 stopped at once, because under ``make -j2`` the flow's
+own makefile ran its stages in parallel (no rule for
+``2_1_floorplan.sdc``); the flows are now called with ``-j1``.
+
+While the engine was being built, the clone was fast-forwarded twice, each
+time before the top's first stage: to b88e2fa, whose changes touch only
+``flow/stx_top/config.mk``, ``pre_grt.tcl``, ``pre_drt.tcl`` and
+``runs/ci.rst`` (the top's placement density and antenna repair), and to
+20be578 (the own scripts as targets of their own, and a work folder of its
+own for the four-state check of the netlist). The engine's inputs did not
+change, so its results are those of a clean build of 20be578. The running
+make kept the recipes of the Makefile it first read, so the own scripts ran
+one after another.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step or script
+     - Verdict
+   * - engine to GDS, post-route ECO
+     - ECO timing run: slack 60 of 60 items pass
+   * - engine full sign-off run
+     - ``SIGNOFF PASS stx_engine: 31 passed``
+   * - top to GDS
+     - router 0 violations; ``6_final.v`` and ``6_final.def`` equal build
+       r5b's byte for byte
+   * - top full sign-off run
+     - ``SIGNOFF FAIL stx_top (not signed off): 29 passed; failed: slack,
+       electrical, record``. DRC, LVS, antenna, routing, power, IR drop,
+       equivalence, RTL comparison, gate simulation, mutants, coverage,
+       faults and goals pass.
+   * - ``supply-em-engine``, ``supply-em-top``
+     - pass; top worst 0.4645 of the bar (VSS TopMetal2 at the south
+       middle tap), Metal1 rails 0.426
+   * - ``ir-check-engine``, ``ir-check-top``
+     - pass; top 0.7817% VDD and 0.7641% VSS at the workload, 0.977% at
+       1.25 times against the top's 1.00% share
+   * - ``flat-timing``
+     - fail: setup -0.346 ns (func and mbist, slow), hold met (+0.087 ns
+       slow, +0.024 ns fast)
+   * - ``scan-shift-final``
+     - pass: 18 chains, 20,425 flops
+   * - ``trunk-check-engine``, ``trunk-check-top``
+     - pass; fail on 31 shapes of six trunk nets
+   * - ``four-state``, ``four-state-final``
+     - pass, pass
+   * - ``views``
+     - pass
+   * - ``em-ir-report``, ``bist-final``
+     - see below
+
+Top figures of this run (top_full): setup -0.1765 ns at the slow corner on
+21 of 9,553 endpoints, the link inputs behind hold cells; hold +0.077 ns;
+4 slew pins (the ``scan_mode`` port buffer's net, 3.92 ns against 2.507 ns)
+and 5 clock buffers at a fanout of 16 against 8; no capacitance miss; power
+219.6 mW at the top's workload with each engine at 52.19 mW (208.76 mW of
+macros); 17,436 placed cells, 444,533 um2 of cells; die 3,634.56 x
+2,672.46 um, 9.71 mm2 against the 9.73 mm2 goal. The record check failed
+because ``runs/signoff.csv`` held build v2's figures; they were written
+again by ``signoff run --record`` on this build (run top_record).
+
+No release run (``signoff run --release``) was made, as the top is not
+signed off.

@@ -12,36 +12,36 @@ with OpenROAD-flow-scripts, as an engine partition (four copies) and a top.
 
 ![Top after placement, cells coloured by unit](runs/pictures/top_placed.png)
 
-The design is not signed off. The engine is routed to GDS, repaired by a
-scripted post-route ECO and passes its full sign-off run (SIGNOFF PASS, run
-engine_full at commit 040714a, with its power taken at the top's workload).
-The top places each of its units in a region of the spine along the data
-flow, routes to GDS with no router violation and no antenna violation left
-by its repair, and meets hold and capacitance, but misses setup by 0.18 ns at 21 link inputs, slew at 4 pins and
-fanout at 5 clock buffers in sign-off's timing and electrical checks (run
-r5b_timing on build r5b, the committed flow of commit b88e2fa).
+The design is not signed off. One `make -j2 signoff` from a clean checkout
+(commit 20be578, runs/signoff_build.rst) built both levels to GDS. The
+engine passes its full sign-off run (SIGNOFF PASS, 31 checks), with its
+power taken at the top's peak workload. The top, with each unit placed in a
+region of the spine along the data flow, passes DRC, LVS, antenna, routing,
+power, IR drop, equivalence and its other checks, 29 in all, but misses
+setup by 0.18 ns at 21 link inputs behind hold cells, slew at 4 pins and
+fanout at 5 clock buffers (signoff/pending).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C) | 115 MHz (8.696 ns), 0.26 ns uncertainty, 5% derate | engine +0.016 ns (met); top -0.1765 ns on 21 of 9,553 endpoints, the link inputs behind hold cells (open); flat across both levels -0.346 ns on the same paths (open) | engine_full; r5b_timing and `make flat-timing` on build r5b at b88e2fa (runs/top_route.rst) |
+| Core clock, slow corner (1.08 V, 125 C) | 115 MHz (8.696 ns), 0.26 ns uncertainty, 5% derate | engine +0.016 ns (met); top -0.1765 ns on 21 of 9,553 endpoints, the link inputs behind hold cells (open); flat across both levels -0.346 ns on the same paths (open) | engine_full, top_full and `make flat-timing` of the full build at 20be578 (runs/signoff_build.rst) |
 | Hold, every corner | 50 ps uncertainty | engine +0.054 ns (met); top +0.077 ns (met); flat +0.024 ns (met) | as above |
 | Engine column time | at most 18,000 cycles | 17,214 cycles for 256 one-row segments (engine bench `onerow`) | engine_full |
 | Top column time | at most 18,000 cycles | workload 16,734; burst of four worst-case columns 17,973; full latency 32,421 | `make ci` at 8be1ab0 (runs/ci.rst) |
 | Engine size | estimate 14,000 cells, `UPPER_BOUNDS` 2 to 3 | 26,768 cells at P = 2 (kept), 35,670 at P = 3 | runs/engine_synthesis.rst at 7ae0a88 |
-| Top size | estimate 12,000 own cells | 11,246 after synthesis and floorplan with the per-engine load banks (10,674 before them) | runs/top_rtl_copies.rst at 8e91422 |
+| Top size | estimate 12,000 own cells | 11,832 after synthesis, 17,436 placed and routed (with repair, hold, tree and port buffers and diodes), 444,533 um2 | top_full of the full build |
 | Engine floorplan | 1.5:1 at 52% utilization | 1,770 x 1,179 um core, 1.50:1, 52.2% routed; die 2.11 mm2 against the 2.115 mm2 goal | engine_full |
-| Top floorplan | near 1.4:1, engines 2x2, channels at most 25 um | 3,634.56 x 2,672.46 um (9.71 mm2 against the 9.73 mm2 goal), 1.36:1, 24 um channels, 245 um spine with a region for each unit | build r5b (runs/top_route.rst, runs/pictures/top_placed.png) |
-| Mutants | 85% of 30, 70% of 20 in control | engine 26 of 30, 19 of 20; top 27 of 30, 14 of 20 | `make ci` at 8be1ab0 |
+| Top floorplan | near 1.4:1, engines 2x2, channels at most 25 um | 3,634.56 x 2,672.46 um (9.71 mm2 against the 9.73 mm2 goal), 1.36:1, 24 um channels, 245 um spine with a region for each unit | top_full of the full build (runs/top_route.rst, runs/pictures/top_placed.png) |
+| Mutants | 85% of 30, 70% of 20 in control | engine 26 of 30, 19 of 20; top 27 of 30, 14 of 20 | `make ci` at 8be1ab0; engine_full and top_full of the full build |
 | Coverage | 90% of lines and branches | engine 100% of lines, 100% of branches; top 100%, 99.35% | `make ci` at 8be1ab0; engine_full |
-| Power at the peak workload | grid sized for 150 mW | engine 52.19 mW while busy in the bench run `urban` (31.72 mW over the whole `onerow` run); top 218.8 mW with each engine at 52.19 mW | engine_full; top_power (runs/engine_power.rst) |
-| Static IR drop | 0.8% a level at the workload (2% at 1.25 times for both) | engine 0.047%; top 0.793% VDD, 0.762% VSS at 218.8 mW (0.992% at 1.25 times against the top's 1.0% share) | engine_full; top_power (runs/engine_power.rst) |
-| Supply EM | under 35% of the LEF DC limit at 1.25 times the current | engine worst 0.50 of the bar; top worst 0.873 at 218.8 mW | `make supply-em-engine`; top_power (runs/engine_power.rst, runs/em_ir.rst) |
-| Clock trunks | double width, double spacing | engine 0.40 um wide, 0.495 um from its neighbours (met); top: 31 shapes on six trunk nets narrower or closer than the rule (open) | `make trunk-check-engine`; `make trunk-check-top` on build r5b |
-| Scan | every chain shifts | engine 4 chains; top 18 chains through the engines' chains (build v2: 19,842 flops, pass) | `make scan-shift`; `make scan-shift-final` on build v2 (not yet run on r5b) |
+| Power at the peak workload | grid sized for 150 mW | engine 52.19 mW while busy in the bench run `urban` (31.72 mW over the whole `onerow` run); top 219.6 mW at its workload, all four engines busy on two columns each, with each engine at 52.19 mW | engine_full and top_full of the full build (runs/engine_power.rst, runs/em_ir.rst) |
+| Static IR drop | 0.8% a level at the workload (2% at 1.25 times for both) | engine 0.047%; top 0.782% VDD, 0.764% VSS at 219.6 mW (0.977% at 1.25 times against the top's 1.0% share) | top_full of the full build; `make ir-check-top`, `make em-ir-report` (runs/em_ir.rst) |
+| Supply EM | under 35% of the LEF DC limit at 1.25 times the current | engine worst 0.50 of the bar; top worst 0.465 (TopMetal2 at the south middle tap), Metal1 rails 0.426 | `make supply-em-engine`, `make supply-em-top` in the full build (runs/em_ir.rst) |
+| Clock trunks | double width, double spacing | engine 0.40 um wide, 0.495 um from its neighbours (met); top: 31 shapes on six trunk nets narrower or closer than the rule (open) | `make trunk-check-engine`, `make trunk-check-top` in the full build |
+| Scan | every chain shifts | engine 4 chains; top 18 chains through the engines' chains, 20,425 flops | `make scan-shift`; `make scan-shift-final` in the full build |
 | Memory BIST on the final netlists | all 20 macros pass over JTAG at 115 MHz | all 20 pass at three corners with sign-off delays written in; one fault per macro type reported at its own engine and macro | `make bist-final` on build v2 (runs/bist_final.rst) |
-| DRC, LVS | clean, no waiver | engine: DRC 0, LVS pass; top build r5b: router 0 violations, antenna repair ends with none (DRC and LVS of build v2: pass) | engine_full; runs/top_route.rst |
+| DRC, LVS | clean, no waiver | engine: DRC 0, LVS pass; top: DRC pass (engines as black boxes, judged by their own run), LVS pass with the engine's GDS, routing and antenna pass | engine_full and top_full of the full build |
 
 ## Closed and open
 
@@ -57,18 +57,18 @@ the final netlists, the hand-off views (`make views`) and the EM and IR
 report (`make em-ir-report`).
 
 Open (signoff/pending): the top's setup at the link inputs (hold cells on
-the port paths), 4 slew and 5 clock-fanout pins, the trunk rule on 31
-shapes at the trunk buffers and the engines' clk pins, and flat timing on
-the same link paths. The repairs after global routing now run with their
-incremental routes allowed to end congested, and the top's post-route ECO
-(`make -C flow/stx_top eco`, which keeps resized clock sinks and routes their
-leaf nets again) reached +0.30 ns setup and no hold miss on build r5b's
-sign-off parasitics before routing; its routing had not finished when this
-version was written, and it is not part of `make signoff`. A stricter copy of
-the kit's antenna deck marks 214 places on build v2, all traced
-(runs/antenna_strict.rst). The engine is 91% over its cell estimate with the
-same function (runs/engine_synthesis.rst), so its core is larger than the
-plan's and the top with it.
+the port paths against the ports' 0.0 ns minimum input delay), 4 slew pins
+on the `scan_mode` port buffer's net and 5 clock buffers over the fanout
+limit, the trunk rule on 31 shapes at the trunk buffers and the engines'
+clk pins, and flat timing on the same link paths. The top's post-route ECO
+(`make -C flow/stx_top eco`, which keeps resized clock sinks and routes
+their leaf nets again) met setup and hold on the full build's top, but its
+route left two trunk nets open, so it is not part of `make signoff`
+(runs/top_route.rst). A stricter copy of the kit's antenna deck marks 214
+places on build v2, all traced (runs/antenna_strict.rst). The engine is 91%
+over its cell estimate with the same function (runs/engine_synthesis.rst),
+so its core is larger than the plan's and the top with it. Release 1.0 is
+not signed off, and no release run was made.
 
 ## Test command
 
@@ -126,7 +126,8 @@ its SRAM macros in `PDK_ROOT` (default `/opt/pdk`).
 | `make views`, `make views-check`, `make views-fault` | the hand-off views of both levels in `build/views/` (GDS, LEF, Liberty and SPEF at each corner, netlists with and without physical-only cells, one standalone SDC per mode), each read back by openroad, sta and klayout, as part of `make signoff`, with a fault run that must fail |
 | `make integration-tables`, `make integration-tables-fault` | the generated tables of doc/integration.rst and doc/specification.rst (`doc/generated/`), from the final databases, the views and the top's sign-off run, and a fault run of its supply-current sum, which must fail |
 
-The top's post-route ECO (`make -C flow/stx_top eco`) is not part of
-`make signoff` (Closed and open).
+The top's post-route ECO (`make top-eco`, `make -C flow/stx_top eco`) is
+not part of `make signoff`: on build r5b it met setup and hold, but its
+detailed route left two trunk nets open (runs/top_route.rst).
 
 `build/` holds every result and is never committed.
