@@ -51,8 +51,13 @@ one after another.
      - pass, pass
    * - ``views``
      - pass
-   * - ``em-ir-report``, ``bist-final``
-     - see below
+   * - ``em-ir-report``
+     - pass for both levels and rails (runs/em_ir.rst)
+   * - ``bist-final``
+     - pass at the typical, slow and fast corners: all 20 macros pass over
+       JTAG at 8.696 ns, each macro type's injected fault is reported at its
+       own engine and macro, and the late read and the unexpected fault fail
+       as they must (runs/bist_final.rst)
 
 Top figures of this run (top_full): setup -0.1765 ns at the slow corner on
 21 of 9,553 endpoints, the link inputs behind hold cells; hold +0.077 ns;
@@ -64,5 +69,10 @@ macros); 17,436 placed cells, 444,533 um2 of cells; die 3,634.56 x
 because ``runs/signoff.csv`` held build v2's figures; they were written
 again by ``signoff run --record`` on this build (run top_record).
 
-No release run (``signoff run --release``) was made, as the top is not
-signed off.
+The run ended after 138 minutes (22:58 to 01:16) with::
+
+    make[1]: *** [Makefile:346: signoff-verdicts] Error 1
+
+on the verdicts ``stx_top 1``, ``flat-timing 2`` and ``trunk-check-top 2``;
+every other verdict is 0. No release run (``signoff run --release``) was
+made, as the top is not signed off.

@@ -40,7 +40,7 @@ fanout at 5 clock buffers (signoff/pending).
 | Supply EM | under 35% of the LEF DC limit at 1.25 times the current | engine worst 0.50 of the bar; top worst 0.465 (TopMetal2 at the south middle tap), Metal1 rails 0.426 | `make supply-em-engine`, `make supply-em-top` in the full build (runs/em_ir.rst) |
 | Clock trunks | double width, double spacing | engine 0.40 um wide, 0.495 um from its neighbours (met); top: 31 shapes on six trunk nets narrower or closer than the rule (open) | `make trunk-check-engine`, `make trunk-check-top` in the full build |
 | Scan | every chain shifts | engine 4 chains; top 18 chains through the engines' chains, 20,425 flops | `make scan-shift`; `make scan-shift-final` in the full build |
-| Memory BIST on the final netlists | all 20 macros pass over JTAG at 115 MHz | all 20 pass at three corners with sign-off delays written in; one fault per macro type reported at its own engine and macro | `make bist-final` on build v2 (runs/bist_final.rst) |
+| Memory BIST on the final netlists | all 20 macros pass over JTAG at 115 MHz | all 20 pass at three corners with sign-off delays written in; one fault per macro type reported at its own engine and macro | `make bist-final` in the full build (runs/signoff_build.rst, runs/bist_final.rst) |
 | DRC, LVS | clean, no waiver | engine: DRC 0, LVS pass; top: DRC pass (engines as black boxes, judged by their own run), LVS pass with the engine's GDS, routing and antenna pass | engine_full and top_full of the full build |
 
 ## Closed and open
@@ -54,7 +54,7 @@ one SDC per mode and level, the engine to GDS with SIGNOFF PASS at its peak
 workload power, the engine abstract's pin antenna data, the top's unit
 regions, its hold and capacitance, the memory BIST simulation on
 the final netlists, the hand-off views (`make views`) and the EM and IR
-report (`make em-ir-report`).
+report (`make em-ir-report`), each passing in the full build.
 
 Open (signoff/pending): the top's setup at the link inputs (hold cells on
 the port paths against the ports' 0.0 ns minimum input delay), 4 slew pins
