@@ -66,8 +66,9 @@ and 5 clock buffers at a fanout of 16 against 8; no capacitance miss; power
 219.6 mW at the top's workload with each engine at 52.19 mW (208.76 mW of
 macros); 17,436 placed cells, 444,533 um2 of cells; die 3,634.56 x
 2,672.46 um, 9.71 mm2 against the 9.73 mm2 goal. The record check failed
-because ``runs/signoff.csv`` held build v2's figures; they were written
-again by ``signoff run --record`` on this build (run top_record).
+because ``runs/signoff.csv`` held build v2's figures. ``signoff run
+--record`` on this build (run top_record, 29 passed, slack and electrical
+failing as before) wrote its figures, and runs/signoff.csv now holds them.
 
 The run ended after 138 minutes (22:58 to 01:16) with::
 
