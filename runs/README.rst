@@ -322,6 +322,36 @@ commit.
      - 0
      - 0 (router)
      -  
+   * - signoff_build_
+     - 20be578
+     - both
+     - make -j2 signoff from a clean checkout, 138 minutes; engine SIGNOFF PASS, top 29 passed
+     - -0.1765 (top, sign-off)
+     - -1.25
+     - +0.077 (top, sign-off)
+     - 0
+     - 0
+     - 444,533 (top)
+   * - top_route_ (r5b_eco_full)
+     - b865934
+     - top
+     - post-route ECO on the full build's top; setup and hold met, two trunk nets open
+     - met
+     - 0
+     - met
+     - 
+     - 3 shorts
+     - 
+   * - top_route_ (r7, r8)
+     - 92834dd*
+     - top
+     - GDS; scan_mode free and over-fanout clock buffers split; not kept
+     - -0.215, -0.250 (sign-off)
+     - -2.29, -2.26
+     - -0.066, -0.059 (sign-off)
+     - 0
+     - 0
+     - 
 
 .. _engine_synthesis: engine_synthesis.rst
 .. _engine_placement: engine_placement.rst
@@ -333,3 +363,4 @@ commit.
 .. _views: views.rst
 .. _top_rtl_review: top_rtl_review.rst
 .. _bist_final: bist_final.rst
+.. _signoff_build: signoff_build.rst

@@ -932,3 +932,43 @@ among them, and left the trunk open at the three points that
 and one new capacitance pin (``fanout4580/X``, 306.8 fF). The ECO therefore
 stays out of ``make signoff``; holding the trunk nets during its route is
 the open step.
+
+Slew and fanout after the full build
+------------------------------------
+
+The 4 slew pins of the full build are the net of the ``scan_mode`` port
+buffer, which runs from the south edge to the spine. The functional
+constraints hold ``scan_mode`` by case analysis, so the flow's repair never
+saw the net, while sign-off judges its slew in every mode. The 5 fanout pins
+are the tree builder's first level on five small trees (``tck`` and the four
+load banks' write gates), at 16 loads against 8.
+
+Build r7 left ``scan_mode`` free in the flow's constraints
+(``constraints/stx_top/flow.sdc``) and split the loads of each clock buffer
+over the limit into groups of 8 behind buffers of their own, after the trunk
+balance in ``post_cts.tcl``. Its sign-off timing and electrical run
+(r7_timing) had no slew and no fanout miss, but the split buffers delayed
+those trees against the engines' balance::
+
+    fail hold/func/fast_1p32V_m40C: -0.066187 ns, u_load.engine_load[3].settings_penalty[39]$_DFF_PN0_/Q to u_engine3/cfg_penalty[39]; 35 of 9535 endpoints miss
+    fail setup/func/slow_1p08V_125C: -0.21541 ns, disp_data[12] to u_link_rx.link_data[12]$_DFF_PN0_/D; 33 of 9552 endpoints miss
+    fail port_skew/func/slow_1p08V_125C/clk_core: 0.60282 ns (at most 0.5)
+
+Build r8 moved the split ahead of the trunk balance (``trunk.tcl``), so that
+the engines would be balanced against the split trees, on r7's placement.
+Its run r8_timing had no fanout miss and 2 slew pins just over (2.541 ns
+against 2.507 ns), but the same hold misses at the engines' ``cfg`` inputs
+(-0.059 ns fast, 30 endpoints), a scan-data hold miss of -0.084 ns at the
+slow corner, setup -0.250 ns on 32 link inputs and port skew 0.606 ns
+against 0.5 ns (``u_prefix.square[10]`` 0.6 ns ahead of the mean). Neither
+build is better than the full build's as a whole, so neither change was
+kept; both stay open with these figures. That the hold and skew misses come
+with r7's placement, whose repair saw the ``scan_mode`` net, and not with
+the split itself, is not shown.
+
+The link inputs' hold cells come from the repairs after the tree and after
+global routing, which saw ``disp_data`` to ``u_link_rx.link_data`` as
+hold-critical (+0.006 ns after repair at global route in r4 and r5). In the
+full build's sign-off run no link input is among the 20 worst hold paths of
+any corner, while the same paths miss setup, so the flow's repair and
+sign-off do not agree on these ports' hold; that was not traced further.

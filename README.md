@@ -112,7 +112,7 @@ its SRAM macros in `PDK_ROOT` (default `/opt/pdk`).
 | `make check-placed` | the placed engine against the floorplan and scan targets |
 | `make early` | `signoff run --early` on the engine's placed database and the top's synthesized netlist |
 | `make coverage`, `make four-state`, `make scan-shift` | coverage at both levels, the four-state reset check, the scan shift simulation of the engine's chains |
-| `make -j2 signoff` | both levels from a clean checkout to GDS (the engine with its post-route ECO), the top's views from the engine's sign-off extraction, a full `signoff run` of each level and the own scripts below; `build/signoff/verdicts/` holds each verdict, and the target fails unless all pass (about three hours on 15 cores) |
+| `make -j2 signoff` | both levels from a clean checkout to GDS (the engine with its post-route ECO), the top's views from the engine's sign-off extraction, a full `signoff run` of each level and the own scripts below; `build/signoff/verdicts/` holds each verdict, and the target fails unless all pass (138 minutes on 15 cores, runs/signoff_build.rst) |
 | `make -C flow/stx_engine finish`, `make -C flow/stx_engine eco` | the engine to GDS, then its post-route ECO on sign-off's parasitics |
 | `make -C flow/stx_top finish` | the top to GDS with the engine's views, estimating wires with flow/stx_top/setRC.tcl from a run-time copy of the platform in `build/platform/` |
 | `make flat-timing`, `make flat-timing-fault` | both levels timed flat in sta with each level's sign-off parasitics, each mode and corner; the fault run must fail |
