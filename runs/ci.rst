@@ -1,33 +1,34 @@
 Continuous integration
 ======================
 
-``bash .ci/run`` in a fresh clone of commit 8be1ab0, with an empty ``HOME``
-and an empty ``build/``, while two top builds shared the machine::
+``bash .ci/run`` in a fresh clone of commit 8085a9c, with an empty ``HOME``
+and an empty ``build/``, on an otherwise idle machine::
 
-    --- model passed (3 s)
-    --- cases passed (10 s)
-    --- function_engine passed (9 s)
-    --- function_top passed (20 s)
-    --- mutants_engine passed (111 s)
-    --- mutants_top passed (483 s)
-    --- coverage passed (36 s)
-    --- four_state passed (1 s)
+    --- model passed (1 s)
+    --- cases passed (8 s)
+    --- function_engine passed (8 s)
+    --- function_top passed (14 s)
+    --- mutants_engine passed (95 s)
+    --- mutants_top passed (327 s)
+    --- coverage passed (33 s)
+    --- four_state passed (0 s)
     --- four_state_fault passed (0 s)
-    --- scan_shift_fixture passed (16 s)
+    --- scan_shift_fixture passed (11 s)
     --- rc_fit_fault passed (0 s)
-    --- engine_gpl passed (169 s)
-    --- check_placed passed (92 s)
-    --- check_placed_fault passed (1 s)
-    --- scan_shift passed (125 s)
-    --- proofs passed (4 s)
-    --- early_engine passed (18 s)
-    --- early_top passed (31 s)
+    --- engine_gpl passed (157 s)
+    --- check_placed passed (85 s)
+    --- check_placed_fault passed (3 s)
+    --- scan_shift passed (137 s)
+    --- proofs passed (3 s)
+    --- early_engine passed (16 s)
+    --- early_top passed (33 s)
     ci: 18 passed, 0 failed
 
-1,129 s in all. The clone holds the per-engine load registers, the engine
+1,115 s in all. The clone holds the per-engine load registers, the engine
 bench run ``urban`` and the engine abstract's pin antenna data; the top's
 early run reads the placed engine's abstract, which carries no antenna
-areas. The run of commit 8c345f4 took 1,181 s and gave the same 18 passes.
+areas. A run of commit 8be1ab0 took 1,129 s and gave the same 18 passes,
+as did one of commit 8c345f4 in 1,181 s.
 The lock check found no locked limits
 beside that clone, so it was not applicable there; it runs and passes in
 the working tree. Earlier runs took 1127 s at commit 0cf7c62, 1000 s at
