@@ -9,14 +9,14 @@ and an empty ``build/``, on an otherwise idle machine::
     --- function_engine passed (8 s)
     --- function_top passed (14 s)
     --- mutants_engine passed (95 s)
-    --- mutants_top passed (327 s)
-    --- coverage passed (33 s)
-    --- four_state passed (0 s)
-    --- four_state_fault passed (0 s)
-    --- scan_shift_fixture passed (11 s)
+    --- mutants_top passed (423 s)
+    --- coverage passed (34 s)
+    --- four_state passed (1 s)
+    --- four_state_fault passed (1 s)
+    --- scan_shift_fixture passed (13 s)
     --- rc_fit_fault passed (0 s)
-    --- engine_gpl passed (157 s)
-    --- check_placed passed (85 s)
+    --- engine_gpl passed (140 s)
+    --- check_placed passed (155 s)
     --- check_placed_fault passed (3 s)
     --- scan_shift passed (137 s)
     --- proofs passed (3 s)
@@ -24,7 +24,7 @@ and an empty ``build/``, on an otherwise idle machine::
     --- early_top passed (33 s)
     ci: 18 passed, 0 failed
 
-1,115 s in all. The clone holds the per-engine load registers, the engine
+1,085 s in all (18 minutes 5 seconds). The clone holds the per-engine load registers, the engine
 bench run ``urban`` and the engine abstract's pin antenna data; the top's
 early run reads the placed engine's abstract, which carries no antenna
 areas. A run of commit 8be1ab0 took 1,129 s and gave the same 18 passes,
