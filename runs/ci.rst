@@ -2,7 +2,7 @@ Continuous integration
 ======================
 
 ``bash .ci/run`` in a fresh clone of commit 8085a9c, with an empty ``HOME``
-and an empty ``build/``, on an otherwise idle machine::
+and an empty ``build/``::
 
     --- model passed (1 s)
     --- cases passed (8 s)
@@ -24,12 +24,11 @@ and an empty ``build/``, on an otherwise idle machine::
     --- early_top passed (33 s)
     ci: 18 passed, 0 failed
 
-1,085 s in all (18 minutes 5 seconds). The clone holds the per-engine load registers, the engine
-bench run ``urban`` and the engine abstract's pin antenna data; the top's
+1,085 s in all (18 minutes 5 seconds). The clone holds the per-engine load
+registers, the engine bench run ``urban`` and the engine abstract's pin antenna data; the top's
 early run reads the placed engine's abstract, which carries no antenna
 areas. A run of commit 8be1ab0 took 1,129 s and gave the same 18 passes,
-as did one of commit 8c345f4 in 1,181 s.
-The lock check found no locked limits
+as did one of commit 8c345f4 in 1,181 s. The lock check found no locked limits
 beside that clone, so it was not applicable there; it runs and passes in
 the working tree. Earlier runs took 1127 s at commit 0cf7c62, 1000 s at
 commit b9c3d35 and 1293 s at commit 4e4079d. The mutant counts of this run
