@@ -971,4 +971,16 @@ global routing, which saw ``disp_data`` to ``u_link_rx.link_data`` as
 hold-critical (+0.006 ns after repair at global route in r4 and r5). In the
 full build's sign-off run no link input is among the 20 worst hold paths of
 any corner, while the same paths miss setup, so the flow's repair and
-sign-off do not agree on these ports' hold; that was not traced further.
+sign-off do not agree on these ports' hold. Their port budgets count from
+different registers: the flow's constraints after the tree (``4_cts.sdc``)
+from ``u_reduce.scale_factor[6]/CLK``, the register nearest the mean
+arrival when ``post_cts.tcl`` read them, and sign-off from
+``u_collect.receive[0].entry[1][9]/CLK``, the one nearest the mean of the
+routed top::
+
+    set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_reduce.scale_factor[6]$_DFF_PN0_/CLK}] [get_ports {disp_data[0]}]
+    set_input_delay 0.000000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_collect.receive[0].entry[1][9]$_DFF_PN0_/CLK}] [get_ports {disp_data[0]}]
+
+The difference of the two arrivals was not measured. Reading the
+constraints again once the repairs have settled the tree, as after the
+tree, is the next step.
