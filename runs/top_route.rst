@@ -981,6 +981,11 @@ routed top::
     set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_reduce.scale_factor[6]$_DFF_PN0_/CLK}] [get_ports {disp_data[0]}]
     set_input_delay 0.000000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_collect.receive[0].entry[1][9]$_DFF_PN0_/CLK}] [get_ports {disp_data[0]}]
 
-The difference of the two arrivals was not measured. Reading the
-constraints again once the repairs have settled the tree, as after the
-tree, is the next step.
+The difference of the two arrivals was not measured. Build r9 read the
+constraints again before global routing (r5's placement and tree): the
+reference became ``u_prefix.prefix_row[0]/CLK``, still not sign-off's, and
+the hold repair at global route again worked on the link inputs (334 to 356
+endpoints, 38 hold buffers, worst -0.026 ns at ``u_link_rx.link_data[40]``).
+The arrivals that choose the reference differ between the flow's estimates
+and sign-off's extraction, so the budget's reference is not yet stable
+across the flow; r9 was stopped at global route.
