@@ -352,6 +352,16 @@ commit.
      - 0
      - 0
      - 
+   * - top_route_ (r9)
+     - 8085a9c*
+     - top
+     - global route; constraints read again before it; stopped, not kept
+     -  
+     -  
+     - -0.026 (global route)
+     - 0
+     - not run
+     - 
 
 .. _engine_synthesis: engine_synthesis.rst
 .. _engine_placement: engine_placement.rst

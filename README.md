@@ -27,21 +27,21 @@ fanout at 5 clock buffers (signoff/pending).
 |---|---|---|---|
 | Core clock, slow corner (1.08 V, 125 C) | 115 MHz (8.696 ns), 0.26 ns uncertainty, 5% derate | engine +0.016 ns (met); top -0.1765 ns on 21 of 9,553 endpoints, the link inputs behind hold cells (open); flat across both levels -0.346 ns on the same paths (open) | engine_full, top_full and `make flat-timing` of the full build at 20be578 (runs/signoff_build.rst) |
 | Hold, every corner | 50 ps uncertainty | engine +0.054 ns (met); top +0.077 ns (met); flat +0.024 ns (met) | as above |
-| Engine column time | at most 18,000 cycles | 17,214 cycles for 256 one-row segments (engine bench `onerow`) | engine_full |
-| Top column time | at most 18,000 cycles | workload 16,734; burst of four worst-case columns 17,973; full latency 32,421 | `make ci` at 8be1ab0 (runs/ci.rst) |
+| Engine column time | at most 18,000 cycles | 17,214 cycles for 256 one-row segments (engine bench `onerow`) | engine_full of the full build at 20be578 |
+| Top column time | at most 18,000 cycles | workload 16,734; burst of four worst-case columns 17,973; full latency 32,421 | `make ci` at 8085a9c (runs/ci.rst) |
 | Engine size | estimate 14,000 cells, `UPPER_BOUNDS` 2 to 3 | 26,768 cells at P = 2 (kept), 35,670 at P = 3 | runs/engine_synthesis.rst at 7ae0a88 |
-| Top size | estimate 12,000 own cells | 11,832 after synthesis, 17,436 placed and routed (with repair, hold, tree and port buffers and diodes), 444,533 um2 | top_full of the full build |
-| Engine floorplan | 1.5:1 at 52% utilization | 1,770 x 1,179 um core, 1.50:1, 52.2% routed; die 2.11 mm2 against the 2.115 mm2 goal | engine_full |
-| Top floorplan | near 1.4:1, engines 2x2, channels at most 25 um | 3,634.56 x 2,672.46 um (9.71 mm2 against the 9.73 mm2 goal), 1.36:1, 24 um channels, 245 um spine with a region for each unit | top_full of the full build (runs/top_route.rst, runs/pictures/top_placed.png) |
-| Mutants | 85% of 30, 70% of 20 in control | engine 26 of 30, 19 of 20; top 27 of 30, 14 of 20 | `make ci` at 8be1ab0; engine_full and top_full of the full build |
-| Coverage | 90% of lines and branches | engine 100% of lines, 100% of branches; top 100%, 99.35% | `make ci` at 8be1ab0; engine_full |
-| Power at the peak workload | grid sized for 150 mW | engine 52.19 mW while busy in the bench run `urban` (31.72 mW over the whole `onerow` run); top 219.6 mW at its workload, all four engines busy on two columns each, with each engine at 52.19 mW | engine_full and top_full of the full build (runs/engine_power.rst, runs/em_ir.rst) |
-| Static IR drop | 0.8% a level at the workload (2% at 1.25 times for both) | engine 0.047%; top 0.782% VDD, 0.764% VSS at 219.6 mW (0.977% at 1.25 times against the top's 1.0% share) | top_full of the full build; `make ir-check-top`, `make em-ir-report` (runs/em_ir.rst) |
-| Supply EM | under 35% of the LEF DC limit at 1.25 times the current | engine worst 0.50 of the bar; top worst 0.465 (TopMetal2 at the south middle tap), Metal1 rails 0.426 | `make supply-em-engine`, `make supply-em-top` in the full build (runs/em_ir.rst) |
-| Clock trunks | double width, double spacing | engine 0.40 um wide, 0.495 um from its neighbours (met); top: 31 shapes on six trunk nets narrower or closer than the rule (open) | `make trunk-check-engine`, `make trunk-check-top` in the full build |
-| Scan | every chain shifts | engine 4 chains; top 18 chains through the engines' chains, 20,425 flops | `make scan-shift`; `make scan-shift-final` in the full build |
-| Memory BIST on the final netlists | all 20 macros pass over JTAG at 115 MHz | all 20 pass at three corners with sign-off delays written in; one fault per macro type reported at its own engine and macro | `make bist-final` in the full build (runs/signoff_build.rst, runs/bist_final.rst) |
-| DRC, LVS | clean, no waiver | engine: DRC 0, LVS pass; top: DRC pass (engines as black boxes, judged by their own run), LVS pass with the engine's GDS, routing and antenna pass | engine_full and top_full of the full build |
+| Top size | estimate 12,000 own cells | 11,832 after synthesis, 17,436 placed and routed (with repair, hold, tree and port buffers and diodes), 444,533 um2 | top_full of the full build at 20be578 |
+| Engine floorplan | 1.5:1 at 52% utilization | 1,770 x 1,179 um core, 1.50:1, 52.2% routed; die 2.11 mm2 against the 2.115 mm2 goal | engine_full of the full build at 20be578 |
+| Top floorplan | near 1.4:1, engines 2x2, channels at most 25 um | 3,634.56 x 2,672.46 um (9.71 mm2 against the 9.73 mm2 goal), 1.36:1, 24 um channels, 245 um spine with a region for each unit | top_full of the full build at 20be578 (runs/top_route.rst, runs/pictures/top_placed.png) |
+| Mutants | 85% of 30, 70% of 20 in control | engine 26 of 30, 19 of 20; top 27 of 30, 14 of 20 | `make ci` at 8085a9c; engine_full and top_full of the full build at 20be578 |
+| Coverage | 90% of lines and branches | engine 100% of lines, 100% of branches; top 100%, 99.35% | `make ci` at 8085a9c; engine_full and top_full of the full build at 20be578 |
+| Power at the peak workload | grid sized for 150 mW | engine 52.19 mW while busy in the bench run `urban` (31.72 mW over the whole `onerow` run); top 219.6 mW at its workload, all four engines busy on two columns each, with each engine at 52.19 mW | engine_full and top_full of the full build at 20be578 (runs/engine_power.rst, runs/em_ir.rst) |
+| Static IR drop | 0.8% a level at the workload (2% at 1.25 times for both) | engine 0.047%; top 0.782% VDD, 0.764% VSS at 219.6 mW (0.977% at 1.25 times against the top's 1.0% share) | top_full of the full build at 20be578; `make ir-check-top`, `make em-ir-report` (runs/em_ir.rst) |
+| Supply EM | under 35% of the LEF DC limit at 1.25 times the current | engine worst 0.50 of the bar; top worst 0.465 (TopMetal2 at the south middle tap), Metal1 rails 0.426 | `make supply-em-engine`, `make supply-em-top` in the full build at 20be578 (runs/em_ir.rst) |
+| Clock trunks | double width, double spacing | engine 0.40 um wide, 0.495 um from its neighbours (met); top: 31 shapes on six trunk nets narrower or closer than the rule (open) | `make trunk-check-engine`, `make trunk-check-top` in the full build at 20be578 |
+| Scan | every chain shifts | engine 4 chains; top 18 chains through the engines' chains, 20,425 flops | `make scan-shift`; `make scan-shift-final` in the full build at 20be578 |
+| Memory BIST on the final netlists | all 20 macros pass over JTAG at 115 MHz | all 20 pass at three corners with sign-off delays written in; one fault per macro type reported at its own engine and macro | `make bist-final` in the full build at 20be578 (runs/signoff_build.rst, runs/bist_final.rst) |
+| DRC, LVS | clean, no waiver | engine: DRC 0, LVS pass; top: DRC pass (engines as black boxes, judged by their own run), LVS pass with the engine's GDS, routing and antenna pass | engine_full and top_full of the full build at 20be578 |
 
 ## Closed and open
 
@@ -56,14 +56,14 @@ regions, its hold and capacitance, the memory BIST simulation on
 the final netlists, the hand-off views (`make views`) and the EM and IR
 report (`make em-ir-report`), each passing in the full build.
 
-Open (signoff/pending): the top's setup at the link inputs (hold cells on
+Open (signoff/pending; figures from the full build at 20be578 unless a build is named): the top's setup at the link inputs (hold cells on
 the port paths against the ports' 0.0 ns minimum input delay), 4 slew pins
 on the `scan_mode` port buffer's net and 5 clock buffers over the fanout
 limit, the trunk rule on 31 shapes at the trunk buffers and the engines'
 clk pins, and flat timing on the same link paths. The top's post-route ECO
 (`make -C flow/stx_top eco`, which keeps resized clock sinks and routes
-their leaf nets again) met setup and hold on the full build's top, but its
-route left two trunk nets open, so it is not part of `make signoff`
+their leaf nets again) met setup and hold on the full build's top (run r5b_eco_full,
+commit b865934), but its route left two trunk nets open, so it is not part of `make signoff`
 (runs/top_route.rst). A stricter copy of the kit's antenna deck marks 214
 places on build v2, all traced (runs/antenna_strict.rst). The engine is 91%
 over its cell estimate with the same function (runs/engine_synthesis.rst),
