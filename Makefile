@@ -268,19 +268,22 @@ VERDICTS := build/signoff/verdicts
 # threads of each sign-off run, so that the engine's and the top's runs share the machine
 SIGNOFF_JOBS ?= 6
 
-# wire capacitance per layer, fitted to a routed level's sign-off extraction (flow/stx_top/setRC.tcl)
+# wire capacitance or resistance (RC_FIT_ARGS=--resistance) per layer, fitted to a routed level's sign-off
+# extraction (flow/stx_top/setRC.tcl); RC_SIGTYPE=CLOCK or SIGNAL fits one type of net
 RC_ODB ?= $(ENGINE_RESULTS)/6_final.odb
 RC_SPEF ?= build/signoff/engine_final_timing/parasitics/slow_1p08V_125C.spef
 .PHONY: rc-fit rc-fit-fault
 rc-fit:
 	mkdir -p build/rc
-	RC_ODB=$(RC_ODB) RC_OUT=build/rc/$(LEVEL).csv openroad -no_splash -no_init -threads 2 -exit scripts/rc_layers.tcl
-	$(PYTHON) scripts/rc_fit.py build/rc/$(LEVEL).csv $(RC_SPEF)
+	RC_ODB=$(RC_ODB) RC_OUT=build/rc/$(LEVEL)$(RC_SIGTYPE).csv RC_SIGTYPE=$(RC_SIGTYPE) \
+	  openroad -no_splash -no_init -threads 2 -exit scripts/rc_layers.tcl
+	$(PYTHON) scripts/rc_fit.py build/rc/$(LEVEL)$(RC_SIGTYPE).csv $(RC_SPEF) $(RC_FIT_ARGS)
 
-# the fit on a SPEF with no net and on two nets' lengths, each of which must fail
+# the fit on a SPEF with no net, on two nets' lengths and on a resistor without a value, each of which must fail
 rc-fit-fault:
 	! $(PYTHON) scripts/rc_fit.py tests/cases/rc_fit/lengths.csv tests/cases/rc_fit/no_nets.spef
 	! $(PYTHON) scripts/rc_fit.py tests/cases/rc_fit/lengths.csv tests/cases/rc_fit/two_nets.spef --min-length 0
+	! $(PYTHON) scripts/rc_fit.py tests/cases/rc_fit/lengths.csv tests/cases/rc_fit/bad_resistor.spef --resistance
 
 .PHONY: signoff engine-final engine-eco engine-eco-timing signoff-engine top-views top-final top-eco signoff-top signoff-scripts \
 	signoff-verdicts

@@ -1,5 +1,6 @@
 # Routed length of every signal and clock net on each routing layer, from a routed database.
-# RC_ODB: the database; RC_OUT: the CSV to write (net name, then microns per routing layer).
+# RC_ODB: the database; RC_OUT: the CSV to write (net name, then microns per routing layer);
+# RC_SIGTYPE, if set: SIGNAL or CLOCK, to write only nets of that type.
 # Used by scripts/rc_fit.py to fit per-layer wire capacitance against a sign-off extraction.
 foreach var {RC_ODB RC_OUT} {
   if {![info exists ::env($var)]} {
@@ -20,7 +21,9 @@ set stream [open $::env(RC_OUT) w]
 puts $stream [join [concat net [dict values $routing]] ,]
 set count 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ni {SIGNAL CLOCK}} { continue }
+  set types {SIGNAL CLOCK}
+  if {[info exists ::env(RC_SIGTYPE)] && $::env(RC_SIGTYPE) ne ""} { set types [list $::env(RC_SIGTYPE)] }
+  if {[$net getSigType] ni $types} { continue }
   set wire [$net getWire]
   if {$wire eq "NULL"} { continue }
   set lengths [drt::route_layer_lengths $wire]

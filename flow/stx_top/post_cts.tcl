@@ -45,6 +45,16 @@ foreach entry $far_nets {
 }
 estimate_parasitics -placement
 
+# scan_mode net
+# The functional constraints hold scan_mode by case analysis, and repair_design leaves a net under
+# case analysis alone, while sign-off judges its slew in every mode: its net from the south edge
+# to the engines and the reset muxes in the spine had 3.92 ns against 2.507 ns at the slow corner
+# (full build, run top_full). The net is repaired here with scan_mode free; the SDC that follows
+# holds it again.
+unset_case_analysis [get_ports scan_mode]
+repair_design_helper
+set_case_analysis 0 [get_ports scan_mode]
+
 # port budgets on the built tree
 # The SDC is read again so that its port delays count from the registers' mean clock arrival.
 read_sdc $::env(FLOW_SDC)

@@ -57,6 +57,40 @@ proc clock_cell {block master location name sinks} {
   return $net
 }
 
+# clock buffers over the fanout limit
+# On a small gated tree the builder's first level can drive 16 buffers, twice the cells' limit of 8,
+# which its cluster size does not bind. Such a buffer's loads go behind buffers of their own in
+# groups of 8 by position, before the engine latency is balanced against the top's registers.
+set fanout_limit 8
+set split_index 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set sinks [loads $net]
+  if {[llength $sinks] <= $fanout_limit} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} continue
+  set keyed [lmap iterm $sinks { list [lindex [$iterm getAvgXY] 1] $iterm }]
+  set sinks [lmap pair [lsort -integer -index 0 $keyed] { lindex $pair 1 }]
+  for {set first 0} {$first < [llength $sinks]} {incr first $fanout_limit} {
+    set group [lrange $sinks $first [expr {$first + $fanout_limit - 1}]]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+      lassign [$iterm getAvgXY] - x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set centre [list [ord::dbu_to_microns [expr {$sum_x / [llength $group]}]] \
+      [ord::dbu_to_microns [expr {$sum_y / [llength $group]}]]]
+    clock_cell $block sg13g2_buf_16 $centre clock_split_$split_index $group
+    incr split_index
+  }
+  puts "clock net [$net getName]: [llength $sinks] loads split into groups of $fanout_limit"
+}
+
 # trunks from the clock ports
 # Each port drives a buffer in the edge strip beside it, whose net runs up its channel to a buffer
 # at the middle of the spine, and that buffer drives the tree that the builder made. The channels
