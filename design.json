@@ -71,7 +71,9 @@
   "files": [
    "tb/stx_top_tb.sv"
   ],
-  "inc": [],
+  "inc": [
+   "tb"
+  ],
   "data": [
    "tests/cases"
   ],

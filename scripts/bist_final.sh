@@ -57,12 +57,12 @@ prepared=$(seconds)
 
 # build
 sources=("$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" tests/models/RM_IHPSG13_*_bm_bist.sv)
-if ! iverilog -g2012 -s stx_top_bist_final_tb -o "$work/sim.vvp" \
+if ! iverilog -g2012 -I tb -s stx_top_bist_final_tb -o "$work/sim.vvp" \
         tb/stx_top_bist_final_tb.sv "${sources[@]}" "${design[@]}" > "$work/build.log" 2>&1; then
     tail -n 20 "$work/build.log"
     fail "iverilog could not build the simulation (log in $work/build.log)"
 fi
-if [ "$delays" = sdf ] && ! iverilog -g2012 -s stx_top_bist_final_tb -s bist_final_late_read -o "$work/late.vvp" \
+if [ "$delays" = sdf ] && ! iverilog -g2012 -I tb -s stx_top_bist_final_tb -s bist_final_late_read -o "$work/late.vvp" \
         tb/stx_top_bist_final_tb.sv "${sources[@]}" "${design[@]}" "$work/late_read.v" > "$work/build_late.log" 2>&1; then
     tail -n 20 "$work/build_late.log"
     fail "iverilog could not build the simulation with a late read (log in $work/build_late.log)"
