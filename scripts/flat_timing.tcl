@@ -13,10 +13,16 @@ if {[info exists ::env(FLAT_PERIOD_SCALE)]} {
 # libraries of the corner
 set stdcell_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
 set sram_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+# The standard cells and the 256x48 SRAM come from the flow's platform, as in the flow and in
+# sign-off; the kit's own stdcell Liberty is a later revision (0.1.4 against the platform's 0.1.3),
+# whose cells read about 3% slower, which gave an engine path -0.110 ns here against +0.153 ns in
+# the engine's sign-off.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$stdcell_corner.lib
-foreach sram {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist
-              RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist} {
+set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+set platform_lib $flow_home/platforms/ihp-sg13g2/lib
+read_liberty $platform_lib/sg13g2_stdcell_$stdcell_corner.lib
+read_liberty $platform_lib/RM_IHPSG13_1P_256x48_c2_bm_bist_$sram_corner.lib
+foreach sram {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist} {
   read_liberty $kit/sg13g2_sram/lib/${sram}_$sram_corner.lib
 }
 
