@@ -306,7 +306,13 @@ detailed_route {*}$route_args
 set violations [drt::detailed_route_num_drvs]
 
 # antennas
-if {[repair_antennas]} {
+# Where the incremental routes allow congestion, so does the antenna repair's: on the top it stopped
+# the router with DRT-0352 (route guides congested) after three diodes (build r11's ECO).
+set antenna_args {}
+if {[info exists ::env(ECO_ALLOW_CONGESTION)] && $::env(ECO_ALLOW_CONGESTION)} {
+  lappend antenna_args -allow_congestion
+}
+if {[repair_antennas {*}$antenna_args]} {
   detailed_route {*}$route_args
   set violations [drt::detailed_route_num_drvs]
 }

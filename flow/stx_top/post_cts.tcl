@@ -30,15 +30,7 @@ foreach net [$block getNets] {
 set far_index 0
 foreach entry $far_nets {
   lassign $entry net far
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $far {
-    lassign [$iterm getAvgXY] - x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set centre [list [ord::dbu_to_microns [expr {$sum_x / [llength $far]}]] \
-    [ord::dbu_to_microns [expr {$sum_y / [llength $far]}]]]
+  set centre [pins_centre $far]
   clock_cell $block sg13g2_buf_16 $centre clock_far_$far_index $far
   puts "clock net [$net getName]: [llength $far] sinks over 500 um from its driver, buffered at $centre"
   incr far_index

@@ -18,7 +18,11 @@
 # A build with the clock capacitance fit alone (0.205 fF/um, the platform's resistance) and a hold
 # margin of 0.1 ns took 862 hold buffers after the tree and came out worse (runs/top_route.rst).
 # The figures are the slow corner's (extraction's maximum, 1.12 times nominal), so that slew,
-# capacitance and setup at that corner are repaired against them.
+# capacitance and setup at that corner are repaired against them. The fast corner takes the same
+# resistance and 0.88 / 1.12 of the capacitance, as sign-off's extraction does (its minimum, 0.88
+# times nominal): with the slow corner's capacitance there, the flow saw the top's long clock wires
+# late at the fast corner and left 22 hold misses of up to 0.032 ns at the engines' cfg inputs,
+# which its repair took as met (build r10, run r10_timing).
 set_layer_rc -layer Metal1 -resistance 8.54576E-03 -capacitance 1e-10
 set_layer_rc -layer Metal2 -resistance 5.500E-04 -capacitance 1.918E-04
 set_layer_rc -layer Metal3 -resistance 5.797E-04 -capacitance 1.933E-04
@@ -33,3 +37,19 @@ set_layer_rc -via Via3 -resistance 2.0E-3
 set_layer_rc -via Via4 -resistance 2.0E-3
 set_layer_rc -via TopVia1 -resistance 0.4E-3
 set_layer_rc -via TopVia2 -resistance 0.22E-3
+
+# fast corner: sign-off's minimum capacitance
+if {[info exists ::env(CORNERS)] && "fast" in $::env(CORNERS)} {
+  set fast_capacitance [expr {0.88 / 1.12}]
+  foreach {layer resistance capacitance} {
+    Metal2 5.500E-04 1.918E-04
+    Metal3 5.797E-04 1.933E-04
+    Metal4 5.388E-04 2.348E-04
+    Metal5 6.826E-04 2.259E-04
+  } {
+    set_layer_rc -corner fast -layer $layer -resistance $resistance \
+      -capacitance [expr {$capacitance * $fast_capacitance}]
+  }
+  set_wire_rc -corner fast -signal -resistance 5.933E-04 -capacitance [expr {2.09E-04 * $fast_capacitance}]
+  set_wire_rc -corner fast -clock -resistance 5.759E-04 -capacitance [expr {2.051E-04 * $fast_capacitance}]
+}

@@ -57,6 +57,19 @@ proc clock_cell {block master location name sinks} {
   return $net
 }
 
+# centre of some pins, in microns
+proc pins_centre {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] - x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [ord::dbu_to_microns [expr {$sum_x / [llength $iterms]}]] \
+    [ord::dbu_to_microns [expr {$sum_y / [llength $iterms]}]]]
+}
+
 # clock buffers over the fanout limit
 # On a small gated tree the builder's first level can drive 16 buffers, twice the cells' limit of 8,
 # which its cluster size does not bind. Such a buffer's loads go behind buffers of their own in
@@ -76,16 +89,7 @@ foreach net [$block getNets] {
   set sinks [lmap pair [lsort -integer -index 0 $keyed] { lindex $pair 1 }]
   for {set first 0} {$first < [llength $sinks]} {incr first $fanout_limit} {
     set group [lrange $sinks $first [expr {$first + $fanout_limit - 1}]]
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $group {
-      lassign [$iterm getAvgXY] - x y
-      incr sum_x $x
-      incr sum_y $y
-    }
-    set centre [list [ord::dbu_to_microns [expr {$sum_x / [llength $group]}]] \
-      [ord::dbu_to_microns [expr {$sum_y / [llength $group]}]]]
-    clock_cell $block sg13g2_buf_16 $centre clock_split_$split_index $group
+    clock_cell $block sg13g2_buf_16 [pins_centre $group] clock_split_$split_index $group
     incr split_index
   }
   puts "clock net [$net getName]: [llength $sinks] loads split into groups of $fanout_limit"
@@ -122,9 +126,14 @@ estimate_parasitics -placement
 
 # engine latency
 # The engines' port registers sit behind the latency that the abstract measured in each view, so
-# an engine's clk pin must lead the mean arrival at the top's registers by that much. Delay cells
-# go into whichever branch is early, top or engine, until the slow corner is within 0.1 ns. Each
-# cell is tried at the longest delay first and made shorter while the branch overshoots.
+# an engine's clk pin must lead the mean arrival at the top's registers by that much. Whichever
+# branch is early, top or engine, gets delay stages until the slow corner is within 0.1 ns. A stage
+# is a gate cell driving an sg13g2_buf_16 that drives the branch's loads, so that the stage's delay
+# does not hang on the branch's wire; of the gate cells, the one that leaves the smallest
+# difference is kept, and a stage that would leave a larger difference than none is taken out.
+# With a single cell per stage, tried from the longest delay down to sg13g2_buf_2, the weak cell
+# drove the top branch's 210 fF: the top was 0.23 ns early, its stage delayed it by 1.35 ns, and
+# each engine then took three delay cells (build r10, runs/top_route.rst).
 set latency_file [open $::env(ENGINE_ABSTRACT)/stx_engine_slow.latency]
 set engine_latency [expr {[string trim [read $latency_file]] * 1e-9}]
 close $latency_file
@@ -150,23 +159,57 @@ proc top_early {engines latency} {
   return [expr {$earliest - $target}]
 }
 
+# A cell of a stage is taken out again and its loads put back on the net that fed it.
+proc remove_cell {instance} {
+  set source [[$instance findITerm A] getNet]
+  set net [[$instance findITerm X] getNet]
+  foreach iterm [loads $net] {
+    $iterm disconnect
+    $iterm connect $source
+  }
+  odb::dbInst_destroy $instance
+  odb::dbNet_destroy $net
+}
+
 proc delay_branch {block branch sinks early} {
-  set cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+  set gates {sg13g2_buf_16 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
   set tolerance 0.1e-9
   set index 0
-  while {[{*}$early] > $tolerance} {
-    if {$index == 20} { error "$branch still early after 20 delay cells" }
+  while {[set before [{*}$early]] > $tolerance} {
+    if {$index == 20} { error "$branch still early after 20 delay stages" }
     lassign [[[lindex $sinks 0] getInst] getLocation] x y
-    clock_cell $block [lindex $cells 0] [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      ${branch}_delay$index $sinks
-    set instance [$block findInst ${branch}_delay$index]
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    clock_cell $block sg13g2_buf_16 $location ${branch}_delay$index $sinks
+    set buffer [$block findInst ${branch}_delay$index]
     estimate_parasitics -placement
-    foreach shorter [lrange $cells 1 end] {
-      if {[{*}$early] > -$tolerance} break
-      $instance swapMaster [[ord::get_db] findMaster $shorter]
+    set best [list none [{*}$early]]
+    clock_cell $block [lindex $gates 0] $location ${branch}_delay${index}_gate [list [$buffer findITerm A]]
+    set gate [$block findInst ${branch}_delay${index}_gate]
+    foreach master $gates {
+      $gate swapMaster [[ord::get_db] findMaster $master]
       estimate_parasitics -placement
+      set left [{*}$early]
+      if {abs($left) < abs([lindex $best 1])} { set best [list $master $left] }
     }
-    set sinks [list [$instance findITerm A]]
+    lassign $best master left
+    if {$master eq "none"} {
+      remove_cell $gate
+      set first $buffer
+    } else {
+      $gate swapMaster [[ord::get_db] findMaster $master]
+      set first $gate
+    }
+    if {abs($left) >= abs($before)} {
+      if {$master ne "none"} { remove_cell $gate }
+      remove_cell $buffer
+      estimate_parasitics -placement
+      puts [format "%s: %.3f ns early, no stage helps" $branch [expr {$before * 1e9}]]
+      break
+    }
+    estimate_parasitics -placement
+    puts [format "%s: %.3f ns early, stage %d (gate %s) leaves %.3f ns" $branch [expr {$before * 1e9}] \
+      $index $master [expr {[{*}$early] * 1e9}]]
+    set sinks [list [$first findITerm A]]
     incr index
   }
 }
