@@ -317,7 +317,9 @@ top-final: top-views
 
 # The top's post-route ECO is not part of the build. It met setup and hold on sign-off's extraction
 # of build r5b, but its detailed route left two trunk nets open and shorted a trunk wire to an
-# engine's obstruction at its clk pin (runs/top_route.rst), so the top is signed off on 6_final.
+# engine's obstruction at its clk pin; on build r11 its router rewrote 26 clock nets and left one
+# trunk point open (runs/top_route.rst). Since build r12 the top's flow meets sign-off's timing
+# without it, so the top is signed off on 6_final.
 top-eco: top-final
 	-signoff run -j $(SIGNOFF_JOBS) signoff/stx_top.toml -D stage=6_final --only timing --out $(TOP_FINAL_TIMING)
 	$(MAKE) -C flow/stx_top eco SIGNOFF_RUN=$(abspath $(TOP_FINAL_TIMING))

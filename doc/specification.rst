@@ -1089,11 +1089,20 @@ that the tree builder made for the top's own registers (clusters of 8, a
 buffer every 100 um). The engines' clk pins are kept out of the builder's
 tree and joined to the trunk afterwards, because the builder would balance
 the top's registers against the insertion delay that the engine's views give
-at that pin. Delay cells then go into whichever branch is early until the
-engines' registers, which sit the abstract's latency behind their clk pin,
-arrive within 0.1 ns of the top's mean at the slow corner. At this build one delay cell went into the top's
-branch. Clock sinks more than 500 um from their tree driver (the APB port
-registers in the north strip) get a buffer of their own at their centre.
+at that pin. Delay stages (a gate cell driving an ``sg13g2_buf_16``) then go
+into whichever branch is early until the engines' registers, which sit the
+abstract's latency behind their clk pin, arrive within 0.1 ns of the top's
+mean at the slow corner; a stage goes in only where it leaves a smaller
+difference than none. At the release build no stage helped: the top's
+registers were 0.23 ns early at the slow corner and the smallest stage would
+have left them 0.25 ns late, so the engines' registers stand 0.23 ns after
+the top's mean (flow estimate; the paths across the engines' edge kept
+3.17 ns of setup slack in build r10, run r10_timing). Before that balance, a
+tree buffer with more than 8 loads (the first level of the ``tck`` tree and of
+the load banks' write gates) has its loads split into groups of 8 behind
+buffers of their own. Clock sinks more than 500 um from their tree driver
+(the APB port registers in the north strip) get a buffer of their own at
+their centre.
 
 Inside the engine the tree runs from the ``clk`` pin, and each SRAM's clock
 pins get a buffer fed from the tree net whose arrival comes closest to 0.5 ns

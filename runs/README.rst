@@ -362,6 +362,36 @@ commit.
      - 0
      - not run
      - 
+   * - top_route_ (r10)
+     - 78070d5
+     - top
+     - GDS from placement; fitted wire resistance, scan_mode net repaired, clock fanout split
+     - +0.102 (sign-off)
+     - 0
+     - -0.032 (sign-off)
+     - 0
+     - 0
+     - 
+   * - top_route_ (r11)
+     - f5dbf4b* (no APB margin)
+     - top
+     - GDS from r10's placement; balance by stage, fast corner's capacitance; ECO on it not kept
+     - +0.563 (sign-off)
+     - 0
+     - -0.089 (sign-off)
+     - 0
+     - 0
+     - 
+   * - top_route_ (r12)
+     - f5dbf4b
+     - top
+     - GDS from r10's placement; APB hold margin in the flow
+     - +0.382 (sign-off)
+     - 0
+     - +0.030 (sign-off)
+     - 0
+     - 0
+     - 
 
 .. _engine_synthesis: engine_synthesis.rst
 .. _engine_placement: engine_placement.rst
