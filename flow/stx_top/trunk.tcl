@@ -108,6 +108,29 @@ foreach {port name offset} {clk clock 0 pclk apb -10 tck tck -20} {
     [loads $channel]
 }
 
+# tree roots left at the ports
+# The tree builder built each tree from its clock port and put its first delay buffer beside the
+# port. Behind the spine buffer that cell was reached down the channel and back, 1.3 mm each way:
+# delaybuf_17_clk_core at the south edge, on the double-width spine net whose 1.3 mm of Metal2
+# broke the antenna ratio at its input (362 against 200), and delaybuf_0_clk_apb at the north
+# edge, whose 1.2 mm of Metal2 made the APB port registers' branch 0.39 ns late at sign-off's fast
+# corner (build r12, runs/top_route.rst). A load of a spine buffer more than 500 um from it is
+# moved beside it, where the builder had it beside the port.
+foreach name {clock apb tck} {
+  set spine_cell [$block findInst ${name}_trunk_spine]
+  lassign [$spine_cell getLocation] spine_x spine_y
+  foreach iterm [loads [[$spine_cell findITerm X] getNet]] {
+    set instance [$iterm getInst]
+    lassign [$instance getLocation] x y
+    if {abs($x - $spine_x) + abs($y - $spine_y) > [ord::microns_to_dbu 500]} {
+      $instance setLocation $spine_x $spine_y
+      $instance setPlacementStatus PLACED
+      puts [format "%s: moved from %.2f %.2f beside %s" [$instance getName] [ord::dbu_to_microns $x] \
+        [ord::dbu_to_microns $y] [$spine_cell getName]]
+    }
+  }
+}
+
 # engines on the core trunk
 # Each engine's clk pin gets a buffer of its own beside it in the spine.
 set spine_net [[[$block findInst clock_trunk_spine] findITerm X] getNet]
