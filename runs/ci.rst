@@ -1,6 +1,36 @@
 Continuous integration
 ======================
 
+``bash .ci/run`` in a fresh clone of commit 918b740, with an empty ``HOME``
+(a new empty folder) and an empty ``build/``, run under ``nice -n 10``
+beside the release build (the engine's full sign-off run and the top's
+flow), which took most of the 15 cores::
+
+    --- model passed (3 s)
+    --- cases passed (15 s)
+    --- function_engine passed (16 s)
+    --- function_top passed (31 s)
+    --- mutants_engine passed (178 s)
+    --- mutants_top passed (662 s)
+    --- coverage passed (55 s)
+    --- four_state passed (0 s)
+    --- four_state_fault passed (1 s)
+    --- scan_shift_fixture passed (14 s)
+    --- rc_fit_fault passed (1 s)
+    --- engine_gpl passed (265 s)
+    --- check_placed passed (123 s)
+    --- check_placed_fault passed (2 s)
+    --- scan_shift passed (133 s)
+    --- proofs passed (4 s)
+    --- early_engine passed (25 s)
+    --- early_top passed (46 s)
+    ci: 18 passed, 0 failed
+
+26 minutes 14 seconds in all on the shared machine. The clone holds the
+top testbenches' shared JTAG tasks (``tb/stx_jtag_tasks.svh``) and the
+resistance fit's new fault case. The run of commit 8085a9c below was made
+on an idle machine.
+
 ``bash .ci/run`` in a fresh clone of commit 8085a9c, with an empty ``HOME``
 and an empty ``build/``::
 
