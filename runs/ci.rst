@@ -28,8 +28,7 @@ flow), which took most of the 15 cores::
 
 26 minutes 14 seconds in all on the shared machine. The clone holds the
 top testbenches' shared JTAG tasks (``tb/stx_jtag_tasks.svh``) and the
-resistance fit's new fault case. The run of commit 8085a9c below was made
-on an idle machine.
+resistance fit's new fault case. The earlier runs follow.
 
 ``bash .ci/run`` in a fresh clone of commit 8085a9c, with an empty ``HOME``
 and an empty ``build/``::
