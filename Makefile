@@ -454,6 +454,12 @@ integration-tables-fault:
 	! $(PYTHON) -c 'import sys; sys.path.insert(0, "scripts"); import integration_tables; \
 	  integration_tables.tap_table("build/integration_fault", "signoff/stx_top.toml")'
 
+# routed levels, Metal2 to Metal5, from their GDS
+.PHONY: routed-pictures
+routed-pictures:
+	klayout -b -r scripts/layout_picture.py -rd gds=$(TOP_RESULTS)/$(TOP_STAGE).gds -rd out=runs/pictures/top_routed.png
+	klayout -b -r scripts/layout_picture.py -rd gds=$(ENGINE_RESULTS)/6_eco.gds -rd out=runs/pictures/engine_routed.png
+
 # placed top with its cells coloured by unit
 .PHONY: top-placed-picture
 top-placed-picture:
