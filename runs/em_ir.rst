@@ -16,14 +16,14 @@ each level's limits.
 Peak workload
 -------------
 
-In the full build from a clean checkout (runs/signoff_build.rst) the engine
-takes 52.19 mW, its power while busy in the bench run ``urban``, which
-replays what one engine receives in the top's workload (runs/engine_power.rst).
-The top's run takes 219.6 mW on its bench run ``workload``, in which all
-four engines are busy on two columns each of the dense urban scene at full
-input rate, with each engine at 52.19 mW. Activity was annotated on 100% of
-the top's 62,866 pins. ``make em-ir-report`` on those runs (engine_full and
-top_full of that build) gave, for the top:
+In the release build from a clean checkout (commit e463a38,
+runs/signoff_build.rst) the engine takes 52.19 mW, its power while busy in
+the bench run ``urban``, which replays what one engine receives in the top's
+workload (runs/engine_power.rst). The top's run takes 219.41 mW on its bench
+run ``workload``, in which all four engines are busy on two columns each of
+the dense urban scene at full input rate, with each engine at 52.19 mW.
+``make em-ir-report`` on those runs (engine_full and top_full of that build)
+gave, for the top:
 
 .. list-table::
    :header-rows: 1
@@ -32,26 +32,30 @@ top_full of that build) gave, for the top:
      - VDD
      - VSS
    * - worst segment, ratio at 1.25 times (layer)
-     - 0.4259 (Metal1 rail)
-     - 0.4645 (TopMetal2 at the south middle tap)
+     - 0.4719 (Metal1 rail)
+     - 0.6080 (Metal1 rail at 3196.76, 1288.98 um)
    * - worst TopMetal2, TopVia2
-     - 0.3904, 0.2065
-     - 0.4645, 0.1868
+     - 0.3902, 0.2064
+     - 0.4641, 0.1860
    * - engines' TopMetal1 straps
-     - 0.2709
-     - 0.2257
+     - 0.2708
+     - 0.2255
    * - static drop at the workload (at 1.25 times, share 1%)
-     - 0.7817% (0.9772%)
-     - 0.7641% (0.9551%)
+     - 0.7854% (0.9818%)
+     - 0.7661% (0.9576%)
    * - tap currents, mA (south west, middle, east; north west, middle, east)
-     - 28.52, 32.27, 28.38, 30.66, 32.71, 30.47 (183.0 in all)
-     - 27.52, 33.93, 27.46, 29.52, 35.07, 29.48 (183.0 in all)
+     - 28.50, 32.21, 28.36, 30.64, 32.68, 30.46 (182.8 in all)
+     - 27.50, 33.88, 27.45, 29.51, 35.04, 29.46 (182.8 in all)
 
-The engine's figures are those of its own run below (31.72 mW was the
-whole ``onerow`` run; at 52.19 mW its grid was judged by sign-off's IR check,
-which passed). The drop maps in runs/pictures are of this build. The tables
-below are of the earlier runs, build v2's top_full at 136.9 mW with each
-engine at 31.72 mW, and are kept for comparison.
+For the engine the worst segments are Metal1 rails at 0.5252 (VDD) and
+0.5200 (VSS), and the static drop is 0.0533% and 0.0588% at 52.19 mW. The
+drop maps in runs/pictures are of this build. The figures of the full build
+at 20be578 were, for the top at 219.6 mW: worst segment 0.4259 (VDD) and
+0.4645 (VSS), static drop 0.7817% and 0.7641%.
+
+The tables below are of the earlier runs, build v2's top_full at 136.9 mW
+with each engine at 31.72 mW (the whole ``onerow`` run), and are kept for
+comparison.
 
 Supply EM
 ---------

@@ -1,5 +1,103 @@
-Full build from a clean checkout
-================================
+Full builds from a clean checkout
+=================================
+
+Release build
+-------------
+
+``make -j2 signoff`` was started at 04:35 in a fresh clone of commit
+f5dbf4b with an empty ``build/`` (a link to a cache folder), and ended after
+128 minutes 36 seconds (at 06:43). While the engine was being built, the
+clone was fast-forwarded twice: to e463a38 before the top's first stage,
+whose only change to a build input is ``flow/stx_top/trunk.tcl`` (the tree
+roots moved from the clock ports to the spine buffers), and to 918b740
+before the top's sign-off run, which changed ``runs/signoff.csv`` and the
+run records only. The engine's inputs did not change, so every result is
+that of a clean build of e463a38 (called the release build in the other
+records). The running make kept the recipes of the Makefile it first read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step or script
+     - Verdict
+   * - engine to GDS, post-route ECO
+     - ``6_eco`` as in the earlier build
+   * - engine full sign-off run (engine_full)
+     - ``SIGNOFF PASS stx_engine: 31 passed``
+   * - top to GDS
+     - router 0 violations, flow antenna check 0 violations; the balance
+       moved ``delaybuf_17_clk_core`` and ``delaybuf_0_clk_apb`` to the
+       spine buffers and put one stage into the top branch
+       (``clock_trunk_top: 0.314 ns early, stage 0 (gate sg13g2_buf_16)
+       leaves 0.096 ns``)
+   * - top full sign-off run (top_full)
+     - ``SIGNOFF FAIL stx_top (not signed off): 31 passed; failed:
+       record``: every design check passes; the record check failed on
+       ``setup_slack_ns: 0.39915, recorded as 0.18898`` (build r13's) and
+       ``excepted_endpoints: 1286, recorded as 1290``
+   * - ``supply-em-engine``, ``supply-em-top``
+     - pass; engine worst 0.525 of the bar, top worst 0.608 (a Metal1 rail
+       of VSS), TopMetal2 0.464 at the north middle tap
+   * - ``ir-check-engine``, ``ir-check-top``
+     - pass; engine 0.059%; top 0.785% VDD and 0.766% VSS at 219.41 mW,
+       0.982% at 1.25 times against the top's 1.00% share
+   * - ``flat-timing``
+     - pass in every mode: setup +0.016 ns (slow), hold +0.114 ns slow and
+       +0.023 ns fast
+   * - ``scan-shift-final``
+     - pass: 18 chains, 20,425 flops
+   * - ``trunk-check-engine``, ``trunk-check-top``
+     - pass; fail on 30 shapes of eight trunk nets
+   * - ``four-state``, ``four-state-final``
+     - pass, pass
+   * - ``views``
+     - pass
+   * - ``em-ir-report``
+     - pass for both levels and rails (runs/em_ir.rst)
+   * - ``bist-final``
+     - pass at the typical, slow and fast corners (all 20 macros, one
+       injected fault per macro type reported at its own engine and macro,
+       the late read and the unexpected fault failing as they must)
+
+The make ended with ``make[1]: *** [Makefile:352: signoff-verdicts] Error
+1`` on the verdicts ``stx_top 1`` (the record) and ``trunk-check-top 2``;
+every other verdict is 0.
+
+Top figures of top_full: setup +0.399 ns at the slow corner, hold +0.023 ns
+at the fast corner, no slew, capacitance or fanout miss; power 219.41 mW at
+the top's workload with each engine at 52.19 mW; 16,425 placed cells,
+427,930 um2 of cells, 1.845 m of wire; die 9.71 mm2 against the 9.73 mm2
+goal; mutants 27 of 30 and 14 of 20; coverage 100% of lines, 99.35% of
+branches.
+
+The slack and exception figures were then recorded from this build
+(``signoff run signoff/stx_top.toml --only slack,exceptions --record``, run
+top_record, in the clone), and ``runs/signoff.csv`` holds them. The release
+runs followed in the clone, on the release build's databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+   * - ``signoff run signoff/stx_engine.toml --release -j 4`` (engine_release,
+       15 minutes, started after the engine's full run)
+     - ``SIGNOFF PASS stx_engine: 31 passed; not applicable: frozen,
+       rebuilt, levels``
+   * - ``signoff run signoff/stx_top.toml --release -j 6`` (top_release, 16
+       minutes)
+     - ``SIGNOFF PASS stx_top: 32 passed; not applicable: frozen,
+       rebuilt``; it notes that the kit's extra rules were not run, the
+       release being over 10,000 cells
+
+Both levels give SIGNOFF PASS in their release runs. The design is not
+signed off all the same: the one ``make signoff`` run did not pass as a
+whole, as its top run failed the record check before the new figures were
+recorded, and the project's trunk rule at the top fails on 30 shapes
+(signoff/pending).
+
+Earlier full build (commit 20be578)
+-----------------------------------
 
 ``make -j2 signoff`` was started at 22:57 in a fresh clone of commit
 2599233 with an empty ``build/`` (a link to a cache folder). A first start

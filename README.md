@@ -10,38 +10,44 @@ ground, object and sky by dynamic programming and backtraces the result into
 order on a valid/ready stream. The design is built in IHP SG13G2 at 115 MHz
 with OpenROAD-flow-scripts, as an engine partition (four copies) and a top.
 
-![Top after placement, cells coloured by unit](runs/pictures/top_placed.png)
+![Top after routing, Metal2 to Metal5](runs/pictures/top_routed.png)
 
-The design is not signed off. One `make -j2 signoff` from a clean checkout
-(commit 20be578, runs/signoff_build.rst) built both levels to GDS. The
-engine passes its full sign-off run (SIGNOFF PASS, 31 checks), with its
-power taken at the top's peak workload. The top, with each unit placed in a
-region of the spine along the data flow, passes DRC, LVS, antenna, routing,
-power, IR drop, equivalence and its other checks, 29 in all, but misses
-setup by 0.18 ns at 21 link inputs behind hold cells, slew at 4 pins and
-fanout at 5 clock buffers (signoff/pending).
+Release 1.0 is not signed off. One `make -j2 signoff` from a clean checkout
+(the release build, commit e463a38, 129 minutes, runs/signoff_build.rst)
+built both levels to GDS and ran their full sign-off. The engine passes
+(SIGNOFF PASS, 31 checks). The top passes every design check (timing in
+every mode and corner, DRC, LVS, antenna, routing, power, IR drop,
+equivalence, gate simulation, mutants, coverage), but that run failed its
+record check, as the top's slack had moved from the recorded figures; once
+they were recorded, the release runs (`signoff run --release`) gave SIGNOFF
+PASS at both levels. Of the project's own scripts, all pass but the trunk
+rule at the top, which fails on 30 shapes (signoff/pending), so the design
+does not meet the rule that every trunk net carries the wide rule.
 
 ## Targets and results
 
-| Target | Specification | Measured | Run, commit |
+Figures are from the release build (commit e463a38, runs/signoff_build.rst)
+unless another run is named.
+
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C) | 115 MHz (8.696 ns), 0.26 ns uncertainty, 5% derate | engine +0.016 ns (met); top -0.1765 ns on 21 of 9,553 endpoints, the link inputs behind hold cells (open); flat across both levels -0.346 ns on the same paths (open) | engine_full, top_full and `make flat-timing` of the full build at 20be578 (runs/signoff_build.rst) |
-| Hold, every corner | 50 ps uncertainty | engine +0.054 ns (met); top +0.077 ns (met); flat +0.024 ns (met) | as above |
-| Engine column time | at most 18,000 cycles | 17,214 cycles for 256 one-row segments (engine bench `onerow`) | engine_full of the full build at 20be578 |
-| Top column time | at most 18,000 cycles | workload 16,734; burst of four worst-case columns 17,973; full latency 32,421 | `make ci` at 8085a9c (runs/ci.rst) |
-| Engine size | estimate 14,000 cells, `UPPER_BOUNDS` 2 to 3 | 26,768 cells at P = 2 (kept), 35,670 at P = 3 | runs/engine_synthesis.rst at 7ae0a88 |
-| Top size | estimate 12,000 own cells | 11,832 after synthesis, 17,436 placed and routed (with repair, hold, tree and port buffers and diodes), 444,533 um2 | top_full of the full build at 20be578 |
-| Engine floorplan | 1.5:1 at 52% utilization | 1,770 x 1,179 um core, 1.50:1, 52.2% routed; die 2.11 mm2 against the 2.115 mm2 goal | engine_full of the full build at 20be578 |
-| Top floorplan | near 1.4:1, engines 2x2, channels at most 25 um | 3,634.56 x 2,672.46 um (9.71 mm2 against the 9.73 mm2 goal), 1.36:1, 24 um channels, 245 um spine with a region for each unit | top_full of the full build at 20be578 (runs/top_route.rst, runs/pictures/top_placed.png) |
-| Mutants | 85% of 30, 70% of 20 in control | engine 26 of 30, 19 of 20; top 27 of 30, 14 of 20 | `make ci` at 8085a9c; engine_full and top_full of the full build at 20be578 |
-| Coverage | 90% of lines and branches | engine 100% of lines, 100% of branches; top 100%, 99.35% | `make ci` at 8085a9c; engine_full and top_full of the full build at 20be578 |
-| Power at the peak workload | grid sized for 150 mW | engine 52.19 mW while busy in the bench run `urban` (31.72 mW over the whole `onerow` run); top 219.6 mW at its workload, all four engines busy on two columns each, with each engine at 52.19 mW | engine_full and top_full of the full build at 20be578 (runs/engine_power.rst, runs/em_ir.rst) |
-| Static IR drop | 0.8% a level at the workload (2% at 1.25 times for both) | engine 0.047%; top 0.782% VDD, 0.764% VSS at 219.6 mW (0.977% at 1.25 times against the top's 1.0% share) | top_full of the full build at 20be578; `make ir-check-top`, `make em-ir-report` (runs/em_ir.rst) |
-| Supply EM | under 35% of the LEF DC limit at 1.25 times the current | engine worst 0.50 of the bar; top worst 0.465 (TopMetal2 at the south middle tap), Metal1 rails 0.426 | `make supply-em-engine`, `make supply-em-top` in the full build at 20be578 (runs/em_ir.rst) |
-| Clock trunks | double width, double spacing | engine 0.40 um wide, 0.495 um from its neighbours (met); top: 31 shapes on six trunk nets narrower or closer than the rule (open) | `make trunk-check-engine`, `make trunk-check-top` in the full build at 20be578 |
-| Scan | every chain shifts | engine 4 chains; top 18 chains through the engines' chains, 20,425 flops | `make scan-shift`; `make scan-shift-final` in the full build at 20be578 |
-| Memory BIST on the final netlists | all 20 macros pass over JTAG at 115 MHz | all 20 pass at three corners with sign-off delays written in; one fault per macro type reported at its own engine and macro | `make bist-final` in the full build at 20be578 (runs/signoff_build.rst, runs/bist_final.rst) |
-| DRC, LVS | clean, no waiver | engine: DRC 0, LVS pass; top: DRC pass (engines as black boxes, judged by their own run), LVS pass with the engine's GDS, routing and antenna pass | engine_full and top_full of the full build at 20be578 |
+| Core clock, slow corner (1.08 V, 125 C) | 115 MHz (8.696 ns), 0.26 ns uncertainty, 5% derate | engine +0.016 ns; top +0.399 ns; flat across both levels +0.016 ns (all met) | engine_full, top_full, `make flat-timing` |
+| Hold, every corner | 50 ps uncertainty | engine +0.054 ns; top +0.023 ns; flat +0.023 ns (all met) | as above |
+| Engine column time | at most 18,000 cycles | 17,214 cycles for 256 one-row segments (engine bench `onerow`) | engine_full |
+| Top column time | at most 18,000 cycles | workload 16,734; burst of four worst-case columns 17,973; full latency 32,421 | top_full |
+| Engine size | estimate 14,000 cells, `UPPER_BOUNDS` 2 to 3 | 26,768 cells at P = 2 (kept), 35,670 at P = 3; 32,506 placed and routed | runs/engine_synthesis.rst at 7ae0a88; engine_full |
+| Top size | estimate 12,000 own cells | 11,832 after synthesis, 16,425 placed and routed (with repair, hold, tree and port buffers and diodes), 427,930 um2 | top_full |
+| Engine floorplan | 1.5:1 at 52% utilization | 1,770 x 1,179 um core, 1.50:1, 52.2% routed; die 2.11 mm2 against the 2.115 mm2 goal | engine_full |
+| Top floorplan | near 1.4:1, engines 2x2, channels at most 25 um | 3,634.56 x 2,672.46 um (9.71 mm2 against the 9.73 mm2 goal), 1.36:1, 24 um channels, 245 um spine with a region for each unit | top_full (runs/pictures/top_placed.png) |
+| Mutants | 85% of 30, 70% of 20 in control | engine 26 of 30, 19 of 20; top 27 of 30, 14 of 20 | engine_full, top_full |
+| Coverage | 90% of lines and branches | engine 100% of lines, 100% of branches; top 100%, 99.35% | engine_full, top_full |
+| Power at the peak workload | grid sized for 150 mW | engine 52.19 mW while busy in the bench run `urban`; top 219.41 mW at its workload, all four engines busy on two columns each, with each engine at 52.19 mW | engine_full, top_full (runs/engine_power.rst, runs/em_ir.rst) |
+| Static IR drop | 0.8% a level at the workload (2% at 1.25 times for both) | engine 0.059%; top 0.785% VDD, 0.766% VSS (0.982% at 1.25 times against the top's 1.0% share) | top_full, `make ir-check-top`, `make em-ir-report` (runs/em_ir.rst) |
+| Supply EM | under 35% of the LEF DC limit at 1.25 times the current | engine worst 0.525 of the bar; top worst 0.608 (a Metal1 rail of VSS), TopMetal2 at the taps 0.464 | `make supply-em-engine`, `make supply-em-top` (runs/em_ir.rst) |
+| Clock trunks | double width, double spacing | engine met; top: 30 shapes on eight trunk nets narrower or closer than the rule (open) | `make trunk-check-engine`, `make trunk-check-top` |
+| Scan | every chain shifts | engine 4 chains; top 18 chains through the engines' chains | `make scan-shift` (CI); `make scan-shift-final` |
+| Memory BIST on the final netlists | all 20 macros pass over JTAG at 115 MHz | all 20 pass at three corners with sign-off delays written in; one fault per macro type reported at its own engine and macro | `make bist-final` (runs/bist_final.rst) |
+| DRC, LVS | clean, no waiver | engine: DRC 0, LVS pass; top: DRC pass (engines as black boxes, judged by their own run), LVS pass with the engine's GDS, routing and antenna pass | engine_full, top_full |
 
 ## Closed and open
 
@@ -50,25 +56,26 @@ RTL of both levels (the engine's frozen at 901508e; the top's changed after
 the freeze for the row-0 flag copies and the per-engine load banks, with an
 independent review, doc/design_review.rst R20 to R27), both testbenches with
 the mutant bars and coverage met at both levels, the four-state reset check,
-one SDC per mode and level, the engine to GDS with SIGNOFF PASS at its peak
-workload power, the engine abstract's pin antenna data, the top's unit
-regions, its hold and capacitance, the memory BIST simulation on
-the final netlists, the hand-off views (`make views`) and the EM and IR
-report (`make em-ir-report`), each passing in the full build.
+one SDC per mode and level, both levels to GDS with every sign-off design
+check passing, flat timing across both levels, supply EM and IR at 1.25
+times, the memory BIST simulation on the final netlists, the hand-off views
+(`make views`) and the EM and IR report (`make em-ir-report`). The top's
+closure came from the flow's wire estimate fitted to sign-off's extraction
+(resistance and the fast corner's capacitance), the tree roots that the
+builder left at the clock ports moved to the spine, a balance of the engines'
+clock by delay stage, and the `scan_mode` net and over-fanout clock buffers
+repaired in the flow (runs/top_route.rst, builds r10 to r13).
 
-Open (signoff/pending; figures from the full build at 20be578 unless a build is named): the top's setup at the link inputs (hold cells on
-the port paths against the ports' 0.0 ns minimum input delay), 4 slew pins
-on the `scan_mode` port buffer's net and 5 clock buffers over the fanout
-limit, the trunk rule on 31 shapes at the trunk buffers and the engines'
-clk pins, and flat timing on the same link paths. The top's post-route ECO
-(`make -C flow/stx_top eco`, which keeps resized clock sinks and routes
-their leaf nets again) met setup and hold on the full build's top (run r5b_eco_full,
-commit b865934), but its route left two trunk nets open, so it is not part of `make signoff`
-(runs/top_route.rst). A stricter copy of the kit's antenna deck marks 214
-places on build v2, all traced (runs/antenna_strict.rst). The engine is 91%
-over its cell estimate with the same function (runs/engine_synthesis.rst),
-so its core is larger than the plan's and the top with it. Release 1.0 is
-not signed off, and no release run was made.
+Open (signoff/pending): the trunk rule at the top, 30 shapes of 0.2 um
+Metal2 at the trunk buffers' pins and at the engines' 0.2 um clk pins, where
+the abstract's obstruction reaches the pin's sides. A stricter copy of the
+kit's antenna deck marked 214 places on build v2, all traced
+(runs/antenna_strict.rst); it was not run on the release build. The top's
+post-route ECO (`make -C flow/stx_top eco`) is not part of `make signoff`,
+because its router rewrites trunk nets (runs/top_route.rst, builds r5b and
+r11); the release build meets timing without it. The engine is 91% over its
+cell estimate with the same function (runs/engine_synthesis.rst), so its
+core is larger than the plan's and the top with it.
 
 ## Test command
 
@@ -112,7 +119,7 @@ its SRAM macros in `PDK_ROOT` (default `/opt/pdk`).
 | `make check-placed` | the placed engine against the floorplan and scan targets |
 | `make early` | `signoff run --early` on the engine's placed database and the top's synthesized netlist |
 | `make coverage`, `make four-state`, `make scan-shift` | coverage at both levels, the four-state reset check, the scan shift simulation of the engine's chains |
-| `make -j2 signoff` | both levels from a clean checkout to GDS (the engine with its post-route ECO), the top's views from the engine's sign-off extraction, a full `signoff run` of each level and the own scripts below; `build/signoff/verdicts/` holds each verdict, and the target fails unless all pass (138 minutes on 15 cores, runs/signoff_build.rst) |
+| `make -j2 signoff` | both levels from a clean checkout to GDS (the engine with its post-route ECO), the top's views from the engine's sign-off extraction, a full `signoff run` of each level and the own scripts below; `build/signoff/verdicts/` holds each verdict, and the target fails unless all pass (129 minutes on 15 cores for the release build, runs/signoff_build.rst) |
 | `make -C flow/stx_engine finish`, `make -C flow/stx_engine eco` | the engine to GDS, then its post-route ECO on sign-off's parasitics |
 | `make -C flow/stx_top finish` | the top to GDS with the engine's views, estimating wires with flow/stx_top/setRC.tcl from a run-time copy of the platform in `build/platform/` |
 | `make flat-timing`, `make flat-timing-fault` | both levels timed flat in sta with each level's sign-off parasitics, each mode and corner; the fault run must fail |
@@ -121,13 +128,15 @@ its SRAM macros in `PDK_ROOT` (default `/opt/pdk`).
 | `make em-ir-report`, `make em-ir-report-fault` | for each level and rail, the worst segment and via on every layer, the static drop against the level's share, the current of each feed point and a drop map, from both full sign-off runs (`build/em_ir/`, runs/em_ir.rst); the fault run on a cut and a missing input must fail |
 | `make fault-cases` | cuts the drop and supply EM cases of the sign-off faults from the engine's full run (tests/cases/README.rst) |
 | `make trunk-check-engine`, `make trunk-check-top`, `make trunk-check-fault` | drawn width and spacing of the core clock's trunk nets against twice the layer minimum, and its fault run |
-| `make rc-fit LEVEL=... RC_ODB=... RC_SPEF=...`, `make rc-fit-fault` | wire capacitance per routing layer fitted to a routed level's sign-off extraction (the figures of flow/stx_top/setRC.tcl), and its fault run |
+| `make rc-fit LEVEL=... RC_ODB=... RC_SPEF=... [RC_SIGTYPE=CLOCK] [RC_FIT_ARGS=--resistance]`, `make rc-fit-fault` | wire capacitance or resistance per routing layer fitted to a routed level's sign-off extraction (the figures of flow/stx_top/setRC.tcl), and its fault run |
+| `make routed-pictures`, `make top-placed-picture` | the routed levels' pictures (Metal2 to Metal5) and the placed top's, cells by unit, in runs/pictures |
 | `make scan-shift-final`, `make four-state-final` | scan shift through every chain of the routed top with the engines' netlists, and the four-state check on the top's netlist |
 | `make views`, `make views-check`, `make views-fault` | the hand-off views of both levels in `build/views/` (GDS, LEF, Liberty and SPEF at each corner, netlists with and without physical-only cells, one standalone SDC per mode), each read back by openroad, sta and klayout, as part of `make signoff`, with a fault run that must fail |
 | `make integration-tables`, `make integration-tables-fault` | the generated tables of doc/integration.rst and doc/specification.rst (`doc/generated/`), from the final databases, the views and the top's sign-off run, and a fault run of its supply-current sum, which must fail |
 
 The top's post-route ECO (`make top-eco`, `make -C flow/stx_top eco`) is
 not part of `make signoff`: on build r5b it met setup and hold, but its
-detailed route left two trunk nets open (runs/top_route.rst).
+detailed route left two trunk nets open, and on build r11 its router rewrote
+26 clock nets and left one trunk point open (runs/top_route.rst).
 
 `build/` holds every result and is never committed.
