@@ -260,6 +260,7 @@ commit.
      - 0.054, -0.061 (written SDC)
      - 
      - 
+     - 
    * - top_rtl_review_
      - 8e91422
      - top
@@ -392,6 +393,36 @@ commit.
      - 0
      - 0
      - 
+   * - top_route_ (r12_full)
+     - f5dbf4b
+     - top
+     - full sign-off run of r12: 30 checks pass, antenna fails on the spine net
+     - +0.382 (sign-off)
+     - 0
+     - +0.030 (sign-off)
+     - 0
+     - 0
+     - 427,075 (top)
+   * - top_route_ (r13)
+     - e463a38
+     - top
+     - GDS from r10's placement (6 threads); tree roots moved to the spine buffers
+     - +0.189 (sign-off)
+     - 0
+     - +0.032 (sign-off)
+     - 0
+     - 0
+     - 
+   * - signoff_build_ (release build)
+     - e463a38
+     - both
+     - make -j2 signoff from a clean checkout; release runs SIGNOFF PASS at both levels after the top's slack was recorded; trunk rule open
+     - +0.016 engine, +0.399 top (sign-off)
+     - 0
+     - +0.054 engine, +0.023 top (sign-off)
+     - 0
+     - 0
+     - 550,200 (engine), 427,930 (top)
 
 .. _engine_synthesis: engine_synthesis.rst
 .. _engine_placement: engine_placement.rst
