@@ -1,6 +1,52 @@
 Antennas across the engine's edge
 =================================
 
+Release build
+-------------
+
+The same stricter copy of the kit's antenna deck ran on the release build's
+``6_final.gds`` of the top (the engines' ``6_eco.gds`` merged in;
+``klayout -b -r /tmp/strict.drc -rd threads=6``, 16 minutes) and
+``scripts/antenna_trace.py`` traced its report against the release build's
+``6_final.odb`` and the engine's ``6_eco.odb``::
+
+    24 marked gates, 0 untraced
+
+The probe counts each marker row, and the deck marks each gate twice, so
+the 24 markers are 12 gates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Markers
+     - Gates and nets
+     - Worst ratio
+     - Markers over 220
+   * - engine input nets (gate inside an engine: the engine's own hold
+       cells on ``cfg_penalty`` and ``ld_col_index`` inputs, driven by the
+       top's load banks)
+     - 14
+     - 7
+     - 257.3
+     - 10
+   * - SRAM address pins inside the engine (``u_prefix_b`` and
+       ``u_prefix_c``, driven by the engine's ``wire`` buffers)
+     - 10
+     - 5
+     - 238.2
+     - 8
+
+No marker is on a net that an engine drives, and none on a net of the top
+alone. Build v2 had 214 markers on 48 gates (below); the difference is the
+engine abstract's pin antenna data, which lets the top's repair see the
+gates behind the engine's inputs, and the top's changed routing. The deck
+stays a probe, not a project check; the markers are listed in
+signoff/pending.
+
+Build v2
+--------
+
 The kit's antenna deck counts a diode or driver on a net as protection at
 every layer, even one that only an upper metal joins to the gate. The
 stricter copy of the deck (``signoff help closing``) counts a layer's metal

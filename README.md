@@ -69,8 +69,10 @@ repaired in the flow (runs/top_route.rst, builds r10 to r13).
 Open (signoff/pending): the trunk rule at the top, 30 shapes of 0.2 um
 Metal2 at the trunk buffers' pins and at the engines' 0.2 um clk pins, where
 the abstract's obstruction reaches the pin's sides. A stricter copy of the
-kit's antenna deck marked 214 places on build v2, all traced
-(runs/antenna_strict.rst); it was not run on the release build. The top's
+kit's antenna deck, a probe and not a project check, marks 24 places on 12
+gates of the release build (214 on build v2), all traced: the engine's own
+hold cells on seven of its inputs and five SRAM address pins inside the
+engine, worst ratio 257 against 200 (runs/antenna_strict.rst). The top's
 post-route ECO (`make -C flow/stx_top eco`) is not part of `make signoff`,
 because its router rewrites trunk nets (runs/top_route.rst, builds r5b and
 r11); the release build meets timing without it. The engine is 91% over its
