@@ -63,8 +63,9 @@ times, the memory BIST simulation on the final netlists, the hand-off views
 closure came from the flow's wire estimate fitted to sign-off's extraction
 (resistance and the fast corner's capacitance), the tree roots that the
 builder left at the clock ports moved to the spine, a balance of the engines'
-clock by delay stage, and the `scan_mode` net and over-fanout clock buffers
-repaired in the flow (runs/top_route.rst, builds r10 to r13).
+clock by delay stage, a hold margin on the APB clock in the flow, and the
+`scan_mode` net and over-fanout clock buffers repaired in the flow
+(runs/top_route.rst, builds r10 to r13).
 
 Open (signoff/pending): the trunk rule at the top, 30 shapes of 0.2 um
 Metal2 at the trunk buffers' pins and at the engines' 0.2 um clk pins, where
@@ -78,6 +79,15 @@ because its router rewrites trunk nets (runs/top_route.rst, builds r5b and
 r11); the release build meets timing without it. The engine is 91% over its
 cell estimate with the same function (runs/engine_synthesis.rst), so its
 core is larger than the plan's and the top with it.
+
+Weaknesses found and not removed: the APB clock's extra 0.15 ns of hold
+uncertainty in the flow (constraints/stx_top/flow.sdc) was sized on build
+r11, before the tree root that caused that skew was moved to the spine, and
+no build without it was run; the engine's flow still estimates wires with
+the platform's resistance (2.5 ohm/um on Metal2 against sign-off's 0.55),
+which the top no longer does; the top's placement is not exactly repeated
+between builds that start from the same inputs in different places (builds
+r10 to r13 against the release build, runs/top_route.rst).
 
 ## Test command
 
