@@ -85,9 +85,10 @@ uncertainty in the flow (constraints/stx_top/flow.sdc) was sized on build
 r11, before the tree root that caused that skew was moved to the spine, and
 no build without it was run; the engine's flow still estimates wires with
 the platform's resistance (2.5 ohm/um on Metal2 against sign-off's 0.55),
-which the top no longer does; the top's placement is not exactly repeated
-between builds that start from the same inputs in different places (builds
-r10 to r13 against the release build, runs/top_route.rst).
+which the top no longer does; builds r11 to r13 started from build r10's
+placement, made before the fast corner's capacitance was set, and the
+release build's tree differs slightly from r13's, so r13's figures were a
+preview only (runs/top_route.rst).
 
 ## Test command
 
