@@ -423,6 +423,16 @@ commit.
      - 0
      - 0
      - 550,200 (engine), 427,930 (top)
+   * - top_route_ (r14)
+     - e463a38 (flow.sdc without the APB margin)
+     - top
+     - GDS from the release build's placement; timing, electrical and antenna pass; not kept
+     - +0.403 (sign-off)
+     - 0
+     - +0.028 (sign-off)
+     - 0
+     - 0
+     - 
 
 .. _engine_synthesis: engine_synthesis.rst
 .. _engine_placement: engine_placement.rst
