@@ -84,7 +84,7 @@ Weaknesses found and not removed: the APB clock's extra 0.15 ns of hold
 uncertainty in the flow (constraints/stx_top/flow.sdc) was sized on build
 r11, before the tree root that caused that skew was moved to the spine; a
 build without it from the release build's placement met sign-off's timing,
-electrical and antenna checks with 191 fewer hold buffers (272 against 463) (build r14, run
+electrical and antenna checks with 191 fewer hold buffers, 272 against 463 (build r14, run
 r14_timing), but the margin stays in the flow of record; the engine's flow still estimates wires with
 the platform's resistance (2.5 ohm/um on Metal2 against sign-off's 0.55),
 which the top no longer does; builds r11 to r13 started from build r10's
