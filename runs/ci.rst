@@ -1,6 +1,33 @@
 Continuous integration
 ======================
 
+``bash .ci/run`` in a fresh clone of commit baac696 (the last commit of
+the release records), with an empty ``HOME`` (a new empty folder) and an
+empty ``build/``, on an otherwise idle machine::
+
+    --- model passed (1 s)
+    --- cases passed (8 s)
+    --- function_engine passed (6 s)
+    --- function_top passed (13 s)
+    --- mutants_engine passed (88 s)
+    --- mutants_top passed (425 s)
+    --- coverage passed (23 s)
+    --- four_state passed (0 s)
+    --- four_state_fault passed (1 s)
+    --- scan_shift_fixture passed (9 s)
+    --- rc_fit_fault passed (1 s)
+    --- engine_gpl passed (137 s)
+    --- check_placed passed (96 s)
+    --- check_placed_fault passed (1 s)
+    --- scan_shift passed (107 s)
+    --- proofs passed (3 s)
+    --- early_engine passed (14 s)
+    --- early_top passed (27 s)
+    ci: 18 passed, 0 failed
+
+16 minutes 0 seconds in all. The later commits touch only records and the
+README.
+
 ``bash .ci/run`` in a fresh clone of commit 918b740, with an empty ``HOME``
 (a new empty folder) and an empty ``build/``, run under ``nice -n 10``
 beside the release build (the engine's full sign-off run and the top's
