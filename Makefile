@@ -214,6 +214,13 @@ trunk-check:
 trunk-check-fault:
 	TRUNK_ODB=$(TRUNK_ODB) TRUNK_LEVEL=$(LEVEL) bash scripts/check_trunk_fault.sh
 
+# the keep-out at the engine's clk pin in its abstract on the routed engine, and on a copy with
+# another net's wire in the hole, which must fail
+.PHONY: clock-pin-keepout-fault
+clock-pin-keepout-fault:
+	ENGINE_ODB=$(ENGINE_RESULTS)/6_eco.odb ENGINE_LEF=build/stx_top/abstract/stx_engine.lef \
+	  bash scripts/clock_pin_keepout_fault.sh
+
 # flat timing of both levels, each mode and corner in a session of its own
 FLAT_ENGINE_NETLIST ?= $(ENGINE_RESULTS)/6_eco.v
 FLAT_ENGINE_SPEF ?= $(ENGINE_RESULTS)/6_final.spef

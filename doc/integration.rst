@@ -34,7 +34,9 @@ fails when any view is missing, empty or unreadable.
    * - LEF
      - ``LEVEL.lef``
      - the engine's abstract from ``make abstract``, with pins,
-       obstructions and antenna areas, and the top's abstract written by
+       obstructions and antenna areas, and a hole in its Metal2 obstruction
+       over its own clock wiring at the ``clk`` pin, which is part of that
+       pin (Specification, Clocking); the top's abstract written by
        ``write_abstract_lef`` from its final database
    * - Liberty
      - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``

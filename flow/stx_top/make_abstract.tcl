@@ -19,6 +19,7 @@ proc net_driver {net} {
 }
 
 set pin_antennas [file join [file dirname [file normalize [info script]]] pin_antennas.py]
+set clock_pin_keepout [file join [file dirname [file normalize [info script]]] clock_pin_keepout.py]
 
 if {$view eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $output/stx_engine.lef
@@ -27,6 +28,12 @@ if {$view eq "lef"} {
   # write_abstract_lef writes none, so the top's checker would see neither the gates behind the
   # engine's inputs nor the drivers behind its outputs. They are read from the routed database.
   puts [exec openroad -python -no_init -threads 1 -exit $pin_antennas 2>@1]
+
+  # keep-out at the clk pin
+  # The obstruction that covers each occupied layer also covers the clk pin, so a trunk wire at the
+  # top could never keep its double spacing there. The pin layer's obstruction gets a hole over the
+  # engine's own clk wiring at the pin (flow/stx_top/clock_pin_keepout.py).
+  puts [exec openroad -python -no_init -threads 1 -exit $clock_pin_keepout 2>@1]
 
   set block [ord::get_db_block]
   set scan_flops 0

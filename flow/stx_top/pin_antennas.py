@@ -4,6 +4,8 @@ import sys
 
 import odb
 
+from engine_shapes import box_rect, net_shapes
+
 database = os.environ["ENGINE_ODB"]
 lef_path = os.path.join(os.environ["ABSTRACT_DIR"], "stx_engine.lef")
 
@@ -43,36 +45,6 @@ def union_area(rects):
                 top = high
         area += covered * (right - left)
     return area / (dbu * dbu)
-
-
-def box_rect(box):
-    return (box.xMin(), box.yMin(), box.xMax(), box.yMax())
-
-
-# wire shapes by layer
-def net_shapes(net):
-    shapes = {}
-    wire = net.getWire()
-    if wire is None:
-        return shapes
-    paths = odb.dbWirePathItr()
-    paths.begin(wire)
-    path = odb.dbWirePath()
-    path_shape = odb.dbWirePathShape()
-    while paths.getNextPath(path):
-        while paths.getNextShape(path_shape):
-            shape = path_shape.shape
-            if shape.isVia():
-                via = shape.getTechVia() or shape.getVia()
-                outline = via.getBBox()
-                dx = shape.getBox().xMin() - outline.xMin()
-                dy = shape.getBox().yMin() - outline.yMin()
-                for box in via.getBoxes():
-                    x0, y0, x1, y1 = box_rect(box)
-                    shapes.setdefault(box.getTechLayer(), []).append((x0 + dx, y0 + dy, x1 + dx, y1 + dy))
-            else:
-                shapes.setdefault(shape.getTechLayer(), []).append(box_rect(shape.getBox()))
-    return shapes
 
 
 def cut_area(rects):
