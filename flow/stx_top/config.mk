@@ -89,6 +89,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_grt.tcl
 export SKIP_INCREMENTAL_REPAIR = 0
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/pre_drt.tcl
+# The router tapers each trunk net to the layer's own width near every pin it reaches; after its
+# last pass the trunk wires are redrawn at the rule's width and fixed.
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/trunk_widen.tcl
 
 # finishing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -1,0 +1,217 @@
+# trunk wires at full width
+# The detailed router draws a net with a non-default rule at the layer's own width within three
+# pitches of every instance pin that it reaches (its tapering near pins), so the trunk nets left
+# the router with 0.2 um Metal2 wires at the trunk buffers and at the engines' clk pins. Here
+# every wire and patch of a trunk net above Metal1 is redrawn at the rule's width along the same
+# centre line, and the trunk nets are fixed. Metal1 stays as drawn: it lies inside the cells'
+# pins, between the cells' other shapes.
+#
+# This runs after the router's last pass (detailed routing and its antenna repair), because the
+# router keeps its own copy of the routing between passes and writes all of it back at the end of
+# each pass, which would undo the widening. No other shape moves, so the widened shapes must keep
+# the rule's spacing to their neighbours as drawn; make trunk-check-top measures that on the final
+# database and sign-off's DRC checks the layout. Fixed wires keep a later router session (the
+# post-route ECO) from rerouting or tapering the trunk.
+#
+# Standalone, it reads TRUNK_WIDEN_IN and writes TRUNK_WIDEN_OUT.
+
+source $::env(TOP_FLOW)/trunk_nets.tcl
+
+foreach name {PATH JUNCTION SHORT VWIRE POINT POINT_EXT VIA TECH_VIA RECT ITERM BTERM RULE END_DECODE} {
+  set ::trunk_opcode([set odb::dbWireDecoder_$name]) $name
+}
+
+# One wire's operations as a list, each {opcode arguments... old_id}, with the point ids that
+# junctions refer to.
+proc trunk_wire_ops {wire} {
+  global trunk_opcode
+  set ops {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {1} {
+    set opcode $trunk_opcode([$decoder next])
+    switch -- $opcode {
+      PATH {
+        lappend ops [list PATH [$decoder getLayer] [$decoder getWireType]]
+      }
+      JUNCTION - SHORT - VWIRE {
+        lappend ops [list $opcode [$decoder getLayer] [$decoder getWireType] [$decoder getJunctionValue]]
+      }
+      RULE {
+        lappend ops [list RULE [$decoder getRule]]
+      }
+      POINT {
+        lappend ops [list POINT [$decoder getPoint] [$decoder getJunctionId]]
+      }
+      POINT_EXT {
+        lappend ops [list POINT_EXT [$decoder getPoint_ext] [$decoder getJunctionId]]
+      }
+      VIA {
+        lappend ops [list VIA [$decoder getVia] [$decoder getJunctionId]]
+      }
+      TECH_VIA {
+        lappend ops [list TECH_VIA [$decoder getTechVia] [$decoder getJunctionId]]
+      }
+      RECT {
+        # getRect has no Tcl binding: the four offsets follow the opcode in the wire's data
+        set index [$decoder getJunctionId]
+        lappend ops [list RECT [lmap offset {0 1 2 3} { $wire getData [expr {$index + $offset}] }]]
+      }
+      ITERM {
+        lappend ops [list ITERM [$decoder getITerm]]
+      }
+      BTERM {
+        lappend ops [list BTERM [$decoder getBTerm]]
+      }
+      END_DECODE {
+        break
+      }
+    }
+  }
+  return $ops
+}
+
+# Splits the operations into paths: each {head rule body}, head being the PATH, JUNCTION, SHORT
+# or VWIRE operation and rule the layer rule that follows it or NULL.
+proc trunk_wire_paths {ops} {
+  set paths {}
+  set head {}
+  foreach op $ops {
+    switch -- [lindex $op 0] {
+      PATH - JUNCTION - SHORT - VWIRE {
+        if {[llength $head]} { lappend paths [list $head $rule $body] }
+        set head $op
+        set rule NULL
+        set body {}
+      }
+      RULE {
+        set rule [lindex $op 1]
+      }
+      default {
+        if {![llength $head]} { error "wire operation [lindex $op 0] before any path" }
+        lappend body $op
+      }
+    }
+  }
+  if {[llength $head]} { lappend paths [list $head $rule $body] }
+  return $paths
+}
+
+# Rewrites one trunk net: every path that starts above Metal1 without a rule gets the trunk rule
+# of its layer, patches above Metal1 are widened to the rule's width across their narrow side, and
+# every path is fixed. Returns {paths_widened patches_widened}.
+proc trunk_widen_net {net ndr bottom_level} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { error "trunk net [$net getName] has no routed wire" }
+  set paths [trunk_wire_paths [trunk_wire_ops $wire]]
+  set widened 0
+  set patches 0
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  set new_id [dict create]
+  foreach path $paths {
+    lassign $path head rule body
+    lassign $head kind layer -
+    if {$rule eq "NULL" && [$layer getRoutingLevel] > $bottom_level} {
+      set rule [$ndr getLayerRule $layer]
+      if {$rule eq "NULL"} { error "rule [$ndr getName] has no width on [$layer getName]" }
+      incr widened
+    }
+    switch -- $kind {
+      PATH {
+        if {$rule eq "NULL"} { $encoder newPath $layer FIXED } else { $encoder newPath $layer FIXED $rule }
+      }
+      JUNCTION {
+        set junction [dict get $new_id [lindex $head 3]]
+        if {$rule eq "NULL"} { $encoder newPath $junction FIXED } else { $encoder newPath $junction FIXED $rule }
+      }
+      SHORT {
+        set junction [dict get $new_id [lindex $head 3]]
+        if {$rule eq "NULL"} { $encoder newPathShort $junction $layer FIXED } else { $encoder newPathShort $junction $layer FIXED $rule }
+      }
+      VWIRE {
+        set junction [dict get $new_id [lindex $head 3]]
+        if {$rule eq "NULL"} { $encoder newPathVirtualWire $junction $layer FIXED } else { $encoder newPathVirtualWire $junction $layer FIXED $rule }
+      }
+    }
+    set current $layer
+    foreach op $body {
+      switch -- [lindex $op 0] {
+        POINT {
+          lassign [lindex $op 1] x y
+          dict set new_id [lindex $op 2] [$encoder addPoint $x $y]
+        }
+        POINT_EXT {
+          lassign [lindex $op 1] x y ext
+          dict set new_id [lindex $op 2] [$encoder addPoint $x $y $ext]
+        }
+        VIA {
+          dict set new_id [lindex $op 2] [$encoder addVia [lindex $op 1]]
+          set via [lindex $op 1]
+          set current [expr {[[$via getBottomLayer] getName] eq [$current getName] ? [$via getTopLayer] : [$via getBottomLayer]}]
+        }
+        TECH_VIA {
+          dict set new_id [lindex $op 2] [$encoder addTechVia [lindex $op 1]]
+          set via [lindex $op 1]
+          set current [expr {[[$via getBottomLayer] getName] eq [$current getName] ? [$via getTopLayer] : [$via getBottomLayer]}]
+        }
+        RECT {
+          lassign [lindex $op 1] x0 y0 x1 y1
+          if {[$current getRoutingLevel] > $bottom_level} {
+            set need [[$ndr getLayerRule $current] getWidth]
+            if {abs($x1 - $x0) < $need && abs($x1 - $x0) <= abs($y1 - $y0)} {
+              set centre [expr {($x0 + $x1) / 2}]
+              set x0 [expr {$centre - $need / 2}]
+              set x1 [expr {$x0 + $need}]
+              incr patches
+            } elseif {abs($y1 - $y0) < $need && abs($y1 - $y0) < abs($x1 - $x0)} {
+              set centre [expr {($y0 + $y1) / 2}]
+              set y0 [expr {$centre - $need / 2}]
+              set y1 [expr {$y0 + $need}]
+              incr patches
+            }
+          }
+          $encoder addRect $x0 $y0 $x1 $y1
+        }
+        ITERM {
+          $encoder addITerm [lindex $op 1]
+        }
+        BTERM {
+          $encoder addBTerm [lindex $op 1]
+        }
+      }
+    }
+  }
+  $encoder end
+  return [list $widened $patches]
+}
+
+proc trunk_widen {block} {
+  set tech [[$block getDb] getTech]
+  set ndr [$tech findNonDefaultRule clock_trunk]
+  if {$ndr eq "NULL"} {
+    set ndr [$block findNonDefaultRule clock_trunk]
+  }
+  if {$ndr eq "NULL"} { error "no non-default rule clock_trunk" }
+  set bottom_level [[$tech findRoutingLayer 1] getRoutingLevel]
+  set total_paths 0
+  set total_patches 0
+  set nets [trunk_nets $block]
+  foreach net $nets {
+    if {[$net getNonDefaultRule] eq "NULL"} { error "trunk net [$net getName] carries no rule" }
+    lassign [trunk_widen_net $net $ndr $bottom_level] paths patches
+    puts [format "trunk widen: %-32s %3d paths and %2d patches redrawn at the rule's width, wires fixed" \
+      [$net getName] $paths $patches]
+    incr total_paths $paths
+    incr total_patches $patches
+  }
+  puts "trunk widen: [llength $nets] nets, $total_paths paths and $total_patches patches widened"
+}
+
+if {[info exists ::env(TRUNK_WIDEN_IN)]} {
+  read_db $::env(TRUNK_WIDEN_IN)
+  trunk_widen [ord::get_db_block]
+  write_db $::env(TRUNK_WIDEN_OUT)
+} else {
+  trunk_widen [ord::get_db_block]
+}
