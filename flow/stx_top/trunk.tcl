@@ -249,6 +249,67 @@ foreach engine $engine_names {
     [expr {[arrival $engine/clk] * 1e9}] [expr {$engine_latency * 1e9}] [expr {[top_arrival] * 1e9}]]
 }
 
+# trunk cells clear of the grid's via stacks
+# The router narrows a trunk net to the layer's own width within three pitches of each pin that it
+# reaches, and the flow widens those wires after routing along the same centre lines
+# (trunk_widen.tcl). Beside a supply via stack the router keeps only the minimum spacing to the
+# narrow wire, so where the spine buffers sat on the channel's VDD strap, among its via stacks at
+# every rail, a widened Metal2 wire came 0.415 um from a stack's Metal2 pad against the rule's
+# 0.42 um (build r15, runs/top_route.rst). Each cell of the core clock's trunk is moved sideways by
+# the smallest step that leaves its outline, grown by a margin on every side, clear of the Metal2
+# of every supply via stack. The margin covers the router's reach of three pitches, the rule's
+# width and spacing, and the legaliser's step.
+set stack_margin [ord::microns_to_dbu 4]
+set stack_layer [[ord::get_db_tech] findLayer Metal2]
+set stack_boxes {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} continue
+      set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+      lassign [$box getViaXY] via_x via_y
+      foreach via_box [$via getBoxes] {
+        if {[$via_box getTechLayer] ne $stack_layer} continue
+        lappend stack_boxes [list [expr {$via_x + [$via_box xMin]}] [expr {$via_y + [$via_box yMin]}] \
+          [expr {$via_x + [$via_box xMax]}] [expr {$via_y + [$via_box yMax]}]]
+      }
+    }
+  }
+}
+if {![llength $stack_boxes]} { error "no Metal2 of a supply via stack found" }
+set core [$block getCoreArea]
+foreach instance [$block getInsts] {
+  if {![string match clock_trunk_* [$instance getName]]} continue
+  lassign [$instance getLocation] x y
+  set width [[$instance getMaster] getWidth]
+  set height [[$instance getMaster] getHeight]
+  # cell positions x that a stack forbids, as intervals
+  set blocked {}
+  foreach box $stack_boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$by1 < $y - $stack_margin || $by0 > $y + $height + $stack_margin} continue
+    lappend blocked [list [expr {$bx0 - $stack_margin - $width}] [expr {$bx1 + $stack_margin}]]
+  }
+  # the nearest free position: the cell's own, or an end of a blocked interval
+  set best {}
+  foreach candidate [concat [list $x] [join $blocked]] {
+    if {$candidate < [$core xMin] || $candidate + $width > [$core xMax]} continue
+    set free 1
+    foreach span $blocked {
+      lassign $span low high
+      if {$candidate > $low && $candidate < $high} { set free 0; break }
+    }
+    if {$free && ($best eq "" || abs($candidate - $x) < abs($best - $x))} { set best $candidate }
+  }
+  if {$best eq ""} { error "no place clear of the via stacks for [$instance getName]" }
+  if {$best != $x} {
+    $instance setLocation $best $y
+    puts [format "%s: moved %.2f um sideways, clear of the supply via stacks" [$instance getName] \
+      [ord::dbu_to_microns [expr {$best - $x}]]]
+  }
+}
+
 # trunk rule
 # Every net from the clk port to the engines' clk pins and to the first buffers of the top's tree is
 # routed at twice the width and twice the spacing, and repair leaves the trunks alone.
