@@ -1111,7 +1111,19 @@ the read path and the input hold.
 
 Every net from a clock port to the engines' ``clk`` pins and to the first
 buffers of the top's tree, and inside the engine from ``clk`` to its first
-buffer level, is routed at twice the width and twice the spacing. Clock gates
+buffer level, is routed at twice the width and twice the spacing. The
+detailed router narrows such a net to the layer's own width within three
+routing pitches of every cell pin that it reaches, so after routing the top's
+flow redraws every trunk wire and patch above Metal1 at the rule's width
+along the same centre line, fixes the trunk nets, and lets the router move
+whatever neighbour the wider shapes crowd (``flow/stx_top/trunk_widen.tcl``).
+Metal1 stays as drawn, inside the cells' pins. The engine's abstract covers
+each occupied layer with one obstruction, which would also cover the ``clk``
+pin; on the pin's layer (Metal2) it has a hole over the engine's own clock
+wiring at the pin, reaching twice the layer spacing beyond it, and that
+wiring is part of the pin, so a trunk wire lands on it with double spacing
+to the obstruction (``flow/stx_top/clock_pin_keepout.py``, which fails when
+the hole would hold anything else of the engine). Clock gates
 are ``sg13g2_slgcp_1`` cells behind ``stx_clock_gate``, with ``scan_en`` as
 their test enable. The insertion delay of each clock at each corner is given
 in the integration notes (Clocks).
