@@ -433,6 +433,26 @@ commit.
      - 0
      - 0
      - 
+   * - top_route_ (r15)
+     - 1c10148*
+     - top
+     - GDS from the release build's synthesis with the cut abstract and the trunk widened after routing, no APB margin; trunk rule fails on 1 shape (a widened wire 0.415 um from a via stack); a first try that routed again after the widening lost it (19 shapes)
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 
+   * - top_route_ (r16, r16_full)
+     - a4f4317
+     - top
+     - GDS from r15's placement with the trunk cells moved clear of the via stacks; full sign-off run SIGNOFF PASS (31), figures recorded; trunk rule pass
+     - +0.655 (sign-off)
+     - 0
+     - +0.049 (sign-off)
+     - 0
+     - 0
+     - 424,058 (top)
 
 .. _engine_synthesis: engine_synthesis.rst
 .. _engine_placement: engine_placement.rst

@@ -18,16 +18,16 @@ stx_engine,wire_length_um,1.72725e+06
 stx_top,bench_burst_column_cycles,17973
 stx_top,bench_column_cycles,16734
 stx_top,bench_column_latency,32421
-stx_top,cell_area_um2,427075
+stx_top,cell_area_um2,424058
 stx_top,core_area_um2,9.66016e+06
 stx_top,die_area_um2,9.71322e+06
-stx_top,excepted_endpoints,1286
+stx_top,excepted_endpoints,1290
 stx_top,exceptions,26
-stx_top,hold_slack_ns,0.022875
+stx_top,hold_slack_ns,0.049052
 stx_top,max_delays_ns,68.696
 stx_top,period_ns,8.696
-stx_top,power_mw,219.337
-stx_top,setup_slack_ns,0.399152
+stx_top,power_mw,219.217
+stx_top,setup_slack_ns,0.655477
 stx_top,synth_cells,11832
 stx_top,timed_endpoints,42029
-stx_top,wire_length_um,1.8557e+06
+stx_top,wire_length_um,1.83684e+06
