@@ -1,6 +1,39 @@
 Continuous integration
 ======================
 
+``bash .ci/run`` in a fresh clone of commit 7f051b2, with an empty ``HOME``
+(a new empty folder), an empty environment apart from ``PATH`` and an
+empty ``build/``, run under ``nice -n 10`` beside the release build 1.1
+(the engine's flow) and a top mutant run of 4 jobs, on a freshly started
+machine::
+
+    --- model passed (2 s)
+    --- cases passed (21 s)
+    --- function_engine passed (16 s)
+    --- function_top passed (28 s)
+    --- mutants_engine passed (190 s)
+    --- mutants_top passed (463 s)
+    --- coverage passed (54 s)
+    --- four_state passed (1 s)
+    --- four_state_fault passed (1 s)
+    --- scan_shift_fixture passed (19 s)
+    --- rc_fit_fault passed (1 s)
+    --- engine_gpl passed (441 s)
+    --- check_placed passed (276 s)
+    --- check_placed_fault passed (4 s)
+    --- scan_shift passed (317 s)
+    --- proofs passed (8 s)
+    --- early_engine passed (62 s)
+    --- early_top passed (116 s)
+    ci: 18 passed, 0 failed
+
+2,021 s in all (33 minutes 41 seconds), on a loaded machine. Its mutant
+runs gave the engine 26 of 30 and 19 of 20 in control, and the top 27 of
+30 and 14 of 20 in control. The top's survivors in that run were 2, 21 and
+25 in all and 93, 96, 100, 101, 103 and 105 in control; 25 (the load
+arbiter's grant enable stuck at 1) is not in the table below, and 32 no
+longer survives there.
+
 ``bash .ci/run`` in a fresh clone of commit baac696 (the last commit of
 the release records), with an empty ``HOME`` (a new empty folder) and an
 empty ``build/``, on an otherwise idle machine::
