@@ -89,7 +89,8 @@
    "+test=spacing",
    "+test=flat",
    "+test=apb_write",
-   "+test=restart"
+   "+test=restart",
+   "+test=bist_fault +memory_fault=prefix_a.a,prefix_b.b,path_cost"
   ]
  },
  "spec": "doc/specification.rst",

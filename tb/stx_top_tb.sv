@@ -11,6 +11,9 @@ module stx_top_tb;
     localparam longint COLUMN_LIMIT = 18000;
     localparam longint PROGRESS_LIMIT = 40000;
     localparam int BIST_CYCLES = 5123;
+    // middle of the last march element from the start of a run, less the
+    // usual delay of a two-bit status scan
+    localparam int LAST_ELEMENT_OFFSET = 1 + 9 * 512 + 256 - 60;
 
     localparam logic [11:0] ADDRESS_ID = 12'h000;
     localparam logic [11:0] ADDRESS_CTRL = 12'h004;
@@ -880,6 +883,7 @@ module stx_top_tb;
         wait_stream_end();
         bist_again();
         bist_request_withdrawn();
+        bist_reset_in_last_element();
     endtask
 
     // The engines still hold done from the first run when the second starts,
@@ -940,6 +944,106 @@ module stx_top_tb;
         bist_status(status);
         if (status != 24'h0)
             fail($sformatf("BIST_STATUS %06h after a request withdrawn as the core reset ended", status));
+    endtask
+
+    // A core reset in the last march element stops the run while every read
+    // enable is set. One column then passes through each engine, so each
+    // port B holds a prefix row that is not zero, and a second run must pass.
+    task automatic bist_reset_in_last_element();
+        logic [31:0] captured;
+        logic [23:0] status;
+        longint running_cycle;
+        int polls;
+
+        jtag_ir_scan(IR_BIST_START);
+        bist_request();
+        jtag_ir_scan(IR_BIST_STATUS);
+        polls = 0;
+        do begin
+            jtag_dr_scan(2, 32'h0, captured);
+            polls++;
+            if (polls > 4000)
+                fail($sformatf("BIST not running after %0d status reads", polls));
+        end while (!captured[BIST_RUNNING]);
+
+        // A two-bit scan takes seven TCK cycles, so running is seen 30 to 90
+        // core cycles after the start, well inside the element's 512 cycles.
+        running_cycle = cycle;
+        while (cycle < running_cycle + LAST_ELEMENT_OFFSET)
+            @(negedge clk);
+        rst_n = 1'b0;
+        repeat (20)
+            @(negedge clk);
+        bist_status(status);
+        if (status != 24'h0)
+            fail($sformatf("BIST_STATUS %06h in a core reset that stopped the run", status));
+        @(negedge clk);
+        rst_n = 1'b1;
+        bist_status(status);
+        if (status != 24'h0)
+            fail($sformatf("BIST_STATUS %06h after a core reset that stopped the run", status));
+
+        stream_length = ENGINES * ROWS;
+        expected_count = records_through_column(ENGINES - 1);
+        restart_stream(stream_length);
+        wait_stream_end();
+        bist_again();
+    endtask
+
+    // fail bit of each macro named in +memory_fault, whose entries may carry a port (prefix_a.b)
+    task automatic faulty_macros(input string faults, output logic [4:0] bits);
+        string entry;
+        int start;
+
+        bits = 5'b00000;
+        start = 0;
+        for (int i = 0; i <= faults.len(); i++) begin
+            if (i == faults.len() || faults[i] == ",") begin
+                entry = faults.substr(start, i - 1);
+                for (int j = 0; j < entry.len(); j++)
+                    if (entry[j] == ".")
+                        entry = entry.substr(0, j - 1);
+                case (entry)
+                    "prefix_a": bits[0] = 1'b1;
+                    "prefix_b": bits[1] = 1'b1;
+                    "prefix_c": bits[2] = 1'b1;
+                    "path_cost": bits[3] = 1'b1;
+                    "backptr": bits[4] = 1'b1;
+                    default: fail({"unknown macro in +memory_fault: ", entry});
+                endcase
+                start = i + 1;
+            end
+        end
+    endtask
+
+    // The macro models hold bit 0 of each listed port at 0, so every engine
+    // must flag exactly those macros. No column is sent, because a faulty
+    // port B or single-port macro corrupts the records.
+    task automatic run_bist_fault();
+        string faults;
+        logic [4:0] faulty;
+        logic [23:0] status;
+        logic [23:0] expected;
+        int polls;
+
+        if (!$value$plusargs("memory_fault=%s", faults))
+            fail("bist_fault needs +memory_fault");
+        faulty_macros(faults, faulty);
+        expected = {{ENGINES{faulty}}, 4'b0100};
+
+        start_up(1'b0);
+        jtag_ir_scan(IR_BIST_START);
+        bist_request();
+        jtag_ir_scan(IR_BIST_STATUS);
+        polls = 0;
+        do begin
+            bist_status(status);
+            polls++;
+            if (polls > 2000)
+                fail($sformatf("BIST with faults not done, status %06h", status));
+        end while (!status[BIST_DONE]);
+        if (status != expected)
+            fail($sformatf("BIST with faults in %s done with status %06h, expected %06h", faults, status, expected));
     endtask
 
     task automatic run_burst();
@@ -1106,6 +1210,7 @@ module stx_top_tb;
             "flat": run_flat();
             "apb_write": run_apb_write();
             "restart": run_restart();
+            "bist_fault": run_bist_fault();
             default: fail({"unknown test ", test_name});
         endcase
 
