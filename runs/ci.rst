@@ -30,9 +30,55 @@ machine::
 2,021 s in all (33 minutes 41 seconds), on a loaded machine. Its mutant
 runs gave the engine 26 of 30 and 19 of 20 in control, and the top 27 of
 30 and 14 of 20 in control. The top's survivors in that run were 2, 21 and
-25 in all and 93, 96, 100, 101, 103 and 105 in control; 25 (the load
-arbiter's grant enable stuck at 1) is not in the table below, and 32 no
-longer survives there.
+25 in all and 93, 96, 100, 101, 103 and 105 in control. The draw now ends
+at mutant 31, so 32 of the table further below is no longer drawn, and 25
+(the load arbiter's grant enable stuck at 1) survives in its place.
+
+Commit 40e27d4 adds two top bench tests for the control survivors 100 and
+103 (tests/cases/README.rst, case ``bist``). A top mutant run of that
+commit (``signoff run --only mutants``, 4 jobs) caught both: 27 of 30 in
+all, as before, and 16 of 20 in control. The bench's column figures stayed
+at 16,734, 17,973 and 32,421 cycles, and coverage at 100% of lines and
+99.35% of branches. Gate simulation of the new tests was not run there; it
+runs in the release build 1.1 (runs/signoff_build.rst).
+
+.. list-table:: Top survivors after commit 40e27d4
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Why no port shows it
+   * - 2 (all)
+     - a state bit of engine 1's BIST controller inverted in its setup
+       state, in the logic of ``bist_data``
+     - ``bist_data`` is already 0 whenever the controller is idle: reset
+       clears it and every run ends on the last element's read of 0
+   * - 21 (all)
+     - engine 3's ``u_backptr`` read enable held on during writes
+     - the macro then returns the written word, which nothing samples before
+       the next real read replaces it
+   * - 25 (all)
+     - ``u_load.grant_enable`` stuck at 1
+     - a credit granted while a restart holds the input closed cannot show,
+       since ``disp_ready`` stays low and the frame reset that ends that
+       window clears the credit and the grant
+   * - 93 (control)
+     - engine 2's backtrace start removed from the clear of
+       ``pending_valid``
+     - a start comes only while the backtrace is idle, when the load of
+       ``pending_upper`` is off, so both give the same value
+   * - 96 (control)
+     - the first stage of ``u_control.u_restart_sync`` never reset
+     - only a restart request left pending across a core reset moves, by
+       one core cycle, and the specification gives no latency for it
+   * - 101, 105 (control)
+     - the backtrace's clock-gate enable held on while idle (engines 0 and
+       3)
+     - only pipeline registers whose valid bits stay 0 are clocked, which
+       costs power and changes no output
+
+These reasons were argued from the RTL and the specification; no proof of
+equivalence was run for them.
 
 ``bash .ci/run`` in a fresh clone of commit baac696 (the last commit of
 the release records), with an empty ``HOME`` (a new empty folder) and an
