@@ -453,6 +453,16 @@ commit.
      - 0
      - 0
      - 424,058 (top)
+   * - signoff_build_ (release build 1.1)
+     - 8d534ab
+     - both
+     - make -j2 signoff from a clean checkout: SIGNOFF PASS at both levels and every own script passes, trunk rule included; release runs SIGNOFF PASS at both levels
+     - +0.016 engine, +0.655 top (sign-off)
+     - 0
+     - +0.054 engine, +0.049 top (sign-off)
+     - 0
+     - 0
+     - 550,195 (engine), 424,058 (top)
 
 .. _engine_synthesis: engine_synthesis.rst
 .. _engine_placement: engine_placement.rst

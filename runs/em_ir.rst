@@ -16,12 +16,12 @@ each level's limits.
 Peak workload
 -------------
 
-In the release build from a clean checkout (commit e463a38,
-runs/signoff_build.rst) the engine takes 52.19 mW, its power while busy in
-the bench run ``urban``, which replays what one engine receives in the top's
-workload (runs/engine_power.rst). The top's run takes 219.41 mW on its bench
-run ``workload``, in which all four engines are busy on two columns each of
-the dense urban scene at full input rate, with each engine at 52.19 mW.
+In the release build 1.1 from a clean checkout (runs/signoff_build.rst) the
+engine takes 52.19 mW, its power while busy in the bench run ``urban``,
+which replays what one engine receives in the top's workload
+(runs/engine_power.rst). The top's run takes 219.22 mW on its bench run
+``workload``, in which all four engines are busy on two columns each of the
+dense urban scene at full input rate, with each engine at 52.19 mW.
 ``make em-ir-report`` on those runs (engine_full and top_full of that build)
 gave, for the top:
 
@@ -32,25 +32,31 @@ gave, for the top:
      - VDD
      - VSS
    * - worst segment, ratio at 1.25 times (layer)
-     - 0.4719 (Metal1 rail)
-     - 0.6080 (Metal1 rail at 3196.76, 1288.98 um)
+     - 0.6800 (Metal1 rail at 1415.93, 1338.12 um)
+     - 0.5441 (Metal1 rail at 2077.97, 1341.90 um)
    * - worst TopMetal2, TopVia2
-     - 0.3902, 0.2064
-     - 0.4641, 0.1860
+     - 0.3900, 0.2063
+     - 0.4636, 0.1857
    * - engines' TopMetal1 straps
-     - 0.2708
-     - 0.2255
+     - 0.2706
+     - 0.2254
    * - static drop at the workload (at 1.25 times, share 1%)
-     - 0.7854% (0.9818%)
-     - 0.7661% (0.9576%)
+     - 0.7788% (0.9734%)
+     - 0.7606% (0.9507%)
    * - tap currents, mA (south west, middle, east; north west, middle, east)
-     - 28.50, 32.21, 28.36, 30.64, 32.68, 30.46 (182.8 in all)
-     - 27.50, 33.88, 27.45, 29.51, 35.04, 29.46 (182.8 in all)
+     - 28.48, 32.18, 28.34, 30.61, 32.65, 30.43 (182.7 in all)
+     - 27.48, 33.85, 27.43, 29.48, 35.01, 29.44 (182.7 in all)
 
-For the engine the worst segments are Metal1 rails at 0.5252 (VDD) and
-0.5200 (VSS), and the static drop is 0.0533% and 0.0588% at 52.19 mW. The
-drop maps in runs/pictures are of this build. The figures of the full build
-at 20be578 were, for the top at 219.6 mW: worst segment 0.4259 (VDD) and
+Both worst segments lie on Metal1 rails in the spine, and the worst drop
+is at ``clkbuf_4_0_0_clk_regs`` (VDD) and ``clkbuf_4_1_0_clk_regs`` (VSS). For the engine the worst segments are Metal1
+rails at 0.5252 (VDD) and 0.5200 (VSS), and the static drop is 0.0533% and
+0.0588% at 52.19 mW, as in the release build 1.0. The drop maps in
+runs/pictures are of the release build 1.1.
+
+The release build 1.0 (commit e463a38) gave, for the top at 219.41 mW:
+worst segment 0.4719 (VDD) and 0.6080 (VSS, a Metal1 rail at 3196.76,
+1288.98 um), TopMetal2 0.3902 and 0.4641, static drop 0.7854% and 0.7661%.
+The full build at 20be578 gave, at 219.6 mW: worst segment 0.4259 (VDD) and
 0.4645 (VSS), static drop 0.7817% and 0.7641%.
 
 The tables below are of the earlier runs, build v2's top_full at 136.9 mW

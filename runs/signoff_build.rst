@@ -1,8 +1,99 @@
 Full builds from a clean checkout
 =================================
 
-Release build
--------------
+Release build 1.1
+-----------------
+
+``make -j2 signoff`` was started at 11:09 in a fresh clone of commit
+7f051b2 with an empty ``build/`` (a link to a new cache folder) and ended
+after 259 minutes 27 seconds (at 15:28). At 11:59, during the engine's detailed route, the
+clone was fast-forwarded to 8d534ab, whose changes touch only the top's
+testbench (``tb/stx_top_tb.sv``), its list of bench runs in ``design.json``
+and records: the two BIST tests of runs/ci.rst. No flow input changed, so
+every result is that of a clean build of 8d534ab (the release build 1.1 in
+the other records), and both full sign-off runs ran the new tests. A CI run
+and a top mutant run shared the machine during the engine's flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step or script
+     - Verdict
+   * - engine to GDS, post-route ECO
+     - router 0 violations; engine figures equal the release build 1.0's
+   * - engine full sign-off run (engine_full, 44 minutes)
+     - ``SIGNOFF PASS stx_engine: 31 passed; not applicable: frozen,
+       rebuilt, levels``
+   * - top to GDS
+     - the flow's logs equal build r16's: the same trunk cell moves, balance
+       (``clock_trunk_top: 0.223 ns early, stage 0 (gate sg13g2_buf_16)
+       leaves 0.003 ns``), 199 and 14 hold buffers, router 0 violations,
+       ``trunk widen: 9 nets, 38 paths and 7 patches widened``
+   * - top full sign-off run (top_full, 56 minutes at 6 jobs)
+     - ``SIGNOFF PASS stx_top: 32 passed; not applicable: frozen,
+       rebuilt``, the record check included
+   * - ``supply-em-engine``, ``supply-em-top``
+     - pass; engine worst 0.525 of the bar, top worst 0.680 (a Metal1 rail
+       of VDD), TopMetal2 0.464 (runs/em_ir.rst)
+   * - ``ir-check-engine``, ``ir-check-top``
+     - pass; engine 0.059%; top 0.779% VDD and 0.761% VSS at 219.22 mW,
+       0.973% at 1.25 times against the top's 1.00% share
+   * - ``flat-timing``
+     - pass in every mode: setup +0.016 ns (slow), hold +0.148 ns slow and
+       +0.049 ns fast
+   * - ``scan-shift-final``
+     - pass: 18 chains, 20,425 flops
+   * - ``trunk-check-engine``, ``trunk-check-top``
+     - pass: 1 net and 89 shapes; 9 nets and 167 shapes
+   * - ``four-state``, ``four-state-final``
+     - pass (400 checks after release, 0 unknown outputs), pass
+   * - ``views``
+     - pass
+   * - ``em-ir-report``
+     - pass for both levels and rails
+   * - ``bist-final``
+     - pass at the typical, slow and fast corners (all 20 macros, one
+       injected fault per macro type reported at its own engine and macro,
+       the late read and the unexpected fault failing as they must)
+
+Every verdict in ``build/signoff/verdicts`` is 0, and the make ended
+without an error. The engine's timing run on ``6_final`` before its ECO
+failed on slack and electrical, as it is meant to (the recipe ignores its
+verdict and the ECO reads its report); the ECO's own timing run passed.
+
+The build took twice as long as the release build 1.0 (129 minutes): the
+engine's flow shared the machine with a CI run and a mutant run for its
+first hour, the top's full run took 56 minutes against 30 for r16_full
+at 8 jobs, and the memory BIST on the final netlists took 24 minutes.
+
+Top figures of top_full: setup +0.655 ns at the slow corner, hold +0.049 ns
+at the fast corner; power 219.22 mW at the top's workload with each engine
+at 52.19 mW; 16,234 placed cells, 424,058 um2 of cells, 1.837 m of wire;
+die 9.71 mm2 against the 9.73 mm2 goal; mutants 27 of 30 and 16 of 20 in
+control; coverage 100% of lines and 99.35% of branches. These equal build
+r16's run r16_full, whose figures ``runs/signoff.csv`` holds. The engine's
+figures (setup +0.016 ns, hold +0.054 ns, 52.19 mW, 32,506 placed cells)
+equal the release build 1.0's.
+
+The release runs followed in the clone, on this build's databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+   * - ``signoff run signoff/stx_engine.toml --release -j 4`` (engine_release,
+       started after the engine's full run)
+     - ``SIGNOFF PASS stx_engine: 31 passed; not applicable: frozen,
+       rebuilt, levels``
+   * - ``signoff run signoff/stx_top.toml --release -j 4`` (top_release,
+       started after the top's full run)
+     - ``SIGNOFF PASS stx_top: 32 passed; not applicable: frozen,
+       rebuilt``; it notes that the kit's extra rules were not run, the
+       release being over 10,000 cells
+
+Release build 1.0
+-----------------
 
 ``make -j2 signoff`` was started at 04:35 in a fresh clone of commit
 f5dbf4b with an empty ``build/`` (a link to a cache folder), and ended after
