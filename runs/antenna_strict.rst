@@ -1,8 +1,60 @@
 Antennas across the engine's edge
 =================================
 
-Release build
--------------
+Release build 1.1
+-----------------
+
+The stricter copy of the kit's antenna deck ran on the top's
+``6_final.gds`` of the release build 1.1 (runs/signoff_build.rst), with the
+engines' ``6_eco.gds`` merged in (``klayout -b -r /tmp/strict.drc -rd
+threads=4``, 26 minutes), and ``scripts/antenna_trace.py`` traced its report
+against that build's ``6_final.odb`` and ``6_eco.odb``::
+
+    40 marked gates, 0 untraced
+
+Build r16's GDS gave the same 40 marker rows in the same groups. Each gate is
+marked twice, so the 40 markers are 18 gates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Markers
+     - Gates and nets
+     - Worst ratio
+     - Markers over 220
+   * - engine input nets (the engine's own hold cells,
+       ``sg13g2_dlygate4sd3_1``, on ``cfg_penalty``, ``ld_col_index``,
+       ``ld_col_valid`` and ``ld_wr_data`` inputs, driven by the top's load
+       banks), 7 of the 12 in engine 2
+     - 24
+     - 12
+     - 262.6 (engine 2, ``ld_col_index[0]``)
+     - 12
+   * - SRAM address pins inside the engine (``u_prefix_b`` and
+       ``u_prefix_c``, driven by the engine's ``wire`` buffers)
+     - 10
+     - 5
+     - 238.2
+     - 8
+   * - a net of the top (``wire3316``, an ``sg13g2_buf_8`` on
+       ``bist_fail[15]``, which engine 3 drives)
+     - 6
+     - 1
+     - 205.4
+     - 0
+
+Against the release build 1.0, the engine input group grew from 7 gates
+(worst 257.3) to 12, and the top's own net is new. The top's routing changed
+between the two builds (the trunk widening, the moved trunk cells and 250
+fewer hold buffers, 213 against 463), and the flow's antenna repair, like
+the kit's deck, counts the net's driver as protection at every layer, so it
+does not see these gates. The SRAM group
+is the engine's and did not change. Sign-off's antenna check passes at
+both levels; this deck stays a probe.
+
+Release build 1.0
+-----------------
 
 The same stricter copy of the kit's antenna deck ran on the release build's
 ``6_final.gds`` of the top (the engines' ``6_eco.gds`` merged in;
