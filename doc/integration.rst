@@ -108,13 +108,13 @@ are not meant for the ring.
 
 .. include:: generated/top_supply.rst
 
-The grid was sized for 150 mW; the peak workload draws 219.41 mW (all four
+The grid was sized for 150 mW; the peak workload draws 219.22 mW (all four
 engines busy on two columns each, each engine at 52.19 mW). Each level holds
 its static drop to 0.8% at the workload (1% at 1.25 times its power), so
 that the two levels together stay within the chip's 2% at 1.25 times. The
-top's sign-off run ``top_full`` of the release build at e463a38 measured
-0.785% (9.43 mV) on VDD and 0.766% on VSS, and the engine's run
-``engine_full`` measured 0.059%.
+top's sign-off run ``top_full`` of the release build 1.1 measured 0.779%
+(9.35 mV) on VDD and 0.761% on VSS, and the engine's run ``engine_full``
+measured 0.059%.
 
 Clocks
 ------
@@ -336,9 +336,9 @@ after it is processed normally.
 Open items
 ----------
 
-Both levels give SIGNOFF PASS in their release runs of the release build
-(runs/signoff_build.rst). The items that still fail the project's own
-checks, with their figures, are kept in ``signoff/pending``. The table below
-is generated from it.
+Both levels give SIGNOFF PASS in the full and release runs of the release
+build 1.1, and the project's own checks pass (runs/signoff_build.rst). The
+items that remain open, with their figures, are kept in ``signoff/pending``.
+The table below is generated from it.
 
 .. include:: generated/pending.rst

@@ -1093,11 +1093,10 @@ at that pin. Delay stages (a gate cell driving an ``sg13g2_buf_16``) then go
 into whichever branch is early until the engines' registers, which sit the
 abstract's latency behind their clk pin, arrive within 0.1 ns of the top's
 mean at the slow corner; a stage goes in only where it leaves a smaller
-difference than none. At the release build no stage helped: the top's
-registers were 0.23 ns early at the slow corner and the smallest stage would
-have left them 0.25 ns late, so the engines' registers stand 0.23 ns after
-the top's mean (flow estimate; the paths across the engines' edge kept
-3.17 ns of setup slack in build r10, run r10_timing). Before that balance, a
+difference than none. In the release build 1.1 the top's registers were
+0.223 ns early at the slow corner, and one stage in the top's branch (an
+``sg13g2_buf_16`` as its gate) left them 0.003 ns early (flow estimate,
+runs/signoff_build.rst). Before that balance, a
 tree buffer with more than 8 loads (the first level of the ``tck`` tree and of
 the load banks' write gates) has its loads split into groups of 8 behind
 buffers of their own. Clock sinks more than 500 um from their tree driver

@@ -12,39 +12,37 @@ with OpenROAD-flow-scripts, as an engine partition (four copies) and a top.
 
 ![Top after routing, Metal2 to Metal5](runs/pictures/top_routed.png)
 
-Release 1.0 is not signed off. One `make -j2 signoff` from a clean checkout
-(the release build, commit e463a38, 129 minutes, runs/signoff_build.rst)
-built both levels to GDS and ran their full sign-off. The engine passes
-(SIGNOFF PASS, 31 checks). The top passes every design check (timing in
-every mode and corner, DRC, LVS, antenna, routing, power, IR drop,
-equivalence, gate simulation, mutants, coverage), but that run failed its
-record check, as the top's slack had moved from the recorded figures; once
-they were recorded, the release runs (`signoff run --release`) gave SIGNOFF
-PASS at both levels. Of the project's own scripts, all pass but the trunk
-rule at the top, which fails on 30 shapes (signoff/pending), so the design
-does not meet the rule that every trunk net carries the wide rule.
+Release 1.1 is signed off. One `make -j2 signoff` from a clean checkout
+(the release build 1.1, commit 8d534ab, 259 minutes,
+runs/signoff_build.rst) built both levels to GDS and ran their full sign-off
+and the project's own scripts. Both levels gave SIGNOFF PASS (the engine 31
+checks, the top 32, the record check included), and every own script passed:
+flat timing, the trunk rule at both levels, supply EM and IR at 1.25 times,
+scan shift, the four-state check, the hand-off views and the memory BIST on
+the final netlists. The release runs (`signoff run --release`) of that build
+also gave SIGNOFF PASS at both levels.
 
 ## Targets and results
 
-Figures are from the release build (commit e463a38, runs/signoff_build.rst)
-unless another run is named.
+Figures are from the release build 1.1 (runs/signoff_build.rst) unless
+another run is named; engine_full and top_full are its full sign-off runs.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C) | 115 MHz (8.696 ns), 0.26 ns uncertainty, 5% derate | engine +0.016 ns; top +0.399 ns; flat across both levels +0.016 ns (all met) | engine_full, top_full, `make flat-timing` |
-| Hold, every corner | 50 ps uncertainty | engine +0.054 ns; top +0.023 ns; flat +0.023 ns (all met) | as above |
+| Core clock, slow corner (1.08 V, 125 C) | 115 MHz (8.696 ns), 0.26 ns uncertainty, 5% derate | engine +0.016 ns; top +0.655 ns; flat across both levels +0.016 ns (all met) | engine_full, top_full, `make flat-timing` |
+| Hold, every corner | 50 ps uncertainty | engine +0.054 ns; top +0.049 ns; flat +0.049 ns (all met) | as above |
 | Engine column time | at most 18,000 cycles | 17,214 cycles for 256 one-row segments (engine bench `onerow`) | engine_full |
 | Top column time | at most 18,000 cycles | workload 16,734; burst of four worst-case columns 17,973; full latency 32,421 | top_full |
 | Engine size | estimate 14,000 cells, `UPPER_BOUNDS` 2 to 3 | 26,768 cells at P = 2 (kept), 35,670 at P = 3; 32,506 placed and routed | runs/engine_synthesis.rst at 7ae0a88; engine_full |
-| Top size | estimate 12,000 own cells | 11,832 after synthesis, 16,425 placed and routed (with repair, hold, tree and port buffers and diodes), 427,930 um2 | top_full |
+| Top size | estimate 12,000 own cells | 11,832 after synthesis, 16,234 placed and routed (with repair, hold, tree and port buffers and diodes), 424,058 um2 | top_full |
 | Engine floorplan | 1.5:1 at 52% utilization | 1,770 x 1,179 um core, 1.50:1, 52.2% routed; die 2.11 mm2 against the 2.115 mm2 goal | engine_full |
 | Top floorplan | near 1.4:1, engines 2x2, channels at most 25 um | 3,634.56 x 2,672.46 um (9.71 mm2 against the 9.73 mm2 goal), 1.36:1, 24 um channels, 245 um spine with a region for each unit | top_full (runs/pictures/top_placed.png) |
-| Mutants | 85% of 30, 70% of 20 in control | engine 26 of 30, 19 of 20; top 27 of 30, 14 of 20 | engine_full, top_full |
+| Mutants | 85% of 30, 70% of 20 in control | engine 26 of 30, 19 of 20; top 27 of 30, 16 of 20 | engine_full, top_full |
 | Coverage | 90% of lines and branches | engine 100% of lines, 100% of branches; top 100%, 99.35% | engine_full, top_full |
-| Power at the peak workload | grid sized for 150 mW | engine 52.19 mW while busy in the bench run `urban`; top 219.41 mW at its workload, all four engines busy on two columns each, with each engine at 52.19 mW | engine_full, top_full (runs/engine_power.rst, runs/em_ir.rst) |
-| Static IR drop | 0.8% a level at the workload (2% at 1.25 times for both) | engine 0.059%; top 0.785% VDD, 0.766% VSS (0.982% at 1.25 times against the top's 1.0% share) | top_full, `make ir-check-top`, `make em-ir-report` (runs/em_ir.rst) |
-| Supply EM | under 35% of the LEF DC limit at 1.25 times the current | engine worst 0.525 of the bar; top worst 0.608 (a Metal1 rail of VSS), TopMetal2 at the taps 0.464 | `make supply-em-engine`, `make supply-em-top` (runs/em_ir.rst) |
-| Clock trunks | double width, double spacing | engine met; top: 30 shapes on eight trunk nets narrower or closer than the rule (open) | `make trunk-check-engine`, `make trunk-check-top` |
+| Power at the peak workload | grid sized for 150 mW | engine 52.19 mW while busy in the bench run `urban`; top 219.22 mW at its workload, all four engines busy on two columns each, with each engine at 52.19 mW | engine_full, top_full (runs/engine_power.rst, runs/em_ir.rst) |
+| Static IR drop | 0.8% a level at the workload (2% at 1.25 times for both) | engine 0.059%; top 0.779% VDD, 0.761% VSS (0.973% at 1.25 times against the top's 1.0% share) | top_full, `make ir-check-top` |
+| Supply EM | under 35% of the LEF DC limit at 1.25 times the current | engine worst 0.525 of the bar; top worst 0.680 (a Metal1 rail of VDD), TopMetal2 at the taps 0.464 | `make supply-em-engine`, `make supply-em-top` |
+| Clock trunks | double width, double spacing | engine met; top met, 9 nets and 167 shapes | `make trunk-check-engine`, `make trunk-check-top` |
 | Scan | every chain shifts | engine 4 chains; top 18 chains through the engines' chains | `make scan-shift` (CI); `make scan-shift-final` |
 | Memory BIST on the final netlists | all 20 macros pass over JTAG at 115 MHz | all 20 pass at three corners with sign-off delays written in; one fault per macro type reported at its own engine and macro | `make bist-final` (runs/bist_final.rst) |
 | DRC, LVS | clean, no waiver | engine: DRC 0, LVS pass; top: DRC pass (engines as black boxes, judged by their own run), LVS pass with the engine's GDS, routing and antenna pass | engine_full, top_full |
@@ -56,41 +54,39 @@ RTL of both levels (the engine's frozen at 901508e; the top's changed after
 the freeze for the row-0 flag copies and the per-engine load banks, with an
 independent review, doc/design_review.rst R20 to R27), both testbenches with
 the mutant bars and coverage met at both levels, the four-state reset check,
-one SDC per mode and level, both levels to GDS with every sign-off design
-check passing, flat timing across both levels, supply EM and IR at 1.25
-times, the memory BIST simulation on the final netlists, the hand-off views
-(`make views`) and the EM and IR report (`make em-ir-report`). The top's
-closure came from the flow's wire estimate fitted to sign-off's extraction
-(resistance and the fast corner's capacitance), the tree roots that the
-builder left at the clock ports moved to the spine, a balance of the engines'
-clock by delay stage, a hold margin on the APB clock in the flow, and the
-`scan_mode` net and over-fanout clock buffers repaired in the flow
-(runs/top_route.rst, builds r10 to r13).
+one SDC per mode and level, both levels to GDS with every sign-off check
+passing, flat timing across both levels, supply EM and IR at 1.25 times, the
+memory BIST simulation on the final netlists, the hand-off views (`make
+views`), the EM and IR report (`make em-ir-report`) and the trunk rule at
+both levels. The trunk rule at the top was met at its two causes: the
+router's tapering of non-default nets near pins, undone by
+flow/stx_top/trunk_widen.tcl after the router's last pass, and the
+obstruction over the engine's `clk` pin in its abstract, which now has a
+keep-out (flow/stx_top/clock_pin_keepout.py); the trunk cells were also
+moved clear of the grid's via stacks (runs/top_route.rst, builds r15 and
+r16).
 
-Open (signoff/pending): the trunk rule at the top, 30 shapes of 0.2 um
-Metal2 at the trunk buffers' pins and at the engines' 0.2 um clk pins, where
-the abstract's obstruction reaches the pin's sides. A stricter copy of the
-kit's antenna deck, a probe and not a project check, marks 24 places on 12
-gates of the release build (214 on build v2), all traced: the engine's own
-hold cells on seven of its inputs and five SRAM address pins inside the
-engine, worst ratio 257 against 200 (runs/antenna_strict.rst). The top's
-post-route ECO (`make -C flow/stx_top eco`) is not part of `make signoff`,
-because its router rewrites trunk nets (runs/top_route.rst, builds r5b and
-r11); the release build meets timing without it. The engine is 91% over its
-cell estimate with the same function (runs/engine_synthesis.rst), so its
-core is larger than the plan's and the top with it.
+Open (signoff/pending): a stricter copy of the kit's antenna deck, a probe
+and not a project check, marks 40 places on 18 gates of the release build
+1.1, all traced: the engine's own hold cells on twelve of its inputs (worst
+ratio 262.6 against 200), five SRAM address pins inside the engine (238.2),
+and one buffer input of the top (205.4) (runs/antenna_strict.rst). The top's
+post-route ECO (`make -C flow/stx_top eco`) is not part of `make signoff`
+and has not been run since the trunk widening; the release build meets
+timing without it. The engine is 91% over its cell estimate with the same
+function (runs/engine_synthesis.rst), so its core is larger than the plan's
+and the top with it.
 
-Weaknesses found and not removed: the APB clock's extra 0.15 ns of hold
-uncertainty in the flow (constraints/stx_top/flow.sdc) was sized on build
-r11, before the tree root that caused that skew was moved to the spine; a
-build without it from the release build's placement met sign-off's timing,
-electrical and antenna checks with 191 fewer hold buffers, 272 against 463 (build r14, run
-r14_timing), but the margin stays in the flow of record; the engine's flow still estimates wires with
-the platform's resistance (2.5 ohm/um on Metal2 against sign-off's 0.55),
-which the top no longer does; builds r11 to r13 started from build r10's
-placement, made before the fast corner's capacitance was set, and the
-release build's tree differs slightly from r13's, so r13's figures were a
-preview only (runs/top_route.rst).
+Weaknesses found and not removed: the engine's flow still estimates wires
+with the platform's resistance (2.5 ohm/um on Metal2 against sign-off's
+0.55), which the top no longer does. The trunk widening draws wider wires
+where the router left narrow ones and relies on the room that the router
+left round them; the trunk check and sign-off's DRC judge the result
+afterwards, and a design whose router packs the trunk closer would fail
+there rather than in the flow. The trunk cells keep 4 um from the grid's
+via stacks, a margin taken from one build (r15), not derived. The survivors
+of the top's mutant runs are argued unobservable from the RTL and the
+specification, without a proof (runs/ci.rst).
 
 ## Test command
 
@@ -134,7 +130,7 @@ its SRAM macros in `PDK_ROOT` (default `/opt/pdk`).
 | `make check-placed` | the placed engine against the floorplan and scan targets |
 | `make early` | `signoff run --early` on the engine's placed database and the top's synthesized netlist |
 | `make coverage`, `make four-state`, `make scan-shift` | coverage at both levels, the four-state reset check, the scan shift simulation of the engine's chains |
-| `make -j2 signoff` | both levels from a clean checkout to GDS (the engine with its post-route ECO), the top's views from the engine's sign-off extraction, a full `signoff run` of each level and the own scripts below; `build/signoff/verdicts/` holds each verdict, and the target fails unless all pass (129 minutes on 15 cores for the release build, runs/signoff_build.rst) |
+| `make -j2 signoff` | both levels from a clean checkout to GDS (the engine with its post-route ECO), the top's views from the engine's sign-off extraction, a full `signoff run` of each level and the own scripts below; `build/signoff/verdicts/` holds each verdict, and the target fails unless all pass (259 minutes on 15 cores, shared with other runs, for the release build 1.1; 129 for the release build 1.0; runs/signoff_build.rst) |
 | `make -C flow/stx_engine finish`, `make -C flow/stx_engine eco` | the engine to GDS, then its post-route ECO on sign-off's parasitics |
 | `make -C flow/stx_top finish` | the top to GDS with the engine's views, estimating wires with flow/stx_top/setRC.tcl from a run-time copy of the platform in `build/platform/` |
 | `make flat-timing`, `make flat-timing-fault` | both levels timed flat in sta with each level's sign-off parasitics, each mode and corner; the fault run must fail |
