@@ -25,7 +25,7 @@ and a top mutant run shared the machine during the engine's flow.
      - ``SIGNOFF PASS stx_engine: 31 passed; not applicable: frozen,
        rebuilt, levels``
    * - top to GDS
-     - the flow's logs equal build r16's: the same trunk cell moves, balance
+     - as in build r16: the same trunk cell moves, balance
        (``clock_trunk_top: 0.223 ns early, stage 0 (gate sg13g2_buf_16)
        leaves 0.003 ns``), 199 and 14 hold buffers, router 0 violations,
        ``trunk widen: 9 nets, 38 paths and 7 patches widened``
