@@ -1,6 +1,38 @@
 Continuous integration
 ======================
 
+``bash .ci/run`` in a fresh clone of commit d18190d (the release build
+1.1's records), with an empty ``HOME`` (a new empty folder), an empty
+environment apart from ``PATH`` and an empty ``build/``, with no other run
+on the machine::
+
+    --- model passed (3 s)
+    --- cases passed (27 s)
+    --- function_engine passed (18 s)
+    --- function_top passed (38 s)
+    --- mutants_engine passed (181 s)
+    --- mutants_top passed (407 s)
+    --- coverage passed (66 s)
+    --- four_state passed (1 s)
+    --- four_state_fault passed (2 s)
+    --- scan_shift_fixture passed (22 s)
+    --- rc_fit_fault passed (1 s)
+    --- engine_gpl passed (496 s)
+    --- check_placed passed (210 s)
+    --- check_placed_fault passed (2 s)
+    --- scan_shift passed (298 s)
+    --- proofs passed (7 s)
+    --- early_engine passed (37 s)
+    --- early_top passed (88 s)
+    ci: 18 passed, 0 failed
+
+1,905 s in all (31 minutes 45 seconds), over the 20-minute aim and within
+the 180-minute limit. ``engine_gpl`` and ``scan_shift`` took 496 s and
+298 s, against 137 s and 107 s in the run of baac696 further below; the
+cause was not looked into. The top's mutants: 27 of 30 and 16 of 20 in
+control, survivors 2, 21 and 25 in all and 93, 96, 101 and 105 in control,
+those of the table after commit 40e27d4 below.
+
 ``bash .ci/run`` in a fresh clone of commit 7f051b2, with an empty ``HOME``
 (a new empty folder), an empty environment apart from ``PATH`` and an
 empty ``build/``, run under ``nice -n 10`` beside the release build 1.1
