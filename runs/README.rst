@@ -463,6 +463,36 @@ commit.
      - 0
      - 0
      - 550,195 (engine), 424,058 (top)
+   * - antenna_strict_ (release build 1.1)
+     - 8d534ab
+     - top
+     - probe: stricter copy of the kit's antenna deck on the top's GDS with the engines merged; 40 markers on 18 gates, all traced (release build 1.0: 24 on 12); not a project check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ci_ (top mutants)
+     - 40e27d4
+     - top
+     - signoff run --only mutants after the two new BIST tests: 27 of 30, control 16 of 20 (14 before)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ci_ (7f051b2, d18190d)
+     - 7f051b2, d18190d
+     - both
+     - .ci/run in a clean clone with an empty HOME: 18 passed, 2,021 s (loaded machine) and 1,905 s (idle), over the 20-minute aim
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 .. _engine_synthesis: engine_synthesis.rst
 .. _engine_placement: engine_placement.rst
@@ -475,3 +505,5 @@ commit.
 .. _top_rtl_review: top_rtl_review.rst
 .. _bist_final: bist_final.rst
 .. _signoff_build: signoff_build.rst
+.. _antenna_strict: antenna_strict.rst
+.. _ci: ci.rst
