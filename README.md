@@ -70,12 +70,13 @@ Open (signoff/pending): a stricter copy of the kit's antenna deck, a probe
 and not a project check, marks 40 places on 18 gates of the release build
 1.1, all traced: the engine's own hold cells on twelve of its inputs (worst
 ratio 262.6 against 200), five SRAM address pins inside the engine (238.2),
-and one buffer input of the top (205.4) (runs/antenna_strict.rst). The top's
-post-route ECO (`make -C flow/stx_top eco`) is not part of `make signoff`
-and has not been run since the trunk widening; the release build meets
-timing without it. The engine is 91% over its cell estimate with the same
-function (runs/engine_synthesis.rst), so its core is larger than the plan's
-and the top with it.
+and one buffer input of the top (205.4) (runs/antenna_strict.rst, row
+`antenna_strict`). The top's post-route ECO (`make -C flow/stx_top eco`) is
+not part of `make signoff` and has not been run since the trunk widening;
+the release build 1.1 meets timing without it (row `top_eco`). The engine is
+91% over its cell estimate with the same function, 26,768 cells after
+synthesis against 14,000 (runs/engine_synthesis.rst at 7ae0a88, row
+`engine_cells`), so its core is larger than the plan's and the top with it.
 
 Weaknesses found and not removed: the engine's flow still estimates wires
 with the platform's resistance (2.5 ohm/um on Metal2 against sign-off's
