@@ -483,10 +483,10 @@ commit.
      - 
      - 
      - 
-   * - ci_ (7f051b2, d18190d)
-     - 7f051b2, d18190d
+   * - ci_ (7f051b2, d18190d, 850b9cc)
+     - 7f051b2, d18190d, 850b9cc
      - both
-     - .ci/run in a clean clone with an empty HOME: 18 passed, 2,021 s (loaded machine) and 1,905 s (idle), over the 20-minute aim
+     - .ci/run in a clean clone with an empty HOME: 18 passed, 2,021 s (loaded machine), 1,905 s and 1,752 s (idle), over the 20-minute aim
      - 
      - 
      - 

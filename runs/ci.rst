@@ -1,6 +1,13 @@
 Continuous integration
 ======================
 
+``bash .ci/run`` in a fresh clone of commit 850b9cc (the last change to
+``signoff/pending`` and the README), with an empty ``HOME``, an empty
+environment apart from ``PATH``, an empty ``build/`` and no other run on the
+machine, gave ``ci: 18 passed, 0 failed`` in 1,752 s (29 minutes 12 s);
+``engine_gpl`` took 370 s, ``mutants_top`` 376 s and ``scan_shift`` 291 s.
+The top's mutant figures were those of the run below.
+
 ``bash .ci/run`` in a fresh clone of commit d18190d (the release build
 1.1's records), with an empty ``HOME`` (a new empty folder), an empty
 environment apart from ``PATH`` and an empty ``build/``, with no other run
