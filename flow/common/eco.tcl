@@ -371,6 +371,11 @@ foreach net $clock_nets signature $clock_wires {
 }
 puts "router violations: $violations, open trunk stubs: $open_stubs, clock nets rewritten by the router: [llength $rewritten]"
 
+# trunk at full width again
+# The ECO's router tapers any trunk wire that it rewrites, as the flow's router does.
+set ::trunk_route_args $route_args
+source [file join [file dirname [file normalize [info script]]] .. stx_top trunk_widen.tcl]
+
 # fill and supplies
 filler_placement $::env(FILL_CELLS)
 global_connect

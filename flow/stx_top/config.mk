@@ -73,16 +73,21 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/stitch.tcl
 # clock tree
 # The arguments replace the flow's own, so cluster size and buffer distance are passed again.
 export CTS_CLUSTER_SIZE = 8
-# Branches and leaves of sg13g2_buf_4 and _8: given every buffer, the tree builder used buf_16
-# throughout (runs/power.rst).
+# Branches and leaves of sg13g2_buf_8 and _16: given every buffer, the tree builder used buf_16
+# throughout (runs/power.rst). Leaves of buf_4 saved 1.9 mW, but the builder gave one leaf two
+# load-bank registers 720 um apart in the spine, whose clock pins read 203 ps against 150 at the
+# typical corner (dev12, run top_full).
 export CTS_BUF_DISTANCE = 200
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size $(CTS_CLUSTER_SIZE) \
-	-distance_between_buffers $(CTS_BUF_DISTANCE) -apply_ndr none -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
-	-root_buf sg13g2_buf_16 -sink_clustering_buffer sg13g2_buf_4
+	-distance_between_buffers $(CTS_BUF_DISTANCE) -apply_ndr none -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
+	-root_buf sg13g2_buf_16 -sink_clustering_buffer sg13g2_buf_8
 export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.05
+# Hold on clk_apb's read paths fell by 0.13 ns from the global-route repair (+0.05 with its margin
+# of 0.05) to the routed database (-0.08 in the flow, -0.042 at sign-off), where the capture
+# branch runs through long trunk and balancing wires (dev12, run top_full).
+export HOLD_SLACK_MARGIN = 0.15
 # The earlier routed top missed setup by 0.19 ns after extraction, so the tree and global-route
 # repairs keep a setup margin.
 export SETUP_SLACK_MARGIN = 0.2

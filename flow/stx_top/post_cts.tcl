@@ -37,6 +37,35 @@ foreach entry $far_nets {
 }
 estimate_parasitics -placement
 
+# engine outputs with long nets
+# repair_design leaves a net that a block's pin drives as it is, and each engine output is driven
+# as weakly as an sg13g2_buf_1 (1.88 ns at 300 fF in the slow view). bist_fail[1] of u_engine1 ran
+# 760 um to the control unit and read 2.587 ns at sign-off against 2.507 (dev12, run top_full).
+# Every engine output whose slowest load sees over 1 ns here gets a buffer beside the pin, so that
+# the repair that follows can size and split the rest of the net.
+set output_index 0
+foreach engine $engines {
+  foreach iterm [$engine getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set worst 0
+    foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction==input"] {
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > $worst} { set worst $slew }
+    }
+    if {$worst <= 1.0} continue
+    lassign [$iterm getAvgXY] - x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name engine_output_$output_index -net_name engine_output_net_$output_index
+    puts [format "engine output %s/%s: %.3f ns at its slowest load, buffered" [$engine getName] \
+      [[$iterm getMTerm] getName] $worst]
+    incr output_index
+  }
+}
+puts "engine outputs buffered: $output_index"
+estimate_parasitics -placement
+
 # scan_mode net
 # The functional constraints hold scan_mode by case analysis, and repair_design leaves a net under
 # case analysis alone, while sign-off judges its slew in every mode: its net from the south edge

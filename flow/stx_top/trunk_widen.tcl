@@ -8,14 +8,14 @@
 #
 # This runs after the router's last pass (detailed routing and its antenna repair), because the
 # router keeps its own copy of the routing between passes and writes all of it back at the end of
-# each pass, which would undo the widening. No other shape moves, so the widened shapes must keep
-# the rule's spacing to their neighbours as drawn; make trunk-check-top measures that on the final
-# database and sign-off's DRC checks the layout. Fixed wires keep a later router session (the
-# post-route ECO) from rerouting or tapering the trunk.
+# each pass, which would undo the widening. Other nets stay as drawn unless the trunk check finds
+# them too close (below); make trunk-check-top measures the final database and sign-off's DRC
+# checks the layout. The post-route ECO sources this script again after its own route.
 #
 # Standalone, it reads TRUNK_WIDEN_IN and writes TRUNK_WIDEN_OUT.
 
-source [file join [file dirname [file normalize [info script]]] trunk_nets.tcl]
+set ::trunk_script_dir [file dirname [file normalize [info script]]]
+source [file join $::trunk_script_dir trunk_nets.tcl]
 
 foreach name {PATH JUNCTION SHORT VWIRE POINT POINT_EXT VIA TECH_VIA RECT ITERM BTERM RULE END_DECODE} {
   set ::trunk_opcode([set odb::dbWireDecoder_$name]) $name
@@ -208,10 +208,60 @@ proc trunk_widen {block} {
   puts "trunk widen: [llength $nets] nets, $total_paths paths and $total_patches patches widened"
 }
 
+# nets too close to the widened trunk
+# The router keeps other nets at the layer's own spacing from a tapered wire, so a neighbour that
+# passes within three pitches of a trunk pin can end closer than the rule allows once the wire is
+# widened (build dev12's top: net63 at 0.19 um from the spine net at an engine's delay gate). The
+# project's trunk check is run on the widened database; every signal net that it finds too close
+# loses its wire and is routed again around the widened trunk, and the trunk is widened again,
+# since the router writes back every net it has read. Up to three rounds; whatever is left is
+# reported and judged by the trunk check and sign-off.
+proc trunk_neighbours {block database} {
+  set script [file join $::trunk_script_dir .. .. scripts check_trunk.tcl]
+  write_db $database
+  catch {exec env TRUNK_ODB=$database openroad -no_splash -no_init -threads 2 -exit $script} output
+  if {[regexp {TRUNK PASS} $output]} { return {} }
+  if {![regexp {TRUNK FAIL} $output]} { error "trunk check gave no verdict:\n$output" }
+  set trunk [lmap net [trunk_nets $block] { $net getName }]
+  set found {}
+  foreach {- name} [regexp -all -inline -line {close \S+ on \S+: [0-9.]+ um to net (\S+), needs} $output] {
+    if {$name ni $trunk && $name ni $found} { lappend found $name }
+  }
+  if {![llength $found]} {
+    puts "trunk neighbours: the check fails on shapes that rerouting cannot move"
+    puts [join [lsearch -all -inline -regexp [split $output \n] {close|narrow|FAIL}] \n]
+  }
+  return $found
+}
+
+proc trunk_clear {block route_args database} {
+  for {set round 1} {$round <= 3} {incr round} {
+    set names [trunk_neighbours $block $database]
+    if {![llength $names]} {
+      puts "trunk neighbours: none too close after [expr {$round - 1}] reroutes"
+      return
+    }
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} { error "trunk check names net $name, which the database lacks" }
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    puts "trunk neighbours, round $round: [join $names {, }] routed again"
+    detailed_route {*}$route_args
+    trunk_widen $block
+  }
+  set names [trunk_neighbours $block $database]
+  puts "trunk neighbours: [llength $names] nets still too close after three reroutes: [join $names {, }]"
+}
+
 if {[info exists ::env(TRUNK_WIDEN_IN)]} {
   read_db $::env(TRUNK_WIDEN_IN)
   trunk_widen [ord::get_db_block]
   write_db $::env(TRUNK_WIDEN_OUT)
 } else {
-  trunk_widen [ord::get_db_block]
+  # The flow's detailed route leaves its arguments in all_args; the ECO sets trunk_route_args.
+  set block [ord::get_db_block]
+  trunk_widen $block
+  set route_args [expr {[info exists ::trunk_route_args] ? $::trunk_route_args : $::all_args}]
+  trunk_clear $block $route_args $::env(RESULTS_DIR)/trunk_widened.odb
 }
