@@ -641,3 +641,42 @@ machine for the last CI run; it gave no figure. The top's sign-off run of
 dev12 was still in its DRC when this record was written, so its verdict
 line and its exact ``power_mw`` are not recorded; the 157.8 mW above is the
 sum of its power table and the four engines' ``macro_mw``.
+
+Causes of the top's four failures and their fixes
+-------------------------------------------------
+
+Each failure of dev12's top run was traced on its databases before the next
+build (commit 957efc6):
+
+- Clock slew. ``clknet_leaf_33_clk_regs`` is one ``sg13g2_buf_4`` at
+  x = 1826 um driving two load-bank registers at x = 1462 and 2181 um. The
+  tree step built it so (the same net in ``4_1_cts.odb``), although its
+  clustering reports a diameter of 50 um. The top's tree goes back to
+  ``sg13g2_buf_8`` leaves and buf_8 and buf_16 branches. The top's own
+  cells are 8.4 mW of about 158, so the goal keeps its room.
+- Hold. After the tree step's repair the worst hold endpoint was
+  ``apb_prdata[24]`` at +0.052 ns with the 0.05 ns margin, and global
+  route found no violation. The flow's own final report reads -0.08 ns on
+  the same path. Its capture clock runs through ``apb_trunk_spine`` and five
+  balancing buffers with 0.15 ns of wire delay, which the estimate
+  before routing undercounts. ``HOLD_SLACK_MARGIN`` goes from 0.05 to
+  0.15 ns at the top.
+- Slew. ``bist_fail[6]`` is driven by ``u_engine1``'s output
+  ``bist_fail[1]`` and runs 760 um to the control unit. Every engine output
+  is as weak as an ``sg13g2_buf_1`` in the views (1.88 ns at 300 fF), and
+  repair_design never buffers a net that a block drives. After the tree,
+  the top now puts an ``sg13g2_buf_4`` beside each engine output whose
+  slowest load reads over 1 ns. On dev12's ``4_cts`` that is 210 of 308
+  outputs, with the BIST flag at 2.357 ns as the worst.
+- Trunk spacing. ``net63`` jogs on Metal2 beside the spine trunk's wire
+  into ``clock_trunk_engine2_delay0_gate/A``. That wire lies inside the
+  router's taper zone, so the router spaced ``net63`` to the narrow wire.
+  ``make trunk-check`` on dev12's ``6_final`` names it (``close wire on
+  Metal2: 0.190 um to net net63, needs 0.420 um``). After widening, both
+  levels now run the trunk check on the database, remove the wire of
+  each signal net it names, route again and widen again, for up to three
+  rounds. On dev12's ``5_2_route.odb`` (6 threads), one round rerouted
+  ``net63`` in 325 s. The router ended with no violation and left the
+  trunk as widened (``0 paths and 0 patches`` on the second widening), and
+  the check then found no net too close. The engine's ECO widens and clears
+  its trunk again after its own route.
