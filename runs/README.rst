@@ -593,6 +593,26 @@ commit.
      - 0
      - 2 spacing
      - 
+   * - power_ (trunk clearing)
+     - 957efc6
+     - top
+     - dev12's 5_2_route through the new trunk clearing: net63 routed again in one round (325 s), router 0 violations, trunk unchanged, check clean
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+   * - power_ (dev13 ECO)
+     - 957efc6
+     - engine
+     - dev13's 6_final widened standalone, then the ECO: 0 router violations, 0 open trunk stubs, clk not tapered again; TRUNK PASS on the result
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
    * - engine_rc_fit_ (judge, control)
      - cde224f
      - engine

@@ -2,32 +2,32 @@ name,figure,value
 stx_engine,bench_busy_from_ns,113.048
 stx_engine,bench_busy_to_ns,292994
 stx_engine,bench_column_cycles,17214
-stx_engine,cell_area_um2,550195
+stx_engine,cell_area_um2,518113
 stx_engine,core_area_um2,2.08775e+06
 stx_engine,die_area_um2,2.11253e+06
-stx_engine,excepted_endpoints,8068
+stx_engine,excepted_endpoints,8072
 stx_engine,exceptions,12
-stx_engine,hold_slack_ns,0.054156
+stx_engine,hold_slack_ns,0.061235
 stx_engine,max_delays_ns,19.4784
 stx_engine,period_ns,8.696
-stx_engine,power_mw,52.1872
-stx_engine,setup_slack_ns,0.016103
-stx_engine,synth_cells,32452
-stx_engine,timed_endpoints,37928
-stx_engine,wire_length_um,1.72725e+06
+stx_engine,power_mw,37.3394
+stx_engine,setup_slack_ns,0.246994
+stx_engine,synth_cells,26855
+stx_engine,timed_endpoints,37969
+stx_engine,wire_length_um,1.69036e+06
 stx_top,bench_burst_column_cycles,17973
 stx_top,bench_column_cycles,16734
 stx_top,bench_column_latency,32421
-stx_top,cell_area_um2,424058
+stx_top,cell_area_um2,418696
 stx_top,core_area_um2,9.66016e+06
 stx_top,die_area_um2,9.71322e+06
-stx_top,excepted_endpoints,1290
+stx_top,excepted_endpoints,1286
 stx_top,exceptions,26
-stx_top,hold_slack_ns,0.049052
+stx_top,hold_slack_ns,-0.041624
 stx_top,max_delays_ns,68.696
 stx_top,period_ns,8.696
-stx_top,power_mw,219.217
-stx_top,setup_slack_ns,0.655477
+stx_top,power_mw,157.785
+stx_top,setup_slack_ns,0.470806
 stx_top,synth_cells,11832
-stx_top,timed_endpoints,42029
-stx_top,wire_length_um,1.83684e+06
+stx_top,timed_endpoints,42027
+stx_top,wire_length_um,1.7917e+06
