@@ -613,6 +613,16 @@ commit.
      - 
      - 0
      - 
+   * - power_ (core52)
+     - d3139c3 (branch outline52)
+     - engine, top
+     - engine core derived again for 52% at 1.5:1 (1,747.2 x 1,164.24 um): placed at 50.2% with macros, placement check passed, global route without overflow; the top to its floorplan (3,588.48 x 2,642.22 um)
+     - -0.02 (flow, global route)
+     - -0.03
+     - 
+     - 0
+     - 
+     - 
    * - engine_rc_fit_ (judge, control)
      - cde224f
      - engine
