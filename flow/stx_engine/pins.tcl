@@ -40,6 +40,10 @@ proc place_interfaces {block interfaces start end} {
 }
 
 # interfaces by side
+# The top's abstract cuts a hole round the clk pin and its landing, which must meet no other port
+# or wire of the engine. With the neighbours 1.92 um away, rst_n's port and wire and a cfg wire lay
+# in it (build rc1), so the other ports keep 6 um from the pin on each side.
+set clock_clearance 6
 set_io_pin_constraint -pin_names clk -region [format "top:%.2f-%.2f" [expr {$middle - 1}] [expr {$middle + 1}]]
-place_interfaces $block {scan_* bist_* ld_* rst_n} $gap_start [expr {$middle - 1}]
-place_interfaces $block {cfg_* res_*} [expr {$middle + 1}] $gap_end
+place_interfaces $block {scan_* bist_* ld_* rst_n} $gap_start [expr {$middle - $clock_clearance}]
+place_interfaces $block {cfg_* res_*} [expr {$middle + $clock_clearance}] $gap_end
