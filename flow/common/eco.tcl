@@ -183,7 +183,13 @@ global_route -start_incremental
 # slew and capacitance
 # The repaired nets are timed without wire parasitics (EST-0027), which left the first round
 # 0.22 ns and 0.016 ns of slew short at sign-off, so the margins cover that.
+# The nets that the repair makes have no wire parasitics either, so it sized a buffer for a fanout
+# split as sg13g2_buf_1, which met 153 fF once routed and cost 0.78 ns: setup -0.663 ns at
+# sign-off against +0.263 in the ECO's own timing (build rc1). Its buffers start at buf_4.
+set weak_buffers [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2}]
+set_dont_use $weak_buffers
 repair_design -slew_margin 25 -cap_margin 15 -verbose
+unset_dont_use $weak_buffers
 
 # A register that the repair had sized up for its load is a clock sink, so it gets its master back
 # and a buffer beside it takes the load. Where ECO_CLOCK_SINKS is resize, a leaf clock net whose
@@ -266,7 +272,9 @@ foreach inst [$block getInsts] {
 puts "macro outputs buffered: $macro_buffers"
 
 # setup, then hold
+set_dont_use $weak_buffers
 repair_timing -setup -setup_margin 0.3 -repair_tns 100 -verbose
+unset_dont_use $weak_buffers
 repair_timing -hold -hold_margin 0.06 -verbose
 
 if {$resize_sinks} {
