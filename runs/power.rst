@@ -680,3 +680,39 @@ build (commit 957efc6):
   trunk as widened (``0 paths and 0 patches`` on the second widening), and
   the check then found no net too close. The engine's ECO widens and clears
   its trunk again after its own route.
+
+Build rc1
+---------
+
+``make -j2 signoff`` in a fresh clone of commit 957efc6, fast-forwarded to
+587f498 (records only) during the engine's placement, started at 02:13.
+The engine's route ran the new trunk clearing for the first time in a
+build. It widened 7 paths and 3 patches of ``clk`` and found no net too
+close. The ECO routed with no violation, no open trunk stub and nothing
+left to widen. Two faults then stopped the build:
+
+- The top's views stopped in ``clock_pin_keepout.py``: ``the holes RECT
+  1615.06 1183.86 1617.74 1186.92 ; RECT 1615.92 1184.52 1618.32 1186.92 ;
+  on Metal2 meet ['net cfg_penalty[1]', 'net rst_n', 'port rst_n']``. The
+  engine's ports stand where they stood in dev12 (``rst_n`` at 1615.20 um,
+  ``clk`` at 1617.12 um, ``cfg_object_shift[1]`` at 1619.04 um). Since the
+  clk load moved under the pin, however, the clk wire jogs west at the pin,
+  and the landing hole now starts at 1615.06 um, where dev12's started at
+  1616.5 um. Commit 8e6e495 keeps every other port 6 um from the clk pin's
+  middle.
+- The engine's timing run after the ECO (engine_eco_timing) missed setup by
+  0.663 ns on 70 endpoints (``half`` to
+  ``u_pass.u_finish.u_transition.from_label[2].to_label[0].value[0]``).
+  Before the ECO, engine_final_timing met setup by +0.033 ns, and the ECO's
+  own timing claimed +0.263 ns. The ECO's repair_design had split a fanout
+  with an ``sg13g2_buf_1`` (``fanout4534``). Its new net had no wire
+  parasitics in the repair, and once routed it carried 153 fF, which cost
+  0.78 ns. Build dev13 missed setup by 0.705 ns after its ECO, which was
+  then put down to its open trunk. It was probably the same cause. Since
+  commit d30d9d9 the ECO's repairs do not use ``sg13g2_buf_1`` or ``_2``.
+
+Before it stopped, the engine's full sign-off run of rc1 had passed lock,
+design, size, structure, bench, placement, equiv, coverage, crossings,
+antenna, grid, parasitics, electrical (all 28 items, the SRAM loads and
+slews included) and corners. It failed slack, as engine_eco_timing had. The
+run was stopped there.
