@@ -185,8 +185,11 @@ global_route -start_incremental
 # 0.22 ns and 0.016 ns of slew short at sign-off, so the margins cover that.
 # The nets that the repair makes have no wire parasitics either, so it sized a buffer for a fanout
 # split as sg13g2_buf_1, which met 153 fF once routed and cost 0.78 ns: setup -0.663 ns at
-# sign-off against +0.263 in the ECO's own timing (build rc1). Its buffers start at buf_4.
-set weak_buffers [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2}]
+# sign-off against +0.263 in the ECO's own timing (build rc1). Its buffers start at buf_4. The
+# delay cells are buffers to the repair too, and with buf_1 and buf_2 barred it split fanouts with
+# sg13g2_dlygate4sd3_1 (-1.66 ns, rc1's 6_final through the ECO again), so they wait for the hold
+# repair.
+set weak_buffers [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2 */sg13g2_dlygate*}]
 set_dont_use $weak_buffers
 repair_design -slew_margin 25 -cap_margin 15 -verbose
 unset_dont_use $weak_buffers
