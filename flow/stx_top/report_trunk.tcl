@@ -1,5 +1,11 @@
 source $::env(TOP_FLOW)/trunk_nets.tcl
 
+# trunk clear of its neighbours, once routed
+set block [ord::get_db_block]
+if {[[[$block findBTerm clk] getNet] getWire] ne "NULL"} {
+  source $::env(TOP_FLOW)/trunk_clear.tcl
+}
+
 set block [ord::get_db_block]
 set file $::env(REPORTS_DIR)/clock_trunk.rpt
 set report [open $file w]
