@@ -18,16 +18,16 @@ stx_engine,wire_length_um,1.69606e+06
 stx_top,bench_burst_column_cycles,17973
 stx_top,bench_column_cycles,16734
 stx_top,bench_column_latency,32421
-stx_top,cell_area_um2,418696
+stx_top,cell_area_um2,425678
 stx_top,core_area_um2,9.66016e+06
 stx_top,die_area_um2,9.71322e+06
 stx_top,excepted_endpoints,1286
 stx_top,exceptions,26
-stx_top,hold_slack_ns,-0.041624
+stx_top,hold_slack_ns,-0.050116
 stx_top,max_delays_ns,68.696
 stx_top,period_ns,8.696
-stx_top,power_mw,157.785
-stx_top,setup_slack_ns,0.470806
+stx_top,power_mw,157.166
+stx_top,setup_slack_ns,0.363323
 stx_top,synth_cells,11832
 stx_top,timed_endpoints,42027
-stx_top,wire_length_um,1.7917e+06
+stx_top,wire_length_um,1.82375e+06

@@ -66,6 +66,25 @@ foreach engine $engines {
 puts "engine outputs buffered: $output_index"
 estimate_parasitics -placement
 
+# presetn's synchronizer behind a delay cell
+# The APB port registers and presetn's synchronizer sit by their pins in the north strip, 0.44 ns
+# behind the settings registers in the spine on clk_apb, and presetn's shift-mode budget counts
+# from the mean arrival, which the spine sets. Its removal at the synchronizer missed by 0.050 ns
+# at the fast corner in shift mode, which the flow does not time (build rc2, run top_full), so the
+# buffered port's net gets a delay cell. In the functional modes presetn has no hold relation.
+set reset_port_net [[$block findBTerm presetn] getNet]
+set reset_buffers [loads $reset_port_net]
+if {[llength $reset_buffers] != 1} { error "presetn drives [llength $reset_buffers] pins, not its input buffer alone" }
+set reset_buffer [[lindex $reset_buffers 0] getInst]
+set reset_net [[$reset_buffer findITerm X] getNet]
+lassign [[$reset_buffer findITerm X] getAvgXY] - x y
+insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets [$reset_net getName]] \
+  -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+  -buffer_name presetn_delay -net_name presetn_delay_net
+set_dont_touch [get_cells presetn_delay]
+puts "presetn: [$reset_buffer getName] drives the delay cell presetn_delay"
+estimate_parasitics -placement
+
 # scan_mode net
 # The functional constraints hold scan_mode by case analysis, and repair_design leaves a net under
 # case analysis alone, while sign-off judges its slew in every mode: its net from the south edge
