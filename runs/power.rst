@@ -716,3 +716,52 @@ design, size, structure, bench, placement, equiv, coverage, crossings,
 antenna, grid, parasitics, electrical (all 28 items, the SRAM loads and
 slews included) and corners. It failed slack, as engine_eco_timing had. The
 run was stopped there.
+
+Build rc2
+---------
+
+``make -j2 signoff`` in a fresh clone of commit 8e6e495, started at 03:25.
+During the engine's global placement it was fast-forwarded to d30d9d9 and
+then to eeee8d8, which changed only ``flow/common/eco.tcl``, before the ECO
+read it. During the top's detailed route it went on to 62aa2f1, which
+changed only the top's final report hook (``report_trunk.tcl``, which the
+tree step had sourced before with the trunk still unrouted, so that its new
+branch could not act) and the new ``trunk_clear.tcl``. After the engine's
+full run it went on to 898a66e, which changed the engine's rows of
+``runs/signoff.csv`` and the top's ``macro_mw``.
+
+Engine. The ports now keep 6 um from ``clk``, and the keep-out found nothing
+of the engine in its holes. Before the ECO, sign-off read setup -0.061 ns
+(engine_final_timing). With its buffers from buf_4 up, the ECO's own timing
+gave +0.275 ns, and sign-off after it gave +0.256 ns and hold +0.058 ns
+(engine_eco_timing). The ECO routed with no violation and no open trunk
+stub, and the trunk needed no clearing. The full run (engine_full) passed 30
+checks. The engine draws 36.999 mW in the bench run ``urban`` against the
+goal of 44.0 mW and release 1.1's 52.19 mW, of which the clock is 7.32 mW
+and the macros 14.63 mW. It has 31,211 placed cells and 519,448 um2 (50.8%
+of the core with the macros), DRC and LVS are clean, the column time is
+17,214 cycles, the mutants are 26 of 30 and 18 of 20, and both coverages
+are 100%. It failed the record check alone, on ``excepted_endpoints: 8052,
+recorded as 8072``: the count must equal the record, and dev12's engine had
+been recorded. The engine's figures were then recorded from this database
+(run engine_record of rc2, commit 898a66e).
+
+Top. The tree step put a buffer beside 218 engine outputs and 673 hold
+cells at the 0.15 ns margin (559 in dev12). The trunk widening found no
+net too close, both after the detailed route and again in the final
+report's own session. The full run (top_full) passed electrical, clocks,
+routing, antenna, power, IR, LVS and every other check up to DRC, and
+failed slack on one removal path in shift mode:
+
+    fail removal/shift/fast_1p32V_m40C: -0.050116 ns (at least 0), presetn to
+    u_apb_reset_sync.stage1$_DFF_PN0_/RESET_B; 2 of 4216 endpoints miss
+
+The synchronizer is clocked 0.44 ns after the settings registers, from
+whose mean arrival the shift budget of presetn counts. Its clock runs to
+the north strip through the APB branch's four balancing buffers, and the
+flow times the functional mode only, where presetn has no hold relation.
+Commit c01fa1f puts a dont_touch ``sg13g2_dlygate4sd3_1`` behind presetn's
+input buffer. The top's figures of this database (run top_record of rc2):
+157.17 mW at the workload against the goal of 187 mW and release 1.1's
+219.22 mW, setup +0.363 ns, 425,678 um2 of cells and 1.824 m of wire. They
+are recorded in ``runs/signoff.csv``.
