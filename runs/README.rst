@@ -613,6 +613,46 @@ commit.
      - 
      - 0
      - 
+   * - power_ (rc1)
+     - 957efc6
+     - engine
+     - make -j2 signoff: engine to GDS and ECO (trunk widened, no neighbour, no open stub); the top's views stopped at the clk pin's keep-out (rst_n 1.92 um away); after the ECO setup -0.663 ns (a buf_1 from the ECO's fanout repair)
+     - -0.663 (sign-off, after the ECO); +0.033 before it
+     - 
+     - 
+     - 
+     - 0
+     - 
+   * - power_ (rc1 eco2, eco3)
+     - d30d9d9, eeee8d8
+     - engine
+     - rc1's 6_final through the ECO again: buf_1 and _2 barred gave delay cells as fanout buffers (-1.661 ns); delay cells barred too gave -0.033 ns on one endpoint
+     - -0.033 (sign-off, eco3)
+     - 
+     - +0.058
+     - 
+     - 0
+     - 
+   * - power_ (rc1 top)
+     - 5c47214
+     - top
+     - top to GDS with rc1's engine (keep-out failure reported and passed over, 4 threads), 214 engine outputs buffered, 704 + 28 hold cells; the trunk clearing in the route's session did not converge (net661, whose engine pin sits beside clk)
+     - +0.48 (flow, global route)
+     - 0.00
+     - 
+     - 0
+     - 
+     - 
+   * - power_ (rc2)
+     - 8e6e495 to 898a66e
+     - engine, top
+     - make -j2 signoff: engine_full passed all but the record (excepted endpoints 8052 against 8072; 36.999 mW); top_full passed all up to DRC but one shift-mode removal path (presetn, -0.050 ns)
+     - engine +0.256, top +0.363 (sign-off)
+     - 
+     - engine +0.058, top -0.050
+     - 0
+     - 0
+     - engine 519,448; top 425,678
    * - power_ (core52)
      - d3139c3 (branch outline52)
      - engine, top
