@@ -30,19 +30,20 @@ workload, measured as release 1.1 measures them, are `[[goal]]` rows on
 release 1.1's 52.19 and 219.22 mW, whose supply checks pass with little room.
 The engine's clock tree, its gating and its wire figures changed after
 release 1.1 (runs/power.rst, runs/engine_rc_fit.rst), so the design at the
-head of the repository is not the signed-off one. In the development build
-dev12 (commit 1620fae, runs/power.rst) the engine drew 37.34 mW in the bench
-run `urban` against 52.19 mW, with setup +0.247 ns and hold +0.061 ns at
-sign-off, and its column time stayed at 17,214 cycles; its sign-off failed
-on two SRAM output loads, the trunk rule and the record. The SRAM loads are
-answered in the ECO, and the trunk rule is open: in build dev13 the router
-still narrowed the engine's clk trunk near its first buffer, and the ECO's
-router opened it. The top was routed with dev12's engine after three flow
-fixes, and its sign-off run put the top at about 157.8 mW against 187 mW
-(its own cells 8.43 mW against 10.46 mW) with 0.57% of static drop, and
-failed on one slew, six hold paths, eight clock pins' slew and two spacing
-faults at the spine trunk (runs/power.rst, signoff/pending row
-`release_1_2`).
+head of the repository is not the signed-off one.
+
+The last full build, rc2 (`make -j2 signoff` of commit 8e6e495, fast-forwarded
+to 898a66e as runs/power.rst describes), met both power goals. Its engine drew
+36.999 mW in the bench run `urban` (release 1.1: 52.19 mW) with setup
++0.256 ns, hold +0.058 ns and a column time of 17,214 cycles, and its full
+sign-off run passed every check but the record, whose figures were then
+renewed from it. Its top drew 157.17 mW at the workload (release 1.1:
+219.22 mW) with setup +0.363 ns, and its full run passed every check that
+had reported when this was written but one removal path in shift mode
+(presetn to its synchronizer, -0.050 ns), which commit c01fa1f answers with a
+delay cell. A clean `make -j2 signoff` of that design, build rc3, was still
+running when this was written, so release 1.1 stays the signed-off release
+(signoff/pending row `release_1_2`).
 
 ## Targets and results
 
@@ -102,14 +103,20 @@ the release build 1.1 meets timing without it (row `top_eco`). The engine is
 synthesis against 14,000 (runs/engine_synthesis.rst at 7ae0a88, row
 `engine_cells`), so its core is larger than the plan's and the top with it.
 The clock gating of release 1.2 brought the engine's routed utilization to
-50.7%, and its core has not yet been derived again for 52% (row
-`engine_core`).
+50.8% (build rc2). A core derived again for 52% at 1.5:1 (1,747.2 x
+1,164.24 um) and the top's outline that follows it are on branch `outline52`,
+placed and globally routed but not built (row `engine_core`).
 
-Weaknesses found and not removed: the trunk widening (at the top, and since commit 2e10740 in the engine) draws wider wires
-where the router left narrow ones and relies on the room that the router
-left round them; the trunk check and sign-off's DRC judge the result
-afterwards, and a design whose router packs the trunk closer would fail
-there rather than in the flow. The trunk cells keep 4 um from the grid's
+Weaknesses found and not removed: the trunk widening (at the top, and since
+commit 2e10740 in the engine) draws wider wires where the router left narrow
+ones. A signal net that the trunk check then finds too close is routed again.
+That works only in a session that has not routed the design: the top does it
+again in its final report's session, under a rule of double spacing, while
+the engine's ECO clears in the session of its own route, where a new route
+writes the trunk back tapered (it has not had to clear yet). A net
+whose own pin lies beside a trunk pin cannot be cleared by rerouting (net661
+with rc1's engine, whose rst_n port stood 1.92 um from clk). The trunk check
+and sign-off's DRC judge what is left. The trunk cells keep 4 um from the grid's
 via stacks, a margin taken from one build (r15), not derived. The survivors
 of the top's mutant runs are argued unobservable from the RTL and the
 specification, without a proof (runs/ci.rst). So are two survivors of the
