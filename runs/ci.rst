@@ -1,6 +1,12 @@
 Continuous integration
 ======================
 
+``bash .ci/run`` in a fresh clone of commit c01fa1f, with ``HOME`` set to a
+new empty folder and the session's environment otherwise, beside build rc2's
+top sign-off and build rc3's engine flow, gave ``ci: 20 passed, 0 failed`` in
+1,946 s (32 minutes 26 s). It is over the 20-minute aim, as the machine was
+shared.
+
 ``bash .ci/run`` in a fresh clone of commit 0c43749, with an empty ``HOME``
 (a new empty folder) and an empty environment apart from ``PATH``, beside
 the top's sign-off run of build dev12, gave ``ci: 20 passed, 0 failed`` in
