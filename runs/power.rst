@@ -765,3 +765,47 @@ input buffer. The top's figures of this database (run top_record of rc2):
 157.17 mW at the workload against the goal of 187 mW and release 1.1's
 219.22 mW, setup +0.363 ns, 425,678 um2 of cells and 1.824 m of wire. They
 are recorded in ``runs/signoff.csv``.
+
+The top's full run of rc2 ended ``SIGNOFF FAIL stx_top (not signed off): 30
+passed; failed: slack, levels``. Levels failed because the engine's own run
+had failed its record. The record check passed against dev12's top figures,
+and DRC passed after 3,913 s. The coverage was 100% of lines and 99.19% of
+branches, with mutants 26 of 30 and 15 of 20 in control. The power was
+157.17 mW, with 16,706 placed cells. The project's own scripts on rc2's
+databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result (release 1.1 in parentheses)
+   * - ``ir-check-top``, ``ir-check-engine``
+     - pass; top 0.587% VDD and 0.573% VSS, 0.733% at 1.25 times (0.779%,
+       0.973%); engine 0.066% (0.059%)
+   * - ``supply-em-top``, ``supply-em-engine``
+     - pass; top worst 0.534 of the bar on a Metal1 rail of VDD (0.680),
+       TopMetal2 at the taps 0.333 (0.464); engine worst 0.465 (0.525)
+   * - ``flat-timing``
+     - fail in shift mode at the fast corner alone: hold -0.051 ns, the
+       presetn removal path above; func setup +0.256 ns, hold +0.015 ns
+   * - ``trunk-check-engine``, ``trunk-check-top``
+     - pass: 1 net and 29 shapes; 7 nets and 164 shapes
+   * - ``scan-shift-final``, ``four-state``, ``four-state-final``,
+       ``em-ir-report``
+     - pass
+
+``views`` and ``bist-final`` were still running when this record was
+written.
+
+Build rc3
+---------
+
+``make -j2 signoff`` in a fresh clone of commit 62aa2f1, started at 05:40.
+It was fast-forwarded to 898a66e during the engine's synthesis and to
+c01fa1f during its detailed route. Those commits changed the records, the
+top's ``macro_mw`` and ``flow/stx_top/post_cts.tcl``, none of which any
+stage run so far had read. Its engine gave exactly rc2's figures before the
+ECO (setup -0.060769 ns, hold +0.035987 ns) and after it (+0.25551 ns,
++0.05802 ns, 8052 excepted endpoints), so the flow repeats itself. The
+build was stopped during the top's flow, at the session's end, before any
+full sign-off run.
