@@ -38,12 +38,16 @@ to 898a66e as runs/power.rst describes), met both power goals. Its engine drew
 +0.256 ns, hold +0.058 ns and a column time of 17,214 cycles, and its full
 sign-off run passed every check but the record, whose figures were then
 renewed from it. Its top drew 157.17 mW at the workload (release 1.1:
-219.22 mW) with setup +0.363 ns, and its full run passed every check that
-had reported when this was written but one removal path in shift mode
-(presetn to its synchronizer, -0.050 ns), which commit c01fa1f answers with a
-delay cell. A clean `make -j2 signoff` of that design, build rc3, was still
-running when this was written, so release 1.1 stays the signed-off release
-(signoff/pending row `release_1_2`).
+219.22 mW) with setup +0.363 ns. Its static drop was 0.587% (0.733% at
+1.25 times, against 0.779% and 0.973% in release 1.1), and its worst supply
+EM was 0.534 of the bar (0.680). Its full run failed slack on one removal
+path in shift mode (presetn to its synchronizer, -0.050 ns), which commit
+c01fa1f answers with a delay cell. It also failed levels, because the
+engine's run had failed its record. Flat timing failed on the same removal
+path, and every other own script that ended passed. A clean `make -j2
+signoff` of c01fa1f, build rc3, repeated rc2's engine figures exactly. It
+was stopped during the top's flow at the end of the session. Release 1.1
+therefore stays the signed-off release (signoff/pending row `release_1_2`).
 
 ## Targets and results
 
