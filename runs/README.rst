@@ -653,6 +653,16 @@ commit.
      - 0
      - 0
      - engine 519,448; top 425,678
+   * - power_ (rc3)
+     - 62aa2f1 to c01fa1f
+     - engine, top
+     - make -j2 signoff: engine figures equal rc2's before and after the ECO; stopped in the top's flow at the end of the session
+     - engine +0.256 (sign-off, after the ECO)
+     - 
+     - engine +0.058
+     - 
+     - 0
+     - 
    * - power_ (core52)
      - d3139c3 (branch outline52)
      - engine, top
