@@ -794,8 +794,9 @@ databases:
        ``em-ir-report``
      - pass
 
-``views`` and ``bist-final`` were still running when this record was
-written.
+``views`` passed. ``bist-final`` had passed its typical corner and was
+simulating the slow corner when the build was stopped at the end of the
+session, so it gave no verdict.
 
 Build rc3
 ---------
