@@ -48,6 +48,8 @@ path, and every other own script that ended passed. A clean `make -j2
 signoff` of c01fa1f, build rc3, repeated rc2's engine figures exactly. It
 was stopped during the top's flow at the end of the session. Release 1.1
 therefore stays the signed-off release (signoff/pending row `release_1_2`).
+The routed engine and top of rc2 are in runs/pictures/engine_routed_rc2.png
+and runs/pictures/top_routed_rc2.png.
 
 ## Targets and results
 
