@@ -1,6 +1,12 @@
 Continuous integration
 ======================
 
+``bash .ci/run`` in a fresh clone of commit acd2630, with ``HOME`` set to a
+new empty folder and the session's environment otherwise, beside the engine
+flow of the release build 1.2, gave ``ci: 20 passed, 0 failed`` in 1,666 s
+(27 minutes 46 s). It is over the 20-minute aim, as the machine was shared.
+Between c01fa1f and acd2630 only records and the README changed.
+
 ``bash .ci/run`` in a fresh clone of commit c01fa1f, with ``HOME`` set to a
 new empty folder and the session's environment otherwise, beside build rc2's
 top sign-off and build rc3's engine flow, gave ``ci: 20 passed, 0 failed`` in
