@@ -10,7 +10,13 @@
 # router keeps its own copy of the routing between passes and writes all of it back at the end of
 # each pass, which would undo the widening. Other nets stay as drawn unless the trunk check finds
 # them too close (below); make trunk-check-top measures the final database and sign-off's DRC
-# checks the layout. The post-route ECO sources this script again after its own route.
+# checks the layout. The post-route ECO sources this script again after its own route. That
+# rerouting of neighbours has only been seen to work in a session that has not routed the design
+# before; in the session of a route, the router may write the trunk back tapered.
+#
+# Every patch of a trunk net is also snapped outward to the manufacturing grid. The router itself
+# drew one off-grid Metal2 patch on clock_trunk_spine_net in build rel12 (y offsets -123 and 277
+# on the 5 nm grid), which sign-off's routing and DRC checks failed.
 #
 # Standalone, it reads TRUNK_WIDEN_IN and writes TRUNK_WIDEN_OUT.
 
@@ -99,13 +105,18 @@ proc trunk_wire_paths {ops} {
 
 # Rewrites one trunk net: every path that starts above Metal1 without a rule gets the trunk rule
 # of its layer, patches above Metal1 are widened to the rule's width across their narrow side, and
-# every path is fixed. Returns {paths_widened patches_widened}.
-proc trunk_widen_net {net ndr bottom_level} {
+# every path is fixed. Every patch is snapped outward to the grid g. Returns
+# {paths_widened patches_widened patches_snapped}.
+proc trunk_widen_net {net ndr bottom_level g} {
   set wire [$net getWire]
   if {$wire eq "NULL"} { error "trunk net [$net getName] has no routed wire" }
   set paths [trunk_wire_paths [trunk_wire_ops $wire]]
   set widened 0
   set patches 0
+  set snapped 0
+  set px 0
+  set py 0
+  set point_of [dict create]
   set encoder [odb::dbWireEncoder]
   $encoder begin $wire
   set new_id [dict create]
@@ -135,22 +146,33 @@ proc trunk_widen_net {net ndr bottom_level} {
       }
     }
     set current $layer
+    if {$kind ne "PATH" && [dict exists $point_of [lindex $head 3]]} {
+      lassign [dict get $point_of [lindex $head 3]] px py
+    }
     foreach op $body {
       switch -- [lindex $op 0] {
         POINT {
           lassign [lindex $op 1] x y
+          set px $x
+          set py $y
+          dict set point_of [lindex $op 2] [list $x $y]
           dict set new_id [lindex $op 2] [$encoder addPoint $x $y]
         }
         POINT_EXT {
           lassign [lindex $op 1] x y ext
+          set px $x
+          set py $y
+          dict set point_of [lindex $op 2] [list $x $y]
           dict set new_id [lindex $op 2] [$encoder addPoint $x $y $ext]
         }
         VIA {
+          dict set point_of [lindex $op 2] [list $px $py]
           dict set new_id [lindex $op 2] [$encoder addVia [lindex $op 1]]
           set via [lindex $op 1]
           set current [expr {[[$via getBottomLayer] getName] eq [$current getName] ? [$via getTopLayer] : [$via getBottomLayer]}]
         }
         TECH_VIA {
+          dict set point_of [lindex $op 2] [list $px $py]
           dict set new_id [lindex $op 2] [$encoder addTechVia [lindex $op 1]]
           set via [lindex $op 1]
           set current [expr {[[$via getBottomLayer] getName] eq [$current getName] ? [$via getTopLayer] : [$via getBottomLayer]}]
@@ -171,6 +193,13 @@ proc trunk_widen_net {net ndr bottom_level} {
               incr patches
             }
           }
+          # the offsets are relative to the last point: snap the absolute edges outward
+          set grid_edges [trunk_snap_span $px $x0 $x1 $g]
+          lappend grid_edges {*}[trunk_snap_span $py $y0 $y1 $g]
+          if {$grid_edges ne [list [expr {min($x0, $x1)}] [expr {max($x0, $x1)}] [expr {min($y0, $y1)}] [expr {max($y0, $y1)}]]} {
+            incr snapped
+          }
+          lassign $grid_edges x0 x1 y0 y1
           $encoder addRect $x0 $y0 $x1 $y1
         }
         ITERM {
@@ -183,7 +212,17 @@ proc trunk_widen_net {net ndr bottom_level} {
     }
   }
   $encoder end
-  return [list $widened $patches]
+  return [list $widened $patches $snapped]
+}
+
+# The offsets {lo hi} of a patch edge pair from point p, with p + lo rounded down and p + hi
+# rounded up to the grid g (Tcl's integer division rounds towards minus infinity).
+proc trunk_snap_span {p a b g} {
+  set lo [expr {$p + min($a, $b)}]
+  set hi [expr {$p + max($a, $b)}]
+  set lo [expr {($lo / $g) * $g}]
+  set hi [expr {-((-$hi) / $g) * $g}]
+  return [list [expr {$lo - $p}] [expr {$hi - $p}]]
 }
 
 proc trunk_widen {block} {
@@ -194,18 +233,22 @@ proc trunk_widen {block} {
   }
   if {$ndr eq "NULL"} { error "no non-default rule clock_trunk" }
   set bottom_level [[$tech findRoutingLayer 1] getRoutingLevel]
+  set g [expr {[$tech hasManufacturingGrid] ? [$tech getManufacturingGrid] : 1}]
+  if {$g < 1} { error "manufacturing grid $g" }
   set total_paths 0
   set total_patches 0
+  set total_snapped 0
   set nets [trunk_nets $block]
   foreach net $nets {
     if {[$net getNonDefaultRule] eq "NULL"} { error "trunk net [$net getName] carries no rule" }
-    lassign [trunk_widen_net $net $ndr $bottom_level] paths patches
-    puts [format "trunk widen: %-32s %3d paths and %2d patches redrawn at the rule's width, wires fixed" \
-      [$net getName] $paths $patches]
+    lassign [trunk_widen_net $net $ndr $bottom_level $g] paths patches snapped
+    puts [format "trunk widen: %-32s %3d paths and %2d patches redrawn at the rule's width, %2d patches snapped to the grid, wires fixed" \
+      [$net getName] $paths $patches $snapped]
     incr total_paths $paths
     incr total_patches $patches
+    incr total_snapped $snapped
   }
-  puts "trunk widen: [llength $nets] nets, $total_paths paths and $total_patches patches widened"
+  puts "trunk widen: [llength $nets] nets, $total_paths paths and $total_patches patches widened, $total_snapped patches snapped to the $g dbu grid"
 }
 
 # nets too close to the widened trunk
