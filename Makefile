@@ -225,6 +225,21 @@ trunk-check:
 trunk-check-fault:
 	TRUNK_ODB=$(TRUNK_ODB) TRUNK_LEVEL=$(LEVEL) bash scripts/check_trunk_fault.sh
 
+# the trunk widening's snap of patches to the manufacturing grid, on a one-net block, and on a copy
+# of the widening without the snap, which must fail
+.PHONY: trunk-snap trunk-snap-fault
+trunk-snap:
+	TRUNK_WIDEN_SCRIPT=flow/stx_top/trunk_widen.tcl openroad -no_splash -no_init -threads 1 -exit tests/trunk_snap/run.tcl
+
+trunk-snap-fault:
+	rm -rf build/trunk_snap_fault
+	mkdir -p build/trunk_snap_fault
+	cp flow/stx_top/trunk_nets.tcl build/trunk_snap_fault/
+	sed '/^ *lassign \$$grid_edges x0 x1 y0 y1$$/d' flow/stx_top/trunk_widen.tcl >build/trunk_snap_fault/trunk_widen.tcl
+	! cmp -s flow/stx_top/trunk_widen.tcl build/trunk_snap_fault/trunk_widen.tcl
+	! TRUNK_WIDEN_SCRIPT=build/trunk_snap_fault/trunk_widen.tcl openroad -no_splash -no_init -threads 1 -exit tests/trunk_snap/run.tcl >build/trunk_snap_fault/run.log 2>&1
+	grep '^TRUNK SNAP FAIL' build/trunk_snap_fault/run.log
+
 # the keep-out at the engine's clk pin in its abstract on the routed engine, and on a copy with
 # another net's wire in the hole, which must fail
 .PHONY: clock-pin-keepout-fault

@@ -183,6 +183,7 @@ its SRAM macros in `PDK_ROOT` (default `/opt/pdk`).
 | `make em-ir-report`, `make em-ir-report-fault` | for each level and rail, the worst segment and via on every layer, the static drop against the level's share, the current of each feed point and a drop map, from both full sign-off runs (`build/em_ir/`, runs/em_ir.rst); the fault run on a cut and a missing input must fail |
 | `make fault-cases` | cuts the drop and supply EM cases of the sign-off faults from the engine's full run (tests/cases/README.rst) |
 | `make trunk-check-engine`, `make trunk-check-top`, `make trunk-check-fault` | drawn width and spacing of the core clock's trunk nets against twice the layer minimum, and its fault run |
+| `make trunk-snap`, `make trunk-snap-fault` | the trunk widening's snap of patches to the manufacturing grid on a one-net block (tests/trunk_snap/), and its fault run on a copy without the snap (both in `make ci`) |
 | `make clock-pin-keepout-fault` | the keep-out that the engine's abstract gets at its `clk` pin (flow/stx_top/clock_pin_keepout.py) on the routed engine, and on a copy with another net's wire in the hole, which must fail |
 | `make rc-fit LEVEL=... RC_ODB=... RC_SPEF=... [RC_SIGTYPE=CLOCK] [RC_FIT_ARGS=--resistance]`, `make rc-fit-fault` | wire capacitance or resistance per routing layer fitted to a routed level's sign-off extraction (the figures of flow/stx_engine/setRC.tcl and flow/stx_top/setRC.tcl), and its fault run |
 | `make routed-pictures`, `make top-placed-picture` | the routed levels' pictures (Metal2 to Metal5) and the placed top's, cells by unit, in runs/pictures |
