@@ -810,3 +810,46 @@ ECO (setup -0.060769 ns, hold +0.035987 ns) and after it (+0.25551 ns,
 +0.05802 ns, 8052 excepted endpoints), so the flow repeats itself. The
 build was stopped during the top's flow, at the session's end, before any
 full sign-off run.
+
+Build rel12
+-----------
+
+``make -j2 signoff`` in a fresh clone of commit acd2630 (the head with
+c01fa1f's delay cell on presetn), started at 11:25 with an empty
+``build/``, as the release build 1.2 was to be made.
+
+Engine. The full run (engine_full) ended ``SIGNOFF PASS stx_engine: 31
+passed; not applicable: frozen, rebuilt, levels``, with rc2's figures to
+the last digit: 36.999 mW in the bench run ``urban`` (clock 7.317,
+sequential 10.712, combinational 4.341, macros 14.629), setup +0.25551 ns,
+hold +0.05802 ns, column 17,214 cycles, 31,211 placed cells, 519,448 um2
+of cells (50.76%), 1.696 m of wire, mutants at 90% in both groups,
+coverage 100% and 100%, 8052 excepted and 37,959 timed endpoints. The
+release run ``signoff run signoff/stx_engine.toml --release -j 4`` was
+started after it, at 14:05; it had passed its goals when the session ended
+and gave no verdict.
+
+Top. The flow's router ended with 0 violations; the trunk widening redrew
+33 paths and 8 patches on 7 nets, and its second pass 1 patch. The full run
+(top_full) passed every check but two, slack included (setup +0.40748 ns,
+hold +0.05707 ns: the delay cell on presetn closed rc2's removal miss), the
+record 18 of 18 and the goals 3 of 3 (157.16 mW at the workload, 425,840
+um2 of cells, 1.8271 m of wire, column 16,734 cycles, burst 17,973,
+latency 32,421). It failed routing and DRC on one shape:
+
+    routing: Off_Grid on Metal2 at 1827.840 1332.488 (clock_trunk_spine_net)
+    drc: metal2_drw_Offgrid at (1827.64,1332.94) and (1828.04,1332.94)
+
+A probe of the databases (a Tcl decode of the net's wire in 5_2_route.odb,
+trunk_widened.odb, 5_route.odb and 6_final.odb) found the shape to be a
+patch that the detailed router had drawn itself: a Metal2 RECT at the
+point (1827.840, 1332.660) um with offsets -100 -123 100 277 dbu, so its
+y edges at 1332.537 and 1332.937 um lie off the 5 nm grid. Every point of
+the wire lay on the grid. The trunk widening widened the patch across x to
+-200..200 and kept its y edges. Since commit 36e8edd the widening snaps
+every patch of a trunk net outward to the manufacturing grid from its
+point and counts the snapped patches in its summary line; ``make
+trunk-snap`` tests this on a one-net block with the same patch, and
+``make trunk-snap-fault`` fails on a copy without the snap (five off-grid
+edges). The own scripts of rel12 and the top's release run were not
+completed before the session ended, so this build gives no release.
