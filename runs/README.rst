@@ -663,8 +663,18 @@ commit.
      - 
      - 0
      - 
+   * - power_ (rel12)
+     - acd2630
+     - engine, top
+     - make -j2 signoff: engine_full SIGNOFF PASS with rc2's figures; top_full passed all but routing and DRC, on one Metal2 patch of the trunk that the router drew off the 5 nm grid (snapped since 36e8edd); own scripts and release runs not completed in the session
+     - engine +0.256, top +0.407 (sign-off)
+     - 
+     - engine +0.058, top +0.057
+     - 0
+     - 0
+     - engine 519,448; top 425,840
    * - power_ (core52)
-     - d3139c3 (branch outline52)
+     - 9ecb2a8, kept as runs/outline52.patch (not on main)
      - engine, top
      - engine core derived again for 52% at 1.5:1 (1,747.2 x 1,164.24 um): placed at 50.2% with macros, placement check passed, global route without overflow; the top to its floorplan (3,588.48 x 2,642.22 um)
      - -0.02 (flow, global route)

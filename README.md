@@ -46,8 +46,14 @@ c01fa1f answers with a delay cell. It also failed levels, because the
 engine's run had failed its record. Flat timing failed on the same removal
 path, and every other own script that ended passed. A clean `make -j2
 signoff` of c01fa1f, build rc3, repeated rc2's engine figures exactly. It
-was stopped during the top's flow at the end of the session. Release 1.1
-therefore stays the signed-off release (signoff/pending row `release_1_2`).
+was stopped during the top's flow at the end of the session. A clean `make
+-j2 signoff` of acd2630, build rel12, signed off the engine with rc2's
+figures. Its top met slack with the delay cell (setup +0.407 ns, hold
++0.057 ns) and its goals (157.16 mW), but failed routing and DRC on one
+Metal2 patch of the clock trunk that the detailed router drew off the 5 nm
+grid; since commit 36e8edd the trunk widening snaps every trunk patch to the
+grid (runs/power.rst, build rel12). Release 1.1 therefore stays the
+signed-off release (signoff/pending row `release_1_2`).
 The routed engine and top of rc2 are in runs/pictures/engine_routed_rc2.png
 and runs/pictures/top_routed_rc2.png.
 
@@ -110,8 +116,9 @@ synthesis against 14,000 (runs/engine_synthesis.rst at 7ae0a88, row
 `engine_cells`), so its core is larger than the plan's and the top with it.
 The clock gating of release 1.2 brought the engine's routed utilization to
 50.8% (build rc2). A core derived again for 52% at 1.5:1 (1,747.2 x
-1,164.24 um) and the top's outline that follows it are on branch `outline52`,
-placed and globally routed but not built (row `engine_core`).
+1,164.24 um) and the top's outline that follows it are kept as
+runs/outline52.patch (commit 9ecb2a8, `git format-patch` output; apply with
+`git apply`), placed and globally routed but not built (row `engine_core`).
 
 Weaknesses found and not removed: the trunk widening (at the top, and since
 commit 2e10740 in the engine) draws wider wires where the router left narrow
