@@ -1,6 +1,14 @@
 Continuous integration
 ======================
 
+``bash .ci/run`` in a fresh clone of commit 3a6c6af, with ``HOME`` set to a
+new empty folder and the session's environment otherwise, at low priority
+beside the engine flow of build rel13, gave ``ci: 22 passed, 0 failed`` in
+1,031 s of steps (17 minutes 11 s), within the 20-minute aim. The two new
+steps, ``trunk_snap`` and ``trunk_snap_fault``, took under a second each;
+``mutants_top`` took 403 s, ``engine_gpl`` 125 s, ``scan_shift`` 118 s
+and ``check_placed`` 101 s.
+
 ``bash .ci/run`` in a fresh clone of commit acd2630, with ``HOME`` set to a
 new empty folder and the session's environment otherwise, beside the engine
 flow of the release build 1.2, gave ``ci: 20 passed, 0 failed`` in 1,666 s
