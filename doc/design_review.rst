@@ -398,7 +398,10 @@ given in the row.
        release 1.1 as the signed-off release, with its commit.
      - The engine bench passes its 12 runs with 17,214 column cycles, as
        before (run review_bench). The development build of release 1.2
-       (runs/power.rst).
+       (runs/power.rst). Closed by the release build 1.2 (build rel13,
+       runs/signoff_build.rst): the changed engine went through the flow,
+       its full sign-off and release runs gave SIGNOFF PASS, and the
+       README names release 1.2 as the signed-off release.
    * - R33
      - Between passes the finish unit's clock stops, so its transition and
        candidate registers keep the values of the previous pass's last

@@ -108,13 +108,14 @@ are not meant for the ring.
 
 .. include:: generated/top_supply.rst
 
-The grid was sized for 150 mW; the peak workload draws 219.22 mW (all four
-engines busy on two columns each, each engine at 52.19 mW). Each level holds
-its static drop to 0.8% at the workload (1% at 1.25 times its power), so
-that the two levels together stay within the chip's 2% at 1.25 times. The
-top's sign-off run ``top_full`` of the release build 1.1 measured 0.779%
-(9.35 mV) on VDD and 0.761% on VSS, and the engine's run ``engine_full``
-measured 0.059%.
+The grid was sized for 150 mW; the peak workload draws 157.16 mW in
+release 1.2 (all four engines busy on two columns each, each engine at
+36.999 mW; release 1.1: 219.22 mW with each engine at 52.19 mW). Each level
+holds its static drop to 0.8% at the workload (1% at 1.25 times its power),
+so that the two levels together stay within the chip's 2% at 1.25 times.
+The top's sign-off run ``top_full`` of the release build 1.2 measured
+0.587% (7.05 mV) on VDD and 0.575% on VSS (release build 1.1: 0.779% and
+0.761%), and the engine's run ``engine_full`` measured 0.066%.
 
 Clocks
 ------

@@ -673,6 +673,16 @@ commit.
      - 0
      - 0
      - engine 519,448; top 425,840
+   * - signoff_build_ (release build 1.2, rel13)
+     - 36e8edd
+     - engine, top
+     - make -j2 signoff from a clean checkout, 103 minutes: SIGNOFF PASS at both levels (goals and record included), every own script passed; release runs SIGNOFF PASS at both levels (runs/signoff_build.rst); the trunk widening snapped the router's one off-grid patch
+     - engine +0.256, top +0.407 (sign-off)
+     - 0.00
+     - engine +0.058, top +0.057
+     - 0
+     - 0
+     - engine 519,448; top 425,840
    * - power_ (core52)
      - 9ecb2a8, kept as runs/outline52.patch (not on main)
      - engine, top

@@ -853,3 +853,17 @@ trunk-snap`` tests this on a one-net block with the same patch, and
 ``make trunk-snap-fault`` fails on a copy without the snap (five off-grid
 edges). The own scripts of rel12 and the top's release run were not
 completed before the session ended, so this build gives no release.
+
+Build rel13: the release build 1.2
+----------------------------------
+
+``make -j2 signoff`` in a fresh clone of commit 36e8edd, started at 16:30
+with an empty ``build/``, ended without an error after 103 minutes. The
+trunk widening snapped one patch at the top (``7 nets, 33 paths and 8
+patches widened, 1 patches snapped to the 5 dbu grid``) and none in the
+engine. Both full runs gave SIGNOFF PASS, routing and DRC included, every
+own script passed, and both release runs gave SIGNOFF PASS. The engine drew
+36.999 mW in the bench run ``urban`` (goal at most 44.0 mW, release 1.1
+52.19 mW) and the top 157.16 mW at its workload (goal at most 187 mW,
+release 1.1 219.22 mW). Every figure equals build rel12's. The verdicts and
+figures are in runs/signoff_build.rst, section "Release build 1.2".

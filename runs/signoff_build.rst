@@ -1,6 +1,92 @@
 Full builds from a clean checkout
 =================================
 
+Release build 1.2
+-----------------
+
+``make -j2 signoff`` was started at 16:30 in a fresh clone of commit
+36e8edd (build rel13) with an empty ``build/`` (a link to a new cache
+folder) and ended after 103 minutes 15 seconds (at 18:14) without an
+error. The clone was not moved during the build. A CI run shared the
+machine for its first 21 minutes, and an evaluation flow of the derived
+engine core (four threads, at low priority) from its 30th minute.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step or script
+     - Verdict
+   * - engine to GDS, post-route ECO
+     - router 0 violations; trunk widening ``1 nets, 6 paths and 2 patches
+       widened, 0 patches snapped to the 5 dbu grid``; sign-off before the
+       ECO setup -0.060769 ns (engine_final_timing, failing as it is meant
+       to), after it +0.25551 ns (engine_eco_timing), as in builds rc2, rc3
+       and rel12
+   * - engine full sign-off run (engine_full, 18 minutes)
+     - ``SIGNOFF PASS stx_engine: 31 passed; not applicable: frozen,
+       rebuilt, levels``, goals 3 of 3 and record 18 of 18
+   * - top to GDS
+     - router 0 violations; ``trunk widen: 7 nets, 33 paths and 8 patches
+       widened, 1 patches snapped to the 5 dbu grid`` (the patch that
+       failed build rel12), no neighbour too close; the final report's
+       second pass widened 1 patch and snapped none
+   * - top full sign-off run (top_full, 24 minutes at 6 jobs)
+     - ``SIGNOFF PASS stx_top: 32 passed; not applicable: frozen,
+       rebuilt``, routing and DRC included, goals 3 of 3 and record 18 of 18
+   * - ``supply-em-engine``, ``supply-em-top``
+     - pass; engine worst 0.465 of the bar (a Metal1 rail of VSS); top
+       worst 0.529 (a Metal1 rail of VDD), TopMetal2 at the taps 0.333
+   * - ``ir-check-engine``, ``ir-check-top``
+     - pass; engine 0.066% (VSS); top 0.587% VDD and 0.575% VSS at
+       157.16 mW, 0.734% at 1.25 times against the top's 1.00% share
+   * - ``flat-timing``
+     - pass in every mode: func setup +0.256 ns (slow), hold +0.194 ns slow
+       and +0.057 ns fast
+   * - ``scan-shift-final``
+     - pass: 18 chains, 20,425 flops
+   * - ``trunk-check-engine``, ``trunk-check-top``
+     - pass: 1 net and 29 shapes; 7 nets and 164 shapes
+   * - ``four-state``, ``four-state-final``, ``views``, ``em-ir-report``
+     - pass
+   * - ``bist-final``
+     - pass at the typical, slow and fast corners
+
+Every verdict in ``build/signoff/verdicts`` is 0.
+
+Engine figures of engine_full: 36.999 mW in the bench run ``urban``
+(goal at most 44.0 mW); setup +0.25551 ns at the slow corner, hold
++0.05802 ns; column 17,214 cycles; 26,855 cells after synthesis, 31,211
+placed standard cells and five macros, 519,448 um2 of cells, 50.76% of the
+core with the macros (the core of release 1.1, derived for 52%); 1.696 m of
+wire; mutants 27 of 30 and 18 of 20 in control; coverage 100% of lines and
+branches. These equal builds rc2, rc3 and rel12 to the last digit.
+
+Top figures of top_full: 157.16 mW at the workload (goal at most 187 mW);
+setup +0.40748 ns at the slow corner, hold +0.05707 ns at the fast corner;
+column 16,734 cycles at the workload, burst 17,973, full latency 32,421;
+11,832 cells after synthesis, 16,734 placed standard cells and the four
+engines, 425,840 um2 of cells, 1.827 m of wire; die 9.71 mm2; mutants 27
+of 30 and 15 of 20 in control; coverage 100% of lines and 99.195% of
+branches.
+
+The release runs followed in the clone, on this build's databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+   * - ``signoff run signoff/stx_engine.toml --release -j 4 --out
+       build/signoff/engine_release`` (started after engine_full, 12
+       minutes)
+     - ``SIGNOFF PASS stx_engine: 31 passed; not applicable: frozen,
+       rebuilt, levels``
+   * - ``signoff run signoff/stx_top.toml --release -j 4 --out
+       build/signoff/top_release`` (started after top_full, 21 minutes)
+     - ``SIGNOFF PASS stx_top: 32 passed; not applicable: frozen,
+       rebuilt``; it notes that the kit's extra rules were not run, the
+       release being over 10,000 cells
+
 Release build 1.1
 -----------------
 

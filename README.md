@@ -12,72 +12,79 @@ with OpenROAD-flow-scripts, as an engine partition (four copies) and a top.
 
 ![Top after routing, Metal2 to Metal5](runs/pictures/top_routed.png)
 
-Release 1.1 is signed off. One `make -j2 signoff` from a clean checkout
-(the release build 1.1, commit 8d534ab, 259 minutes,
+Release 1.2 is signed off. One `make -j2 signoff` from a clean checkout
+(the release build 1.2: commit 36e8edd, build rel13, 103 minutes,
 runs/signoff_build.rst) built both levels to GDS and ran their full sign-off
 and the project's own scripts. Both levels gave SIGNOFF PASS (the engine 31
-checks, the top 32, the record check included), and every own script passed:
-flat timing, the trunk rule at both levels, supply EM and IR at 1.25 times,
-scan shift, the four-state check, the hand-off views and the memory BIST on
-the final netlists. The release runs (`signoff run --release`) of that build
-also gave SIGNOFF PASS at both levels. To rebuild release 1.1, check out
-commit 8d534ab and run `make -j2 signoff` there.
+checks, the top 32, the record check and the power goals included), and
+every own script passed: flat timing, the trunk rule at both levels, supply
+EM and IR at 1.25 times, scan shift, the four-state check, the hand-off views
+and the memory BIST on the final netlists. The release runs (`signoff run
+--release`) of that build also gave SIGNOFF PASS at both levels. To rebuild
+release 1.2, check out commit 36e8edd and run `make -j2 signoff` there.
 
-Release 1.2 recovers power and is not yet signed off. Its goals, at most
-44.0 mW for each engine in the bench run `urban` and 187 mW for the top at its
-workload, measured as release 1.1 measures them, are `[[goal]]` rows on
-`power_mw` in signoff/stx_engine.toml and signoff/stx_top.toml, set against
-release 1.1's 52.19 and 219.22 mW, whose supply checks pass with little room.
-The engine's clock tree, its gating and its wire figures changed after
-release 1.1 (runs/power.rst, runs/engine_rc_fit.rst), so the design at the
-head of the repository is not the signed-off one.
+Release 1.2 recovers power with the same function and testbench as release
+1.1. Its goals, at most 44.0 mW for each engine in the bench run `urban` and
+187 mW for the top at its workload, measured as release 1.1 measures them,
+are `[[goal]]` rows on `power_mw` in signoff/stx_engine.toml and
+signoff/stx_top.toml. They were set against release 1.1's 52.19 and
+219.22 mW, whose supply checks passed with little room. The engine draws
+36.999 mW and the top 157.16 mW. Most of the power came back in the
+engine's clock tree and registers: the tree step's buffer choice at both
+levels, and clock gates on the engine's registers that hold their data in
+most cycles, one gate level deep (the estimate by group gives the engine's
+tree 17.28 mW in release 1.1 and 7.22 mW in build dev12, runs/power.rst).
+The engine's flow also estimates wires with figures fitted to sign-off's
+extraction (runs/engine_rc_fit.rst). One target of the specification
+is still open: the engine keeps release 1.1's core, which it now fills to
+50.76% against the 52% the core was derived for (signoff/pending row
+`engine_core`). The one release before this, 1.1 (commit 8d534ab, release
+build 1.1 in runs/signoff_build.rst), is rebuilt by checking out 8d534ab and
+running `make -j2 signoff` there.
 
-The last full build, rc2 (`make -j2 signoff` of commit 8e6e495, fast-forwarded
-to 898a66e as runs/power.rst describes), met both power goals. Its engine drew
-36.999 mW in the bench run `urban` (release 1.1: 52.19 mW) with setup
-+0.256 ns, hold +0.058 ns and a column time of 17,214 cycles, and its full
-sign-off run passed every check but the record, whose figures were then
-renewed from it. Its top drew 157.17 mW at the workload (release 1.1:
-219.22 mW) with setup +0.363 ns. Its static drop was 0.587% (0.733% at
-1.25 times, against 0.779% and 0.973% in release 1.1), and its worst supply
-EM was 0.534 of the bar (0.680). Its full run failed slack on one removal
-path in shift mode (presetn to its synchronizer, -0.050 ns), which commit
-c01fa1f answers with a delay cell. It also failed levels, because the
-engine's run had failed its record. Flat timing failed on the same removal
-path, and every other own script that ended passed. A clean `make -j2
-signoff` of c01fa1f, build rc3, repeated rc2's engine figures exactly. It
-was stopped during the top's flow at the end of the session. A clean `make
--j2 signoff` of acd2630, build rel12, signed off the engine with rc2's
-figures. Its top met slack with the delay cell (setup +0.407 ns, hold
-+0.057 ns) and its goals (157.16 mW), but failed routing and DRC on one
-Metal2 patch of the clock trunk that the detailed router drew off the 5 nm
-grid; since commit 36e8edd the trunk widening snaps every trunk patch to the
-grid (runs/power.rst, build rel12). Release 1.1 therefore stays the
-signed-off release (signoff/pending row `release_1_2`).
-The routed engine and top of rc2 are in runs/pictures/engine_routed_rc2.png
-and runs/pictures/top_routed_rc2.png.
+| Figure | Release 1.1 (8d534ab) | Release 1.2 (36e8edd) | Run of release 1.2 |
+|---|---|---|---|
+| Engine power, bench run `urban` (goal at most 44.0 mW) | 52.19 mW | 36.999 mW | engine_full |
+| Top power at the workload (goal at most 187 mW) | 219.22 mW | 157.16 mW | top_full |
+| Top static IR drop, VDD and VSS (0.8% a level) | 0.779%, 0.761% | 0.587%, 0.575% | `make ir-check-top` |
+| Top IR drop at 1.25 times (the top's 1.00% share) | 0.973% | 0.734% | `make ir-check-top` |
+| Engine static IR drop (at 1.25 times) | 0.059% | 0.066% (0.082%) | `make ir-check-engine` |
+| Supply EM, worst of the bar at 1.25 times: top, top's TopMetal2 taps, engine | 0.680, 0.464, 0.525 | 0.529, 0.333, 0.465 | `make supply-em-top`, `make supply-em-engine` |
+| Setup slack at the slow corner: engine, top, flat | +0.016, +0.655, +0.016 ns | +0.256, +0.407, +0.256 ns | engine_full, top_full, `make flat-timing` |
+| Hold slack: engine, top, flat | +0.054, +0.049, +0.049 ns | +0.058, +0.057, +0.057 ns | as above |
+| Engine cells: after synthesis (sign-off's count), placed | 32,452; 32,506 | 26,855; 31,211 | engine_full |
+| Top cells: after synthesis, placed (without the engines) | 11,832; 16,234 | 11,832; 16,734 | top_full |
+| Cell area: engine, top | 550,195; 424,058 um2 | 519,448; 425,840 um2 | engine_full, top_full |
+| Engine utilization with the macros (52% specified) | 52.2% | 50.76% | engine_full |
+| Die area: engine, top | 2.113; 9.713 mm2 | 2.113; 9.713 mm2 | engine_full, top_full |
+| Column time: engine `onerow`; top workload, burst, latency (at most 18,000) | 17,214; 16,734, 17,973, 32,421 cycles | the same | engine_full, top_full |
+
+The routed engine and top of release 1.2 are in runs/pictures/engine_routed.png
+and runs/pictures/top_routed.png (rc2's, of the same design before the delay
+cell on presetn, in engine_routed_rc2.png and top_routed_rc2.png).
 
 ## Targets and results
 
-Figures are from the release build 1.1 (runs/signoff_build.rst) unless
-another run is named; engine_full and top_full are its full sign-off runs.
+Figures are from the release build 1.2 (build rel13, commit 36e8edd,
+runs/signoff_build.rst) unless another run is named; engine_full and
+top_full are its full sign-off runs.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C) | 115 MHz (8.696 ns), 0.26 ns uncertainty, 5% derate | engine +0.016 ns; top +0.655 ns; flat across both levels +0.016 ns (all met) | engine_full, top_full, `make flat-timing` |
-| Hold, every corner | 50 ps uncertainty | engine +0.054 ns; top +0.049 ns; flat +0.049 ns (all met) | as above |
+| Core clock, slow corner (1.08 V, 125 C) | 115 MHz (8.696 ns), 0.26 ns uncertainty, 5% derate | engine +0.256 ns; top +0.407 ns; flat across both levels +0.256 ns (all met) | engine_full, top_full, `make flat-timing` |
+| Hold, every corner | 50 ps uncertainty | engine +0.058 ns; top +0.057 ns; flat +0.057 ns (all met) | as above |
 | Engine column time | at most 18,000 cycles | 17,214 cycles for 256 one-row segments (engine bench `onerow`) | engine_full |
 | Top column time | at most 18,000 cycles | workload 16,734; burst of four worst-case columns 17,973; full latency 32,421 | top_full |
-| Engine size | estimate 14,000 cells, `UPPER_BOUNDS` 2 to 3 | 26,768 cells at P = 2 (kept), 35,670 at P = 3; 32,506 placed and routed | runs/engine_synthesis.rst at 7ae0a88; engine_full |
-| Top size | estimate 12,000 own cells | 11,832 after synthesis, 16,234 placed and routed (with repair, hold, tree and port buffers and diodes), 424,058 um2 | top_full |
-| Engine floorplan | 1.5:1 at 52% utilization | 1,770 x 1,179 um core, 1.50:1, 52.2% routed; die 2.11 mm2 against the 2.115 mm2 goal | engine_full |
+| Engine size | estimate 14,000 cells, `UPPER_BOUNDS` 2 to 3 | 26,768 cells at P = 2 (kept), 35,670 at P = 3 before the clock gating; 26,855 by sign-off's count after synthesis and 31,211 placed and routed in release 1.2 | runs/engine_synthesis.rst at 7ae0a88; engine_full |
+| Top size | estimate 12,000 own cells | 11,832 after synthesis, 16,734 placed and routed (with repair, hold, tree and port buffers and diodes), 425,840 um2 | top_full |
+| Engine floorplan | 1.5:1 at 52% utilization | 1,770 x 1,179 um core, 1.50:1; 50.76% routed, short of 52% (pending row `engine_core`; release 1.1: 52.2%); die 2.11 mm2 against the 2.115 mm2 goal | engine_full |
 | Top floorplan | near 1.4:1, engines 2x2, channels at most 25 um | 3,634.56 x 2,672.46 um (9.71 mm2 against the 9.73 mm2 goal), 1.36:1, 24 um channels, 245 um spine with a region for each unit | top_full (runs/pictures/top_placed.png) |
-| Mutants | 85% of 30, 70% of 20 in control | engine 26 of 30, 19 of 20; top 27 of 30, 16 of 20 | engine_full, top_full |
-| Coverage | 90% of lines and branches | engine 100% of lines, 100% of branches; top 100%, 99.35% | engine_full, top_full |
-| Power at the peak workload | grid sized for 150 mW | engine 52.19 mW while busy in the bench run `urban`; top 219.22 mW at its workload, all four engines busy on two columns each, with each engine at 52.19 mW | engine_full, top_full (runs/engine_power.rst, runs/em_ir.rst) |
-| Static IR drop | 0.8% a level at the workload (2% at 1.25 times for both) | engine 0.059%; top 0.779% VDD, 0.761% VSS (0.973% at 1.25 times against the top's 1.0% share) | top_full, `make ir-check-top` |
-| Supply EM | under 35% of the LEF DC limit at 1.25 times the current | engine worst 0.525 of the bar; top worst 0.680 (a Metal1 rail of VDD), TopMetal2 at the taps 0.464 | `make supply-em-engine`, `make supply-em-top` |
-| Clock trunks | double width, double spacing | engine met; top met, 9 nets and 167 shapes | `make trunk-check-engine`, `make trunk-check-top` |
+| Mutants | 85% of 30, 70% of 20 in control | engine 27 of 30, 18 of 20; top 27 of 30, 15 of 20 | engine_full, top_full |
+| Coverage | 90% of lines and branches | engine 100% of lines, 100% of branches; top 100%, 99.195% | engine_full, top_full |
+| Power at the peak workload | grid sized for 150 mW | engine 36.999 mW while busy in the bench run `urban` (goal at most 44.0 mW); top 157.16 mW at its workload (goal at most 187 mW), all four engines busy on two columns each, with each engine at its own figure | engine_full, top_full (runs/power.rst) |
+| Static IR drop | 0.8% a level at the workload (2% at 1.25 times for both) | engine 0.066%; top 0.587% VDD, 0.575% VSS (0.734% at 1.25 times against the top's 1.0% share) | top_full, `make ir-check-top` |
+| Supply EM | under 35% of the LEF DC limit at 1.25 times the current | engine worst 0.465 of the bar; top worst 0.529 (a Metal1 rail of VDD), TopMetal2 at the taps 0.333 | `make supply-em-engine`, `make supply-em-top` |
+| Clock trunks | double width, double spacing | engine met, 1 net and 29 shapes; top met, 7 nets and 164 shapes | `make trunk-check-engine`, `make trunk-check-top` |
 | Scan | every chain shifts | engine 4 chains; top 18 chains through the engines' chains | `make scan-shift` (CI); `make scan-shift-final` |
 | Memory BIST on the final netlists | all 20 macros pass over JTAG at 115 MHz | all 20 pass at three corners with sign-off delays written in; one fault per macro type reported at its own engine and macro | `make bist-final` (runs/bist_final.rst) |
 | DRC, LVS | clean, no waiver | engine: DRC 0, LVS pass; top: DRC pass (engines as black boxes, judged by their own run), LVS pass with the engine's GDS, routing and antenna pass | engine_full, top_full |
@@ -101,21 +108,23 @@ flow/stx_top/trunk_widen.tcl after the router's last pass, and the
 obstruction over the engine's `clk` pin in its abstract, which now has a
 keep-out (flow/stx_top/clock_pin_keepout.py); the trunk cells were also
 moved clear of the grid's via stacks (runs/top_route.rst, builds r15 and
-r16).
+r16). Since commit 36e8edd the widening also snaps every trunk patch to the
+manufacturing grid, after the router drew one off-grid patch in build rel12
+(runs/power.rst).
 
 Open (signoff/pending): a stricter copy of the kit's antenna deck, a probe
 and not a project check, marks 40 places on 18 gates of the release build
 1.1, all traced: the engine's own hold cells on twelve of its inputs (worst
 ratio 262.6 against 200), five SRAM address pins inside the engine (238.2),
 and one buffer input of the top (205.4) (runs/antenna_strict.rst, row
-`antenna_strict`). The top's post-route ECO (`make -C flow/stx_top eco`) is
+`antenna_strict`); it has not been run on the release build 1.2. The top's post-route ECO (`make -C flow/stx_top eco`) is
 not part of `make signoff` and has not been run since the trunk widening;
-the release build 1.1 meets timing without it (row `top_eco`). The engine is
+the release builds 1.1 and 1.2 meet timing without it (row `top_eco`). The engine is
 91% over its cell estimate with the same function, 26,768 cells after
 synthesis against 14,000 (runs/engine_synthesis.rst at 7ae0a88, row
 `engine_cells`), so its core is larger than the plan's and the top with it.
 The clock gating of release 1.2 brought the engine's routed utilization to
-50.8% (build rc2). A core derived again for 52% at 1.5:1 (1,747.2 x
+50.76% (release build 1.2), short of the specification's 52%. A core derived again for 52% at 1.5:1 (1,747.2 x
 1,164.24 um) and the top's outline that follows it are kept as
 runs/outline52.patch (commit 9ecb2a8, `git format-patch` output; apply with
 `git apply`), placed and globally routed but not built (row `engine_core`).
@@ -178,7 +187,7 @@ its SRAM macros in `PDK_ROOT` (default `/opt/pdk`).
 | `make check-placed` | the placed engine against the floorplan and scan targets |
 | `make early` | `signoff run --early` on the engine's placed database and the top's synthesized netlist |
 | `make coverage`, `make four-state`, `make scan-shift` | coverage at both levels, the four-state reset check, the scan shift simulation of the engine's chains |
-| `make -j2 signoff` | both levels from a clean checkout to GDS (the engine with its post-route ECO), the top's views from the engine's sign-off extraction, a full `signoff run` of each level and the own scripts below; `build/signoff/verdicts/` holds each verdict, and the target fails unless all pass (259 minutes on 15 cores, shared with other runs, for the release build 1.1; 129 for the release build 1.0; runs/signoff_build.rst) |
+| `make -j2 signoff` | both levels from a clean checkout to GDS (the engine with its post-route ECO), the top's views from the engine's sign-off extraction, a full `signoff run` of each level and the own scripts below; `build/signoff/verdicts/` holds each verdict, and the target fails unless all pass (103 minutes on 15 cores for the release build 1.2, shared in part with a CI run and an evaluation flow; 259 for the release build 1.1, shared with other runs; 129 for the release build 1.0; runs/signoff_build.rst) |
 | `make -C flow/stx_engine finish`, `make -C flow/stx_engine eco` | the engine to GDS, estimating wires with flow/stx_engine/setRC.tcl from a run-time copy of the platform in `build/stx_engine/platform/`, then its post-route ECO on sign-off's parasitics |
 | `make power-estimate POWER_STAGE=4_cts`, `make power-estimate-fault` | the engine's power by group and unit on a stage database before routing, from placement parasitics and the urban run's pin activity that a sign-off power run simulates for that database (build/power/, runs/power.rst), and its fault run |
 | `make lockstep`, `make lockstep-fault` | the engine against release 1.1's engine RTL (written from git into build/) in one bench, every output compared in every cycle, and a fault run that must fail (runs/engine_gating_review.rst) |
