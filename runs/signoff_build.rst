@@ -51,7 +51,9 @@ engine core (four threads, at low priority) from its 30th minute.
    * - ``bist-final``
      - pass at the typical, slow and fast corners
 
-Every verdict in ``build/signoff/verdicts`` is 0.
+Every verdict in ``build/signoff/verdicts`` is 0. The two full runs' verdict
+logs and the release runs' last lines are copied in
+runs/release_1_2_verdicts.txt.
 
 Engine figures of engine_full: 36.999 mW in the bench run ``urban``
 (goal at most 44.0 mW); setup +0.25551 ns at the slow corner, hold
