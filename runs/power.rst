@@ -867,3 +867,197 @@ own script passed, and both release runs gave SIGNOFF PASS. The engine drew
 52.19 mW) and the top 157.16 mW at its workload (goal at most 187 mW,
 release 1.1 219.22 mW). Every figure equals build rel12's. The verdicts and
 figures are in runs/signoff_build.rst, section "Release build 1.2".
+
+By group and unit on the release build 1.2
+------------------------------------------
+
+``scripts/power_estimate.tcl`` on the release build 1.2's ``6_eco.odb``
+(build rel13), with engine_full's typical extraction and its activity of
+the bench run ``urban`` (the same inputs as ``make power-estimate``, with
+``PE_ACTIVITY`` set to engine_full's ``activity/activity.tcl`` and
+``PE_PARASITICS`` to its ``typ_1p20V_25C.spef``; 104,113 pins, none without
+activity), gives 36.541 mW where sign-off gives 36.999 mW. Release 1.1's
+column is the estimate on its own signed-off database (above).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Release 1.1 (mW)
+     - Release 1.2 (mW)
+   * - clock tree
+     - 17.28
+     - 7.03
+   * - clock gates
+     - 0.05
+     - 0.07
+   * - gated flops
+     - 13.71
+     - 10.33
+   * - ungated flops
+     - 1.14
+     - 0.18
+   * - macros
+     - 14.59
+     - 14.58
+   * - logic
+     - 4.99
+     - 4.35
+   * - total (sign-off)
+     - 51.75 (52.19)
+     - 36.54 (36.999)
+
+By unit on release 1.2 (mW; a tree buffer counts for one of the units that
+it clocks):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock_tree
+     - clock_gate
+     - flop_gated
+     - flop_free
+     - macro
+     - logic
+     - total
+   * - macros
+     - 0.591
+     - 0.000
+     - 0.000
+     - 0.000
+     - 14.578
+     - 0.113
+     - 15.282
+   * - cost
+     - 2.889
+     - 0.007
+     - 5.972
+     - 0.000
+     - 0.000
+     - 3.105
+     - 11.974
+   * - transition
+     - 0.651
+     - 0.006
+     - 1.059
+     - 0.000
+     - 0.000
+     - 0.463
+     - 2.179
+   * - pass_control
+     - 0.525
+     - 0.002
+     - 1.100
+     - 0.000
+     - 0.000
+     - 0.040
+     - 1.666
+   * - read_registers
+     - 0.674
+     - 0.021
+     - 0.645
+     - 0.021
+     - 0.000
+     - 0.005
+     - 1.366
+   * - minimum
+     - 0.428
+     - 0.000
+     - 0.770
+     - 0.000
+     - 0.000
+     - 0.116
+     - 1.314
+   * - candidates
+     - 0.418
+     - 0.000
+     - 0.508
+     - 0.000
+     - 0.000
+     - 0.106
+     - 1.031
+   * - control
+     - 0.590
+     - 0.000
+     - 0.000
+     - 0.098
+     - 0.000
+     - 0.003
+     - 0.690
+   * - finish
+     - 0.054
+     - 0.004
+     - 0.180
+     - 0.000
+     - 0.000
+     - 0.093
+     - 0.332
+   * - boundary
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0.216
+     - 0.216
+   * - fifo
+     - 0.063
+     - 0.010
+     - 0.002
+     - 0.047
+     - 0.000
+     - 0.002
+     - 0.124
+   * - backtrace
+     - 0.001
+     - 0.002
+     - 0.049
+     - 0.000
+     - 0.000
+     - 0.060
+     - 0.112
+   * - settings
+     - 0.044
+     - 0.005
+     - 0.010
+     - 0.005
+     - 0.000
+     - 0.010
+     - 0.074
+   * - output
+     - 0.060
+     - 0.002
+     - 0.000
+     - 0.005
+     - 0.000
+     - 0.000
+     - 0.067
+   * - bypass
+     - 0.033
+     - 0.007
+     - 0.009
+     - 0.000
+     - 0.000
+     - 0.005
+     - 0.055
+   * - load
+     - 0.012
+     - 0.002
+     - 0.013
+     - 0.005
+     - 0.000
+     - 0.011
+     - 0.043
+   * - mbist
+     - 0.000
+     - 0.002
+     - 0.013
+     - 0.000
+     - 0.000
+     - 0.001
+     - 0.016
+
+The clock tree fell by 10.25 mW and the flops by 4.34 mW; the macros' reads
+did not change. The segment-cost units (11.97 mW) and the macros with their
+tree share (15.28 mW) are now three quarters of the engine.
