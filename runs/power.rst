@@ -1061,3 +1061,35 @@ it clocks):
 The clock tree fell by 10.25 mW and the flops by 4.34 mW; the macros' reads
 did not change. The segment-cost units (11.97 mW) and the macros with their
 tree share (15.28 mW) are now three quarters of the engine.
+
+The derived engine core, evaluation run core52
+----------------------------------------------
+
+The engine's core derived again for 52% at 1.5:1 (runs/outline52.patch:
+core 1,747.2 x 1,164.24 um, die 1,756.8 x 1,171.8 um) was taken through the
+engine's flow and post-route ECO with four threads (``make engine-eco
+NUM_CORES=4 SIGNOFF_JOBS=4``, on main's 9b94985 with the patch), and then
+through a full engine sign-off run (``signoff run -j 6
+signoff/stx_engine.toml -D stage=6_eco``, run engine_full4). The flow's
+default is eight threads, so these figures are not those that a build of
+the same commit gives.
+
+Before the ECO, sign-off read setup -0.081 ns (engine_final_timing; main's
+core: -0.061 ns). engine_full4 ended ``SIGNOFF FAIL stx_engine (not signed
+off): 29 passed; failed: faults, record``. Every design check passed, DRC
+and LVS included: setup +0.227 ns, hold +0.037 ns, 37.274 mW in the bench
+run ``urban``, 519,170 um2 of cells, 52.1% of the core with the macros,
+1.682 m of wire, column 17,214 cycles. The record failed where the outline
+moved it, and on one count::
+
+    fail core_area_um2: 2.0342e+06, recorded as 2.0878e+06 (within 4.18e+04)
+    fail die_area_um2: 2.0586e+06, recorded as 2.1125e+06 (within 4.23e+04)
+    fail excepted_endpoints: 8054, recorded as 8052 (within 0.02)
+
+The faults check failed on its supply EM fault, because the command
+failed without the fault: ``make supply-em-case`` judges rows cut from
+the engine's run of the first core (tests/cases/supply_em), and 8 of them
+found no via or supply shape in the derived core's grid. The derived core
+therefore needs its fault cases cut again (``make fault-cases``) and its
+record renewed (``signoff run --record``) from a build of its own commit,
+and then one clean build, before it can be released.
