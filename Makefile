@@ -148,7 +148,9 @@ ir-check:
 # The sign-off configurations' faults of these checks run on small cases cut from the engine's run,
 # because a fault's copy of the build holds only the report of a sign-off run. The supply EM case
 # leaves out the Metal1 rows, whose ends follow the placed cells, so that it still matches the grid
-# of a rebuilt engine with the same floorplan.
+# of a rebuilt engine with the same floorplan. It keeps every 1000th of the other rows and the one
+# with the largest current, so that the fault's 100 times that current is over the bar: the sample
+# alone of the derived core's run stayed under it (run core52b).
 SUPPLY_EM_CASE_ODB ?= $(ENGINE_RESULTS)/6_eco.odb
 .PHONY: supply-em-case ir-check-case fault-cases
 supply-em-case:
@@ -162,7 +164,9 @@ fault-cases:
 	$(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); \
 	  print(json.dumps({"checks": {"ir": report["checks"]["ir"]}, "figures": {"ir_drop_pct": report["figures"]["ir_drop_pct"]}}, indent=1))' \
 	  $(ENGINE_SIGNOFF)/report.json > tests/cases/ir_check/report.json
-	awk -F, 'NR == 1 || !($$1 == "Metal1" && $$4 == "Metal1") && ++kept % 1000 == 0' \
+	awk -F, 'NR == 1 { print; next } $$1 == "Metal1" && $$4 == "Metal1" { next } \
+	  { current = $$7 < 0 ? -$$7 : $$7; if (current > top) { top = current; worst = $$0 } } \
+	  ++kept % 1000 == 0 { print } END { print worst }' \
 	  $(ENGINE_SIGNOFF)/ir/VDD.current.csv > tests/cases/supply_em/ir/VDD.current.csv
 
 # the same checks on 100 times the current, on a Metal1 row moved half a cell row off the rail,
