@@ -1093,3 +1093,56 @@ found no via or supply shape in the derived core's grid. The derived core
 therefore needs its fault cases cut again (``make fault-cases``) and its
 record renewed (``signoff run --record``) from a build of its own commit,
 and then one clean build, before it can be released.
+
+Build core52b: the derived core built to sign-off
+-------------------------------------------------
+
+``make -j2 signoff`` in a fresh clone of commit 6fa15a3 with the derived
+core applied (runs/outline52.patch of that time: the engine's core and die,
+and the top's supply taps), started at 18:54 with an empty ``build/`` and
+the flow's eight threads. The engine's figures equal those of the
+four-thread run core52 above to the last digit (setup +0.22737 ns, 37.274
+mW), and its full run (engine_full) failed the same two checks: the record,
+on the outline's areas and one excepted endpoint (8054 against 8052), and
+the supply EM fault, whose case needed cutting again.
+
+- The supply EM case: ``make fault-cases`` from this engine_full cut a
+  sample whose largest current, a hundredfold, stayed under the bar, so the
+  fault would not have been caught. Commit c303fc1 keeps the row with the
+  largest current in the case as well (the case from release 1.2's run then
+  fails at a hundredfold with 2 rows over the bar, and the derived core's
+  with 1).
+- With the cases cut again, ``signoff run signoff/stx_engine.toml --record``
+  (engine_record) gave ``SIGNOFF PASS stx_engine: 30 passed; not
+  applicable: frozen, rebuilt, levels, record``, with the faults passing,
+  and wrote the engine's rows of ``runs/signoff.csv``.
+- The top's ``macro_mw.stx_engine`` was raised to 37.28 before its full run,
+  after the engine's 37.274 mW.
+
+The top's supply taps lie on its TopMetal2 straps at all twelve points (a
+Tcl query of the floorplan database). The top's full run (top_full) ended
+``SIGNOFF FAIL stx_top (not signed off): 29 passed; failed: clocks, levels,
+record``:
+
+    fail port_skew/func/slow_1p08V_125C/clk_core: 0.55303 ns (at most 0.5),
+      u_link_rx.link_data[99]$_DFF_PN0_/CLK at 3.126, mean 2.573; 2 of 210
+      port registers over
+    fail stx_engine: build/signoff/engine_full/report.json says FAIL
+    fail setup_slack_ns: 0.15007, recorded as 0.36332 (within 0.174)
+
+Levels failed on the engine's first run, and the record on the outline's
+areas and on setup. The port skew is a failure of the design. In release
+1.2 the same check read 0.393 ns (``u_link_rx.link_data[104]`` at 2.941 ns
+against a mean of 2.549 ns), so the link receiver's port registers had
+0.107 ns of room, and the derived outline's placement used it up. The
+top's setup was +0.150 ns (``u_collect.current[1]`` to
+``u_collect.record_data[43]``; release 1.2: +0.407 ns). Its power was
+158.44 mW, and its static drop was 0.632% on VDD and 0.526% on VSS (0.790%
+at 1.25 times against the 1.00% share). Its worst supply EM was 0.504 of
+the bar, on a Metal1 rail of VSS, and TopMetal2 at the taps reached 0.271.
+The engine's drop was 0.046%. ``ir-check`` and ``supply-em`` passed at
+both levels. The top's record was not renewed. The change, with the
+engine's renewed record and fault cases, is kept as runs/outline52.patch
+and is not on the main line. Releasing it needs the link receiver's port
+registers brought within 0.5 ns of the mean, the top's record renewed, and
+one clean build.
