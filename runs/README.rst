@@ -673,6 +673,16 @@ commit.
      - 0
      - 0
      - engine 519,448; top 425,840
+   * - power_ (core52b)
+     - 6fa15a3 with runs/outline52.patch
+     - engine, top
+     - make -j2 signoff of the derived core: engine_full failed record and the supply EM fault case only, engine_record SIGNOFF PASS at 52.1%; top_full failed port skew (0.553 ns at two link_rx registers), levels and record
+     - engine +0.227, top +0.150 (sign-off)
+     - 
+     - engine +0.037
+     - 0
+     - 0
+     - engine 519,174; top 424,550
    * - signoff_build_ (release build 1.2, rel13)
      - 36e8edd
      - engine, top

@@ -124,10 +124,13 @@ the release builds 1.1 and 1.2 meet timing without it (row `top_eco`). The engin
 synthesis against 14,000 (runs/engine_synthesis.rst at 7ae0a88, row
 `engine_cells`), so its core is larger than the plan's and the top with it.
 The clock gating of release 1.2 brought the engine's routed utilization to
-50.76% (release build 1.2), short of the specification's 52%. A core derived again for 52% at 1.5:1 (1,747.2 x
-1,164.24 um) and the top's outline that follows it are kept as
-runs/outline52.patch (commit 9ecb2a8, `git format-patch` output; apply with
-`git apply`), placed and globally routed but not built (row `engine_core`).
+50.76% (release build 1.2), short of the specification's 52%. A core
+derived again for 52% at 1.5:1 (1,747.2 x 1,164.24 um), with the top's
+outline that follows it (3,588.48 x 2,642.22 um), is kept as
+runs/outline52.patch (`git format-patch` output; apply with `git apply`).
+In build core52b the engine filled 52.1% and signed off, but the top failed
+port skew (0.553 ns against 0.5 at two link receiver registers), so it is
+not released (runs/power.rst, row `engine_core`).
 
 Weaknesses found and not removed: the trunk widening (at the top, and since
 commit 2e10740 in the engine) draws wider wires where the router left narrow
