@@ -1134,7 +1134,14 @@ Levels failed on the engine's first run, and the record on the outline's
 areas and on setup. The port skew is a failure of the design. In release
 1.2 the same check read 0.393 ns (``u_link_rx.link_data[104]`` at 2.941 ns
 against a mean of 2.549 ns), so the link receiver's port registers had
-0.107 ns of room, and the derived outline's placement used it up. The
+0.107 ns of room, and the derived outline's placement used it up. A query
+of both final databases finds the late register at the west edge (43.68,
+1372.14 um) on a leaf of the tree whose ``sg13g2_buf_8`` stands 271 um east
+of it (``clkbuf_leaf_20_clk_regs`` at 314.88 um, nine loads). Release 1.2's
+latest port register, ``link_data[104]``, sat on the same kind of leaf 279 um
+from its buffer. The top's rule gives a buffer of its own only to sinks over
+500 um from their driver, so a port register can stay on a distant leaf
+cluster. The
 top's setup was +0.150 ns (``u_collect.current[1]`` to
 ``u_collect.record_data[43]``; release 1.2: +0.407 ns). Its power was
 158.44 mW, and its static drop was 0.632% on VDD and 0.526% on VSS (0.790%
