@@ -2,8 +2,8 @@ Continuous integration
 ======================
 
 ``bash .ci/run`` in a fresh clone of commit 39c5465, with ``HOME`` set to a
-new empty folder and the session's environment otherwise, with the machine
-otherwise nearly idle (the derived core's build was running its last scripts), gave ``ci: 22
+new empty folder and the session's environment otherwise, beside the derived
+core's top record run and the last scripts of its build, gave ``ci: 22
 passed, 0 failed`` in 1,058 s of steps (17 minutes 38 s). Commit 1bf0df6
 after it changed only records.
 
