@@ -673,6 +673,16 @@ commit.
      - 0
      - 0
      - engine 519,448; top 425,840
+   * - power_ (core52, engine_full4)
+     - 9b94985 with the derived core (four threads)
+     - engine
+     - flow, post-route ECO and full sign-off of the derived core with four threads: every design check passed at 52.1%; failed record (outline areas, 8054 excepted endpoints) and the supply EM fault case
+     - +0.227 (sign-off)
+     - 
+     - +0.037
+     - 0
+     - 0
+     - 519,170
    * - power_ (core52b)
      - 6fa15a3 with runs/outline52.patch
      - engine, top
