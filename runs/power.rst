@@ -1153,3 +1153,6 @@ engine's renewed record and fault cases, is kept as runs/outline52.patch
 and is not on the main line. Releasing it needs the link receiver's port
 registers brought within 0.5 ns of the mean, the top's record renewed, and
 one clean build.
+
+The routed top of core52b (the script of ``make routed-pictures`` on its
+``6_final.gds``) is in runs/pictures/top_routed_core52b.png.
