@@ -128,7 +128,8 @@ The clock gating of release 1.2 brought the engine's routed utilization to
 derived again for 52% at 1.5:1 (1,747.2 x 1,164.24 um), with the top's
 outline that follows it (3,588.48 x 2,642.22 um), is kept as
 runs/outline52.patch (`git format-patch` output; apply with `git apply`).
-In build core52b the engine filled 52.1% and signed off, but the top failed
+In build core52b (`make -j2 signoff` of 6fa15a3 with the patch) the engine
+filled 52.1% and signed off (engine_record), but the top failed
 port skew (0.553 ns against 0.5 at two link receiver registers), so it is
 not released (runs/power.rst, row `engine_core`).
 
