@@ -68,11 +68,11 @@ load_ff = 10
 # five sixths of the die's width, where the chip's core ring lands. Each lies on the TopMetal2 pair
 # 36 um inside its edge (flow/stx_top/pdn.tcl), the first that crosses the engines' straps.
 [power]
-# each engine at its own sign-off figure (run engine_full of build rc2, bench run urban from its
-# first row write to its last release)
-macro_mw.stx_engine = 37.00
-sources.VDD = [["TopMetal2", 605.76, 53.78], ["TopMetal2", 1817.28, 53.78], ["TopMetal2", 3028.80, 53.78], ["TopMetal2", 605.76, 2632.68], ["TopMetal2", 1817.28, 2632.68], ["TopMetal2", 3028.80, 2632.68]]
-sources.VSS = [["TopMetal2", 605.76, 39.78], ["TopMetal2", 1817.28, 39.78], ["TopMetal2", 3028.80, 39.78], ["TopMetal2", 605.76, 2618.68], ["TopMetal2", 1817.28, 2618.68], ["TopMetal2", 3028.80, 2618.68]]
+# each engine at its own sign-off figure, rounded up (37.274 mW in run engine_full of build
+# core52b, bench run urban from its first row write to its last release)
+macro_mw.stx_engine = 37.28
+sources.VDD = [["TopMetal2", 598.08, 53.78], ["TopMetal2", 1794.24, 53.78], ["TopMetal2", 2990.40, 53.78], ["TopMetal2", 598.08, 2602.42], ["TopMetal2", 1794.24, 2602.42], ["TopMetal2", 2990.40, 2602.42]]
+sources.VSS = [["TopMetal2", 598.08, 39.78], ["TopMetal2", 1794.24, 39.78], ["TopMetal2", 2990.40, 39.78], ["TopMetal2", 598.08, 2588.42], ["TopMetal2", 1794.24, 2588.42], ["TopMetal2", 2990.40, 2588.42]]
 
 # power goal of release 1.2, from 219.22 mW in release 1.1
 [[goal]]

@@ -44,8 +44,8 @@ export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 
 # floorplan
-export DIE_AREA = 0 0 1779.84 1186.92
-export CORE_AREA = 4.8 3.78 1775.04 1183.14
+export DIE_AREA = 0 0 1756.8 1171.8
+export CORE_AREA = 4.8 3.78 1752.0 1168.02
 export MACRO_KEEPOUT = 40
 export MACRO_PLACE_HALO = $(MACRO_KEEPOUT) $(MACRO_KEEPOUT)
 export MAKE_TRACKS = $(PROJECT_ROOT)/flow/common/make_tracks.tcl
