@@ -35,6 +35,48 @@ foreach entry $far_nets {
   puts "clock net [$net getName]: [llength $far] sinks over 500 um from its driver, buffered at $centre"
   incr far_index
 }
+
+# long branches
+# The builder can hang a leaf buffer far down the spine from its branch buffer: clkbuf_leaf_20_clk_regs
+# sat 1,160 um west of its driver on a 454 fF branch, whose slew reached a register beside the driver
+# (u_load.ld_col_valid[2], 154 ps against 150 at the typical corner) and made the far leaf 0.24 ns
+# slow at the fast corner, where a launch from u_reduce's gated branch into that leaf's registers
+# held by only 0.030 ns (build dev1, runs/outline52.rst). A clock buffer more than 500 um from its
+# net's driver gets a repeater halfway between them, unless that point lies on an engine.
+set repeater_index 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+  }
+  if {$driver eq "" || [string match *_trunk_* [[$driver getInst] getName]]} continue
+  lassign [$driver getAvgXY] - driver_x driver_y
+  foreach iterm [loads $net] {
+    if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} continue
+    lassign [$iterm getAvgXY] - x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $far_limit} continue
+    set middle_x [expr {($x + $driver_x) / 2}]
+    set middle_y [expr {($y + $driver_y) / 2}]
+    set on_engine 0
+    foreach engine $engines {
+      set box [$engine getBBox]
+      if {$middle_x >= [$box xMin] && $middle_x <= [$box xMax] && $middle_y >= [$box yMin] && $middle_y <= [$box yMax]} {
+        set on_engine 1
+      }
+    }
+    if {$on_engine} {
+      puts "clock net [$net getName]: [[$iterm getInst] getName] is far from its driver, but the midpoint lies on an engine"
+      continue
+    }
+    clock_cell $block sg13g2_buf_16 [list [ord::dbu_to_microns $middle_x] [ord::dbu_to_microns $middle_y]] \
+      clock_repeater_$repeater_index [list $iterm]
+    puts [format "clock net %s: %s %.0f um from its driver, repeater at %.2f %.2f" [$net getName] \
+      [[$iterm getInst] getName] [ord::dbu_to_microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]] \
+      [ord::dbu_to_microns $middle_x] [ord::dbu_to_microns $middle_y]]
+    incr repeater_index
+  }
+}
 estimate_parasitics -placement
 
 # engine outputs with long nets

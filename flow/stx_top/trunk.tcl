@@ -115,14 +115,30 @@ foreach {port name offset} {clk clock 0 pclk apb -10 tck tck -20} {
 # broke the antenna ratio at its input (362 against 200), and delaybuf_0_clk_apb at the north
 # edge, whose 1.2 mm of Metal2 made the APB port registers' branch 0.39 ns late at sign-off's fast
 # corner (build r12, runs/top_route.rst). A load of a spine buffer more than 500 um from it is
-# moved beside it, where the builder had it beside the port.
+# moved beside it, where the builder had it beside the port. So is every buffer of the one-load
+# chain behind such a load: the builder's delay chain on the core clock's register tree kept
+# delaybuf_22 and delaybuf_23 at the south edge, so that branch ran 1.3 mm down the channel and back
+# while the gated branches started in the spine, and the free registers arrived 0.38 ns after the
+# mean (2.951 ns against 2.573 ns at sign-off's slow corner, build core52b). The late launch cost
+# the worst setup path (u_collect.current[1] to a gated record_data register, +0.150 ns) and the
+# port registers, all on that branch, their skew.
+proc chain_next {instance} {
+  set output [$instance findITerm X]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} { return "" }
+  set next [loads [$output getNet]]
+  if {[llength $next] != 1} { return "" }
+  set cell [[lindex $next 0] getInst]
+  if {![string match sg13g2_buf_* [[$cell getMaster] getName]]} { return "" }
+  return $cell
+}
+
 foreach name {clock apb tck} {
   set spine_cell [$block findInst ${name}_trunk_spine]
   lassign [$spine_cell getLocation] spine_x spine_y
   foreach iterm [loads [[$spine_cell findITerm X] getNet]] {
-    set instance [$iterm getInst]
-    lassign [$instance getLocation] x y
-    if {abs($x - $spine_x) + abs($y - $spine_y) > [ord::microns_to_dbu 500]} {
+    for {set instance [$iterm getInst]} {$instance ne ""} {set instance [chain_next $instance]} {
+      lassign [$instance getLocation] x y
+      if {abs($x - $spine_x) + abs($y - $spine_y) <= [ord::microns_to_dbu 500]} continue
       $instance setLocation $spine_x $spine_y
       $instance setPlacementStatus PLACED
       puts [format "%s: moved from %.2f %.2f beside %s" [$instance getName] [ord::dbu_to_microns $x] \
@@ -130,6 +146,171 @@ foreach name {clock apb tck} {
     }
   }
 }
+
+# port register leaves
+# The builder clusters sinks by rows, so the leaves at the west edge took link registers beside
+# the pins together with scoring registers up to 380 um inside, and the latest link register sat
+# 271 um from its leaf buffer (port skew 0.553 ns against 0.5 at sign-off, build core52b). The port
+# registers of each edge interface and the other sinks of the leaves that drive them are therefore
+# grouped again: the port registers in eights along the edge, the rest in eights by position, and
+# each group gets one of those leaf buffers, moved to the group's centre. A leaf keeps its parent,
+# so the depth of the tree and the fanout of every branch stay as the builder made them.
+proc port_registers {block patterns} {
+  set found {}
+  set front {}
+  foreach bterm [$block getBTerms] {
+    set matched 0
+    foreach pattern $patterns { if {[string match $pattern [$bterm getName]]} { set matched 1 } }
+    if {!$matched || [$bterm getNet] eq "NULL"} continue
+    lappend front [list [$bterm getNet] [$bterm getIoType] 0]
+  }
+  set seen {}
+  while {[llength $front]} {
+    set front [lassign $front entry]
+    lassign $entry net direction depth
+    if {[dict exists $seen $direction,[$net getName]] || $depth > 12} continue
+    dict set seen $direction,[$net getName] 1
+    foreach iterm [$net getITerms] {
+      set instance [$iterm getInst]
+      set master [$instance getMaster]
+      if {[$master isBlock]} continue
+      set forward [expr {$direction eq "INPUT" && [$iterm isInputSignal]}]
+      set backward [expr {$direction eq "OUTPUT" && [$iterm isOutputSignal]}]
+      if {!$forward && !$backward} continue
+      if {[$master isSequential]} {
+        set pin [[$iterm getMTerm] getName]
+        if {($forward && $pin eq "D") || ($backward && $pin eq "Q")} { dict set found [$instance getName] $instance }
+        continue
+      }
+      foreach other [$instance getITerms] {
+        if {[$other getNet] eq "NULL" || [[$other getNet] getSigType] ne "SIGNAL"} continue
+        if {($forward && [$other isOutputSignal]) || ($backward && [$other isInputSignal])} {
+          lappend front [list [$other getNet] $direction [expr {$depth + 1}]]
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+# the clock source of a leaf: the first cell up the tree that is not a buffer
+proc clock_source {instance} {
+  while {[string match sg13g2_buf_* [[$instance getMaster] getName]]} {
+    set net [[$instance findITerm A] getNet]
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver eq "" || [string match *_trunk_spine [$instance getName]]} { return [$instance getName] }
+    set instance $driver
+  }
+  return [$instance getName]
+}
+
+# pins split into count groups of at most eight, halved along the wider side
+proc pin_groups {pins count} {
+  if {$count <= 1} { return [list $pins] }
+  set xs [lmap iterm $pins { lindex [$iterm getAvgXY] 1 }]
+  set ys [lmap iterm $pins { lindex [$iterm getAvgXY] 2 }]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set keyed [lmap iterm $pins { list [lindex [$iterm getAvgXY] $index] $iterm }]
+  set sorted [lmap pair [lsort -integer -index 0 $keyed] { lindex $pair 1 }]
+  set left_count [expr {$count / 2}]
+  set split [expr {round(double([llength $pins]) * $left_count / $count)}]
+  return [concat [pin_groups [lrange $sorted 0 [expr {$split - 1}]] $left_count] \
+    [pin_groups [lrange $sorted $split end] [expr {$count - $left_count}]]]
+}
+
+proc distance {iterm x y} {
+  lassign [$iterm getAvgXY] - pin_x pin_y
+  return [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+}
+
+set leaf_index 0
+set port_list [open $::env(REPORTS_DIR)/port_registers.tsv w]
+foreach {edge patterns} {west {disp_*} east {stx_*} north {apb_*}} {
+  set leaves {}
+  set port_pins {}
+  foreach register [port_registers $block $patterns] {
+    puts $port_list "$edge\t[$register getName]"
+    set clock_pin [$register findITerm CLK]
+    set driver ""
+    foreach iterm [[$clock_pin getNet] getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+    set leaf 1
+    foreach iterm [loads [$clock_pin getNet]] {
+      if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} { set leaf 0 }
+    }
+    if {!$leaf} continue
+    dict lappend leaves [clock_source $driver] $driver
+    lappend port_pins $clock_pin
+  }
+  dict for {source drivers} $leaves {
+    set drivers [lsort -unique $drivers]
+    set ports [lmap iterm $port_pins {
+      set driver ""
+      foreach pin [[$iterm getNet] getITerms] { if {[$pin isOutputSignal]} { set driver [$pin getInst] } }
+      expr {$driver in $drivers ? $iterm : [continue]}
+    }]
+    set others {}
+    set before 0
+    foreach driver $drivers {
+      lassign [[$driver findITerm X] getAvgXY] - x y
+      foreach iterm [loads [[$driver findITerm X] getNet]] {
+        if {$iterm in $ports} {
+          set before [expr {max($before, [distance $iterm $x $y])}]
+        } else {
+          lappend others $iterm
+        }
+      }
+    }
+    set groups [concat [pin_groups $ports [expr {([llength $ports] + 7) / 8}]] \
+      [pin_groups $others [expr {([llength $others] + 7) / 8}]]]
+
+    # each group takes the nearest free leaf, or a new leaf beside the nearest one
+    set free $drivers
+    set after 0
+    foreach group $groups {
+      if {![llength $group]} continue
+      lassign [pins_centre $group] centre_x centre_y
+      set cx [ord::microns_to_dbu $centre_x]
+      set cy [ord::microns_to_dbu $centre_y]
+      set pool [expr {[llength $free] ? $free : $drivers}]
+      set keyed [lmap driver $pool { list [distance [$driver findITerm X] $cx $cy] $driver }]
+      set nearest [lindex [lsort -integer -index 0 $keyed] 0 1]
+      if {[llength $free]} {
+        set free [lsearch -all -inline -not -exact $free $nearest]
+        set net [[$nearest findITerm X] getNet]
+        foreach iterm $group {
+          $iterm disconnect
+          $iterm connect $net
+        }
+        $nearest setLocation $cx $cy
+        $nearest setPlacementStatus PLACED
+      } else {
+        set parent [[$nearest findITerm A] getNet]
+        if {[llength [loads $parent]] >= 8} { error "no leaf left for a group of [llength $group] sinks at $centre_x $centre_y" }
+        set net [clock_cell $block [[$nearest getMaster] getName] [list $centre_x $centre_y] \
+          port_leaf_$leaf_index $group]
+        set leaf [$block findInst port_leaf_$leaf_index]
+        [$leaf findITerm A] disconnect
+        [$leaf findITerm A] connect $parent
+        incr leaf_index
+      }
+      foreach iterm $group {
+        if {$iterm in $ports} { set after [expr {max($after, [distance $iterm $cx $cy])}] }
+      }
+    }
+    foreach driver $free {
+      set net [[$driver findITerm X] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+    }
+    puts [format "%s port registers on %s: %d on %d leaves, %d other sinks, %d groups, farthest from its leaf %.1f um, was %.1f um" \
+      $edge $source [llength $ports] [llength $drivers] [llength $others] [llength $groups] \
+      [ord::dbu_to_microns $after] [ord::dbu_to_microns $before]]
+  }
+}
+close $port_list
 
 # engines on the core trunk
 # Each engine's clk pin gets a buffer of its own beside it in the spine.
