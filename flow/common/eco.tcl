@@ -195,11 +195,9 @@ repair_design -slew_margin 25 -cap_margin 15 -verbose
 unset_dont_use $weak_buffers
 
 # A register that the repair had sized up for its load is a clock sink, so it gets its master back
-# and a buffer beside it takes the load. Where ECO_CLOCK_SINKS is resize, a leaf clock net whose
-# sinks changed is routed again instead, and the register keeps its size.
-set resize_sinks [expr {[info exists ::env(ECO_CLOCK_SINKS)] && $::env(ECO_CLOCK_SINKS) eq "resize"}]
+# and a buffer beside it takes the load.
 set drive_index 0
-foreach inst [expr {$resize_sinks ? {} : [restore_clock_sinks $clock_nets $placements]}] {
+foreach inst [restore_clock_sinks $clock_nets $placements] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
@@ -278,15 +276,20 @@ puts "macro outputs buffered: $macro_buffers"
 set_dont_use $weak_buffers
 repair_timing -setup -setup_margin 0.3 -repair_tns 100 -verbose
 unset_dont_use $weak_buffers
+
+# sram hold with room
+# An SRAM's hold time grows with its input's slew, and the nets that this repair changes are timed
+# here without their wires. Where the slew repair had rebuilt an SRAM data input's net, this
+# session read 0.133 ns of hold and sign-off's extraction of the result 0.029 ns (write_data[67] to
+# u_prefix_c A_DIN[3], hold time 0.278 against 0.293 ns, core52b's engine through this ECO with a
+# hold margin of 0.09), so the SRAMs' clock pins get 0.1 ns more hold uncertainty for this repair.
+set sram_clock_pins [get_pins -quiet -of_objects [get_cells -quiet -hierarchical *u_macro] -filter "name =~ *_CLK"]
+if {[llength $sram_clock_pins]} {
+  set_clock_uncertainty -hold 0.15 $sram_clock_pins
+}
 repair_timing -hold -hold_margin 0.06 -verbose
 
-if {$resize_sinks} {
-  set restored [llength [restore_clock_sinks [lmap net $clock_nets {
-    expr {[$net getNonDefaultRule] ne "NULL" ? $net : [continue]}
-  }] $placements]]
-} else {
-  set restored [llength [restore_clock_sinks $clock_nets $placements]]
-}
+set restored [llength [restore_clock_sinks $clock_nets $placements]]
 puts "clock cells restored: $restored"
 report_worst_slack -max
 report_worst_slack -min
@@ -315,7 +318,7 @@ foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
   if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [net_signature $net]} continue
-  if {[$net getSigType] eq "CLOCK" && !($resize_sinks && [$net getNonDefaultRule] eq "NULL")} {
+  if {[$net getSigType] eq "CLOCK"} {
     error "clock net $name changed in the repair"
   }
   if {[$net getWire] ne "NULL"} {
@@ -325,15 +328,8 @@ foreach net [$block getNets] {
 }
 puts "nets with destroyed wires: $destroyed"
 
-# The top's incremental routes report congestion that its full route does not have (GRT-0232 after
-# a few dozen new buffers, with no overflow before), so there the route goes on and detailed routing
-# judges it.
 source $::env(FASTROUTE_TCL)
-set incremental_args [list -congestion_report_file $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_congestion.rpt]
-if {[info exists ::env(ECO_ALLOW_CONGESTION)] && $::env(ECO_ALLOW_CONGESTION)} {
-  lappend incremental_args -allow_congestion
-}
-global_route -end_incremental {*}$incremental_args
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_congestion.rpt
 
 # detailed route
 set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt -or_seed 1 -droute_end_iter 64 -verbose 1]
@@ -341,13 +337,7 @@ detailed_route {*}$route_args
 set violations [drt::detailed_route_num_drvs]
 
 # antennas
-# Where the incremental routes allow congestion, so does the antenna repair's: on the top it stopped
-# the router with DRT-0352 (route guides congested) after three diodes (build r11's ECO).
-set antenna_args {}
-if {[info exists ::env(ECO_ALLOW_CONGESTION)] && $::env(ECO_ALLOW_CONGESTION)} {
-  lappend antenna_args -allow_congestion
-}
-if {[repair_antennas {*}$antenna_args]} {
+if {[repair_antennas]} {
   detailed_route {*}$route_args
   set violations [drt::detailed_route_num_drvs]
 }
