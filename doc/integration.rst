@@ -81,7 +81,7 @@ to every arc.
 Placement and pins
 ------------------
 
-The block is 3,634.56 x 2,672.46 um (LEF ``SIZE``), with its origin at the
+The block is 3,588.48 x 2,642.22 um (LEF ``SIZE``), with its origin at the
 lower left corner and no orientation of its own. It uses Metal1 to Metal5 for
 signals and TopMetal1 and TopMetal2 for its grid. The abstract obstructs every
 layer that the block uses over the whole outline, so the chip routes no wire

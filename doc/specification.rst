@@ -1007,10 +1007,9 @@ Sizes and margins
      - every engine input and output is a flop at its pin, and the two
        load valids also reach a clock gate's enable
    * - engine core
-     - 1,770 x 1,179 um
-     - 540,352 um2 of macros and 483,000 um2 of cells after placement
-       (49.0%), leaving room for the clock tree and hold repair within 52%,
-       at 1.5:1
+     - 1,747.2 x 1,164.24 um
+     - 540,352 um2 of macros and 519,448 um2 of routed cells (the engine of
+       release 1.2) at 52% and 1.5:1, rounded to the site and the row
    * - static IR drop
      - 0.8% a level
      - 2% at 1.25 times the workload power, shared equally between the
@@ -1034,11 +1033,13 @@ no longer follows from the settings that its table names.
 Engine
 ~~~~~~
 
-The engine's die is fixed in its configuration at 1,779.84 x 1,186.92 um, and
+The engine's die is fixed in its configuration at 1,756.80 x 1,171.80 um, and
 the core lies ten sites (4.80 um) inside the sides and one row (3.78 um)
 inside the top and bottom. The core was sized at 1.5:1 for 540,352 um2 of
-macros and about 483,000 um2 of cells after placement, 49% of the core,
-which leaves room for the clock tree and hold repair within 52%.
+macros and the 519,448 um2 of cells that the routed engine of release 1.2
+holds, clock tree and hold repair included, so that the two fill 52% of it.
+Release 1.1 sized its core for the cells before clock gating, and the
+gated engine filled only 50.8% of that core.
 
 In the engine's own frame the spine edge is north and the inner end east.
 The far row, flush with the south edge of the core, holds ``prefix_a``,
@@ -1071,10 +1072,9 @@ site, and ``2m + 2H + s`` high, rounded up to the row. The engines are placed
 2x2 with the margin rounded inwards to the site and the row, so the built
 channel is slightly narrower than ``c`` and the built spine slightly taller
 than ``s``. The core is inset like the engine's. The spine is 245 um where
-165 um was planned. At 200 um the global route with every unit in its region
-overflowed where the west load banks meet the APB registers, and 245 um is
-what the die-area goal leaves (3,634.56 x 2,672.46 um, 9.71 mm2 against
-9.73 mm2).
+165 um was planned, because at 200 um the global route with every unit in
+its region overflowed where the west load banks meet the APB registers. The
+die is 3,588.48 x 2,642.22 um (9.48 mm2 against the goal of 9.73 mm2).
 
 Orientations are SW R0, SE MY, NW MX and NE R180, so every engine's spine
 edge faces the spine and its inner end the centre. Rows exist only in the
