@@ -45,7 +45,12 @@ def main():
                 arrivals[fields[1]][fields[2].rsplit("/", 1)[0]] = float(fields[3])
         if not arrivals:
             sys.exit(f"{facts}: no clock sinks")
+        known = set().union(*(pins.keys() for pins in arrivals.values()))
         for edge in sorted(edges):
+            missing = edges[edge] - known
+            if missing:
+                sys.exit(f"{facts}: {len(missing)} port registers of the {edge} edge have no clock arrival, "
+                         f"such as {sorted(missing)[0]}")
             clocks = {clock for clock, pins in arrivals.items() if edges[edge] & pins.keys()}
             for clock in sorted(clocks):
                 pins = arrivals[clock]
@@ -54,9 +59,6 @@ def main():
                 worst, name = max(found)
                 limit = limits[corner, clock]
                 rows.append((edge, clock, corner, len(found), worst, limit, limit - worst, name))
-                missing = len(edges[edge] - pins.keys() - set().union(*(arrivals[c].keys() for c in arrivals)))
-                if missing:
-                    sys.exit(f"{facts}: {missing} port registers of the {edge} edge have no clock arrival")
 
     print("| Edge | Clock | Corner | Registers | Worst from the mean (ns) | Limit (ns) | Margin (ns) | Register |")
     print("|---|---|---|---|---|---|---|---|")
