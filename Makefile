@@ -5,7 +5,7 @@ export TMPDIR := /tmp
 
 ENGINE_RESULTS := build/stx_engine/results/ihp-sg13g2/stx_engine/base
 TOP_RESULTS := build/stx_top/results/ihp-sg13g2/stx_top/base
-# the top's database of record: the flow's 6_final, or 6_eco after the post-route ECO
+# the top's database of record
 TOP_STAGE ?= 6_final
 
 .PHONY: all cases model-check cases-check function function-engine function-top \
@@ -293,13 +293,13 @@ bist-final:
 	done; exit $$status
 
 # full build and sign-off of both levels
-# Each level is built to GDS, timed by sign-off, repaired by its post-route ECO and signed off whole.
+# The engine is built to GDS, timed by sign-off, repaired by its post-route ECO and signed off whole;
+# the top is built to GDS on the repaired engine's views and signed off whole.
 # A failing sign-off run does not stop the build, so that every level and script gets its verdict, and
 # signoff-verdicts fails at the end unless every run passed.
 ENGINE_FINAL_TIMING := build/signoff/engine_final_timing
 ENGINE_ECO_TIMING := build/signoff/engine_eco_timing
 ENGINE_SIGNOFF := build/signoff/engine_full
-TOP_FINAL_TIMING := build/signoff/top_final_timing
 TOP_SIGNOFF := build/signoff/top_full
 VERDICTS := build/signoff/verdicts
 # threads of each sign-off run, so that the engine's and the top's runs share the machine
@@ -355,7 +355,7 @@ power-estimate-fault:
 	  | tee build/power_fault/estimate.log | tail -2
 	grep -q 'POWER ESTIMATE FAIL' build/power_fault/estimate.log
 
-.PHONY: signoff engine-final engine-eco engine-eco-timing signoff-engine top-views top-final top-eco signoff-top signoff-scripts \
+.PHONY: signoff engine-final engine-eco engine-eco-timing signoff-engine top-views top-final signoff-top signoff-scripts \
 	signoff-verdicts
 
 signoff: signoff-engine signoff-top signoff-scripts
@@ -384,15 +384,6 @@ top-views: engine-eco-timing
 
 top-final: top-views
 	$(MAKE) -C flow/stx_top finish
-
-# The top's post-route ECO is not part of the build. It met setup and hold on sign-off's extraction
-# of build r5b, but its detailed route left two trunk nets open and shorted a trunk wire to an
-# engine's obstruction at its clk pin; on build r11 its router rewrote 26 clock nets and left one
-# trunk point open (runs/top_route.rst). Since build r12 the top's flow meets sign-off's timing
-# without it, so the top is signed off on 6_final.
-top-eco: top-final
-	-signoff run -j $(SIGNOFF_JOBS) signoff/stx_top.toml -D stage=6_final --only timing --out $(TOP_FINAL_TIMING)
-	$(MAKE) -C flow/stx_top eco SIGNOFF_RUN=$(abspath $(TOP_FINAL_TIMING))
 
 # The top's run reads the engine's full run as its macro report.
 signoff-top: top-final signoff-engine

@@ -71,23 +71,6 @@ route: rc_platform
 finish: rc_platform
 	$(ORFS) finish
 
-# post-route repair on sign-off's parasitics
-RESULTS = $(PROJECT_ROOT)/build/stx_top/results/ihp-sg13g2/stx_top/base
-SIGNOFF_RUN ?= $(PROJECT_ROOT)/build/signoff/top_final_timing
-ECO_INPUT ?= 6_final
-ECO_OUTPUT ?= 6_eco
-KLAYOUT_TECH = $(PROJECT_ROOT)/build/stx_top/objects/ihp-sg13g2/stx_top/base/klayout.lyt
-
-.PHONY: eco
-eco: rc_platform
-	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=$(ECO_OUTPUT) \
-	  ECO_INPUT=$(ECO_INPUT) ECO_OUTPUT=$(ECO_OUTPUT) ECO_SDC=$(PROJECT_ROOT)/constraints/stx_top/func.sdc ECO_CLOCK_SINKS=resize ECO_ALLOW_CONGESTION=1 \
-	  ECO_PARASITICS=$(SIGNOFF_RUN)/parasitics
-	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_.*' klayout -zz -rd design_name=stx_top -rd in_def=$(RESULTS)/$(ECO_OUTPUT).def \
-	  -rd in_files="$(STOCK_PLATFORM)/gds/sg13g2_stdcell.gds $(ENGINE_RESULTS)/6_eco.gds" -rd seal_file="" \
-	  -rd out_file=$(RESULTS)/$(ECO_OUTPUT).gds -rd tech_file=$(KLAYOUT_TECH) -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py
-
 # timing and clock figures of a stage
 STAGE ?= 4_cts
 .PHONY: report_stage
