@@ -49,9 +49,11 @@ export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 
 # placement
 # Long nets round the engines came out of sign-off's extraction with up to 1.6 times the capacitance
-# that the flow had estimated, so slew and capacitance are repaired with margins.
+# that the flow had estimated, so slew and capacitance are repaired with margins. A settings
+# register's net to the four load banks read 301.7 fF at sign-off against its 300 fF limit, where
+# global routing had estimated 230 fF, under the 240 fF that a margin of 20 repairs (build x1).
 export SLEW_MARGIN = 20
-export CAP_MARGIN = 20
+export CAP_MARGIN = 30
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl
 export IO_PLACER_V = Metal2 Metal4
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/regions.tcl
