@@ -2,32 +2,32 @@ name,figure,value
 stx_engine,bench_busy_from_ns,113.048
 stx_engine,bench_busy_to_ns,292994
 stx_engine,bench_column_cycles,17214
-stx_engine,cell_area_um2,519174
+stx_engine,cell_area_um2,520415
 stx_engine,core_area_um2,2.03416e+06
 stx_engine,die_area_um2,2.05862e+06
 stx_engine,excepted_endpoints,8054
 stx_engine,exceptions,12
-stx_engine,hold_slack_ns,0.036866
+stx_engine,hold_slack_ns,0.058102
 stx_engine,max_delays_ns,19.4784
 stx_engine,period_ns,8.696
-stx_engine,power_mw,37.2738
-stx_engine,setup_slack_ns,0.227375
+stx_engine,power_mw,37.2735
+stx_engine,setup_slack_ns,0.237804
 stx_engine,synth_cells,26855
 stx_engine,timed_endpoints,37960
-stx_engine,wire_length_um,1.68179e+06
+stx_engine,wire_length_um,1.68301e+06
 stx_top,bench_burst_column_cycles,17973
 stx_top,bench_column_cycles,16734
 stx_top,bench_column_latency,32421
-stx_top,cell_area_um2,425678
-stx_top,core_area_um2,9.66016e+06
-stx_top,die_area_um2,9.71322e+06
+stx_top,cell_area_um2,422530
+stx_top,core_area_um2,9.42913e+06
+stx_top,die_area_um2,9.48155e+06
 stx_top,excepted_endpoints,1286
 stx_top,exceptions,26
-stx_top,hold_slack_ns,-0.050116
+stx_top,hold_slack_ns,0.116297
 stx_top,max_delays_ns,68.696
 stx_top,period_ns,8.696
-stx_top,power_mw,157.166
-stx_top,setup_slack_ns,0.363323
+stx_top,power_mw,158.673
+stx_top,setup_slack_ns,0.73176
 stx_top,synth_cells,11832
 stx_top,timed_endpoints,42027
-stx_top,wire_length_um,1.82375e+06
+stx_top,wire_length_um,1.78749e+06
