@@ -22,7 +22,12 @@ ports and the engine RTL, and ran a lockstep bench of the changed engine
 against release 1.1's (``make lockstep`` and its fault run), the engine
 bench, coverage and mutants on both versions, and the engine flow through
 clock tree synthesis on both (runs/engine_gating_review.rst). Commit
-6e7c5e1 answers R29, and the rows give the runs of that commit. Every
+6e7c5e1 answers R29, and the rows give the runs of that commit. R35 to
+R38 come from a review of the derived outline (runs/outline52.patch), by a
+reviewer who had no part in it, which read the change, the flow scripts that
+place the engines, pins, grid and clock trunk, and the builds core52b and
+rel13, and ran read-only OpenROAD probes of both builds' databases and the
+project's placement check on both engines (runs/outline_review.rst). Every
 finding below held for the plan or
 RTL as it then stood. The fix column gives what the specification now says,
 or for an open row what is to be done, and the last column the test or run
@@ -432,3 +437,83 @@ given in the row.
        engine takes, and BIST between columns. Its four-state run shows no
        unknown output after reset. ``make lockstep-fault`` fails at cycle
        22,142.
+   * - R35
+     - Run core52b top_full fails clocks at the slow corner in the func and
+       mbist modes. The clock of ``u_link_rx.link_data[99]`` arrives at
+       3.126 ns and that of ``u_load.release_valid[3]`` at 3.089 ns, 0.553
+       and 0.516 ns after the mean of 2.573 ns, against 0.5 ns (rel13:
+       0.393 ns at ``link_data[104]``). The link register's leaf buffer,
+       ``clkbuf_leaf_20_clk_regs``, stands 266 um east of it among seven
+       ``u_score`` registers, as the same leaf did for ``link_data[104]``
+       (282 um) in rel13. Leaves 3, 15, 17 and 18 mix link and scoring
+       registers in the same way, and the worst hold at the fast corner
+       (0.030 ns at ``u_score.column_slope[3]``, 0.057 ns in rel13) is on
+       one of them. The pending row ``engine_core`` calls both late
+       registers link receiver registers, but the second belongs to the
+       loader.
+     - high
+     - Closed. The registers were late as a group: the tree builder's
+       delay chain for the free registers kept two buffers by the ``clk``
+       pin, so the branch that holds every core-clock port register ran
+       down the channel and back and arrived 0.38 ns after the mean.
+       ``trunk.tcl`` moves the whole chain beside the spine buffer, and
+       the port registers of the west, east and north interfaces get leaf
+       groups of their own along their edge (commit d41cf24). The farthest
+       west port register from its leaf fell from 268 to 35 um (build x2).
+     - Build x2 top_full: core-clock port skew 0.201 ns at the slow corner
+       (west edge 0.082 ns, east 0.039 ns, ``scripts/port_skew_edges.py``),
+       APB 0.046 ns; release build 1.3 (rel14) top_full
+       (runs/outline52.rst).
+   * - R36
+     - Run core52b top_full fails levels, because run core52b engine_full
+       says FAIL. Its faults check could not run ``supply_em_current``,
+       whose case without the fault printed SUPPLY EM FAIL with 8 rows
+       that match no via or supply shape of the rebuilt engine, since the
+       case had been cut from an earlier engine's run. The case files in
+       the change are cut from core52b's engine_full, and run core52b
+       engine_record passes faults with them, but the top reads
+       engine_full's report. The derived outline therefore has no engine
+       sign-off that the top accepts, and the engine power in the
+       change's ``signoff/stx_top.toml`` is quoted from the failed run.
+     - medium
+     - Closed. Build x1's engine_full ran with the change's case files and
+       passed faults, and the cases were cut again from it (commit
+       6935d72) before the release build.
+     - Build x1 engine_full (SIGNOFF PASS, 30 passed); release build 1.3
+       (rel14) engine_full and top_full levels.
+   * - R37
+     - Run core52b top_full fails record. Die and core area move with the
+       outline as intended, but setup falls to 0.150 ns against the
+       recorded 0.363 ns, outside the 0.174 ns band. The worst path runs
+       from the collector's select ``u_collect.current[1]`` to
+       ``u_collect.record_data[43]`` through seven levels of
+       ``sg13g2_buf_1`` and small gates, with slews up to 1.23 ns at the
+       slow corner, where rel13 had 1.617 ns of slack on the same
+       endpoint. The RTL is the same, so the loss comes from this build's
+       repair rather than from the outline itself.
+     - medium
+     - Closed. The path launched from the late free branch (3.174 ns)
+       into a gated register (2.403 ns), the same clock-tree cause as R35.
+       With the delay chain beside the spine the top sets up by +0.732 ns
+       (build x2), and its record was renewed from that run (commit
+       6935d72).
+     - Build x2 top_full (SIGNOFF PASS, 31 passed); release build 1.3
+       (rel14) top_full record.
+   * - R38
+     - The change leaves the documents at release 1.2's outline. The
+       delivered view ``stx_top.lef`` of build core52b gives SIZE 3588.48
+       BY 2642.22, while the integration notes give 3,634.56 x
+       2,672.46 um. The specification gives the engine die as 1,779.84 x
+       1,186.92 um and its core as 1,770 x 1,179 um at 49.0% after
+       placement (50.2% in core52b's placement), and the generated
+       floorplan, pin and supply tables and the README keep the old sizes
+       and tap positions. The specification's reason for the 245 um spine,
+       that it is what the die-area goal leaves, no longer holds, because
+       at 3,588.48 um wide the goal leaves a spine of up to about 316 um.
+     - medium
+     - Closed. The specification's sizes and floorplan sections and the
+       integration notes give the derived outline, and the spine's reason
+       is its routing, not the die-area goal (commit bad0fe9). The
+       generated tables and the README follow the release build 1.3.
+     - ``make integration-tables`` on the build that lands, and the SIZE
+       line of its ``build/views/stx_top/stx_top.lef``.
