@@ -713,6 +713,56 @@ commit.
      - 0
      - 
      - 
+   * - outline52_ (dev1)
+     - 6fa15a3 with the derived core and d41cf24's chain move and port leaves*
+     - top
+     - top from synthesis on core52b's engine views, routed; sign-off timing only: port skew 0.216 ns (core) and 0.065 ns (APB), but hold and one clock pin's slew (154 ps) failed
+     - +0.501 (flow, global route); +0.363 (sign-off)
+     - 
+     - +0.091 (flow); +0.030 (sign-off)
+     - 0
+     - 0
+     - 421,481 (global route)
+   * - outline52_ (eco1 to eco4)
+     - 8b046e8*
+     - engine
+     - the engine's post-route ECO on core52b's 6_final: hold margin 0.09 (eco1, +0.029 hold), SRAM clock pins at 0.15 ns of hold uncertainty (eco2 and eco4, kept), and with a diode on every input gate (eco3, left out)
+     - eco4 +0.238 (sign-off)
+     - 
+     - eco1 +0.029, eco3 +0.046, eco4 +0.058
+     - 
+     - 0
+     - 
+   * - outline52_ (x1)
+     - 709b902*
+     - engine, top
+     - engine through eco4 and full sign-off with --record (SIGNOFF PASS, 52.15%); top from synthesis with the branch repeaters, full sign-off: failed one capacitance (301.7 fF against 300)
+     - engine +0.238, top +0.657 (sign-off)
+     - 
+     - engine +0.058, top +0.110
+     - 0
+     - 0
+     - engine 520,415; top 421,227
+   * - outline52_ (x2)
+     - d8e505b
+     - top
+     - top from synthesis with the capacitance margin of 30%, full sign-off with --record: SIGNOFF PASS, 31 passed
+     - +0.732 (sign-off)
+     - 
+     - +0.116
+     - 0
+     - 0
+     - 422,530
+   * - signoff_build_ (release build 1.3, rel14)
+     - 6935d72
+     - engine, top
+     - make -j2 signoff from a clean checkout of the derived core with the top's rebuilt clock tree: SIGNOFF PASS at both levels (goals and record included), every own script passed; release runs SIGNOFF PASS at both levels; engine 52.15%, port skew 0.194 ns (core) and 0.050 ns (APB) (runs/outline52.rst)
+     - engine +0.238, top +0.726 (sign-off)
+     - 0.00
+     - engine +0.058, top +0.115
+     - 0
+     - 0
+     - engine 520,415; top 422,416
    * - engine_rc_fit_ (judge, control)
      - cde224f
      - engine
@@ -740,3 +790,4 @@ commit.
 .. _engine_gating_review: engine_gating_review.rst
 .. _engine_rc_fit: engine_rc_fit.rst
 .. _power: power.rst
+.. _outline52: outline52.rst

@@ -1,6 +1,62 @@
 Antennas across the engine's edge
 =================================
 
+Release build 1.3
+-----------------
+
+The stricter copy of the kit's antenna deck ran on the top's
+``6_final.gds`` of the release build 1.3 (build rel14, commit 6935d72,
+runs/signoff_build.rst), whose merge holds the engines' ``6_eco.gds``
+(``klayout -b -r strict.drc -rd threads=3``, 14 minutes beside the top's
+release run), and ``scripts/antenna_trace.py`` traced its report against
+that build's ``6_final.odb`` and ``6_eco.odb``::
+
+    26 marked gates, 0 untraced
+
+Each gate is marked twice, so the 26 markers are 13 gates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Markers
+     - Gates and nets
+     - Worst ratio
+     - Markers over 220
+   * - engine input nets (the engine's hold cells, ``sg13g2_dlygate4sd3_1``,
+       on five ``ld_col_index`` inputs, and its input buffers on
+       ``cfg_penalty[21]``, ``cfg_penalty[26]`` and ``ld_wr_row[6]``,
+       driven by the top's load banks)
+     - 16
+     - 8
+     - 264.5 (engine 2, ``ld_wr_row[6]``)
+     - 4
+   * - SRAM address pins inside the engine (``u_prefix_b`` ``B_ADDR[6]``
+       and ``B_ADDR[7]``, ``u_prefix_c`` ``B_ADDR[6]``, driven by the
+       engine's ``wire`` buffers)
+     - 6
+     - 3
+     - 263.4
+     - 6
+   * - the clock pin of ``bist_done`` inside the engine
+     - 2
+     - 1
+     - 200.2
+     - 0
+   * - a net of the top (``fanout1219``, an ``sg13g2_buf_1``)
+     - 2
+     - 1
+     - 200.2
+     - 0
+
+The same probe on build x1's top (runs/outline52.rst) marked 12 gates. A
+diode beside every gate on the engine's inputs, placed by the engine's
+post-route ECO before its detailed route (build eco3 in
+runs/outline52.rst), would cover the first group, but it cost the engine
+setup (+0.187 against +0.238 ns), hold (+0.046 ns) and one SRAM output's
+capacitance (64.88 fF against 64), so it was left out, and the row stays
+open. Sign-off's antenna check passes at both levels.
+
 Release build 1.1
 -----------------
 

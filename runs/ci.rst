@@ -1,6 +1,13 @@
 Continuous integration
 ======================
 
+``bash .ci/run`` in a fresh clone of commit 6935d72, with ``HOME`` set to a
+new empty folder and the session's environment otherwise, at low priority
+beside the engine flow of build rel14 (the release build 1.3), gave ``ci: 22
+passed, 0 failed`` in 1,017 s of steps (16 minutes 57 s from start to end),
+within the 20-minute aim. ``mutants_top`` took 356 s, ``engine_gpl`` 160 s,
+``scan_shift`` 129 s and ``check_placed`` 99 s.
+
 ``bash .ci/run`` in a fresh clone of commit 39c5465, with ``HOME`` set to a
 new empty folder and the session's environment otherwise, beside the derived
 core's top record run and the last scripts of its build, gave ``ci: 22

@@ -1,6 +1,94 @@
 Full builds from a clean checkout
 =================================
 
+Release build 1.3
+-----------------
+
+``make -j2 signoff`` was started at 01:50 in a fresh clone of commit
+6935d72 (build rel14) with an empty ``build/`` (a link to a new cache
+folder) and ended after 124 minutes 29 seconds (at 03:54) without an error. A CI run
+shared the machine at low priority for its first 17 minutes, and the
+engine's and top's release runs and the stricter antenna probe ran beside
+its last hour.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step or script
+     - Verdict
+   * - engine to GDS, post-route ECO
+     - router 0 violations, 179 hold buffers; sign-off before the ECO setup
+       -0.08077 ns and hold +0.011 ns (engine_final_timing, failing as it
+       is meant to), after it +0.237804 ns and +0.058102 ns
+       (engine_eco_timing), as in builds eco2, eco4 and x1
+   * - engine full sign-off run (engine_full)
+     - ``SIGNOFF PASS stx_engine: 31 passed; not applicable: frozen,
+       rebuilt, levels``, goals 3 of 3 and record 18 of 18
+   * - top to GDS
+     - router 0 violations; ``trunk widen: 7 nets, 36 paths and 6 patches
+       widened, 0 patches snapped to the 5 dbu grid``; 17 branch
+       repeaters, the port leaves of the west, east and north interfaces
+   * - top full sign-off run (top_full, 27 minutes)
+     - ``SIGNOFF PASS stx_top: 32 passed; not applicable: frozen,
+       rebuilt``, routing and DRC included, goals 3 of 3 and record 18 of 18
+   * - ``supply-em-engine``, ``supply-em-top``
+     - pass; engine worst 0.415 of the bar (a Metal1 rail of VDD); top
+       worst 0.569 (a Metal1 rail of VSS), TopMetal2 at the taps 0.272
+   * - ``ir-check-engine``, ``ir-check-top``
+     - pass; engine 0.046% (VSS); top 0.641% VDD and 0.535% VSS at
+       158.67 mW, 0.801% at 1.25 times against the top's 1.00% share
+   * - ``flat-timing``
+     - pass in every mode: func setup +0.275 ns (slow), hold +0.164 ns slow
+       and +0.058 ns fast
+   * - ``scan-shift-final``
+     - pass: 18 chains, 20,425 flops
+   * - ``trunk-check-engine``, ``trunk-check-top``
+     - pass: 1 net and 101 shapes; 7 nets and 183 shapes
+   * - ``four-state``, ``four-state-final``, ``views``, ``em-ir-report``
+     - pass
+   * - ``bist-final``
+     - pass at the typical, slow and fast corners: all 20 macros pass over
+       JTAG, and the injected and unexpected faults fail as they must
+
+Every verdict in ``build/signoff/verdicts`` is 0. The two full runs' verdict
+logs and the release runs' last lines are copied in
+runs/release_1_3_verdicts.txt.
+
+Engine figures of engine_full: 37.273 mW in the bench run ``urban`` (goal
+at most 44.0 mW); setup +0.237804 ns at the slow corner, hold +0.058102 ns;
+column 17,214 cycles; 26,855 cells after synthesis, 31,318 placed standard
+cells and five macros, 520,415 um2 of cells, 52.15% of the core with the
+macros; 1.683 m of wire; mutants 27 of 30 and 18 of 20 in control;
+coverage 100% of lines and branches. These equal build x1's engine_full to
+the last digit.
+
+Top figures of top_full: 158.67 mW at the workload (goal at most 187 mW);
+setup +0.726238 ns at the slow corner, hold +0.115046 ns at the fast
+corner; port skew 0.194 ns on the core clock and 0.050 ns on the APB
+clock; column 16,734 cycles at the workload, burst 17,973, full latency
+32,421; 11,832 cells after synthesis, 16,465 placed standard cells and the
+four engines, 422,416 um2 of cells, 1.787 m of wire; die 9.48 mm2; mutants
+27 of 30 and 15 of 20 in control; coverage 100% of lines and 99.195% of
+branches. The top is close to build x2's but not equal to it (setup
++0.732 ns, 422,530 um2 in x2), so the top's flow did not repeat exactly
+between the two builds; the record check passed on x2's figures.
+
+The release runs followed in the clone, on this build's databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+   * - ``signoff run signoff/stx_engine.toml --release -j 4 --out
+       build/signoff/engine_release`` (started after engine_full)
+     - ``SIGNOFF PASS stx_engine: 31 passed; not applicable: frozen,
+       rebuilt, levels``
+   * - ``signoff run signoff/stx_top.toml --release -j 4 --out
+       build/signoff/top_release`` (started beside top_full)
+     - ``SIGNOFF PASS stx_top: 32 passed; not applicable: frozen,
+       rebuilt``
+
 Release build 1.2
 -----------------
 
