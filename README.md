@@ -12,8 +12,8 @@ with OpenROAD-flow-scripts, as an engine partition (four copies) and a top.
 
 ![Top after routing, Metal2 to Metal5](runs/pictures/top_routed.png)
 
-Release 1.2 is signed off. One `make -j2 signoff` from a clean checkout
-(the release build 1.2: commit 36e8edd, build rel13, 103 minutes,
+Release 1.3 is signed off. One `make -j2 signoff` from a clean checkout
+(the release build 1.3: commit 6935d72, build rel14, 124 minutes,
 runs/signoff_build.rst) built both levels to GDS and ran their full sign-off
 and the project's own scripts. Both levels gave SIGNOFF PASS (the engine 31
 checks, the top 32, the record check and the power goals included), and
@@ -21,70 +21,72 @@ every own script passed: flat timing, the trunk rule at both levels, supply
 EM and IR at 1.25 times, scan shift, the four-state check, the hand-off views
 and the memory BIST on the final netlists. The release runs (`signoff run
 --release`) of that build also gave SIGNOFF PASS at both levels. To rebuild
-release 1.2, check out commit 36e8edd and run `make -j2 signoff` there.
+release 1.3, check out commit 6935d72 and run `make -j2 signoff` there.
 
-Release 1.2 recovers power with the same function and testbench as release
-1.1. Its goals, at most 44.0 mW for each engine in the bench run `urban` and
-187 mW for the top at its workload, measured as release 1.1 measures them,
-are `[[goal]]` rows on `power_mw` in signoff/stx_engine.toml and
-signoff/stx_top.toml. They were set against release 1.1's 52.19 and
-219.22 mW, whose supply checks passed with little room. The engine draws
-36.999 mW and the top 157.16 mW. Most of the power came back in the
-engine's clock tree and registers: the tree step's buffer choice at both
-levels, and clock gates on the engine's registers that hold their data in
-most cycles, one gate level deep (the estimate by group gives the engine's
-tree 17.28 mW in release 1.1 and 7.22 mW in build dev12, runs/power.rst).
-The engine's flow also estimates wires with figures fitted to sign-off's
-extraction (runs/engine_rc_fit.rst). One target of the specification
-is still open: the engine keeps release 1.1's core, which it now fills to
-50.76% against the 52% the core was derived for (signoff/pending row
-`engine_core`). The one release before this, 1.1 (commit 8d534ab, release
-build 1.1 in runs/signoff_build.rst), is rebuilt by checking out 8d534ab and
+Release 1.3 has the function, testbench and power goals of release 1.2 and
+meets the specification's 52% engine utilization, which release 1.2 missed
+(50.76%) because its clock gating had cut the engine's cells after the core
+was sized. The engine's core was derived again for 52% at 1.5:1 (1,747.2 x
+1,164.24 um), and the top's die follows it (3,588.48 x 2,642.22 um, 9.48
+mm2). The smaller top first failed port skew (build core52b). Its cause was
+the top's clock tree, whose register branch ran 1.3 mm down a channel and
+back, so the tree was built again from the placement: the builder's delay
+chains stand beside the spine buffer, the port registers of each edge
+interface have leaf groups of their own along their edge, and long branches
+get a repeater. The engine's post-route ECO now repairs hold at the SRAM
+inputs with more room, the top repairs capacitance with more margin, and
+the top's unused post-route ECO was removed (runs/outline52.rst). Release
+1.2 (commit 36e8edd, build rel13) is rebuilt by checking out 36e8edd and
 running `make -j2 signoff` there.
 
-| Figure | Release 1.1 (8d534ab) | Release 1.2 (36e8edd) | Run of release 1.2 |
+| Figure | Release 1.2 (36e8edd) | Release 1.3 (6935d72) | Run of release 1.3 |
 |---|---|---|---|
-| Engine power, bench run `urban` (goal at most 44.0 mW) | 52.19 mW | 36.999 mW | engine_full |
-| Top power at the workload (goal at most 187 mW) | 219.22 mW | 157.16 mW | top_full |
-| Top static IR drop, VDD and VSS (0.8% a level) | 0.779%, 0.761% | 0.587%, 0.575% | `make ir-check-top` |
-| Top IR drop at 1.25 times (the top's 1.00% share) | 0.973% | 0.734% | `make ir-check-top` |
-| Engine static IR drop (at 1.25 times) | 0.059% | 0.066% (0.082%) | `make ir-check-engine` |
-| Supply EM, worst of the bar at 1.25 times: top, top's TopMetal2 taps, engine | 0.680, 0.464, 0.525 | 0.529, 0.333, 0.465 | `make supply-em-top`, `make supply-em-engine` |
-| Setup slack at the slow corner: engine, top, flat | +0.016, +0.655, +0.016 ns | +0.256, +0.407, +0.256 ns | engine_full, top_full, `make flat-timing` |
-| Hold slack: engine, top, flat | +0.054, +0.049, +0.049 ns | +0.058, +0.057, +0.057 ns | as above |
-| Engine cells: after synthesis (sign-off's count), placed | 32,452; 32,506 | 26,855; 31,211 | engine_full |
-| Top cells: after synthesis, placed (without the engines) | 11,832; 16,234 | 11,832; 16,734 | top_full |
-| Cell area: engine, top | 550,195; 424,058 um2 | 519,448; 425,840 um2 | engine_full, top_full |
-| Engine utilization with the macros (52% specified) | 52.2% | 50.76% | engine_full |
-| Die area: engine, top | 2.113; 9.713 mm2 | 2.113; 9.713 mm2 | engine_full, top_full |
+| Engine utilization with the macros (52% specified) | 50.76% | 52.15% | engine_full |
+| Engine core; top die | 1,770 x 1,179 um; 3,634.56 x 2,672.46 um | 1,747.2 x 1,164.24 um; 3,588.48 x 2,642.22 um | engine_full, top_full |
+| Die area: engine, top (goals 2.115 and 9.73 mm2) | 2.113; 9.713 mm2 | 2.059; 9.482 mm2 | engine_full, top_full |
+| Port skew at the slow corner: core clock, APB (limits 0.5 and 0.6 ns) | 0.393, 0.447 ns | 0.194, 0.050 ns | top_full |
+| Port skew by edge at the slow corner: west link, east stream, north APB | not measured | 0.076, 0.036, 0.050 ns | `scripts/port_skew_edges.py` on top_full |
+| Setup slack at the slow corner: engine, top, flat | +0.256, +0.407, +0.256 ns | +0.238, +0.726, +0.275 ns | engine_full, top_full, `make flat-timing` |
+| Hold slack: engine, top, flat | +0.058, +0.057, +0.057 ns | +0.058, +0.115, +0.058 ns | as above |
+| Engine power, bench run `urban` (goal at most 44.0 mW) | 36.999 mW | 37.273 mW | engine_full |
+| Top power at the workload (goal at most 187 mW) | 157.16 mW | 158.67 mW | top_full |
+| Top static IR drop, VDD and VSS (0.8% a level) | 0.587%, 0.575% | 0.641%, 0.535% | `make ir-check-top` |
+| Top IR drop at 1.25 times (the top's 1.00% share) | 0.734% | 0.801% | `make ir-check-top` |
+| Engine static IR drop (at 1.25 times) | 0.066% (0.082%) | 0.046% (0.058%) | `make ir-check-engine` |
+| Supply EM, worst of the bar at 1.25 times: top, top's TopMetal2 taps, engine | 0.529, 0.333, 0.465 | 0.569, 0.272, 0.415 | `make supply-em-top`, `make supply-em-engine` |
+| Wire length: engine, top | 1.696, 1.827 m | 1.683, 1.787 m | engine_full, top_full |
+| Engine cells: after synthesis (sign-off's count), placed | 26,855; 31,211 | 26,855; 31,318 | engine_full |
+| Top cells: after synthesis, placed (without the engines) | 11,832; 16,734 | 11,832; 16,465 | top_full |
+| Cell area: engine, top | 519,448; 425,840 um2 | 520,415; 422,416 um2 | engine_full, top_full |
 | Column time: engine `onerow`; top workload, burst, latency (at most 18,000) | 17,214; 16,734, 17,973, 32,421 cycles | the same | engine_full, top_full |
 
-The routed engine and top of release 1.2 are in runs/pictures/engine_routed.png
-and runs/pictures/top_routed.png (rc2's, of the same design before the delay
-cell on presetn, in engine_routed_rc2.png and top_routed_rc2.png).
+The routed engine and top of release 1.3 are in runs/pictures/engine_routed.png
+and runs/pictures/top_routed.png, and the placed top, cells by unit, in
+runs/pictures/top_placed.png.
 
 ## Targets and results
 
-Figures are from the release build 1.2 (build rel13, commit 36e8edd,
+Figures are from the release build 1.3 (build rel14, commit 6935d72,
 runs/signoff_build.rst) unless another run is named; engine_full and
 top_full are its full sign-off runs.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C) | 115 MHz (8.696 ns), 0.26 ns uncertainty, 5% derate | engine +0.256 ns; top +0.407 ns; flat across both levels +0.256 ns (all met) | engine_full, top_full, `make flat-timing` |
-| Hold, every corner | 50 ps uncertainty | engine +0.058 ns; top +0.057 ns; flat +0.057 ns (all met) | as above |
+| Core clock, slow corner (1.08 V, 125 C) | 115 MHz (8.696 ns), 0.26 ns uncertainty, 5% derate | engine +0.238 ns; top +0.726 ns; flat across both levels +0.275 ns (all met) | engine_full, top_full, `make flat-timing` |
+| Hold, every corner | 50 ps uncertainty | engine +0.058 ns; top +0.115 ns; flat +0.058 ns (all met) | as above |
+| Port skew at the port registers | within 0.5 ns of the mean (core clock), 0.6 ns (APB), 1.5 ns (JTAG), at every corner | core clock 0.194 ns, APB 0.050 ns, JTAG 0.079 ns at the slow corner; by edge west link 0.076 ns, east stream 0.036 ns, north APB 0.050 ns (runs/outline52.rst) | top_full, `scripts/port_skew_edges.py` |
 | Engine column time | at most 18,000 cycles | 17,214 cycles for 256 one-row segments (engine bench `onerow`) | engine_full |
 | Top column time | at most 18,000 cycles | workload 16,734; burst of four worst-case columns 17,973; full latency 32,421 | top_full |
-| Engine size | estimate 14,000 cells, `UPPER_BOUNDS` 2 to 3 | 26,768 cells at P = 2 (kept), 35,670 at P = 3 before the clock gating; 26,855 by sign-off's count after synthesis and 31,211 placed and routed in release 1.2 | runs/engine_synthesis.rst at 7ae0a88; engine_full |
-| Top size | estimate 12,000 own cells | 11,832 after synthesis, 16,734 placed and routed (with repair, hold, tree and port buffers and diodes), 425,840 um2 | top_full |
-| Engine floorplan | 1.5:1 at 52% utilization | 1,770 x 1,179 um core, 1.50:1; 50.76% routed, short of 52% (pending row `engine_core`; release 1.1: 52.2%); die 2.11 mm2 against the 2.115 mm2 goal | engine_full |
-| Top floorplan | near 1.4:1, engines 2x2, channels at most 25 um | 3,634.56 x 2,672.46 um (9.71 mm2 against the 9.73 mm2 goal), 1.36:1, 24 um channels, 245 um spine with a region for each unit | top_full (runs/pictures/top_placed.png) |
+| Engine size | estimate 14,000 cells, `UPPER_BOUNDS` 2 to 3 | 26,768 cells at P = 2 (kept), 35,670 at P = 3 before the clock gating; 26,855 by sign-off's count after synthesis and 31,318 placed and routed in release 1.3 | runs/engine_synthesis.rst at 7ae0a88; engine_full |
+| Top size | estimate 12,000 own cells | 11,832 after synthesis, 16,465 placed and routed (with repair, hold, tree and port buffers and diodes), 422,416 um2 | top_full |
+| Engine floorplan | 1.5:1 at 52% utilization | 1,747.2 x 1,164.24 um core, 1.50:1; 52.15% routed (release 1.2: 50.76%); die 2.06 mm2 against the 2.115 mm2 goal | engine_full |
+| Top floorplan | near 1.4:1, engines 2x2, channels at most 25 um | 3,588.48 x 2,642.22 um (9.48 mm2 against the 9.73 mm2 goal), 1.36:1, 24 um channels, 245 um spine with a region for each unit | top_full (runs/pictures/top_placed.png) |
 | Mutants | 85% of 30, 70% of 20 in control | engine 27 of 30, 18 of 20; top 27 of 30, 15 of 20 | engine_full, top_full |
 | Coverage | 90% of lines and branches | engine 100% of lines, 100% of branches; top 100%, 99.195% | engine_full, top_full |
-| Power at the peak workload | grid sized for 150 mW | engine 36.999 mW while busy in the bench run `urban` (goal at most 44.0 mW); top 157.16 mW at its workload (goal at most 187 mW), all four engines busy on two columns each, with each engine at its own figure | engine_full, top_full (runs/power.rst) |
-| Static IR drop | 0.8% a level at the workload (2% at 1.25 times for both) | engine 0.066%; top 0.587% VDD, 0.575% VSS (0.734% at 1.25 times against the top's 1.0% share) | top_full, `make ir-check-top` |
-| Supply EM | under 35% of the LEF DC limit at 1.25 times the current | engine worst 0.465 of the bar; top worst 0.529 (a Metal1 rail of VDD), TopMetal2 at the taps 0.333 | `make supply-em-engine`, `make supply-em-top` |
-| Clock trunks | double width, double spacing | engine met, 1 net and 29 shapes; top met, 7 nets and 164 shapes | `make trunk-check-engine`, `make trunk-check-top` |
+| Power at the peak workload | grid sized for 150 mW | engine 37.273 mW while busy in the bench run `urban` (goal at most 44.0 mW); top 158.67 mW at its workload (goal at most 187 mW), all four engines busy on two columns each, with each engine at its own figure | engine_full, top_full (runs/power.rst) |
+| Static IR drop | 0.8% a level at the workload (2% at 1.25 times for both) | engine 0.046%; top 0.641% VDD, 0.535% VSS (0.801% at 1.25 times against the top's 1.0% share) | top_full, `make ir-check-top` |
+| Supply EM | under 35% of the LEF DC limit at 1.25 times the current | engine worst 0.415 of the bar; top worst 0.569 (a Metal1 rail of VSS), TopMetal2 at the taps 0.272 | `make supply-em-engine`, `make supply-em-top` |
+| Clock trunks | double width, double spacing | engine met, 1 net and 101 shapes; top met, 7 nets and 183 shapes | `make trunk-check-engine`, `make trunk-check-top` |
 | Scan | every chain shifts | engine 4 chains; top 18 chains through the engines' chains | `make scan-shift` (CI); `make scan-shift-final` |
 | Memory BIST on the final netlists | all 20 macros pass over JTAG at 115 MHz | all 20 pass at three corners with sign-off delays written in; one fault per macro type reported at its own engine and macro | `make bist-final` (runs/bist_final.rst) |
 | DRC, LVS | clean, no waiver | engine: DRC 0, LVS pass; top: DRC pass (engines as black boxes, judged by their own run), LVS pass with the engine's GDS, routing and antenna pass | engine_full, top_full |
@@ -112,28 +114,33 @@ r16). Since commit 36e8edd the widening also snaps every trunk patch to the
 manufacturing grid, after the router drew one off-grid patch in build rel12
 (runs/power.rst).
 
-Open (signoff/pending): a stricter copy of the kit's antenna deck, a probe
-and not a project check, marks 40 places on 18 gates of the release build
-1.1, all traced: the engine's own hold cells on twelve of its inputs (worst
-ratio 262.6 against 200), five SRAM address pins inside the engine (238.2),
-and one buffer input of the top (205.4) (runs/antenna_strict.rst, row
-`antenna_strict`); it has not been run on the release build 1.2. The top's post-route ECO (`make -C flow/stx_top eco`) is
-not part of `make signoff` and has not been run since the trunk widening;
-the release builds 1.1 and 1.2 meet timing without it (row `top_eco`). The engine is
-91% over its cell estimate with the same function, 26,768 cells after
-synthesis against 14,000 (runs/engine_synthesis.rst at 7ae0a88, row
-`engine_cells`), so its core is larger than the plan's and the top with it.
-The clock gating of release 1.2 brought the engine's routed utilization to
-50.76% (release build 1.2), short of the specification's 52%. A core
-derived again for 52% at 1.5:1 (1,747.2 x 1,164.24 um), with the top's
-outline that follows it (3,588.48 x 2,642.22 um), is kept as
-runs/outline52.patch (`git format-patch` output; apply with `git apply`).
-In build core52b (`make -j2 signoff` of 6fa15a3 with the patch) the engine
-filled 52.1% and signed off (engine_record), but the top failed
-port skew (0.553 ns against 0.5 at two link receiver registers), so it is
-not released (runs/power.rst, row `engine_core`).
+Release 1.3 closed the engine's utilization (52.15% against 52%, row
+`engine_core` closed), the port skew of the derived outline with its
+margins by edge, doc/design_review.rst R35 to R38 from the outline's
+review (runs/outline_review.rst), and the top's post-route ECO, which the
+top no longer needs and which was removed (row `top_eco` closed,
+runs/outline52.rst).
 
-Weaknesses found and not removed: the trunk widening (at the top, and since
+Open (signoff/pending): a stricter copy of the kit's antenna deck, a probe
+and not a project check, marks 26 places on 13 gates of the release build
+1.3, all traced (runs/antenna_strict.rst, row `antenna_strict`): gates
+behind eight engine inputs (worst ratio 264.5 against 200, four markers
+over 220), three SRAM address pins inside the engine (263.4), one engine
+clock pin and one buffer input of the top (200.2 each). A diode beside
+every gate on the engine's inputs was tried in the engine's ECO and left
+out, because it cost setup, hold and one SRAM output's capacitance
+(runs/outline52.rst, run eco3). The engine is 91% over its cell estimate
+with the same function, 26,768 cells after synthesis against 14,000
+(runs/engine_synthesis.rst at 7ae0a88), and 26,855 after synthesis and
+31,318 placed in release 1.3 (row `engine_cells`), so its core is larger
+than the plan's and the top with it.
+
+Weaknesses found and not removed: the top's flow did not repeat exactly between build x2, whose run
+renewed the top's record, and the release build 1.3 of the same commit
+(setup +0.732 against +0.726 ns, 422,530 against 422,416 um2 of cells),
+so a rebuild of release 1.3 gives close but not equal figures
+(runs/signoff_build.rst). The port skew by edge comes from a report
+script, not from a check. the trunk widening (at the top, and since
 commit 2e10740 in the engine) draws wider wires where the router left narrow
 ones. A signal net that the trunk check then finds too close is routed again.
 That works only in a session that has not routed the design: the top does it
@@ -191,7 +198,7 @@ its SRAM macros in `PDK_ROOT` (default `/opt/pdk`).
 | `make check-placed` | the placed engine against the floorplan and scan targets |
 | `make early` | `signoff run --early` on the engine's placed database and the top's synthesized netlist |
 | `make coverage`, `make four-state`, `make scan-shift` | coverage at both levels, the four-state reset check, the scan shift simulation of the engine's chains |
-| `make -j2 signoff` | both levels from a clean checkout to GDS (the engine with its post-route ECO), the top's views from the engine's sign-off extraction, a full `signoff run` of each level and the own scripts below; `build/signoff/verdicts/` holds each verdict, and the target fails unless all pass (103 minutes on 15 cores for the release build 1.2, shared in part with a CI run and an evaluation flow; 259 for the release build 1.1, shared with other runs; 129 for the release build 1.0; runs/signoff_build.rst) |
+| `make -j2 signoff` | both levels from a clean checkout to GDS (the engine with its post-route ECO), the top's views from the engine's sign-off extraction, a full `signoff run` of each level and the own scripts below; `build/signoff/verdicts/` holds each verdict, and the target fails unless all pass (124 minutes on 15 cores for the release build 1.3, shared in part with a CI run, its release runs and an antenna probe; 103 for the release build 1.2; 259 for the release build 1.1, shared with other runs; 129 for the release build 1.0; runs/signoff_build.rst) |
 | `make -C flow/stx_engine finish`, `make -C flow/stx_engine eco` | the engine to GDS, estimating wires with flow/stx_engine/setRC.tcl from a run-time copy of the platform in `build/stx_engine/platform/`, then its post-route ECO on sign-off's parasitics |
 | `make power-estimate POWER_STAGE=4_cts`, `make power-estimate-fault` | the engine's power by group and unit on a stage database before routing, from placement parasitics and the urban run's pin activity that a sign-off power run simulates for that database (build/power/, runs/power.rst), and its fault run |
 | `make lockstep`, `make lockstep-fault` | the engine against release 1.1's engine RTL (written from git into build/) in one bench, every output compared in every cycle, and a fault run that must fail (runs/engine_gating_review.rst) |
@@ -209,13 +216,15 @@ its SRAM macros in `PDK_ROOT` (default `/opt/pdk`).
 | `make routed-pictures`, `make top-placed-picture` | the routed levels' pictures (Metal2 to Metal5) and the placed top's, cells by unit, in runs/pictures |
 | `make scan-shift-final`, `make four-state-final` | scan shift through every chain of the routed top with the engines' netlists, and the four-state check on the top's netlist |
 | `make views`, `make views-check`, `make views-fault` | the hand-off views of both levels in `build/views/` (GDS, LEF, Liberty and SPEF at each corner, netlists with and without physical-only cells, one standalone SDC per mode), each read back by openroad, sta and klayout, as part of `make signoff`, with a fault run that must fail |
+| `python3 scripts/port_skew_edges.py PORT_REGISTERS RUN` | the top's port skew split by edge interface (west link, east stream, north APB), from the port registers that the flow lists (`build/stx_top/reports/ihp-sg13g2/stx_top/base/port_registers.tsv`) and a sign-off run's clock arrivals; a report, not a check |
 | `make integration-tables`, `make integration-tables-fault` | the generated tables of doc/integration.rst and doc/specification.rst (`doc/generated/`), from the final databases, the views and the top's sign-off run, and a fault run of its supply-current sum, which must fail |
 
-The top's post-route ECO (`make top-eco`, `make -C flow/stx_top eco`) is
-not part of `make signoff`: on build r5b it met setup and hold, but its
-detailed route left two trunk nets open, and on build r11 its router rewrote
-26 clock nets and left one trunk point open (runs/top_route.rst). Since
-commit 59cafe6 the trunk nets leave the flow with fixed wires, which a later
-router session does not reroute; the ECO has not been run since.
+The top has no post-route ECO. Its earlier ECO target was never part of
+`make signoff` (on build r5b its detailed route left two trunk nets open,
+and on build r11 it rewrote 26 clock nets, runs/top_route.rst), and since
+the top's clock tree was built from the placement of its port registers
+(commit d41cf24) the top's own flow meets setup and hold with room at
+sign-off, so the target was removed (commit 709b902). The engine keeps its
+ECO as a stage of `make signoff`.
 
 `build/` holds every result and is never committed.
