@@ -115,24 +115,25 @@ manufacturing grid, after the router drew one off-grid patch in build rel12
 (runs/power.rst).
 
 Release 1.3 closed the engine's utilization (52.15% against 52%, row
-`engine_core` closed), the port skew of the derived outline with its
-margins by edge, doc/design_review.rst R35 to R38 from the outline's
+`engine_core` closed; engine_full of build rel14, commit 6935d72), the port
+skew of the derived outline with its margins by edge (0.194 ns on the core
+clock and 0.050 ns on the APB clock, top_full of rel14), doc/design_review.rst R35 to R38 from the outline's
 review (runs/outline_review.rst), and the top's post-route ECO, which the
 top no longer needs and which was removed (row `top_eco` closed,
 runs/outline52.rst).
 
 Open (signoff/pending): a stricter copy of the kit's antenna deck, a probe
 and not a project check, marks 26 places on 13 gates of the release build
-1.3, all traced (runs/antenna_strict.rst, row `antenna_strict`): gates
+1.3 (build rel14, commit 6935d72), all traced (runs/antenna_strict.rst, row `antenna_strict`): gates
 behind eight engine inputs (worst ratio 264.5 against 200, four markers
 over 220), three SRAM address pins inside the engine (263.4), one engine
 clock pin and one buffer input of the top (200.2 each). A diode beside
 every gate on the engine's inputs was tried in the engine's ECO and left
 out, because it cost setup, hold and one SRAM output's capacitance
-(runs/outline52.rst, run eco3). The engine is 91% over its cell estimate
+(runs/outline52.rst, run eco3 at 8b046e8). The engine is 91% over its cell estimate
 with the same function, 26,768 cells after synthesis against 14,000
 (runs/engine_synthesis.rst at 7ae0a88), and 26,855 after synthesis and
-31,318 placed in release 1.3 (row `engine_cells`), so its core is larger
+31,318 placed in release 1.3 (engine_full of rel14, row `engine_cells`), so its core is larger
 than the plan's and the top with it.
 
 Weaknesses found and not removed: the top's flow did not repeat exactly between build x2, whose run
