@@ -4,7 +4,7 @@ Continuous integration
 ``bash .ci/run`` in a fresh clone of commit 9a0c427 (the landing of release
 1.3; commit 1b7aacc after it changes only the README), with a bare
 environment and ``HOME`` set to a new empty folder, alone on the machine,
-gave ``ci: 22 passed, 0 failed`` in 1061 s of steps (17 minutes 42 s from
+gave ``ci: 22 passed, 0 failed`` in 1,061 s of steps (17 minutes 42 s from
 start to end), within the 20-minute aim.
 
 ``bash .ci/run`` in a fresh clone of commit 6935d72, with ``HOME`` set to a
