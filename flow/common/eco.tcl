@@ -15,6 +15,11 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
+# database objects in the order of their names
+proc by_name {a b} {
+  return [string compare [$a getName] [$b getName]]
+}
+
 proc wire_signature {net} {
   return [wire_data [$net getWire]]
 }
@@ -154,7 +159,8 @@ proc restore_clock_sinks {clock_nets placements} {
       }
     }
   }
-  return [lsort -unique $restored]
+  # by name: the handles carry memory addresses, so their order changes from run to run
+  return [lsort -unique -command by_name $restored]
 }
 
 # clock nets kept out of the repair

@@ -29,6 +29,11 @@ set mouth [ord::dbu_to_microns [expr {($channel_west + $channel_east) / 2}]]
 set spine_middle [ord::dbu_to_microns [expr {($spine_bottom + $spine_top) / 2}]]
 set strip [ord::dbu_to_microns [[$block getCoreArea] yMin]]
 
+# database objects in the order of their names
+proc by_name {a b} {
+  return [string compare [$a getName] [$b getName]]
+}
+
 proc port_xy {block name} {
   set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
   return [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
@@ -245,7 +250,8 @@ foreach {edge patterns} {west {disp_*} east {stx_*} north {apb_*}} {
     lappend port_pins $clock_pin
   }
   dict for {source drivers} $leaves {
-    set drivers [lsort -unique $drivers]
+    # by name: the handles carry memory addresses, so their order changes from run to run
+    set drivers [lsort -unique -command by_name $drivers]
     set ports [lmap iterm $port_pins {
       set driver ""
       foreach pin [[$iterm getNet] getITerms] { if {[$pin isOutputSignal]} { set driver [$pin getInst] } }
