@@ -276,7 +276,8 @@ Record formats
 
 Records are 64 bits. A column gives its segment records from the top of the
 column downwards, then one end-of-column record. Columns leave in column
-order.
+order. The frame number and its behaviour at a reset, a frame restart and
+memory BIST are defined in the specification (Frame number).
 
 .. list-table:: Segment record
    :header-rows: 1
@@ -320,7 +321,7 @@ order.
    * - ``[9:8]``
      - engine number, set by the collector (0 inside the engine)
    * - ``[7:0]``
-     - 0
+     - frame number modulo 256, set by the collector (0 inside the engine)
 
 APB registers
 -------------
@@ -341,7 +342,7 @@ either domain.
    * - 0x000
      - ``ID``
      - RO
-     - 0x5354_5801
+     - 0x5354_5802
    * - 0x004
      - ``CTRL``
      - WO

@@ -26,6 +26,13 @@ change to the function goes in as an ECO: a script on the routed database,
 with any RTL or test change as a patch in ``eco/`` that ``make`` applies to
 a copy, so that the frozen RTL still rebuilds its own database.
 
+Release 1.4 is such an ECO on the routed top of release 1.3. The collector
+stamps a frame number into bits ``[7:0]`` of every end-of-column record (see
+Frame number), and the ``ID`` register reads 0x5354_5802. Ports, pins,
+clocks, settings, column times and the engines are those of release 1.3. In
+release 1.3, bits ``[7:0]`` of the end-of-column record were 0 and ``ID`` read
+0x5354_5801.
+
 Levels and names
 ----------------
 
@@ -267,6 +274,37 @@ column's penalties. Halves of one engine are used alternately. The engine
 releases a half when the backtrace of its column has pushed its last record,
 and the loader clears its flag on that release.
 
+Frame number
+------------
+
+The collector stamps the frame number into bits ``[7:0]`` of each
+end-of-column record when it takes the record from the engine's receive
+buffer. Segment records keep bits ``[17:0]`` at 0. The number is a count of
+the end-of-column records of column 0, modulo 256, from the end of the last
+core reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - End-of-column record
+     - Frame number
+   * - the first of column 0 after a core reset
+     - 0
+   * - every later one of column 0
+     - one more than the last record of column 0 before it, modulo 256
+   * - of any other column
+     - that of the last record of column 0 before it
+
+A frame of 480 columns therefore carries one number, and the column 0 that
+follows the wrap from 479 to 0 starts the next. Put another way, the number
+in a record equals the count of column-0 end-of-column records that have
+left at ``stx_data`` since the core reset, this one included, less 1, modulo
+256. Column 0 always comes from engine 0. The count is made when the
+collector takes the record, so a record of column 0 that waits at
+``stx_data`` while ``stx_ready`` is low keeps its number and is counted once.
+Only a core reset sets the count back (see Resets). Frame restart and memory
+BIST leave it as it is (see Frame restart and Memory BIST).
+
 Load registers
 --------------
 
@@ -381,6 +419,15 @@ column 0, and ``STATUS.RESTART_BUSY`` falls. A beat presented while the
 restart is in progress is not accepted, and the first beat accepted after it
 is row 0 of column 0.
 
+The restart does not change the frame number. Every column already handed
+over leaves with the number that it would have carried without the restart,
+and a column 0 among them counts as usual. The partly received column leaves
+no record and is not counted. The first column 0 accepted after the restart
+therefore carries one more than the last record of column 0 before it (0 if
+none has left since the core reset), and the columns after it carry the same
+number. Two restarts with no record of column 0 leaving between them add
+only 1.
+
 Memory BIST
 -----------
 
@@ -400,7 +447,9 @@ The TAP status shows the wait, the run and the result. BIST leaves the
 macros' contents undefined, so the engines clear their half flags when BIST
 ends, and the loader frees every half. The input reopens at the column that
 follows the last one accepted: the column count is kept, and only a core
-reset or a frame restart sets it to 0.
+reset or a frame restart sets it to 0. The frame number is kept in the same
+way, so the columns after BIST carry the same number as the columns before
+it, and the next column 0 (after column 479) carries one more.
 
 March C- is run with solid backgrounds (every bit of a word 0 or every bit
 1) over addresses 0 to 511:
@@ -614,7 +663,9 @@ control every flop directly.
      - Effect
    * - ``rst_n``
      - Every column in flight and every record not yet accepted at
-       ``stx_data`` is lost. The column count restarts at row 0 of column 0.
+       ``stx_data`` is lost. The column count restarts at row 0 of column 0,
+       and the frame count restarts, so the first end-of-column record after
+       the reset (that of column 0) carries frame number 0.
        ``disp_ready`` and ``stx_valid`` are low during the reset and
        ``disp_ready`` stays low after it until the settings copy has been
        applied. APB registers keep their values, and the APB side repeats
@@ -627,10 +678,12 @@ control every flop directly.
        the copy of the reset values is made when the APB side leaves reset.
        The transfer register is not cleared by ``presetn``, so a copy being
        taken by the core is either wholly old or wholly new.
+       The frame number is not affected, and records go on counting as
+       without the reset.
    * - ``trst_n``
      - The TAP returns to Test-Logic-Reset with IDCODE selected. A BIST run
        in progress completes, and its result is held in the core until the
-       TAP reads it again.
+       TAP reads it again. The frame number is not affected.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``disp_ready`` is low while ``rst_n`` is asserted, the engine ports ignore
