@@ -529,3 +529,44 @@ top-placed-picture:
 	  openroad -no_splash -no_init -threads 1 -exit scripts/unit_cells.tcl
 	$(PYTHON) scripts/unit_picture.py build/pictures/top_placed.csv runs/pictures/top_placed.png \
 	  "stx_top after placement, cells by unit"
+
+# release 1.4: the functional ECO's copy of the sources
+# rtl/, model/ and tb/ stay release 1.3's; the patches in eco/ are applied to a copy, and the copy's
+# design file names the patched files.
+ECO_SOURCE := build/eco/source
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+.PHONY: eco-source eco-function eco-mutants
+eco-source:
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl model tb $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do patch -p1 --batch --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || exit 1; done
+	$(PYTHON) -c 'import json, sys; design = json.load(open("design.json")); \
+	  move = lambda path: sys.argv[1] + "/" + path if path.split("/")[0] in ("rtl", "model", "tb") else path; \
+	  design["files"] = [move(path) for path in design["files"]]; \
+	  design["bench"]["files"] = [move(path) for path in design["bench"]["files"]]; \
+	  design["bench"]["inc"] = [move(path) for path in design["bench"]["inc"]]; \
+	  design["model"] = move(design["model"]); \
+	  design["bench"]["plusargs"] += [line.strip() for line in open("eco/bench_plusargs") if line.strip()]; \
+	  json.dump(design, open(sys.argv[1] + "/design.json", "w"), indent=1)' $(ECO_SOURCE)
+
+eco-function: eco-source
+	signoff run signoff/stx_top_eco.toml --only lock,design,bench --out build/signoff/function_eco
+
+eco-mutants: eco-source
+	signoff run signoff/stx_top_eco.toml --only mutants --out build/signoff/mutants_eco
+
+# the ECO on the released top: patched synthesis, the plan of changed cones, the layout ECO
+ECO_RESULTS := build/stx_top/results/ihp-sg13g2/stx_top/eco
+ECO_SIGNOFF := build/signoff/eco_full
+.PHONY: eco-synth eco-plan eco-layout signoff-eco
+eco-synth: eco-source
+	$(MAKE) -C flow/stx_top_eco synth
+
+eco-plan: eco-synth
+	$(PYTHON) scripts/eco_plan.py $(TOP_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v \
+	  --lib $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	  --lib build/stx_top/abstract/stx_engine_typ.lib --out build/eco/plan.tsv --work build/eco/plan
+
+eco-layout: eco-plan
+	$(MAKE) -C flow/stx_top_eco layout
