@@ -1,0 +1,197 @@
+Release 1.4 patches
+===================
+
+Release 1.4 adds the frame number to bits ``[7:0]`` of the end-of-column
+record and changes the ``ID`` value to 0x5354_5802 (specification, Frame
+number). It is built as an ECO on the routed top of release 1.3, so
+``rtl/``, ``model/`` and ``tb/`` stay as they are and ``make eco-source``
+applies the patches below to a copy in ``build/eco/source``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Files
+     - Change
+   * - ``rtl.patch``
+     - ``rtl/stx_collect.v``
+     - frame counter on the record clock, end of column 0 decoded in every
+       receive-buffer entry of engine 0, stamp in ``record_data[7:0]``
+   * - ``rtl.patch``
+     - ``rtl/stx_apb_regs.v``
+     - ``IDENTIFIER`` 0x5354_5802
+   * - ``model.patch``
+     - ``model/stx_model.py``
+     - ``FrameCounter``, frame argument of ``end_record``,
+       ``column_records`` and ``stream_records``, self-test
+       ``frame_numbers`` and the fault ``frame-from-one``
+   * - ``tb.patch``, ``bench_plusargs``
+     - ``tb/stx_top_tb.sv``
+     - frame number checks of the testbench
+
+``stx_stream_tx`` is not patched. It already carries all 64 bits, and only
+synthesis removed its bits ``[7:0]`` in release 1.3 because they were
+constant. ``model/make_cases.py`` is not patched either. Every top-level
+case starts at column 0 after a core reset and holds at most 12 columns, so
+its records lie in frame 0, and the patched model writes ``tests/cases``
+unchanged.
+
+Collector logic
+---------------
+
+The collector keeps the number of the last column 0 taken
+(``frame_number``) and a flag that a column 0 has been taken since the core
+reset (``frame_started``). Both are clocked by ``record_clk``, the output of
+``u_record_clock_gate``, and load only when the record taken is the end of
+column 0. That record is stamped with ``frame_number + frame_started``, and
+every other end-of-column record with ``frame_number``. The increment
+depends on flops alone, so it is settled early in the cycle.
+
+Column 0 always comes from engine 0. Its end record is decoded in each of
+the eight entries of that engine's receive buffer (type ``10`` and column
+bits all 0), and the read pointer selects one of the eight flags, the way
+``ends`` gives ``last``. The late signals on the new path are therefore the
+same read pointer and ``current[0]`` that already select the record, and
+no 9-bit compare follows the head multiplexer.
+
+Added logic
+-----------
+
+Counts are from Yosys 0.69, with the design of release 1.3 (``rtl/``)
+against the patched copy (``build/eco/source/rtl``) and the platform's
+slow-corner Liberty file. The generic count is that of::
+
+    yosys -p "read_liberty -lib sg13g2_stdcell_slow_1p08V_125C.lib; \
+              read_verilog stx_collect.v stx_clock_gate.v; synth -top stx_collect; stat"
+
+The mapped counts add ``dfflibmap`` and ``abc`` with the same Liberty file
+and ``stat -liberty``. The top was synthesized flat with ``stx_engine`` read
+as a black box, as the top's flow reads it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Release 1.3
+     - Release 1.4
+     - Added
+   * - ``stx_collect`` alone, generic cells
+     - 5,994
+     - 6,130
+     - 136 (17 flops)
+   * - ``stx_collect`` alone, mapped cells
+     - 3,871
+     - 3,959
+     - 88 (17 flops, 71 gates)
+   * - ``stx_collect`` alone, mapped area
+     - 118,878 um2
+     - 120,370 um2
+     - 1,492 um2
+   * - ``stx_top`` flat, mapped flops
+     - 4,349
+     - 4,406
+     - 57
+   * - ``stx_top`` flat, mapped cells
+     - 10,357
+     - 10,518
+     - 161 (57 flops, 104 gates)
+   * - ``stx_top`` flat, mapped area
+     - 275,269 um2
+     - 279,146 um2
+     - 3,877 um2
+
+By hand the added logic is about 80 gates: 24 for the eight column-0
+decodes, 8 for their select, 15 for the increment, 16 for the stamp and its
+end-of-column gating, 9 for the hold of the counter on the gated clock and
+8 for the load multiplexer of ``stx_data[7:0]``. ABC restructures the
+surrounding logic in each run, so the top's gate figure is about 20 gates
+above this. An unplaced timing run on the mapped collector (OpenSTA, slow
+corner, ideal clocks, no wires) gives 2.68 ns as the latest arrival at
+``record_data[9:0]`` against 4.03 ns at ``record_data[63:10]``, whose worst
+path still runs from a read pointer through the 54-bit entry select.
+
+Registers
+---------
+
+The new flops have ``core_rst_n`` as asynchronous reset, like the rest of
+the core domain, and need a place in the core-domain scan chains.
+
+.. list-table:: Registers added to the netlist
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Clock
+     - Next state
+   * - ``u_collect.frame_number[7:0]``
+     - 8
+     - ``u_collect.record_clk``
+     - new
+   * - ``u_collect.frame_started``
+     - 1
+     - ``u_collect.record_clk``
+     - new
+   * - ``u_collect.record_data[7:0]``
+     - 8
+     - ``u_collect.record_clk``
+     - frame stamp (constant 0 in release 1.3)
+   * - ``u_stream_tx.entry[0][7:0]`` to ``u_stream_tx.entry[3][7:0]``
+     - 32
+     - ``u_stream_tx.queue[k].entry_clk`` for ``entry[k]``
+     - ``record_data[7:0]`` (constant 0 in release 1.3)
+   * - ``u_stream_tx.stx_data[7:0]``
+     - 8
+     - ``clk``
+     - queue head bits ``[7:0]`` (constant 0 in release 1.3)
+
+The last three rows are registers of the release 1.3 RTL that synthesis
+removed as constants, so the base netlist does not hold them and they are
+placed as new flops with the names above. The flat synthesis of both
+releases confirms that these 57 flops are exactly the difference. The
+routed base netlist itself was not at hand to compare names with.
+
+.. list-table:: Registers whose next state changes
+   :header-rows: 1
+
+   * - Register
+     - Change
+   * - ``u_apb_regs.apb_prdata[0]``
+     - 0 instead of 1 for a read of ``ID``
+   * - ``u_apb_regs.apb_prdata[1]``
+     - 1 instead of 0 for a read of ``ID``
+
+Every other register keeps its name and its next-state function, including
+``u_collect.record_data[63:8]`` and ``u_stream_tx.column_left``.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``make eco-source``
+     - the three patches apply to the copy
+   * - ``signoff run signoff/stx_top_eco.toml --only lock,design,bench``
+       (own output folder, otherwise the run of ``make eco-function``)
+     - lock and design pass, bench 17 of 17 items with the 12 runs of
+       release 1.3, ``bench_column_cycles`` 16,734,
+       ``bench_burst_column_cycles`` 17,973, ``bench_column_latency`` 32,421
+   * - the eight ``frame_*`` runs of the patched testbench, started by hand
+       from the same compiled bench before they were in ``bench_plusargs``
+     - all pass
+   * - ``python3 model/stx_model.py --self-test`` on the copy
+     - 4,025 checks pass
+   * - the same with ``--fault frame-from-one``
+     - 8 checks fail
+   * - patched ``model/make_cases.py`` into a scratch folder
+     - identical to ``tests/cases``
+   * - ``make cases-check`` on the unpatched tree
+     - clean
+   * - ``scripts/four_state.sh RTL build/eco/source/rtl``
+     - 400 checks after release, no unknown output
+
+The mutants of the ECO configuration (``make eco-mutants``), gate-level
+simulation and equivalence of the ECO netlist were not run with these
+patches.
