@@ -260,12 +260,13 @@ FLAT_TOP_NETLIST ?= $(TOP_RESULTS)/$(TOP_STAGE).v
 FLAT_ENV = FLAT_TOP_RESULTS=$(TOP_RESULTS) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
 	FLAT_ENGINE_NETLIST=$(FLAT_ENGINE_NETLIST) FLAT_ENGINE_SPEF=$(FLAT_ENGINE_SPEF) \
 	FLAT_ENGINE_SPEF_DIR=$(FLAT_ENGINE_SPEF_DIR) FLAT_TOP_SPEF_DIR=$(FLAT_TOP_SPEF_DIR)
+FLAT_OUT ?= build/flat_timing
 flat-timing:
-	mkdir -p build/flat_timing
+	mkdir -p $(FLAT_OUT)
 	status=0; \
 	for mode in func shift mbist; do for corner in slow fast; do \
-	  FLAT_MODE=$$mode FLAT_CORNER=$$corner $(FLAT_ENV) sta -no_init -exit scripts/flat_timing.tcl > build/flat_timing/$$mode.$$corner.log 2>&1 || status=1; \
-	  grep -h "^flat \|^FLAT\|^Error" build/flat_timing/$$mode.$$corner.log || status=1; \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner $(FLAT_ENV) sta -no_init -exit scripts/flat_timing.tcl > $(FLAT_OUT)/$$mode.$$corner.log 2>&1 || status=1; \
+	  grep -h "^flat \|^FLAT\|^Error" $(FLAT_OUT)/$$mode.$$corner.log || status=1; \
 	done; done; exit $$status
 
 # the same timing with the core period cut by a fifth, and with the engine's parasitics missing,
@@ -358,7 +359,7 @@ power-estimate-fault:
 .PHONY: signoff engine-final engine-eco engine-eco-timing signoff-engine top-views top-final signoff-top signoff-scripts \
 	signoff-verdicts
 
-signoff: signoff-engine signoff-top signoff-scripts
+signoff: signoff-engine signoff-top signoff-scripts signoff-eco eco-scripts
 	$(MAKE) signoff-verdicts
 
 engine-final:
@@ -424,12 +425,14 @@ ir-check-engine:
 ir-check-top:
 	$(MAKE) ir-check LEVEL=stx_top LEVEL_RUN=$(TOP_SIGNOFF)
 
+SCAN_SHIFT_WORK ?= build/scan_shift/stx_top_final
 scan-shift-final:
 	$(PYTHON) scripts/scan_shift.py $(TOP_RESULTS)/$(TOP_STAGE).odb $(ENGINE_RESULTS)/6_eco.odb --top stx_top \
-	  --work build/scan_shift/stx_top_final
+	  --work $(SCAN_SHIFT_WORK)
 
+FOUR_STATE_FINAL_WORK ?= build/four_state_final
 four-state-final:
-	FOUR_STATE_WORK=build/four_state_final bash scripts/four_state.sh $(TOP_RESULTS)/1_2_yosys.v
+	FOUR_STATE_WORK=$(FOUR_STATE_FINAL_WORK) bash scripts/four_state.sh $(TOP_RESULTS)/1_2_yosys.v
 
 trunk-check-engine:
 	$(MAKE) trunk-check LEVEL=stx_engine TRUNK_ODB=$(ENGINE_RESULTS)/6_eco.odb
@@ -570,3 +573,32 @@ eco-plan: eco-synth
 
 eco-layout: eco-plan
 	$(MAKE) -C flow/stx_top_eco layout
+
+# sign-off of the ECO'd top, after the top's own, on that run's parasitics
+signoff-eco: signoff-top
+	$(MAKE) eco-layout
+	mkdir -p $(VERDICTS)
+	signoff run -j $(SIGNOFF_JOBS) signoff/stx_top_eco.toml --out $(ECO_SIGNOFF) > $(VERDICTS)/stx_top_eco.log 2>&1; \
+	  echo "stx_top_eco $$?" > $(VERDICTS)/stx_top_eco.status; tail -1 $(VERDICTS)/stx_top_eco.log
+
+# own scripts on the ECO'd top, after those of release 1.3's levels, whose folders they share
+ECO_ENV = TOP_RESULTS=$(ECO_RESULTS) TOP_SIGNOFF=$(ECO_SIGNOFF) FLAT_TOP_SPEF_DIR=$(ECO_SIGNOFF)/parasitics \
+	BIST_TOP_SPEF_DIR=$(ECO_SIGNOFF)/parasitics
+ECO_SCRIPTS := supply-em-top ir-check-top flat-timing scan-shift-final trunk-check-top four-state-eco \
+	four-state-final views em-ir-report bist-final
+ECO_VERDICT_TARGETS := $(addprefix eco-verdict-,$(ECO_SCRIPTS))
+.PHONY: eco-scripts eco-own-scripts four-state-eco $(ECO_VERDICT_TARGETS)
+eco-scripts: signoff-eco signoff-scripts
+	$(MAKE) eco-own-scripts
+
+eco-own-scripts: $(ECO_VERDICT_TARGETS)
+
+$(ECO_VERDICT_TARGETS): eco-verdict-%:
+	mkdir -p $(VERDICTS)
+	$(MAKE) $* $(ECO_ENV) FLAT_OUT=build/flat_timing_eco VIEWS=build/views_eco EM_IR_OUT=build/em_ir_eco \
+	  BIST_FINAL_WORK=build/bist_final_eco FOUR_STATE_FINAL_WORK=build/four_state_final_eco \
+	  SCAN_SHIFT_WORK=build/scan_shift/stx_top_eco > $(VERDICTS)/eco-$*.log 2>&1; \
+	  echo "eco-$* $$?" > $(VERDICTS)/eco-$*.status; cat $(VERDICTS)/eco-$*.status
+
+four-state-eco: eco-source
+	FOUR_STATE_WORK=build/four_state_eco bash scripts/four_state.sh RTL $(ECO_SOURCE)/rtl

@@ -1,0 +1,102 @@
+Release 1.4 layout ECO
+======================
+
+Release 1.4 adds the frame number to the end-of-column record and reads
+0x5354_5802 in ``ID`` (Specification, Frame number). It is made as a
+functional ECO on release 1.3's routed top. The RTL, model, testbench and
+flow scripts of release 1.3 are left as they are, so ``make`` still rebuilds
+release 1.3's top, which is the start of the ECO. The engines, their GDS,
+abstract and Liberty views, the ports, the pin positions and the outline are
+release 1.3's.
+
+Sources
+-------
+
+The changes to the RTL, the reference model and the testbench are patches in
+``eco/``. ``make eco-source`` copies ``rtl/``, ``model/`` and ``tb/`` to
+``build/eco/source``, applies the patches there and writes a design file for
+the copy, whose bench runs are those of ``design.json`` followed by the lines
+of ``eco/bench_plusargs``.
+
+Steps
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Target
+     - Result
+   * - synthesis of the patched RTL with the top's own settings
+     - ``make eco-synth``
+     - ``build/stx_top/results/ihp-sg13g2/stx_top/eco/1_2_yosys.v``
+   * - change set: registers and outputs whose fan-in cones differ from
+       release 1.3's synthesis, and the cells of those cones
+     - ``make eco-plan`` (scripts/eco_plan.py)
+     - ``build/eco/plan.tsv``
+   * - the cones on the routed top, placement, clock, scan, routing, fill
+     - ``make eco-layout`` (flow/stx_top_eco/eco.tcl)
+     - ``6_1_fill.odb``, then the flow's final report and GDS as
+       ``6_final.*`` of the flow variant ``eco``
+   * - sign-off of the ECO'd top
+     - ``make signoff-eco`` (signoff/stx_top_eco.toml)
+     - ``build/signoff/eco_full``
+
+Change set
+----------
+
+Both netlists come from the same synthesis script, so registers, ports, clock
+gates and engine instances keep their names. A register is changed when the
+structure of any of its input cones differs, traced back to registers,
+ports, clock gates and engines. Registers that are new in the patched
+netlist, the changed ones and every output port whose cone differs form the
+change set. The plan lists the new registers, the combinational cells of the
+patched netlist that feed the change set, each pin's net, and the input pins
+of changed release 1.3 registers that take a new cone. A register of release
+1.3 that the patched netlist lacks, or a register whose cell type changed,
+stops the plan.
+
+Layout edit
+-----------
+
+The edit runs on release 1.3's ``6_final.odb`` with the parasitics of the
+top's sign-off run at the slow and fast corners.
+
+* Fill cells are removed and the incremental global route is started.
+* New registers take the scan flop of their kind (``sg13g2_sdfrbpq_1`` for
+  ``sg13g2_dfrbpq_1``) under their synthesized names. Logic cells are named
+  ``eco_`` and the synthesized name, and their nets ``eco_net_``.
+* A new register of a bus whose other bits exist is placed between the two
+  bits nearest in index. The logic is placed by relaxation between the
+  registers and ports that it connects.
+* A source with buffers behind it (reset, scan enable, an input port) is
+  taken from the repeat nearest to the new cell. A new register's clock pin
+  goes onto the nearest existing leaf net of its own clock or clock gate, and
+  each leaf counts 20 um further away for every sink that it has already
+  taken. No clock buffer or trunk wire is added or moved.
+* Changed registers of release 1.3 take their new cones on the listed pins,
+  and the outputs of the change set take their new drivers behind the port
+  buffers. Cells whose outputs drive nothing any more are removed.
+* Each new register goes into the scan chain of its nearest release 1.3
+  register of the same clock, in front of it. Scan ports and chain ends stay.
+* The new cells are legalized with every start cell locked, and the script
+  stops if a start cell moved. Long new nets are buffered by
+  ``repair_design`` while every start cell and net is held, and the new cells
+  are legalized again.
+* Every net whose pins changed loses its wires. The incremental global route
+  ends, the detailed router routes those nets, antennas are repaired, the
+  clock trunks are widened again (flow/stx_top/trunk_widen.tcl), and fill is
+  placed.
+
+Sign-off
+--------
+
+signoff/stx_top_eco.toml has the top's locked limits. Its ``[frozen]`` table
+starts from release 1.3's rebuilt top and keeps ports, pins, pin order,
+outline, placement and the clock tree, with the new registers listed as added
+clock sinks and the removed cells listed with their reason. ``equiv`` proves
+the final netlist against the patched synthesis, and the bench, coverage and
+mutants run on the patched sources. Its goals are the ECO's own targets: no
+start cell moved, at most twice the cells that the patched synthesis adds,
+setup at least +0.30 ns and hold at least +0.05 ns at every corner, power
+within 1% of release 1.3's, and release 1.3's column times.

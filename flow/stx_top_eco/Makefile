@@ -1,0 +1,25 @@
+FLOW_HOME ?= /opt/orfs/flow
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+ORFS = $(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/stx_top/config.mk FLOW_VARIANT=eco
+RESULTS = $(PROJECT_ROOT)/build/stx_top/results/ihp-sg13g2/stx_top/eco
+BASE_RESULTS = $(PROJECT_ROOT)/build/stx_top/results/ihp-sg13g2/stx_top/base
+ECO_SOURCE = $(PROJECT_ROOT)/build/eco/source
+ECO_PLAN ?= $(PROJECT_ROOT)/build/eco/plan.tsv
+ECO_PARASITICS ?= $(PROJECT_ROOT)/build/signoff/top_full/parasitics
+
+.PHONY: rc_platform synth layout
+rc_platform:
+	$(MAKE) -C $(PROJECT_ROOT)/flow/stx_top rc_platform
+
+# the patched RTL with the top's own synthesis settings; the engine stays a black box
+synth: rc_platform
+	$(ORFS) synth VERILOG_FILES="$$(ls $(ECO_SOURCE)/rtl/*.v | grep -v -e /stx_engine -e /stx_sram_ -e /stx_mbist.v)"
+
+# the changed cones on the released routed top, then the flow's final report and GDS
+layout: rc_platform
+	mkdir -p $(RESULTS)
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/stx_top_eco/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	  ECO_START=../base/6_final ECO_PLAN=$(ECO_PLAN) ECO_SDC=$(PROJECT_ROOT)/constraints/stx_top/func.sdc \
+	  ECO_PARASITICS=$(ECO_PARASITICS)
+	cp $(BASE_RESULTS)/6_final.sdc $(RESULTS)/6_1_fill.sdc
+	$(ORFS) do-6_report do-gds

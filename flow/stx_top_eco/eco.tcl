@@ -1,0 +1,561 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_START).odb $::env(ECO_START).sdc
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# sign-off parasitics and constraints
+foreach {corner name} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
+  read_spef -corner $corner $::env(ECO_PARASITICS)/$name.spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+puts "start:"
+report_worst_slack -max
+report_worst_slack -min
+
+proc by_name {a b} {
+  return [string compare [$a getName] [$b getName]]
+}
+
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [list PIN [$bterm getName]]
+  }
+  return [lsort $pins]
+}
+
+proc loads {net} {
+  return [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+}
+
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+proc buffer_cell {inst} {
+  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+
+proc register_cell {inst} {
+  return [regexp {^sg13g2_s?dfrb} [[$inst getMaster] getName]]
+}
+
+# a net and every net that buffers repeat from it
+proc repeated_nets {net} {
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [loads [lindex $nets $index]] {
+      set inst [$iterm getInst]
+      if {![buffer_cell $inst]} continue
+      set output [[$inst findITerm X] getNet]
+      if {$output ne "NULL" && $output ni $nets} { lappend nets $output }
+    }
+  }
+  return $nets
+}
+
+proc net_xy {net} {
+  set iterm [driver $net]
+  if {$iterm ne ""} {
+    lassign [$iterm getAvgXY] - x y
+    return [list $x $y]
+  }
+  set bterm [lindex [$net getBTerms] 0]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  return [list [$box xCenter] [$box yCenter]]
+}
+
+# state at the start
+set placements {}
+foreach inst [$block getInsts] {
+  dict set placements [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+set nets_before {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set nets_before [$net getName] [net_signature $net]
+}
+set clock_nets [lmap net [$block getNets] { expr {[$net getSigType] eq "CLOCK" ? $net : [continue]} }]
+
+remove_fillers
+global_route -start_incremental
+
+# plan
+set stream [open $::env(ECO_PLAN)]
+set plan [split [string trim [read $stream]] "\n"]
+close $stream
+set new_cells {}
+set cell_kind {}
+set cell_pins {}
+set rewires {}
+set outputs {}
+foreach line $plan {
+  set fields [split $line "\t"]
+  switch -- [lindex $fields 0] {
+    cell {
+      lassign $fields - name master kind
+      lappend new_cells $name
+      dict set cell_kind $name [list $master $kind]
+    }
+    pin {
+      lassign $fields - name pin direction key
+      dict lappend cell_pins $name [list $pin $direction $key]
+    }
+    rewire {
+      lassign $fields - name pin key
+      lappend rewires [list $name $pin $key]
+    }
+    output {
+      lassign $fields - port key
+      lappend outputs [list $port $key]
+    }
+    default {
+      error "eco plan: unknown line '$line'"
+    }
+  }
+}
+
+# registers take the scan flop that the flow gave their kind
+proc scan_master {master} {
+  set scan [[ord::get_db] findMaster [string map {sg13g2_dfrbp sg13g2_sdfrbp} $master]]
+  if {$scan eq "NULL"} { error "no scan flop for $master" }
+  return $scan
+}
+
+set created {}
+foreach name $new_cells {
+  lassign [dict get $cell_kind $name] master kind
+  if {$kind eq "register"} {
+    set inst_name [db_name $name]
+    set cell [scan_master $master]
+  } else {
+    set inst_name eco_[db_name $name]
+    set cell [$db findMaster $master]
+  }
+  if {[$block findInst $inst_name] ne "NULL"} { error "instance $inst_name exists already" }
+  set inst [odb::dbInst_create $block $cell $inst_name]
+  dict set created $name $inst
+}
+
+# boundary sources in the database
+proc source_net {key} {
+  set block [ord::get_db_block]
+  lassign [split $key :] kind what
+  switch -- $kind {
+    cell {
+      set slash [string last / $what]
+      set inst [$block findInst [db_name [string range $what 0 [expr {$slash - 1}]]]]
+      if {$inst eq "NULL"} { error "eco plan: no instance for $key" }
+      set iterm [$inst findITerm [string range $what [expr {$slash + 1}] end]]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block eco_[string map {/ _} [db_name $what]]]
+        $iterm connect $net
+      }
+      return $net
+    }
+    port {
+      set bterm [$block findBTerm [db_name $what]]
+      if {$bterm eq "NULL"} { error "eco plan: no port for $key" }
+      return [$bterm getNet]
+    }
+  }
+  error "eco plan: $key is no source"
+}
+
+set new_nets {}
+proc new_net {key} {
+  global new_nets block
+  if {![dict exists $new_nets $key]} {
+    dict set new_nets $key [odb::dbNet_create $block eco_net_[lindex [split $key :] 1]]
+  }
+  return [dict get $new_nets $key]
+}
+
+# first places: each new cell between the start cells that it connects, by relaxation
+set anchors {}
+set sink_points {}
+foreach name $new_cells {
+  set points {}
+  foreach entry [dict get $cell_pins $name] {
+    lassign $entry pin direction key
+    if {[string match cell:* $key] || [string match port:* $key]} {
+      if {[string match port:clk $key] || [string match *GCLK $key]} continue
+      set repeats [repeated_nets [source_net $key]]
+      if {[tcl::mathop::+ {*}[lmap net $repeats { llength [loads $net] }]] > 32} continue
+      lappend points [net_xy [source_net $key]]
+    }
+  }
+  dict set anchors $name $points
+}
+foreach entry $rewires {
+  lassign $entry name pin key
+  set inst [$block findInst [db_name $name]]
+  lassign [$inst getLocation] x y
+  if {[string match new:* $key]} { dict lappend sink_points $key [list $x $y] }
+}
+foreach entry $outputs {
+  lassign $entry port key
+  set box [[lindex [[$block findBTerm [db_name $port]] getBPins] 0] getBBox]
+  dict lappend sink_points $key [list [$box xCenter] [$box yCenter]]
+}
+set driven_by {}
+set users {}
+foreach name $new_cells {
+  foreach entry [dict get $cell_pins $name] {
+    lassign $entry pin direction key
+    if {![string match new:* $key]} continue
+    if {$direction eq "output"} { dict set driven_by $key $name } else { dict lappend users $key $name }
+  }
+}
+# A new register of a bus whose other bits exist goes between the two bits nearest in index, so
+# that it shares their wiring, and holds that place while the logic relaxes round it.
+set bus_bits {}
+foreach inst [$block getInsts] {
+  set plain [string map {\\[ [ \\] ]} [$inst getName]]
+  if {[regexp {^(.*)\[([0-9]+)\]\$_} $plain -> bus index] && [register_cell $inst]} {
+    dict lappend bus_bits $bus [list $index $inst]
+  }
+}
+set pinned {}
+foreach name $new_cells {
+  if {[lindex [dict get $cell_kind $name] 1] ne "register"} continue
+  if {![regexp {^(.*)\[([0-9]+)\]\$_} $name -> bus index] || ![dict exists $bus_bits $bus]} continue
+  set nearest [lrange [lsort -integer -index 0 [lmap bit [dict get $bus_bits $bus] {
+    list [expr {abs([lindex $bit 0] - $index)}] [lindex $bit 1] }]] 0 1]
+  set xs [lmap bit $nearest { lindex [[lindex $bit 1] getLocation] 0 }]
+  set ys [lmap bit $nearest { lindex [[lindex $bit 1] getLocation] 1 }]
+  dict set pinned $name [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+  puts "register $name placed by [lmap bit $nearest { [lindex $bit 1] getName }]"
+}
+
+set all_points {}
+dict for {name points} $anchors { lappend all_points {*}$points }
+dict for {name point} $pinned { lappend all_points $point }
+set centre_x [expr {[tcl::mathop::+ {*}[lmap point $all_points { lindex $point 0 }]] / [llength $all_points]}]
+set centre_y [expr {[tcl::mathop::+ {*}[lmap point $all_points { lindex $point 1 }]] / [llength $all_points]}]
+set place {}
+foreach name $new_cells { dict set place $name [list $centre_x $centre_y] }
+set place [dict merge $place $pinned]
+for {set round 0} {$round < 50} {incr round} {
+  set next {}
+  foreach name $new_cells {
+    if {[dict exists $pinned $name]} {
+      dict set next $name [dict get $pinned $name]
+      continue
+    }
+    set points [dict get $anchors $name]
+    foreach entry [dict get $cell_pins $name] {
+      lassign $entry pin direction key
+      if {![string match new:* $key]} continue
+      if {$direction eq "output"} {
+        if {[dict exists $sink_points $key]} { lappend points {*}[dict get $sink_points $key] }
+        if {[dict exists $users $key]} {
+          foreach other [dict get $users $key] { lappend points [dict get $place $other] }
+        }
+      } elseif {[dict exists $driven_by $key]} {
+        lappend points [dict get $place [dict get $driven_by $key]]
+      }
+    }
+    if {![llength $points]} { set points [list [dict get $place $name]] }
+    dict set next $name [list [expr {round([tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / double([llength $points]))}] \
+      [expr {round([tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / double([llength $points]))}]]
+  }
+  set place $next
+}
+foreach name $new_cells {
+  set inst [dict get $created $name]
+  $inst setLocation {*}[dict get $place $name]
+  $inst setPlacementStatus PLACED
+}
+
+# clock pins on the nearest leaf of their clock, other sources on their nearest repeat
+set leaf_added {}
+proc nearest_net {nets x y} {
+  set best ""
+  foreach net $nets {
+    lassign [net_xy $net] net_x net_y
+    set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $net] }
+  }
+  return [lindex $best 1]
+}
+
+# a leaf that has taken new sinks already counts 20 um further away for each
+proc nearest_leaf {nets x y} {
+  global leaf_added
+  set best ""
+  foreach net $nets {
+    lassign [net_xy $net] net_x net_y
+    set added [expr {[dict exists $leaf_added [$net getName]] ? [dict get $leaf_added [$net getName]] : 0}]
+    set distance [expr {abs($net_x - $x) + abs($net_y - $y) + $added * [ord::microns_to_dbu 20]}]
+    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $net] }
+  }
+  return [lindex $best 1]
+}
+
+proc clock_leaves {net} {
+  set leaves {}
+  foreach candidate [repeated_nets $net] {
+    set sinks 0
+    set buffers 0
+    foreach iterm [loads $candidate] {
+      if {[buffer_cell [$iterm getInst]]} { incr buffers } elseif {[[$iterm getMTerm] getName] eq "CLK"} { incr sinks }
+    }
+    if {$sinks > 0 && $buffers == 0} { lappend leaves $candidate }
+  }
+  return $leaves
+}
+
+set tie_index 0
+foreach name $new_cells {
+  set inst [dict get $created $name]
+  lassign [$inst getLocation] x y
+  foreach entry [dict get $cell_pins $name] {
+    lassign $entry pin direction key
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} { error "no pin $pin on $name" }
+    if {[string match new:* $key]} {
+      $iterm connect [new_net $key]
+    } elseif {[string match const:* $key]} {
+      set value [lindex [split $key :] 1]
+      set tie [odb::dbInst_create $block [$db findMaster [expr {$value ? "sg13g2_tiehi" : "sg13g2_tielo"}]] eco_tie_$tie_index]
+      set net [odb::dbNet_create $block eco_tie_net_$tie_index]
+      [$tie findITerm [expr {$value ? "L_HI" : "L_LO"}]] connect $net
+      $iterm connect $net
+      $tie setLocation $x $y
+      $tie setPlacementStatus PLACED
+      lappend new_cells eco_tie_$tie_index
+      dict set created eco_tie_$tie_index $tie
+      incr tie_index
+    } elseif {$pin eq "CLK"} {
+      set leaves [clock_leaves [source_net $key]]
+      if {![llength $leaves]} { error "no clock leaf for $name from $key" }
+      set leaf [nearest_leaf $leaves $x $y]
+      $iterm connect $leaf
+      dict incr leaf_added [$leaf getName]
+      puts "clock of $name on leaf [$leaf getName]"
+    } else {
+      $iterm connect [nearest_net [repeated_nets [source_net $key]] $x $y]
+    }
+  }
+}
+
+# changed registers and outputs
+foreach entry $rewires {
+  lassign $entry name pin key
+  set iterm [[$block findInst [db_name $name]] findITerm $pin]
+  $iterm disconnect
+  $iterm connect [expr {[string match new:* $key] ? [new_net $key] : [source_net $key]}]
+  puts "register $name: $pin rewired"
+}
+foreach entry $outputs {
+  lassign $entry port key
+  set net [[$block findBTerm [db_name $port]] getNet]
+  set iterm [driver $net]
+  if {$iterm ne "" && [buffer_cell [$iterm getInst]]} {
+    set iterm [[$iterm getInst] findITerm A]
+    $iterm disconnect
+    $iterm connect [new_net $key]
+  } else {
+    if {$iterm ne ""} { $iterm disconnect }
+    set bterm [$block findBTerm [db_name $port]]
+    $bterm disconnect
+    $bterm connect [new_net $key]
+  }
+  puts "output $port: driven by the ECO"
+}
+
+# dead cells swept
+set removed {}
+while {1} {
+  set dead {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [register_cell $inst]} continue
+    set outputs_seen 0
+    set used 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      incr outputs_seen
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ([llength [loads $net]] || [llength [$net getBTerms]])} { set used 1 }
+    }
+    if {$outputs_seen && !$used} { lappend dead $inst }
+  }
+  if {![llength $dead]} break
+  foreach inst $dead {
+    lappend removed [$inst getName]
+    set nets [lmap iterm [$inst getITerms] { expr {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial] ? [$iterm getNet] : [continue]} }]
+    odb::dbInst_destroy $inst
+    foreach net $nets {
+      if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} { odb::dbNet_destroy $net }
+    }
+  }
+}
+puts "cells removed: [llength $removed]"
+foreach name [lsort $removed] { puts "  removed $name" }
+
+# scan: each new register goes into the chain of its nearest start register, in front of it
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  while {1} {
+    if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+    set source [driver $net]
+    if {$source eq ""} { return "" }
+    set inst [$source getInst]
+    set input [expr {[buffer_cell $inst] ? [$inst findITerm A] : [$inst findITerm CLK]}]
+    if {$input eq "NULL"} { return "" }
+    set net [$input getNet]
+  }
+}
+
+set chain_registers {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdfrb* [[$inst getMaster] getName]]} continue
+  if {![dict exists $placements [$inst getName]]} continue
+  lappend chain_registers $inst
+}
+set new_registers [lmap name $new_cells { expr {[dict exists $cell_kind $name] && [lindex [dict get $cell_kind $name] 1] eq "register" ? [dict get $created $name] : [continue]} }]
+set inserted {}
+foreach inst $new_registers {
+  set root [clock_root [$inst findITerm CLK]]
+  lassign [$inst getLocation] x y
+  set best ""
+  foreach other $chain_registers {
+    if {[dict exists $inserted [$other getName]]} continue
+    lassign [$other getLocation] other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$best ne "" && $distance >= [lindex $best 0]} continue
+    if {[clock_root [$other findITerm CLK]] ne $root} continue
+    set best [list $distance $other]
+  }
+  if {$best eq ""} { error "no scan chain of $root near [$inst getName]" }
+  set next [lindex $best 1]
+  set scan_in [$next findITerm SCD]
+  set before [$scan_in getNet]
+  $scan_in disconnect
+  [$inst findITerm SCD] connect $before
+  set q_net [[$inst findITerm Q] getNet]
+  if {$q_net eq "NULL"} {
+    set q_net [odb::dbNet_create $block eco_scan_[llength [dict keys $inserted]]]
+    [$inst findITerm Q] connect $q_net
+  }
+  $scan_in connect $q_net
+  [$inst findITerm SCE] connect [[$next findITerm SCE] getNet]
+  dict set inserted [$next getName] [$inst getName]
+  puts "scan: [$inst getName] in front of [$next getName]"
+}
+
+# legalize the new cells only
+proc legalize_new {} {
+  global block placements
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $placements [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  set moved 0
+  foreach inst $held {
+    lassign [dict get $placements [$inst getName]] master location
+    if {[$inst getLocation] ne $location || [[$inst getMaster] getName] ne $master} { incr moved }
+  }
+  puts "start cells moved: $moved"
+  if {$moved} { error "the legalizer moved start cells" }
+}
+legalize_new
+
+# long new nets buffered, with every start cell and net held
+set held_objects {}
+foreach inst [$block getInsts] {
+  if {[dict exists $placements [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held_objects $inst
+  }
+}
+foreach net [$block getNets] {
+  if {[dict exists $nets_before [$net getName]] && ![$net isSpecial] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held_objects $net
+  }
+}
+repair_design -max_wire_length 400 -slew_margin 20 -cap_margin 30 -verbose
+legalize_new
+foreach object $held_objects {
+  $object setDoNotTouch 0
+}
+
+# timing before routing, new nets without wires
+puts "after the edit:"
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay max -through [get_pins -of_objects [get_cells eco_*]] -format full_clock_expanded -digits 3
+
+# a trial of the edit alone
+if {[info exists ::env(ECO_EDIT_ONLY)]} {
+  orfs_write_db $::env(RESULTS_DIR)/6_eco_edit.odb
+  exit
+}
+
+# wires of changed nets
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [net_signature $net]} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+  puts "net $name rerouted"
+}
+puts "nets with destroyed wires: $destroyed"
+
+source $::env(FASTROUTE_TCL)
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+
+# detailed route
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -or_seed 1 -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+set violations [drt::detailed_route_num_drvs]
+
+# antennas
+if {[repair_antennas -ratio_margin 30 -allow_congestion]} {
+  detailed_route {*}$route_args
+  set violations [drt::detailed_route_num_drvs]
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+puts "router violations: $violations"
+
+# trunk at full width again
+set ::trunk_route_args $route_args
+source $::env(TOP_FLOW)/trunk_widen.tcl
+
+# fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+if {$violations > 0} {
+  error "eco routing is not clean"
+}
