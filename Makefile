@@ -567,9 +567,13 @@ eco-synth: eco-source
 	$(MAKE) -C flow/stx_top_eco synth
 
 eco-plan: eco-synth
+	mkdir -p build/eco/plan
+	ECO_START_ODB=$(TOP_RESULTS)/6_final.odb ECO_INSTANCES=build/eco/plan/instances.txt \
+	  openroad -no_splash -no_init -threads 1 -exit flow/stx_top_eco/instances.tcl > build/eco/plan/instances.log 2>&1
 	$(PYTHON) scripts/eco_plan.py $(TOP_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v \
 	  --lib $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-	  --lib build/stx_top/abstract/stx_engine_typ.lib --out build/eco/plan.tsv --work build/eco/plan
+	  --lib build/stx_top/abstract/stx_engine_typ.lib --held build/eco/plan/instances.txt \
+	  --out build/eco/plan.tsv --work build/eco/plan
 
 eco-layout: eco-plan
 	$(MAKE) -C flow/stx_top_eco layout

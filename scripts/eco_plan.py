@@ -9,6 +9,8 @@ their names. A cone is compared by its structure down to registers, ports, macro
 import argparse
 import hashlib
 import json
+import random
+import re
 import subprocess
 import sys
 import tempfile
@@ -19,8 +21,37 @@ BOUNDARY_PREFIXES = ("sg13g2_dfrbp", "sg13g2_sdfrbp", "sg13g2_sdfbbp", "sg13g2_d
 TIE_CELLS = {"sg13g2_tiehi": "1", "sg13g2_tielo": "0"}
 
 
+SAMPLES = 4096
+
+
 def fail(message):
     sys.exit(f"ECO PLAN FAIL: {message}")
+
+
+def cell_functions(libraries):
+    """Output functions of the combinational cells, as Python expressions on packed samples."""
+    functions = {}
+    for library in libraries:
+        cell = None
+        pin = None
+        for line in open(library):
+            match = re.match(r"\s*cell\s*\(\s*\"?([\w$]+)\"?\s*\)", line)
+            if match:
+                cell = match.group(1)
+                continue
+            match = re.match(r"\s*pin\s*\(\s*\"?(\w+)\"?\s*\)", line)
+            if match:
+                pin = match.group(1)
+                continue
+            match = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
+            if match and cell and pin:
+                text = match.group(1).strip()
+                if re.search(r"[^\w\s!*+^()]", text):
+                    continue
+                expression = re.sub(r"\b1\b", "MASK", re.sub(r"\b0\b", "ZERO", text))
+                expression = expression.replace("!", "~").replace("*", "&").replace("+", "|")
+                functions[(cell, pin)] = compile(expression, f"{cell}/{pin}", "eval")
+    return functions
 
 
 def read_netlist(netlist, libraries, work):
@@ -59,6 +90,7 @@ class Netlist:
                         if isinstance(bit, int):
                             self.driver[bit] = (name, pin)
         self.memo = {}
+        self.values = {}
 
     def boundary(self, name):
         kind = self.cells[name]["type"]
@@ -93,18 +125,50 @@ class Netlist:
         self.memo[bit] = value
         return value
 
+    def value(self, bit, sources, functions):
+        """Packed samples of a net, with every boundary source drawn from sources."""
+        if bit == "0":
+            return 0
+        if bit == "1":
+            return (1 << SAMPLES) - 1
+        if bit in self.values:
+            return self.values[bit]
+        if bit in self.inputs:
+            result = sources("port:" + self.inputs[bit])
+        elif bit not in self.driver:
+            result = 0
+        else:
+            name, pin = self.driver[bit]
+            cell = self.cells[name]
+            if self.boundary(name):
+                result = sources(f"cell:{name}/{pin}")
+            elif cell["type"] in TIE_CELLS:
+                result = 0 if TIE_CELLS[cell["type"]] == "0" else (1 << SAMPLES) - 1
+            else:
+                function = functions.get((cell["type"], pin))
+                if function is None:
+                    fail(f"no function for {cell['type']}/{pin}")
+                self.values[bit] = 0
+                names = {"MASK": (1 << SAMPLES) - 1, "ZERO": 0}
+                for input_pin, pin_bits in cell["connections"].items():
+                    if cell["port_directions"][input_pin] == "input":
+                        names[input_pin] = self.value(pin_bits[0], sources, functions)
+                result = eval(function, {}, names) & ((1 << SAMPLES) - 1)
+        self.values[bit] = result
+        return result
+
     def input_signatures(self, name):
         cell = self.cells[name]
         return {pin: [self.signature(bit) for bit in bits] for pin, bits in cell["connections"].items()
                 if cell["port_directions"][pin] == "input"}
 
-    def cone(self, bits):
+    def cone(self, bits, reused=()):
         found = set()
         stack = [bit for bit in bits if isinstance(bit, int)]
         seen = set()
         while stack:
             bit = stack.pop()
-            if bit in seen or bit in self.inputs or bit not in self.driver:
+            if bit in seen or bit in self.inputs or bit not in self.driver or bit in reused:
                 continue
             seen.add(bit)
             name, _ = self.driver[bit]
@@ -124,6 +188,7 @@ def main():
     parser.add_argument("patched", help="resynthesized netlist of the patched RTL")
     parser.add_argument("--lib", action="append", required=True, help="Liberty of every cell and macro")
     parser.add_argument("--out", required=True, help="plan for the layout ECO")
+    parser.add_argument("--held", help="names of the layout's instances, one a line; only these are reused")
     parser.add_argument("--work", default=None)
     arguments = parser.parse_args()
 
@@ -143,13 +208,52 @@ def main():
             fail(f"{name} is {base.cells[name]['type']} in the base and {patched.cells[name]['type']} now")
         elif base.input_signatures(name) != patched.input_signatures(name):
             changed.append(name)
+    # A structural difference may be only the mapper's: such a cone is kept only if random
+    # samples of its boundary sources give another value.
+    functions = cell_functions(arguments.lib)
+    draws = {}
+
+    # Samples come in groups of one-bit densities 1/2, 1/16, 15/16, 1/256 and 255/256, so that
+    # decoders of wide fields (an address equal to 0) are reached as well.
+    def sources(key):
+        if key not in draws:
+            generator = random.Random(key)
+            group = SAMPLES // 8
+            words = [generator.getrandbits(group) for _ in range(3)]
+            for depth, dense in ((4, False), (4, True), (8, False), (8, True), (8, False)):
+                parts = [generator.getrandbits(group) for _ in range(depth)]
+                word = parts[0]
+                for part in parts[1:]:
+                    word = word | part if dense else word & part
+                words.append(word)
+            value = 0
+            for index, word in enumerate(words):
+                value |= word << (index * group)
+            draws[key] = value
+        return draws[key]
+
+    sys.setrecursionlimit(100000)
+    functional = []
+    for name in changed:
+        for pin, bits in patched.cells[name]["connections"].items():
+            if patched.cells[name]["port_directions"][pin] != "input":
+                continue
+            base_bits = base.cells[name]["connections"][pin]
+            if any(patched.value(bit, sources, functions) != base.value(base_bit, sources, functions)
+                   for bit, base_bit in zip(bits, base_bits)):
+                functional.append(name)
+                break
+    print(f"eco plan: {len(changed)} registers differ in structure, {len(functional)} in function "
+          f"over {SAMPLES} samples")
+    changed = functional
     for name in sorted(base.cells):
         if base.boundary(name) and name not in patched.cells:
             removed.append(name)
     if removed:
         fail(f"{len(removed)} registers or macros of the base are gone: {removed[:8]}")
     outputs = [label for label, bit in patched.outputs.items()
-               if label not in base.outputs or base.signature(base.outputs[label]) != patched.signature(bit)]
+               if label not in base.outputs
+               or base.value(base.outputs[label], sources, functions) != patched.value(bit, sources, functions)]
 
     # the cones that rebuild them
     roots = []
@@ -159,7 +263,27 @@ def main():
             if cell["port_directions"][pin] == "input":
                 roots.extend(bits)
     roots.extend(patched.outputs[label] for label in outputs)
-    cone = sorted(patched.cone(roots))
+
+    # Logic that the base already has is taken from it: a cone net whose samples equal those of a
+    # net driven by a base cell that the layout still holds under its name is not rebuilt.
+    held = set(open(arguments.held).read().split()) if arguments.held else None
+    base_nets = {}
+    for name in sorted(base.cells):
+        cell = base.cells[name]
+        if base.boundary(name) or cell["type"] in TIE_CELLS or (held is not None and name not in held):
+            continue
+        for pin, bits in cell["connections"].items():
+            if cell["port_directions"][pin] == "output" and isinstance(bits[0], int):
+                base_nets.setdefault(base.value(bits[0], sources, functions), f"cell:{name}/{pin}")
+    reused = {}
+    for bit in sorted(patched.driver):
+        name, _ = patched.driver[bit]
+        if patched.boundary(name) or patched.cells[name]["type"] in TIE_CELLS:
+            continue
+        sample = patched.value(bit, sources, functions)
+        if sample in base_nets and sample not in (0, (1 << SAMPLES) - 1):
+            reused[bit] = base_nets[sample]
+    cone = sorted(patched.cone(roots, reused))
 
     # nets: a boundary source by its cell and pin or port, a cone net by its number
     def key(bit):
@@ -169,6 +293,8 @@ def main():
             return "port:" + patched.inputs[bit]
         if bit not in patched.driver:
             fail(f"net {bit} of the cone has no driver")
+        if bit in reused:
+            return reused[bit]
         name, pin = patched.driver[bit]
         if name in cone or name in added:
             return f"new:{bit}"
@@ -190,7 +316,7 @@ def main():
                 continue
             base_bits = base.cells[name]["connections"][pin]
             for bit, base_bit in zip(cell["connections"][pin], base_bits):
-                if patched.signature(bit) != base.signature(base_bit):
+                if patched.value(bit, sources, functions) != base.value(base_bit, sources, functions):
                     lines.append(["rewire", name, pin, key(bit)])
     for label in outputs:
         lines.append(["output", label, key(patched.outputs[label])])
@@ -198,8 +324,9 @@ def main():
     with open(arguments.out, "w") as plan:
         for line in lines:
             plan.write("\t".join(line) + "\n")
+    taken = set(line[4] for line in lines if line[0] == "pin" and line[4] in reused.values())
     print(f"eco plan: {len(added)} registers added, {len(changed)} changed, {len(outputs)} outputs, "
-          f"{len(cone)} logic cells in their cones")
+          f"{len(cone)} logic cells in their cones, {len(taken)} nets of the base reused")
     for name in added:
         print(f"  added {name} ({patched.cells[name]['type']})")
     for name in changed:

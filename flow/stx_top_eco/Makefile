@@ -12,8 +12,11 @@ rc_platform:
 	$(MAKE) -C $(PROJECT_ROOT)/flow/stx_top rc_platform
 
 # the patched RTL with the top's own synthesis settings; the engine stays a black box
+ECO_RTL = $(filter-out $(ECO_SOURCE)/rtl/stx_engine% $(ECO_SOURCE)/rtl/stx_sram_% $(ECO_SOURCE)/rtl/stx_mbist.v, \
+	$(wildcard $(ECO_SOURCE)/rtl/*.v))
 synth: rc_platform
-	$(ORFS) synth VERILOG_FILES="$$(ls $(ECO_SOURCE)/rtl/*.v | grep -v -e /stx_engine -e /stx_sram_ -e /stx_mbist.v)"
+	test -n "$(ECO_RTL)" || { echo "no patched RTL in $(ECO_SOURCE)/rtl: run make eco-source"; exit 1; }
+	$(ORFS) synth VERILOG_FILES="$(ECO_RTL)"
 
 # the changed cones on the released routed top, then the flow's final report and GDS
 layout: rc_platform
