@@ -1,0 +1,210 @@
+Release 1.4 testbench
+=====================
+
+The top's testbench for release 1.4 is the release 1.3 testbench
+(tb/stx_top_tb.sv) with ``eco/tb.patch`` applied by ``make eco-source``. It
+reads the same stream cases in tests/cases/, whose records the release 1.3
+model wrote with bits ``[7:0]`` at 0, and expects ``ID`` to read 0x5354_5802
+after every start and in every register check.
+
+Record check
+------------
+
+Every record accepted at ``stx_data`` is compared with the case file in bits
+``[63:8]``. Bits ``[7:0]`` of a segment record must be 0. Bits ``[7:0]`` of
+an end-of-column record are compared with the testbench's own frame number,
+which is the count of column-0 end-of-column records accepted at ``stx_data``
+since ``rst_n`` was last low, less 1, modulo 256. Every run therefore checks
+the frame number, and the runs with a frame restart or a second frame see
+numbers other than 0. The check of ``stx_data`` while ``stx_ready`` is low
+covers all 64 bits, so a held record must keep its number.
+
+Runs
+----
+
+Sign-off accepts at most twelve bench runs, and ``design.json`` already
+lists twelve, so ``eco/bench_plusargs`` is empty. Each frame number test
+instead runs in the same simulation after the release 1.3 test of its
+subject. Between the two, ``next_run`` checks that every expected record has
+arrived and returns the stimulus to its start, and the second test's start
+applies all three resets again. Every frame number test can also be run
+alone with its own ``+test=NAME``.
+
+.. list-table:: Sign-off runs (Verilator 5.046, ``make eco-function``)
+   :header-rows: 1
+
+   * - Run
+     - Tests in order
+     - Time (s)
+   * - ``+test=workload``
+     - workload
+     - 1.1
+   * - ``+test=backpressure +seed=7``
+     - backpressure, frame_hold
+     - 1.8
+   * - ``+test=reset_core``
+     - reset_core, frame_reset_core
+     - 2.5
+   * - ``+test=reset_apb``
+     - reset_apb, frame_reset_apb
+     - 2.9
+   * - ``+test=reset_tap``
+     - reset_tap
+     - 0.9
+   * - ``+test=bist``
+     - bist, frame_bist
+     - 4.1
+   * - ``+test=burst``
+     - burst
+     - 0.5
+   * - ``+test=spacing``
+     - spacing, frame_wrap
+     - 41.0
+   * - ``+test=flat``
+     - flat
+     - 1.5
+   * - ``+test=apb_write``
+     - apb_write, frame_id
+     - 1.2
+   * - ``+test=restart``
+     - restart, frame_restart, frame_restart_twice
+     - 4.0
+   * - ``+test=bist_fault +memory_fault=...``
+     - bist_fault
+     - 0.3
+
+The runs take 59 s together, on a machine shared with layout runs. Sign-off notes that this is over the 40 s that
+keep gate simulation and mutant runs short, and ``frame_wrap`` is most of it.
+It stays in the bench because it is the only run with columns above 11, so
+it alone sees a column above 255 that a column-0 decode on fewer than nine
+bits would count as a new frame.
+
+Frame number tests
+------------------
+
+Stimulus comes from the cases ``workload``, ``restart``, ``bist`` and
+``reset``, which share one set of settings, so their columns can follow one
+another. A short frame is column 0 of ``restart`` and half of its column 1,
+ended by a restart, and makes the next column 0 carry 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Stimulus
+     - Checked besides every record
+     - Alone (s)
+   * - ``frame_restart``
+     - short frame, then column 0 of ``workload`` alone until its records
+       have left, then columns 1 to 3 and 100 beats of column 4, then a
+       restart with columns 1 to 3 in flight and ``reset`` offered during
+       the drain
+     - no record of columns 1 to 3 has left at the restart, all have left
+       before the input reopens, columns 1 to 3 carry 1 and the next frame
+       carries 2
+     - 1.3
+   * - ``frame_restart_twice``
+     - columns 0 to 3 of ``workload`` with column 0 out before the first
+       restart, 128 beats of a new column 0, a second restart, then
+       ``restart``
+     - the discarded column 0 leaves no record, and the frame after both
+       restarts carries 1
+     - 1.0
+   * - ``frame_bist``
+     - short frame, ``bist`` with BIST requested in column 3, a TAP reset
+       while column 5 leaves, a restart and column 0 of ``reset``
+     - BIST ends with done and no fail bit after five columns, the columns
+       before and after BIST and the TAP reset carry 1, the next frame 2
+     - 1.5
+   * - ``frame_reset_core``
+     - short frame, ``workload`` with ``rst_n`` asserted while column 1
+       leaves, then ``reset`` through the tasks of ``reset_core``
+     - the number is 1 before the reset, and 0 on column 0 and every later
+       column after it
+     - 1.0
+   * - ``frame_reset_apb``
+     - short frame, ``workload`` with ``presetn`` asserted from column 1
+       until column 1 has left, the case settings committed again, then a
+       restart and column 0 of ``reset``
+     - ``ID`` reads 0 during the reset and 0 or 0x5354_5802 in the first
+       access after it, the number stays 1, the next frame carries 2
+     - 1.7
+   * - ``frame_hold``
+     - ``workload`` then ``restart``, with ``stx_ready`` low for 3,000
+       cycles from the acceptance of the record before each column-0
+       end-of-column record
+     - each held record waits for at least 1,500 of those cycles, keeps its
+       number and is counted once (0, then 1)
+     - 1.1
+   * - ``frame_id``
+     - no traffic
+     - ``ID`` in core reset, in the first access after its release, during
+       and after an APB reset, and after a write to it
+     - 0.02
+   * - ``frame_wrap``
+     - 484 columns, column ``c`` made of column ``c mod 8`` of ``workload``
+       with the record's column field set to ``c mod 480``, and BIST
+       requested in column 240
+     - every column of the frame carries 0 across BIST, and the column 0
+       after 479 carries 1
+     - 35.9
+
+``frame_wrap`` relies on the model's records depending on a column's beats
+and settings only, apart from the column and engine fields.
+
+Long test
+---------
+
+``+test=frame_modulo`` is not a sign-off run. It plays 257 one-column frames
+(column 0 of ``restart``, each followed by a restart), so the number runs
+through every value from 0 to 255 and the last frame carries 0 again. It
+took 80.8 s on the patched RTL. The release build runs it separately, with
+the bench that ``make eco-function`` builds::
+
+    build/signoff/function_eco/bench/obj/bench +test=frame_modulo +period_ns=8.696
+
+Results
+-------
+
+.. list-table:: Runs on the release 1.4 copy
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``make eco-function``
+     - lock, design and bench pass, all twelve runs pass (74 s)
+   * - ``make eco-mutants``
+     - 27 of 30 caught (at least 85%), 15 of 20 in control (at least 70%),
+       708 s
+   * - ``+test=frame_modulo``
+     - pass
+
+Of the mutants drawn, one lies in the new logic (``u_collect.frame_next[1]``
+stuck at 0) and the frame check of ``reset_apb`` catches it. Every survivor
+lies in release 1.3 logic. A second draw (``--seed 2``) had one mutant in the
+new logic (bit 0 of the stamp in ``record_data`` stuck at 0), which
+``backpressure`` caught. That draw missed the bar of 85% over all modules
+(23 of 30), with every survivor in release 1.3 logic.
+
+On the release 1.3 RTL every run that reads ``ID`` fails with ``register 000
+reads 53545801``. With the release 1.3 ``ID`` value in the testbench, the
+runs ``backpressure``, ``reset_core``, ``reset_apb``, ``bist``, ``spacing``
+and ``restart`` and every frame number test except ``frame_id`` fail on the
+frame number (for example ``end of column 0 carries frame 0, expected 1``).
+
+Not tested
+----------
+
+- In sign-off runs the frame number reaches 2 at most, so bits ``[7:2]`` are
+  seen only at 0. Only ``frame_modulo`` takes it past 255.
+- A restart written while ``RESTART_BUSY`` is high, and ``COMMIT`` with
+  ``RESTART`` in one write, have no specified order of outcome, so neither is
+  combined with columns in flight.
+- A core reset in the cycle in which a column-0 record is accepted.
+- Gate-level simulation of the new tests, because ``make eco-function`` runs
+  the RTL only.
+- The stream check after the last test of a run. The release 1.3 check at
+  the end of the main block reads ``beat_index`` and ``stream_length`` as 0
+  under Verilator 5.046 (seen in ``reset_core``), so it never fails. The
+  frame number tests wait for their last record before they end, and
+  ``next_run`` makes the same check between tests of one run.

@@ -1,0 +1,589 @@
+--- a/tb/stx_top_tb.sv
++++ b/tb/stx_top_tb.sv
+@@ -4,13 +4,14 @@
+ 
+     localparam int ROWS = 256;
+     localparam int ENGINES = 4;
+-    localparam int MAX_BEATS = 65536;
++    localparam int MAX_BEATS = 131072;
+     localparam int MAX_RECORDS = 65536;
+     localparam int MAX_COLUMNS = MAX_BEATS / ROWS;
+     localparam int MAX_SETTINGS = 64;
+     localparam longint COLUMN_LIMIT = 18000;
+     localparam longint PROGRESS_LIMIT = 40000;
+     localparam int BIST_CYCLES = 5123;
++    localparam int FRAME_COLUMNS = 480;
+     // middle of the last march element from the start of a run, less the
+     // usual delay of a two-bit status scan
+     localparam int LAST_ELEMENT_OFFSET = 1 + 9 * 512 + 256 - 60;
+@@ -21,7 +22,7 @@
+     localparam logic [11:0] ADDRESS_GROUND = 12'h010;
+     localparam logic [11:0] ADDRESS_UNMAPPED = 12'h0fc;
+ 
+-    localparam logic [31:0] ID_VALUE = 32'h5354_5801;
++    localparam logic [31:0] ID_VALUE = 32'h5354_5802;
+     localparam logic [31:0] IDCODE_VALUE = 32'h1057_1001;
+     localparam logic [31:0] CTRL_COMMIT = 32'h1;
+     localparam logic [31:0] CTRL_RESTART = 32'h2;
+@@ -172,6 +173,13 @@
+     int columns_done;
+     bit stalled_before;
+     logic [63:0] stalled_data;
++    int frame_starts;
++    logic [7:0] last_frame;
++    int hold_record;
++    int hold_cycles;
++    int hold_left;
++    int hold_seen;
++    bit hold_armed;
+     int ready_mode;
+     bit ready_level;
+     int ready_run;
+@@ -230,18 +238,34 @@
+         stalled_before = rst_n && stx_valid && !stx_ready;
+         stalled_data = stx_data;
+ 
++        // frame number from the column-0 records since the core reset
++        if (!rst_n)
++            frame_starts = 0;
++        else if (stx_valid && stx_ready && stx_data[63:62] == 2'b10 && stx_data[61:53] == 9'd0)
++            frame_starts = frame_starts + 1;
++
+         if (check_enable && rst_n && stx_valid && stx_ready) begin
+             if (record_index >= expected_count)
+                 fail($sformatf("extra record %016h %s", stx_data, progress()));
+             if (stx_data[63:62] == 2'b10 && stx_data[9:8] != stx_data[54:53])
+                 fail($sformatf("record %0d: end of column %0d carries engine %0d, %s",
+                                record_index, stx_data[61:53], stx_data[9:8], progress()));
+-            if (stx_data != expected_records[record_index])
+-                fail($sformatf("record %0d (column %0d of the stream) is %016h, expected %016h, %s",
++            // The case files hold 0 in bits 7 to 0, so those bits are checked
++            // against the frame count instead.
++            if (stx_data[63:8] != expected_records[record_index][63:8])
++                fail($sformatf("record %0d (column %0d of the stream) is %016h, expected %014hxx, %s",
+                                record_index, columns_done, stx_data,
+-                               expected_records[record_index], progress()));
++                               expected_records[record_index][63:8], progress()));
++            if (stx_data[63:62] == 2'b10 && stx_data[7:0] != 8'(frame_starts - 1))
++                fail($sformatf("record %0d: end of column %0d carries frame %0d, expected %0d, %s",
++                               record_index, stx_data[61:53], stx_data[7:0], 8'(frame_starts - 1),
++                               progress()));
++            if (stx_data[63:62] != 2'b10 && stx_data[7:0] != 8'h0)
++                fail($sformatf("record %0d: segment record of column %0d carries %02h in bits 7 to 0, %s",
++                               record_index, stx_data[61:53], stx_data[7:0], progress()));
+             progress_cycle = cycle;
+             if (stx_data[63:62] == 2'b10) begin
++                last_frame = stx_data[7:0];
+                 last_record_cycle[columns_done] = cycle;
+                 columns_done = columns_done + 1;
+             end
+@@ -249,9 +273,26 @@
+         end
+     end
+ 
++    // The record before hold_record is known at the falling edge, so ready can
++    // fall with its acceptance and the held record never meets a high ready.
++    always @(negedge clk)
++        hold_armed = hold_record > 0 && record_index + 1 == hold_record;
++
+     // stixel stream ready
+     always @(posedge clk) begin
+-        case (ready_mode)
++        if (hold_left > 0) begin
++            stx_ready <= 1'b0;
++            hold_left = hold_left - 1;
++            if (stx_valid && stx_data[63:8] == expected_records[hold_record][63:8])
++                hold_seen = hold_seen + 1;
++            if (hold_left == 0)
++                hold_record = -1;
++        end else if (hold_armed && stx_valid && stx_ready) begin
++            stx_ready <= 1'b0;
++            hold_left = hold_cycles;
++            hold_seen = 0;
++            hold_armed = 1'b0;
++        end else case (ready_mode)
+             READY_LOW: begin
+                 stx_ready <= 1'b0;
+             end
+@@ -1144,6 +1185,399 @@
+             fail($sformatf("BIST requested in a restart ends with status %06h", status));
+     endtask
+ 
++    // bench state as at the start, for a further run in the same simulation
++    // reset_core leaves beat_limit at the first case's length, so the feed may
++    // run past the stream after the last record has been checked
++    task automatic next_run();
++        if (beat_index < stream_length || record_index != expected_count)
++            fail({"stream incomplete ", progress()});
++        @(negedge clk);
++        feed_enable = 1'b0;
++        feed_gaps = 1'b0;
++        check_enable = 1'b0;
++        ready_mode = READY_HIGH;
++        ready_level = 1'b1;
++        ready_run = 0;
++        scan_mode = 1'b0;
++        beat_index = 0;
++        beat_limit = 0;
++        record_index = 0;
++        columns_done = 0;
++        stream_length = 0;
++        expected_count = 0;
++        watchdog_cycles = cycle + 400000;
++        for (int c = 0; c < MAX_COLUMNS; c++)
++            column_start[c] = 0;
++        reset_shadow();
++    endtask
++
++    // frame number runs
++    // Each phase offers beats of the loaded case from row 0 of column 0 and
++    // appends the records of its columns, so records are checked across phases.
++    task automatic begin_phases();
++        @(negedge clk);
++        record_index = 0;
++        columns_done = 0;
++        expected_count = 0;
++        stream_length = 0;
++        check_enable = 1'b1;
++    endtask
++
++    task automatic expect_columns(input int first, input int last);
++        int start;
++
++        start = first == 0 ? 0 : records_through_column(first - 1);
++        for (int i = start; i < records_through_column(last); i++) begin
++            expected_records[expected_count] = case_records[i];
++            expected_count++;
++        end
++    endtask
++
++    task automatic offer_beats(input int limit);
++        @(negedge clk);
++        for (int i = 0; i < limit; i++)
++            stream_beats[i] = case_beats[i];
++        stream_length = limit;
++        beat_index = 0;
++        beat_limit = limit;
++        feed_enable = 1'b1;
++    endtask
++
++    task automatic raise_limit(input int limit);
++        @(negedge clk);
++        for (int i = beat_limit; i < limit; i++)
++            stream_beats[i] = case_beats[i];
++        stream_length = limit;
++        beat_limit = limit;
++    endtask
++
++    task automatic wait_records();
++        while (record_index < expected_count)
++            @(negedge clk);
++    endtask
++
++    task automatic wait_record_count(input int count);
++        while (record_index < count)
++            @(negedge clk);
++    endtask
++
++    // The core may finish a restart with nothing in flight before STATUS shows
++    // it busy, so the wait covers the request's crossing instead.
++    task automatic request_restart();
++        apb_write(ADDRESS_CTRL, CTRL_RESTART);
++        repeat (200)
++            @(negedge clk);
++    endtask
++
++    task automatic expect_frame(input logic [7:0] value, input string when);
++        if (last_frame !== value)
++            fail($sformatf("last end-of-column record carries frame %0d %s, expected %0d",
++                           last_frame, when, value));
++    endtask
++
++    // column 0 of the restart case and half of column 1, then a restart
++    task automatic short_frame();
++        load_case("restart");
++        expect_case_settings("restart");
++        expect_columns(0, 0);
++        offer_beats(ROWS + ROWS / 2);
++        wait_beats(ROWS + ROWS / 2);
++        request_restart();
++        wait_status(STATUS_RESTART_BUSY, 1'b0, "RESTART_BUSY");
++        wait_records();
++    endtask
++
++    task automatic bist_in_traffic(input int request_beat);
++        logic [23:0] status;
++        int polls;
++
++        jtag_ir_scan(IR_BIST_START);
++        wait_beats(request_beat);
++        bist_request();
++        jtag_ir_scan(IR_BIST_STATUS);
++        polls = 0;
++        do begin
++            bist_status(status);
++            polls++;
++            if (polls > 2000)
++                fail($sformatf("BIST not done, status %06h, %s", status, progress()));
++        end while (!status[BIST_DONE]);
++        if (status != 24'h4)
++            fail($sformatf("BIST in traffic done with status %06h", status));
++    endtask
++
++    task automatic run_frame_restart();
++        int kept_records;
++
++        standard_start("workload");
++        begin_phases();
++        short_frame();
++        expect_frame(8'd0, "after the short frame");
++
++        // column 0 leaves alone, then columns 1 to 3 are in flight at the restart
++        load_case("workload");
++        kept_records = expected_count + records_through_column(0);
++        expect_columns(0, 3);
++        offer_beats(ROWS);
++        wait_record_count(kept_records);
++        expect_frame(8'd1, "after column 0 of the second frame");
++        raise_limit(4 * ROWS + 100);
++        wait_beats(4 * ROWS + 100);
++        if (record_index != kept_records)
++            fail($sformatf("columns 1 to 3 not in flight at the restart, %s", progress()));
++        request_restart();
++        wait_status(STATUS_RESTART_BUSY, 1'b1, "RESTART_BUSY");
++
++        // third frame offered while the three columns drain
++        load_case("reset");
++        expect_columns(0, 3);
++        offer_beats(4 * ROWS);
++        while (beat_index == 0)
++            @(negedge clk);
++        if (columns_done < 5)
++            fail($sformatf("input reopened with %0d of 5 columns out", columns_done));
++        expect_frame(8'd1, "on the columns in flight at the restart");
++        wait_stream_end();
++        expect_frame(8'd2, "in the frame after the restart");
++    endtask
++
++    task automatic run_frame_restart_twice();
++        standard_start("workload");
++        begin_phases();
++
++        // column 0 leaves, then a restart with columns 1 to 3 in flight
++        expect_columns(0, 3);
++        offer_beats(ROWS);
++        wait_record_count(records_through_column(0));
++        raise_limit(4 * ROWS + 100);
++        wait_beats(4 * ROWS + 100);
++        request_restart();
++        wait_status(STATUS_RESTART_BUSY, 1'b1, "RESTART_BUSY");
++
++        // half of column 0 is accepted after the drain, then the second restart
++        offer_beats(ROWS / 2);
++        wait_beats(ROWS / 2);
++        if (record_index != expected_count)
++            fail($sformatf("columns 1 to 3 not out before the second restart, %s", progress()));
++        expect_frame(8'd0, "before the second restart");
++        request_restart();
++        wait_status(STATUS_RESTART_BUSY, 1'b0, "RESTART_BUSY");
++
++        load_case("restart");
++        expect_columns(0, 3);
++        offer_beats(4 * ROWS);
++        wait_stream_end();
++        expect_frame(8'd1, "after two restarts");
++    endtask
++
++    task automatic run_frame_bist();
++        standard_start("workload");
++        begin_phases();
++        short_frame();
++
++        // request in column 3, input closed after it
++        load_case("bist");
++        expect_case_settings("bist");
++        expect_columns(0, 7);
++        offer_beats(8 * ROWS);
++        watchdog_cycles = watchdog_cycles + 200000;
++        bist_in_traffic(3 * ROWS + 16);
++        if (columns_done != 5)
++            fail($sformatf("BIST done with %0d columns out, expected 5", columns_done));
++        expect_frame(8'd1, "before BIST");
++
++        // tap reset while column 5 leaves
++        wait_columns_done(6);
++        @(negedge tck);
++        trst_n = 1'b0;
++        @(negedge tck);
++        trst_n = 1'b1;
++        jtag_move(1'b0);
++        wait_stream_end();
++        expect_frame(8'd1, "after BIST and a tap reset");
++
++        load_case("reset");
++        request_restart();
++        wait_status(STATUS_RESTART_BUSY, 1'b0, "RESTART_BUSY");
++        expect_columns(0, 0);
++        offer_beats(ROWS);
++        wait_stream_end();
++        expect_frame(8'd2, "after BIST and a restart");
++    endtask
++
++    task automatic run_frame_reset_core();
++        standard_start("workload");
++        begin_phases();
++        short_frame();
++
++        // core reset while column 1 of the second frame leaves
++        load_case("workload");
++        expect_columns(0, 7);
++        offer_beats(8 * ROWS);
++        wait_columns_done(2);
++        wait_record_count(record_index + 1);
++        expect_frame(8'd1, "before the core reset");
++        core_reset_assert("in the second frame");
++        load_case("reset");
++        use_case_stream();
++        core_reset_release("in the second frame");
++        wait_columns_done(1);
++        expect_frame(8'd0, "on column 0 after the core reset");
++        wait_stream_end();
++        expect_frame(8'd0, "after the core reset");
++    endtask
++
++    task automatic run_frame_reset_apb();
++        logic [31:0] data;
++        bit error;
++        int first_record;
++
++        standard_start("workload");
++        begin_phases();
++        short_frame();
++
++        // apb reset from column 1 of the second frame until column 1 has left
++        load_case("workload");
++        first_record = expected_count;
++        expect_columns(0, 7);
++        offer_beats(3 * ROWS);
++        wait_beats(ROWS + ROWS / 4);
++        @(negedge pclk);
++        presetn = 1'b0;
++        reset_shadow();
++        wait_record_count(first_record + records_through_column(1));
++        apb_transfer(1'b0, ADDRESS_ID, 32'h0, data, error);
++        if (data != 32'h0)
++            fail($sformatf("ID reads %08h during apb reset", data));
++
++        // The first read after release may meet the synchronizer still in reset.
++        @(negedge pclk);
++        presetn = 1'b1;
++        apb_phases(1'b0, ADDRESS_ID, 32'h0, data, error);
++        if (data != 32'h0 && data != ID_VALUE)
++            fail($sformatf("ID reads %08h in the first access after apb reset", data));
++        check_registers("after apb reset");
++        expect_frame(8'd1, "after apb reset");
++
++        // reset values applied at the boundary after column 2, case settings again
++        wait_beats(3 * ROWS);
++        wait_status(STATUS_CFG_PENDING, 1'b0, "CFG_PENDING");
++        program_settings();
++        raise_limit(8 * ROWS);
++        wait_stream_end();
++        expect_frame(8'd1, "at the end of the second frame");
++
++        load_case("reset");
++        request_restart();
++        wait_status(STATUS_RESTART_BUSY, 1'b0, "RESTART_BUSY");
++        expect_columns(0, 0);
++        offer_beats(ROWS);
++        wait_stream_end();
++        expect_frame(8'd2, "after apb reset and a restart");
++    endtask
++
++    task automatic run_frame_hold();
++        standard_start("workload");
++        begin_phases();
++        hold_cycles = 3000;
++
++        // column-0 record of the first frame held
++        hold_record = expected_count + records_through_column(0) - 1;
++        expect_columns(0, 7);
++        offer_beats(8 * ROWS);
++        wait_stream_end();
++        if (hold_record >= 0 || hold_seen < hold_cycles / 2)
++            fail($sformatf("column-0 record waited %0d of %0d held cycles", hold_seen, hold_cycles));
++        expect_frame(8'd0, "after the held record");
++
++        // and that of the second
++        load_case("restart");
++        request_restart();
++        wait_status(STATUS_RESTART_BUSY, 1'b0, "RESTART_BUSY");
++        hold_record = expected_count + records_through_column(0) - 1;
++        expect_columns(0, 3);
++        offer_beats(4 * ROWS);
++        wait_stream_end();
++        if (hold_record >= 0 || hold_seen < hold_cycles / 2)
++            fail($sformatf("second column-0 record waited %0d of %0d held cycles", hold_seen, hold_cycles));
++        expect_frame(8'd1, "after the second held record");
++    endtask
++
++    task automatic run_frame_id();
++        logic [31:0] data;
++        bit error;
++
++        // first access after each reset
++        start_up(1'b1);
++        apb_expect(ADDRESS_ID, ID_VALUE, "in core reset");
++        @(negedge clk);
++        rst_n = 1'b1;
++        apb_expect(ADDRESS_ID, ID_VALUE, "after core reset");
++        @(negedge pclk);
++        presetn = 1'b0;
++        apb_transfer(1'b0, ADDRESS_ID, 32'h0, data, error);
++        if (data != 32'h0)
++            fail($sformatf("ID reads %08h during apb reset", data));
++        @(negedge pclk);
++        presetn = 1'b1;
++        apb_phases(1'b0, ADDRESS_ID, 32'h0, data, error);
++        if (data != 32'h0 && data != ID_VALUE)
++            fail($sformatf("ID reads %08h in the first access after apb reset", data));
++        apb_expect(ADDRESS_ID, ID_VALUE, "after apb reset");
++
++        // read only
++        apb_transfer(1'b1, ADDRESS_ID, ~ID_VALUE, data, error);
++        apb_expect(ADDRESS_ID, ID_VALUE, "after a write");
++    endtask
++
++    // Column c of the frame is column c mod 8 of workload, whose records
++    // differ only in the column number.
++    task automatic run_frame_wrap();
++        int columns;
++        int column_first [0:7];
++        logic [63:0] record;
++
++        standard_start("workload");
++        columns = FRAME_COLUMNS + ENGINES;
++        for (int c = 0; c < 8; c++)
++            column_first[c] = c == 0 ? 0 : records_through_column(c - 1);
++        stream_length = columns * ROWS;
++        expected_count = 0;
++        for (int c = 0; c < columns; c++) begin
++            for (int i = 0; i < ROWS; i++)
++                stream_beats[c * ROWS + i] = case_beats[(c % 8) * ROWS + i];
++            for (int i = column_first[c % 8]; i < records_through_column(c % 8); i++) begin
++                record = case_records[i];
++                record[61:53] = 9'(c % FRAME_COLUMNS);
++                expected_records[expected_count] = record;
++                expected_count++;
++            end
++        end
++        watchdog_cycles = cycle + 400000 + 20000 * columns / ENGINES;
++
++        // BIST in the middle of the frame keeps the count
++        restart_stream(stream_length);
++        bist_in_traffic(FRAME_COLUMNS / 2 * ROWS + 16);
++        wait_stream_end();
++        expect_frame(8'd1, "after the wrap from 479 to 0");
++    endtask
++
++    // one-column frames until the number passes 255 and starts again at 0
++    task automatic run_frame_modulo();
++        standard_start("workload");
++        begin_phases();
++        load_case("restart");
++        watchdog_cycles = cycle + 400000 + 20000 * 257;
++        for (int frame = 0; frame <= 256; frame++) begin
++            expect_columns(0, 0);
++            offer_beats(ROWS);
++            wait_records();
++            expect_frame(8'(frame), "in a one-column frame");
++            request_restart();
++            wait_status(STATUS_RESTART_BUSY, 1'b0, "RESTART_BUSY");
++        end
++    endtask
++
+     initial begin
+         string test_name;
+         int seed;
+@@ -1177,6 +1611,13 @@
+         columns_done = 0;
+         stalled_before = 1'b0;
+         stalled_data = 64'h0;
++        frame_starts = 0;
++        last_frame = 8'h0;
++        hold_record = -1;
++        hold_cycles = 0;
++        hold_left = 0;
++        hold_seen = 0;
++        hold_armed = 1'b0;
+         ready_mode = READY_HIGH;
+         ready_level = 1'b1;
+         ready_run = 0;
+@@ -1198,19 +1639,60 @@
+             seed = 1;
+         void'($urandom(seed));
+ 
++        // Sign-off takes twelve runs at most, so each frame number run also
++        // follows the release 1.3 run of its subject in the same simulation.
+         case (test_name)
+             "workload": run_workload();
+-            "backpressure": run_backpressure();
+-            "reset_core": run_reset_core();
+-            "reset_apb": run_reset_apb();
++            "backpressure": begin
++                run_backpressure();
++                next_run();
++                run_frame_hold();
++            end
++            "reset_core": begin
++                run_reset_core();
++                next_run();
++                run_frame_reset_core();
++            end
++            "reset_apb": begin
++                run_reset_apb();
++                next_run();
++                run_frame_reset_apb();
++            end
+             "reset_tap": run_reset_tap();
+-            "bist": run_bist();
++            "bist": begin
++                run_bist();
++                next_run();
++                run_frame_bist();
++            end
+             "burst": run_burst();
+-            "spacing": run_spacing();
++            "spacing": begin
++                run_spacing();
++                next_run();
++                run_frame_wrap();
++            end
+             "flat": run_flat();
+-            "apb_write": run_apb_write();
+-            "restart": run_restart();
++            "apb_write": begin
++                run_apb_write();
++                next_run();
++                run_frame_id();
++            end
++            "restart": begin
++                run_restart();
++                next_run();
++                run_frame_restart();
++                next_run();
++                run_frame_restart_twice();
++            end
+             "bist_fault": run_bist_fault();
++            "frame_restart": run_frame_restart();
++            "frame_restart_twice": run_frame_restart_twice();
++            "frame_bist": run_frame_bist();
++            "frame_reset_core": run_frame_reset_core();
++            "frame_reset_apb": run_frame_reset_apb();
++            "frame_hold": run_frame_hold();
++            "frame_id": run_frame_id();
++            "frame_wrap": run_frame_wrap();
++            "frame_modulo": run_frame_modulo();
+             default: fail({"unknown test ", test_name});
+         endcase
+ 
