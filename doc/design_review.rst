@@ -27,7 +27,16 @@ R38 come from a review of the derived outline (runs/outline52.patch), by a
 reviewer who had no part in it, which read the change, the flow scripts that
 place the engines, pins, grid and clock trunk, and the builds core52b and
 rel13, and ran read-only OpenROAD probes of both builds' databases and the
-project's placement check on both engines (runs/outline_review.rst). Every
+project's placement check on both engines (runs/outline_review.rst). R39
+to R50 come from a review of the release 1.4 ECO (commits 6847729, 68014ef
+and 66c63f5, with the testbench patch as it stood), by a reviewer who had
+no part in it. The review worked the frame-number cases through the
+patched RTL, synthesized the collector alone for an unplaced timing run,
+and ran read-only OpenROAD probes of the rebuilt release 1.3 top at
+3_place, 4_cts and 5_1_grt that repeat the ECO script's sweep, leaf choice
+and scan insertion on the start database. The ECO itself (``make
+eco-plan``, ``make eco-layout``) and its sign-off were not run, and
+6_final of the rebuild was not yet written. Every
 finding below held for the plan or
 RTL as it then stood. The fix column gives what the specification now says,
 or for an open row what is to be done, and the last column the test or run
@@ -517,3 +526,194 @@ given in the row.
        generated tables and the README follow the release build 1.3.
      - ``make integration-tables`` on the build that lands, and the SIZE
        line of its ``build/views/stx_top/stx_top.lef``.
+   * - R39
+     - The ECO script's sweep of dead cells looks at every instance of the
+       block, not only at the cones that the edit disconnects. On the start
+       database (5_1_grt of the rebuild, before any edit) it removes 268
+       dummy loads of the clock tree builder (``clkload*``: 240
+       ``sg13g2_inv_1``, 7 ``sg13g2_inv_2``, 6 ``sg13g2_inv_4``, 14
+       ``sg13g2_buf_8``, 1 ``sg13g2_buf_16``) in its first round, and in
+       the second the 4 ``clkbuf_*`` buffers (``sg13g2_buf_16``) that drove
+       only those loads. The released tree loses 272 cells, its leaves
+       change load and arrival, and ``[frozen]`` placement and clock_tree
+       fail, against the method's rule that no clock buffer is added or
+       moved.
+     - high
+     - Open. The sweep must start from the nets that the edit left without
+       a load (the old drivers of rewired pins and of the changed ports)
+       and never remove a cell on a clock net or a dont_touch cell.
+     - The same sweep run on 4_cts and 5_1_grt of the rebuild removes 272
+       cells on both. Open until ``make eco-layout`` prints ``cells
+       removed`` with only cone cells and tie cells, and eco_full passes
+       frozen.
+   * - R40
+     - ``[frozen]`` in ``signoff/stx_top_eco.toml`` keeps placement and
+       clock_tree, and its ``except`` holds only ``ECO_ADDED_FLOPS``, which
+       is the name of no instance. Sign-off's frozen check counts every
+       removed cell under placement and every added flop under clock_tree,
+       and matches ``except`` against the names it prints. The 57 new
+       registers, the 8 tie cells on ``stx_data[7:0]`` (``_14641__20`` to
+       ``_14648__27``, ``sg13g2_tielo``) and the cells of the old read
+       multiplexers of ``apb_prdata[0]`` and ``[1]`` that the edit frees
+       therefore fail frozen. doc/eco.rst says that the removed cells are
+       listed with their reason, and the table lists none. Its comment
+       names the script as flow/stx_top/eco.tcl, which is
+       flow/stx_top_eco/eco.tcl.
+     - high
+     - Open. ``except`` takes the registers of the plan and the removed
+       cells that the ECO script prints, each group with its reason.
+     - eco_full frozen, not yet run.
+   * - R41
+     - A new register goes into the chain in front of the nearest start
+       register whose clock comes from the same port, whatever its clock
+       gate. Repeated on 4_cts with the script's own choice, the 9 frame
+       registers (on ``u_collect.record_clk``) go in front of receive
+       buffer 0's ``entry`` registers of six ``store[k]`` gates and one
+       ``arrival_data`` register in chain 6, and 25 of the 32 new
+       ``u_stream_tx.entry`` registers go in front of another queue's
+       entry register in chain 15. That adds 68 crossings between gated
+       branches to the shift paths, which the stitch avoids because their
+       skew is more than the shift paths can take at hold. The ECO script
+       reads only ``func.sdc`` and repairs no hold, so these paths are
+       first timed in shift mode by eco_full.
+     - medium
+     - Open. The nearest register behind the same gate (or on the same
+       ungated clock) is taken, so that no crossing is added, and the edit
+       is timed in shift mode before routing.
+     - Probe on 4_cts: ``record_data[7:0]`` and ``stx_data[7:0]`` add no
+       crossing, the other 41 registers add 68. eco_full hold in the shift
+       mode, not yet run.
+   * - R42
+     - Chain lengths after the ECO. Repeated on 4_cts, 48 of the 57 new
+       registers go to chain 15 (1,253 to 1,301 flops) and 9 to chain 6
+       (1,253 to 1,262), while the other core chains keep 1,252 or 1,253.
+       The specification still gives 1,252 or 1,253 flops a core chain,
+       and a pattern takes 48 more shift cycles (3.8%). No new register
+       lands in front of an engine's ``scan_out`` or a synchronizer's
+       first stage, chain ends do not change, and the top has no lock-up
+       latch, so nothing else in the chains breaks. ``scan-shift-final``
+       is run without ``--report`` and does not compare lengths.
+     - low
+     - Open. The specification gives release 1.4's chain lengths, or the
+       new registers are shared out so that the chains stay within one
+       flop of each other.
+     - ``make scan-shift-final`` on the ECO'd top shifts every chain but
+       does not see the lengths. Not yet run.
+   * - R43
+     - The frame registers have no bus neighbour, so they are placed by
+       relaxation between their cone's anchors in receive buffer 0
+       (centroid 3,012.3, 1,262.6 um on 5_1_grt) and the stamp at
+       ``record_data[8]`` and ``[9]`` (3,388.1, 1,385.4 um). Every leaf of
+       ``u_collect.record_clk`` is driven from beside ``record_data``
+       (x 3,403 to 3,424 um), and its 7 sinks lie within 32 to 44 um of the
+       driver. From the receive buffer the script's nearest leaf is 416 to
+       461 um away. Leaf nets are held through ``repair_design``, so such a
+       clock wire is not buffered and also slows the 7 ``record_data``
+       sinks of its leaf.
+     - medium
+     - Open. The frame registers are placed beside ``record_data[8]`` like
+       the bus bits, which also keeps their leaf wires near 20 to 60 um, as
+       for ``record_data[7:0]``.
+     - Probe on 4_cts and 5_1_grt (an estimate of the relaxed place). The
+       script's ``clock of ... on leaf`` lines and eco_full timing, not yet
+       run.
+   * - R44
+     - In the start database ``stx_data[0]`` to ``[7]`` are driven by one
+       tie cell each at the pin (y 1,199 to 1,204 um), with no port buffer,
+       while ``stx_data[8]`` has ``output315``. The new ``stx_data[7:0]``
+       registers are placed between ``stx_data[8]`` and ``[9]`` at
+       (3,541.7, 1,408.0 um), about 250 um from their own pins, and drive
+       the ports directly. doc/eco.rst says the outputs take their new
+       drivers behind the port buffers, which these ports do not have.
+     - medium
+     - Open. The eight registers are placed by their pins and each port
+       gets a buffer as the flow gives the other ports.
+     - eco_full port budgets, slew and capacitance at ``stx_data[7:0]``,
+       not yet run.
+   * - R45
+     - Timing into ``u_collect.record_data``. Unplaced OpenSTA on the
+       patched collector alone (Yosys and ABC, slow corner, ideal clock, no
+       wires) gives 3.24 ns with setup at ``record_data[7]`` (11 cells from
+       the frame counter through the increment), 2.09 ns at ``[9:8]`` and
+       4.44 to 4.69 ns at ``[63:10]``, whose path still runs through the
+       read-pointer decode with a fanout of 54. The new bits are 1.45 ns
+       shallower, so they become the top's worst path only if their wiring
+       costs that much more than the repaired path. Because the plan
+       rebuilds every cell of the patched netlist that feeds a new
+       register, the end-of-column select of all four receive buffers
+       (121 cells in the placed cone of ``record_data[9]``) is built again
+       from receive buffers 1 and 2 (x about 2,420 to 2,472 um) to
+       ``record_data`` (3,406.6 um), about 1 mm, with design repair only.
+     - low
+     - None yet. The ECO script's ``report_checks`` through ``eco_*`` and
+       eco_full setup decide it.
+     - Unplaced run only. eco_full setup, not yet run.
+   * - R46
+     - Size of the edit. The duplicated end-of-column select and the read
+       multiplexers of ``apb_prdata[0]`` and ``[1]`` (76 cells in the placed
+       cones) come on top of the 104 gates that the flat synthesis adds,
+       and the new registers are ``sg13g2_sdfrbpq_1`` (63.50 um2) rather
+       than the 48.99 um2 flop that eco/README.rst counts, 827 um2 more for
+       57. The goal ``eco_cells_over_synthesis`` allows twice the cells
+       that the patched synthesis adds, and repair buffers and antenna
+       diodes count as added cells too.
+     - low
+     - Open. eco/README.rst gives the plan's own cell count once ``make
+       eco-plan`` has run, and the goal is checked against it.
+     - eco_full goals, not yet run.
+   * - R47
+     - Free sites (rows less cells other than fill, 100 x 100 um round the
+       register centroid, 5_1_grt): ``record_data`` 6,162 um2 (61.6%),
+       receive buffer 0 2,852 um2 (28.5%), ``u_stream_tx.entry`` 2,256
+       um2 (22.6%), ``stx_data`` 2,260 um2 (31.4% of 7,187 um2 of rows),
+       ``u_apb_regs`` 1,019 um2 (10.2%) and ``apb_prdata`` 381 um2 (5.3% of
+       7,152 um2). The 32 new entry registers alone take 2,032 um2, 90% of
+       their window, and each queue's 8 are set on one point before
+       legalization. The two new read multiplexers by ``apb_prdata`` find
+       few free sites and will be spread by the legalizer.
+     - low
+     - None needed at 50 MHz for the APB cones. The entry registers may
+       spill from their window, which lengthens only the short paths from
+       ``record_data``.
+     - Probes on 3_place, 4_cts and 5_1_grt. 6_final was not measured.
+   * - R48
+     - The ECO script repairs antennas once and only reports what is left
+       (``check_antennas`` does not stop it), while three rounds were
+       needed for a smaller patch elsewhere. It counts router violations
+       before ``trunk_widen.tcl``, whose neighbour reroutes run
+       ``detailed_route`` again in the session of a route, the case that
+       the script's own header says can write the trunk back tapered, and
+       the violations of those reroutes are not counted.
+     - medium
+     - Open. Antenna repair and routing are repeated until no violation is
+       left (at most three rounds), and the script stops on antenna or
+       router violations counted after the trunk is widened.
+     - ``make trunk-check-top`` on the ECO'd top and eco_full antenna and
+       routing, not yet run.
+   * - R49
+     - Frame-number cases worked through the patched RTL. A restart with
+       columns 1 to 3 in flight: ``frame_reset`` comes only after every
+       handed-over column has left, the records carry the current number,
+       and the next column 0 carries one more. BIST in mid-frame or right
+       after column 479: nothing in the collector is reset, so the count
+       and ``current`` are kept and the next column 0 carries one more.
+       ``rst_n`` clears ``frame_number`` and ``frame_started``, so the next
+       column 0 carries 0, and ``presetn`` and ``trst_n`` do not reach the
+       collector. After 479 the column 0 from engine 0 counts. A held
+       record was stamped and counted when the collector took it. Two
+       restarts add 1, because the discarded column leaves no record. The
+       counter loads only on the gated clock with a column 0 taken.
+     - none
+     - None.
+     - The twelve bench runs with the frame tests of ``eco/tb.patch``
+       (not run by the review), and ``model/stx_model.py --self-test`` on
+       the patched copy (4,025 checks pass, 8 fail with ``--fault
+       frame-from-one``).
+   * - R50
+     - Two of the cases have no bench run: BIST requested right after
+       column 479 has been accepted, and a restart with a column 0 among
+       the columns in flight. Both are correct in the RTL (R49).
+     - low
+     - Open. ``frame_wrap`` or ``frame_restart`` takes the case in the same
+       simulation.
+     - Open.
