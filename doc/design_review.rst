@@ -33,10 +33,10 @@ and 66c63f5, with the testbench patch as it stood), by a reviewer who had
 no part in it. The review worked the frame-number cases through the
 patched RTL, synthesized the collector alone for an unplaced timing run,
 and ran read-only OpenROAD probes of the rebuilt release 1.3 top at
-3_place, 4_cts and 5_1_grt that repeat the ECO script's sweep, leaf choice
-and scan insertion on the start database. The ECO itself (``make
-eco-plan``, ``make eco-layout``) and its sign-off were not run, and
-6_final of the rebuild was not yet written. Every
+3_place, 4_cts, 5_1_grt and 6_final that repeat the ECO script's sweep,
+leaf choice and scan insertion on the start database. The ECO itself
+(``make eco-plan``, ``make eco-layout``) and its sign-off were not run.
+Every
 finding below held for the plan or
 RTL as it then stood. The fix column gives what the specification now says,
 or for an open row what is to be done, and the last column the test or run
@@ -529,7 +529,7 @@ given in the row.
    * - R39
      - The ECO script's sweep of dead cells looks at every instance of the
        block, not only at the cones that the edit disconnects. On the start
-       database (5_1_grt of the rebuild, before any edit) it removes 268
+       database (6_final of the rebuild, before any edit) it removes 268
        dummy loads of the clock tree builder (``clkload*``: 240
        ``sg13g2_inv_1``, 7 ``sg13g2_inv_2``, 6 ``sg13g2_inv_4``, 14
        ``sg13g2_buf_8``, 1 ``sg13g2_buf_16``) in its first round, and in
@@ -542,8 +542,8 @@ given in the row.
      - Open. The sweep must start from the nets that the edit left without
        a load (the old drivers of rewired pins and of the changed ports)
        and never remove a cell on a clock net or a dont_touch cell.
-     - The same sweep run on 4_cts and 5_1_grt of the rebuild removes 272
-       cells on both. Open until ``make eco-layout`` prints ``cells
+     - The same sweep run on 4_cts, 5_1_grt and 6_final of the rebuild
+       removes 272 cells on each. Open until ``make eco-layout`` prints ``cells
        removed`` with only cone cells and tie cells, and eco_full passes
        frozen.
    * - R40
@@ -663,10 +663,10 @@ given in the row.
      - eco_full goals, not yet run.
    * - R47
      - Free sites (rows less cells other than fill, 100 x 100 um round the
-       register centroid, 5_1_grt): ``record_data`` 6,162 um2 (61.6%),
-       receive buffer 0 2,852 um2 (28.5%), ``u_stream_tx.entry`` 2,256
+       register centroid, 6_final): ``record_data`` 6,162 um2 (61.6%),
+       receive buffer 0 2,846 um2 (28.5%), ``u_stream_tx.entry`` 2,256
        um2 (22.6%), ``stx_data`` 2,260 um2 (31.4% of 7,187 um2 of rows),
-       ``u_apb_regs`` 1,019 um2 (10.2%) and ``apb_prdata`` 381 um2 (5.3% of
+       ``u_apb_regs`` 1,014 um2 (10.1%) and ``apb_prdata`` 381 um2 (5.3% of
        7,152 um2). The 32 new entry registers alone take 2,032 um2, 90% of
        their window, and each queue's 8 are set on one point before
        legalization. The two new read multiplexers by ``apb_prdata`` find
@@ -675,7 +675,8 @@ given in the row.
      - None needed at 50 MHz for the APB cones. The entry registers may
        spill from their window, which lengthens only the short paths from
        ``record_data``.
-     - Probes on 3_place, 4_cts and 5_1_grt. 6_final was not measured.
+     - Probes on 3_place, 4_cts, 5_1_grt and 6_final (fill counted as
+       free).
    * - R48
      - The ECO script repairs antennas once and only reports what is left
        (``check_antennas`` does not stop it), while three rounds were
