@@ -168,7 +168,7 @@ proc source_net {key} {
       return $net
     }
     port {
-      set bterm [$block findBTerm [db_name $what]]
+      set bterm [$block findBTerm $what]
       if {$bterm eq "NULL"} { error "eco plan: no port for $key" }
       return [$bterm getNet]
     }
@@ -209,7 +209,7 @@ foreach entry $rewires {
 }
 foreach entry $outputs {
   lassign $entry port key
-  set box [[lindex [[$block findBTerm [db_name $port]] getBPins] 0] getBBox]
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
   dict lappend sink_points $key [list [$box xCenter] [$box yCenter]]
 }
 set driven_by {}
@@ -226,6 +226,7 @@ foreach name $new_cells {
 set bus_bits {}
 foreach inst [$block getInsts] {
   set plain [string map {\\[ [ \\] ]} [$inst getName]]
+  if {![dict exists $placements [$inst getName]]} continue
   if {[regexp {^(.*)\[([0-9]+)\]\$_} $plain -> bus index] && [register_cell $inst]} {
     dict lappend bus_bits $bus [list $index $inst]
   }
@@ -355,60 +356,81 @@ foreach name $new_cells {
 }
 
 # changed registers and outputs
+# The nets that lose a load are the only places where a cell can fall dead.
+set orphans {}
 foreach entry $rewires {
   lassign $entry name pin key
   set iterm [[$block findInst [db_name $name]] findITerm $pin]
+  if {[$iterm getNet] ne "NULL"} { lappend orphans [$iterm getNet] }
   $iterm disconnect
   $iterm connect [expr {[string match new:* $key] ? [new_net $key] : [source_net $key]}]
   puts "register $name: $pin rewired"
 }
+
+# Every output port has a buffer at its pin. The constant bits had only a tie cell there, so they
+# get a buffer of the kind that drives their neighbours.
+set port_buffer_master ""
+foreach bterm [$block getBTerms] {
+  if {![string match stx_data* [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+  set iterm [driver [$bterm getNet]]
+  if {$iterm ne "" && [buffer_cell [$iterm getInst]]} {
+    set port_buffer_master [[$iterm getInst] getMaster]
+    break
+  }
+}
 foreach entry $outputs {
   lassign $entry port key
-  set net [[$block findBTerm [db_name $port]] getNet]
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
   set iterm [driver $net]
   if {$iterm ne "" && [buffer_cell [$iterm getInst]]} {
     set iterm [[$iterm getInst] findITerm A]
+    lappend orphans [$iterm getNet]
     $iterm disconnect
     $iterm connect [new_net $key]
   } else {
-    if {$iterm ne ""} { $iterm disconnect }
-    set bterm [$block findBTerm [db_name $port]]
-    $bterm disconnect
-    $bterm connect [new_net $key]
+    if {$iterm ne ""} {
+      lappend orphans $net
+      $iterm disconnect
+    }
+    if {$port_buffer_master eq ""} { error "no output buffer to copy for $port" }
+    set buffer [odb::dbInst_create $block $port_buffer_master eco_output_[string map {[ _ ] {}} $port]]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    $buffer setLocation [$box xCenter] [$box yCenter]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [new_net $key]
+    [$buffer findITerm X] connect $net
   }
   puts "output $port: driven by the ECO"
 }
 
-# dead cells swept
+# dead cells swept, from the nets that lost a load back through their drivers
 set removed {}
-while {1} {
-  set dead {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [register_cell $inst]} continue
-    set outputs_seen 0
-    set used 0
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal]} continue
-      incr outputs_seen
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ([llength [loads $net]] || [llength [$net getBTerms]])} { set used 1 }
-    }
-    if {$outputs_seen && !$used} { lappend dead $inst }
+while {[llength $orphans]} {
+  set net [lindex $orphans 0]
+  set orphans [lrange $orphans 1 end]
+  if {[llength [loads $net]] || [llength [$net getBTerms]]} continue
+  set source [driver $net]
+  if {$source eq ""} continue
+  set inst [$source getInst]
+  if {[[$inst getMaster] isBlock] || [register_cell $inst]} continue
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
   }
-  if {![llength $dead]} break
-  foreach inst $dead {
-    lappend removed [$inst getName]
-    set nets [lmap iterm [$inst getITerms] { expr {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial] ? [$iterm getNet] : [continue]} }]
-    odb::dbInst_destroy $inst
-    foreach net $nets {
-      if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} { odb::dbNet_destroy $net }
-    }
+  lappend removed [$inst getName]
+  odb::dbInst_destroy $inst
+  if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} { odb::dbNet_destroy $net }
+  foreach input $inputs {
+    if {[$input getSigType] eq "CLOCK"} continue
+    lappend orphans $input
   }
 }
 puts "cells removed: [llength $removed]"
 foreach name [lsort $removed] { puts "  removed $name" }
 
 # scan: each new register goes into the chain of its nearest start register, in front of it
+# the clock gate or port behind a clock pin, through the tree's buffers
 proc clock_root {iterm} {
   set net [$iterm getNet]
   while {1} {
@@ -416,9 +438,8 @@ proc clock_root {iterm} {
     set source [driver $net]
     if {$source eq ""} { return "" }
     set inst [$source getInst]
-    set input [expr {[buffer_cell $inst] ? [$inst findITerm A] : [$inst findITerm CLK]}]
-    if {$input eq "NULL"} { return "" }
-    set net [$input getNet]
+    if {![buffer_cell $inst]} { return [$inst getName] }
+    set net [[$inst findITerm A] getNet]
   }
 }
 
@@ -432,15 +453,20 @@ set new_registers [lmap name $new_cells { expr {[dict exists $cell_kind $name] &
 set inserted {}
 foreach inst $new_registers {
   set root [clock_root [$inst findITerm CLK]]
+  set leaf [[$inst findITerm CLK] getNet]
   lassign [$inst getLocation] x y
   set best ""
-  foreach other $chain_registers {
-    if {[dict exists $inserted [$other getName]]} continue
-    lassign [$other getLocation] other_x other_y
-    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-    if {$best ne "" && $distance >= [lindex $best 0]} continue
-    if {[clock_root [$other findITerm CLK]] ne $root} continue
-    set best [list $distance $other]
+  foreach same_leaf {1 0} {
+    foreach other $chain_registers {
+      if {[dict exists $inserted [$other getName]]} continue
+      if {$same_leaf && [[$other findITerm CLK] getNet] ne $leaf} continue
+      lassign [$other getLocation] other_x other_y
+      set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+      if {$best ne "" && $distance >= [lindex $best 0]} continue
+      if {[clock_root [$other findITerm CLK]] ne $root} continue
+      set best [list $distance $other]
+    }
+    if {$best ne ""} break
   }
   if {$best eq ""} { error "no scan chain of $root near [$inst getName]" }
   set next [lindex $best 1]
@@ -484,14 +510,10 @@ proc legalize_new {} {
 }
 legalize_new
 
-# long new nets buffered, with every start cell and net held
+# long new nets buffered, with every start net held
+# Start cells are not held, because a buffer can't go in front of a held load pin (ODB-1211); the
+# legalization after it stops if a start cell changed.
 set held_objects {}
-foreach inst [$block getInsts] {
-  if {[dict exists $placements [$inst getName]] && ![$inst isDoNotTouch]} {
-    $inst setDoNotTouch 1
-    lappend held_objects $inst
-  }
-}
 foreach net [$block getNets] {
   if {[dict exists $nets_before [$net getName]] && ![$net isSpecial] && ![$net isDoNotTouch]} {
     $net setDoNotTouch 1
