@@ -74,15 +74,24 @@ top's sign-off run at the slow and fast corners.
   goes onto the nearest existing leaf net of its own clock or clock gate, and
   each leaf counts 20 um further away for every sink that it has already
   taken. No clock buffer or trunk wire is added or moved.
-* Changed registers of release 1.3 take their new cones on the listed pins,
-  and the outputs of the change set take their new drivers behind the port
-  buffers. Cells whose outputs drive nothing any more are removed.
-* Each new register goes into the scan chain of its nearest release 1.3
-  register of the same clock, in front of it. Scan ports and chain ends stay.
+* Changed registers of release 1.3 take their new cones on the listed pins.
+  An output of the change set takes its new driver behind its port buffer.
+  The constant bits ``stx_data[7:0]`` had only a tie cell at the pin, so the
+  tie is removed and a buffer of the kind that drives ``stx_data[8]`` is
+  placed at the pin.
+* Cells are removed only where they fall dead: from each net that lost a
+  load, a driver that now drives nothing is removed, and its input nets are
+  followed in turn. A sweep over the whole block would also remove the tree
+  builder's dummy clock loads and the buffers that drive only them.
+* Each new register goes into a scan chain in front of the nearest release
+  1.3 register on its own clock leaf, or else in front of the nearest one
+  behind the same clock gate or clock port. Scan ports and chain ends stay.
 * The new cells are legalized with every start cell locked, and the script
-  stops if a start cell moved. Long new nets are buffered by
-  ``repair_design`` while every start cell and net is held, and the new cells
-  are legalized again.
+  stops if a start cell moved.
+* Long new nets are buffered by ``repair_design`` (wires over 400 um) while
+  every start net is held. Start cells are not held, because no buffer can go
+  in front of a held load pin, and the legalization after it stops if a start
+  cell changed.
 * Every net whose pins changed loses its wires. The incremental global route
   ends, the detailed router routes those nets, antennas are repaired, the
   clock trunks are widened again (flow/stx_top/trunk_widen.tcl), and fill is

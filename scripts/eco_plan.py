@@ -283,7 +283,21 @@ def main():
         sample = patched.value(bit, sources, functions)
         if sample in base_nets and sample not in (0, (1 << SAMPLES) - 1):
             reused[bit] = base_nets[sample]
-    cone = sorted(patched.cone(roots, reused))
+    # The cones of changed registers are rebuilt whole: there a sampled match missed a rare
+    # decode (the read multiplexer of apb_prdata, build s13a), so nothing is reused inside them.
+    changed_roots = []
+    for name in changed:
+        cell = patched.cells[name]
+        for pin, bits in cell["connections"].items():
+            if cell["port_directions"][pin] == "input":
+                changed_roots.extend(bits)
+    strict = patched.cone(changed_roots)
+    for name in strict:
+        for pin, bits in patched.cells[name]["connections"].items():
+            if patched.cells[name]["port_directions"][pin] == "output":
+                for bit in bits:
+                    reused.pop(bit, None)
+    cone = sorted(patched.cone(roots, reused) | strict)
 
     # nets: a boundary source by its cell and pin or port, a cone net by its number
     def key(bit):

@@ -2,7 +2,7 @@ include = "signoff/stx_top.limits.toml"
 name = "stx_top_eco"
 design = "build/eco/source/design.json"
 
-# Release 1.4 is a functional ECO on release 1.3's routed top (flow/stx_top/eco.tcl). The design file
+# Release 1.4 is a functional ECO on release 1.3's routed top (flow/stx_top_eco/eco.tcl). The design file
 # is the patched copy of the sources that make eco-source writes, and the synthesized netlist is
 # the patched RTL's, synthesized with the top's own settings.
 [vars]
@@ -17,8 +17,72 @@ gds = "$results/6_final.gds"
 [frozen]
 start = "$base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["ECO_ADDED_FLOPS"]
-reason = "The new flops of the frame number, the record's bits 7 to 0 and the stream's bits 7 to 0 join existing leaves of their clocks, so the tree counts them as added sinks; its buffers and wires are the start's."
+# The 57 new registers of the frame number, the record's bits 7 to 0 and the stream's bits 7 to 0 are
+# added clock sinks, and two new leaf buffers on u_collect.record_clk carry the registers that the
+# gate's full leaves (seven sinks each, eight the limit) can't take; no buffer or wire of the tree
+# is changed. The removed cells are the read multiplexer of apb_prdata[1:0] before the ID changed,
+# and the tie cells that held stx_data[7:0] at 0.
+except = [
+  "u_collect.frame_number[0]$_DFF_PN0_",
+  "u_collect.frame_number[1]$_DFF_PN0_",
+  "u_collect.frame_number[2]$_DFF_PN0_",
+  "u_collect.frame_number[3]$_DFF_PN0_",
+  "u_collect.frame_number[4]$_DFF_PN0_",
+  "u_collect.frame_number[5]$_DFF_PN0_",
+  "u_collect.frame_number[6]$_DFF_PN0_",
+  "u_collect.frame_number[7]$_DFF_PN0_",
+  "u_collect.frame_started$_DFFE_PN0P_",
+  "u_collect.record_data[0]$_DFF_PN0_",
+  "u_collect.record_data[1]$_DFF_PN0_",
+  "u_collect.record_data[2]$_DFF_PN0_",
+  "u_collect.record_data[3]$_DFF_PN0_",
+  "u_collect.record_data[4]$_DFF_PN0_",
+  "u_collect.record_data[5]$_DFF_PN0_",
+  "u_collect.record_data[6]$_DFF_PN0_",
+  "u_collect.record_data[7]$_DFF_PN0_",
+  "u_stream_tx.entry[0][0]$_DFF_PN0_",
+  "u_stream_tx.entry[0][1]$_DFF_PN0_",
+  "u_stream_tx.entry[0][2]$_DFF_PN0_",
+  "u_stream_tx.entry[0][3]$_DFF_PN0_",
+  "u_stream_tx.entry[0][4]$_DFF_PN0_",
+  "u_stream_tx.entry[0][5]$_DFF_PN0_",
+  "u_stream_tx.entry[0][6]$_DFF_PN0_",
+  "u_stream_tx.entry[0][7]$_DFF_PN0_",
+  "u_stream_tx.entry[1][0]$_DFF_PN0_",
+  "u_stream_tx.entry[1][1]$_DFF_PN0_",
+  "u_stream_tx.entry[1][2]$_DFF_PN0_",
+  "u_stream_tx.entry[1][3]$_DFF_PN0_",
+  "u_stream_tx.entry[1][4]$_DFF_PN0_",
+  "u_stream_tx.entry[1][5]$_DFF_PN0_",
+  "u_stream_tx.entry[1][6]$_DFF_PN0_",
+  "u_stream_tx.entry[1][7]$_DFF_PN0_",
+  "u_stream_tx.entry[2][0]$_DFF_PN0_",
+  "u_stream_tx.entry[2][1]$_DFF_PN0_",
+  "u_stream_tx.entry[2][2]$_DFF_PN0_",
+  "u_stream_tx.entry[2][3]$_DFF_PN0_",
+  "u_stream_tx.entry[2][4]$_DFF_PN0_",
+  "u_stream_tx.entry[2][5]$_DFF_PN0_",
+  "u_stream_tx.entry[2][6]$_DFF_PN0_",
+  "u_stream_tx.entry[2][7]$_DFF_PN0_",
+  "u_stream_tx.entry[3][0]$_DFF_PN0_",
+  "u_stream_tx.entry[3][1]$_DFF_PN0_",
+  "u_stream_tx.entry[3][2]$_DFF_PN0_",
+  "u_stream_tx.entry[3][3]$_DFF_PN0_",
+  "u_stream_tx.entry[3][4]$_DFF_PN0_",
+  "u_stream_tx.entry[3][5]$_DFF_PN0_",
+  "u_stream_tx.entry[3][6]$_DFF_PN0_",
+  "u_stream_tx.entry[3][7]$_DFF_PN0_",
+  "u_stream_tx.stx_data[0]$_DFFE_PN0P_",
+  "u_stream_tx.stx_data[1]$_DFFE_PN0P_",
+  "u_stream_tx.stx_data[2]$_DFFE_PN0P_",
+  "u_stream_tx.stx_data[3]$_DFFE_PN0P_",
+  "u_stream_tx.stx_data[4]$_DFFE_PN0P_",
+  "u_stream_tx.stx_data[5]$_DFFE_PN0P_",
+  "u_stream_tx.stx_data[6]$_DFFE_PN0P_",
+  "u_stream_tx.stx_data[7]$_DFFE_PN0P_",
+  "eco_leaf_*",
+  "_12928_", "_12929_", "_12930_", "_12933_", "_12935_", "_12936_", "_12937_", "_12938_", "_12939_", "_12940_", "_12941_", "_12942_", "_14641__20", "_14642__21", "_14643__22", "_14644__23", "_14645__24", "_14646__25", "_14647__26", "_14648__27"]
+reason = "The ECO adds the new registers to existing clock leaves and two new leaves of the record clock gate, and removes the cells that the changed cones no longer use."
 
 # targets of the ECO
 [[goal]]

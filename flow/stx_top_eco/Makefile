@@ -25,4 +25,5 @@ layout: rc_platform
 	  ECO_START=../base/6_final ECO_PLAN=$(ECO_PLAN) ECO_SDC=$(PROJECT_ROOT)/constraints/stx_top/func.sdc \
 	  ECO_PARASITICS=$(ECO_PARASITICS)
 	cp $(BASE_RESULTS)/6_final.sdc $(RESULTS)/6_1_fill.sdc
+	cp $(BASE_RESULTS)/6_final.sdc $(RESULTS)/6_final.sdc
 	$(ORFS) do-6_report do-gds

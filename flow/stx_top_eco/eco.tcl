@@ -167,6 +167,11 @@ proc source_net {key} {
       }
       return $net
     }
+    net {
+      set net [$block findNet $what]
+      if {$net eq "NULL"} { error "eco: no net $what" }
+      return $net
+    }
     port {
       set bterm [$block findBTerm $what]
       if {$bterm eq "NULL"} { error "eco plan: no port for $key" }
@@ -321,6 +326,121 @@ proc clock_leaves {net} {
   return $leaves
 }
 
+# A data source reaches a new load through its nearest repeat that has room under the fanout
+# limit of 8, within 200 um. Past that, or with no room, the load gets a buffer of its own beside
+# it, which is attached in the same way, so no start net goes over the limit.
+set fanout_limit 8
+set fanout_buffers {}
+set fanout_index 0
+proc attach {key iterm x y} {
+  global block db fanout_limit fanout_buffers fanout_index new_cells created
+  set reach [ord::microns_to_dbu 200]
+  set best ""
+  set candidates [repeated_nets [source_net $key]]
+  if {[dict exists $fanout_buffers $key]} { lappend candidates {*}[dict get $fanout_buffers $key] }
+  foreach net $candidates {
+    if {[llength [loads $net]] >= $fanout_limit} continue
+    lassign [net_xy $net] net_x net_y
+    set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $net] }
+  }
+  if {$best ne "" && [lindex $best 0] <= $reach} {
+    $iterm connect [lindex $best 1]
+    return
+  }
+
+  # Otherwise the load gets a buffer beside it, fed from the signal's nearest repeat. The channels
+  # between the engines have no rows, so a far repeat with room would cost a wire that no buffer
+  # can split.
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] eco_fanout_$fanout_index]
+  set net [odb::dbNet_create $block eco_fanout_net_$fanout_index]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm X] connect $net
+  lappend new_cells eco_fanout_$fanout_index
+  dict set created eco_fanout_$fanout_index $buffer
+  dict lappend fanout_buffers $key $net
+  incr fanout_index
+  $iterm connect $net
+  set full [nearest_net [lmap candidate $candidates { expr {$candidate eq $net ? [continue] : $candidate} }] $x $y]
+  if {[llength [loads $full]] < $fanout_limit} {
+    [$buffer findITerm A] connect $full
+    return
+  }
+
+  # A full repeat hands its two loads nearest to the new one to the buffer.
+  set keyed [lmap load [loads $full] {
+    lassign [$load getAvgXY] - load_x load_y
+    list [expr {abs($load_x - $x) + abs($load_y - $y)}] $load
+  }]
+  foreach pair [lrange [lsort -integer -index 0 $keyed] 0 1] {
+    set load [lindex $pair 1]
+    $load disconnect
+    $load connect $net
+    puts "load [[$load getInst] getName]/[[$load getMTerm] getName] moved behind [$buffer getName]"
+  }
+  [$buffer findITerm A] connect $full
+}
+
+# A new register's clock goes onto the nearest leaf of its own clock or clock gate that has room
+# under the fanout limit within 300 um. The gated clocks' leaves hold seven sinks each, so where
+# they are full the register gets a new leaf buffer on the gate's own output net; no buffer of the
+# tree is changed.
+set eco_leaves {}
+set leaf_index 0
+proc clock_leaf {key x y {siblings {}}} {
+  global block db fanout_limit eco_leaves leaf_index new_cells created
+  set reach [ord::microns_to_dbu 300]
+  set best ""
+
+  # A bit of a bus takes a leaf of its other bits, so that it shares their latency, or a new leaf
+  # beside theirs on the same branch.
+  if {[llength $siblings]} {
+    if {[dict exists $eco_leaves $key]} { lappend siblings {*}[dict get $eco_leaves $key] }
+    foreach net $siblings {
+      if {[llength [loads $net]] >= $fanout_limit} continue
+      lassign [net_xy $net] net_x net_y
+      set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $net] }
+    }
+    if {$best ne ""} { return [lindex $best 1] }
+    set nearest [[driver [nearest_net $siblings $x $y]] getInst]
+    set parent [expr {[buffer_cell $nearest] ? [[$nearest findITerm A] getNet] : ""}]
+    if {$parent ne "" && [llength [loads $parent]] < $fanout_limit} {
+      return [new_leaf $key $parent $x $y [$nearest getMaster]]
+    }
+  }
+  set candidates [clock_leaves [source_net $key]]
+  if {[dict exists $eco_leaves $key]} { lappend candidates {*}[dict get $eco_leaves $key] }
+  foreach net $candidates {
+    if {[llength [loads $net]] >= $fanout_limit} continue
+    lassign [net_xy $net] net_x net_y
+    set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+    if {$distance <= $reach && ($best eq "" || $distance < [lindex $best 0])} { set best [list $distance $net] }
+  }
+  if {$best ne ""} { return [lindex $best 1] }
+  set root [source_net $key]
+  if {[llength [loads $root]] >= $fanout_limit} { error "no clock leaf with room for $key, and its root net is full" }
+  return [new_leaf $key $root $x $y [$db findMaster sg13g2_buf_8]]
+}
+
+proc new_leaf {key root x y master} {
+  global block eco_leaves leaf_index new_cells created
+  set buffer [odb::dbInst_create $block $master eco_leaf_$leaf_index]
+  set net [odb::dbNet_create $block eco_leaf_net_$leaf_index]
+  $net setSigType CLOCK
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $root
+  [$buffer findITerm X] connect $net
+  lappend new_cells eco_leaf_$leaf_index
+  dict set created eco_leaf_$leaf_index $buffer
+  dict lappend eco_leaves $key $net
+  incr leaf_index
+  puts "new clock leaf eco_leaf_[expr {$leaf_index - 1}] on [$root getName]"
+  return $net
+}
+
 set tie_index 0
 foreach name $new_cells {
   set inst [dict get $created $name]
@@ -343,14 +463,17 @@ foreach name $new_cells {
       dict set created eco_tie_$tie_index $tie
       incr tie_index
     } elseif {$pin eq "CLK"} {
-      set leaves [clock_leaves [source_net $key]]
-      if {![llength $leaves]} { error "no clock leaf for $name from $key" }
-      set leaf [nearest_leaf $leaves $x $y]
-      $iterm connect $leaf
-      dict incr leaf_added [$leaf getName]
-      puts "clock of $name on leaf [$leaf getName]"
+      set siblings {}
+      if {[regexp {^(.*)\[([0-9]+)\]\$_} $name -> bus] && [dict exists $bus_bits $bus]} {
+        foreach bit [dict get $bus_bits $bus] {
+          set leaf [[[lindex $bit 1] findITerm CLK] getNet]
+          if {$leaf ni $siblings} { lappend siblings $leaf }
+        }
+      }
+      $iterm connect [clock_leaf $key $x $y $siblings]
+      puts "clock of $name on leaf [[$iterm getNet] getName]"
     } else {
-      $iterm connect [nearest_net [repeated_nets [source_net $key]] $x $y]
+      attach $key $iterm $x $y
     }
   }
 }
@@ -358,6 +481,7 @@ foreach name $new_cells {
 # changed registers and outputs
 # The nets that lose a load are the only places where a cell can fall dead.
 set orphans {}
+set removed {}
 foreach entry $rewires {
   lassign $entry name pin key
   set iterm [[$block findInst [db_name $name]] findITerm $pin]
@@ -390,8 +514,12 @@ foreach entry $outputs {
     $iterm connect [new_net $key]
   } else {
     if {$iterm ne ""} {
-      lappend orphans $net
+      set tie [$iterm getInst]
       $iterm disconnect
+      if {[string match sg13g2_tie* [[$tie getMaster] getName]]} {
+        lappend removed [$tie getName]
+        odb::dbInst_destroy $tie
+      }
     }
     if {$port_buffer_master eq ""} { error "no output buffer to copy for $port" }
     set buffer [odb::dbInst_create $block $port_buffer_master eco_output_[string map {[ _ ] {}} $port]]
@@ -405,7 +533,6 @@ foreach entry $outputs {
 }
 
 # dead cells swept, from the nets that lost a load back through their drivers
-set removed {}
 while {[llength $orphans]} {
   set net [lindex $orphans 0]
   set orphans [lrange $orphans 1 end]
@@ -480,7 +607,8 @@ foreach inst $new_registers {
     [$inst findITerm Q] connect $q_net
   }
   $scan_in connect $q_net
-  [$inst findITerm SCE] connect [[$next findITerm SCE] getNet]
+  lassign [$inst getLocation] x y
+  attach net:[[[$next findITerm SCE] getNet] getName] [$inst findITerm SCE] $x $y
   dict set inserted [$next getName] [$inst getName]
   puts "scan: [$inst getName] in front of [$next getName]"
 }
