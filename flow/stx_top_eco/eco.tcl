@@ -67,6 +67,22 @@ proc repeated_nets {net} {
   return $nets
 }
 
+# distance from a point to the nearest pin of a net
+proc net_distance {net x y} {
+  set best ""
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] - pin_x pin_y
+    set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+    if {$best eq "" || $distance < $best} { set best $distance }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set distance [expr {abs([$box xCenter] - $x) + abs([$box yCenter] - $y)}]
+    if {$best eq "" || $distance < $best} { set best $distance }
+  }
+  return $best
+}
+
 proc net_xy {net} {
   set iterm [driver $net]
   if {$iterm ne ""} {
@@ -198,7 +214,7 @@ foreach name $new_cells {
   foreach entry [dict get $cell_pins $name] {
     lassign $entry pin direction key
     if {[string match cell:* $key] || [string match port:* $key]} {
-      if {[string match port:clk $key] || [string match *GCLK $key]} continue
+      if {[string match port:* $key] || [string match *GCLK $key]} continue
       set repeats [repeated_nets [source_net $key]]
       if {[tcl::mathop::+ {*}[lmap net $repeats { llength [loads $net] }]] > 32} continue
       lappend points [net_xy [source_net $key]]
@@ -338,10 +354,13 @@ proc attach {key iterm x y} {
   set best ""
   set candidates [repeated_nets [source_net $key]]
   if {[dict exists $fanout_buffers $key]} { lappend candidates {*}[dict get $fanout_buffers $key] }
+  # A port's own net keeps its port buffer as its only load where the port has one.
+  if {[llength $candidates] > 1} {
+    set candidates [lmap net $candidates { expr {[llength [$net getBTerms]] ? [continue] : $net} }]
+  }
   foreach net $candidates {
     if {[llength [loads $net]] >= $fanout_limit} continue
-    lassign [net_xy $net] net_x net_y
-    set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+    set distance [net_distance $net $x $y]
     if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $net] }
   }
   if {$best ne "" && [lindex $best 0] <= $reach} {
@@ -362,7 +381,13 @@ proc attach {key iterm x y} {
   dict lappend fanout_buffers $key $net
   incr fanout_index
   $iterm connect $net
-  set full [nearest_net [lmap candidate $candidates { expr {$candidate eq $net ? [continue] : $candidate} }] $x $y]
+  set full ""
+  foreach candidate $candidates {
+    if {$candidate eq $net} continue
+    set distance [net_distance $candidate $x $y]
+    if {$full eq "" || $distance < [lindex $full 0]} { set full [list $distance $candidate] }
+  }
+  set full [lindex $full 1]
   if {[llength [loads $full]] < $fanout_limit} {
     [$buffer findITerm A] connect $full
     return
@@ -689,12 +714,19 @@ detailed_route {*}$route_args
 set violations [drt::detailed_route_num_drvs]
 
 # antennas
-if {[repair_antennas -ratio_margin 30 -allow_congestion]} {
+# A round of diodes and rerouting can leave a new violation on a net that the router moved, so the
+# repair runs until it finds nothing, at most three rounds.
+set antenna_rounds 0
+while {[set antenna_nets [check_antennas]] > 0} {
+  incr antenna_rounds
+  if {$antenna_rounds > 3} { error "$antenna_nets nets break antenna rules after three rounds of repair" }
+  repair_antennas -ratio_margin 30 -allow_congestion
   detailed_route {*}$route_args
   set violations [drt::detailed_route_num_drvs]
 }
+if {![string is integer -strict $antenna_nets]} { error "check_antennas gave no count: $antenna_nets" }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-puts "router violations: $violations"
+puts "router violations: $violations, antenna rounds: $antenna_rounds"
 
 # trunk at full width again
 set ::trunk_route_args $route_args

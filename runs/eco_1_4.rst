@@ -1,0 +1,75 @@
+Release 1.4 layout ECO
+======================
+
+Release 1.4 puts the frame number into bits 7 to 0 of the end-of-column
+record and reads 0x5354_5802 in ``ID``. It was made as an ECO on the
+rebuilt release 1.3 top of build s13a (commit ba4d905's flow, whose top
+repeats to the last digit, runs/repeatability.rst), with the parasitics of
+that top's sign-off run (top_full: SIGNOFF PASS, setup +0.684141 ns, hold
++0.110576 ns, 158.676 mW). The method is in doc/eco.rst.
+
+Plan
+----
+
+``make eco-plan`` compared release 1.3's synthesis with the patched one::
+
+    eco plan: 839 registers differ in structure, 2 in function over 4096 samples
+    eco plan: 57 registers added, 2 changed, 8 outputs, 204 logic cells in their cones, 17 nets of the base reused
+
+The mapper had changed the structure of 839 registers' cones without
+changing their function, so a structural comparison alone would have rebuilt
+7,125 cells. The 57 added registers are ``u_collect.frame_number[7:0]``,
+``u_collect.frame_started``, ``u_collect.record_data[7:0]``,
+``u_stream_tx.entry[0..3][7:0]`` and ``u_stream_tx.stx_data[7:0]``; the two
+changed ones are ``u_apb_regs.apb_prdata[1:0]`` (the ID); the outputs are
+``stx_data[7:0]``. The patched synthesis has 12,064 cells against release
+1.3's 11,836 in the same count.
+
+Runs that decided something
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it showed
+     - What followed
+   * - first layout trial
+     - the plan's instance names were looked up with escaped brackets for
+       ports (``invalid command name "NULL"``)
+     - ports are looked up by their plain names
+   * - second trial
+     - the sweep removed 292 cells, among them the tree's ``clkload``
+       dummies (also found by the design review, R39); ``repair_design``
+       stopped with RSZ-3006 on a held load pin
+     - the sweep starts from nets that lost a load; start cells are not
+       held in the repair
+   * - third trial
+     - 663 repair buffers: the new ``stx_data`` registers had been placed
+       at the origin (their bus neighbours were looked up among the new,
+       unplaced cells) and chained to ``u_link_rx`` at the west end
+     - bus neighbours come from start cells only; scan neighbours from the
+       same clock leaf first
+   * - eco_try1 (sign-off of the fourth trial)
+     - equiv failed at ``apb_prdata[1:0]`` and the gate-level workload read
+       ``0c8ffffd`` for ``0c8fffff`` at 0x028: a base net reused in the read
+       multiplexer had matched on every sample without being equal; 32 pins
+       over the fanout limit of 8; frozen named no real cell; slack, LVS,
+       routing and antennas passed
+     - changed registers' cones are rebuilt whole; new loads respect the
+       fanout limit; frozen lists the added registers and removed cells
+   * - eco_full of 13:09
+     - equiv, frozen and bench passed; ``stx_data[7:5]`` sat on a delay
+       chain's net (port skew 0.555 ns against 0.5, a hold miss of
+       -0.092 ns in the shift chain); wires of 750 fF crossed the engine
+       channel, where no row can take a buffer
+     - bus bits take their siblings' leaves or a new leaf beside them;
+       loads attach to the nearest pin of a repeat, behind a new buffer
+       where the repeats are full
+   * - eco_full of 13:30
+     - slack, clocks, equiv and frozen passed; one antenna (ratio 784 on
+       ``apb_paddr[2]`` at ``eco_fanout_22``) and wires still crossing the
+       channel: the relaxation had pulled the address decode to the APB
+       pins on the north edge
+     - ports no longer anchor the relaxation, and a port's own net is not
+       given new loads

@@ -23,6 +23,20 @@ and the memory BIST on the final netlists. The release runs (`signoff run
 --release`) of that build also gave SIGNOFF PASS at both levels. To rebuild
 release 1.3, check out commit 6935d72 and run `make -j2 signoff` there.
 
+Release 1.4 is a functional ECO of release 1.3: the end-of-column record
+carries the frame number in bits 7 to 0, and `ID` reads 0x5354_5802
+(doc/specification.rst, Frame number; doc/eco.rst). Release 1.3's RTL,
+model, testbench and flow stay as they are, so `make` rebuilds release 1.3's
+top, and the change is a set of patches in `eco/` and a scripted layout ECO
+on that routed top (flow/stx_top_eco/eco.tcl), signed off by
+signoff/stx_top_eco.toml. Release 1.4 is not signed off yet: its layout ECO
+and its sign-off ran in the working build s13a (runs/eco_1_4.rst), not in a
+clean `make -j2 signoff`, and its own scripts and release runs have not run
+(row `release_1_4`). Release 1.3 is the signed-off release. The top's flow
+now repeats exactly: two builds of commit ba4d905 were equal at every stage
+(runs/repeatability.rst), after the clock leaves were sorted by name instead
+of by object handle.
+
 Release 1.3 has the function, testbench and power goals of release 1.2 and
 meets the specification's 52% engine utilization, which release 1.2 missed
 (50.76%) because its clock gating had cut the engine's cells after the core
