@@ -539,9 +539,11 @@ given in the row.
        fail, against the method's rule that no clock buffer is added or
        moved.
      - high
-     - Open. The sweep must start from the nets that the edit left without
-       a load (the old drivers of rewired pins and of the changed ports)
-       and never remove a cell on a clock net or a dont_touch cell.
+     - Closed in flow/stx_top_eco/eco.tcl (commit 8bfbdb1): the sweep starts
+       from the nets that lost a load and follows only their drivers. The
+       ECO's layout runs of build s13a print ``cells removed: 20`` (the 12
+       cells of the old ``apb_prdata[1:0]`` read multiplexer and the 8 tie
+       cells of ``stx_data[7:0]``).
      - The same sweep run on 4_cts, 5_1_grt and 6_final of the rebuild
        removes 272 cells on each. Open until ``make eco-layout`` prints ``cells
        removed`` with only cone cells and tie cells, and eco_full passes
@@ -560,8 +562,9 @@ given in the row.
        names the script as flow/stx_top/eco.tcl, which is
        flow/stx_top_eco/eco.tcl.
      - high
-     - Open. ``except`` takes the registers of the plan and the removed
-       cells that the ECO script prints, each group with its reason.
+     - Closed: ``except`` lists the 57 registers of the plan, the new leaf
+       buffers and the 20 removed cells with their reason (commit 2cec6c5);
+       frozen passed in eco_full of build s13a.
      - eco_full frozen, not yet run.
    * - R41
      - A new register goes into the chain in front of the nearest start
@@ -577,9 +580,12 @@ given in the row.
        reads only ``func.sdc`` and repairs no hold, so these paths are
        first timed in shift mode by eco_full.
      - medium
-     - Open. The nearest register behind the same gate (or on the same
-       ungated clock) is taken, so that no crossing is added, and the edit
-       is timed in shift mode before routing.
+     - Closed in part: a new register goes in front of a register on its own
+       clock leaf first, else behind the same clock gate or port (commit
+       8bfbdb1). A shift-mode hold miss of -0.092 ns from a new
+       ``stx_data`` register on a delay-chain net remained until the bus
+       bits were put on their siblings' leaves (commit 2cec6c5); the edit is
+       still not timed in shift mode before routing.
      - Probe on 4_cts: ``record_data[7:0]`` and ``stx_data[7:0]`` add no
        crossing, the other 41 registers add 68. eco_full hold in the shift
        mode, not yet run.
@@ -626,8 +632,10 @@ given in the row.
        the ports directly. doc/eco.rst says the outputs take their new
        drivers behind the port buffers, which these ports do not have.
      - medium
-     - Open. The eight registers are placed by their pins and each port
-       gets a buffer as the flow gives the other ports.
+     - Closed in part: each of ``stx_data[7:0]`` gets a buffer at its pin of
+       the kind that drives ``stx_data[8]`` (commit 8bfbdb1). The registers
+       stay between ``stx_data[8]`` and ``[9]``, on a new leaf beside their
+       siblings' leaves; port skew passed in eco_full of build s13a.
      - eco_full port budgets, slew and capacitance at ``stx_data[7:0]``,
        not yet run.
    * - R45
@@ -686,9 +694,11 @@ given in the row.
        the script's own header says can write the trunk back tapered, and
        the violations of those reroutes are not counted.
      - medium
-     - Open. Antenna repair and routing are repeated until no violation is
-       left (at most three rounds), and the script stops on antenna or
-       router violations counted after the trunk is widened.
+     - Closed in part: antenna repair and routing now repeat until
+       ``check_antennas`` counts none, at most three rounds, and the script
+       stops otherwise (commit c35f7b4), after eco_full of 13:44 failed on one
+       net at a ratio of 201.26. Router violations are still counted before
+       the trunk is widened.
      - ``make trunk-check-top`` on the ECO'd top and eco_full antenna and
        routing, not yet run.
    * - R49

@@ -150,11 +150,15 @@ with the same function, 26,768 cells after synthesis against 14,000
 31,318 placed in release 1.3 (engine_full of rel14, row `engine_cells`), so its core is larger
 than the plan's and the top with it.
 
-Weaknesses found and not removed: the top's flow did not repeat exactly between build x2, whose run
-renewed the top's record, and the release build 1.3 of the same commit
-(setup +0.732 against +0.726 ns, 422,530 against 422,416 um2 of cells),
-so a rebuild of release 1.3 gives close but not equal figures
-(runs/signoff_build.rst). The port skew by edge comes from a report
+The top's flow did not repeat exactly between build x2 and the release build
+1.3 of the same commit (setup +0.732 against +0.726 ns, 422,530 against
+422,416 um2 of cells, runs/signoff_build.rst), so a rebuild of commit 6935d72
+gives close but not equal figures. Since commit ba4d905 two builds of one
+commit are equal at every stage (runs/repeatability.rst); the rebuilt top of
+build s13a gave setup +0.684 ns, hold +0.111 ns and 158.68 mW (top_full,
+SIGNOFF PASS).
+
+Weaknesses found and not removed: the port skew by edge comes from a report
 script, not from a check. the trunk widening (at the top, and since
 commit 2e10740 in the engine) draws wider wires where the router left narrow
 ones. A signal net that the trunk check then finds too close is routed again.
