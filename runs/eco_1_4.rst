@@ -73,3 +73,63 @@ Runs that decided something
        pins on the north edge
      - ports no longer anchor the relaxation, and a port's own net is not
        given new loads
+   * - eco_full of 13:44
+     - all checks up to LVS passed but antenna: one start net
+       (``cfg_penalty[117]`` into engine 1) at a ratio of 201.26 after the
+       single round of antenna repair had rerouted it
+     - antenna repair and routing repeat until ``check_antennas`` counts
+       none (two rounds in the next layout run)
+
+Result
+------
+
+The last layout run (14:09) reported ``router violations: 0, antenna
+rounds: 2`` and ``start cells moved: 0``. Its sign-off run, eco_full of
+14:09 (``signoff run -j 14 signoff/stx_top_eco.toml``), passed lock,
+design, size, placement, structure, antenna, grid, parasitics, crossings,
+electrical, corners, equiv, slack, bench, macros, frozen, clocks,
+constrained, exceptions, sdc, coverage, routing, power, ir, rtl and LVS by
+14:20. DRC, gate-level simulation, mutants, goals, faults, record and levels
+had not finished when these records were written; their verdicts are not
+claimed here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 rebuilt (top_full, s13a)
+     - Release 1.4 (eco_full, s13a)
+   * - setup, func, slow / typical / fast
+     - +0.684 ns at slow
+     - +0.6745 / +1.4753 / +1.9360 ns (worst path of each setup.rpt)
+   * - hold, func, slow / typical / fast
+     - +0.1106 ns (worst of all corners)
+     - +0.1065 / +0.0647 / +0.0375 ns
+   * - cells added by the ECO (without antenna diodes)
+     - 
+     - 309: 57 registers, 204 logic, 37 fanout buffers, 8 port buffers,
+       3 clock leaf buffers; 9 diodes more than the start
+   * - cells removed
+     - 
+     - 20 (12 of the old read multiplexer, 8 tie cells)
+   * - nets rerouted
+     - 
+     - 320 nets lost their wires before the incremental route
+   * - scan chains
+     - 
+     - 57 registers inserted: 17 in front of ``record_data`` registers, 32
+       in front of ``u_stream_tx.entry`` registers of their own queue, and
+       8 in front of ``stx_data`` and ``write_pointer`` registers; scan
+       ports and chain ends unchanged
+
+The ECO's own target for hold (at least +0.05 ns at every corner) is missed at
+the fast corner: +0.0375 ns on a shift path between two start registers,
+``u_stream_tx.entry[1][34]`` to ``u_collect.record_data[26]``, whose clock
+leaves took new sinks. Sign-off's limit (0) is met. This stays open in
+signoff/pending (``ECO hold target``); it was not attempted further.
+
+The placement of the ECO's cells on release 1.3's top is in
+runs/pictures/top_eco_cells.png (red). Not run: the clean ``make -j2
+signoff`` with the ECO stage, the own scripts on the ECO'd top (``make
+eco-scripts``), the release runs, and the stricter antenna probe on the
+ECO'd top.
