@@ -89,7 +89,7 @@ rounds: 2`` and ``start cells moved: 0``. Its sign-off run, eco_full of
 design, size, placement, structure, antenna, grid, parasitics, crossings,
 electrical, corners, equiv, slack, bench, macros, frozen, clocks,
 constrained, exceptions, sdc, coverage, routing, power, ir, rtl and LVS by
-14:20. DRC, gate-level simulation, mutants, goals, faults, record and levels
+14:17. DRC, gate-level simulation, mutants, goals, faults, record and levels
 had not finished when these records were written; their verdicts are not
 claimed here.
 
