@@ -89,9 +89,10 @@ rounds: 2`` and ``start cells moved: 0``. Its sign-off run, eco_full of
 design, size, placement, structure, antenna, grid, parasitics, crossings,
 electrical, corners, equiv, slack, bench, macros, frozen, clocks,
 constrained, exceptions, sdc, coverage, routing, power, ir, rtl and LVS by
-14:17. DRC, gate-level simulation, mutants, goals, faults, record and levels
-had not finished when these records were written; their verdicts are not
-claimed here.
+14:17, and gate-level simulation and mutants by 14:23. DRC, goals, faults,
+record and levels had not finished at 14:30, when these records were
+written; their verdicts are not claimed here. The record check has no rows
+for stx_top_eco yet, so it cannot pass before a run with ``--record``.
 
 .. list-table::
    :header-rows: 1
