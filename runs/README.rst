@@ -773,6 +773,56 @@ commit.
      - 0
      - not run
      - 518,683, 518,686
+   * - repeatability_ (builds s13a, s13b)
+     - ba4d905
+     - top
+     - two builds of the top to GDS side by side: all ten stage databases equal by DEF; top_full of s13a SIGNOFF PASS
+     - +0.684 (sign-off)
+     - 
+     - +0.111
+     - 0
+     - 0
+     - 422,514
+   * - eco_1_4_ (layout trials 1 to 3)
+     - 66c63f5*, 8bfbdb1*
+     - top ECO
+     - stopped in the edit: port lookup, a sweep that removed 292 cells with the tree's dummy loads, 663 repair buffers from misplaced registers
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - eco_1_4_ (eco_try1)
+     - 8bfbdb1*
+     - top ECO
+     - routed, 0 router violations; sign-off failed equiv (apb_prdata[1:0]), electrical (32 pins over fanout 8), frozen, power (gate-level workload read 0x0c8ffffd)
+     - slack check passed
+     - 
+     - 
+     - 0
+     - not run
+     - 
+   * - eco_1_4_ (eco_full 13:09, 13:30, 13:44)
+     - 2cec6c5*, c35f7b4*
+     - top ECO
+     - routed; failed in turn port skew 0.555 ns and a shift hold miss, 750 fF wires across the engine channel and one antenna at 784, one antenna at 201.26
+     - 
+     - 
+     - -0.092 (13:09)
+     - 0
+     - not run
+     - 
+   * - eco_1_4_ (eco_full 14:09)
+     - c35f7b4
+     - top ECO
+     - routed, 0 router violations, antennas clean in 2 rounds; every check passed up to LVS, gatesim and mutants; DRC, goals, faults, record, levels unfinished at the stop
+     - +0.6745 (sign-off)
+     - 0.00
+     - +0.0375 (target +0.05 missed)
+     - 0
+     - not finished
+     - 
 
 .. _engine_synthesis: engine_synthesis.rst
 .. _engine_placement: engine_placement.rst
@@ -791,3 +841,5 @@ commit.
 .. _engine_rc_fit: engine_rc_fit.rst
 .. _power: power.rst
 .. _outline52: outline52.rst
+.. _repeatability: repeatability.rst
+.. _eco_1_4: eco_1_4.rst

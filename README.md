@@ -158,6 +158,23 @@ commit are equal at every stage (runs/repeatability.rst); the rebuilt top of
 build s13a gave setup +0.684 ns, hold +0.111 ns and 158.68 mW (top_full,
 SIGNOFF PASS).
 
+Release 1.4 (the ECO, runs/eco_1_4.rst, build s13a): closed are the top's
+repeatability (two builds of ba4d905 equal at every stage,
+runs/repeatability.rst), the frame number and ID in the specification
+(8d0680e), the patches and their bench and mutant runs (68014ef, 237313d;
+`make eco-function`, `make eco-mutants`), the ECO's review
+(doc/design_review.rst R39 to R50), and its layout: 309 cells added, 20
+removed, none moved, 0 router violations. Its sign-off run eco_full of
+14:09 (commit c35f7b4's script) passed every check that finished: equiv,
+frozen, slack (setup +0.6745 ns at the slow corner), clocks, electrical,
+power, IR, antenna, routing, LVS, gate-level simulation and mutants. Open:
+that run's DRC, goals, faults, record and levels did not finish before the
+stop; the ECO's hold target of +0.05 ns is missed at the fast corner
+(+0.0375 ns, row `eco_hold`); the clean `make -j2 signoff` with the ECO, the
+own scripts on the ECO'd top, the release runs and the stricter antenna probe
+have not run (row `release_1_4`); CI takes about 30 minutes against its
+20-minute aim (row `ci_time`).
+
 Weaknesses found and not removed: the port skew by edge comes from a report
 script, not from a check. the trunk widening (at the top, and since
 commit 2e10740 in the engine) draws wider wires where the router left narrow
