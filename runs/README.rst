@@ -816,12 +816,12 @@ commit.
    * - eco_1_4_ (eco_full 14:09)
      - c35f7b4
      - top ECO
-     - routed, 0 router violations, antennas clean in 2 rounds; every check passed up to LVS, gatesim and mutants; DRC, goals, faults, record, levels unfinished at the stop
+     - routed, 0 router violations, antennas clean in 2 rounds; SIGNOFF FAIL: 31 checks passed (DRC, LVS, equiv, frozen, gatesim, mutants included), goals failed on hold 0.0375 against 0.05, record has no row
      - +0.6745 (sign-off)
      - 0.00
      - +0.0375 (target +0.05 missed)
      - 0
-     - not finished
+     - 0 (sign-off DRC)
      - 
 
 .. _engine_synthesis: engine_synthesis.rst

@@ -89,10 +89,15 @@ rounds: 2`` and ``start cells moved: 0``. Its sign-off run, eco_full of
 design, size, placement, structure, antenna, grid, parasitics, crossings,
 electrical, corners, equiv, slack, bench, macros, frozen, clocks,
 constrained, exceptions, sdc, coverage, routing, power, ir, rtl and LVS by
-14:17, and gate-level simulation and mutants by 14:23. DRC, goals, faults,
-record and levels had not finished at 14:30, when these records were
-written; their verdicts are not claimed here. The record check has no rows
-for stx_top_eco yet, so it cannot pass before a run with ``--record``.
+14:17, gate-level simulation and mutants by 14:23, and DRC (1,284 s),
+levels and faults by 14:41. It ended ``SIGNOFF FAIL stx_top_eco (not signed
+off): 31 passed; failed: goals, record``. Of the 15 goals only
+``hold_slack_ns`` failed (0.037505 against at least 0.05); cells moved,
+cells over twice the synthesis's added cells, setup (+0.67454 ns), power
+(158.74 mW against 157.09 to 160.26) and the three column times (16,734,
+17,973 and 32,421 cycles) passed. The record check has no row for
+stx_top_eco yet and needs a run with ``--record``. The patched synthesis
+has 12,060 cells by sign-off's count.
 
 .. list-table::
    :header-rows: 1
@@ -127,7 +132,7 @@ The ECO's own target for hold (at least +0.05 ns at every corner) is missed at
 the fast corner: +0.0375 ns on a shift path between two start registers,
 ``u_stream_tx.entry[1][34]`` to ``u_collect.record_data[26]``, whose clock
 leaves took new sinks. Sign-off's limit (0) is met. This stays open in
-signoff/pending (``ECO hold target``); it was not attempted further.
+signoff/pending (``stx_top_eco:goals:hold_slack_ns``); it was not attempted further.
 
 The placement of the ECO's cells on release 1.3's top is in
 runs/pictures/top_eco_cells.png (red). Not run: the clean ``make -j2

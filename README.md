@@ -165,12 +165,13 @@ runs/repeatability.rst), the frame number and ID in the specification
 `make eco-function`, `make eco-mutants`), the ECO's review
 (doc/design_review.rst R39 to R50), and its layout: 309 cells added, 20
 removed, none moved, 0 router violations. Its sign-off run eco_full of
-14:09 (commit c35f7b4's script) passed every check that finished: equiv,
-frozen, slack (setup +0.6745 ns at the slow corner), clocks, electrical,
-power, IR, antenna, routing, LVS, gate-level simulation and mutants. Open:
-that run's DRC, goals, faults, record and levels did not finish before the
-stop; the ECO's hold target of +0.05 ns is missed at the fast corner
-(+0.0375 ns, row `eco_hold`); the clean `make -j2 signoff` with the ECO, the
+14:09 (commit c35f7b4's script) ended SIGNOFF FAIL with 31 checks passed
+(equiv, frozen, slack with setup +0.6745 ns, clocks, electrical, power at
+158.74 mW, IR, antenna, routing, DRC, LVS, gate-level simulation, mutants,
+faults, levels) and two failed. Open: the goal of hold at least +0.05 ns is
+missed at the fast corner (+0.0375 ns, row
+`stx_top_eco:goals:hold_slack_ns`); the record has no row for the ECO yet
+(row `stx_top_eco:record`); the clean `make -j2 signoff` with the ECO, the
 own scripts on the ECO'd top, the release runs and the stricter antenna probe
 have not run (row `release_1_4`); CI takes about 30 minutes against its
 20-minute aim (row `ci_time`).
