@@ -297,3 +297,13 @@ are those of the table below; its survivors were not read again.
        nothing is compared or left set after a reset, and clock-gate enables
        held on. 103 can be caught by a core reset in BIST's last element
        followed by a second BIST run; that test is not written yet.
+
+CI with the ECO's steps
+-----------------------
+
+``.ci/run`` of commit 9d87f6f (later commits change only records) ran in a
+fresh clone with a bare environment and an empty HOME, beside the ECO's
+sign-off run (eco_full of build s13a), and ended ``ci: 24 passed, 0 failed``
+after 24 minutes 44 seconds. The two new steps took 49 s (``function_eco``)
+and 468 s (``mutants_eco``). The run is over the 20-minute aim and under the
+180-minute bound (row ``ci_time``).

@@ -173,8 +173,8 @@ missed at the fast corner (+0.0375 ns, row
 `stx_top_eco:goals:hold_slack_ns`); the record has no row for the ECO yet
 (row `stx_top_eco:record`); the clean `make -j2 signoff` with the ECO, the
 own scripts on the ECO'd top, the release runs and the stricter antenna probe
-have not run (row `release_1_4`); CI takes about 30 minutes against its
-20-minute aim (row `ci_time`).
+have not run (row `release_1_4`); CI took 24 minutes 44 seconds against its
+20-minute aim (runs/ci.rst, row `ci_time`).
 
 Weaknesses found and not removed: the port skew by edge comes from a report
 script, not from a check. the trunk widening (at the top, and since
