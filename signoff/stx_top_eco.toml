@@ -18,9 +18,10 @@ gds = "$results/6_final.gds"
 start = "$base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # The 57 new registers of the frame number, the record's bits 7 to 0 and the stream's bits 7 to 0 are
-# added clock sinks, and two new leaf buffers on u_collect.record_clk carry the registers that the
-# gate's full leaves (seven sinks each, eight the limit) can't take; no buffer or wire of the tree
-# is changed. The removed cells are the read multiplexer of apb_prdata[1:0] before the ID changed,
+# added clock sinks, and new leaf buffers carry the registers that the record clock gate's full
+# leaves (eight sinks each once the frame number joins, eight the limit) can't take; they hang on
+# one new tap buffer placed at the gate (eco_tap_*), so that the gate's load grows by one input
+# pin; no buffer or wire of the tree is changed. The removed cells are the read multiplexer of apb_prdata[1:0] before the ID changed,
 # and the tie cells that held stx_data[7:0] at 0.
 except = [
   "u_collect.frame_number[0]$_DFF_PN0_",
@@ -81,8 +82,9 @@ except = [
   "u_stream_tx.stx_data[6]$_DFFE_PN0P_",
   "u_stream_tx.stx_data[7]$_DFFE_PN0P_",
   "eco_leaf_*",
+  "eco_tap_*",
   "_12928_", "_12929_", "_12930_", "_12933_", "_12935_", "_12936_", "_12937_", "_12938_", "_12939_", "_12940_", "_12941_", "_12942_", "_14641__20", "_14642__21", "_14643__22", "_14644__23", "_14645__24", "_14646__25", "_14647__26", "_14648__27"]
-reason = "The ECO adds the new registers to existing clock leaves and two new leaves of the record clock gate, and removes the cells that the changed cones no longer use."
+reason = "The ECO adds the new registers to existing clock leaves and to new leaves behind a tap buffer at the record clock gate, and removes the cells that the changed cones no longer use."
 
 # targets of the ECO
 [[goal]]

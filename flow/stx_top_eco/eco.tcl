@@ -445,8 +445,43 @@ proc clock_leaf {key x y {siblings {}}} {
   }
   if {$best ne ""} { return [lindex $best 1] }
   set root [source_net $key]
+  set root_driver [driver $root]
+  if {$root_driver ne "" && ![buffer_cell [$root_driver getInst]]} {
+    set root [clock_tap $key $root [$root_driver getInst]]
+  }
   if {[llength [loads $root]] >= $fanout_limit} { error "no clock leaf with room for $key, and its root net is full" }
   return [new_leaf $key $root $x $y [$db findMaster sg13g2_buf_8]]
+}
+
+# A clock gate (sg13g2_slgcp_1) drives its own tree's first buffer through a short wire. New
+# leaves hung straight on its output, each beside its registers, added their pins and long wires
+# to that load: in the first ECO the gate of u_collect.record_clk went from one load to three
+# (71.5 fF), its delay at the fast corner to 0.193 ns, and every register of its tree was clocked
+# later, which cut a shift path's hold slack to 0.0375 ns (eco_full of build s13a). New leaves on
+# a gate's output therefore share one tap buffer placed at the gate, which adds one small input
+# pin to the gate's load and carries the long wires itself.
+set eco_taps {}
+set tap_index 0
+proc clock_tap {key root gate} {
+  global block db fanout_limit eco_taps tap_index new_cells created
+  if {[dict exists $eco_taps $key]} {
+    set net [dict get $eco_taps $key]
+    if {[llength [loads $net]] < $fanout_limit} { return $net }
+  }
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] eco_tap_$tap_index]
+  set net [odb::dbNet_create $block eco_tap_net_$tap_index]
+  $net setSigType CLOCK
+  lassign [$gate getLocation] gate_x gate_y
+  $buffer setLocation $gate_x $gate_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $root
+  [$buffer findITerm X] connect $net
+  lappend new_cells eco_tap_$tap_index
+  dict set created eco_tap_$tap_index $buffer
+  dict set eco_taps $key $net
+  incr tap_index
+  puts "new clock tap eco_tap_[expr {$tap_index - 1}] at [$gate getName] on [$root getName]"
+  return $net
 }
 
 proc new_leaf {key root x y master} {
