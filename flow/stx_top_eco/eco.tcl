@@ -305,25 +305,11 @@ foreach name $new_cells {
 }
 
 # clock pins on the nearest leaf of their clock, other sources on their nearest repeat
-set leaf_added {}
 proc nearest_net {nets x y} {
   set best ""
   foreach net $nets {
     lassign [net_xy $net] net_x net_y
     set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
-    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $net] }
-  }
-  return [lindex $best 1]
-}
-
-# a leaf that has taken new sinks already counts 20 um further away for each
-proc nearest_leaf {nets x y} {
-  global leaf_added
-  set best ""
-  foreach net $nets {
-    lassign [net_xy $net] net_x net_y
-    set added [expr {[dict exists $leaf_added [$net getName]] ? [dict get $leaf_added [$net getName]] : 0}]
-    set distance [expr {abs($net_x - $x) + abs($net_y - $y) + $added * [ord::microns_to_dbu 20]}]
     if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $net] }
   }
   return [lindex $best 1]
@@ -432,7 +418,8 @@ proc clock_leaf {key x y {siblings {}}} {
     set nearest [[driver [nearest_net $siblings $x $y]] getInst]
     set parent [expr {[buffer_cell $nearest] ? [[$nearest findITerm A] getNet] : ""}]
     if {$parent ne "" && [llength [loads $parent]] < $fanout_limit} {
-      return [new_leaf $key $parent $x $y [$nearest getMaster]]
+      lassign [$nearest getLocation] nearest_x nearest_y
+      return [new_leaf $key $parent $nearest_x $nearest_y [$nearest getMaster]]
     }
   }
   set candidates [clock_leaves [source_net $key]]
@@ -535,6 +522,26 @@ foreach name $new_cells {
     } else {
       attach $key $iterm $x $y
     }
+  }
+}
+
+# A new leaf beside its bits' leaf keeps the stub on their shared parent net short. A leaf behind
+# a tap starts at its first register, and moves to the centre of all of its registers once they
+# are known.
+foreach key [dict keys $eco_leaves] {
+  foreach net [dict get $eco_leaves $key] {
+    set buffer [[driver $net] getInst]
+    if {![string match eco_tap_net_* [[[$buffer findITerm A] getNet] getName]]} continue
+    set sum_x 0
+    set sum_y 0
+    set sinks [loads $net]
+    foreach load $sinks {
+      lassign [[$load getInst] getLocation] load_x load_y
+      incr sum_x $load_x
+      incr sum_y $load_y
+    }
+    $buffer setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+    puts "clock leaf [$buffer getName] at the centre of its [llength $sinks] registers"
   }
 }
 
