@@ -70,10 +70,23 @@ top's sign-off run at the slow and fast corners.
   bits nearest in index. The logic is placed by relaxation between the
   registers and ports that it connects.
 * A source with buffers behind it (reset, scan enable, an input port) is
-  taken from the repeat nearest to the new cell. A new register's clock pin
-  goes onto the nearest existing leaf net of its own clock or clock gate, and
-  each leaf counts 20 um further away for every sink that it has already
-  taken. No clock buffer or trunk wire is added or moved.
+  taken from the nearest repeat within 200 um that has fewer than eight
+  loads. Where none has room, the load goes behind a new ``eco_fanout``
+  buffer (``sg13g2_buf_4``) fed from the nearest repeat, and a full repeat
+  hands its two loads nearest to the new buffer over to it.
+* A new register's clock pin goes onto a leaf of its bus's other bits, or
+  onto the nearest leaf net of its own clock or clock gate with fewer than
+  eight sinks within 300 um. Where those are full, it gets a new leaf buffer
+  (``eco_leaf``, ``sg13g2_buf_8``, beside the register) on the parent net of
+  its bits' leaves, or else on the clock gate's own output. New leaves on a
+  gate's output share one tap buffer (``eco_tap``, ``sg13g2_buf_4``) placed
+  at the gate, so the gate's load grows by one input pin and the tap carries
+  the long wires. In the first layout run the two new leaves of
+  ``u_collect.record_clk`` hung on the gate directly, each beside its
+  registers: the gate's load rose to 71.5 fF, its delay at the fast corner
+  to 0.193 ns, and a shift path into ``u_collect.record_data[26]`` kept 0.0375
+  ns of hold (eco_full of build s13a, runs/eco_1_4.rst). No buffer or wire of
+  the tree is changed or moved.
 * Changed registers of release 1.3 take their new cones on the listed pins.
   An output of the change set takes its new driver behind its port buffer.
   The constant bits ``stx_data[7:0]`` had only a tie cell at the pin, so the
@@ -92,10 +105,14 @@ top's sign-off run at the slow and fast corners.
   every start net is held. Start cells are not held, because no buffer can go
   in front of a held load pin, and the legalization after it stops if a start
   cell changed.
+* Every output port keeps a buffer at its pin; ``stx_data[7:0]`` had only
+  tie cells there, so each gets a buffer of the kind that drives its
+  neighbours.
 * Every net whose pins changed loses its wires. The incremental global route
-  ends, the detailed router routes those nets, antennas are repaired, the
-  clock trunks are widened again (flow/stx_top/trunk_widen.tcl), and fill is
-  placed.
+  ends and the detailed router routes those nets. Antennas are then repaired
+  and the nets rerouted until ``check_antennas`` counts none, at most three
+  rounds; the clock trunks are widened again (flow/stx_top/trunk_widen.tcl),
+  and fill is placed.
 
 Sign-off
 --------

@@ -1,6 +1,58 @@
 Antennas across the engine's edge
 =================================
 
+Release 1.4 (the ECO)
+---------------------
+
+The stricter copy of the kit's antenna deck ran on the ECO'd top's
+``6_final.gds`` of build s13a (eco.tcl of commit 1e27bf7, the run of 15:41
+recorded in runs/eco_1_4.rst), whose merge holds the engines' ``6_eco.gds``
+(``klayout -b -r strict.drc -rd threads=3``, 21 minutes beside the ECO's
+sign-off run and a clean build). ``scripts/antenna_trace.py`` traced its
+report against that build's ECO ``6_final.odb`` and the engine's
+``6_eco.odb``::
+
+    18 marked gates, 0 untraced
+
+Each gate is marked twice, so the 18 markers are 9 gates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate and pin
+     - Net
+     - Ratio
+   * - engine 0 ``input867/A`` (``sg13g2_buf_1``)
+     - ``ld_wr_row[6]``
+     - 237.9
+   * - engine 0 ``hold4238/A`` (``sg13g2_dlygate4sd3_1``)
+     - ``ld_col_index[4]``
+     - 204.6
+   * - engine 0 ``hold4149/A`` (``sg13g2_dlygate4sd3_1``)
+     - ``cfg_penalty[50]``
+     - 220.8
+   * - engine 1 ``input713/A`` (``sg13g2_buf_1``)
+     - ``cfg_penalty[130]`` (the engine's ``cfg_penalty[40]``)
+     - 203.6
+   * - ``u_collect.record_data[39]/D``
+     - ``u_collect.record[29]``
+     - 200.7
+   * - SRAM ``B_ADDR[6]`` and ``[7]`` of ``u_prefix_b``, ``B_ADDR[6]`` of
+       ``u_prefix_c``, inside the engine
+     - ``net1060``, ``net1063``, ``net1064``
+     - 240.9 to 263.4
+   * - ``bist_done`` clock pin inside the engine
+     - ``clknet_3_1__leaf_clk_regs``
+     - 200.2
+
+None of the five marked top nets is among the 622 nets that the ECO
+routed (``net ... rerouted`` in ``6_eco.log``), and each has the same
+connections and wires in the ECO's ``6_final.def`` as in release 1.3's,
+compared net by net. The engine's nets are release 1.3's GDS. So no marker
+lies on a net that the ECO touched. The release 1.3 top of build s13a, the
+ECO's start, was not probed, so the marker count is compared with no
+release 1.3 build of the same top.
+
 Release build 1.3
 -----------------
 
