@@ -77,11 +77,13 @@ top's sign-off run at the slow and fast corners.
 * A new register's clock pin goes onto a leaf of its bus's other bits, or
   onto the nearest leaf net of its own clock or clock gate with fewer than
   eight sinks within 300 um. Where those are full, it gets a new leaf buffer
-  (``eco_leaf``, ``sg13g2_buf_8``, beside the register) on the parent net of
-  its bits' leaves, or else on the clock gate's own output. New leaves on a
-  gate's output share one tap buffer (``eco_tap``, ``sg13g2_buf_4``) placed
-  at the gate, so the gate's load grows by one input pin and the tap carries
-  the long wires. In the first layout run the two new leaves of
+  (``eco_leaf``) on the parent net of its bits' leaves, of the same kind and
+  beside their buffer, so the stub on the shared parent net stays short.
+  Failing that, the leaf (``sg13g2_buf_8``) goes on the clock gate's own
+  output. New leaves on a gate's output share one tap buffer (``eco_tap``,
+  ``sg13g2_buf_4``) placed at the gate, so the gate's load grows by one input
+  pin and the tap carries the long wires, and each such leaf stands at the
+  centre of its registers. In the first layout run the two new leaves of
   ``u_collect.record_clk`` hung on the gate directly, each beside its
   registers: the gate's load rose to 71.5 fF, its delay at the fast corner
   to 0.193 ns, and a shift path into ``u_collect.record_data[26]`` kept 0.0375
