@@ -38,43 +38,49 @@ alone with its own ``+test=NAME``.
      - Time (s)
    * - ``+test=workload``
      - workload
-     - 1.1
+     - 0.8
    * - ``+test=backpressure +seed=7``
      - backpressure, frame_hold
-     - 1.8
+     - 2.2
    * - ``+test=reset_core``
      - reset_core, frame_reset_core
      - 2.5
    * - ``+test=reset_apb``
      - reset_apb, frame_reset_apb
-     - 2.9
+     - 2.6
    * - ``+test=reset_tap``
      - reset_tap
-     - 0.9
+     - 0.6
    * - ``+test=bist``
      - bist, frame_bist
-     - 4.1
+     - 3.2
    * - ``+test=burst``
      - burst
-     - 0.5
+     - 0.3
    * - ``+test=spacing``
      - spacing, frame_wrap
-     - 41.0
+     - 36.0
    * - ``+test=flat``
      - flat
-     - 1.5
+     - 1.2
    * - ``+test=apb_write``
      - apb_write, frame_id
-     - 1.2
+     - 0.8
    * - ``+test=restart``
-     - restart, frame_restart, frame_restart_twice
-     - 4.0
+     - restart, frame_restart, frame_restart_twice,
+       frame_restart_column_zero
+     - 5.6
    * - ``+test=bist_fault +memory_fault=...``
      - bist_fault
-     - 0.3
+     - 0.1
 
-The runs take 59 s together, on a machine shared with layout runs. Sign-off notes that this is over the 40 s that
-keep gate simulation and mutant runs short, and ``frame_wrap`` is most of it.
+The runs took 56 s together, on a machine shared with layout runs, where
+the same ``spacing`` run took between 36 s and 48 s. The BIST at the wrap
+adds 0.05 ms of simulated time to ``spacing`` and
+``frame_restart_column_zero`` adds 0.46 ms to ``restart``, about 1 s of run
+time together at the usual 450 us of simulated time a second. Sign-off notes
+that the total is over the 40 s that keep gate simulation and mutant runs
+short, and ``frame_wrap`` is most of it.
 It stays in the bench because it is the only run with columns above 11, so
 it alone sees a column above 255 that a column-0 decode on fewer than nine
 bits would count as a new frame.
@@ -110,6 +116,14 @@ ended by a restart, and makes the next column 0 carry 1.
      - the discarded column 0 leaves no record, and the frame after both
        restarts carries 1
      - 1.0
+   * - ``frame_restart_column_zero``
+     - short frame, then columns 0 to 2 of ``workload`` and 100 beats of
+       column 3, then a restart with column 0 still in its engine and
+       ``reset`` offered during the drain
+     - no record of column 0 has left when ``RESTART_BUSY`` reads 1,
+       column 0 carries 1, columns 1 and 2 carry 1 and have left before the
+       input reopens, and the next frame carries 2
+     - 0.7
    * - ``frame_bist``
      - short frame, ``bist`` with BIST requested in column 3, a TAP reset
        while column 5 leaves, a restart and column 0 of ``reset``
@@ -143,14 +157,41 @@ ended by a restart, and makes the next column 0 carry 1.
      - 0.02
    * - ``frame_wrap``
      - 484 columns, column ``c`` made of column ``c mod 8`` of ``workload``
-       with the record's column field set to ``c mod 480``, and BIST
-       requested in column 240
-     - every column of the frame carries 0 across BIST, and the column 0
-       after 479 carries 1
-     - 35.9
+       with the record's column field set to ``c mod 480``, BIST requested
+       in column 240, and BIST requested again right after column 479 has
+       been accepted
+     - every column of the frame carries 0 across the first BIST, no beat
+       of the next frame is accepted and all 480 columns have left when the
+       second BIST runs, both BIST runs end with done and no fail bit, and the
+       column 0 after 479 and the second BIST carries 1
+     - 28.4
+   * - ``frame_wrap_bist``
+     - as ``frame_wrap``, without the BIST in column 240
+     - as ``frame_wrap``
+     - 29.4
 
 ``frame_wrap`` relies on the model's records depending on a column's beats
 and settings only, apart from the column and engine fields.
+
+In ``frame_wrap`` the feed stops after column 479 until the TAP status shows
+BIST waiting or running, and then offers the next frame. A beat of column 0
+taken before the request reaches the core would make column 0 the column
+being received, and the input would then close after it, not at the wrap.
+Once the input has closed, the columns of the frame leave with 0 and the
+input reopens at column 0 after the run. The count is kept across BIST, so
+that column 0 carries one more than column 0 of the frame before, which is 1.
+
+The specification (Frame restart) has every column handed over before a
+restart leave with the number it would have carried without the restart.
+A column 0 among them therefore carries one more than the last column-0
+record before it (0 if it is the first since the core reset) and is counted.
+The first column 0 accepted after the restart carries one more than that
+column 0. In ``frame_restart_column_zero`` the column 0 in flight is the
+second since the core reset, so it carries 1, and the frame after the
+restart carries 2. The short frame also restarts with its column 0 still in
+its engine, but that column is the first since the core reset, so it
+carries 0 even where a column 0 taken during a restart fails to advance the
+count.
 
 Long test
 ---------
@@ -158,7 +199,7 @@ Long test
 ``+test=frame_modulo`` is not a sign-off run. It plays 257 one-column frames
 (column 0 of ``restart``, each followed by a restart), so the number runs
 through every value from 0 to 255 and the last frame carries 0 again. It
-took 80.8 s on the patched RTL. The release build runs it separately, with
+took 51.7 s on the patched RTL. The release build runs it separately, with
 the bench that ``make eco-function`` builds::
 
     build/signoff/function_eco/bench/obj/bench +test=frame_modulo +period_ns=8.696
@@ -172,10 +213,11 @@ Results
    * - Command
      - Result
    * - ``make eco-function``
-     - lock, design and bench pass, all twelve runs pass (74 s)
+     - design and bench pass, all twelve runs pass (77 s), lock not
+       applicable in this checkout
    * - ``make eco-mutants``
      - 27 of 30 caught (at least 85%), 15 of 20 in control (at least 70%),
-       708 s
+       928 s
    * - ``+test=frame_modulo``
      - pass
 
@@ -192,6 +234,31 @@ runs ``backpressure``, ``reset_core``, ``reset_apb``, ``bist``, ``spacing``
 and ``restart`` and every frame number test except ``frame_id`` fail on the
 frame number (for example ``end of column 0 carries frame 0, expected 1``).
 
+The tests of BIST at the wrap and of a column 0 in flight at a restart were
+seen to fail on these bad inputs, none of which is committed:
+
+- On the release 1.3 RTL, with the release 1.3 ``ID`` value in a scratch
+  copy of the testbench, ``frame_wrap_bist`` fails at record 3367, the end
+  of column 0 after the second BIST, and ``frame_restart_column_zero`` at
+  record 11, the end of the column 0 in flight (both ``end of column 0
+  carries frame 0, expected 1``).
+- In a scratch copy of the patched RTL, a column-0 record taken while
+  ``restart_busy`` is high is stamped but leaves the count unchanged. Of the
+  twelve runs only ``restart`` fails, in ``frame_restart_column_zero``
+  (``record 17: end of column 1 carries frame 0, expected 1``), and
+  ``frame_restart`` and ``frame_restart_twice`` pass alone on it.
+- In a scratch copy of the testbench, nine of the checks added to the two
+  tests were given a wrong expectation in turn, selected by a plusarg of
+  that copy, and each failed with its own message (for example ``BIST after
+  column 479 running with 122880 beats in and 480 columns out`` and
+  ``column 0 out before the restart, at cycle 18193: beats 868 of 868,
+  records 4 of 25``). The check that BIST after column 479 shows waiting or
+  running before done, and the limits of 2,000 status reads, were not
+  given one.
+
+``make eco-function`` and ``make eco-mutants`` were run as their
+``signoff run`` commands with ``-j 4``, after ``make eco-source``.
+
 Not tested
 ----------
 
@@ -201,6 +268,10 @@ Not tested
   ``RESTART`` in one write, have no specified order of outcome, so neither is
   combined with columns in flight.
 - A core reset in the cycle in which a column-0 record is accepted.
+- BIST requested at the wrap after row 0 of column 0 has been accepted,
+  where the input closes after column 0 and not at the wrap.
+- A restart with columns 479 and 0 of the next frame in flight. The column 0
+  in flight in ``frame_restart_column_zero`` follows a restart, not the wrap.
 - Gate-level simulation of the new tests, because ``make eco-function`` runs
   the RTL only.
 - The stream check after the last test of a run. The release 1.3 check at

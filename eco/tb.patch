@@ -105,7 +105,7 @@
              READY_LOW: begin
                  stx_ready <= 1'b0;
              end
-@@ -1144,6 +1185,399 @@
+@@ -1144,6 +1185,474 @@
              fail($sformatf("BIST requested in a restart ends with status %06h", status));
      endtask
  
@@ -456,10 +456,13 @@
 +
 +    // Column c of the frame is column c mod 8 of workload, whose records
 +    // differ only in the column number.
-+    task automatic run_frame_wrap();
++    task automatic run_frame_wrap(input bit bist_middle);
 +        int columns;
 +        int column_first [0:7];
 +        logic [63:0] record;
++        logic [23:0] status;
++        int polls;
++        bit seen_running;
 +
 +        standard_start("workload");
 +        columns = FRAME_COLUMNS + ENGINES;
@@ -477,13 +480,85 @@
 +                expected_count++;
 +            end
 +        end
-+        watchdog_cycles = cycle + 400000 + 20000 * columns / ENGINES;
++        watchdog_cycles = cycle + 500000 + 20000 * columns / ENGINES;
 +
 +        // BIST in the middle of the frame keeps the count
-+        restart_stream(stream_length);
-+        bist_in_traffic(FRAME_COLUMNS / 2 * ROWS + 16);
++        restart_stream(FRAME_COLUMNS * ROWS);
++        if (bist_middle)
++            bist_in_traffic(FRAME_COLUMNS / 2 * ROWS + 16);
++
++        // The feed stops after column 479 until the input has closed, so the
++        // request meets the wrap and not a partly received column 0.
++        jtag_ir_scan(IR_BIST_START);
++        wait_beats(FRAME_COLUMNS * ROWS);
++        bist_request();
++        jtag_ir_scan(IR_BIST_STATUS);
++        polls = 0;
++        do begin
++            bist_status(status);
++            polls++;
++            if (polls > 2000 || status[BIST_DONE] || status[BIST_REFUSED])
++                fail($sformatf("BIST after column 479 shows status %06h before it waits or runs, %s",
++                               status, progress()));
++        end while (!status[BIST_WAITING] && !status[BIST_RUNNING]);
++        @(negedge clk);
++        beat_limit = stream_length;
++
++        // next frame held back until the run is over
++        seen_running = 1'b0;
++        do begin
++            if (status[BIST_RUNNING] && !seen_running) begin
++                seen_running = 1'b1;
++                if (beat_index != FRAME_COLUMNS * ROWS || columns_done != FRAME_COLUMNS)
++                    fail($sformatf("BIST after column 479 running with %0d beats in and %0d columns out",
++                                   beat_index, columns_done));
++                expect_frame(8'd0, "on column 479");
++            end
++            bist_status(status);
++            polls++;
++            if (polls > 2000)
++                fail($sformatf("BIST after column 479 not done, status %06h, %s", status, progress()));
++        end while (!status[BIST_DONE]);
++        if (!seen_running || status != 24'h4)
++            fail($sformatf("BIST after column 479 done with status %06h, running seen %0d",
++                           status, seen_running));
++
 +        wait_stream_end();
-+        expect_frame(8'd1, "after the wrap from 479 to 0");
++        expect_frame(8'd1, "after the wrap from 479 to 0 and BIST");
++    endtask
++
++    // columns 0 to 2 in flight at the restart, with column 0 still in its engine
++    task automatic run_frame_restart_column_zero();
++        int column_zero_records;
++
++        standard_start("workload");
++        begin_phases();
++        short_frame();
++        expect_frame(8'd0, "after the short frame");
++
++        load_case("workload");
++        column_zero_records = expected_count + records_through_column(0);
++        expect_columns(0, 2);
++        offer_beats(3 * ROWS + 100);
++        wait_beats(3 * ROWS + 100);
++        request_restart();
++        wait_status(STATUS_RESTART_BUSY, 1'b1, "RESTART_BUSY");
++        if (record_index >= column_zero_records)
++            fail($sformatf("column 0 out before the restart, %s", progress()));
++
++        // next frame offered while the three columns drain
++        load_case("reset");
++        expect_columns(0, 3);
++        offer_beats(4 * ROWS);
++        wait_record_count(column_zero_records);
++        expect_frame(8'd1, "on column 0 in flight at the restart");
++        while (beat_index == 0)
++            @(negedge clk);
++        if (columns_done < 4)
++            fail($sformatf("input reopened with %0d of 4 columns out", columns_done));
++        expect_frame(8'd1, "on the columns in flight at the restart");
++        wait_stream_end();
++        expect_frame(8'd2, "in the frame after the restart");
 +    endtask
 +
 +    // one-column frames until the number passes 255 and starts again at 0
@@ -505,7 +580,7 @@
      initial begin
          string test_name;
          int seed;
-@@ -1177,6 +1611,13 @@
+@@ -1177,6 +1686,13 @@
          columns_done = 0;
          stalled_before = 1'b0;
          stalled_data = 64'h0;
@@ -519,7 +594,7 @@
          ready_mode = READY_HIGH;
          ready_level = 1'b1;
          ready_run = 0;
-@@ -1198,19 +1639,60 @@
+@@ -1198,19 +1714,64 @@
              seed = 1;
          void'($urandom(seed));
  
@@ -557,7 +632,7 @@
 +            "spacing": begin
 +                run_spacing();
 +                next_run();
-+                run_frame_wrap();
++                run_frame_wrap(1'b1);
 +            end
              "flat": run_flat();
 -            "apb_write": run_apb_write();
@@ -573,6 +648,8 @@
 +                run_frame_restart();
 +                next_run();
 +                run_frame_restart_twice();
++                next_run();
++                run_frame_restart_column_zero();
 +            end
              "bist_fault": run_bist_fault();
 +            "frame_restart": run_frame_restart();
@@ -582,7 +659,9 @@
 +            "frame_reset_apb": run_frame_reset_apb();
 +            "frame_hold": run_frame_hold();
 +            "frame_id": run_frame_id();
-+            "frame_wrap": run_frame_wrap();
++            "frame_wrap": run_frame_wrap(1'b1);
++            "frame_wrap_bist": run_frame_wrap(1'b0);
++            "frame_restart_column_zero": run_frame_restart_column_zero();
 +            "frame_modulo": run_frame_modulo();
              default: fail({"unknown test ", test_name});
          endcase
