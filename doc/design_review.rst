@@ -584,11 +584,14 @@ given in the row.
        clock leaf first, else behind the same clock gate or port (commit
        8bfbdb1). A shift-mode hold miss of -0.092 ns from a new
        ``stx_data`` register on a delay-chain net remained until the bus
-       bits were put on their siblings' leaves (commit 2cec6c5); the edit is
+       bits were put on their siblings' leaves (commit 2cec6c5), and a
+       later miss of +0.0375 ns against the ECO's 0.05 until new leaves on a
+       gate's output were put behind a tap (commit 1e27bf7). The edit is
        still not timed in shift mode before routing.
      - Probe on 4_cts: ``record_data[7:0]`` and ``stx_data[7:0]`` add no
-       crossing, the other 41 registers add 68. eco_full hold in the shift
-       mode, not yet run.
+       crossing, the other 41 registers add 68. eco_full of 15:52 (build
+       s13a): shift-mode hold +0.3560 / +0.1984 / +0.1105 ns at the slow,
+       typical and fast corners, equal to release 1.3's within 0.1 ps.
    * - R42
      - Chain lengths after the ECO. Repeated on 4_cts, 48 of the 57 new
        registers go to chain 15 (1,253 to 1,301 flops) and 9 to chain 6
@@ -600,11 +603,12 @@ given in the row.
        latch, so nothing else in the chains breaks. ``scan-shift-final``
        is run without ``--report`` and does not compare lengths.
      - low
-     - Open. The specification gives release 1.4's chain lengths, or the
-       new registers are shared out so that the chains stay within one
-       flop of each other.
-     - ``make scan-shift-final`` on the ECO'd top shifts every chain but
-       does not see the lengths. Not yet run.
+     - Closed: the specification (Scan) gives release 1.4's lengths. The
+       new registers join chain 7 (1,266 flops) and chain 15 (1,297), and
+       were not shared out, because that would add crossings between gated
+       branches (R41).
+     - ``make scan-shift-final`` on the ECO'd top of s13a: every chain
+       shifts, chain 7 1,266, chain 15 1,297, 20,482 flops in all.
    * - R43
      - The frame registers have no bus neighbour, so they are placed by
        relaxation between their cone's anchors in receive buffer 0
@@ -617,12 +621,15 @@ given in the row.
        clock wire is not buffered and also slows the 7 ``record_data``
        sinks of its leaf.
      - medium
-     - Open. The frame registers are placed beside ``record_data[8]`` like
-       the bus bits, which also keeps their leaf wires near 20 to 60 um, as
-       for ``record_data[7:0]``.
-     - Probe on 4_cts and 5_1_grt (an estimate of the relaxed place). The
-       script's ``clock of ... on leaf`` lines and eco_full timing, not yet
-       run.
+     - Closed by measurement, not by a change. The frame registers stay
+       where the relaxation puts them (x 3,271 to 3,309 um), each on one of
+       the eight leaves of ``u_collect.record_clk``, 134 to 222 um from its
+       leaf buffer. The leaves' other sinks and the frame registers meet
+       timing with release 1.3's margins.
+     - Distances read from the ECO's ``6_final.odb`` of s13a. eco_full of
+       15:52: clocks and electrical pass (clock slew included), worst setup
+       and hold paths are release 1.3's, hold +0.1105 ns at the fast
+       corner.
    * - R44
      - In the start database ``stx_data[0]`` to ``[7]`` are driven by one
        tie cell each at the pin (y 1,199 to 1,204 um), with no port buffer,
@@ -636,8 +643,8 @@ given in the row.
        the kind that drives ``stx_data[8]`` (commit 8bfbdb1). The registers
        stay between ``stx_data[8]`` and ``[9]``, on a new leaf beside their
        siblings' leaves; port skew passed in eco_full of build s13a.
-     - eco_full port budgets, slew and capacitance at ``stx_data[7:0]``,
-       not yet run.
+     - eco_full of 15:52: port budgets (timing), slew and capacitance
+       (electrical) pass, port skew 0.432 ns against 0.5.
    * - R45
      - Timing into ``u_collect.record_data``. Unplaced OpenSTA on the
        patched collector alone (Yosys and ABC, slow corner, ideal clock, no
@@ -653,9 +660,11 @@ given in the row.
        from receive buffers 1 and 2 (x about 2,420 to 2,472 um) to
        ``record_data`` (3,406.6 um), about 1 mm, with design repair only.
      - low
-     - None yet. The ECO script's ``report_checks`` through ``eco_*`` and
-       eco_full setup decide it.
-     - Unplaced run only. eco_full setup, not yet run.
+     - Closed by measurement: the worst setup path after the ECO is
+       release 1.3's (``disp_data[69]`` to ``u_link_rx.link_data[69]``,
+       +0.68008 ns), and no path through the new logic is among the 25
+       worst of the slow corner.
+     - eco_full of 15:52, setup reports of every mode and corner.
    * - R46
      - Size of the edit. The duplicated end-of-column select and the read
        multiplexers of ``apb_prdata[0]`` and ``[1]`` (76 cells in the placed
@@ -666,9 +675,11 @@ given in the row.
        that the patched synthesis adds, and repair buffers and antenna
        diodes count as added cells too.
      - low
-     - Open. eco/README.rst gives the plan's own cell count once ``make
-       eco-plan`` has run, and the goal is checked against it.
-     - eco_full goals, not yet run.
+     - Closed by measurement: the ECO adds 310 cells by sign-off's count
+       (fanout, port, leaf and tap buffers included), against twice the 228
+       that the patched synthesis adds (goal ``eco_cells_over_synthesis`` =
+       -146).
+     - eco_full of 15:52, goals 15 of 15.
    * - R47
      - Free sites (rows less cells other than fill, 100 x 100 um round the
        register centroid, 6_final): ``record_data`` 6,162 um2 (61.6%),
@@ -699,8 +710,9 @@ given in the row.
        stops otherwise (commit c35f7b4), after eco_full of 13:44 failed on one
        net at a ratio of 201.26. Router violations are still counted before
        the trunk is widened.
-     - ``make trunk-check-top`` on the ECO'd top and eco_full antenna and
-       routing, not yet run.
+     - ``make trunk-check-top`` on the ECO'd top of s13a: TRUNK PASS, 7
+       nets, 177 shapes; the widening rerouted no neighbour (``0
+       reroutes``). eco_full of 15:52: antenna and routing pass.
    * - R49
      - Frame-number cases worked through the patched RTL. A restart with
        columns 1 to 3 in flight: ``frame_reset`` comes only after every
@@ -725,6 +737,13 @@ given in the row.
        column 479 has been accepted, and a restart with a column 0 among
        the columns in flight. Both are correct in the RTL (R49).
      - low
-     - Open. ``frame_wrap`` or ``frame_restart`` takes the case in the same
-       simulation.
-     - Open.
+     - Closed in eco/tb.patch (commit 4c699c4): ``frame_wrap`` requests
+       BIST again right after column 479 has been accepted, and
+       ``frame_restart_column_zero`` (in the ``restart`` run) restarts with
+       column 0 still in its engine. Not covered: BIST requested at the wrap
+       after part of column 0 has been accepted, and a restart with columns
+       479 and 0 both in flight.
+     - The twelve bench runs on the patched copy pass (56 s). On the
+       release 1.3 RTL both new cases fail on the frame number, and a
+       collector that does not count a column 0 taken during a restart
+       fails only the new restart case.

@@ -79,63 +79,102 @@ Runs that decided something
        single round of antenna repair had rerouted it
      - antenna repair and routing repeat until ``check_antennas`` counts
        none (two rounds in the next layout run)
+   * - eco_full of 14:09
+     - 31 checks passed, goals failed on hold at the fast corner (0.0375
+       ns, shift path ``u_stream_tx.entry[1][34]`` to
+       ``u_collect.record_data[26]``): the record clock gate
+       (``sg13g2_slgcp_1``) drove its tree and two new leaves beside their
+       registers, 71.5 fF, with a delay of 0.193 ns at the fast corner, so
+       every register of ``u_collect.record_clk`` was clocked later
+     - new leaves on a gate's output hang on one tap buffer at the gate
+       (commit 1e27bf7)
+   * - eco_full of 15:52 (layout of commit 1e27bf7)
+     - goals 15 of 15 (hold +0.11054 ns), the record row written with
+       ``--record``; the two failures left were the pending rows of hold
+       and record, which then had nothing to cover. ``eco_leaf_0`` still
+       stood at its first register, 250 um from the other seven, and
+       ``eco_leaf_2`` 445 um from the buffer of the leaf net that feeds it
+     - leaves on a start net stand beside their bits' leaf buffer, leaves
+       behind a tap at the centre of their registers (commit 39c046d)
+   * - eco_leaf_trial (clone rub-B1, layout of commit 39c046d; slack,
+       clocks, electrical, frozen, routing and antenna only)
+     - all six groups passed; setup +0.680212 ns, hold +0.110683 ns, clock
+       skew 0.698 ns, port skew 0.434 ns, within 0.2 ps of slack of the run
+       before
+     - kept for the release build
 
 Result
 ------
 
-The last layout run (14:09) reported ``router violations: 0, antenna
-rounds: 2`` and ``start cells moved: 0``. Its sign-off run, eco_full of
-14:09 (``signoff run -j 14 signoff/stx_top_eco.toml``), passed lock,
-design, size, placement, structure, antenna, grid, parasitics, crossings,
-electrical, corners, equiv, slack, bench, macros, frozen, clocks,
-constrained, exceptions, sdc, coverage, routing, power, ir, rtl and LVS by
-14:17, gate-level simulation and mutants by 14:23, and DRC (1,284 s),
-levels and faults by 14:41. It ended ``SIGNOFF FAIL stx_top_eco (not signed
-off): 31 passed; failed: goals, record``. Of the 15 goals only
-``hold_slack_ns`` failed (0.037505 against at least 0.05); cells moved,
-cells over twice the synthesis's added cells, setup (+0.67454 ns), power
-(158.74 mW against 157.09 to 160.26) and the three column times (16,734,
-17,973 and 32,421 cycles) passed. The record check has no row for
-stx_top_eco yet and needs a run with ``--record``. The patched synthesis
-has 12,060 cells by sign-off's count.
+The layout run of commit 1e27bf7 on build s13a reported ``router
+violations: 0, antenna rounds: 1``, ``start cells moved: 0`` and ``cells
+removed: 20``. Its sign-off run, eco_full of 15:52 (``signoff run -j 4
+signoff/stx_top_eco.toml --record``, 56 minutes beside a clean build),
+passed 31 checks, DRC, LVS, equiv, frozen, bench, gate-level simulation,
+mutants and faults among them, and all 15 goals. It ended ``SIGNOFF FAIL``
+only because the two pending rows of its hold goal and record had nothing
+left to cover, and they were removed. The make targets of the project's own
+scripts on the ECO'd top (``make eco-own-scripts`` with the ECO's results and
+run) then all passed.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.3 rebuilt (top_full, s13a)
-     - Release 1.4 (eco_full, s13a)
-   * - setup, func, slow / typical / fast
-     - +0.684 ns at slow
-     - +0.6745 / +1.4753 / +1.9360 ns (worst path of each setup.rpt)
-   * - hold, func, slow / typical / fast
-     - +0.1106 ns (worst of all corners)
-     - +0.1065 / +0.0647 / +0.0375 ns
-   * - cells added by the ECO (without antenna diodes)
-     - 
-     - 309: 57 registers, 204 logic, 37 fanout buffers, 8 port buffers,
-       3 clock leaf buffers; 9 diodes more than the start
-   * - cells removed
-     - 
-     - 20 (12 of the old read multiplexer, 8 tie cells)
-   * - nets rerouted
-     - 
-     - 320 nets lost their wires before the incremental route
-   * - scan chains
-     - 
-     - 57 registers inserted: 17 in front of ``record_data`` registers, 32
-       in front of ``u_stream_tx.entry`` registers of their own queue, and
-       8 in front of ``stx_data`` and ``write_pointer`` registers; scan
-       ports and chain ends unchanged
+     - Release 1.4 (eco_full of 15:52, s13a)
+   * - setup, slow / typical / fast
+     - +0.684141 / +1.481046 / +1.939715 ns
+     - +0.68008 / +1.4785 / +1.9379 ns
+   * - hold, slow / typical / fast
+     - +0.355972 / +0.1984 / +0.110576 ns
+     - +0.3560 / +0.1984 / +0.11054 ns
+   * - worst setup path
+     - ``disp_data[69]`` to ``u_link_rx.link_data[69]``
+     - the same
+   * - worst hold path
+     - ``u_collect.receive[1].arrival_data[33]`` to
+       ``u_collect.receive[1].entry[7][33]``
+     - the same
+   * - flat timing of both levels (``make flat-timing``)
+     - +0.275 / +0.058 ns (release build 1.3)
+     - +0.275 / +0.058 ns
+   * - power at the workload
+     - 158.676 mW
+     - 158.74 mW
+   * - cells after synthesis (sign-off's count)
+     - 11,832
+     - 12,060
+   * - cells added by the ECO
+     -
+     - 310 (146 under twice the 228 that synthesis adds): 57 registers, 204
+       logic, 37 fanout buffers, 8 port buffers, 3 leaf buffers and a tap
+   * - cells removed; cells resized; start cells moved
+     -
+     - 20 (12 of the old read multiplexer, 8 tie cells); 0; 0
+   * - nets routed by the ECO
+     -
+     - 622 (``net ... rerouted`` in ``6_eco.log``), of which 320 had their
+       wires destroyed and the rest are new
+   * - scan chains (``make scan-shift-final``)
+     - chains 0 to 15: 1,253 each, chain 8 1,252; APB 308; TAP 70; 20,425
+       flops
+     - chain 7 1,266, chain 15 1,297, the others as before; 20,482 flops,
+       every chain shifts
+   * - static IR drop VDD, VSS (x1.25 against 1%)
+     - 0.641%, 0.535% (release build 1.3)
+     - 0.6421%, 0.5347% (0.8026%)
+   * - supply EM, worst of the bar
+     - 0.569 (release build 1.3)
+     - 0.5679 (Metal1 of VSS), 0 segments over
+   * - trunk rule, four-state (RTL and netlist), views, memory BIST on the
+       final netlist
+     - pass (release build 1.3)
+     - pass
 
-The ECO's own target for hold (at least +0.05 ns at every corner) is missed at
-the fast corner: +0.0375 ns on a shift path between two start registers,
-``u_stream_tx.entry[1][34]`` to ``u_collect.record_data[26]``, whose clock
-leaves took new sinks. Sign-off's limit (0) is met. This stays open in
-signoff/pending (``stx_top_eco:goals:hold_slack_ns``); it was not attempted further.
+The strict antenna probe on this ECO'd top (runs/antenna_strict.rst) marks
+no net that the ECO touched.
 
 The placement of the ECO's cells on release 1.3's top is in
-runs/pictures/top_eco_cells.png (red). Not run: the clean ``make -j2
-signoff`` with the ECO stage, the own scripts on the ECO'd top (``make
-eco-scripts``), the release runs, and the stricter antenna probe on the
-ECO'd top.
+runs/pictures/top_eco_cells.png (red). Not yet run on the layout of commit
+39c046d: a full sign-off run, which the release build gives.
