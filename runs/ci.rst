@@ -307,3 +307,20 @@ sign-off run (eco_full of build s13a), and ended ``ci: 24 passed, 0 failed``
 after 24 minutes 44 seconds. The two new steps took 49 s (``function_eco``)
 and 468 s (``mutants_eco``). The run is over the 20-minute aim and under the
 180-minute bound (row ``ci_time``).
+
+Lanes side by side
+------------------
+
+From commit c414afe on, ``.ci/run`` runs ``model`` and ``cases`` first and
+then four lanes side by side: the function steps, the engine's and top's
+mutants, the ECO's bench and mutants, and the layout steps. Steps that share
+a build folder stay in one lane. A copy of the script with the steps
+replaced by ``true`` and ``false``, and one step left out, reported ``ci:
+22 passed, 2 failed`` and exited 1.
+
+``.ci/run`` of that commit ran in a fresh clone with a bare environment and
+an empty HOME, at low priority beside the release build of release 1.4
+(its top's flow and sign-off run), and ended ``ci: 24 passed, 0 failed,
+1084 s`` (18 minutes 4 seconds), within the 20-minute aim. The longest lane
+was the ECO's (``function_eco`` 135 s, ``mutants_eco`` 877 s); the layout
+lane took 1,071 s, ``engine_gpl`` 514 s of it.
