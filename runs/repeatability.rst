@@ -43,14 +43,24 @@ The top's sign-off run on s13a (top_full) gave SIGNOFF PASS with setup
 differ again from rel14 (+0.726 ns, +0.115 ns, 158.67 mW, 422,416 um2), as
 expected from a flow whose leaf order was not fixed before.
 
+Release build of release 1.4
+----------------------------
+
+The release build of release 1.4 (build rel15, a clean ``make -j2
+signoff`` in a fresh clone, runs/signoff_build.rst) built the engine and
+the top again from an empty ``build/``, engine included. Its engine gave
+sign-off setup +0.237804 ns and hold +0.058102 ns, as s13a and rel14, and
+its top's ``6_final.odb`` was equal to s13a's by written DEF
+(``scripts/stage_diff.sh ... 6_final``: ``stage 6_final: equal (422835
+lines)``). Only the final stage was compared.
+
 Not run
 -------
 
 Two builds of the unfixed flow were not compared stage by stage, so the first
 stage at which the old flow diverged was not measured; the cause above comes
 from reading the scripts, and the fix is shown only by the fixed flow
-repeating. The full sign-off of s13b was not run, and the release build with
-both levels built from one clean checkout twice was not run.
+repeating. The full sign-off of s13b was not run.
 
 The comparison fails as it must on a bad input: with the other build's
 ``5_route.odb`` standing in for its ``6_final.odb`` it printed ``stage
