@@ -585,6 +585,14 @@ signoff-eco: signoff-top
 	signoff run -j $(SIGNOFF_JOBS) signoff/stx_top_eco.toml --out $(ECO_SIGNOFF) > $(VERDICTS)/stx_top_eco.log 2>&1; \
 	  echo "stx_top_eco $$?" > $(VERDICTS)/stx_top_eco.status; tail -1 $(VERDICTS)/stx_top_eco.log
 
+# pictures of the ECO's cells on the released top, whole and round the ECO's area
+.PHONY: eco-picture
+eco-picture:
+	ECO_ODB=$(ECO_RESULTS)/6_final.odb ECO_CELLS=build/eco/cells.csv \
+	  openroad -no_splash -no_init -threads 1 -exit scripts/eco_cells.tcl > build/eco/cells.log 2>&1
+	$(PYTHON) scripts/eco_picture.py build/eco/cells.csv build/eco/plan.tsv \
+	  runs/pictures/top_eco_cells.png runs/pictures/top_eco_area.png
+
 # own scripts on the ECO'd top, after those of release 1.3's levels, whose folders they share
 ECO_ENV = TOP_RESULTS=$(ECO_RESULTS) TOP_SIGNOFF=$(ECO_SIGNOFF) FLAT_TOP_SPEF_DIR=$(ECO_SIGNOFF)/parasitics \
 	BIST_TOP_SPEF_DIR=$(ECO_SIGNOFF)/parasitics
