@@ -823,6 +823,36 @@ commit.
      - 0
      - 0 (sign-off DRC)
      - 
+   * - eco_1_4_ (eco_full 15:52, s13a)
+     - 1e27bf7
+     - top ECO
+     - routed, 0 router violations, antennas clean in 1 round, tap buffer at the record clock gate; 31 checks and 15 of 15 goals passed, record row written; goals and record failed only on their pending rows; own scripts on the ECO'd top pass
+     - +0.6801 (sign-off)
+     - 0.00
+     - +0.1105
+     - 0
+     - 0 (sign-off DRC)
+     - 428,507
+   * - eco_1_4_ (eco_leaf_trial, rub-B1)
+     - 39c046d
+     - top ECO
+     - routed, leaves beside their parents' buffers or at their registers' centre; slack, clocks, electrical, frozen, routing and antenna pass
+     - +0.6802 (sign-off)
+     - 0.00
+     - +0.1107
+     - 0
+     - not run
+     - 
+   * - signoff_build_ (release build 1.4, rel15)
+     - fb36697 (ECO release run aa6f6f9)
+     - engine, top, top ECO
+     - clean make -j2 signoff, 224 minutes; engine and top SIGNOFF PASS, ECO every check and goal passed (verdict failed on two stale pending rows), 23 own scripts pass; release runs SIGNOFF PASS at all three (ECO: 33 passed)
+     - +0.2378 / +0.6841 / +0.6802
+     - 0.00
+     - +0.0581 / +0.1106 / +0.1107
+     - 0
+     - 0 (sign-off DRC)
+     - 520,415 / 422,514 / 428,485
 
 .. _engine_synthesis: engine_synthesis.rst
 .. _engine_placement: engine_placement.rst

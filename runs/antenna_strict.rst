@@ -5,14 +5,16 @@ Release 1.4 (the ECO)
 ---------------------
 
 The stricter copy of the kit's antenna deck ran on the ECO'd top's
-``6_final.gds`` of build s13a (eco.tcl of commit 1e27bf7, the run of 15:41
-recorded in runs/eco_1_4.rst), whose merge holds the engines' ``6_eco.gds``
-(``klayout -b -r strict.drc -rd threads=3``, 21 minutes beside the ECO's
-sign-off run and a clean build). ``scripts/antenna_trace.py`` traced its
-report against that build's ECO ``6_final.odb`` and the engine's
-``6_eco.odb``::
+``6_final.gds`` of the release build 1.4 (build rel15, ECO script of commit
+39c046d, runs/signoff_build.rst), whose merge holds the engines'
+``6_eco.gds`` (``klayout -b -r strict.drc -rd threads=3``, 16 minutes), and
+``scripts/antenna_trace.py`` traced its report against that build's ECO
+``6_final.odb`` and the engine's ``6_eco.odb``::
 
     18 marked gates, 0 untraced
+
+The same probe on the ECO'd top of build s13a (ECO script of commit
+1e27bf7, 21 minutes) gave the same 18 markers on the same gates.
 
 Each gate is marked twice, so the 18 markers are 9 gates:
 
@@ -45,13 +47,13 @@ Each gate is marked twice, so the 18 markers are 9 gates:
      - ``clknet_3_1__leaf_clk_regs``
      - 200.2
 
-None of the five marked top nets is among the 622 nets that the ECO
-routed (``net ... rerouted`` in ``6_eco.log``), and each has the same
-connections and wires in the ECO's ``6_final.def`` as in release 1.3's,
-compared net by net. The engine's nets are release 1.3's GDS. So no marker
-lies on a net that the ECO touched. The release 1.3 top of build s13a, the
-ECO's start, was not probed, so the marker count is compared with no
-release 1.3 build of the same top.
+In both builds none of the five marked top nets is among the 622 nets that
+the ECO routed (``net ... rerouted`` in ``6_eco.log``), and each has the
+same connections and wires in the ECO's ``6_final.def`` as in the same
+build's release 1.3 top, compared net by net. The engine's nets are release 1.3's GDS. So no marker
+lies on a net that the ECO touched. The ECO's start, release 1.3's top of
+the same build, was not probed itself; the release 1.3 top of build rel14
+(below), a different build of the same design, had 26 markers on 13 gates.
 
 Release build 1.3
 -----------------

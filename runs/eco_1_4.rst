@@ -175,6 +175,35 @@ run) then all passed.
 The strict antenna probe on this ECO'd top (runs/antenna_strict.rst) marks
 no net that the ECO touched.
 
-The placement of the ECO's cells on release 1.3's top is in
-runs/pictures/top_eco_cells.png (red). Not yet run on the layout of commit
-39c046d: a full sign-off run, which the release build gives.
+Release build
+-------------
+
+The release build 1.4 (build rel15, runs/signoff_build.rst) ran the ECO
+with the script of commit 39c046d on its own rebuilt release 1.3 top, which
+was equal to s13a's. The layout equalled the trial in rub-B1 by written DEF.
+Its sign-off run in the build passed every check and all 15 goals (setup
++0.680212 ns, hold +0.110683 ns, 158.74 mW, 310 cells added, 20 removed, 0
+moved, port skew 0.434 ns) and failed only on the two pending rows of the
+hold goal and the record, which its commit still held. The release run on
+that build at commit aa6f6f9 ended::
+
+    SIGNOFF PASS stx_top_eco: 33 passed; not applicable: rebuilt
+
+with goals 15 of 15 and the record 19 of 19 against the row of eco_full of
+15:52. All ten own scripts on that ECO'd top passed, with the figures of
+the table above (flat timing +0.275 / +0.058 ns, IR 0.6421% and 0.5347%,
+supply EM 0.5679 of the bar, 18 chains and 20,482 flops shifted, the trunk
+rule on 7 nets, the memory BIST on the final netlist). The verdicts are in
+runs/release_1_4_verdicts.txt.
+
+The ECO's cells are in runs/pictures/top_eco_cells.png (red, on the whole
+top) and runs/pictures/top_eco_area.png (the 700 x 350 um round the
+collector that holds 230 of the 310 cells), both from the release build.
+The frame registers and part of their cone stand in free rows west of
+``record_data`` (x 3,270 to 3,330 um) that release 1.3 left empty. The 80
+cells outside the window (68 logic cells and 12 fanout buffers) lie west of
+it, at x 1,389 to 2,631 um, where the relaxation placed them between the
+start cells that they connect.
+
+Not run: hold repair in the script itself (none was needed), and a
+comparison of the 25 worst paths through the new logic at the fast corner.

@@ -1,6 +1,80 @@
 Full builds from a clean checkout
 =================================
 
+Release build 1.4
+-----------------
+
+``make -j2 signoff`` was started at 15:41 in a fresh clone of commit
+1e27bf7 (build rel15) with an empty ``build/`` (a link to a new cache
+folder), and ended after 224 minutes (at 19:25). While the engine was being
+built, the clone was moved forward twice, last to commit fb36697. The commits in between change
+the ECO script (flow/stx_top_eco/eco.tcl, commit 39c046d), the testbench
+patch (eco/tb.patch, commit 4c699c4), documents and records, and every one
+of those files is read first by the ECO stage, which ran after the move.
+CI, a trial ECO layout and the release runs of the engine and the top
+shared the machine for parts of the build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step or script
+     - Verdict
+   * - engine to GDS, post-route ECO, engine_full
+     - ``SIGNOFF PASS stx_engine: 30 passed; not applicable: lock, frozen,
+       rebuilt, levels``; setup +0.237804 ns, hold +0.058102 ns, 37.273
+       mW, as in rel14 and s13a
+   * - top to GDS (release 1.3's top), top_full
+     - ``SIGNOFF PASS stx_top: 31 passed; not applicable: lock, frozen,
+       rebuilt``; setup +0.684141 ns, hold +0.110576 ns, 158.68 mW;
+       ``6_final.odb`` equal to s13a's by written DEF
+   * - own scripts of both levels (supply EM, IR, flat timing, trunk rule
+       at both levels, scan shift, four-state, views, EM and IR report,
+       memory BIST on the final netlist)
+     - all 13 pass
+   * - ECO layout (eco.tcl of commit 39c046d)
+     - ``router violations: 0, antenna rounds: 1``, ``start cells moved:
+       0``, ``cells removed: 20``; ``6_1_fill.odb`` and ``6_final.odb``
+       equal by written DEF to the trial of the same script in a second
+       clone (rub-B1, eco_leaf_trial in runs/eco_1_4.rst)
+   * - ECO sign-off, eco_full
+     - ``SIGNOFF FAIL stx_top_eco (not signed off): 30 passed; failed:
+       goals; open: record; not applicable: lock, rebuilt``. Every goal
+       passed (setup +0.680212 ns, hold +0.110683 ns, 158.74 mW, 310 cells
+       added, 0 moved); goals and record failed only on the two pending
+       rows of the hold goal and the record, which commit fb36697 still
+       held and which a later commit removed (runs/eco_1_4.rst)
+   * - own scripts on the ECO'd top (``eco-*`` verdicts)
+     - all 10 pass: flat timing +0.275 / +0.058 ns, IR 0.6421% VDD and
+       0.5347% VSS (0.8026% at 1.25 times against 1%), supply EM worst
+       0.5679 of the bar, trunk rule 7 nets and 177 shapes, 18 chains with
+       20,482 flops shift, four-state on the patched RTL and netlist, views,
+       memory BIST on the final netlist
+   * - ``make signoff-verdicts``
+     - failed on ``stx_top_eco 1`` alone, so ``make`` ended with exit 2
+
+The lock check was not applicable in this clone, which lies outside the
+folder that holds the locked limits. The release runs were therefore made
+in a second clone of the project's repository beside it, whose ``build/``
+is the same cache folder, at commit aa6f6f9 for the ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+   * - ``signoff run signoff/stx_engine.toml --release -j 4 --out
+       build/signoff/engine_release`` (commit fb36697)
+     - ``SIGNOFF PASS stx_engine: 31 passed; not applicable: frozen,
+       rebuilt, levels``
+   * - ``signoff run signoff/stx_top.toml --release -j 4 --out
+       build/signoff/top_release`` (commit fb36697)
+     - ``SIGNOFF PASS stx_top: 32 passed; not applicable: frozen,
+       rebuilt``
+   * - ``signoff run signoff/stx_top_eco.toml --release -j 4 --out
+       build/signoff/eco_release`` (commit aa6f6f9)
+     - ``SIGNOFF PASS stx_top_eco: 33 passed; not applicable: rebuilt``,
+       goals 15 of 15 and record 19 of 19
+
 Release build 1.3
 -----------------
 

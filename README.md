@@ -29,13 +29,37 @@ carries the frame number in bits 7 to 0, and `ID` reads 0x5354_5802
 model, testbench and flow stay as they are, so `make` rebuilds release 1.3's
 top, and the change is a set of patches in `eco/` and a scripted layout ECO
 on that routed top (flow/stx_top_eco/eco.tcl), signed off by
-signoff/stx_top_eco.toml. Release 1.4 is not signed off yet: its layout ECO
-and its sign-off ran in the working build s13a (runs/eco_1_4.rst), not in a
-clean `make -j2 signoff`, and its own scripts and release runs have not run
-(row `release_1_4`). Release 1.3 is the signed-off release. The top's flow
-now repeats exactly: two builds of commit ba4d905 were equal at every stage
-(runs/repeatability.rst), after the clock leaves were sorted by name instead
-of by object handle.
+signoff/stx_top_eco.toml. `make -j2 signoff` builds both releases: the
+engine, release 1.3's top, their sign-off and own scripts, then the ECO,
+its sign-off and the own scripts on the ECO'd top. The release build 1.4
+(build rel15, runs/signoff_build.rst) did this from an empty `build/`: both
+levels of release 1.3 gave SIGNOFF PASS, the ECO passed every check and
+goal, and all 23 own scripts passed. Its ECO verdict failed only on two
+pending rows that its commit still held and that were removed once they
+had nothing to cover. Release 1.4 is signed off: the release run of the ECO on that build, at
+commit aa6f6f9, gave `SIGNOFF PASS stx_top_eco: 33 passed; not applicable:
+rebuilt`, and the release runs of the engine and top gave SIGNOFF PASS. To rebuild release 1.4, run `make -j2 signoff` on this
+commit; to rebuild release 1.3 alone, run `make signoff-scripts` (or check out
+6935d72 and run `make -j2 signoff`, which gives close but not equal top
+figures, see below). The top's flow now repeats exactly: two builds of
+commit ba4d905 were equal at every stage, and the release build's top and
+ECO were equal to earlier builds of the same scripts (runs/repeatability.rst).
+
+| Figure | Release 1.3 (top_full of rel15) | Release 1.4 (eco_full of rel15) |
+|---|---|---|
+| Setup slack, slow corner; flat across both levels | +0.684 ns; +0.275 ns | +0.680 ns; +0.275 ns |
+| Hold slack, fast corner; flat | +0.111 ns; +0.058 ns | +0.111 ns; +0.058 ns |
+| Power at the workload (within 1% of release 1.3) | 158.68 mW | 158.74 mW |
+| Column times: workload, burst, latency | 16,734; 17,973; 32,421 cycles | the same |
+| Cells after synthesis; added by the ECO; removed; start cells moved | 11,832 | 12,060; 310 (at most 456); 20; 0 |
+| Cell area; wire length | 422,514 um2; 1.787 m | 428,485 um2; 1.850 m |
+| Port skew, core clock | 0.429 ns | 0.434 ns |
+| Static IR drop VDD, VSS (at 1.25 times) | 0.641%, 0.534% (0.801%) | 0.642%, 0.535% (0.803%) |
+| Supply EM, worst of the bar | 0.568 | 0.568 |
+| Scan chains (core) | 1,252 or 1,253 flops | chains 7 and 15 at 1,266 and 1,297, the rest as before |
+
+The ECO's cells are in runs/pictures/top_eco_cells.png and, round the
+collector, runs/pictures/top_eco_area.png (runs/eco_1_4.rst).
 
 Release 1.3 has the function, testbench and power goals of release 1.2 and
 meets the specification's 52% engine utilization, which release 1.2 missed
@@ -141,7 +165,9 @@ and not a project check, marks 26 places on 13 gates of the release build
 1.3 (build rel14, commit 6935d72), all traced (runs/antenna_strict.rst, row `antenna_strict`): gates
 behind eight engine inputs (worst ratio 264.5 against 200, four markers
 over 220), three SRAM address pins inside the engine (263.4), one engine
-clock pin and one buffer input of the top (200.2 each). A diode beside
+clock pin and one buffer input of the top (200.2 each). On release 1.4's ECO'd top (build rel15) it marks 18 places on 9 gates
+(four engine inputs, three SRAM address pins and one clock pin inside the
+engine, one register input of the top), none on a net that the ECO touched. A diode beside
 every gate on the engine's inputs was tried in the engine's ECO and left
 out, because it cost setup, hold and one SRAM output's capacitance
 (runs/outline52.rst, run eco3 at 8b046e8). The engine is 91% over its cell estimate
@@ -158,23 +184,17 @@ commit are equal at every stage (runs/repeatability.rst); the rebuilt top of
 build s13a gave setup +0.684 ns, hold +0.111 ns and 158.68 mW (top_full,
 SIGNOFF PASS).
 
-Release 1.4 (the ECO, runs/eco_1_4.rst, build s13a): closed are the top's
-repeatability (two builds of ba4d905 equal at every stage,
-runs/repeatability.rst), the frame number and ID in the specification
-(8d0680e), the patches and their bench and mutant runs (68014ef, 237313d;
-`make eco-function`, `make eco-mutants`), the ECO's review
-(doc/design_review.rst R39 to R50), and its layout: 309 cells added, 20
-removed, none moved, 0 router violations. Its sign-off run eco_full of
-14:09 (commit c35f7b4's script) ended SIGNOFF FAIL with 31 checks passed
-(equiv, frozen, slack with setup +0.6745 ns, clocks, electrical, power at
-158.74 mW, IR, antenna, routing, DRC, LVS, gate-level simulation, mutants,
-faults, levels) and two failed. Open: the goal of hold at least +0.05 ns is
-missed at the fast corner (+0.0375 ns, row
-`stx_top_eco:goals:hold_slack_ns`); the record has no row for the ECO yet
-(row `stx_top_eco:record`); the clean `make -j2 signoff` with the ECO, the
-own scripts on the ECO'd top, the release runs and the stricter antenna probe
-have not run (row `release_1_4`); CI took 24 minutes 44 seconds against its
-20-minute aim (runs/ci.rst, row `ci_time`).
+Release 1.4 (the ECO, runs/eco_1_4.rst) closed the top's repeatability
+(ba4d905), the frame number and ID in the specification (8d0680e), the
+patches and their bench and mutant runs (68014ef, 237313d, 4c699c4; `make
+eco-function`, `make eco-mutants`), the ECO's review (doc/design_review.rst
+R39 to R50; R41, R44 and R48 closed in part), the ECO's hold goal (a tap
+buffer at the clock gate for new leaves, 1e27bf7, after a first run at
++0.0375 ns), its record row, the own scripts on the ECO'd top, and CI within
+its 20-minute aim (1,084 s with the steps in four lanes, runs/ci.rst). The
+stricter antenna probe on the release build's ECO'd top marks no net that
+the ECO touched (runs/antenna_strict.rst). Release 1.4's scan chains are
+longer than release 1.3's in two chains (doc/specification.rst, Scan).
 
 Weaknesses found and not removed: the port skew by edge comes from a report
 script, not from a check. the trunk widening (at the top, and since
