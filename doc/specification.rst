@@ -1025,8 +1025,9 @@ the APB domain and chain 17 the 70 flops of the TAP. No chain ends on the
 first stage of a synchronizer. ``scan_en`` is also the test enable of every
 clock gate.
 
-Release 1.4 inserts its 57 new core-domain flops, each in front of a release
-1.3 flop on its own clock leaf, so they join only two chains. Chain 7 then
+Release 1.4 inserts its 57 new core-domain flops, each in front of a nearby
+release 1.3 flop on its own clock leaf or behind its own clock gate, so they
+join only two chains. Chain 7 then
 holds 1,266 flops and chain 15 holds 1,297, while the other core chains keep
 1,252 or 1,253, and a pattern takes 1,297 shift cycles instead of 1,253.
 The chains' ports and ends are release 1.3's.
