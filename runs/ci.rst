@@ -324,3 +324,5 @@ an empty HOME, at low priority beside the release build of release 1.4
 1084 s`` (18 minutes 4 seconds), within the 20-minute aim. The longest lane
 was the ECO's (``function_eco`` 135 s, ``mutants_eco`` 877 s); the layout
 lane took 1,071 s, ``engine_gpl`` 514 s of it.
+Later commits up to the release change records, documents, the ECO's
+picture scripts and a Makefile target for them, which no CI step runs.
