@@ -51,6 +51,12 @@ shared the machine for parts of the build.
        memory BIST on the final netlist
    * - ``make signoff-verdicts``
      - failed on ``stx_top_eco 1`` alone, so ``make`` ended with exit 2
+   * - the ECO's sign-off run again, as ``make signoff-eco`` runs it
+       (``--out build/signoff/eco_full``, its verdict file rewritten), in
+       the second clone below at commit e25f2bc, then ``make
+       signoff-verdicts``
+     - ``SIGNOFF PASS stx_top_eco: 33 passed; not applicable: rebuilt``;
+       all 26 verdicts 0, exit 0
 
 The lock check was not applicable in this clone, which lies outside the
 folder that holds the locked limits. The release runs were therefore made

@@ -36,7 +36,8 @@ its sign-off and the own scripts on the ECO'd top. The release build 1.4
 levels of release 1.3 gave SIGNOFF PASS, the ECO passed every check and
 goal, and all 23 own scripts passed. Its ECO verdict failed only on two
 pending rows that its commit still held and that were removed once they
-had nothing to cover. Release 1.4 is signed off: the release run of the ECO on that build, at
+had nothing to cover. Run again on the same build at commit e25f2bc, the ECO's sign-off
+gave SIGNOFF PASS and `make signoff-verdicts` passed on all 26 verdicts. Release 1.4 is signed off: the release run of the ECO on that build, at
 commit aa6f6f9, gave `SIGNOFF PASS stx_top_eco: 33 passed; not applicable:
 rebuilt`, and the release runs of the engine and top gave SIGNOFF PASS. To rebuild release 1.4, run `make -j2 signoff` on this
 commit; to rebuild release 1.3 alone, run `make signoff-scripts` (or check out
