@@ -46,7 +46,7 @@ figures, see below). The top's flow now repeats exactly: two builds of
 commit ba4d905 were equal at every stage, and the release build's top and
 ECO were equal to earlier builds of the same scripts (runs/repeatability.rst).
 
-| Figure | Release 1.3 (top_full of rel15) | Release 1.4 (eco_full of rel15) |
+| Figure (release build rel15) | Release 1.3: top_full, commit fb36697 | Release 1.4: eco_full at fb36697 and eco_release at aa6f6f9 (same figures) |
 |---|---|---|
 | Setup slack, slow corner; flat across both levels | +0.684 ns; +0.275 ns | +0.680 ns; +0.275 ns |
 | Hold slack, fast corner; flat | +0.111 ns; +0.058 ns | +0.111 ns; +0.058 ns |
@@ -58,6 +58,10 @@ ECO were equal to earlier builds of the same scripts (runs/repeatability.rst).
 | Static IR drop VDD, VSS (at 1.25 times) | 0.641%, 0.534% (0.801%) | 0.642%, 0.535% (0.803%) |
 | Supply EM, worst of the bar | 0.568 | 0.568 |
 | Scan chains (core) | 1,252 or 1,253 flops | chains 7 and 15 at 1,266 and 1,297, the rest as before |
+
+Flat timing, IR drop, supply EM and the scan chains come from the same build's own scripts
+(`make flat-timing`, `ir-check-top`, `em-ir-report`, `scan-shift-final`, and their `eco-*`
+verdicts on the ECO'd top; runs/signoff_build.rst).
 
 The ECO's cells are in runs/pictures/top_eco_cells.png and, round the
 collector, runs/pictures/top_eco_area.png (runs/eco_1_4.rst).
