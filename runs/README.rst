@@ -853,6 +853,26 @@ commit.
      - 0
      - 0 (sign-off DRC)
      - 520,415 / 422,514 / 428,485
+   * - antenna_strict_ (ECO'd top of s13a and of rel15)
+     - 1e27bf7, 39c046d
+     - top ECO
+     - stricter antenna deck on the ECO's GDS: 18 markers on 9 gates in both, none on a net that the ECO routed; row antenna_strict stays open
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ci_ (four lanes)
+     - c414afe
+     - both
+     - .ci/run in a clean clone with an empty HOME beside the release build: 24 passed, 1,084 s, within the 20-minute aim
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 .. _engine_synthesis: engine_synthesis.rst
 .. _engine_placement: engine_placement.rst
