@@ -866,7 +866,7 @@ commit.
    * - ci_ (four lanes)
      - c414afe
      - both
-     - .ci/run in a clean clone with an empty HOME beside the release build: 24 passed, 1,084 s, within the 20-minute aim
+     - .ci/run in a clean clone with an empty HOME beside the release build: 24 passed, 1,084 s; at 0c96c8d, alone: 24 passed, 825 s; within the 20-minute aim
      - 
      - 
      - 

@@ -326,3 +326,8 @@ was the ECO's (``function_eco`` 135 s, ``mutants_eco`` 877 s); the layout
 lane took 1,071 s, ``engine_gpl`` 514 s of it.
 Later commits up to the release change records, documents, the ECO's
 picture scripts and a Makefile target for them, which no CI step runs.
+
+``.ci/run`` of commit 0c96c8d (the release 1.4 records; the README's table
+header changed after it) ran in a fresh clone with a bare environment and an
+empty HOME, alone on the machine, and ended ``ci: 24 passed, 0 failed, 825
+s`` (13 minutes 45 seconds).
