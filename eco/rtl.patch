@@ -9,6 +9,35 @@
  
      reg  [8:0]  horizon;
      reg  [7:0]  slope;
+@@ -153,12 +153,18 @@
+     end
+ 
+     // frame restart request
++    // A restart is open from the RESTART write until the core's busy flag has
++    // fallen and crossed back, which is after the input has reopened. A RESTART
++    // written while one is open joins it: the input reopens once, at row 0 of
++    // column 0, and no beat taken after that is dropped.
++    wire restart_open = restart_pending || restart_request || restart_busy;
++
+     always @(posedge pclk or negedge rst_n) begin
+         if (!rst_n) begin
+             restart_pending <= 1'b0;
+             restart_request <= 1'b0;
+         end else begin
+-            if (restart)
++            if (restart && !restart_open)
+                 restart_pending <= 1'b1;
+             else if (!restart_request && !restart_busy)
+                 restart_pending <= 1'b0;
+@@ -173,7 +179,7 @@
+     // PRDATA and PSLVERR are loaded at the end of the setup phase and come from
+     // flops in the access phase, which keeps the address decode out of a
+     // pin-to-pin path.
+-    wire [31:0] status = {29'd0, !core_running, restart_pending || restart_request || restart_busy, copy_pending || !request_n};
++    wire [31:0] status = {29'd0, !core_running, restart_open, copy_pending || !request_n};
+     reg  [31:0] read_value;
+ 
+     always @(*) begin
 --- a/rtl/stx_collect.v
 +++ b/rtl/stx_collect.v
 @@ -15,7 +15,7 @@
@@ -86,3 +115,110 @@
      end
  
  endmodule
+--- a/rtl/stx_tap.v
++++ b/rtl/stx_tap.v
+@@ -5,6 +5,7 @@
+     input  wire        tdi,
+     output reg         tdo,
+     input  wire        core_reset_async,
++    input  wire        core_rst_n,
+     output reg         bist_request,
+     input  wire        bist_ack_async,
+     input  wire        bist_waiting_async,
+@@ -97,29 +98,60 @@
+     wire        bist_ack;
+     wire        bist_waiting;
+     wire        bist_running;
+-    wire        bist_done;
+ 
+     stx_sync #(
+-        .WIDTH(5)
++        .WIDTH(4)
+     ) u_status_sync (
+         .clk(tck),
+         .rst_n(trst_n),
+-        .async_in({core_reset_async, bist_ack_async, bist_waiting_async, bist_running_async, bist_done_async}),
+-        .sync_out({core_reset, bist_ack, bist_waiting, bist_running, bist_done})
++        .async_in({core_reset_async, bist_ack_async, bist_waiting_async, bist_running_async}),
++        .sync_out({core_reset, bist_ack, bist_waiting, bist_running})
++    );
++
++    // done and fail of the last run
++    // The core reset clears the sequencer's done and fail at once, so it also
++    // clears their copies here at once (core_rst_n is asserted with it and
++    // released on tck). The fail flags are loaded in the cycle after the
++    // synchronized done rises; the sequencer loaded them a core cycle before
++    // its done rose and holds them until the next start or a core reset, which
++    // clears both sides. done_held and fail_held rise and clear together.
++    wire        status_rst_n = trst_n && core_rst_n;
++    wire        bist_done;
++    reg         done_held;
++    reg  [19:0] fail_held;
++
++    stx_sync #(
++        .WIDTH(1)
++    ) u_done_sync (
++        .clk(tck),
++        .rst_n(status_rst_n),
++        .async_in(bist_done_async),
++        .sync_out(bist_done)
+     );
+ 
++    always @(posedge tck or negedge status_rst_n) begin
++        if (!status_rst_n) begin
++            done_held <= 1'b0;
++            fail_held <= 20'd0;
++        end else begin
++            done_held <= bist_done;
++            if (!bist_done)
++                fail_held <= 20'd0;
++            else if (!done_held)
++                fail_held <= bist_fail_async;
++        end
++    end
++
+     // done from the previous run is hidden until the new request has been taken
+     wire        request_open = request_pending || bist_request;
+-    wire        status_done = bist_done && !request_open;
++    wire        status_done = done_held && !request_open;
+     wire [23:0] status;
+ 
+     assign status[0] = bist_waiting || request_open;
+     assign status[1] = bist_running;
+     assign status[2] = status_done;
+     assign status[3] = refused;
+-
+-    // fail is held in the core from before done rises, so it is sampled without a synchronizer
+-    assign status[23:4] = status_done ? bist_fail_async : 20'd0;
++    assign status[23:4] = status_done ? fail_held : 20'd0;
+ 
+     // data registers
+     always @(posedge tck or negedge trst_n) begin
+--- a/rtl/stx_top.v
++++ b/rtl/stx_top.v
+@@ -59,6 +59,17 @@
+         .rst_n_out(core_rst_apb_n)
+     );
+ 
++    // The core reset is also taken into the TAP domain, where it clears the
++    // BIST status at once, as it clears the sequencer's.
++    wire core_rst_tck_n;
++
++    stx_reset_sync u_core_reset_tck_sync (
++        .clk(tck),
++        .rst_n_in(rst_n),
++        .scan_mode(scan_mode),
++        .rst_n_out(core_rst_tck_n)
++    );
++
+     // apb registers
+     wire         request_n;
+     wire [130:0] transfer;
+@@ -471,6 +482,7 @@
+         .tdi(jtag_tdi),
+         .tdo(jtag_tdo),
+         .core_reset_async(!core_rst_n),
++        .core_rst_n(core_rst_tck_n),
+         .bist_request(bist_request),
+         .bist_ack_async(bist_ack),
+         .bist_waiting_async(bist_waiting),
