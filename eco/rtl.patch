@@ -125,45 +125,19 @@
      output reg         bist_request,
      input  wire        bist_ack_async,
      input  wire        bist_waiting_async,
-@@ -97,29 +98,60 @@
-     wire        bist_ack;
-     wire        bist_waiting;
-     wire        bist_running;
--    wire        bist_done;
+@@ -108,18 +109,38 @@
+         .sync_out({core_reset, bist_ack, bist_waiting, bist_running, bist_done})
+     );
  
-     stx_sync #(
--        .WIDTH(5)
-+        .WIDTH(4)
-     ) u_status_sync (
-         .clk(tck),
-         .rst_n(trst_n),
--        .async_in({core_reset_async, bist_ack_async, bist_waiting_async, bist_running_async, bist_done_async}),
--        .sync_out({core_reset, bist_ack, bist_waiting, bist_running, bist_done})
-+        .async_in({core_reset_async, bist_ack_async, bist_waiting_async, bist_running_async}),
-+        .sync_out({core_reset, bist_ack, bist_waiting, bist_running})
-+    );
-+
 +    // done and fail of the last run
-+    // The core reset clears the sequencer's done and fail at once, so it also
-+    // clears their copies here at once (core_rst_n is asserted with it and
-+    // released on tck). The fail flags are loaded in the cycle after the
-+    // synchronized done rises; the sequencer loaded them a core cycle before
-+    // its done rose and holds them until the next start or a core reset, which
-+    // clears both sides. done_held and fail_held rise and clear together.
++    // fail_held loads in the cycle after the synchronized done rises, from flags that the sequencer
++    // loaded a core cycle before its done rose. The core reset clears both sides at once, and
++    // core_rst_n holds done_held and fail_held clear until two tck edges after its release, by
++    // which time the status synchronizer no longer carries a done from before the reset.
 +    wire        status_rst_n = trst_n && core_rst_n;
-+    wire        bist_done;
 +    reg         done_held;
 +    reg  [19:0] fail_held;
 +
-+    stx_sync #(
-+        .WIDTH(1)
-+    ) u_done_sync (
-+        .clk(tck),
-+        .rst_n(status_rst_n),
-+        .async_in(bist_done_async),
-+        .sync_out(bist_done)
-     );
- 
 +    always @(posedge tck or negedge status_rst_n) begin
 +        if (!status_rst_n) begin
 +            done_held <= 1'b0;
