@@ -121,7 +121,7 @@ Clocks
 ------
 
 The three clocks are asynchronous to each other and need no phase
-relation.
+relation, but ``clk`` must be faster than ``pclk``.
 
 .. list-table::
    :header-rows: 1
@@ -205,8 +205,8 @@ effect of each reset alone.
        ``trst_n`` low.
      - ``disp_ready`` and ``stx_valid`` are low.
    * - 2
-     - Release ``presetn``, then program the settings over APB and write
-       ``CTRL.COMMIT``.
+     - Release ``presetn`` and, after the second rising edge of ``pclk``,
+       program the settings over APB and write ``CTRL.COMMIT``.
      - The registers hold the settings. The copy to the core waits until
        the core leaves reset.
    * - 3

@@ -35,7 +35,7 @@ Top ports
      - 1
      - ``clk``
      - west
-     - a cell is offered
+     - a cell is offered; it may be withdrawn before it is accepted
    * - ``disp_ready``
      - out
      - 1
@@ -53,7 +53,8 @@ Top ports
      - 1
      - ``clk``
      - east
-     - a record is offered
+     - a record is offered; ``stx_valid`` and ``stx_data`` hold until it is
+       taken
    * - ``stx_ready``
      - in
      - 1
@@ -351,8 +352,9 @@ either domain.
    * - 0x008
      - ``STATUS``
      - RO
-     - ``[0]`` CFG_PENDING; ``[1]`` RESTART_BUSY; ``[2]`` CORE_RESET (the
-       core is in reset)
+     - ``[0]`` CFG_PENDING; ``[1]`` RESTART_BUSY (set by a RESTART write,
+       cleared after the input has reopened); ``[2]`` CORE_RESET (the core
+       is in reset)
    * - 0x010
      - ``GROUND``
      - RW
@@ -457,6 +459,10 @@ Where requests meet
    * - APB ``CTRL``
      - COMMIT and RESTART in one write
      - both are taken; the order of their completion is free
+   * - APB ``CTRL``
+     - RESTART while RESTART_BUSY is high
+     - merged into the restart in progress; the input reopens once, at row
+       0 of column 0, and no beat accepted after that is dropped
    * - input
      - BIST request and frame restart
      - the restart is carried out first; BIST then starts from the

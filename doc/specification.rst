@@ -76,9 +76,9 @@ Levels and names
      - 50 ns
      - 40 ns
 
-The three clocks are mutually asynchronous. Setup uncertainty is 0.26 ns and
-hold uncertainty 0.05 ns in every mode. The engine has ``clk_core`` only, in
-the same three modes.
+The three clocks are mutually asynchronous, but ``clk_core`` must be faster
+than ``clk_apb``. Setup uncertainty is 0.26 ns and hold uncertainty 0.05 ns
+in every mode. The engine has ``clk_core`` only, in the same three modes.
 
 Image geometry
 --------------
@@ -217,8 +217,8 @@ Each segment record carries the mean disparity ``floor(SD / n)`` (0 where
 
 * free space: ``vt + 1`` of the lowest segment if its label is ground, else 0;
 * object height: ``vt - vb + 1`` of the segment directly above that ground
-  segment (of the lowest segment where there is no ground) if its label is
-  object, else 0;
+  segment (of the lowest segment itself where that segment is not ground) if
+  its label is object, else 0;
 * the number of segments and ``C(255, l*)``.
 
 Record formats and their order are given in the interface document. The
@@ -413,11 +413,12 @@ Frame restart
 
 Writing 1 to ``CTRL.RESTART`` closes the input at once. A partly received
 column is discarded: its beats inside the input pipeline are dropped and its
-reserved half is freed without a hand-over. Every column already handed over
-finishes and leaves at ``stx_data``. The input then reopens at row 0 of
-column 0, and ``STATUS.RESTART_BUSY`` falls. A beat presented while the
-restart is in progress is not accepted, and the first beat accepted after it
-is row 0 of column 0.
+reserved half is freed without a hand-over. A column whose row 255 was
+accepted before the input closed is handed over and finishes. Every column
+already handed over finishes and leaves at ``stx_data``. The input then
+reopens at row 0 of column 0, and ``STATUS.RESTART_BUSY`` falls. A beat
+presented while the restart is in progress is not accepted, and the first
+beat accepted after it is row 0 of column 0.
 
 The restart does not change the frame number. Every column already handed
 over leaves with the number that it would have carried without the restart,
@@ -613,6 +614,8 @@ outside Shift-IR and Shift-DR.
      - fail
      - engine ``e`` macro ``m`` at bit ``4 + 5e + m``, 0 unless done is set
 
+A request made during a run sets waiting while running is still set.
+
 A typical session loads BIST_START, shifts a 1 through Update-DR, loads
 BIST_STATUS and polls it until done is set. After the request the status
 reads waiting, then running, then done with the fail bits. A run takes
@@ -620,13 +623,18 @@ reads waiting, then running, then done with the fail bits. A run takes
 the traffic in flight.
 
 The status inputs from the core (core in reset, acknowledge, waiting,
-running, done) pass through ``stx_sync`` on ``tck``. The fail bits are
-captured in Capture-DR without a synchronizer, which is safe because the
-sequencer holds them stable from before ``done`` rises until the next
-request. Done from an earlier run is masked from the moment of Update-DR
-until the sequencer has taken the new request, and the sequencer clears
-done before it raises ``bist_ack``, so a status read never combines an old
-done with a new run.
+running, done) pass through ``stx_sync`` on ``tck``. In the cycle after the
+synchronized done rises, done and the fail bits are loaded into TAP
+registers together, and BIST_STATUS is captured from these. The sequencer
+holds its fail bits stable from before ``done`` rises until the next
+request. The core reset reaches the TAP through a reset synchronizer of its
+own on ``tck``, which clears the two registers as it clears the sequencer,
+and holds them clear until two ``tck`` edges after its release, when the
+status synchronizer no longer carries an earlier done. A capture therefore
+reads either not done or done with that run's fail bits. Done from an
+earlier run is masked from the moment of Update-DR until the sequencer has
+taken the new request, and the sequencer clears done before it raises
+``bist_ack``, so a status read never combines an old done with a new run.
 
 The request to the core is a level. It rises once the previous
 acknowledge has fallen, and falls when the synchronized ``bist_ack`` is seen
@@ -679,7 +687,9 @@ control every flop directly.
        The transfer register is not cleared by ``presetn``, so a copy being
        taken by the core is either wholly old or wholly new.
        The frame number is not affected, and records go on counting as
-       without the reset.
+       without the reset. The APB logic leaves reset at the second rising
+       edge of ``pclk`` after ``presetn`` rises, and the first access may
+       begin after that edge.
    * - ``trst_n``
      - The TAP returns to Test-Logic-Reset with IDCODE selected. A BIST run
        in progress completes, and its result is held in the core until the
@@ -716,7 +726,8 @@ Clock-domain crossings
    * - ``clk_core``
      - ``clk_tck``
      - BIST state, done and 20 fail bits
-     - held data, valid flag through a two-flop synchronizer
+     - held data, loaded into ``tck`` registers when the done flag has
+       passed a two-flop synchronizer
 
 The settings handshake is a four-phase level protocol. The APB side loads
 the transfer register only when its request and the synchronized acknowledge

@@ -135,7 +135,7 @@ reason = "The settings copy is loaded only while the request, synchronized into 
 scheme = "static"
 from = ["u_mbist_seq.fail"]
 to = ["u_tap.data_shift"]
-reason = "BIST_STATUS is read over JTAG once the synchronized done flag shows the run finished, and the fail flags do not change again until the next BIST start."
+reason = "In this design (release 1.3's RTL) BIST_STATUS captures the fail flags raw while done comes through a two-flop synchronizer. The sequencer holds the flags from before done rises until the next BIST start, but a core reset alone clears them at once while the synchronized done reads 1 for up to two more tck edges, so a capture in that window reads done with the fail flags 0. The ECO'd top (stx_top_eco.toml) loads done and fail into tck registers together and clears them with the core reset."
 
 # ports without logic behind them
 [[allow]]

@@ -231,7 +231,7 @@ reason = "Each is a level that is held until the other side answers, or a status
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset_apb_sync.stage1", "u_core_reset_apb_sync.stage2", "u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
+to = ["u_core_reset_apb_sync.stage1", "u_core_reset_apb_sync.stage2", "u_core_reset_sync.stage1", "u_core_reset_sync.stage2", "u_core_reset_tck_sync.stage1", "u_core_reset_tck_sync.stage2"]
 reason = "rst_n is asserted asynchronously and released through a two-flop synchronizer in each domain that it resets."
 
 [[crossing]]
@@ -247,10 +247,10 @@ to = ["u_settings.settings"]
 reason = "The settings copy is loaded only while the request, synchronized into the core domain, is up, and the transfer register holds still from the request until the acknowledge returns."
 
 [[crossing]]
-scheme = "static"
+scheme = "qualified"
 from = ["u_mbist_seq.fail"]
-to = ["u_tap.data_shift"]
-reason = "BIST_STATUS is read over JTAG once the synchronized done flag shows the run finished, and the fail flags do not change again until the next BIST start."
+to = ["u_tap.fail_held"]
+reason = "The TAP loads the fail flags only in the cycle after the synchronized done rises. The sequencer loaded them a core cycle before its done rose and holds them until the next BIST start, and a core reset, which clears them, also clears fail_held and done_held at once through u_core_reset_tck_sync."
 
 # ports without logic behind them
 [[allow]]
