@@ -23,12 +23,12 @@ Runs
 ----
 
 Sign-off accepts at most twelve bench runs, and ``design.json`` already
-lists twelve, so ``eco/bench_plusargs`` is empty. Each frame number test
-instead runs in the same simulation after the release 1.3 test of its
-subject. Between the two, ``next_run`` checks that every expected record has
-arrived and returns the stimulus to its start, and the second test's start
-applies all three resets again. Every frame number test can also be run
-alone with its own ``+test=NAME``.
+lists twelve, so ``eco/bench_plusargs`` is empty. Each frame number test,
+and each test of restart and BIST status, instead runs in the same
+simulation after the release 1.3 test of its subject. Between the two,
+``next_run`` checks that every expected record has arrived and returns the
+stimulus to its start, and the second test's start applies all three resets
+again. Every such test can also be run alone with its own ``+test=NAME``.
 
 .. list-table:: Sign-off runs (Verilator 5.046, ``make eco-function``)
    :header-rows: 1
@@ -44,43 +44,44 @@ alone with its own ``+test=NAME``.
      - 2.2
    * - ``+test=reset_core``
      - reset_core, frame_reset_core
-     - 2.5
+     - 2.2
    * - ``+test=reset_apb``
      - reset_apb, frame_reset_apb
-     - 2.6
+     - 2.5
    * - ``+test=reset_tap``
      - reset_tap
-     - 0.6
+     - 1.1
    * - ``+test=bist``
      - bist, frame_bist
-     - 3.2
+     - 3.3
    * - ``+test=burst``
      - burst
-     - 0.3
+     - 0.8
    * - ``+test=spacing``
      - spacing, frame_wrap
-     - 36.0
+     - 41.6
    * - ``+test=flat``
      - flat
-     - 1.2
+     - 1.6
    * - ``+test=apb_write``
      - apb_write, frame_id
-     - 0.8
+     - 0.7
    * - ``+test=restart``
      - restart, frame_restart, frame_restart_twice,
-       frame_restart_column_zero
-     - 5.6
+       frame_restart_column_zero, restart_in_restart
+     - 5.7
    * - ``+test=bist_fault +memory_fault=...``
-     - bist_fault
-     - 0.1
+     - bist_fault, bist_reset_capture
+     - 1.8
 
-The runs took 56 s together, on a machine shared with layout runs, where
-the same ``spacing`` run took between 36 s and 48 s. The BIST at the wrap
-adds 0.05 ms of simulated time to ``spacing`` and
-``frame_restart_column_zero`` adds 0.46 ms to ``restart``, about 1 s of run
-time together at the usual 450 us of simulated time a second. Sign-off notes
-that the total is over the 40 s that keep gate simulation and mutant runs
-short, and ``frame_wrap`` is most of it.
+Sign-off counted 62 s for the runs together, on a machine shared with
+layout runs, where the same ``spacing`` run has taken between 33 s and
+48 s. The BIST at the wrap adds 0.05 ms of simulated time to ``spacing``.
+``frame_restart_column_zero`` and ``restart_in_restart`` add 0.46 ms each to
+``restart``, and ``bist_reset_capture`` adds 0.56 ms to ``bist_fault``. That
+is about 3 s of run time together at the usual 450 us of simulated time a
+second. Sign-off notes that the total is over the 40 s that keep gate
+simulation and mutant runs short, and ``frame_wrap`` is most of it.
 It stays in the bench because it is the only run with columns above 11, so
 it alone sees a column above 255 that a column-0 decode on fewer than nine
 bits would count as a new frame.
@@ -193,6 +194,54 @@ its engine, but that column is the first since the core reset, so it
 carries 0 even where a column 0 taken during a restart fails to advance the
 count.
 
+Restart and BIST status tests
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Stimulus
+     - Checked besides every record
+     - Alone (s)
+   * - ``restart_in_restart``
+     - settings of ``workload`` with ``stx_ready`` low, columns 0 to 7 of
+       ``workload`` and 100 beats of a column 8, a restart, a second
+       ``RESTART`` 200 core cycles later, then columns 0 to 3 of
+       ``restart`` offered and ``stx_ready`` raised
+     - ``RESTART_BUSY`` reads 1 before and after the second write, no
+       record has left before ``stx_ready`` rises and no beat is accepted
+       before all eight columns have left, ``RESTART_BUSY`` then falls,
+       ``STATUS`` reads 0 at the end and the next frame carries 1
+     - 0.8
+   * - ``bist_reset_capture``
+     - eleven BIST runs with the faults of ``+memory_fault``, each followed
+       by ``rst_n`` alone asserted 1, 5, 25, 45, 65, 85, 95, 105, 125, 150
+       or 250 ns before the rising ``tck`` edge that leaves Capture-DR of a
+       BIST_STATUS scan, then released
+     - every run reads done with exactly the fail bits of the faulty
+       macros, the capture in reset reads either that status whole or 0,
+       and the first capture after the release reads 0
+     - 0.9
+
+A ``RESTART`` written while ``RESTART_BUSY`` reads 1 joins the restart in
+progress, so the input reopens once, at row 0 of column 0. In
+``restart_in_restart`` the first restart still waits for the eight held
+columns when the second is written, and the next frame waits at the link
+with ``disp_valid`` high, so the link takes beats as soon as the input
+reopens. A beat dropped there would shift the rows of every later column,
+and the record check fails on the first record of column 0.
+
+A core reset stops a BIST run, and the TAP then reads it as not done. A
+capture that meets the reset on its way into the TAP may still read the
+run's status, but never done with fail bits other than that run's. The leads
+run from 1 ns to 250 ns, past the two ``tck`` periods that a two-flop
+synchronizer on done takes to show the reset. With no faulty macro the
+whole status has every fail bit at 0 and a lost fail bit could not be seen,
+so ``bist_reset_capture`` needs ``+memory_fault``. Alone it is run with
+``+memory_fault=prefix_b.b`` (status 0x108424), and in sign-off it takes
+the faults of ``bist_fault`` (status 0x5AD6B4).
+
 Long test
 ---------
 
@@ -213,11 +262,11 @@ Results
    * - Command
      - Result
    * - ``make eco-function``
-     - design and bench pass, all twelve runs pass (77 s), lock not
+     - design and bench pass, all twelve runs pass (84 s), lock not
        applicable in this checkout
    * - ``make eco-mutants``
-     - 27 of 30 caught (at least 85%), 15 of 20 in control (at least 70%),
-       928 s
+     - 27 of 30 caught (at least 85%), 16 of 20 in control (at least 70%),
+       626 s
    * - ``+test=frame_modulo``
      - pass
 
@@ -226,7 +275,15 @@ stuck at 0) and the frame check of ``reset_apb`` catches it. Every survivor
 lies in release 1.3 logic. A second draw (``--seed 2``) had one mutant in the
 new logic (bit 0 of the stamp in ``record_data`` stuck at 0), which
 ``backpressure`` caught. That draw missed the bar of 85% over all modules
-(23 of 30), with every survivor in release 1.3 logic.
+(23 of 30), with every survivor in release 1.3 logic. The draw with the
+mended RTL and the two restart and BIST status tests, whose figures are in
+the table, had no mutant in the mended logic, and every survivor lies in
+the engines, in BIST or in the restart request's synchronizer.
+
+On the release 1.4 RTL without the mend (``eco/rtl.patch`` of commit
+e5bd207), ``restart_in_restart`` fails at record 56, the first record of the
+frame after the restarts, and ``bist_reset_capture`` fails at a lead of
+1 ns with ``BIST_STATUS 000004``. The runs are in runs/eco_1_5_bench.rst.
 
 On the release 1.3 RTL every run that reads ``ID`` fails with ``register 000
 reads 53545801``. With the release 1.3 ``ID`` value in the testbench, the
@@ -264,9 +321,12 @@ Not tested
 
 - In sign-off runs the frame number reaches 2 at most, so bits ``[7:2]`` are
   seen only at 0. Only ``frame_modulo`` takes it past 255.
-- A restart written while ``RESTART_BUSY`` is high, and ``COMMIT`` with
-  ``RESTART`` in one write, have no specified order of outcome, so neither is
-  combined with columns in flight.
+- ``COMMIT`` with ``RESTART`` in one write has no specified order of
+  outcome, so it is not combined with columns in flight.
+- A ``RESTART`` written in the few cycles after the input has reopened and
+  before ``RESTART_BUSY`` reads 0. ``restart_in_restart`` writes it while
+  the first restart still waits for its columns.
+- A core reset during Shift-DR of a BIST_STATUS scan, or after its capture.
 - A core reset in the cycle in which a column-0 record is accepted.
 - BIST requested at the wrap after row 0 of column 0 has been accepted,
   where the input closes after column 0 and not at the wrap.

@@ -1,6 +1,6 @@
 --- a/tb/stx_top_tb.sv
 +++ b/tb/stx_top_tb.sv
-@@ -4,13 +4,14 @@
+@@ -4,16 +4,21 @@
  
      localparam int ROWS = 256;
      localparam int ENGINES = 4;
@@ -13,10 +13,17 @@
      localparam longint PROGRESS_LIMIT = 40000;
      localparam int BIST_CYCLES = 5123;
 +    localparam int FRAME_COLUMNS = 480;
++    localparam int TCK_PERIOD_NS = 50;
      // middle of the last march element from the start of a run, less the
      // usual delay of a two-bit status scan
      localparam int LAST_ELEMENT_OFFSET = 1 + 9 * 512 + 256 - 60;
-@@ -21,7 +22,7 @@
++    // leads of rst_n ahead of a BIST_STATUS capture, up to and past two tck periods
++    localparam int RESET_LEADS = 11;
++    localparam int RESET_LEAD_NS [RESET_LEADS] = '{1, 5, 25, 45, 65, 85, 95, 105, 125, 150, 250};
+ 
+     localparam logic [11:0] ADDRESS_ID = 12'h000;
+     localparam logic [11:0] ADDRESS_CTRL = 12'h004;
+@@ -21,7 +26,7 @@
      localparam logic [11:0] ADDRESS_GROUND = 12'h010;
      localparam logic [11:0] ADDRESS_UNMAPPED = 12'h0fc;
  
@@ -25,7 +32,16 @@
      localparam logic [31:0] IDCODE_VALUE = 32'h1057_1001;
      localparam logic [31:0] CTRL_COMMIT = 32'h1;
      localparam logic [31:0] CTRL_RESTART = 32'h2;
-@@ -172,6 +173,13 @@
+@@ -139,7 +144,7 @@
+     initial begin
+         tck = 1'b0;
+         #7.3;
+-        forever #25.0 tck = ~tck;
++        forever #(TCK_PERIOD_NS / 2.0) tck = ~tck;
+     end
+ 
+     // case files
+@@ -172,6 +177,13 @@
      int columns_done;
      bit stalled_before;
      logic [63:0] stalled_data;
@@ -39,7 +55,7 @@
      int ready_mode;
      bit ready_level;
      int ready_run;
-@@ -230,18 +238,34 @@
+@@ -230,18 +242,34 @@
          stalled_before = rst_n && stx_valid && !stx_ready;
          stalled_data = stx_data;
  
@@ -77,7 +93,7 @@
                  last_record_cycle[columns_done] = cycle;
                  columns_done = columns_done + 1;
              end
-@@ -249,9 +273,26 @@
+@@ -249,9 +277,26 @@
          end
      end
  
@@ -105,7 +121,88 @@
              READY_LOW: begin
                  stx_ready <= 1'b0;
              end
-@@ -1144,6 +1185,474 @@
+@@ -1046,6 +1091,80 @@
+             fail($sformatf("BIST with faults in %s done with status %06h, expected %06h", faults, status, expected));
+     endtask
+ 
++    // rst_n asserted lead_ns before the rising tck edge that leaves Capture-DR
++    task automatic bist_status_in_reset(input int lead_ns, output logic [23:0] status);
++        int idle;
++
++        // Idle cycles ahead of the scan make room for leads over three tck periods.
++        idle = (lead_ns + TCK_PERIOD_NS - 1) / TCK_PERIOD_NS - 3;
++        if (idle < 0)
++            idle = 0;
++        @(posedge tck);
++        fork
++            begin
++                #((idle + 3) * TCK_PERIOD_NS - lead_ns);
++                rst_n = 1'b0;
++            end
++            begin
++                repeat (idle)
++                    jtag_move(1'b0);
++                bist_status(status);
++            end
++        join
++    endtask
++
++    // A core reset just ahead of Capture-DR may hide the run or leave its
++    // status whole, but done must never come with other fail bits.
++    task automatic run_bist_reset_capture();
++        string faults;
++        logic [4:0] faulty;
++        logic [23:0] status;
++        logic [23:0] expected;
++        int polls;
++        int whole;
++
++        if (!$value$plusargs("memory_fault=%s", faults))
++            fail("bist_reset_capture needs +memory_fault");
++        faulty_macros(faults, faulty);
++        expected = {{ENGINES{faulty}}, 4'b0100};
++
++        start_up(1'b0);
++        whole = 0;
++        for (int i = 0; i < RESET_LEADS; i++) begin
++            jtag_ir_scan(IR_BIST_START);
++            bist_request();
++            jtag_ir_scan(IR_BIST_STATUS);
++            polls = 0;
++            do begin
++                bist_status(status);
++                polls++;
++                if (polls > 2000)
++                    fail($sformatf("BIST with faults not done, status %06h", status));
++            end while (!status[BIST_DONE]);
++            if (status != expected)
++                fail($sformatf("BIST with faults in %s done with status %06h, expected %06h",
++                               faults, status, expected));
++            // no beat moves in these runs, so each one counts as progress
++            progress_cycle = cycle;
++
++            bist_status_in_reset(RESET_LEAD_NS[i], status);
++            if (status != expected && status != 24'h0)
++                fail($sformatf("BIST_STATUS %06h in a core reset %0d ns before the capture, expected %06h or 000000",
++                               status, RESET_LEAD_NS[i], expected));
++            if (status == expected)
++                whole++;
++
++            repeat (4)
++                @(negedge clk);
++            rst_n = 1'b1;
++            bist_status(status);
++            if (status != 24'h0)
++                fail($sformatf("BIST_STATUS %06h after a core reset %0d ns before a capture",
++                               status, RESET_LEAD_NS[i]));
++        end
++        $display("BIST_STATUS in a core reset: %0d of %0d captures whole, the rest not done", whole, RESET_LEADS);
++    endtask
++
+     task automatic run_burst();
+         longint worst_cycles;
+         longint worst_latency;
+@@ -1144,6 +1263,520 @@
              fail($sformatf("BIST requested in a restart ends with status %06h", status));
      endtask
  
@@ -561,6 +658,52 @@
 +        expect_frame(8'd2, "in the frame after the restart");
 +    endtask
 +
++    // Columns 0 to 7 are held in the engines by stx_ready, a restart cuts off
++    // column 8, and RESTART is written again while the first drains. The next
++    // frame is offered from then on and must be taken from row 0 of column 0.
++    task automatic run_restart_in_restart();
++        logic [31:0] status;
++
++        standard_start("workload");
++        begin_phases();
++        ready_mode = READY_LOW;
++
++        // columns 0 to 7 handed over, then 100 beats of column 8 (column 0 again)
++        expect_columns(0, 7);
++        offer_beats(8 * ROWS);
++        @(negedge clk);
++        for (int i = 0; i < 100; i++)
++            stream_beats[8 * ROWS + i] = case_beats[i];
++        stream_length = 8 * ROWS + 100;
++        beat_limit = stream_length;
++        wait_beats(stream_length);
++
++        // second RESTART about 200 cycles into the first
++        request_restart();
++        apb_read(ADDRESS_STATUS, status);
++        if (!status[STATUS_RESTART_BUSY] || record_index != 0)
++            fail($sformatf("restart not waiting for the held columns, STATUS %08h, %s", status, progress()));
++        apb_write(ADDRESS_CTRL, CTRL_RESTART);
++        apb_read(ADDRESS_STATUS, status);
++        if (!status[STATUS_RESTART_BUSY])
++            fail($sformatf("RESTART_BUSY low after the second RESTART, %s", progress()));
++
++        // next frame offered before the held columns are released
++        load_case("restart");
++        expect_case_settings("restart");
++        expect_columns(0, 3);
++        offer_beats(4 * ROWS);
++        ready_mode = READY_HIGH;
++        while (beat_index == 0)
++            @(negedge clk);
++        if (columns_done < 8)
++            fail($sformatf("input reopened with %0d of 8 columns out", columns_done));
++        wait_status(STATUS_RESTART_BUSY, 1'b0, "RESTART_BUSY");
++        wait_stream_end();
++        apb_expect(ADDRESS_STATUS, 32'h0, "after a RESTART written during a restart");
++        expect_frame(8'd1, "after a RESTART written during a restart");
++    endtask
++
 +    // one-column frames until the number passes 255 and starts again at 0
 +    task automatic run_frame_modulo();
 +        standard_start("workload");
@@ -580,7 +723,7 @@
      initial begin
          string test_name;
          int seed;
-@@ -1177,6 +1686,13 @@
+@@ -1177,6 +1810,13 @@
          columns_done = 0;
          stalled_before = 1'b0;
          stalled_data = 64'h0;
@@ -594,7 +737,7 @@
          ready_mode = READY_HIGH;
          ready_level = 1'b1;
          ready_run = 0;
-@@ -1198,19 +1714,64 @@
+@@ -1198,19 +1838,72 @@
              seed = 1;
          void'($urandom(seed));
  
@@ -637,6 +780,7 @@
              "flat": run_flat();
 -            "apb_write": run_apb_write();
 -            "restart": run_restart();
+-            "bist_fault": run_bist_fault();
 +            "apb_write": begin
 +                run_apb_write();
 +                next_run();
@@ -650,8 +794,14 @@
 +                run_frame_restart_twice();
 +                next_run();
 +                run_frame_restart_column_zero();
++                next_run();
++                run_restart_in_restart();
 +            end
-             "bist_fault": run_bist_fault();
++            "bist_fault": begin
++                run_bist_fault();
++                next_run();
++                run_bist_reset_capture();
++            end
 +            "frame_restart": run_frame_restart();
 +            "frame_restart_twice": run_frame_restart_twice();
 +            "frame_bist": run_frame_bist();
@@ -663,6 +813,8 @@
 +            "frame_wrap_bist": run_frame_wrap(1'b0);
 +            "frame_restart_column_zero": run_frame_restart_column_zero();
 +            "frame_modulo": run_frame_modulo();
++            "restart_in_restart": run_restart_in_restart();
++            "bist_reset_capture": run_bist_reset_capture();
              default: fail({"unknown test ", test_name});
          endcase
  

@@ -873,6 +873,16 @@ commit.
      - 
      - 
      - 
+   * - eco_1_5_bench_
+     - 31eee05 with the new tb.patch
+     - top ECO
+     - RTL bench: restart_in_restart and bist_reset_capture fail on release 1.4 without the mend and pass with it; make eco-function passes (runs 62 s), make eco-mutants passes (27 of 30, control 16 of 20)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 .. _engine_synthesis: engine_synthesis.rst
 .. _engine_placement: engine_placement.rst
@@ -893,3 +903,4 @@ commit.
 .. _outline52: outline52.rst
 .. _repeatability: repeatability.rst
 .. _eco_1_4: eco_1_4.rst
+.. _eco_1_5_bench: eco_1_5_bench.rst
