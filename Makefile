@@ -10,7 +10,7 @@ TOP_STAGE ?= 6_final
 
 .PHONY: all cases model-check cases-check function function-engine function-top \
 	mutants mutants-engine mutants-top engine-gpl engine-place top-synth top-place \
-	abstract early early-engine early-top check-placed check-placed-fault proofs ci clean \
+	abstract early early-engine early-top check-placed check-placed-fault check-routed proofs ci clean \
 	coverage four-state four-state-netlist four-state-fault scan-shift scan-shift-top scan-shift-fixture \
 	supply-em ir-check supply-em-fault ir-check-fault trunk-check trunk-check-fault flat-timing flat-timing-fault four-state-final \
 	lockstep lockstep-fault
@@ -74,9 +74,14 @@ early-top: top-synth
 check-placed:
 	$(MAKE) -C flow/stx_engine check_placed
 
-# the same check on a placed engine with a macro turned, which must fail
+# the same check on placed engines with a macro turned, the core one site narrower and cells
+# removed, each of which must fail
 check-placed-fault:
 	bash scripts/check_placed_fault.sh
+
+# the same check on the routed engine, whose utilization is held to 52% itself
+check-routed:
+	ROUTED_ODB=$(ENGINE_RESULTS)/6_eco.odb openroad -no_init -threads 1 -exit scripts/check_placed.tcl
 
 ci:
 	bash .ci/run
@@ -395,7 +400,7 @@ signoff-top: top-final signoff-engine
 # own scripts on the signed-off databases, each with its verdict
 SIGNOFF_SCRIPTS := supply-em-engine supply-em-top ir-check-engine ir-check-top flat-timing \
 	scan-shift-final trunk-check-engine trunk-check-top four-state four-state-final views em-ir-report \
-	bist-final
+	bist-final check-routed
 
 signoff-scripts: signoff-engine signoff-top
 	$(MAKE) own-scripts

@@ -883,6 +883,16 @@ commit.
      - 
      - 
      - 
+   * - check_placed_bands_ (placement check bands)
+     - rel16 (engine)
+     - engine
+     - placement check held to the derived core and to 52% routed (51.66 to 52.34%, placed 49.68 to 50.36% after 1.98 points of growth): 3_place.odb 50.17% and 6_eco.odb 52.15% pass; a core one site narrower and cells worth 1% of the core removed fail, which the old check passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 480,212 (50.17%) placed; 520,415 (52.15%) routed
 
 .. _engine_synthesis: engine_synthesis.rst
 .. _engine_placement: engine_placement.rst
@@ -904,3 +914,4 @@ commit.
 .. _repeatability: repeatability.rst
 .. _eco_1_4: eco_1_4.rst
 .. _eco_1_5_bench: eco_1_5_bench.rst
+.. _check_placed_bands: check_placed_bands.rst

@@ -1,7 +1,12 @@
 set root [file dirname [file dirname [file normalize [info script]]]]
 set database $root/build/stx_engine/results/ihp-sg13g2/stx_engine/base/3_place.odb
+set stage placed
 if {[info exists ::env(PLACED_ODB)]} {
   set database $::env(PLACED_ODB)
+}
+if {[info exists ::env(ROUTED_ODB)]} {
+  set database $::env(ROUTED_ODB)
+  set stage routed
 }
 set config_file $root/flow/stx_engine/config.mk
 set failures 0
@@ -39,22 +44,39 @@ set keepout [expr {round([dict get $config MACRO_KEEPOUT] * $dbu)}]
 set instances [$block getInsts]
 set macros [lmap inst $instances { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
 
-# core shape
+# core outline
+# Every legal core is a whole number of sites and rows, so half a site and half a row admit only
+# the derived 1747.2 x 1164.24 um.
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set row_height [expr {[$site getHeight] / double($dbu)}]
 set width [expr {[$core dx] / double($dbu)}]
 set height [expr {[$core dy] / double($dbu)}]
-set aspect [expr {$width / $height}]
-result core [expr {$aspect >= 1.45 && $aspect <= 1.55 && abs($width - 1770) <= 50}] \
-  [format "%.1f x %.1f um, %.2f:1 (aspect 1.45 to 1.55, width 1720 to 1820 um)" $width $height $aspect]
+result core [expr {abs($width - 1747.2) < $site_width / 2 && abs($height - 1164.24) < $row_height / 2}] \
+  [format "%.2f x %.2f um, %.3f:1 (1747.20 x 1164.24 um to half a site and half a row)" $width $height \
+    [expr {$width / $height}]]
 
 # utilization
+# Routed, cells and macros must fill 52% of the core to within the 0.34 points that one row of core
+# height at 1.5:1 makes (0.65% of the area), so 51.66 to 52.34%. From 3_place.odb to 6_eco.odb the
+# cells grow by 40,203 um2 or 1.98 points (480,212 to 520,415 um2 in the release build 1.5, rel16),
+# so a placed engine must read 49.68 to 50.36%.
+set low 51.66
+set high 52.34
+if {$stage eq "placed"} {
+  set growth 1.98
+  set low [expr {$low - $growth}]
+  set high [expr {$high - $growth}]
+}
 set area 0
 foreach inst $instances {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} continue
   set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
 }
 set utilization [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]
-result utilization [expr {$utilization >= 45 && $utilization <= 60}] \
-  [format "%.1f%% of the core with macros (band 45 to 60%%)" $utilization]
+result utilization [expr {$utilization >= $low && $utilization <= $high}] \
+  [format "%.2f%% of the core with macros, %s (band %.2f to %.2f%%)" $utilization $stage $low $high]
 
 # macro rows
 # The far row sits on the south edge with its pins turned north (MX), the near row on the

@@ -3,23 +3,28 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 placed=build/stx_engine/results/ihp-sg13g2/stx_engine/base/3_place.odb
-fault=build/check_placed_fault/turned.odb
-mkdir -p build/check_placed_fault
+work=build/check_placed_fault
+mkdir -p $work
 if [ ! -f "$placed" ]; then
     echo "no placed engine at $placed"
     exit 1
 fi
 
-PLACED_ODB=$placed FAULT_ODB=$fault openroad -no_init -exit tests/faults/turn_macro.tcl \
-    > build/check_placed_fault/turn.log 2>&1 || { echo "could not write the faulty database"; exit 1; }
-
-# the check must fail, and on the macro orientation
-PLACED_ODB=$fault openroad -no_init -exit scripts/check_placed.tcl > build/check_placed_fault/check.log 2>&1
-status=$?
-cat build/check_placed_fault/check.log | grep -E "^(PASS|FAIL)"
-if [ $status -ne 0 ] && grep -q "^FAIL macros" build/check_placed_fault/check.log; then
-    echo "placed-design check failed on the turned macro, as it must"
-    exit 0
-fi
-echo "placed-design check did not fail on the turned macro"
-exit 1
+# each fault with the check that must fail on it
+missed=0
+for pair in turn_macro:macros narrow_core:core remove_cells:utilization; do
+    fault=${pair%%:*}
+    check=${pair#*:}
+    PLACED_ODB=$placed FAULT_ODB=$work/$fault.odb openroad -no_init -exit tests/faults/$fault.tcl \
+        > $work/$fault.log 2>&1 || { echo "could not write the faulty database $fault"; missed=1; continue; }
+    PLACED_ODB=$work/$fault.odb openroad -no_init -exit scripts/check_placed.tcl > $work/check_$fault.log 2>&1
+    status=$?
+    grep -E "^(PASS|FAIL)" $work/check_$fault.log
+    if [ $status -ne 0 ] && grep -q "^FAIL $check " $work/check_$fault.log; then
+        echo "placed-design check failed on $fault, as it must"
+    else
+        echo "placed-design check did not fail on $fault"
+        missed=1
+    fi
+done
+exit $missed
