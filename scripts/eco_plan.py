@@ -28,7 +28,7 @@ def fail(message):
     sys.exit(f"ECO PLAN FAIL: {message}")
 
 
-def cell_functions(libraries):
+def cell_functions(libraries, texts=None):
     """Output functions of the combinational cells, as Python expressions on packed samples."""
     functions = {}
     for library in libraries:
@@ -48,10 +48,147 @@ def cell_functions(libraries):
                 text = match.group(1).strip()
                 if re.search(r"[^\w\s!*+^()]", text):
                     continue
+                if texts is not None:
+                    texts[(cell, pin)] = text
                 expression = re.sub(r"\b1\b", "MASK", re.sub(r"\b0\b", "ZERO", text))
                 expression = expression.replace("!", "~").replace("*", "&").replace("+", "|")
                 functions[(cell, pin)] = compile(expression, f"{cell}/{pin}", "eval")
     return functions
+
+
+def smt_function(text, names):
+    """A Liberty function as an SMT-LIB term, with its pins replaced by names[pin]."""
+    tokens = re.findall(r"[A-Za-z_]\w*|[01]|[!*+^()]", text)
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    # Liberty precedence: ! over ^ over * (or juxtaposition) over +
+    def factor():
+        token = take()
+        if token == "!":
+            return f"(not {factor()})"
+        if token == "(":
+            term = either()
+            if take() != ")":
+                fail(f"unbalanced function {text}")
+            return term
+        if token == "0":
+            return "false"
+        if token == "1":
+            return "true"
+        if token not in names:
+            fail(f"function {text} names an unknown pin {token}")
+        return names[token]
+
+    def exclusive():
+        term = factor()
+        while peek() == "^":
+            take()
+            term = f"(xor {term} {factor()})"
+        return term
+
+    def both():
+        term = exclusive()
+        while peek() not in (None, "+", ")"):
+            if peek() == "*":
+                take()
+            term = f"(and {term} {exclusive()})"
+        return term
+
+    def either():
+        term = both()
+        while peek() == "+":
+            take()
+            term = f"(or {term} {both()})"
+        return term
+
+    result = either()
+    if position != len(tokens):
+        fail(f"function {text} not read to its end")
+    return result
+
+
+class Exact:
+    """Exact comparison of nets of the two netlists by an SMT solver, over shared boundary sources."""
+
+    def __init__(self, netlists, texts, work):
+        self.netlists = netlists
+        self.texts = texts
+        self.work = Path(work)
+        self.lines = []
+        self.sources = set()
+        self.defined = set()
+        self.visiting = set()
+        self.queries = []
+
+    def source(self, key):
+        name = "|" + key.replace("|", "_") + "|"
+        if name not in self.sources:
+            self.sources.add(name)
+            self.lines.append(f"(declare-const {name} Bool)")
+        return name
+
+    def term(self, side, bit):
+        """The SMT name of a net, defining its cone on first use."""
+        if bit == "1":
+            return "true"
+        if bit in ("0", "x", "z"):
+            return "false"
+        netlist = self.netlists[side]
+        if bit in netlist.inputs:
+            return self.source("port:" + netlist.inputs[bit])
+        if bit not in netlist.driver:
+            return "false"
+        name, pin = netlist.driver[bit]
+        cell = netlist.cells[name]
+        if netlist.boundary(name):
+            return self.source(f"cell:{name}/{pin}")
+        if cell["type"] in TIE_CELLS:
+            return "true" if TIE_CELLS[cell["type"]] == "1" else "false"
+        symbol = f"{side}_{bit}"
+        if symbol in self.defined:
+            return symbol
+        if symbol in self.visiting:
+            fail(f"combinational loop through net {bit} of the {side} netlist")
+        self.visiting.add(symbol)
+        names = {input_pin: self.term(side, pin_bits[0]) for input_pin, pin_bits in cell["connections"].items()
+                 if cell["port_directions"][input_pin] == "input"}
+        text = self.texts.get((cell["type"], pin))
+        if text is None:
+            fail(f"no function for {cell['type']}/{pin}")
+        self.lines.append(f"(define-fun {symbol} () Bool {smt_function(text, names)})")
+        self.defined.add(symbol)
+        return symbol
+
+    def ask(self, pairs):
+        """Queue a question: do the patched and base nets of any pair differ?"""
+        terms = [f"(xor {self.term('patched', p)} {self.term('base', b)})" for p, b in pairs]
+        self.queries.append(terms[0] if len(terms) == 1 else f"(or {' '.join(terms)})")
+        return len(self.queries) - 1
+
+    def answers(self):
+        """True where a question's nets differ for some value of the sources; unknown counts as differ."""
+        if not self.queries:
+            return []
+        script = self.work / "exact.smt2"
+        with open(script, "w") as stream:
+            stream.write("\n".join(self.lines) + "\n")
+            for query in self.queries:
+                stream.write(f"(push)\n(assert {query})\n(check-sat)\n(pop)\n")
+        result = subprocess.run(["z3", "-smt2", str(script)], capture_output=True, text=True)
+        verdicts = result.stdout.split()
+        if result.returncode != 0 or len(verdicts) != len(self.queries) \
+                or any(verdict not in ("sat", "unsat", "unknown") for verdict in verdicts):
+            fail(f"z3 did not answer {len(self.queries)} questions on {script}: "
+                 f"{(result.stdout + result.stderr).strip()[-400:]}")
+        return [verdict != "unsat" for verdict in verdicts]
 
 
 def read_netlist(netlist, libraries, work):
@@ -210,7 +347,8 @@ def main():
             changed.append(name)
     # A structural difference may be only the mapper's: such a cone is kept only if random
     # samples of its boundary sources give another value.
-    functions = cell_functions(arguments.lib)
+    texts = {}
+    functions = cell_functions(arguments.lib, texts)
     draws = {}
 
     # Samples come in groups of one-bit densities 1/2, 1/16, 15/16, 1/256 and 255/256, so that
@@ -233,7 +371,19 @@ def main():
         return draws[key]
 
     sys.setrecursionlimit(100000)
-    functional = []
+
+    # Samples missed rare decodes (an APB write to CTRL with a restart open, a capture of
+    # BIST_STATUS), so every input bit of a register that differs in structure is compared exactly.
+    exact = Exact({"base": base, "patched": patched}, texts, work)
+    questions = {}
+    for name in changed:
+        for pin, bits in patched.cells[name]["connections"].items():
+            if patched.cells[name]["port_directions"][pin] != "input":
+                continue
+            base_bits = base.cells[name]["connections"][pin]
+            for index, (bit, base_bit) in enumerate(zip(bits, base_bits)):
+                questions[(name, pin, index)] = exact.ask([(bit, base_bit)])
+    sampled = set()
     for name in changed:
         for pin, bits in patched.cells[name]["connections"].items():
             if patched.cells[name]["port_directions"][pin] != "input":
@@ -241,19 +391,26 @@ def main():
             base_bits = base.cells[name]["connections"][pin]
             if any(patched.value(bit, sources, functions) != base.value(base_bit, sources, functions)
                    for bit, base_bit in zip(bits, base_bits)):
-                functional.append(name)
-                break
+                sampled.add(name)
+    output_questions = {label: exact.ask([(bit, base.outputs[label])])
+                        for label, bit in patched.outputs.items() if label in base.outputs}
+    differs = exact.answers()
+    functional = sorted({name for (name, _, _), question in questions.items() if differs[question]})
+    missed = sorted(set(functional) - sampled)
+    if sampled - set(functional):
+        fail(f"samples differ where the solver proves equal: {sorted(sampled - set(functional))[:8]}")
     print(f"eco plan: {len(changed)} registers differ in structure, {len(functional)} in function "
-          f"over {SAMPLES} samples")
+          f"({len(sampled)} found by {SAMPLES} samples, {len(missed)} only by the solver)")
+    for name in missed:
+        print(f"  found only by the solver: {name}")
     changed = functional
     for name in sorted(base.cells):
         if base.boundary(name) and name not in patched.cells:
             removed.append(name)
     if removed:
         fail(f"{len(removed)} registers or macros of the base are gone: {removed[:8]}")
-    outputs = [label for label, bit in patched.outputs.items()
-               if label not in base.outputs
-               or base.value(base.outputs[label], sources, functions) != patched.value(bit, sources, functions)]
+    outputs = [label for label in patched.outputs
+               if label not in base.outputs or differs[output_questions[label]]]
 
     # the cones that rebuild them
     roots = []
@@ -275,14 +432,26 @@ def main():
         for pin, bits in cell["connections"].items():
             if cell["port_directions"][pin] == "output" and isinstance(bits[0], int):
                 base_nets.setdefault(base.value(bits[0], sources, functions), f"cell:{name}/{pin}")
-    reused = {}
+    candidates = {}
     for bit in sorted(patched.driver):
         name, _ = patched.driver[bit]
         if patched.boundary(name) or patched.cells[name]["type"] in TIE_CELLS:
             continue
         sample = patched.value(bit, sources, functions)
         if sample in base_nets and sample not in (0, (1 << SAMPLES) - 1):
-            reused[bit] = base_nets[sample]
+            candidates[bit] = base_nets[sample]
+    # a sampled match is reused only where the solver proves it
+    confirm = Exact({"base": base, "patched": patched}, texts, work)
+    base_outputs = {}
+    for name in base.cells:
+        for pin, bits in base.cells[name]["connections"].items():
+            if base.cells[name]["port_directions"][pin] == "output" and isinstance(bits[0], int):
+                base_outputs[f"cell:{name}/{pin}"] = bits[0]
+    reuse_questions = {bit: confirm.ask([(bit, base_outputs[net])]) for bit, net in candidates.items()}
+    reuse_differs = confirm.answers()
+    reused = {bit: net for bit, net in candidates.items() if not reuse_differs[reuse_questions[bit]]}
+    if len(reused) < len(candidates):
+        print(f"eco plan: {len(candidates) - len(reused)} sampled matches with base nets not proved, not reused")
     # The cones of changed registers are rebuilt whole: there a sampled match missed a rare
     # decode (the read multiplexer of apb_prdata, build s13a), so nothing is reused inside them.
     changed_roots = []
@@ -328,9 +497,8 @@ def main():
         for pin in sorted(cell["connections"]):
             if cell["port_directions"][pin] != "input":
                 continue
-            base_bits = base.cells[name]["connections"][pin]
-            for bit, base_bit in zip(cell["connections"][pin], base_bits):
-                if patched.value(bit, sources, functions) != base.value(base_bit, sources, functions):
+            for index, bit in enumerate(cell["connections"][pin]):
+                if differs[questions[(name, pin, index)]]:
                     lines.append(["rewire", name, pin, key(bit)])
     for label in outputs:
         lines.append(["output", label, key(patched.outputs[label])])
