@@ -1,11 +1,14 @@
-Release 1.4 patches
-===================
+Release patches
+===============
 
-Release 1.4 adds the frame number to bits ``[7:0]`` of the end-of-column
-record and changes the ``ID`` value to 0x5354_5802 (specification, Frame
-number). It is built as an ECO on the routed top of release 1.3, so
-``rtl/``, ``model/`` and ``tb/`` stay as they are and ``make eco-source``
-applies the patches below to a copy in ``build/eco/source``.
+Releases 1.4 and 1.5 are built as an ECO on the routed top of release 1.3,
+so ``rtl/``, ``model/`` and ``tb/`` stay as they are and ``make eco-source``
+applies the patches below to a copy in ``build/eco/source``. Release 1.4
+adds the frame number to bits ``[7:0]`` of the end-of-column record and
+changes the ``ID`` value to 0x5354_5802 (specification, Frame number).
+Release 1.5 merges a ``RESTART`` written while ``RESTART_BUSY`` reads 1 into
+the restart in progress, and makes the TAP read done and the fail bits
+together (specification, Frame restart and TAP). ``ID`` keeps its value.
 
 .. list-table::
    :header-rows: 1
@@ -19,7 +22,13 @@ applies the patches below to a copy in ``build/eco/source``.
        receive-buffer entry of engine 0, stamp in ``record_data[7:0]``
    * - ``rtl.patch``
      - ``rtl/stx_apb_regs.v``
-     - ``IDENTIFIER`` 0x5354_5802
+     - ``IDENTIFIER`` 0x5354_5802; a ``RESTART`` is taken only while no
+       restart is open (``restart_open``)
+   * - ``rtl.patch``
+     - ``rtl/stx_tap.v``, ``rtl/stx_top.v``
+     - ``done_held`` and ``fail_held`` loaded on the synchronized rise of
+       done and cleared by the core reset through
+       ``u_core_reset_tck_sync``
    * - ``model.patch``
      - ``model/stx_model.py``
      - ``FrameCounter``, frame argument of ``end_record``,
@@ -27,7 +36,8 @@ applies the patches below to a copy in ``build/eco/source``.
        ``frame_numbers`` and the fault ``frame-from-one``
    * - ``tb.patch``, ``bench_plusargs``
      - ``tb/stx_top_tb.sv``
-     - frame number checks of the testbench
+     - frame number checks of the testbench, ``restart_in_restart`` and
+       ``bist_reset_capture``
 
 ``stx_stream_tx`` is not patched. It already carries all 64 bits, and only
 synthesis removed its bits ``[7:0]`` in release 1.3 because they were
@@ -53,6 +63,25 @@ bits all 0), and the read pointer selects one of the eight flags, the way
 ``ends`` gives ``last``. The late signals on the new path are therefore the
 same read pointer and ``current[0]`` that already select the record, and
 no 9-bit compare follows the head multiplexer.
+
+Restart and TAP status logic
+----------------------------
+
+The APB side keeps a restart open from the ``RESTART`` write until the
+core's ``restart_busy`` has fallen and crossed back to ``pclk``
+(``restart_open``, which is also ``STATUS.RESTART_BUSY``). A ``RESTART``
+written while a restart is open sets nothing, so the core sees one request
+and reopens the input once.
+
+The TAP loads ``done_held`` from the synchronized done in every ``tck``
+cycle, and ``fail_held`` from the sequencer's fail bits in the cycle in
+which the synchronized done is high and ``done_held`` still low. Both clear
+when the synchronized done falls, and BIST_STATUS is captured from them.
+Their reset is ``trst_n`` and the core reset, which
+``u_core_reset_tck_sync`` asserts at once and releases on the second
+``tck`` edge, so a core reset clears them together with the sequencer's
+done and fail and holds them clear until the status synchronizer has taken
+the cleared done.
 
 Added logic
 -----------
@@ -113,8 +142,9 @@ path still runs from a read pointer through the 54-bit entry select.
 Registers
 ---------
 
-The new flops have ``core_rst_n`` as asynchronous reset, like the rest of
-the core domain, and need a place in the core-domain scan chains.
+Release 1.4's new flops have ``core_rst_n`` as asynchronous reset, like the
+rest of the core domain, and need a place in the core-domain scan chains.
+Release 1.5's are clocked by ``tck`` and take a place in the TAP's chain.
 
 .. list-table:: Registers added to the netlist
    :header-rows: 1
@@ -143,12 +173,24 @@ the core domain, and need a place in the core-domain scan chains.
      - 8
      - ``clk``
      - queue head bits ``[7:0]`` (constant 0 in release 1.3)
+   * - ``u_tap.done_held``
+     - 1
+     - ``tck``
+     - synchronized done (release 1.5)
+   * - ``u_tap.fail_held[19:0]``
+     - 20
+     - ``tck``
+     - the sequencer's fail bits on the rise of ``done_held`` (release 1.5)
+   * - ``u_core_reset_tck_sync.stage1``, ``stage2``
+     - 2
+     - ``tck``
+     - the core reset's release, synchronized (release 1.5)
 
-The last three rows are registers of the release 1.3 RTL that synthesis
-removed as constants, so the base netlist does not hold them and they are
-placed as new flops with the names above. The flat synthesis of both
-releases confirms that these 57 flops are exactly the difference. The
-routed base netlist itself was not at hand to compare names with.
+The rows of ``record_data``, ``entry`` and ``stx_data`` are registers of
+the release 1.3 RTL that synthesis removed as constants, so the base
+netlist does not hold them and they are placed as new flops with the names
+above. The ECO plan (``make eco-plan``) lists exactly these 80 registers as
+added.
 
 .. list-table:: Registers whose next state changes
    :header-rows: 1
@@ -159,6 +201,11 @@ routed base netlist itself was not at hand to compare names with.
      - 0 instead of 1 for a read of ``ID``
    * - ``u_apb_regs.apb_prdata[1]``
      - 1 instead of 0 for a read of ``ID``
+   * - ``u_apb_regs.restart_pending``
+     - not set by a ``RESTART`` written while a restart is open
+       (release 1.5)
+   * - ``u_tap.data_shift[2]``, ``[23:4]``
+     - captured from ``done_held`` and ``fail_held`` (release 1.5)
 
 Every other register keeps its name and its next-state function, including
 ``u_collect.record_data[63:8]`` and ``u_stream_tx.column_left``.

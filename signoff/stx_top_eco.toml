@@ -17,8 +17,9 @@ gds = "$results/6_final.gds"
 [frozen]
 start = "$base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# The 57 new registers of the frame number, the record's bits 7 to 0 and the stream's bits 7 to 0 are
-# added clock sinks, and new leaf buffers carry the registers that the record clock gate's full
+# The 57 new registers of the frame number, the record's bits 7 to 0 and the stream's bits 7 to 0, and
+# the 23 new tck registers of the TAP's status and the core reset's tck synchronizer, are added clock
+# sinks, and new leaf buffers carry the registers that the record clock gate's full
 # leaves (eight sinks each once the frame number joins, eight the limit) can't take; they hang on
 # one new tap buffer placed at the gate (eco_tap_*), so that the gate's load grows by one input
 # pin; no buffer or wire of the tree is changed. The removed cells are the read multiplexer of apb_prdata[1:0] before the ID changed,
@@ -81,6 +82,29 @@ except = [
   "u_stream_tx.stx_data[5]$_DFFE_PN0P_",
   "u_stream_tx.stx_data[6]$_DFFE_PN0P_",
   "u_stream_tx.stx_data[7]$_DFFE_PN0P_",
+  "u_core_reset_tck_sync.stage1$_DFF_PN0_",
+  "u_core_reset_tck_sync.stage2$_DFF_PN0_",
+  "u_tap.done_held$_DFF_PN0_",
+  "u_tap.fail_held[0]$_DFFE_PN0P_",
+  "u_tap.fail_held[1]$_DFFE_PN0P_",
+  "u_tap.fail_held[2]$_DFFE_PN0P_",
+  "u_tap.fail_held[3]$_DFFE_PN0P_",
+  "u_tap.fail_held[4]$_DFFE_PN0P_",
+  "u_tap.fail_held[5]$_DFFE_PN0P_",
+  "u_tap.fail_held[6]$_DFFE_PN0P_",
+  "u_tap.fail_held[7]$_DFFE_PN0P_",
+  "u_tap.fail_held[8]$_DFFE_PN0P_",
+  "u_tap.fail_held[9]$_DFFE_PN0P_",
+  "u_tap.fail_held[10]$_DFFE_PN0P_",
+  "u_tap.fail_held[11]$_DFFE_PN0P_",
+  "u_tap.fail_held[12]$_DFFE_PN0P_",
+  "u_tap.fail_held[13]$_DFFE_PN0P_",
+  "u_tap.fail_held[14]$_DFFE_PN0P_",
+  "u_tap.fail_held[15]$_DFFE_PN0P_",
+  "u_tap.fail_held[16]$_DFFE_PN0P_",
+  "u_tap.fail_held[17]$_DFFE_PN0P_",
+  "u_tap.fail_held[18]$_DFFE_PN0P_",
+  "u_tap.fail_held[19]$_DFFE_PN0P_",
   "eco_leaf_*",
   "eco_tap_*",
   "_12928_", "_12929_", "_12930_", "_12933_", "_12935_", "_12936_", "_12937_", "_12938_", "_12939_", "_12940_", "_12941_", "_12942_", "_14641__20", "_14642__21", "_14643__22", "_14644__23", "_14645__24", "_14646__25", "_14647__26", "_14648__27"]
