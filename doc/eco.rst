@@ -1,13 +1,16 @@
-Release 1.4 layout ECO
-======================
+Layout ECO
+==========
 
+Releases 1.4 and 1.5 are functional ECOs on release 1.3's routed top.
 Release 1.4 adds the frame number to the end-of-column record and reads
-0x5354_5802 in ``ID`` (Specification, Frame number). It is made as a
-functional ECO on release 1.3's routed top. The RTL, model, testbench and
-flow scripts of release 1.3 are left as they are, so ``make`` still rebuilds
-release 1.3's top, which is the start of the ECO. The engines, their GDS,
-abstract and Liberty views, the ports, the pin positions and the outline are
-release 1.3's.
+0x5354_5802 in ``ID`` (Specification, Frame number). Release 1.5 merges a
+``RESTART`` written during a restart into it and makes the TAP read done and
+the fail bits together (Specification, Frame restart and TAP), and keeps the
+``ID`` value. One ECO from release 1.3 carries both. The RTL, model,
+testbench and flow scripts of release 1.3 are left as they are, so ``make``
+still rebuilds release 1.3's top, which is the start of the ECO. The
+engines, their GDS, abstract and Liberty views, the ports, the pin positions
+and the outline are release 1.3's.
 
 Sources
 -------
@@ -45,16 +48,20 @@ Steps
 Change set
 ----------
 
-Both netlists come from the same synthesis script, so registers, ports, clock
-gates and engine instances keep their names. A register is changed when the
-structure of any of its input cones differs, traced back to registers,
-ports, clock gates and engines. Registers that are new in the patched
-netlist, the changed ones and every output port whose cone differs form the
-change set. The plan lists the new registers, the combinational cells of the
-patched netlist that feed the change set, each pin's net, and the input pins
-of changed release 1.3 registers that take a new cone. A register of release
-1.3 that the patched netlist lacks, or a register whose cell type changed,
-stops the plan.
+Both netlists come from the same synthesis script, so registers, ports,
+clock gates and engine instances keep their names. Where the structure of a
+register's input cones differs, traced back to registers, ports, clock gates
+and engines, z3 compares each input bit of the two netlists on an SMT-LIB
+miter over the shared boundary sources, and the register is changed where
+the two can differ. Output ports are compared the same way. Registers that
+are new in the patched netlist, the changed ones and every output port
+whose cone differs form the change set. The plan lists the new registers,
+the combinational cells of the patched netlist that feed the change set,
+each pin's net, and the input pins of changed release 1.3 registers that
+take a new cone. Logic that the base already holds is reused where random
+samples of the sources match a base net and z3 proves the two equal. A
+register of release 1.3 that the patched netlist lacks, or a register whose
+cell type changed, stops the plan.
 
 Layout edit
 -----------

@@ -3,7 +3,8 @@
 differ from the released netlist's, and the cells that rebuild those cones.
 
 Both netlists come from the same synthesis script, so registers, ports and macro instances keep
-their names. A cone is compared by its structure down to registers, ports, macros and clock gates.
+their names. A cone is compared by its structure down to registers, ports, macros and clock gates,
+and where that differs, by its function in z3.
 """
 
 import argparse
