@@ -331,3 +331,16 @@ picture scripts and a Makefile target for them, which no CI step runs.
 header changed after it) ran in a fresh clone with a bare environment and an
 empty HOME, alone on the machine, and ended ``ci: 24 passed, 0 failed, 825
 s`` (13 minutes 45 seconds).
+
+Release 1.5 patches and the tighter placement check
+---------------------------------------------------
+
+``.ci/run`` of commit f9a55cd (the release 1.5 patches and tests, the
+tightened ``check_placed.tcl`` with its three faults, the exact ECO plan)
+ran in a fresh clone with a bare environment and an empty HOME, beside the
+sign-off run of the release build 1.5's top (rel16), and ended ``ci: 24
+passed, 0 failed, 840 s`` (14 minutes). The longest steps were
+``mutants_eco`` (723 s), ``mutants_top`` (576 s), ``engine_gpl`` (362 s)
+and ``check_placed`` (246 s). ``check_placed_fault`` now writes and must
+fail three faulty databases. Later commits change the ECO's layout script,
+records and documents, which no CI step runs.

@@ -752,8 +752,52 @@ global_route -end_incremental -allow_congestion -congestion_report_file $::env(R
 
 # detailed route
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -or_seed 1 -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_args
+detailed_route {*}[lreplace $route_args 5 5 24]
 set violations [drt::detailed_route_num_drvs]
+
+# router violations
+# The first route of release 1.5's ECO kept five or six Metal2 shorts and spacings from its 15th pass
+# to its 38th, between new or rewired nets of the TAP and the clock trunk's tapered wire near its
+# pins. Each round here destroys the wires of the signal nets that the report names, the trunk
+# excepted, routes them again from new guides round the trunk as drawn, and stops once the router
+# is clean, at most three rounds.
+source $::env(TOP_FLOW)/trunk_nets.tcl
+set trunk_names [lmap net [trunk_nets $block] { $net getName }]
+
+proc marked_nets {report} {
+  set names {}
+  set stream [open $report]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source [regexp -all -inline {\S+} $sources] {
+        if {[regexp {^net:(.+)$} $source -> name]} { lappend names $name }
+      }
+    }
+  }
+  close $stream
+  return [lsort -unique $names]
+}
+
+set reroute_rounds 0
+while {$violations > 0} {
+  incr reroute_rounds
+  if {$reroute_rounds > 3} { error "$violations router violations after three rounds of rerouting" }
+  global_route -start_incremental
+  set ripped {}
+  foreach name [marked_nets $::env(REPORTS_DIR)/eco_drc.rpt] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "router report names net $name, which the block lacks" }
+    if {[$net isSpecial] || $name in $trunk_names} continue
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    lappend ripped $name
+  }
+  puts "reroute round $reroute_rounds: $violations violations, nets rerouted: $ripped"
+  if {![llength $ripped]} { error "$violations router violations name no signal net outside the trunk" }
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_reroute_$reroute_rounds.rpt
+  detailed_route {*}$route_args
+  set violations [drt::detailed_route_num_drvs]
+}
 
 # antennas
 # A round of diodes and rerouting can leave a new violation on a net that the router moved, so the
@@ -768,7 +812,7 @@ while {[set antenna_nets [check_antennas]] > 0} {
 }
 if {![string is integer -strict $antenna_nets]} { error "check_antennas gave no count: $antenna_nets" }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-puts "router violations: $violations, antenna rounds: $antenna_rounds"
+puts "router violations: $violations, reroute rounds: $reroute_rounds, antenna rounds: $antenna_rounds"
 
 # trunk at full width again
 set ::trunk_route_args $route_args
