@@ -12,6 +12,23 @@ with OpenROAD-flow-scripts, as an engine partition (four copies) and a top.
 
 ![Top after routing, Metal2 to Metal5](runs/pictures/top_routed.png)
 
+Release 1.5 is in progress and not signed off. It mends two faults of
+release 1.4's top: a second `RESTART` written while `RESTART_BUSY` read 1
+dropped beats taken after the input reopened, and a core reset just before
+a BIST_STATUS capture read done with every fail bit 0 (doc/interface.rst,
+Where requests meet; doc/specification.rst, TAP). The mend is a further
+patch in `eco/` on the same ECO from release 1.3, and the documents describe
+its function. Its two new tests fail on release 1.4 and pass on the mend
+(runs/eco_1_5_bench.rst), and CI passes (24 of 24, runs/ci.rst). In the
+release build 1.5 (rel16) both levels of release 1.3 gave SIGNOFF PASS and
+all own scripts of those levels passed, but the ECO's router left two
+Metal2 shorts against the clock trunk at the TAP and one spacing, so the
+ECO's layout, its sign-off and its own scripts are not yet made
+(runs/eco_1_5.rst). `make -j2 signoff` on this commit therefore stops at
+the ECO's layout. Release 1.4 stays the signed-off release: to rebuild it,
+check out commit e5bd207 and run `make -j2 signoff` there. The text below
+describes releases 1.3 and 1.4 as signed off.
+
 Release 1.3 is signed off. One `make -j2 signoff` from a clean checkout
 (the release build 1.3: commit 6935d72, build rel14, 124 minutes,
 runs/signoff_build.rst) built both levels to GDS and ran their full sign-off
@@ -39,8 +56,8 @@ pending rows that its commit still held and that were removed once they
 had nothing to cover. Run again on the same build at commit e25f2bc, the ECO's sign-off
 gave SIGNOFF PASS and `make signoff-verdicts` passed on all 26 verdicts. Release 1.4 is signed off: the release run of the ECO on that build, at
 commit aa6f6f9, gave `SIGNOFF PASS stx_top_eco: 33 passed; not applicable:
-rebuilt`, and the release runs of the engine and top gave SIGNOFF PASS. To rebuild release 1.4, run `make -j2 signoff` on this
-commit; to rebuild release 1.3 alone, run `make signoff-scripts` (or check out
+rebuilt`, and the release runs of the engine and top gave SIGNOFF PASS. To rebuild release 1.4, run `make -j2 signoff` at
+commit e5bd207; to rebuild release 1.3 alone, run `make signoff-scripts` (or check out
 6935d72 and run `make -j2 signoff`, which gives close but not equal top
 figures, see below). The top's flow now repeats exactly: two builds of
 commit ba4d905 were equal at every stage, and the release build's top and
@@ -244,7 +261,7 @@ is always loaded before it is read, doc/design_review.rst R28).
 The project needs the installed sign-off command `signoff` (the project's
 sign-off: only SIGNOFF PASS at every level signs the design off), OpenROAD
 and OpenROAD-flow-scripts (`FLOW_HOME`, default `/opt/orfs/flow`), Yosys,
-Verilator 5, OpenSTA (`sta`), Python 3 with the KLayout module, GNU make, and the IHP SG13G2 kit with
+Verilator 5, OpenSTA (`sta`), z3 (the ECO plan), Python 3 with the KLayout module, GNU make, and the IHP SG13G2 kit with
 its SRAM macros in `PDK_ROOT` (default `/opt/pdk`).
 
 ## Commands
@@ -257,7 +274,9 @@ its SRAM macros in `PDK_ROOT` (default `/opt/pdk`).
 | `make mutants` | `signoff run --only mutants` at both levels |
 | `make engine-place` | engine through placement (`build/stx_engine/`) |
 | `make top-place` | engine views, then the top through placement, with the timing report of each mode |
-| `make check-placed` | the placed engine against the floorplan and scan targets |
+| `make check-placed` | the placed engine against the floorplan and scan targets: the core at the derived 1,747.2 x 1,164.24 um to half a site and half a row, utilization 49.68 to 50.36% placed (runs/check_placed_bands.rst) |
+| `make check-placed-fault` | the same check on three faulty engines (macro turned, core one site narrower, cells worth 1% of the core removed), each of which must fail |
+| `make check-routed` | the routed engine (6_eco.odb) against the same targets, utilization 51.66 to 52.34%; a verdict of `make signoff` |
 | `make early` | `signoff run --early` on the engine's placed database and the top's synthesized netlist |
 | `make coverage`, `make four-state`, `make scan-shift` | coverage at both levels, the four-state reset check, the scan shift simulation of the engine's chains |
 | `make -j2 signoff` | both levels from a clean checkout to GDS (the engine with its post-route ECO), the top's views from the engine's sign-off extraction, a full `signoff run` of each level and the own scripts below; `build/signoff/verdicts/` holds each verdict, and the target fails unless all pass (124 minutes on 15 cores for the release build 1.3, shared in part with a CI run, its release runs and an antenna probe; 103 for the release build 1.2; 259 for the release build 1.1, shared with other runs; 129 for the release build 1.0; runs/signoff_build.rst) |
