@@ -76,8 +76,18 @@ congestion report) before it routed.
 
 eco.tcl (uncommitted at that run, committed with this record) now reroutes
 the named signal nets, the trunk excepted, from new guides, at most three
-rounds. A third run of ``make eco-layout`` with it was started at 09:38; its
-result is not in this record. The ECO's sign-off run (eco_full), the own
+rounds. A third run of ``make eco-layout`` with it (commit 3ebeffb),
+started at 09:38, ended the same way. Its first route, cut at 24 passes,
+left the same five violations, and the round named the four signal nets
+and kept the trunk::
+
+    reroute round 1: 5 violations, nets rerouted: eco_net_9942 net3720 net644 {u_tap.data_shift\[8\]}
+    [ERROR ODB-0269] Unable to open .../reports/ihp-sg13g2/stx_top/eco to write markers
+
+The error comes from ``global_route -end_incremental`` in the round, although
+it now names a congestion report file, so the incremental global route after
+a detailed route in the same session still has an argument or state that
+points its markers at the report folder. That is the next thing to find. The ECO's sign-off run (eco_full), the own
 scripts on the ECO'd top, the scan chain lengths and the release run have
 not been made for release 1.5.
 
