@@ -893,6 +893,16 @@ commit.
      - 
      - 
      - 480,212 (50.17%) placed; 520,415 (52.15%) routed
+   * - eco_1_5_ (release build 1.5, rel16)
+     - e5bd207 to 3ebeffb
+     - engine, top, top ECO
+     - engine_full SIGNOFF PASS (31) +0.2378/+0.058102 ns; top_full SIGNOFF PASS (32) +0.68414/+0.11058 ns, 158.68 mW; 16 own scripts pass; exact ECO plan 80 added, 24 changed; ECO route left 5 Metal2 violations (2 shorts with the clock trunk at the TAP, 1 spacing); the reroute round stopped on ODB-0269; ECO not signed off
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 .. _engine_synthesis: engine_synthesis.rst
 .. _engine_placement: engine_placement.rst
@@ -915,3 +925,4 @@ commit.
 .. _eco_1_4: eco_1_4.rst
 .. _eco_1_5_bench: eco_1_5_bench.rst
 .. _check_placed_bands: check_placed_bands.rst
+.. _eco_1_5: eco_1_5.rst
