@@ -708,8 +708,9 @@ given in the row.
      - Closed in part: antenna repair and routing now repeat until
        ``check_antennas`` counts none, at most three rounds, and the script
        stops otherwise (commit c35f7b4), after eco_full of 13:44 failed on one
-       net at a ratio of 201.26. Router violations are still counted before
-       the trunk is widened.
+       net at a ratio of 201.26. Since release 1.5, flow/stx_top_eco/eco_finish.tcl
+       counts the router report of the trunk neighbours' reroutes, when there
+       are any, and stops if it has violations.
      - ``make trunk-check-top`` on the ECO'd top of s13a: TRUNK PASS, 7
        nets, 177 shapes; the widening rerouted no neighbour (``0
        reroutes``). eco_full of 15:52: antenna and routing pass.

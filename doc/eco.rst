@@ -38,7 +38,8 @@ Steps
      - ``make eco-plan`` (scripts/eco_plan.py)
      - ``build/eco/plan.tsv``
    * - the cones on the routed top, placement, clock, scan, routing, fill
-     - ``make eco-layout`` (flow/stx_top_eco/eco.tcl)
+     - ``make eco-layout`` (flow/stx_top_eco/eco.tcl, then
+       flow/stx_top_eco/eco_finish.tcl from its saved ``6_eco_route.odb``)
      - ``6_1_fill.odb``, then the flow's final report and GDS as
        ``6_final.*`` of the flow variant ``eco``
    * - sign-off of the ECO'd top
@@ -109,7 +110,11 @@ top's sign-off run at the slow and fast corners.
   1.3 register on its own clock leaf, or else in front of the nearest one
   behind the same clock gate or clock port. Scan ports and chain ends stay.
 * The new cells are legalized with every start cell locked, and the script
-  stops if a start cell moved.
+  stops if a start cell moved. During each legalization, placement
+  blockages cover the clock trunk's Metal1 and Metal2 wires, widened by one
+  Metal2 pitch each side: those wires are fixed at the trunk rule's width,
+  so a pin under them has no access from Metal2. The script stops if a new
+  cell overlaps them.
 * Long new nets are buffered by ``repair_design`` (wires over 400 um) while
   every start net is held. Start cells are not held, because no buffer can go
   in front of a held load pin, and the legalization after it stops if a start
@@ -118,10 +123,16 @@ top's sign-off run at the slow and fast corners.
   tie cells there, so each gets a buffer of the kind that drives its
   neighbours.
 * Every net whose pins changed loses its wires. The incremental global route
-  ends and the detailed router routes those nets. Antennas are then repaired
-  and the nets rerouted until ``check_antennas`` counts none, at most three
-  rounds; the clock trunks are widened again (flow/stx_top/trunk_widen.tcl),
-  and fill is placed.
+  ends and the detailed router routes those nets, for at most 24 passes, and
+  the database is saved as ``6_eco_route.odb``.
+* eco_finish.tcl continues from that database in a session of its own. If
+  the router's report has violations, the signal nets that it names, the
+  trunk's excepted, lose their wires and are routed again from a new
+  incremental global route, until the router counts none, at most three
+  rounds. Antennas are then repaired and the nets rerouted until
+  ``check_antennas`` counts none, at most three rounds; the clock trunks are
+  widened again (flow/stx_top/trunk_widen.tcl), and fill is placed. The
+  script stops if a violation is left.
 
 Sign-off
 --------

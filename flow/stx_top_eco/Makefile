@@ -24,6 +24,14 @@ layout: rc_platform
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/stx_top_eco/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	  ECO_START=../base/6_final ECO_PLAN=$(ECO_PLAN) ECO_SDC=$(PROJECT_ROOT)/constraints/stx_top/func.sdc \
 	  ECO_PARASITICS=$(ECO_PARASITICS)
+	$(MAKE) layout-finish
+
+# the router's leftovers, antennas, the trunk at full width and fill, in a session of its own, from
+# the database that the layout's first route saved
+.PHONY: layout-finish
+layout-finish: rc_platform
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/stx_top_eco/eco_finish.tcl RUN_LOG_NAME_STEM=6_eco_finish \
+	  ECO_START=../base/6_final
 	cp $(BASE_RESULTS)/6_final.sdc $(RESULTS)/6_1_fill.sdc
 	cp $(BASE_RESULTS)/6_final.sdc $(RESULTS)/6_final.sdc
 	$(ORFS) do-6_report do-gds

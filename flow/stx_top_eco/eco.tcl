@@ -680,6 +680,10 @@ foreach inst $new_registers {
   puts "scan: [$inst getName] in front of [$next getName]"
 }
 
+# keep-out under the clock trunk
+source [file join $::env(TOP_FLOW) .. stx_top_eco trunk_keepout.tcl]
+set trunk_keepout [trunk_keepout $block]
+
 # legalize the new cells only
 proc legalize_new {} {
   global block placements
@@ -690,7 +694,13 @@ proc legalize_new {} {
       lappend held $inst
     }
   }
-  detailed_placement
+  global trunk_keepout
+  keepout_detailed_placement $block $trunk_keepout
+  set inside [keepout_overlaps [lmap inst [$block getInsts] {
+    expr {[dict exists $placements [$inst getName]] ? [continue] : $inst}
+  }] $trunk_keepout]
+  puts "new cells under the trunk's keep-out: [llength $inside] $inside"
+  if {[llength $inside]} { error "new cells under the clock trunk" }
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
@@ -750,80 +760,8 @@ puts "nets with destroyed wires: $destroyed"
 source $::env(FASTROUTE_TCL)
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
-# detailed route
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -or_seed 1 -droute_end_iter 64 -verbose 1]
-detailed_route {*}[lreplace $route_args 5 5 24]
-set violations [drt::detailed_route_num_drvs]
-
-# router violations
-# The first route of release 1.5's ECO kept five or six Metal2 shorts and spacings from its 15th pass
-# to its 38th, between new or rewired nets of the TAP and the clock trunk's tapered wire near its
-# pins. Each round here destroys the wires of the signal nets that the report names, the trunk
-# excepted, routes them again from new guides round the trunk as drawn, and stops once the router
-# is clean, at most three rounds.
-source $::env(TOP_FLOW)/trunk_nets.tcl
-set trunk_names [lmap net [trunk_nets $block] { $net getName }]
-
-proc marked_nets {report} {
-  set names {}
-  set stream [open $report]
-  foreach line [split [read $stream] "\n"] {
-    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      foreach source [regexp -all -inline {\S+} $sources] {
-        if {[regexp {^net:(.+)$} $source -> name]} { lappend names $name }
-      }
-    }
-  }
-  close $stream
-  return [lsort -unique $names]
-}
-
-set reroute_rounds 0
-while {$violations > 0} {
-  incr reroute_rounds
-  if {$reroute_rounds > 3} { error "$violations router violations after three rounds of rerouting" }
-  global_route -start_incremental
-  set ripped {}
-  foreach name [marked_nets $::env(REPORTS_DIR)/eco_drc.rpt] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} { error "router report names net $name, which the block lacks" }
-    if {[$net isSpecial] || $name in $trunk_names} continue
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    lappend ripped $name
-  }
-  puts "reroute round $reroute_rounds: $violations violations, nets rerouted: $ripped"
-  if {![llength $ripped]} { error "$violations router violations name no signal net outside the trunk" }
-  global_route -end_incremental -allow_congestion \
-    -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_reroute_$reroute_rounds.rpt
-  detailed_route {*}$route_args
-  set violations [drt::detailed_route_num_drvs]
-}
-
-# antennas
-# A round of diodes and rerouting can leave a new violation on a net that the router moved, so the
-# repair runs until it finds nothing, at most three rounds.
-set antenna_rounds 0
-while {[set antenna_nets [check_antennas]] > 0} {
-  incr antenna_rounds
-  if {$antenna_rounds > 3} { error "$antenna_nets nets break antenna rules after three rounds of repair" }
-  repair_antennas -ratio_margin 30 -allow_congestion
-  detailed_route {*}$route_args
-  set violations [drt::detailed_route_num_drvs]
-}
-if {![string is integer -strict $antenna_nets]} { error "check_antennas gave no count: $antenna_nets" }
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-puts "router violations: $violations, reroute rounds: $reroute_rounds, antenna rounds: $antenna_rounds"
-
-# trunk at full width again
-set ::trunk_route_args $route_args
-source $::env(TOP_FLOW)/trunk_widen.tcl
-
-# fill and supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-if {$violations > 0} {
-  error "eco routing is not clean"
-}
+# detailed route, saved for the next step, which runs in a session of its own
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -or_seed 1 -droute_end_iter 24 -verbose 1]
+detailed_route {*}$route_args
+puts "router violations after the first route: [drt::detailed_route_num_drvs]"
+orfs_write_db $::env(RESULTS_DIR)/6_eco_route.odb
