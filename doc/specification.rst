@@ -1041,7 +1041,9 @@ release 1.3 flop on its own clock leaf or behind its own clock gate, so they
 join only two chains. Chain 7 then
 holds 1,266 flops and chain 15 holds 1,297, while the other core chains keep
 1,252 or 1,253, and a pattern takes 1,297 shift cycles instead of 1,253.
-The chains' ports and ends are release 1.3's.
+Release 1.5 inserts its 23 new ``tck`` flops (the TAP's held BIST status and
+the core reset's ``tck`` synchronizer) in front of TAP flops of chain 17,
+which then holds 93 flops. The chains' ports and ends are release 1.3's.
 
 Sizes and margins
 -----------------
