@@ -903,6 +903,16 @@ commit.
      - 
      - 
      - 
+   * - eco_1_5_ (ECO layout with the trunk keep-out, rel16)
+     - e007e2e
+     - top ECO
+     - new cells and diodes kept off the trunk's Metal1 and Metal2; first route clean at pass 5, no reroute, 5 diodes, no trunk neighbour too close; eco_full: 31 checks pass, goal eco_cells_over_synthesis missed (542 cells added, at most 534) and record moved; 10 own scripts pass
+     - +0.680
+     - 
+     - +0.111
+     - 
+     - 0
+     - 430,905
 
 .. _engine_synthesis: engine_synthesis.rst
 .. _engine_placement: engine_placement.rst

@@ -84,12 +84,135 @@ and kept the trunk::
     reroute round 1: 5 violations, nets rerouted: eco_net_9942 net3720 net644 {u_tap.data_shift\[8\]}
     [ERROR ODB-0269] Unable to open .../reports/ihp-sg13g2/stx_top/eco to write markers
 
-The error comes from ``global_route -end_incremental`` in the round, although
-it now names a congestion report file, so the incremental global route after
-a detailed route in the same session still has an argument or state that
-points its markers at the report folder. That is the next thing to find. The ECO's sign-off run (eco_full), the own
-scripts on the ECO'd top, the scan chain lengths and the release run have
-not been made for release 1.5.
+A probe of the edit alone (``ECO_EDIT_ONLY``) read the cells under the
+markers: the legalizer had put ``eco__14268_`` (o21ai, x 1634.88 to 1637.28)
+and ``eco__14258_`` (nand2, x 1634.40 to 1636.32) under the spine's Metal2 at
+x 1635, which release 1.3's layout holds fixed at the trunk rule's 0.4 um
+width, so their pins had no access from Metal2. Two short probes on the
+engine and on the edit database did not reproduce ODB-0269 (they had no
+congestion), so its cause was not found.
+
+Fourth run: keep-out
+~~~~~~~~~~~~~~~~~~~~
+
+eco.tcl now legalizes the new cells with placement blockages over the
+trunk's Metal1 and Metal2 wires, widened by one Metal2 pitch (61
+rectangles), removes them after each legalization and stops if a new cell
+overlaps them. With the blockages left out (a copy of the script, edit
+only), the check stopped the run on seven cells, ``eco__14268_`` among
+them. The layout was split: eco.tcl saves ``6_eco_route.odb`` after its
+first route, and eco_finish.tcl goes on from it in a session of its own. Its
+report reader was run on a report with an unknown line and on a missing
+report, and stopped on both.
+
+In the run of 12:03 the first route was clean at its fifth pass (2,919,
+1,423, 1,396, 89, 8, 0 violations). The antenna repair then put a diode,
+``ANTENNA_138``, under the spine at x 1973.56 to 1973.96; its net ``net50``
+reached it with a Via1 0.18 um from the spine, and the trunk neighbours'
+three reroutes left it there (``1 nets still too close after three
+reroutes: net50``; the trunk check needs 0.42 um).
+
+Fifth run: diodes outside the keep-out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+eco_finish.tcl now legalizes the antenna diodes the same way, every other
+cell locked, and stops if a diode overlaps the keep-out or another cell
+moved. ``make -C flow/stx_top_eco layout``, started at 12:50 with the
+scripts of commit e007e2e, gave the lines below. Two additions to
+eco_finish.tcl in that commit were written while the run's first step ran,
+and its second step may have read the file without them: they remove stale
+router reports and count the violations of trunk-neighbour reroutes, and
+this run had no reroute::
+
+    new cells under the trunk's keep-out: 0        (both legalizations)
+    start cells moved: 0
+    cells removed: 96
+    router violations after the first route: 0     (fifth pass, 4 min 3 s)
+    antenna round 1: 5 diodes, under the trunk's keep-out: 0 , other cells moved: 0
+    router violations: 0, reroute rounds: 0, antenna rounds: 1
+    trunk neighbours: none too close after 0 reroutes
+
+The rerouting rounds of eco_finish.tcl did not run, since the first route
+was clean; they have not been seen to work on a database with violations.
+
+Sign-off and own scripts
+------------------------
+
+``signoff run -j 6 signoff/stx_top_eco.toml --out build/signoff/eco_full``
+on the fifth run's database, started at 14:21, passed 31 checks and failed
+two::
+
+    FAIL  goals        14 of 15 items passed, 0 s
+            fail eco_cells_over_synthesis: 8 (at most 0)
+    FAIL  record       17 of 19 items passed, 0 s
+            fail eco_cells_over_synthesis: 8, recorded as -146 (within 2.92)
+            fail excepted_endpoints: 1344, recorded as 1290 (within 0.02)
+    SIGNOFF FAIL stx_top_eco (not signed off): 31 passed; failed: goals, record; not applicable: rebuilt
+
+The goal holds the ECO to twice the cells that the patched synthesis adds.
+Synthesis grows by 267 cells (12,099 against 11,832), and the ECO adds 542:
+387 logic cells, 80 registers, 49 fanout buffers of the script and 14 of
+``repair_design``, 8 port buffers, 3 leaf buffers and a tap. It removes 96.
+The plan builds each changed cone anew from the patched netlist, so the
+TAP's capture multiplexer, whose first gates read ``bist_result`` in
+release 1.4 and read ``fail_held`` now, is removed and added again as new
+cells. Rewiring those gates instead has not been tried. The miss stands in
+signoff/pending. The record moved with the design: the 23 new ``tck``
+registers and the changed TAP paths add 54 endpoints under the crossing
+exceptions. The same command with ``--record``, started at 15:07 on the same
+database with the pending row in place, renewed runs/signoff.csv and gave::
+
+    OPEN  goals        14 of 15 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN stx_top_eco (not signed off): 31 passed; open: goals; not applicable: rebuilt, record
+
+The release runs of the engine and of release 1.3's top on this build, in a
+clone at commit b9b318f under /work, gave ``SIGNOFF PASS stx_engine: 31
+passed; not applicable: frozen, rebuilt, levels`` and ``SIGNOFF PASS
+stx_top: 32 passed; not applicable: frozen, rebuilt``. No release run of the
+ECO was made, since its goal is open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4 (eco_full, build rel15)
+     - Release 1.5 (eco_full, build rel16)
+   * - setup, slow corner; hold, fast corner
+     - +0.680 / +0.111 ns
+     - +0.67972 / +0.11118 ns
+   * - flat across both levels (``make flat-timing``)
+     - +0.275 / +0.058 ns
+     - +0.275 / +0.058 ns
+   * - power at the workload
+     - 158.74 mW
+     - 158.77 mW
+   * - column times: workload, burst, latency
+     - 16,734; 17,973; 32,421 cycles
+     - the same
+   * - cells after synthesis; added; removed; moved
+     - 12,060; 310; 20; 0
+     - 12,099; 542 (at most 534); 96; 0
+   * - cell area; wire length
+     - 428,485 um2; 1.850 m
+     - 430,905 um2; 1.867 m
+   * - static IR drop VDD, VSS; at 1.25 times
+     - 0.642%, 0.535%; 0.803%
+     - 0.643%, 0.535%; 0.803%
+   * - supply EM, worst of the bar
+     - 0.568
+     - 0.568
+   * - chain 17 (TAP)
+     - 70 flops
+     - 93 flops
+
+The ten own scripts on the ECO'd top (``make eco-verdict-*``) passed:
+flat timing in every mode, supply EM, IR check, the EM and IR report, scan
+shift (18 chains, 20,505 flops), the trunk check (TRUNK PASS, 7 nets, 177
+shapes), both four-state checks, the hand-off views and the memory BIST on
+the final netlists. ``ir-check-top`` and ``em-ir-report`` first failed
+because they were started before the sign-off run had written its
+``report.json``, and passed when run again after it.
 
 CI
 --

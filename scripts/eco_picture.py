@@ -48,7 +48,7 @@ def draw(path, bounds, title, size):
 
 
 count = sum(new(row[0]) for row in rows)
-draw(out, (0, 3588.48, 0, 2642.22), f"stx_top release 1.4: {count} ECO cells (red) on release 1.3's placement",
+draw(out, (0, 3588.48, 0, 2642.22), f"ECO'd stx_top: {count} ECO cells (red) on release 1.3's placement",
      (9, 6.6))
 
 # the ECO's area: 700 x 350 um round the median of its cells
@@ -60,4 +60,4 @@ if zoom_out:
     inside = sum(bounds[0] <= x <= bounds[1] and bounds[2] <= y <= bounds[3]
                  for x, y in zip([int(row[2]) / 1000 for row in rows if new(row[0])],
                                  [int(row[3]) / 1000 for row in rows if new(row[0])]))
-    draw(zoom_out, bounds, f"stx_top release 1.4: {inside} of the {count} ECO cells (red) in this window", (9, 5))
+    draw(zoom_out, bounds, f"ECO'd stx_top: {inside} of the {count} ECO cells (red) in this window", (9, 5))

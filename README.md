@@ -12,22 +12,35 @@ with OpenROAD-flow-scripts, as an engine partition (four copies) and a top.
 
 ![Top after routing, Metal2 to Metal5](runs/pictures/top_routed.png)
 
-Release 1.5 is in progress and not signed off. It mends two faults of
-release 1.4's top: a second `RESTART` written while `RESTART_BUSY` read 1
-dropped beats taken after the input reopened, and a core reset just before
-a BIST_STATUS capture read done with every fail bit 0 (doc/interface.rst,
-Where requests meet; doc/specification.rst, TAP). The mend is a further
-patch in `eco/` on the same ECO from release 1.3, and the documents describe
-its function. Its two new tests fail on release 1.4 and pass on the mend
-(runs/eco_1_5_bench.rst), and CI passes (24 of 24, runs/ci.rst). In the
-release build 1.5 (rel16) both levels of release 1.3 gave SIGNOFF PASS and
-all own scripts of those levels passed, but the ECO's router left two
-Metal2 shorts against the clock trunk at the TAP and one spacing, so the
-ECO's layout, its sign-off and its own scripts are not yet made
-(runs/eco_1_5.rst). `make -j2 signoff` on this commit therefore stops at
-the ECO's layout. Release 1.4 stays the signed-off release: to rebuild it,
-check out commit e5bd207 and run `make -j2 signoff` there. The text below
-describes releases 1.3 and 1.4 as signed off.
+Release 1.5 is not signed off. It mends two faults of release 1.4's top: a
+second `RESTART` written while `RESTART_BUSY` read 1 dropped beats taken
+after the input reopened, and a core reset just before a BIST_STATUS
+capture read done with every fail bit 0 (doc/interface.rst, Where requests
+meet; doc/specification.rst, TAP). The mend is a further patch in `eco/` on
+the same ECO from release 1.3, and the documents describe its function. Its
+two new tests fail on release 1.4 and pass on the mend
+(runs/eco_1_5_bench.rst). In the release build 1.5 (rel16) both levels of
+release 1.3 gave SIGNOFF PASS and their own scripts passed. The ECO's
+layout is clean, with its new cells and antenna diodes kept off the clock
+trunk's fixed Metal1 and Metal2 wires (runs/eco_1_5.rst). Its sign-off
+(eco_full of build rel16, run with `--record`) gives `SIGNOFF OPEN
+stx_top_eco: 31 passed; open: goals`. Every check passes, but the ECO adds
+542 cells against its goal of at most 534, twice the 267 by which the
+patched synthesis grows, because the plan adds the TAP's changed capture
+multiplexer anew and removes the old one. That miss stands in
+signoff/pending. The ten own scripts on the ECO'd top passed. Release
+1.4 stays the signed-off release: to rebuild it, check out commit e5bd207
+and run `make -j2 signoff` there. The text below describes releases 1.3 and
+1.4 as signed off.
+
+| Figure (build rel16) | Release 1.5: eco_full |
+|---|---|
+| Setup slack, slow corner; flat across both levels | +0.680 ns; +0.275 ns |
+| Hold slack, fast corner; flat | +0.111 ns; +0.058 ns |
+| Power at the workload | 158.77 mW |
+| Cells after synthesis; added by the ECO; removed; start cells moved | 12,099; 542 (at most 534, missed); 96; 0 |
+| Static IR drop VDD, VSS (at 1.25 times); supply EM | 0.643%, 0.535% (0.803%); 0.568 |
+| Scan chains | chain 17 (TAP) at 93 flops, the rest as in release 1.4 |
 
 Release 1.3 is signed off. One `make -j2 signoff` from a clean checkout
 (the release build 1.3: commit 6935d72, build rel14, 124 minutes,
