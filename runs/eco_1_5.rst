@@ -7,8 +7,8 @@ input reopened, and a core reset just before a BIST_STATUS capture read
 done with every fail bit 0. The mend is in ``eco/rtl.patch`` (commit
 8665aa7) and its tests in ``eco/tb.patch`` (runs/eco_1_5_bench.rst). It is
 built as release 1.4 was, as one functional ECO from release 1.3's routed
-top. This record covers the release build 1.5 (build rel16) up to the ECO's
-layout, which is not yet clean.
+top. This record covers the release build 1.5 (build rel16), the ECO's
+layout runs and its sign-off, which is open on one goal.
 
 Base levels
 -----------
