@@ -344,3 +344,11 @@ passed, 0 failed, 840 s`` (14 minutes). The longest steps were
 and ``check_placed`` (246 s). ``check_placed_fault`` now writes and must
 fail three faulty databases. Later commits change the ECO's layout script,
 records and documents, which no CI step runs.
+
+Release 1.5 ECO layout and sign-off
+-----------------------------------
+
+``.ci/run`` of commit fc51558 (the trunk keep-out, eco_finish.tcl, the
+pending row of the ECO's cell goal and the renewed record) ran in a fresh
+clone with a bare environment and an empty HOME, alone on the machine, and
+ended ``ci: 24 passed, 0 failed, 740 s`` (12 minutes 20 seconds).
