@@ -903,6 +903,16 @@ commit.
      - 
      - 
      - 
+   * - eco_1_5_ (ECO layout, new cells kept off the trunk, rel16)
+     - e007e2e*
+     - top ECO
+     - first route clean at pass 5; an antenna diode placed under the spine left net50 0.18 um from it (0.42 needed) after three trunk-neighbour reroutes; layout stopped at the trunk check
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
    * - eco_1_5_ (ECO layout with the trunk keep-out, rel16)
      - e007e2e
      - top ECO

@@ -28,12 +28,14 @@ stx_top_eco: 31 passed; open: goals`. Every check passes, but the ECO adds
 542 cells against its goal of at most 534, twice the 267 by which the
 patched synthesis grows, because the plan adds the TAP's changed capture
 multiplexer anew and removes the old one. That miss stands in
-signoff/pending. The ten own scripts on the ECO'd top passed. Release
+signoff/pending. The ten own scripts on the ECO'd top passed, the release
+runs of the engine and release 1.3's top at commit b9b318f gave SIGNOFF
+PASS, and CI passed at commit fc51558 (24 of 24 in 740 s, runs/ci.rst). Release
 1.4 stays the signed-off release: to rebuild it, check out commit e5bd207
 and run `make -j2 signoff` there. The text below describes releases 1.3 and
 1.4 as signed off.
 
-| Figure (build rel16) | Release 1.5: eco_full |
+| Figure | Release 1.5: eco_full of build rel16, layout of commit e007e2e, sign-off at fc51558 |
 |---|---|
 | Setup slack, slow corner; flat across both levels | +0.680 ns; +0.275 ns |
 | Hold slack, fast corner; flat | +0.111 ns; +0.058 ns |
