@@ -187,7 +187,8 @@ they meet the clock gates' setup within the same 40% of the period.
      - in
      - 1 each
      - clock; reset, asserted asynchronously, released through the engine's
-       own synchronizer
+       own synchronizer; the engine leaves reset at the second rising edge of
+       ``clk`` after ``rst_n`` rises and takes ``ld_*`` from the next edge
    * - ``ld_wr_valid``
      - in
      - 1
@@ -260,7 +261,8 @@ and the engine has not released it, so every write is accepted; there is no
 backpressure on ``ld_*``. Rows may be written in any order and at any rate.
 The hand-over must follow the last row write by at least one cycle. The
 engine takes columns in hand-over order, which is alternately half 0 and
-half 1. A hand-over for a half that already holds a column is a loader error
+half 1. After a reset or BIST the first hand-over may use either half. A
+hand-over for a half that already holds a column is a loader error
 and is ignored.
 
 Engine record interface
