@@ -623,15 +623,21 @@ reads waiting, then running, then done with the fail bits. A run takes
 the traffic in flight.
 
 The status inputs from the core (core in reset, acknowledge, waiting,
-running, done) pass through ``stx_sync`` on ``tck``. In the cycle after the
-synchronized done rises, done and the fail bits are loaded into TAP
-registers together, and BIST_STATUS is captured from these. The sequencer
-holds its fail bits stable from before ``done`` rises until the next
-request. The core reset reaches the TAP through a reset synchronizer of its
-own on ``tck``, which clears the two registers as it clears the sequencer,
-and holds them clear until two ``tck`` edges after its release, when the
-status synchronizer no longer carries an earlier done. A capture therefore
-reads either not done or done with that run's fail bits. Done from an
+running, done) pass through ``stx_sync`` on ``tck``. The sequencer changes
+from waiting to running, and from running to done, in one core edge, and
+each bit of the synchronizer may show such a change one ``tck`` edge later
+than another. The TAP therefore holds the run's state in registers of its
+own. Waiting is held until the synchronized running is seen, and running
+until done has been loaded. In the cycle after the synchronized done rises,
+done and the fail bits are loaded together. BIST_STATUS is captured from
+these registers, so that each change of state reaches every bit it touches
+in the same ``tck`` cycle and a capture never falls between two states.
+The sequencer holds its fail bits stable from before ``done`` rises until
+the next request. The core reset reaches the TAP through a reset
+synchronizer of its own on ``tck``, which clears the held state as it
+clears the sequencer, and holds it clear until two ``tck`` edges after its
+release, when the status synchronizer no longer carries an earlier state. A
+capture therefore reads either not done or done with that run's fail bits. Done from an
 earlier run is masked from the moment of Update-DR until the sequencer has
 taken the new request, and the sequencer clears done before it raises
 ``bist_ack``, so a status read never combines an old done with a new run.
@@ -649,8 +655,8 @@ it is asserted and when it is released. Its release is a recovery and
 removal check against the rising edge of ``tck``, so the host may drive TMS
 from the first rising edge after the release. After the release the
 controller is in Test-Logic-Reset with IDCODE selected, and the status
-synchronizers need two ``tck`` edges before they show the core's state,
-which is less than the shortest path to a BIST_STATUS capture. ``trst_n``
+needs at most three ``tck`` edges before it shows the core's state, which is less
+than the shortest path to a BIST_STATUS capture. ``trst_n``
 alone clears a pending request and the refused bit. A run already taken by
 the core completes, and its result is read again through BIST_STATUS.
 
@@ -725,9 +731,15 @@ Clock-domain crossings
      - two-flop synchronizer on a level
    * - ``clk_core``
      - ``clk_tck``
-     - BIST state, done and 20 fail bits
-     - held data, loaded into ``tck`` registers when the done flag has
-       passed a two-flop synchronizer
+     - core-in-reset, BIST acknowledge, waiting, running and done
+     - two-flop synchronizer on each level, then waiting, running and done
+       held in ``tck`` registers so that each change of state reaches every
+       status bit in one ``tck`` cycle
+   * - ``clk_core``
+     - ``clk_tck``
+     - 20 fail bits
+     - held data, loaded into ``tck`` registers in the cycle after the
+       synchronized done rises
 
 The settings handshake is a four-phase level protocol. The APB side loads
 the transfer register only when its request and the synchronized acknowledge

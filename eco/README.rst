@@ -7,8 +7,8 @@ applies the patches below to a copy in ``build/eco/source``. Release 1.4
 adds the frame number to bits ``[7:0]`` of the end-of-column record and
 changes the ``ID`` value to 0x5354_5802 (specification, Frame number).
 Release 1.5 merges a ``RESTART`` written while ``RESTART_BUSY`` reads 1 into
-the restart in progress, and makes the TAP read done and the fail bits
-together (specification, Frame restart and TAP). ``ID`` keeps its value.
+the restart in progress, and makes the TAP capture BIST_STATUS from one
+consistent run state (specification, Frame restart and TAP). ``ID`` keeps its value.
 
 .. list-table::
    :header-rows: 1
@@ -26,8 +26,8 @@ together (specification, Frame restart and TAP). ``ID`` keeps its value.
        restart is open (``restart_open``)
    * - ``rtl.patch``
      - ``rtl/stx_tap.v``, ``rtl/stx_top.v``
-     - ``done_held`` and ``fail_held`` loaded on the synchronized rise of
-       done and cleared by the core reset through
+     - run state held on ``tck`` (``waiting_held``, ``running_held``,
+       ``done_held``, ``fail_held``) and cleared by the core reset through
        ``u_core_reset_tck_sync``
    * - ``model.patch``
      - ``model/stx_model.py``
@@ -76,12 +76,20 @@ and reopens the input once.
 The TAP loads ``done_held`` from the synchronized done in every ``tck``
 cycle, and ``fail_held`` from the sequencer's fail bits in the cycle in
 which the synchronized done is high and ``done_held`` still low. Both clear
-when the synchronized done falls, and BIST_STATUS is captured from them.
-Their reset is ``trst_n`` and the core reset, which
+when the synchronized done falls. ``waiting_held`` is set by the
+synchronized waiting and cleared once the synchronized running is seen, and
+``running_held`` is set by the synchronized running and cleared once
+``done_held`` is set. BIST_STATUS shows waiting while either waiting flag is
+set and running is not, running while either running flag is set and
+``done_held`` is not, and done from ``done_held``. The sequencer changes two
+of its flags in one core edge at the start and at the end of the engines'
+test, and the holds make each change reach every status bit in one ``tck``
+cycle, even where the synchronizer shows one flag a cycle before the
+other. The reset of the four is ``trst_n`` and the core reset, which
 ``u_core_reset_tck_sync`` asserts at once and releases on the second
 ``tck`` edge, so a core reset clears them together with the sequencer's
-done and fail and holds them clear until the status synchronizer has taken
-the cleared done.
+state and holds them clear until the status synchronizer has taken the
+cleared state.
 
 Added logic
 -----------
@@ -173,6 +181,14 @@ Release 1.5's are clocked by ``tck`` and take a place in the TAP's chain.
      - 8
      - ``clk``
      - queue head bits ``[7:0]`` (constant 0 in release 1.3)
+   * - ``u_tap.waiting_held``
+     - 1
+     - ``tck``
+     - synchronized waiting, held until running is seen (release 1.5)
+   * - ``u_tap.running_held``
+     - 1
+     - ``tck``
+     - synchronized running, held until ``done_held`` (release 1.5)
    * - ``u_tap.done_held``
      - 1
      - ``tck``
@@ -189,7 +205,7 @@ Release 1.5's are clocked by ``tck`` and take a place in the TAP's chain.
 The rows of ``record_data``, ``entry`` and ``stx_data`` are registers of
 the release 1.3 RTL that synthesis removed as constants, so the base
 netlist does not hold them and they are placed as new flops with the names
-above. The ECO plan (``make eco-plan``) lists exactly these 80 registers as
+above. The ECO plan (``make eco-plan``) lists exactly these 82 registers as
 added.
 
 .. list-table:: Registers whose next state changes
@@ -204,8 +220,8 @@ added.
    * - ``u_apb_regs.restart_pending``
      - not set by a ``RESTART`` written while a restart is open
        (release 1.5)
-   * - ``u_tap.data_shift[2]``, ``[23:4]``
-     - captured from ``done_held`` and ``fail_held`` (release 1.5)
+   * - ``u_tap.data_shift[2:0]``, ``[23:4]``
+     - captured from the held run state (release 1.5)
 
 Every other register keeps its name and its next-state function, including
 ``u_collect.record_data[63:8]`` and ``u_stream_tx.column_left``.

@@ -125,24 +125,34 @@
      output reg         bist_request,
      input  wire        bist_ack_async,
      input  wire        bist_waiting_async,
-@@ -108,18 +109,38 @@
+@@ -108,18 +109,50 @@
          .sync_out({core_reset, bist_ack, bist_waiting, bist_running, bist_done})
      );
  
-+    // done and fail of the last run
-+    // fail_held loads in the cycle after the synchronized done rises, from flags that the sequencer
-+    // loaded a core cycle before its done rose. The core reset clears both sides at once, and
-+    // core_rst_n holds done_held and fail_held clear until two tck edges after its release, by
-+    // which time the status synchronizer no longer carries a done from before the reset.
++    // run state as captured
++    // Each bit of u_status_sync may take a change one tck edge later than another. The sequencer
++    // moves from waiting to running and from running to done in one core edge, so waiting is held
++    // until running is seen and running until done_held shows the end of the run, and no capture
++    // falls between two states. fail_held loads in the cycle after the synchronized done rises,
++    // from flags that the sequencer loaded a core cycle before its done rose. The core reset clears
++    // the held state at once, as it clears the sequencer's, and core_rst_n holds it clear until two
++    // tck edges after its release, by which time the status synchronizer no longer carries a state
++    // from before the reset.
 +    wire        status_rst_n = trst_n && core_rst_n;
++    reg         waiting_held;
++    reg         running_held;
 +    reg         done_held;
 +    reg  [19:0] fail_held;
 +
 +    always @(posedge tck or negedge status_rst_n) begin
 +        if (!status_rst_n) begin
++            waiting_held <= 1'b0;
++            running_held <= 1'b0;
 +            done_held <= 1'b0;
 +            fail_held <= 20'd0;
 +        end else begin
++            waiting_held <= bist_waiting || (waiting_held && !bist_running);
++            running_held <= bist_running || (running_held && !done_held);
 +            done_held <= bist_done;
 +            if (!bist_done)
 +                fail_held <= 20'd0;
@@ -154,11 +164,15 @@
      // done from the previous run is hidden until the new request has been taken
      wire        request_open = request_pending || bist_request;
 -    wire        status_done = bist_done && !request_open;
++    wire        status_waiting = (bist_waiting || waiting_held) && !bist_running;
++    wire        status_running = (bist_running || running_held) && !done_held;
 +    wire        status_done = done_held && !request_open;
      wire [23:0] status;
  
-     assign status[0] = bist_waiting || request_open;
-     assign status[1] = bist_running;
+-    assign status[0] = bist_waiting || request_open;
+-    assign status[1] = bist_running;
++    assign status[0] = status_waiting || request_open;
++    assign status[1] = status_running;
      assign status[2] = status_done;
      assign status[3] = refused;
 -
