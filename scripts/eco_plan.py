@@ -453,21 +453,7 @@ def main():
     reused = {bit: net for bit, net in candidates.items() if not reuse_differs[reuse_questions[bit]]}
     if len(reused) < len(candidates):
         print(f"eco plan: {len(candidates) - len(reused)} sampled matches with base nets not proved, not reused")
-    # The cones of changed registers are rebuilt whole: there a sampled match missed a rare
-    # decode (the read multiplexer of apb_prdata, build s13a), so nothing is reused inside them.
-    changed_roots = []
-    for name in changed:
-        cell = patched.cells[name]
-        for pin, bits in cell["connections"].items():
-            if cell["port_directions"][pin] == "input":
-                changed_roots.extend(bits)
-    strict = patched.cone(changed_roots)
-    for name in strict:
-        for pin, bits in patched.cells[name]["connections"].items():
-            if patched.cells[name]["port_directions"][pin] == "output":
-                for bit in bits:
-                    reused.pop(bit, None)
-    cone = sorted(patched.cone(roots, reused) | strict)
+    cone = sorted(patched.cone(roots, reused))
 
     # nets: a boundary source by its cell and pin or port, a cone net by its number
     def key(bit):
