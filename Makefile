@@ -13,7 +13,7 @@ TOP_STAGE ?= 6_final
 	abstract early early-engine early-top check-placed check-placed-fault check-routed proofs ci clean \
 	coverage four-state four-state-netlist four-state-fault scan-shift scan-shift-top scan-shift-fixture \
 	supply-em ir-check supply-em-fault ir-check-fault trunk-check trunk-check-fault flat-timing flat-timing-fault four-state-final \
-	lockstep lockstep-fault
+	lockstep lockstep-fault tap-status tap-status-fault
 
 all: engine-place top-place
 
@@ -123,6 +123,21 @@ four-state-fault:
 	cp -r rtl build/four_state_fault/rtl
 	sed -i "0,/done <= 1'b0;/{/done <= 1'b0;/d}" build/four_state_fault/rtl/stx_mbist.v
 	! FOUR_STATE_WORK=build/four_state_fault/work bash scripts/four_state.sh RTL build/four_state_fault/rtl
+
+# the TAP's BIST status on the patched RTL, with its synchronizer bits taking a change on different edges
+tap-status: eco-source
+	bash tests/tap_status/run.sh build/tap_status/run $(ECO_SOURCE)/rtl
+
+# the same with running taken straight from the synchronizer, which must fail in a BIST run
+tap-status-fault: eco-source
+	rm -rf build/tap_status/fault_rtl
+	mkdir -p build/tap_status/fault_rtl
+	cp $(ECO_SOURCE)/rtl/stx_tap.v $(ECO_SOURCE)/rtl/stx_sync.v $(ECO_SOURCE)/rtl/stx_reset_sync.v build/tap_status/fault_rtl/
+	sed -i 's/^    wire        status_running = core_rst_n && (bist_running || running_held) && !done_held;$$/    wire        status_running = core_rst_n \&\& bist_running;/' \
+	  build/tap_status/fault_rtl/stx_tap.v
+	! cmp -s $(ECO_SOURCE)/rtl/stx_tap.v build/tap_status/fault_rtl/stx_tap.v
+	! bash tests/tap_status/run.sh build/tap_status/fault build/tap_status/fault_rtl
+	grep -q '^TAP STATUS FAIL run,' build/tap_status/fault/sim.log
 
 ENGINE_SCAN_DB ?= $(ENGINE_RESULTS)/3_place.odb
 scan-shift: engine-place

@@ -28,7 +28,7 @@ consistent run state (specification, Frame restart and TAP). ``ID`` keeps its va
      - ``rtl/stx_tap.v``, ``rtl/stx_top.v``
      - run state held on ``tck`` (``waiting_held``, ``running_held``,
        ``done_held``, ``fail_held``) and cleared by the core reset through
-       ``u_core_reset_tck_sync``
+       ``u_core_reset_tck_sync`` and ``u_core_reset_tck_hold``
    * - ``model.patch``
      - ``model/stx_model.py``
      - ``FrameCounter``, frame argument of ``end_record``,
@@ -36,8 +36,8 @@ consistent run state (specification, Frame restart and TAP). ``ID`` keeps its va
        ``frame_numbers`` and the fault ``frame-from-one``
    * - ``tb.patch``, ``bench_plusargs``
      - ``tb/stx_top_tb.sv``
-     - frame number checks of the testbench, ``restart_in_restart`` and
-       ``bist_reset_capture``
+     - frame number checks of the testbench, ``restart_in_restart``,
+       ``bist_reset_capture`` and ``bist_end_capture``
 
 ``stx_stream_tx`` is not patched. It already carries all 64 bits, and only
 synthesis removed its bits ``[7:0]`` in release 1.3 because they were
@@ -86,10 +86,13 @@ of its flags in one core edge at the start and at the end of the engines'
 test, and the holds make each change reach every status bit in one ``tck``
 cycle, even where the synchronizer shows one flag a cycle before the
 other. The reset of the four is ``trst_n`` and the core reset, which
-``u_core_reset_tck_sync`` asserts at once and releases on the second
-``tck`` edge, so a core reset clears them together with the sequencer's
-state and holds them clear until the status synchronizer has taken the
-cleared state.
+``u_core_reset_tck_sync`` and ``u_core_reset_tck_hold`` assert at once and
+release on the fourth ``tck`` edge after ``rst_n`` rises. The same reset
+hides the synchronized waiting and running. A core reset therefore clears
+the shown run state together with the sequencer's, and the TAP takes the
+synchronized state again only two ``tck`` edges after the status
+synchronizer has carried the cleared state, even where ``rst_n`` was
+released before the sequencer's flags had cleared.
 
 Added logic
 -----------
@@ -201,11 +204,15 @@ Release 1.5's are clocked by ``tck`` and take a place in the TAP's chain.
      - 2
      - ``tck``
      - the core reset's release, synchronized (release 1.5)
+   * - ``u_core_reset_tck_hold.stage1``, ``stage2``
+     - 2
+     - ``tck``
+     - the same release, two ``tck`` edges later (release 1.5)
 
 The rows of ``record_data``, ``entry`` and ``stx_data`` are registers of
 the release 1.3 RTL that synthesis removed as constants, so the base
 netlist does not hold them and they are placed as new flops with the names
-above. The ECO plan (``make eco-plan``) lists exactly these 82 registers as
+above. The ECO plan (``make eco-plan``) lists exactly these 84 registers as
 added.
 
 .. list-table:: Registers whose next state changes

@@ -38,53 +38,56 @@ again. Every such test can also be run alone with its own ``+test=NAME``.
      - Time (s)
    * - ``+test=workload``
      - workload
-     - 0.8
+     - 1.0
    * - ``+test=backpressure +seed=7``
      - backpressure, frame_hold
-     - 2.2
+     - 1.3
    * - ``+test=reset_core``
      - reset_core, frame_reset_core
-     - 2.2
+     - 2.1
    * - ``+test=reset_apb``
      - reset_apb, frame_reset_apb
-     - 2.5
+     - 2.6
    * - ``+test=reset_tap``
      - reset_tap
-     - 1.1
+     - 0.7
    * - ``+test=bist``
      - bist, frame_bist
-     - 3.3
+     - 2.4
    * - ``+test=burst``
      - burst
-     - 0.8
+     - 0.5
    * - ``+test=spacing``
      - spacing, frame_wrap
-     - 41.6
+     - 42.9
    * - ``+test=flat``
      - flat
-     - 1.6
+     - 0.7
    * - ``+test=apb_write``
      - apb_write, frame_id
-     - 0.7
+     - 1.0
    * - ``+test=restart``
      - restart, frame_restart, frame_restart_twice,
        frame_restart_column_zero, restart_in_restart
-     - 5.7
+     - 7.2
    * - ``+test=bist_fault +memory_fault=...``
-     - bist_fault, bist_reset_capture
-     - 1.8
+     - bist_fault, bist_reset_capture, bist_end_capture
+     - 1.9
 
-Sign-off counted 62 s for the runs together, on a machine shared with
-layout runs, where the same ``spacing`` run has taken between 33 s and
-48 s. The BIST at the wrap adds 0.05 ms of simulated time to ``spacing``.
+Sign-off counted 64 s for the runs together, on a machine shared with layout
+runs, where the same ``spacing`` run has taken between 33 s and 48 s. The
+BIST at the wrap adds 0.05 ms of simulated time to ``spacing``.
 ``frame_restart_column_zero`` and ``restart_in_restart`` add 0.46 ms each to
-``restart``, and ``bist_reset_capture`` adds 0.56 ms to ``bist_fault``. That
-is about 3 s of run time together at the usual 450 us of simulated time a
-second. Sign-off notes that the total is over the 40 s that keep gate
-simulation and mutant runs short, and ``frame_wrap`` is most of it.
-It stays in the bench because it is the only run with columns above 11, so
-it alone sees a column above 255 that a column-0 decode on fewer than nine
-bits would count as a new frame.
+``restart``, ``bist_reset_capture`` adds 0.56 ms to ``bist_fault`` and
+``bist_end_capture`` a further 0.47 ms (9,425 ``tck`` cycles), which takes
+the run from 0.61 ms to 1.08 ms. That is about 4.5 s of run time together at
+the usual 450 us of simulated time a second. Three runs of ``bist_fault`` in
+turn with the benches before and after ``bist_end_capture`` took 1.2 s to
+1.5 s and 1.9 s to 2.9 s. Sign-off notes that the total is over the 40 s
+that keep gate simulation and mutant runs short, and ``frame_wrap`` is most
+of it. It stays in the bench because it is the only run with columns above
+11, so it alone sees a column above 255 that a column-0 decode on fewer than
+nine bits would count as a new frame.
 
 Frame number tests
 ------------------
@@ -222,7 +225,17 @@ Restart and BIST status tests
      - every run reads done with exactly the fail bits of the faulty
        macros, the capture in reset reads either that status whole or 0,
        and the first capture after the release reads 0
-     - 0.9
+     - 1.3
+   * - ``bist_end_capture``
+     - a BIST run polled with three-bit BIST_STATUS scans, then up to 16
+       runs with one capture each, placed one ``tck`` cycle later in every
+       run, from one cycle ahead of the last poll that did not read done,
+       with the faults of ``+memory_fault`` if it is given
+     - no poll reads bits 2 to 0 as 000, every capture reads either running
+       (0x000002) or done with exactly the fail bits of the faulty macros,
+       and the sweep reads running before it ends on two captures in a row
+       that read done
+     - 1.4
 
 A ``RESTART`` written while ``RESTART_BUSY`` reads 1 joins the restart in
 progress, so the input reopens once, at row 0 of column 0. In
@@ -241,6 +254,88 @@ whole status has every fail bit at 0 and a lost fail bit could not be seen,
 so ``bist_reset_capture`` needs ``+memory_fault``. Alone it is run with
 ``+memory_fault=prefix_b.b`` (status 0x108424), and in sign-off it takes
 the faults of ``bist_fault`` (status 0x5AD6B4).
+
+The TAP's status synchronizer takes running and done from one core edge, and
+BIST_STATUS shows done only from ``done_held``, one ``tck`` edge later. A
+capture in the ``tck`` cycle between the two must still read running, or it
+reads 0x000000, which a host cannot tell from a run stopped by a core reset.
+A polled run captures in that cycle only by chance, so ``bist_end_capture``
+captures once a run and moves the capture by one ``tck`` cycle from run to
+run. Such a step would pass over the cycle if the end of the run moved
+against ``tck`` between runs, because the request and the done each cross
+between asynchronous clocks. The runs of the sweep therefore start a whole
+number of ``tck`` cycles apart, taken from 64 spacings as the one after which
+``clk`` comes back closest to its phase (1,075 cycles and 0.024 ns a run at
+the sign-off clocks), and every run ends at the same point of the ``tck``
+cycle. Alone the test reads done with no fail bit unless ``+memory_fault``
+is given, and in sign-off it takes the faults of ``bist_fault`` (status
+0x5AD6B4).
+
+TAP status bench
+----------------
+
+RTL simulation of the top changes every bit of ``u_status_sync`` on the
+same ``tck`` edge when the bits changed on one core edge. In silicon one
+bit may resolve the change an edge later than another.
+tests/tap_status/stx_tap_status_tb.sv drives ``stx_tap`` of the patched copy
+alone, with ``tms`` at 0 after ``trst_n`` and no request, and moves one
+status input to the far side of a ``tck`` edge to give that skew.
+
+The bench drives ``rst_n`` and derives the TAP's two core reset inputs from
+it with ``stx_reset_sync`` instances of the patched copy, connected as in
+``stx_top`` and with ``scan_mode`` at 0. ``core_reset_async`` comes from
+``u_core_reset_sync`` on an 8.696 ns core clock, and ``core_rst_n`` from
+``u_core_reset_tck_sync`` followed by ``u_core_reset_tck_hold`` on
+``tck``. ``core_rst_n`` is therefore asserted with ``rst_n`` and released on
+the fourth ``tck`` edge after ``rst_n`` rises. The core reset clears the
+sequencer at once, so the status inputs are cleared when ``rst_n`` falls.
+To model a status synchronizer that takes the cleared state one edge late,
+they are instead cleared 5 ns after the first ``tck`` edge that follows the
+assertion, even where ``rst_n`` has risen again before that edge.
+
+The bench samples ``u_tap.status`` as a BIST_STATUS capture would on every
+rising edge. Outside a core reset every value must be 0, waiting, running
+or done with exactly the scenario's fail bits, and each must be the one
+before or the next in that order.
+
+The core reset clears the held state and hides the synchronized state at
+once (specification, TAP). From the first ``tck`` edge at or after the fall
+of ``rst_n`` until the status inputs show a new run, every capture must
+therefore read 0 in bits 0 to 2 and 4 to 23, so every bit of the run state
+falls to 0 in the same cycle. Bit 3 (refused) is not checked there because
+only a request changes it, and the bench makes none. No scenario starts a
+run after its core reset, so the check holds until the scenario ends on the
+eleventh falling ``tck`` edge after ``rst_n`` rises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scenarios
+     - Stimulus
+   * - 9 runs
+     - waiting, then running, then done, with each of the two changes made
+       with both bits before a ``tck`` edge, the falling bit before and the
+       rising bit after it, or the other way round
+   * - 12 core resets in a settled state
+     - waiting, running or done, ``rst_n`` asserted 5 ns before a ``tck``
+       edge for 2 ns (released before that edge) or for three ``tck``
+       periods, with the status inputs cleared at the assertion or after
+       the next edge (synchronizer late)
+   * - 24 core resets in a change
+     - the change to running or to done with each skew, ``rst_n`` asserted
+       for 2 ns from 5 ns before the first to fourth edge after it, with
+       the status inputs cleared at the assertion
+
+``make tap-status`` builds the bench with Verilator and runs it on
+``build/eco/source/rtl``. It takes 12 s to 14 s, almost all of it in
+``make eco-source`` and the build, and the simulation covers 70 us.
+``make tap-status-fault`` runs the bench on a copy of the patched
+``stx_tap.v`` in which running is taken straight from the synchronizer
+(``status_running = core_rst_n && bist_running``), and passes only if the
+copy differs from the patched file and the bench fails in a run.
+Verilator 5.046 folded the bench's count of failed scenarios to 0 in its
+lifetime pass while the count was set in the initial block, so the bench is
+built with ``-fno-life``.
 
 Long test
 ---------
@@ -262,13 +357,18 @@ Results
    * - Command
      - Result
    * - ``make eco-function``
-     - design and bench pass, all twelve runs pass (84 s), lock not
+     - design and bench pass, all twelve runs pass (89 s), lock not
        applicable in this checkout
    * - ``make eco-mutants``
      - 27 of 30 caught (at least 85%), 16 of 20 in control (at least 70%),
        626 s
    * - ``+test=frame_modulo``
      - pass
+   * - ``make tap-status``
+     - passes, 45 scenarios, 1,218 captures checked
+   * - ``make tap-status-fault``
+     - passes, the bench fails in 14 of 45 scenarios, which are 6 of the 9
+       runs and 8 of the core resets in done or in the change to done
 
 Of the mutants drawn, one lies in the new logic (``u_collect.frame_next[1]``
 stuck at 0) and the frame check of ``reset_apb`` catches it. Every survivor
@@ -284,6 +384,78 @@ On the release 1.4 RTL without the mend (``eco/rtl.patch`` of commit
 e5bd207), ``restart_in_restart`` fails at record 56, the first record of the
 frame after the restarts, and ``bist_reset_capture`` fails at a lead of
 1 ns with ``BIST_STATUS 000004``. The runs are in runs/eco_1_5_bench.rst.
+
+On the release 1.5 RTL before the TAP held waiting and running (the TAP
+change of ``eco/rtl.patch`` without ``waiting_held`` and ``running_held``),
+``bist_end_capture`` fails in the ``bist_fault`` run with ``bist_end_capture
+step 6, capture 897 tck cycles after Update-DR: BIST_STATUS 000000, expected
+000002 or 5ad6b4``, and alone at the same step with ``expected 000002 or
+000004``. It passes on the patched RTL, in 8 runs from 892 to 899 ``tck``
+cycles after Update-DR. With ``+period_ns`` from 8.600 ns to 8.800 ns in
+steps of 0.005 ns, the test fails on the RTL before the mend at each of the
+41 periods, at a step of the sweep or at a poll of the first run (``poll
+111: BIST_STATUS bits 2 to 0 read 000``), and passes on the patched RTL at
+each, in 4 to 12 runs. With the runs of the sweep started right after one
+another instead, it passed on the RTL before the mend at 8.710 ns and 8.730
+ns, because the end of the run moves by up to a core cycle against ``tck``
+from one run to the next. In a scratch copy of the testbench, the sweep
+started 20 cycles late fails with ``captures from 913 to 914 tck cycles
+after Update-DR saw running 0, done 1``, and started 40 cycles early with
+``no two captures in a row read done in 16 runs``.
+
+Alone with ``+memory_fault=prefix_b.b``, ``bist_reset_capture`` passes on
+the patched RTL, and all 11 of its captures in reset read 0 (``0 of 11
+captures whole, the rest not done``), as they do in the ``bist_fault`` run.
+
+The TAP status bench fails on the RTL before the mend in 40 of 45
+scenarios. Among them are 8 of the 9 runs, with 0 between two states or
+with waiting and running together (``edge 12 captures 000003, which is no
+state``), and every core reset in waiting or running (``edge 10 captures
+000001 in the core reset, expected 0``).
+
+It also fails on the earlier mend, in which ``stx_top`` released the TAP's
+``core_rst_n`` from ``u_core_reset_tck_sync`` alone and ``core_rst_n`` did
+not mask waiting and running. That patch was applied to a scratch copy of
+``rtl/``, and the bench was run on it as it stands (24 of 45 scenarios
+fail) and with ``core_rst_n`` taken from ``u_core_reset_tck_sync`` in a
+scratch copy of the bench, as in that ``stx_top`` (25 of 45 fail):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scenario
+     - Two synchronizers
+     - One synchronizer
+   * - core reset in waiting, ``rst_n`` low for 2.0 ns, synchronizer late
+     - ``edge 10 captures 000001 in the core reset, expected 0``
+     - the same
+   * - core reset in running, ``rst_n`` low for 2.0 ns, synchronizer late
+     - ``edge 17 captures 000002 in the core reset, expected 0``
+     - the same
+   * - core reset in done, ``rst_n`` low for 2.0 ns, synchronizer late
+     - passes
+     - ``edge 27 captures 000004 in the core reset, expected 0``
+   * - core reset ahead of edge 2 after the change to running, falling bit
+       first
+     - ``edge 13 captures 000002 in the core reset, expected 0``
+     - the same
+
+The synchronized waiting or running still shows during the reset because
+only the held flops clear. With one synchronizer, ``core_rst_n`` releases
+the held flops while the status synchronizer still holds the state from
+before the reset, and they load it again. ``done_held`` then shows done for
+one capture without its fail bits. In the fourth scenario the reset clears
+``waiting_held`` while running is still on its way through the
+synchronizer, so the first capture in the reset reads 0 and the next reads
+running.
+
+The patched ``stx_tap.v`` with ``core_rst_n`` from ``u_core_reset_tck_sync``
+alone, in the same scratch copy of the bench, fails the three core resets
+in a settled state with the short pulse and the late synchronizer, and no
+other scenario. The messages are ``edge 12 captures 000001 in the core
+reset, expected 0``, ``edge 19 captures 000002 in the core reset, expected
+0`` and ``edge 27 captures 000004 in the core reset, expected 0``. The
+second synchronizer is therefore needed as well as the mask.
 
 On the release 1.3 RTL every run that reads ``ID`` fails with ``register 000
 reads 53545801``. With the release 1.3 ``ID`` value in the testbench, the
@@ -334,6 +506,22 @@ Not tested
   in flight in ``frame_restart_column_zero`` follows a restart, not the wrap.
 - Gate-level simulation of the new tests, because ``make eco-function`` runs
   the RTL only.
+- ``make eco-mutants`` with the TAP's held waiting and running, their mask
+  and second reset synchronizer, and ``bist_end_capture``.
+- The change from waiting to running at the top. With no column in flight
+  waiting lasts about two core cycles, so ``bist_end_capture`` sweeps the
+  end of the run only, and the TAP status bench covers that change.
+- ``tck`` at other periods than 50 ns at the top. The sweep was run with
+  ``clk`` periods from 8.600 ns to 8.800 ns only.
+- A core reset while a BIST request is open, as the TAP status bench makes
+  no request.
+- A new run whose status reaches the TAP before ``core_rst_n`` is released.
+- An ``rst_n`` pulse too short to reach every reset synchronizer.
+- ``scan_mode`` at 1, where ``stx_reset_sync`` passes ``rst_n`` straight
+  through.
+- Metastable values at the output of a synchronizer.
+- Synchronizer skew at the top. The TAP status bench gives it by moving an
+  input across a ``tck`` edge.
 - The stream check after the last test of a run. The release 1.3 check at
   the end of the main block reads ``beat_index`` and ``stream_length`` as 0
   under Verilator 5.046 (seen in ``reset_core``), so it never fails. The

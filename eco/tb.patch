@@ -121,7 +121,7 @@
              READY_LOW: begin
                  stx_ready <= 1'b0;
              end
-@@ -1046,6 +1091,80 @@
+@@ -1046,6 +1091,211 @@
              fail($sformatf("BIST with faults in %s done with status %06h, expected %06h", faults, status, expected));
      endtask
  
@@ -199,10 +199,141 @@
 +        $display("BIST_STATUS in a core reset: %0d of %0d captures whole, the rest not done", whole, RESET_LEADS);
 +    endtask
 +
++    // BIST_START with a 1 through Update-DR, then BIST_STATUS loaded, which ends in
++    // Run-Test/Idle ten tck cycles after the edge that leaves Update-DR
++    task automatic bist_start_for_status();
++        jtag_ir_scan(IR_BIST_START);
++        bist_request();
++        jtag_ir_scan(IR_BIST_STATUS);
++    endtask
++
++    task automatic expect_end_status(input logic [23:0] status, input logic [23:0] expected, input string when);
++        if (status != 24'h000002 && status != expected)
++            fail($sformatf("bist_end_capture %s: BIST_STATUS %06h, expected 000002 or %06h", when, status, expected));
++    endtask
++
++    // A capture at the end of a run must read running or done with the run's fail
++    // bits. Each run takes a single capture, one tck cycle later than in the run
++    // before, so the captures step across the end edge by edge.
++    task automatic run_bist_end_capture();
++        string faults;
++        logic [4:0] faulty;
++        logic [23:0] expected;
++        logic [23:0] status;
++        logic [31:0] captured;
++        int polls;
++        int first_cycle;
++        int capture_cycle;
++        int spacing;
++        int runs;
++        int done_in_row;
++        bit seen_running;
++        bit seen_done;
++        real drift;
++        real least_drift;
++        realtime first_start;
++        realtime run_start;
++
++        faulty = 5'b00000;
++        if ($value$plusargs("memory_fault=%s", faults))
++            faulty_macros(faults, faulty);
++        expected = {{ENGINES{faulty}}, 4'b0100};
++        start_up(1'b0);
++
++        // first run polled with three-bit scans, eight tck cycles each
++        bist_start_for_status();
++        polls = 0;
++        do begin
++            jtag_dr_scan(3, 32'h0, captured);
++            polls++;
++            if (polls > 2000)
++                fail($sformatf("bist_end_capture: BIST not done, status bits %03b", captured[2:0]));
++            if (captured[2:0] == 3'b000)
++                fail($sformatf("bist_end_capture poll %0d: BIST_STATUS bits 2 to 0 read 000 after the request", polls));
++        end while (!captured[BIST_DONE]);
++        bist_status(status);
++        if (status != expected)
++            fail($sformatf("bist_end_capture: first run done with status %06h, expected %06h", status, expected));
++        progress_cycle = cycle;
++
++        // Poll p captures 13 + 8 * p tck cycles after Update-DR. The sweep starts a
++        // cycle ahead of the last poll without done, as the end moves by up to a core
++        // cycle between the first run and the others.
++        first_cycle = 13 + 8 * (polls - 2) - 1;
++
++        // The runs of the sweep start a whole number of tck cycles apart, chosen so that
++        // clk comes back to nearly the same phase. Every run then ends at the same point
++        // of the tck cycle, and a step of one tck cycle can't pass over the capture edge
++        // that follows the end.
++        least_drift = period_ns;
++        spacing = 0;
++        for (int cycles = first_cycle + 120; cycles < first_cycle + 184; cycles++) begin
++            drift = cycles * TCK_PERIOD_NS / period_ns;
++            drift = (drift - $floor(drift + 0.5)) * period_ns;
++            if (drift < 0.0)
++                drift = -drift;
++            if (drift < least_drift) begin
++                least_drift = drift;
++                spacing = cycles;
++            end
++        end
++
++        first_start = $realtime;
++        capture_cycle = first_cycle;
++        runs = 0;
++        done_in_row = 0;
++        seen_running = 1'b0;
++        seen_done = 1'b0;
++        while (done_in_row < 2) begin
++            if (runs == 16)
++                fail($sformatf("bist_end_capture: no two captures in a row read done in %0d runs", runs));
++            run_start = first_start + runs * spacing * TCK_PERIOD_NS;
++            while ($realtime < run_start - TCK_PERIOD_NS / 2.0)
++                jtag_move(1'b0);
++            if ($realtime > run_start + TCK_PERIOD_NS / 2.0)
++                fail($sformatf("bist_end_capture step %0d: the run before took more than %0d tck cycles",
++                               runs + 1, spacing));
++
++            bist_start_for_status();
++            repeat (capture_cycle - 13)
++                jtag_move(1'b0);
++            bist_status(status);
++            runs++;
++            expect_end_status(status, expected,
++                              $sformatf("step %0d, capture %0d tck cycles after Update-DR", runs, capture_cycle));
++            if (status[BIST_DONE]) begin
++                seen_done = 1'b1;
++                done_in_row++;
++            end else begin
++                seen_running = 1'b1;
++                done_in_row = 0;
++            end
++
++            // the run ends before the next request
++            polls = 0;
++            while (!status[BIST_DONE]) begin
++                bist_status(status);
++                polls++;
++                if (polls > 4)
++                    fail($sformatf("bist_end_capture step %0d: BIST not done, status %06h", runs, status));
++                expect_end_status(status, expected, $sformatf("step %0d, poll %0d after the capture", runs, polls));
++            end
++            progress_cycle = cycle;
++            capture_cycle++;
++        end
++
++        if (!seen_running || !seen_done)
++            fail($sformatf("bist_end_capture: captures from %0d to %0d tck cycles after Update-DR saw running %0d, done %0d",
++                           first_cycle, capture_cycle - 1, seen_running, seen_done));
++        $display("BIST_STATUS at the end of a run: captures %0d to %0d tck cycles after Update-DR, %0d runs %s",
++                 first_cycle, capture_cycle - 1, runs,
++                 $sformatf("%0d tck cycles apart, clk drift %.3f ns a run", spacing, least_drift));
++    endtask
++
      task automatic run_burst();
          longint worst_cycles;
          longint worst_latency;
-@@ -1144,6 +1263,520 @@
+@@ -1144,6 +1394,520 @@
              fail($sformatf("BIST requested in a restart ends with status %06h", status));
      endtask
  
@@ -723,7 +854,7 @@
      initial begin
          string test_name;
          int seed;
-@@ -1177,6 +1810,13 @@
+@@ -1177,6 +1941,13 @@
          columns_done = 0;
          stalled_before = 1'b0;
          stalled_data = 64'h0;
@@ -737,7 +868,7 @@
          ready_mode = READY_HIGH;
          ready_level = 1'b1;
          ready_run = 0;
-@@ -1198,19 +1838,72 @@
+@@ -1198,19 +1969,75 @@
              seed = 1;
          void'($urandom(seed));
  
@@ -801,6 +932,8 @@
 +                run_bist_fault();
 +                next_run();
 +                run_bist_reset_capture();
++                next_run();
++                run_bist_end_capture();
 +            end
 +            "frame_restart": run_frame_restart();
 +            "frame_restart_twice": run_frame_restart_twice();
@@ -815,6 +948,7 @@
 +            "frame_modulo": run_frame_modulo();
 +            "restart_in_restart": run_restart_in_restart();
 +            "bist_reset_capture": run_bist_reset_capture();
++            "bist_end_capture": run_bist_end_capture();
              default: fail({"unknown test ", test_name});
          endcase
  

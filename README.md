@@ -297,6 +297,7 @@ its SRAM macros in `PDK_ROOT` (default `/opt/pdk`).
 | `make -j2 signoff` | both levels from a clean checkout to GDS (the engine with its post-route ECO), the top's views from the engine's sign-off extraction, a full `signoff run` of each level and the own scripts below; `build/signoff/verdicts/` holds each verdict, and the target fails unless all pass (124 minutes on 15 cores for the release build 1.3, shared in part with a CI run, its release runs and an antenna probe; 103 for the release build 1.2; 259 for the release build 1.1, shared with other runs; 129 for the release build 1.0; runs/signoff_build.rst) |
 | `make -C flow/stx_engine finish`, `make -C flow/stx_engine eco` | the engine to GDS, estimating wires with flow/stx_engine/setRC.tcl from a run-time copy of the platform in `build/stx_engine/platform/`, then its post-route ECO on sign-off's parasitics |
 | `make power-estimate POWER_STAGE=4_cts`, `make power-estimate-fault` | the engine's power by group and unit on a stage database before routing, from placement parasitics and the urban run's pin activity that a sign-off power run simulates for that database (build/power/, runs/power.rst), and its fault run |
+| `make tap-status`, `make tap-status-fault` | the TAP's BIST status on the patched RTL with its synchronizer bits taking a change on different `tck` edges and with core resets in every state (tests/tap_status/, eco/README_tb.rst), and a fault run that must fail |
 | `make lockstep`, `make lockstep-fault` | the engine against release 1.1's engine RTL (written from git into build/) in one bench, every output compared in every cycle, and a fault run that must fail (runs/engine_gating_review.rst) |
 | `make -C flow/stx_engine report_stage STAGE=4_cts` | the flow's setup and hold at each corner on an engine stage database, with the wire figures of the run-time platform |
 | `make -C flow/stx_top finish` | the top to GDS with the engine's views, estimating wires with flow/stx_top/setRC.tcl from a run-time copy of the platform in `build/platform/` |
