@@ -633,10 +633,12 @@ done and the fail bits are loaded together. BIST_STATUS is captured from
 these registers, so that each change of state reaches every bit it touches
 in the same ``tck`` cycle and a capture never falls between two states.
 The sequencer holds its fail bits stable from before ``done`` rises until
-the next request. The core reset reaches the TAP through a reset
-synchronizer of its own on ``tck``, which clears the held state as it
-clears the sequencer, and holds it clear until two ``tck`` edges after its
-release, when the status synchronizer no longer carries an earlier state. A
+the next request. The core reset reaches the TAP through two reset
+synchronizers in a row on ``tck``. It clears the held state and hides the
+synchronized state at once, as it clears the sequencer, and is released on
+the fourth ``tck`` edge after ``rst_n`` rises. By then the status
+synchronizer no longer carries a state from before the reset, even after a
+reset shorter than the path from ``rst_n`` to the sequencer's flags. A
 capture therefore reads either not done or done with that run's fail bits. Done from an
 earlier run is masked from the moment of Update-DR until the sequencer has
 taken the new request, and the sequencer clears done before it raises
@@ -1040,22 +1042,13 @@ Every flop is a scan flop, and each clock domain has chains of its own,
 shifted at 25 MHz with ``scan_mode`` high. The engine's 4,019 flops form four
 chains of 1,004 or 1,005, stitched by location at engine level. At the top,
 chain ``4e + j`` (0 to 15) runs from its ``scan_in`` pin through chain ``j``
-of engine ``e`` and then through 248 or 249 of the top's core-domain flops on
-that engine's side of the die, 1,252 or 1,253 flops in all. Within a chain's
-top segment the flops behind one clock gate follow each other, so that a
-shift path crosses between gated branches once for each gate. Chain 16 holds the 308 flops of
-the APB domain and chain 17 the 70 flops of the TAP. No chain ends on the
-first stage of a synchronizer. ``scan_en`` is also the test enable of every
-clock gate.
-
-Release 1.4 inserts its 57 new core-domain flops, each in front of a nearby
-release 1.3 flop on its own clock leaf or behind its own clock gate, so they
-join only two chains. Chain 7 then
-holds 1,266 flops and chain 15 holds 1,297, while the other core chains keep
-1,252 or 1,253, and a pattern takes 1,297 shift cycles instead of 1,253.
-Release 1.5 inserts its 23 new ``tck`` flops (the TAP's held BIST status and
-the core reset's ``tck`` synchronizer) in front of TAP flops of chain 17,
-which then holds 93 flops. The chains' ports and ends are release 1.3's.
+of engine ``e`` and then through the top's core-domain flops on that
+engine's side of the die. Within a chain's top segment the flops behind one
+clock gate follow each other, so that a shift path crosses between gated
+branches once for each gate. Chain 16 holds the flops of the APB domain and
+chain 17 those of the TAP. No chain ends on the first stage of a
+synchronizer. ``scan_en`` is also the test enable of every clock gate. The
+length of each chain is given in the integration notes (Test modes).
 
 Sizes and margins
 -----------------

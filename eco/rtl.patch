@@ -135,9 +135,9 @@
 +    // until running is seen and running until done_held shows the end of the run, and no capture
 +    // falls between two states. fail_held loads in the cycle after the synchronized done rises,
 +    // from flags that the sequencer loaded a core cycle before its done rose. The core reset clears
-+    // the held state at once, as it clears the sequencer's, and core_rst_n holds it clear until two
-+    // tck edges after its release, by which time the status synchronizer no longer carries a state
-+    // from before the reset.
++    // the held state and hides the synchronized state at once, as it clears the sequencer's.
++    // core_rst_n is released four tck edges after rst_n, by which time the status synchronizer no
++    // longer carries a state from before the reset.
 +    wire        status_rst_n = trst_n && core_rst_n;
 +    reg         waiting_held;
 +    reg         running_held;
@@ -164,8 +164,8 @@
      // done from the previous run is hidden until the new request has been taken
      wire        request_open = request_pending || bist_request;
 -    wire        status_done = bist_done && !request_open;
-+    wire        status_waiting = (bist_waiting || waiting_held) && !bist_running;
-+    wire        status_running = (bist_running || running_held) && !done_held;
++    wire        status_waiting = core_rst_n && (bist_waiting || waiting_held) && !bist_running;
++    wire        status_running = core_rst_n && (bist_running || running_held) && !done_held;
 +    wire        status_done = done_held && !request_open;
      wire [23:0] status;
  
@@ -184,17 +184,28 @@
      always @(posedge tck or negedge trst_n) begin
 --- a/rtl/stx_top.v
 +++ b/rtl/stx_top.v
-@@ -59,6 +59,17 @@
+@@ -59,6 +59,28 @@
          .rst_n_out(core_rst_apb_n)
      );
  
 +    // The core reset is also taken into the TAP domain, where it clears the
-+    // BIST status at once, as it clears the sequencer's.
++    // BIST status at once, as it clears the sequencer's. Its release passes a
++    // second synchronizer, so that the TAP's status synchronizer has carried
++    // the cleared state before the TAP takes it again, even after a reset
++    // shorter than the path from rst_n to the sequencer's flags.
++    wire core_rst_tck_early_n;
 +    wire core_rst_tck_n;
 +
 +    stx_reset_sync u_core_reset_tck_sync (
 +        .clk(tck),
 +        .rst_n_in(rst_n),
++        .scan_mode(scan_mode),
++        .rst_n_out(core_rst_tck_early_n)
++    );
++
++    stx_reset_sync u_core_reset_tck_hold (
++        .clk(tck),
++        .rst_n_in(core_rst_tck_early_n),
 +        .scan_mode(scan_mode),
 +        .rst_n_out(core_rst_tck_n)
 +    );
@@ -202,7 +213,7 @@
      // apb registers
      wire         request_n;
      wire [130:0] transfer;
-@@ -471,6 +482,7 @@
+@@ -471,6 +493,7 @@
          .tdi(jtag_tdi),
          .tdo(jtag_tdo),
          .core_reset_async(!core_rst_n),

@@ -18,7 +18,7 @@ gds = "$results/6_final.gds"
 start = "$base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # The 57 new registers of the frame number, the record's bits 7 to 0 and the stream's bits 7 to 0, and
-# the 25 new tck registers of the TAP's status and the core reset's tck synchronizer, are added clock
+# the 27 new tck registers of the TAP's status and the core reset's two tck synchronizers, are added clock
 # sinks, and new leaf buffers carry the registers that the record clock gate's full
 # leaves (eight sinks each once the frame number joins, eight the limit) can't take; they hang on
 # one new tap buffer placed at the gate (eco_tap_*), so that the gate's load grows by one input
@@ -88,6 +88,8 @@ except = [
   "u_stream_tx.stx_data[7]$_DFFE_PN0P_",
   "u_core_reset_tck_sync.stage1$_DFF_PN0_",
   "u_core_reset_tck_sync.stage2$_DFF_PN0_",
+  "u_core_reset_tck_hold.stage1$_DFF_PN0_",
+  "u_core_reset_tck_hold.stage2$_DFF_PN0_",
   "u_tap.waiting_held$_DFF_PN0_",
   "u_tap.running_held$_DFF_PN0_",
   "u_tap.done_held$_DFF_PN0_",
@@ -270,8 +272,8 @@ reason = "Each is a level that is held until the other side answers, or a status
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset_apb_sync.stage1", "u_core_reset_apb_sync.stage2", "u_core_reset_sync.stage1", "u_core_reset_sync.stage2", "u_core_reset_tck_sync.stage1", "u_core_reset_tck_sync.stage2"]
-reason = "rst_n is asserted asynchronously and released through a two-flop synchronizer in each domain that it resets."
+to = ["u_core_reset_apb_sync.stage1", "u_core_reset_apb_sync.stage2", "u_core_reset_sync.stage1", "u_core_reset_sync.stage2", "u_core_reset_tck_sync.stage1", "u_core_reset_tck_sync.stage2", "u_core_reset_tck_hold.stage1", "u_core_reset_tck_hold.stage2"]
+reason = "rst_n is asserted asynchronously and released through a two-flop synchronizer in each domain that it resets. In the tck domain a second two-flop synchronizer follows the first, and its flops are reset by the first one's output, which is rst_n itself in scan mode."
 
 [[crossing]]
 scheme = "reset"
@@ -289,7 +291,7 @@ reason = "The settings copy is loaded only while the request, synchronized into 
 scheme = "qualified"
 from = ["u_mbist_seq.fail"]
 to = ["u_tap.fail_held"]
-reason = "The TAP loads the fail flags only in the cycle after the synchronized done rises. The sequencer loaded them a core cycle before its done rose and holds them until the next BIST start, and a core reset, which clears them, also clears fail_held and done_held at once through u_core_reset_tck_sync."
+reason = "The TAP loads the fail flags only in the cycle after the synchronized done rises. The sequencer loaded them a core cycle before its done rose and holds them until the next BIST start, and a core reset, which clears them, also clears fail_held and done_held at once through u_core_reset_tck_sync and u_core_reset_tck_hold."
 
 # ports without logic behind them
 [[allow]]
