@@ -64,6 +64,13 @@ samples of the sources match a base net and z3 proves the two equal. A
 register of release 1.3 that the patched netlist lacks, or a register whose
 cell type changed, stops the plan.
 
+The plan's logic cells are then mapped again by ABC for area, with the
+reused nets, registers and ports as the cone's inputs, and the plan takes
+the new cells only once ``sat`` in Yosys has proved the two cones equal on
+a miter. The patched synthesis mapped the cones for the timing of the whole
+block, but they end on ``tck`` registers and on record bits that arrive
+several nanoseconds before the clock edge, so area is what counts.
+
 Layout edit
 -----------
 

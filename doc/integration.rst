@@ -271,20 +271,19 @@ input. ``scan_en`` is also the test enable of every clock gate.
      - Path
    * - 0 to 15
      - ``clk``
-     - 1,216 or 1,217
-     - ``scan_in[4e+j]``, chain ``j`` of engine ``e`` (1,004 or 1,005
-       flops), the top's core-domain flops on that engine's side, then
-       ``scan_out[4e+j]``
+     - 1,252 or 1,253, except 1,265 in chain 7 and 1,298 in chain 15
+     - ``scan_in[4e+j]``, chain ``j`` of engine ``e``, the top's
+       core-domain flops on that engine's side, then ``scan_out[4e+j]``
    * - 16
      - ``pclk``
      - 308
      - the APB domain
    * - 17
      - ``tck``
-     - 70
+     - 97
      - the TAP, ending on the falling-edge ``tdo`` flop
 
-The 18 chains hold 20,425 flops, and ``make scan-shift-final`` shifts a
+The 18 chains hold 20,509 flops, and ``make scan-shift-final`` shifts a
 pattern through every chain of the routed netlists of both levels.
 
 Memory BIST over JTAG

@@ -192,15 +192,113 @@ class Exact:
         return [verdict != "unsat" for verdict in verdicts]
 
 
-def read_netlist(netlist, libraries, work):
+def read_netlist(netlist, libraries, work, top="stx_top"):
     target = Path(work) / (Path(netlist).stem + ".json")
     script = "".join(f"read_liberty -lib {library}; " for library in libraries)
-    script += f"read_verilog {netlist}; hierarchy -top stx_top; write_json {target}"
+    script += f"read_verilog {netlist}; hierarchy -top {top}; write_json {target}"
     result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True)
     if result.returncode != 0:
         fail(f"yosys could not read {netlist}: {result.stderr.strip()[-400:]}")
     design = json.load(open(target))
-    return design["modules"]["stx_top"]
+    return design["modules"][top]
+
+
+# ABC script of the cone's second mapping
+AREA_SCRIPT = "+strash;&get,-n;&fraig,-x;&put;dc2;strash;&get,-n;&dch,-f;&nf,-R,1000;&put;"
+
+
+def remap(lines, library, work):
+    """The plan's logic mapped again for area over the same boundary nets, once yosys proves the two
+    cones equal. The patched synthesis mapped it for the whole block's timing, and the cones only
+    reach registers on tck and a few record bits with several nanoseconds to spare."""
+    work = Path(work)
+    kinds = {line[1]: (line[2], line[3]) for line in lines if line[0] == "cell"}
+    logic = [name for name, (_, kind) in kinds.items() if kind == "logic"]
+    pins = {}
+    for line in lines:
+        if line[0] == "pin":
+            pins.setdefault(line[1], []).append(line[2:])
+    driven = {key for name in logic for pin, direction, key in pins[name] if direction == "output"}
+    inputs = sorted({key for name in logic for pin, direction, key in pins[name]
+                     if direction == "input" and key not in driven})
+    outputs = set()
+    for line in lines:
+        if line[0] == "pin" and kinds[line[1]][1] == "register" and line[3] == "input" and line[4] in driven:
+            outputs.add(line[4])
+        if line[0] == "rewire" and line[3] in driven:
+            outputs.add(line[3])
+        if line[0] == "output" and line[2] in driven:
+            outputs.add(line[2])
+    outputs = sorted(outputs)
+    port = {key: f"p{index}" for index, key in enumerate(inputs + outputs)}
+    wire = {key: f"w{index}" for index, key in enumerate(sorted(driven - set(outputs)))}
+    net = lambda key: port.get(key) or wire[key]
+
+    text = [f"module cone({', '.join(port[key] for key in inputs + outputs)});"]
+    text += [f"  input {port[key]};" for key in inputs]
+    text += [f"  output {port[key]};" for key in outputs]
+    text += [f"  wire {name};" for name in wire.values()]
+    for index, name in enumerate(logic):
+        connections = ", ".join(f".{pin}({net(key)})" for pin, _, key in pins[name])
+        text.append(f"  {kinds[name][0]} cell{index} ({connections});")
+    text.append("endmodule")
+    (work / "cone.v").write_text("\n".join(text) + "\n")
+
+    script = (f"read_liberty -ignore_miss_func {library}; read_verilog {work}/cone.v; hierarchy -top cone; "
+              f"flatten; opt; abc -liberty {library} -script \"{AREA_SCRIPT}\"; "
+              f"hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO; opt_clean; "
+              f"write_verilog -noattr {work}/cone_area.v")
+    result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True)
+    if result.returncode != 0:
+        fail(f"yosys could not map the cone again: {result.stderr.strip()[-400:]}")
+    script = (f"read_liberty -ignore_miss_func {library}; read_verilog {work}/cone.v; rename cone gold; "
+              f"read_verilog {work}/cone_area.v; rename cone gate; flatten; "
+              f"miter -equiv -flatten -make_assert gold gate miter; hierarchy -top miter; "
+              f"sat -verify -prove-asserts miter")
+    result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True)
+    (work / "cone_equiv.log").write_text(result.stdout + result.stderr)
+    if result.returncode != 0:
+        fail(f"the cone mapped for area is not proved equal: {result.stderr.strip()[-400:]}")
+    module = read_netlist(work / "cone_area.v", [library], work, top="cone")
+
+    # boundary bits keep their keys, and a cone output that became another output or an input
+    # takes that net's key in every line outside the cone
+    keys, alias = {}, {}
+    for name, entry in module["ports"].items():
+        key = (inputs + outputs)[int(name[1:])]
+        bit = entry["bits"][0]
+        if entry["direction"] == "input":
+            keys[bit] = key
+    for name, entry in sorted(module["ports"].items(), key=lambda item: int(item[0][1:])):
+        if entry["direction"] != "output":
+            continue
+        key = (inputs + outputs)[int(name[1:])]
+        bit = entry["bits"][0]
+        if bit in ("0", "1", "x", "z"):
+            fail(f"cone output {key} is constant {bit} after the second mapping")
+        if bit in keys:
+            alias[key] = keys[bit]
+        else:
+            keys[bit] = key
+    new = [["cell", f"_area{index}_", cell["type"], "logic"]
+           for index, (name, cell) in enumerate(sorted(module["cells"].items()))]
+    for (_, cell_name, _, _), (name, cell) in zip(new, sorted(module["cells"].items())):
+        for pin in sorted(cell["connections"]):
+            for bit in cell["connections"][pin]:
+                if bit in ("0", "1", "x", "z"):
+                    fail(f"cell {name} of the second mapping has a constant on {pin}")
+                new.append(["pin", cell_name, pin, cell["port_directions"][pin],
+                            keys.get(bit, f"new:area{bit}")])
+    rest = []
+    for line in lines:
+        if line[0] in ("cell", "pin") and kinds[line[1]][1] == "logic":
+            continue
+        rest.append([alias.get(field, field) for field in line])
+    registers = [line for line in rest if line[0] == "cell"]
+    others = [line for line in rest if line[0] != "cell"]
+    print(f"eco plan: {len(logic)} logic cells mapped again for area as {len(module['cells'])}, "
+          f"{len(alias)} cone outputs joined to other nets")
+    return registers + new + others
 
 
 class Netlist:
@@ -490,6 +588,7 @@ def main():
     for label in outputs:
         lines.append(["output", label, key(patched.outputs[label])])
 
+    lines = remap(lines, arguments.lib[0], work)
     with open(arguments.out, "w") as plan:
         for line in lines:
             plan.write("\t".join(line) + "\n")
