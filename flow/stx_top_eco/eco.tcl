@@ -760,6 +760,58 @@ puts "nets with destroyed wires: $destroyed"
 source $::env(FASTROUTE_TCL)
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
+# slew of the routed nets on their global routes
+# An incremental route can take a changed start net a long way round the new cells (_07133_, the
+# APB read decode behind a nor2_1, went from 352 to 810 um and 2.67 ns against the 2.51 ns limit).
+# A net whose driver's slew comes within repair_design's 20% margin of the limit gets a buffer
+# beside its driver that takes every load, and is routed again.
+proc slow_nets {} {
+  global block nets_before
+  estimate_parasitics -global_routing
+  set limit [expr {0.8 * [sta::max_slew_check_limit]}]
+  set slow {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [net_signature $net]} continue
+    set source [driver $net]
+    if {$source eq ""} continue
+    set slew [get_property [sta::find_pin [$source getName]] slew_max]
+    if {$slew > $limit} {
+      puts [format "slew on the global route: %s %.3f ns (at most %.3f)" $name $slew $limit]
+      lappend slow $net
+    }
+  }
+  return $slow
+}
+set slow [slow_nets]
+if {[llength $slow]} {
+  global_route -start_incremental
+  set slew_index 0
+  foreach net $slow {
+    set source [driver $net]
+    lassign [[$source getInst] getLocation] x y
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] eco_slew_$slew_index]
+    set output [odb::dbNet_create $block eco_slew_net_$slew_index]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    foreach load [loads $net] {
+      $load disconnect
+      $load connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    lappend new_cells eco_slew_$slew_index
+    dict set created eco_slew_$slew_index $buffer
+    puts "slew buffer eco_slew_$slew_index behind [[$source getInst] getName] on [$net getName]"
+    incr slew_index
+  }
+  legalize_new
+  global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+  set still [slow_nets]
+  if {[llength $still]} { error "slew over the margin after buffering: [lmap net $still { $net getName }]" }
+}
+
 # detailed route, saved for the next step, which runs in a session of its own
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -or_seed 1 -droute_end_iter 24 -verbose 1]
 detailed_route {*}$route_args
