@@ -52,8 +52,8 @@ again. Every such test can also be run alone with its own ``+test=NAME``.
      - reset_tap
      - 0.7
    * - ``+test=bist``
-     - bist, frame_bist
-     - 2.4
+     - bist, frame_bist, bist_start_capture
+     - 3.4
    * - ``+test=burst``
      - burst
      - 0.5
@@ -83,9 +83,13 @@ BIST at the wrap adds 0.05 ms of simulated time to ``spacing``.
 the run from 0.61 ms to 1.08 ms. That is about 4.5 s of run time together at
 the usual 450 us of simulated time a second. Three runs of ``bist_fault`` in
 turn with the benches before and after ``bist_end_capture`` took 1.2 s to
-1.5 s and 1.9 s to 2.9 s. Sign-off notes that the total is over the 40 s
-that keep gate simulation and mutant runs short, and ``frame_wrap`` is most
-of it. It stays in the bench because it is the only run with columns above
+1.5 s and 1.9 s to 2.9 s. ``bist_start_capture`` adds 0.645 ms (12,892
+``tck`` cycles) to ``bist``, which takes the run from 1.37 ms to 2.01 ms.
+The ``bist`` row of the table is from a later sign-off run with that test,
+in which the runs took 51 s together. The same command just before it,
+without the test, gave 49 s, with 2.7 s for ``bist``. Sign-off notes that
+the total is over the 40 s that keep gate simulation and mutant runs short,
+and ``frame_wrap`` is most of it. It stays in the bench because it is the only run with columns above
 11, so it alone sees a column above 255 that a column-0 decode on fewer than
 nine bits would count as a new frame.
 
@@ -236,6 +240,20 @@ Restart and BIST status tests
        and the sweep reads running before it ends on two captures in a row
        that read done
      - 1.4
+   * - ``bist_start_capture``
+     - up to 10 BIST runs, each with one column of ``workload`` handed over
+       at a low ``stx_ready`` and BIST requested once its last beat is in,
+       then ``stx_ready`` raised at a fixed ``tck`` edge of the run. The
+       first run is polled with two-bit scans from the rise, and every later
+       run takes one capture, one ``tck`` cycle later each run, from the
+       last poll that read waiting
+     - BIST_STATUS reads 0x000001 just before the rise, no record leaves
+       before it, every capture reads exactly waiting (0x000001) or running
+       (0x000002), and the sweep ends on a capture that reads running one
+       ``tck`` cycle after one that read waiting. After the capture every
+       poll reads running or done (0x000004), and the column has left
+       before done
+     - 1.2 to 1.8
 
 A ``RESTART`` written while ``RESTART_BUSY`` reads 1 joins the restart in
 progress, so the input reopens once, at row 0 of column 0. In
@@ -270,6 +288,22 @@ the sign-off clocks), and every run ends at the same point of the ``tck``
 cycle. Alone the test reads done with no fail bit unless ``+memory_fault``
 is given, and in sign-off it takes the faults of ``bist_fault`` (status
 0x5AD6B4).
+
+With no column in flight, waiting lasts about two core cycles, and bit 0
+also shows the open request for several ``tck`` cycles around it, so a
+polled run does not show the change from waiting to running on its own. In
+``bist_start_capture`` the held records keep the run waiting for over 3,000
+``tck`` cycles, and the request is closed long before the rise. ``stx_ready``
+rises 3,245 ``tck`` cycles after the start of the run, which is at least
+the column time limit of 18,000 cycles after the column's last beat, so the
+engine has finished and only its eight held records drain. Every column is
+column 0 of ``workload`` with its own column number (and engine number in
+the end-of-column record), so each run drains the same records, and running
+starts the same number of core cycles after the rise. The runs start 4,348
+``tck`` cycles apart, chosen as in ``bist_end_capture``, which at the sign-off
+clocks is exactly 25,000 core cycles. The capture that reads running right
+after one that read waiting is the one taken while the synchronized running
+is 1 and ``waiting_held`` is still set.
 
 TAP status bench
 ----------------
@@ -357,8 +391,11 @@ Results
    * - Command
      - Result
    * - ``make eco-function``
-     - design and bench pass, all twelve runs pass (89 s), lock not
-       applicable in this checkout
+     - design and bench pass, all twelve runs pass (76 s, of which the runs
+       took 51 s), lock not applicable in this checkout
+   * - ``+test=bist_start_capture``
+     - passes in 3 runs, polls 3 and 10 ``tck`` cycles after the rise read
+       waiting and running, the sweep reads waiting at 3 and running at 4
    * - ``make eco-mutants``
      - 27 of 30 caught (at least 85%), 16 of 20 in control (at least 70%),
        626 s
@@ -457,6 +494,19 @@ reset, expected 0``, ``edge 19 captures 000002 in the core reset, expected
 0`` and ``edge 27 captures 000004 in the core reset, expected 0``. The
 second synchronizer is therefore needed as well as the mask.
 
+On a scratch copy of the patched RTL in which the synchronized running does
+not mask waiting (``status_waiting = core_rst_n && (bist_waiting ||
+waiting_held)``), built with the sign-off's Verilator command,
+``bist_start_capture`` fails alone and in the ``bist`` run with
+``bist_start_capture step 3, capture 4 tck cycles after stx_ready rose:
+BIST_STATUS 000003, expected 000001 or 000002``. On a copy in which running
+is taken straight from the synchronizer (``status_running = core_rst_n &&
+bist_running``) it passes alone and in the ``bist`` run, because that copy
+reads 0 only in the ``tck`` cycle after the end of the run, and no poll of
+the test falls in it. ``bist_end_capture`` fails alone on that copy with
+``bist_end_capture step 6, capture 897 tck cycles after Update-DR:
+BIST_STATUS 000000, expected 000002 or 000004``.
+
 On the release 1.3 RTL every run that reads ``ID`` fails with ``register 000
 reads 53545801``. With the release 1.3 ``ID`` value in the testbench, the
 runs ``backpressure``, ``reset_core``, ``reset_apb``, ``bist``, ``spacing``
@@ -507,12 +557,13 @@ Not tested
 - Gate-level simulation of the new tests, because ``make eco-function`` runs
   the RTL only.
 - ``make eco-mutants`` with the TAP's held waiting and running, their mask
-  and second reset synchronizer, and ``bist_end_capture``.
-- The change from waiting to running at the top. With no column in flight
-  waiting lasts about two core cycles, so ``bist_end_capture`` sweeps the
-  end of the run only, and the TAP status bench covers that change.
-- ``tck`` at other periods than 50 ns at the top. The sweep was run with
-  ``clk`` periods from 8.600 ns to 8.800 ns only.
+  and second reset synchronizer, ``bist_end_capture`` and
+  ``bist_start_capture``.
+- ``tck`` at other periods than 50 ns at the top. The sweep of
+  ``bist_end_capture`` was run with ``clk`` periods from 8.600 ns to
+  8.800 ns only, and ``bist_start_capture`` at 8.696 ns only.
+- The change from waiting to running with a request made during a run,
+  where waiting and running are both set.
 - A core reset while a BIST request is open, as the TAP status bench makes
   no request.
 - A new run whose status reaches the TAP before ``core_rst_n`` is released.

@@ -1,6 +1,6 @@
 --- a/tb/stx_top_tb.sv
 +++ b/tb/stx_top_tb.sv
-@@ -4,16 +4,21 @@
+@@ -4,16 +4,23 @@
  
      localparam int ROWS = 256;
      localparam int ENGINES = 4;
@@ -20,10 +20,12 @@
 +    // leads of rst_n ahead of a BIST_STATUS capture, up to and past two tck periods
 +    localparam int RESET_LEADS = 11;
 +    localparam int RESET_LEAD_NS [RESET_LEADS] = '{1, 5, 25, 45, 65, 85, 95, 105, 125, 150, 250};
++    // columns, and so runs, at most in bist_start_capture
++    localparam int START_RUNS = 10;
  
      localparam logic [11:0] ADDRESS_ID = 12'h000;
      localparam logic [11:0] ADDRESS_CTRL = 12'h004;
-@@ -21,7 +26,7 @@
+@@ -21,7 +28,7 @@
      localparam logic [11:0] ADDRESS_GROUND = 12'h010;
      localparam logic [11:0] ADDRESS_UNMAPPED = 12'h0fc;
  
@@ -32,7 +34,7 @@
      localparam logic [31:0] IDCODE_VALUE = 32'h1057_1001;
      localparam logic [31:0] CTRL_COMMIT = 32'h1;
      localparam logic [31:0] CTRL_RESTART = 32'h2;
-@@ -139,7 +144,7 @@
+@@ -139,7 +146,7 @@
      initial begin
          tck = 1'b0;
          #7.3;
@@ -41,7 +43,7 @@
      end
  
      // case files
-@@ -172,6 +177,13 @@
+@@ -172,6 +179,13 @@
      int columns_done;
      bit stalled_before;
      logic [63:0] stalled_data;
@@ -55,7 +57,7 @@
      int ready_mode;
      bit ready_level;
      int ready_run;
-@@ -230,18 +242,34 @@
+@@ -230,18 +244,34 @@
          stalled_before = rst_n && stx_valid && !stx_ready;
          stalled_data = stx_data;
  
@@ -93,7 +95,7 @@
                  last_record_cycle[columns_done] = cycle;
                  columns_done = columns_done + 1;
              end
-@@ -249,9 +277,26 @@
+@@ -249,9 +279,26 @@
          end
      end
  
@@ -121,7 +123,7 @@
              READY_LOW: begin
                  stx_ready <= 1'b0;
              end
-@@ -1046,6 +1091,211 @@
+@@ -1046,6 +1093,380 @@
              fail($sformatf("BIST with faults in %s done with status %06h, expected %06h", faults, status, expected));
      endtask
  
@@ -330,10 +332,179 @@
 +                 $sformatf("%0d tck cycles apart, clk drift %.3f ns a run", spacing, least_drift));
 +    endtask
 +
++    // A run whose input must drain shows waiting for as long as the drain takes,
++    // and the change to running must never show waiting and running together.
++    // Each run holds one column at a low stx_ready, so the drain and the start of
++    // running follow the rise of stx_ready by a fixed number of core cycles. One
++    // capture is taken a run, one tck cycle later than in the run before.
++    task automatic run_bist_start_capture();
++        logic [63:0] record;
++        logic [31:0] captured;
++        logic [23:0] status;
++        int column_records;
++        int raise_cycle;
++        int run_cycles;
++        int spacing;
++        int runs;
++        int polls;
++        int first_cycle;
++        int capture_cycle;
++        bit seen_waiting;
++        bit seen_running;
++        real drift;
++        real least_drift;
++        realtime first_start;
++        realtime run_start;
++
++        standard_start("workload");
++        begin_phases();
++        ready_mode = READY_LOW;
++
++        // every column is column 0 of workload, so each run drains the same records
++        column_records = records_through_column(0);
++        for (int c = 0; c < START_RUNS; c++) begin
++            for (int i = 0; i < ROWS; i++)
++                stream_beats[c * ROWS + i] = case_beats[i];
++            for (int i = 0; i < column_records; i++) begin
++                record = case_records[i];
++                record[61:53] = 9'(c);
++                if (record[63:62] == 2'b10)
++                    record[9:8] = 2'(c % ENGINES);
++                expected_records[c * column_records + i] = record;
++            end
++        end
++        watchdog_cycles = cycle + 40000 * START_RUNS;
++
++        // stx_ready rises once the column has had the column time limit from its last
++        // beat, so the engine has finished and only the held records are left to drain
++        raise_cycle = $rtoi($ceil((ROWS + 400 + COLUMN_LIMIT) * period_ns / TCK_PERIOD_NS));
++        run_cycles = raise_cycle + 160 + $rtoi($ceil(BIST_CYCLES * period_ns / TCK_PERIOD_NS));
++
++        // run starts a whole number of tck cycles apart, clk back near its phase
++        least_drift = period_ns;
++        spacing = 0;
++        for (int cycles = run_cycles; cycles < run_cycles + 64; cycles++) begin
++            drift = cycles * TCK_PERIOD_NS / period_ns;
++            drift = (drift - $floor(drift + 0.5)) * period_ns;
++            if (drift < 0.0)
++                drift = -drift;
++            if (drift < least_drift) begin
++                least_drift = drift;
++                spacing = cycles;
++            end
++        end
++
++        jtag_move(1'b0);
++        first_start = $realtime;
++        runs = 0;
++        first_cycle = 0;
++        capture_cycle = 0;
++        seen_waiting = 1'b0;
++        seen_running = 1'b0;
++        while (!seen_running) begin
++            if (runs == START_RUNS)
++                fail($sformatf("bist_start_capture: no capture read running in %0d runs", runs));
++            run_start = first_start + runs * spacing * TCK_PERIOD_NS;
++            while ($realtime < run_start - TCK_PERIOD_NS / 2.0)
++                jtag_move(1'b0);
++            if ($realtime > run_start + TCK_PERIOD_NS / 2.0)
++                fail($sformatf("bist_start_capture step %0d: the run before took more than %0d tck cycles",
++                               runs + 1, spacing));
++
++            // one more column, held, then the request once it is in
++            @(negedge clk);
++            ready_mode = READY_LOW;
++            stream_length = (runs + 1) * ROWS;
++            beat_limit = stream_length;
++            feed_enable = 1'b1;
++            expected_count = (runs + 1) * column_records;
++            jtag_ir_scan(IR_BIST_START);
++            while (beat_index < stream_length)
++                jtag_move(1'b0);
++            bist_request();
++            jtag_ir_scan(IR_BIST_STATUS);
++
++            // waiting, long after the request was taken
++            while ($realtime < run_start + (raise_cycle - 40) * TCK_PERIOD_NS - TCK_PERIOD_NS / 2.0)
++                jtag_move(1'b0);
++            bist_status(status);
++            if (status != 24'h000001)
++                fail($sformatf("bist_start_capture step %0d: BIST_STATUS %06h with the column held, expected 000001",
++                               runs + 1, status));
++            if (record_index != runs * column_records)
++                fail($sformatf("bist_start_capture step %0d: a record left while stx_ready was low, %s",
++                               runs + 1, progress()));
++            while ($realtime < run_start + raise_cycle * TCK_PERIOD_NS - TCK_PERIOD_NS / 2.0)
++                jtag_move(1'b0);
++            if (cycle < last_beat_cycle[runs] + COLUMN_LIMIT)
++                fail($sformatf("bist_start_capture step %0d: stx_ready rises %0d cycles after the last beat",
++                               runs + 1, cycle - last_beat_cycle[runs]));
++            ready_mode = READY_HIGH;
++            runs++;
++
++            // first run polled with two-bit scans, seven tck cycles each
++            if (runs == 1) begin
++                polls = 0;
++                do begin
++                    jtag_dr_scan(2, 32'h0, captured);
++                    polls++;
++                    if (captured[1:0] != 2'b01 && captured[1:0] != 2'b10)
++                        fail($sformatf("bist_start_capture poll %0d, capture %0d tck cycles after stx_ready rose: BIST_STATUS bits 1 to 0 read %02b",
++                                       polls, 7 * polls - 4, captured[1:0]));
++                    if (polls > 40)
++                        fail($sformatf("bist_start_capture: not running %0d tck cycles after stx_ready rose",
++                                       7 * polls - 4));
++                end while (captured[1:0] != 2'b10);
++                if (polls == 1)
++                    fail("bist_start_capture: running at the first poll after stx_ready rose");
++
++                // the sweep starts at the last poll that read waiting
++                first_cycle = 7 * polls - 11;
++                capture_cycle = first_cycle;
++                status = 24'h000002;
++            end else begin
++                repeat (capture_cycle - 3)
++                    jtag_move(1'b0);
++                bist_status(status);
++                if (status != 24'h000001 && status != 24'h000002)
++                    fail($sformatf("bist_start_capture step %0d, capture %0d tck cycles after stx_ready rose: BIST_STATUS %06h, expected 000001 or 000002",
++                                   runs, capture_cycle, status));
++                if (status == 24'h000002) begin
++                    if (!seen_waiting)
++                        fail($sformatf("bist_start_capture: running from the first capture of the sweep, %0d tck cycles after stx_ready rose",
++                                       capture_cycle));
++                    seen_running = 1'b1;
++                end else begin
++                    seen_waiting = 1'b1;
++                    capture_cycle++;
++                end
++            end
++
++            // the run ends before the next column
++            polls = 0;
++            while (!status[BIST_DONE]) begin
++                bist_status(status);
++                polls++;
++                if (polls > 100)
++                    fail($sformatf("bist_start_capture step %0d: BIST not done, status %06h", runs, status));
++                if (status != 24'h000002 && status != 24'h000004)
++                    fail($sformatf("bist_start_capture step %0d, poll %0d after the capture: BIST_STATUS %06h, expected 000002 or 000004",
++                                   runs, polls, status));
++            end
++            if (record_index != expected_count)
++                fail($sformatf("bist_start_capture step %0d: BIST done before the held column left, %s",
++                               runs, progress()));
++        end
++
++        $display("BIST_STATUS at the start of a run: captures %0d to %0d tck cycles after stx_ready rose, %0d runs %s",
++                 first_cycle, capture_cycle, runs,
++                 $sformatf("%0d tck cycles apart, clk drift %.3f ns a run", spacing, least_drift));
++    endtask
++
      task automatic run_burst();
          longint worst_cycles;
          longint worst_latency;
-@@ -1144,6 +1394,520 @@
+@@ -1144,6 +1565,520 @@
              fail($sformatf("BIST requested in a restart ends with status %06h", status));
      endtask
  
@@ -854,7 +1025,7 @@
      initial begin
          string test_name;
          int seed;
-@@ -1177,6 +1941,13 @@
+@@ -1177,6 +2112,13 @@
          columns_done = 0;
          stalled_before = 1'b0;
          stalled_data = 64'h0;
@@ -868,7 +1039,7 @@
          ready_mode = READY_HIGH;
          ready_level = 1'b1;
          ready_run = 0;
-@@ -1198,19 +1969,75 @@
+@@ -1198,19 +2140,78 @@
              seed = 1;
          void'($urandom(seed));
  
@@ -900,6 +1071,8 @@
 +                run_bist();
 +                next_run();
 +                run_frame_bist();
++                next_run();
++                run_bist_start_capture();
 +            end
              "burst": run_burst();
 -            "spacing": run_spacing();
@@ -949,6 +1122,7 @@
 +            "restart_in_restart": run_restart_in_restart();
 +            "bist_reset_capture": run_bist_reset_capture();
 +            "bist_end_capture": run_bist_end_capture();
++            "bist_start_capture": run_bist_start_capture();
              default: fail({"unknown test ", test_name});
          endcase
  
