@@ -68,8 +68,11 @@ The plan's logic cells are then mapped again by ABC for area, with the
 reused nets, registers and ports as the cone's inputs, and the plan takes
 the new cells only once ``sat`` in Yosys has proved the two cones equal on
 a miter. The patched synthesis mapped the cones for the timing of the whole
-block, but they end on ``tck`` registers and on record bits that arrive
-several nanoseconds before the clock edge, so area is what counts.
+block, and the ECO's goal is on cells. Most of the cones end on ``tck`` and
+``pclk`` registers. The core-domain paths through them end at
+``stx_data[7:0]`` and the collector's new registers, and in release 1.5
+the worst of them, from ``stx_ready`` to ``u_stream_tx.stx_data[4]``, is
+also the block's worst setup path (runs/eco_1_5.rst).
 
 Layout edit
 -----------
@@ -129,9 +132,15 @@ top's sign-off run at the slow and fast corners.
 * Every output port keeps a buffer at its pin; ``stx_data[7:0]`` had only
   tie cells there, so each gets a buffer of the kind that drives its
   neighbours.
-* Every net whose pins changed loses its wires. The incremental global route
-  ends and the detailed router routes those nets, for at most 24 passes, and
-  the database is saved as ``6_eco_route.odb``.
+* Every net whose pins changed loses its wires, and the incremental global
+  route ends. An incremental route can take a changed start net far round
+  the new cells, so each changed net's slew is estimated on its global
+  route. Where a driver's slew lies within 20% of the limit (the margin of
+  ``repair_design``), an ``eco_slew`` buffer (``sg13g2_buf_4``) beside the
+  driver takes every load, the buffers are legalized as above, and the
+  global route runs again. The script stops if a net is still over the
+  margin. The detailed router then routes the changed nets, for at most 24
+  passes, and the database is saved as ``6_eco_route.odb``.
 * eco_finish.tcl continues from that database in a session of its own. If
   the router's report has violations, the signal nets that it names, the
   trunk's excepted, lose their wires and are routed again from a new
