@@ -396,9 +396,10 @@ Results
    * - ``+test=bist_start_capture``
      - passes in 3 runs, polls 3 and 10 ``tck`` cycles after the rise read
        waiting and running, the sweep reads waiting at 3 and running at 4
-   * - ``make eco-mutants``
-     - 27 of 30 caught (at least 85%), 16 of 20 in control (at least 70%),
-       626 s
+   * - mutants of the ECO's sign-off (eco_full, the same draw as ``make
+       eco-mutants``)
+     - 26 of 30 caught (at least 85%), 16 of 20 in control (at least 70%),
+       2,410 s on a machine shared with other runs
    * - ``+test=frame_modulo``
      - pass
    * - ``make tap-status``
@@ -415,7 +416,15 @@ new logic (bit 0 of the stamp in ``record_data`` stuck at 0), which
 (23 of 30), with every survivor in release 1.3 logic. The draw with the
 mended RTL and the two restart and BIST status tests, whose figures are in
 the table, had no mutant in the mended logic, and every survivor lies in
-the engines, in BIST or in the restart request's synchronizer.
+the engines, in BIST or in the restart request's synchronizer. With the
+TAP's held waiting and running, before ``bist_start_capture``, the draw
+caught 25 of 30 and missed the bar: one survivor lay in the new logic
+(``!bist_running`` stuck at 1 in ``status_waiting``), and
+``bist_start_capture`` now catches it. The table's figures are those of the
+release. Its four survivors over all modules lie in an engine's BIST
+sequencer, an engine's pass pipeline, the backpointer macro's model and the
+load grant, and the four of the control draw in the engines' backtrace and
+the restart request's synchronizer, all in release 1.3 logic.
 
 On the release 1.4 RTL without the mend (``eco/rtl.patch`` of commit
 e5bd207), ``restart_in_restart`` fails at record 56, the first record of the
@@ -556,9 +565,6 @@ Not tested
   in flight in ``frame_restart_column_zero`` follows a restart, not the wrap.
 - Gate-level simulation of the new tests, because ``make eco-function`` runs
   the RTL only.
-- ``make eco-mutants`` with the TAP's held waiting and running, their mask
-  and second reset synchronizer, ``bist_end_capture`` and
-  ``bist_start_capture``.
 - ``tck`` at other periods than 50 ns at the top. The sweep of
   ``bist_end_capture`` was run with ``clk`` periods from 8.600 ns to
   8.800 ns only, and ``bist_start_capture`` at 8.696 ns only.

@@ -923,6 +923,36 @@ commit.
      - 
      - 0
      - 430,905
+   * - eco_1_5_ (held run state, plan reusing base nets, rel16)
+     - 9de6f56, 2a9dcac
+     - top ECO
+     - layout of 17:08 clean; eco_full: 443 cells added against at most 518, record moved; the TAP status bench then found short core resets that left a stale state
+     - +0.680
+     - 
+     - +0.112
+     - 
+     - 0
+     - 
+   * - eco_1_5_ (second reset synchronizer, cones mapped for area, rel16)
+     - f8fdc2a, 117014f
+     - top ECO
+     - layout of 18:51 clean, 416 cells added; eco_full failed slew at _07133_ (2.677 ns against 2.507, rerouted 810 um instead of 352) and mutants (25 of 30, one survivor in status_waiting)
+     - +0.567
+     - 
+     - +0.112
+     - 
+     - 0
+     - 
+   * - eco_1_5_ (release 1.5, rel16)
+     - 1764419, 24d6a18
+     - top ECO
+     - slew buffers on two rerouted nets; eco_full --record SIGNOFF PASS (32), 418 cells added (at most 440), mutants 26 of 30 and 16 of 20; 10 own scripts pass
+     - +0.616
+     - 
+     - +0.112
+     - 
+     - 0
+     - 430,383
 
 .. _engine_synthesis: engine_synthesis.rst
 .. _engine_placement: engine_placement.rst

@@ -352,3 +352,16 @@ Release 1.5 ECO layout and sign-off
 pending row of the ECO's cell goal and the renewed record) ran in a fresh
 clone with a bare environment and an empty HOME, alone on the machine, and
 ended ``ci: 24 passed, 0 failed, 740 s`` (12 minutes 20 seconds).
+
+Release 1.5 held run state
+--------------------------
+
+``.ci/run`` of commit e443669 (the held TAP status, the second reset
+synchronizer, ``bist_end_capture`` and ``bist_start_capture``, the TAP status
+bench and its fault run as two new steps, the plan's second mapping and the
+record of the release) ran in a fresh clone with ``HOME`` set to a new empty
+folder and the session's environment otherwise, at low priority beside the
+ECO's release run, and ended ``ci: 26 passed, 0 failed, 1058 s`` (17
+minutes 38 seconds), within the 20-minute aim. The longest steps were
+``mutants_eco`` (853 s), ``mutants_top`` (715 s) and ``engine_gpl`` (507 s).
+``tap_status`` took 15 s and ``tap_status_fault`` 13 s.

@@ -1,14 +1,17 @@
 Release 1.5 ECO
 ===============
 
-Release 1.5 mends two faults of release 1.4's top: a second ``RESTART``
+Release 1.5 mends three faults of release 1.4's top: a second ``RESTART``
 written while ``RESTART_BUSY`` read 1 dropped the beats taken after the
-input reopened, and a core reset just before a BIST_STATUS capture read
-done with every fail bit 0. The mend is in ``eco/rtl.patch`` (commit
-8665aa7) and its tests in ``eco/tb.patch`` (runs/eco_1_5_bench.rst). It is
-built as release 1.4 was, as one functional ECO from release 1.3's routed
-top. This record covers the release build 1.5 (build rel16), the ECO's
-layout runs and its sign-off, which is open on one goal.
+input reopened, a core reset just before a BIST_STATUS capture read done
+with every fail bit 0, and (in the first form of the mend) BIST_STATUS read
+0x000000 for one ``tck`` period between running and done. The mend is in
+``eco/rtl.patch`` and its tests in ``eco/tb.patch`` and tests/tap_status
+(runs/eco_1_5_bench.rst, eco/README_tb.rst). It is built as release 1.4
+was, as one functional ECO from release 1.3's routed top. This record
+covers the release build 1.5 (build rel16), the ECO's layout runs and its
+sign-off. The first sections describe the ECO of the first mend, and
+"Held run state" the layout and sign-off of the release.
 
 Base levels
 -----------
@@ -214,7 +217,184 @@ the final netlists. ``ir-check-top`` and ``em-ir-report`` first failed
 because they were started before the sign-off run had written its
 ``report.json``, and passed when run again after it.
 
+Held run state
+--------------
+
+The first mend took BIST_STATUS bit 2 from ``done_held``, loaded one ``tck``
+edge after the synchronized done, while bit 1 still came straight from the
+synchronizer. The sequencer lowers running and raises done on one core
+edge, so a capture in the ``tck`` cycle after the synchronized done rose
+read 0x000000. The TAP now holds waiting until running is seen and running
+until ``done_held`` is set (commit 9de6f56). A unit bench of ``stx_tap``
+with one status input moved across a ``tck`` edge (tests/tap_status) then
+found that a core reset shorter than the path from ``rst_n`` to the
+sequencer's flags let the held flops load the old state again after
+``u_core_reset_tck_sync`` released them, and that the synchronized running
+could still show during the reset. The core reset now passes a second
+``tck`` synchronizer (``u_core_reset_tck_hold``) and hides the synchronized
+waiting and running (commit f8fdc2a). The bench results on each form of the
+mend are in eco/README_tb.rst. The APB side's ``STATUS`` was read for the
+same pattern: its three bits are separate indications, and none of its rules
+ties two of them to one cycle.
+
+Change set
+~~~~~~~~~~
+
+The patched synthesis varies by tens of cells with small RTL changes, which
+moves the ECO's cell goal (twice the cells that synthesis adds):
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL and plan
+     - Synthesis (sign-off count)
+     - Plan: registers, logic cells
+     - Cells added, at most
+   * - first mend, whole cones for changed registers (layout of 12:50)
+     - 12,099
+     - 80, 387
+     - 542, 534
+   * - held waiting and running, base nets reused in every cone (layout of 17:08)
+     - 12,091
+     - 82, 298
+     - 443, 518
+   * - second reset synchronizer, same plan (layout of 18:09)
+     - 12,052
+     - 84, 304
+     - 451, 440
+   * - the same, cones mapped again for area (layouts of 18:51 and 20:05)
+     - 12,052
+     - 84, 252
+     - 416 and 418, 440
+
+Inside the cones of changed registers the plan now reuses base nets that z3
+proves equal, as it already did in the cones of new registers (commit
+2a9dcac). The plan's logic is then mapped again by ABC for area, and taken
+only once Yosys's ``sat`` has proved the old and new cones equal on a miter
+(commit 117014f)::
+
+    eco plan: 304 logic cells mapped again for area as 252, 0 cone outputs joined to other nets
+
+That proof was seen to fail: with one ``nand2`` of the mapped cone changed
+to an ``and2`` in a scratch copy, ``sat -verify`` stopped with ``Called with
+-verify and proof did fail!``. The third row was measured by ``signoff run
+--only frozen,goals`` (``cells_added`` 451) and the synthesis count of the
+fourth row's sign-off, and was not laid out further.
+
+Layouts
+~~~~~~~
+
+The layout of 18:51 was clean after its first route and added 7 antenna
+diodes. Its sign-off (eco_full, started at 19:09 with ``--record``) failed
+two checks::
+
+    FAIL  electrical   25 of 28 items passed
+            fail slew/func/slow_1p08V_125C: 8 pins over; worst eco_fanout_32/A 2.677 ns (at most 2.507)
+    FAIL  mutants      1 of 2 items passed
+            fail all: 83.333 % (at least 85), 25 of 30 caught
+
+The slow net was ``_07133_``, the APB read decode behind the ``nor2_1``
+``_12808_``. The ECO had moved two of its eight loads behind a new
+``eco_fanout`` buffer, so the net changed, lost its wires and was routed
+again, and the incremental route took it 810 um instead of 352 (wire
+capacitance 0.19 pF against 0.084 pF in release 1.3). eco.tcl now estimates
+each changed net's slew on its global route and puts a buffer beside a
+driver that comes within 20% of the limit (commit 1764419). In the layout of
+20:05::
+
+    slew on the global route: _06538_ 2.207 ns (at most 2.006)
+    slew on the global route: _07133_ 2.450 ns (at most 2.006)
+    slew buffer eco_slew_0 behind _12118_ on _06538_
+    slew buffer eco_slew_1 behind _12808_ on _07133_
+    router violations after the first route: 0
+    router violations: 0, reroute rounds: 0, antenna rounds: 0
+
+The surviving mutant in new logic was ``!bist_running`` stuck at 1 in
+``status_waiting``, which makes BIST_STATUS read 0x000003 for one ``tck``
+cycle at the start of running. No bench run reached it, because with no
+traffic the request handshake still shows waiting then. ``bist_start_capture``
+now holds the drain with ``stx_ready`` and sweeps one capture a run across
+the start of running, and it fails on that mutant (eco/README_tb.rst).
+
+Sign-off
+~~~~~~~~
+
+``signoff run -j 6 signoff/stx_top_eco.toml --record --out
+build/signoff/eco_full`` on the layout of 20:05, started at 20:35 with the
+sources of commit 24d6a18, gave::
+
+    PASS  electrical   28 of 28 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  goals        15 of 15 items passed
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS stx_top_eco: 32 passed; not applicable: rebuilt, record
+
+The mutants caught 26 of 30 over all modules and 16 of 20 in control. The
+block's worst setup path is now one of the ECO's, from ``stx_ready`` to
+``u_stream_tx.stx_data[4]`` (+0.616 ns at the slow corner), where release
+1.4's worst was +0.680 ns on other paths. The worst path through the
+remapped cells into a ``tck`` register keeps +7.24 ns, and into a ``pclk``
+register +3.21 ns (OpenSTA on the final database with the run's slow
+extraction).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4 (eco_full, build rel15)
+     - Release 1.5 (eco_full, build rel16, layout of 20:05)
+   * - setup, slow corner; hold, fast corner
+     - +0.680 / +0.111 ns
+     - +0.61618 / +0.11165 ns
+   * - flat across both levels (``make flat-timing``)
+     - +0.275 / +0.058 ns
+     - +0.275 / +0.058 ns
+   * - power at the workload
+     - 158.74 mW
+     - 158.78 mW
+   * - column times: workload, burst, latency
+     - 16,734; 17,973; 32,421 cycles
+     - the same
+   * - cells after synthesis; added; removed; moved
+     - 12,060; 310; 20; 0
+     - 12,052; 418 (at most 440); 93; 0
+   * - cell area; wire length
+     - 428,485 um2; 1.850 m
+     - 430,383 um2; 1.858 m
+   * - static IR drop VDD, VSS; at 1.25 times
+     - 0.642%, 0.535%; 0.803%
+     - 0.643%, 0.536%; 0.803%
+   * - supply EM, worst of the bar
+     - 0.568
+     - 0.568
+   * - scan chains 7, 15, 17
+     - 1,266; 1,297; 70 flops
+     - 1,265; 1,298; 97 flops
+
+The ten own scripts on the ECO'd top passed (``make eco-verdict-*``): flat
+timing in every mode, supply EM, the IR check, the EM and IR report, scan
+shift (18 chains, 20,509 flops), the trunk check, both four-state checks,
+the hand-off views and the memory BIST on the final netlists, and ``make
+signoff-verdicts`` passed on all 27 verdicts. Chains 7 and 15 hold one flop
+fewer and one more than in release 1.4, and the cause was not traced.
+
+The release run, ``signoff run -j 5 signoff/stx_top_eco.toml --release``
+in a clone of commit e443669 under /work on the same build, started at
+21:17, gave ``SIGNOFF PASS stx_top_eco: 33 passed; not applicable:
+rebuilt``, the lock and the record compared. The engine and release 1.3's
+top did not change and had their release runs at commit b9b318f on this
+build (above).
+
+Not run: a full ``make -j2 signoff`` from an empty ``build/`` on the final
+commit. The base levels are those of build rel16 (above), and the ECO's
+steps were run by hand with the commands of the Makefile's targets, the plan
+with ``scripts/eco_plan.py`` directly on the synthesis that ``make
+eco-plan`` had written. The reroute rounds of eco_finish.tcl did not run in
+any layout of this release.
+
 CI
 --
 
 ``.ci/run`` of commit f9a55cd passed 24 of 24 steps in 840 s (runs/ci.rst).
+
+``.ci/run`` of commit e443669 passed 26 of 26 steps in 1,058 s (runs/ci.rst).

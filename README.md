@@ -12,37 +12,40 @@ with OpenROAD-flow-scripts, as an engine partition (four copies) and a top.
 
 ![Top after routing, Metal2 to Metal5](runs/pictures/top_routed.png)
 
-Release 1.5 is not signed off. It mends two faults of release 1.4's top: a
-second `RESTART` written while `RESTART_BUSY` read 1 dropped beats taken
-after the input reopened, and a core reset just before a BIST_STATUS
-capture read done with every fail bit 0 (doc/interface.rst, Where requests
+Release 1.5 mends three faults of release 1.4's top: a second `RESTART`
+written while `RESTART_BUSY` read 1 dropped beats taken after the input
+reopened, a core reset just before a BIST_STATUS capture read done with
+every fail bit 0, and BIST_STATUS could read neither running nor done in
+the `tck` cycle at the end of a run (doc/interface.rst, Where requests
 meet; doc/specification.rst, TAP). The mend is a further patch in `eco/` on
 the same ECO from release 1.3, and the documents describe its function. Its
-two new tests fail on release 1.4 and pass on the mend
-(runs/eco_1_5_bench.rst). In the release build 1.5 (rel16) both levels of
-release 1.3 gave SIGNOFF PASS and their own scripts passed. The ECO's
-layout is clean, with its new cells and antenna diodes kept off the clock
-trunk's fixed Metal1 and Metal2 wires (runs/eco_1_5.rst). Its sign-off
-(eco_full of build rel16, run with `--record`) gives `SIGNOFF OPEN
-stx_top_eco: 31 passed; open: goals`. Every check passes, but the ECO adds
-542 cells against its goal of at most 534, twice the 267 by which the
-patched synthesis grows, because the plan adds the TAP's changed capture
-multiplexer anew and removes the old one. That miss stands in
-signoff/pending. The ten own scripts on the ECO'd top passed, the release
-runs of the engine and release 1.3's top at commit b9b318f gave SIGNOFF
-PASS, and CI passed at commit fc51558 (24 of 24 in 740 s, runs/ci.rst). Release
-1.4 stays the signed-off release: to rebuild it, check out commit e5bd207
-and run `make -j2 signoff` there. The text below describes releases 1.3 and
-1.4 as signed off.
+top-level tests fail on the faulty RTL and pass on the mend, and a unit
+bench of the TAP's status under synchronizer skew and short core resets
+runs in `make tap-status` (runs/eco_1_5_bench.rst, eco/README_tb.rst). In
+the release build 1.5 (rel16) both levels of release 1.3 gave SIGNOFF PASS
+and their own scripts passed. The ECO's sign-off on the layout of commit
+1764419 (eco_full of build rel16, run with `--record` at commit 24d6a18)
+gave `SIGNOFF PASS stx_top_eco: 32 passed`, its ten own scripts passed and
+`make signoff-verdicts` passed on all 27 verdicts (runs/eco_1_5.rst).
+Release 1.5 is signed off: the release run of the ECO at commit e443669
+on that build gave `SIGNOFF PASS stx_top_eco: 33 passed; not applicable:
+rebuilt`, the engine and release 1.3's top had theirs at b9b318f, and CI
+passed at e443669 (26 of 26 in 1,058 s, runs/ci.rst). `make -j2 signoff`
+builds it; to rebuild release 1.4, check out commit e5bd207 and run it
+there. A full `make -j2 signoff` from an empty `build/` was not
+run on the final commit: the base levels are rel16's and the ECO's steps
+were run by hand with the Makefile's commands. The text below describes
+releases 1.3 and 1.4.
 
-| Figure | Release 1.5: eco_full of build rel16, layout of commit e007e2e, sign-off at fc51558 |
+| Figure | Release 1.5: eco_full of build rel16, layout of commit 1764419 |
 |---|---|
-| Setup slack, slow corner; flat across both levels | +0.680 ns; +0.275 ns |
-| Hold slack, fast corner; flat | +0.111 ns; +0.058 ns |
-| Power at the workload | 158.77 mW |
-| Cells after synthesis; added by the ECO; removed; start cells moved | 12,099; 542 (at most 534, missed); 96; 0 |
-| Static IR drop VDD, VSS (at 1.25 times); supply EM | 0.643%, 0.535% (0.803%); 0.568 |
-| Scan chains | chain 17 (TAP) at 93 flops, the rest as in release 1.4 |
+| Setup slack, slow corner; flat across both levels | +0.616 ns; +0.275 ns |
+| Hold slack, fast corner; flat | +0.112 ns; +0.058 ns |
+| Power at the workload | 158.78 mW |
+| Column times: workload, burst, latency | 16,734; 17,973; 32,421 cycles |
+| Cells after synthesis; added by the ECO; removed; start cells moved | 12,052; 418 (at most 440); 93; 0 |
+| Static IR drop VDD, VSS (at 1.25 times); supply EM | 0.643%, 0.536% (0.803%); 0.568 |
+| Scan chains | 7, 15 and 17 at 1,265, 1,298 and 97 flops, 20,509 in all (doc/integration.rst) |
 
 Release 1.3 is signed off. One `make -j2 signoff` from a clean checkout
 (the release build 1.3: commit 6935d72, build rel14, 124 minutes,
