@@ -933,6 +933,16 @@ commit.
      - 
      - 0
      - 
+   * - eco_1_5_ (second reset synchronizer, whole plan, rel16)
+     - f8fdc2a
+     - top ECO
+     - layout of 18:09 clean after the first route; signoff --only frozen,goals: 451 cells added against at most 440 (synthesis 12,052), so the plan was mapped again for area; not signed off
+     - +0.68 (layout log)
+     - 
+     - +0.11 (layout log)
+     - 
+     - 0
+     - 
    * - eco_1_5_ (second reset synchronizer, cones mapped for area, rel16)
      - f8fdc2a, 117014f
      - top ECO

@@ -277,9 +277,11 @@ only once Yosys's ``sat`` has proved the old and new cones equal on a miter
 
 That proof was seen to fail: with one ``nand2`` of the mapped cone changed
 to an ``and2`` in a scratch copy, ``sat -verify`` stopped with ``Called with
--verify and proof did fail!``. The third row was measured by ``signoff run
---only frozen,goals`` (``cells_added`` 451) and the synthesis count of the
-fourth row's sign-off, and was not laid out further.
+-verify and proof did fail!``. The layout of the third row (18:09, router
+clean after its first route, 93 cells removed) was measured by ``signoff run
+--only frozen,goals`` (``cells_added`` 451; its frozen check, still with the
+except list of the layout of 17:08, failed, and its items were not read) against the synthesis count of the
+fourth row's sign-off, and was not signed off.
 
 Layouts
 ~~~~~~~
