@@ -133,7 +133,7 @@ tap-status-fault: eco-source
 	rm -rf build/tap_status/fault_rtl
 	mkdir -p build/tap_status/fault_rtl
 	cp $(ECO_SOURCE)/rtl/stx_tap.v $(ECO_SOURCE)/rtl/stx_sync.v $(ECO_SOURCE)/rtl/stx_reset_sync.v build/tap_status/fault_rtl/
-	sed -i 's/^    wire        status_running = core_rst_n && (bist_running || running_held) && !done_held;$$/    wire        status_running = core_rst_n \&\& bist_running;/' \
+	sed -i 's/^    wire        status_running = core_rst_n && (bist_running || running_last || running_held) && !done_held;$$/    wire        status_running = core_rst_n \&\& bist_running;/' \
 	  build/tap_status/fault_rtl/stx_tap.v
 	! cmp -s $(ECO_SOURCE)/rtl/stx_tap.v build/tap_status/fault_rtl/stx_tap.v
 	! bash tests/tap_status/run.sh build/tap_status/fault build/tap_status/fault_rtl

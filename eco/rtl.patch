@@ -125,21 +125,24 @@
      output reg         bist_request,
      input  wire        bist_ack_async,
      input  wire        bist_waiting_async,
-@@ -108,18 +109,50 @@
+@@ -108,18 +109,55 @@
          .sync_out({core_reset, bist_ack, bist_waiting, bist_running, bist_done})
      );
  
 +    // run state as captured
 +    // Each bit of u_status_sync may take a change one tck edge later than another. The sequencer
 +    // moves from waiting to running and from running to done in one core edge, so waiting is held
-+    // until running is seen and running until done_held shows the end of the run, and no capture
-+    // falls between two states. fail_held loads in the cycle after the synchronized done rises,
-+    // from flags that the sequencer loaded a core cycle before its done rose. The core reset clears
-+    // the held state and hides the synchronized state at once, as it clears the sequencer's.
-+    // core_rst_n is released four tck edges after rst_n, by which time the status synchronizer no
-+    // longer carries a state from before the reset.
++    // until running is seen, and running for two tck edges after it falls unless done_held is set
++    // first, and no capture falls between two states. Running lasts a whole march and cannot be
++    // missed, but done lasts a single core cycle when a request waits, so nothing waits for done.
++    // fail_held loads in the cycle after the synchronized done rises, from flags that the sequencer
++    // loaded a core cycle before its done rose. The core reset clears the held state and hides the
++    // synchronized state at once, as it clears the sequencer's. core_rst_n is released four tck
++    // edges after rst_n, by which time the status synchronizer no longer carries a state from
++    // before the reset.
 +    wire        status_rst_n = trst_n && core_rst_n;
 +    reg         waiting_held;
++    reg         running_last;
 +    reg         running_held;
 +    reg         done_held;
 +    reg  [19:0] fail_held;
@@ -147,12 +150,14 @@
 +    always @(posedge tck or negedge status_rst_n) begin
 +        if (!status_rst_n) begin
 +            waiting_held <= 1'b0;
++            running_last <= 1'b0;
 +            running_held <= 1'b0;
 +            done_held <= 1'b0;
 +            fail_held <= 20'd0;
 +        end else begin
 +            waiting_held <= bist_waiting || (waiting_held && !bist_running);
-+            running_held <= bist_running || (running_held && !done_held);
++            running_last <= bist_running;
++            running_held <= running_last;
 +            done_held <= bist_done;
 +            if (!bist_done)
 +                fail_held <= 20'd0;
@@ -165,7 +170,7 @@
      wire        request_open = request_pending || bist_request;
 -    wire        status_done = bist_done && !request_open;
 +    wire        status_waiting = core_rst_n && (bist_waiting || waiting_held) && !bist_running;
-+    wire        status_running = core_rst_n && (bist_running || running_held) && !done_held;
++    wire        status_running = core_rst_n && (bist_running || running_last || running_held) && !done_held;
 +    wire        status_done = done_held && !request_open;
      wire [23:0] status;
  
