@@ -1,12 +1,15 @@
 Layout ECO
 ==========
 
-Releases 1.4 and 1.5 are functional ECOs on release 1.3's routed top.
+Releases 1.4 to 1.6 are functional ECOs on release 1.3's routed top.
 Release 1.4 adds the frame number to the end-of-column record and reads
 0x5354_5802 in ``ID`` (Specification, Frame number). Release 1.5 merges a
 ``RESTART`` written during a restart into it and makes the TAP read done and
-the fail bits together (Specification, Frame restart and TAP), and keeps the
-``ID`` value. One ECO from release 1.3 carries both. The RTL, model,
+the fail bits together (Specification, Frame restart and TAP). Release 1.6
+ends the TAP's hold of running two ``tck`` edges after the run, so that a
+request made during a run reads waiting once the run has ended
+(Specification, TAP). Both keep the ``ID`` value. One ECO from release 1.3
+carries all three. The RTL, model,
 testbench and flow scripts of release 1.3 are left as they are, so ``make``
 still rebuilds release 1.3's top, which is the start of the ECO. The
 engines, their GDS, abstract and Liberty views, the ports, the pin positions

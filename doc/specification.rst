@@ -627,9 +627,12 @@ running, done) pass through ``stx_sync`` on ``tck``. The sequencer changes
 from waiting to running, and from running to done, in one core edge, and
 each bit of the synchronizer may show such a change one ``tck`` edge later
 than another. The TAP therefore holds the run's state in registers of its
-own. Waiting is held until the synchronized running is seen, and running
-until done has been loaded. In the cycle after the synchronized done rises,
-done and the fail bits are loaded together. BIST_STATUS is captured from
+own. Waiting is held until the synchronized running is seen. Running is
+held for two ``tck`` edges after the synchronized running falls and is
+hidden as soon as done has been loaded. When a request waits at the end of
+a run, the sequencer raises done for a single core cycle, which the
+synchronizer can miss, so no held bit waits for done. In the cycle after
+the synchronized done rises, done and the fail bits are loaded together. BIST_STATUS is captured from
 these registers, so that each change of state reaches every bit it touches
 in the same ``tck`` cycle and a capture never falls between two states.
 The sequencer holds its fail bits stable from before ``done`` rises until

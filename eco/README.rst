@@ -1,14 +1,18 @@
 Release patches
 ===============
 
-Releases 1.4 and 1.5 are built as an ECO on the routed top of release 1.3,
+Releases 1.4 to 1.6 are built as an ECO on the routed top of release 1.3,
 so ``rtl/``, ``model/`` and ``tb/`` stay as they are and ``make eco-source``
 applies the patches below to a copy in ``build/eco/source``. Release 1.4
 adds the frame number to bits ``[7:0]`` of the end-of-column record and
 changes the ``ID`` value to 0x5354_5802 (specification, Frame number).
 Release 1.5 merges a ``RESTART`` written while ``RESTART_BUSY`` reads 1 into
 the restart in progress, and makes the TAP capture BIST_STATUS from one
-consistent run state (specification, Frame restart and TAP). ``ID`` keeps its value.
+consistent run state (specification, Frame restart and TAP). Release 1.6
+holds running in that state for two ``tck`` edges after the synchronized
+running falls, so that a request made during a run reads waiting once the
+run has ended (specification, TAP). ``ID`` keeps its value from release
+1.4.
 
 .. list-table::
    :header-rows: 1
@@ -26,8 +30,9 @@ consistent run state (specification, Frame restart and TAP). ``ID`` keeps its va
        restart is open (``restart_open``)
    * - ``rtl.patch``
      - ``rtl/stx_tap.v``, ``rtl/stx_top.v``
-     - run state held on ``tck`` (``waiting_held``, ``running_held``,
-       ``done_held``, ``fail_held``) and cleared by the core reset through
+     - run state held on ``tck`` (``waiting_held``, ``running_last``,
+       ``running_held``, ``done_held``, ``fail_held``) and cleared by the
+       core reset through
        ``u_core_reset_tck_sync`` and ``u_core_reset_tck_hold``
    * - ``model.patch``
      - ``model/stx_model.py``
@@ -78,15 +83,19 @@ The TAP loads ``done_held`` from the synchronized done in every ``tck``
 cycle, and ``fail_held`` from the sequencer's fail bits in the cycle in
 which the synchronized done is high and ``done_held`` still low. Both clear
 when the synchronized done falls. ``waiting_held`` is set by the
-synchronized waiting and cleared once the synchronized running is seen, and
-``running_held`` is set by the synchronized running and cleared once
-``done_held`` is set. BIST_STATUS shows waiting while either waiting flag is
-set and running is not, running while either running flag is set and
-``done_held`` is not, and done from ``done_held``. The sequencer changes two
-of its flags in one core edge at the start and at the end of the engines'
-test, and the holds make each change reach every status bit in one ``tck``
-cycle, even where the synchronizer shows one flag a cycle before the
-other. The reset of the four is ``trst_n`` and the core reset, which
+synchronized waiting and cleared once the synchronized running is seen.
+``running_last`` and ``running_held`` carry the synchronized running one
+and two ``tck`` edges back. BIST_STATUS shows waiting while either waiting
+flag is set and running is not, running while any of the three running
+flags is set and ``done_held`` is not, and done from ``done_held``. The
+sequencer changes two of its flags in one core edge at the start and at the
+end of the engines' test, and the holds make each change reach every status
+bit in one ``tck`` cycle, even where the synchronizer shows one flag a
+cycle before the other. Running is never held until done is seen, because
+the sequencer raises done for a single core cycle when a request waits at
+the end of a run, and the synchronizer can miss it. Running itself lasts
+the whole test, so the hold of waiting cannot miss it. The reset of the
+held flags is ``trst_n`` and the core reset, which
 ``u_core_reset_tck_sync`` and ``u_core_reset_tck_hold`` assert at once and
 release on the fourth ``tck`` edge after ``rst_n`` rises. The same reset
 hides the synchronized waiting and running. A core reset therefore clears
@@ -156,7 +165,8 @@ Registers
 
 Release 1.4's new flops have ``core_rst_n`` as asynchronous reset, like the
 rest of the core domain, and need a place in the core-domain scan chains.
-Release 1.5's are clocked by ``tck`` and take a place in the TAP's chain.
+Those of releases 1.5 and 1.6 are clocked by ``tck`` and take a place in
+the TAP's chain.
 
 .. list-table:: Registers added to the netlist
    :header-rows: 1
@@ -189,10 +199,14 @@ Release 1.5's are clocked by ``tck`` and take a place in the TAP's chain.
      - 1
      - ``tck``
      - synchronized waiting, held until running is seen (release 1.5)
+   * - ``u_tap.running_last``
+     - 1
+     - ``tck``
+     - synchronized running, one ``tck`` edge back (release 1.6)
    * - ``u_tap.running_held``
      - 1
      - ``tck``
-     - synchronized running, held until ``done_held`` (release 1.5)
+     - synchronized running, two ``tck`` edges back (release 1.6)
    * - ``u_tap.done_held``
      - 1
      - ``tck``
@@ -213,7 +227,7 @@ Release 1.5's are clocked by ``tck`` and take a place in the TAP's chain.
 The rows of ``record_data``, ``entry`` and ``stx_data`` are registers of
 the release 1.3 RTL that synthesis removed as constants, so the base
 netlist does not hold them and they are placed as new flops with the names
-above. The ECO plan (``make eco-plan``) lists exactly these 84 registers as
+above. The ECO plan (``make eco-plan``) lists exactly these 85 registers as
 added.
 
 .. list-table:: Registers whose next state changes

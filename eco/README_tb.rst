@@ -312,8 +312,9 @@ RTL simulation of the top changes every bit of ``u_status_sync`` on the
 same ``tck`` edge when the bits changed on one core edge. In silicon one
 bit may resolve the change an edge later than another.
 tests/tap_status/stx_tap_status_tb.sv drives ``stx_tap`` of the patched copy
-alone, with ``tms`` at 0 after ``trst_n`` and no request, and moves one
-status input to the far side of a ``tck`` edge to give that skew.
+alone and moves one status input to the far side of a ``tck`` edge to give
+that skew. Only the queued runs make requests. In every other scenario
+``tms`` stays at 0 after ``trst_n``.
 
 The bench drives ``rst_n`` and derives the TAP's two core reset inputs from
 it with ``stx_reset_sync`` instances of the patched copy, connected as in
@@ -331,6 +332,29 @@ The bench samples ``u_tap.status`` as a BIST_STATUS capture would on every
 rising edge. Outside a core reset every value must be 0, waiting, running
 or done with exactly the scenario's fail bits, and each must be the one
 before or the next in that order.
+
+In a queued run the bench loads BIST_START through the TAP controller,
+shifts a 1 through Update-DR and answers ``bist_request`` as the sequencer
+does. The acknowledge and waiting rise four core cycles after the request,
+and the acknowledge falls three core cycles after the request has fallen.
+A second request is made while the first run is running. The sequencer
+then ends the run as it does with a request waiting. The first run's fail
+bits (0x0F0F0) are set a core cycle before done rises. Done rises as running
+falls and lasts one core cycle (8.696 ns), and the fail bits clear with it.
+Waiting and the acknowledge rise one core cycle after done falls. The rise
+of done is placed 12, 8, 4 or 1 ns before a ``tck`` edge or 1 or 20 ns
+after it, so the synchronizer takes the pulse in three of the six runs and
+misses it in the others. Waiting is held for 40 ``tck`` edges before the second run starts,
+and that run ends with the fail bits 0x36A5C.
+
+Bit 0 also shows an open request, so while one may be open (from
+Update-DR until the fourth ``tck`` edge after the acknowledge falls) a
+capture of 0x000003 counts as running. After the end of the first run,
+running may be captured on at most the first four ``tck`` edges, which are
+the two edges through the synchronizer and the two of the running hold.
+Every later capture must read waiting alone until the second run starts,
+then running, then done with the second run's fail bits. Done is not
+allowed before the second run.
 
 The core reset clears the held state and hides the synchronized state at
 once (specification, TAP). From the first ``tck`` edge at or after the fall
@@ -359,10 +383,14 @@ eleventh falling ``tck`` edge after ``rst_n`` rises.
      - the change to running or to done with each skew, ``rst_n`` asserted
        for 2 ns from 5 ns before the first to fourth edge after it, with
        the status inputs cleared at the assertion
+   * - 6 queued runs
+     - a second request during running, done of the first run for one
+       core cycle from 12, 8, 4 or 1 ns before or 1 or 20 ns after a
+       ``tck`` edge, waiting for 40 ``tck`` edges, then the second run
 
 ``make tap-status`` builds the bench with Verilator and runs it on
-``build/eco/source/rtl``. It takes 12 s to 14 s, almost all of it in
-``make eco-source`` and the build, and the simulation covers 70 us.
+``build/eco/source/rtl``. It takes 15 s to 17 s, almost all of it in
+``make eco-source`` and the build, and the simulation covers 107 us.
 ``make tap-status-fault`` runs the bench on a copy of the patched
 ``stx_tap.v`` in which running is taken straight from the synchronizer
 (``status_running = core_rst_n && bist_running``), and passes only if the
@@ -370,6 +398,27 @@ copy differs from the patched file and the bench fails in a run.
 Verilator 5.046 folded the bench's count of failed scenarios to 0 in its
 lifetime pass while the count was set in the initial block, so the bench is
 built with ``-fno-life``.
+
+The queued runs were also run on release 1.5's ``stx_tap.v``
+(``eco/rtl.patch`` at commit 40e15e2), in which running was held until
+``done_held`` alone. The patch was applied to a copy of ``rtl/`` and the
+bench was run with ``tests/tap_status/run.sh`` on that copy. It fails in the three queued runs
+in which the synchronizer misses done, and passes the other 48 scenarios:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scenario
+     - Message
+   * - queued run, done rising 12.0 ns before a tck edge
+     - edge 56 captures 000003 5 tck edges after the end of the first run,
+       expected waiting
+   * - queued run, done rising 1.0 ns after a tck edge
+     - edge 57 captures 000003 5 tck edges after the end of the first run,
+       expected waiting
+   * - queued run, done rising 20.0 ns after a tck edge
+     - edge 57 captures 000003 5 tck edges after the end of the first run,
+       expected waiting
 
 Long test
 ---------
@@ -403,10 +452,11 @@ Results
    * - ``+test=frame_modulo``
      - pass
    * - ``make tap-status``
-     - passes, 45 scenarios, 1,218 captures checked
+     - passes, 51 scenarios, 1,938 captures checked
    * - ``make tap-status-fault``
-     - passes, the bench fails in 14 of 45 scenarios, which are 6 of the 9
-       runs and 8 of the core resets in done or in the change to done
+     - passes, the bench fails in 20 of 51 scenarios, which are 6 of the 9
+       runs, 8 of the core resets in done or in the change to done and the
+       6 queued runs
 
 Of the mutants drawn, one lies in the new logic (``u_collect.frame_next[1]``
 stuck at 0) and the frame check of ``reset_apb`` catches it. Every survivor

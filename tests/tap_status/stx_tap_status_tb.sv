@@ -23,6 +23,15 @@ module stx_tap_status_tb;
     localparam int TO_RUNNING = 0;
     localparam int TO_DONE = 1;
 
+    localparam logic [3:0] INSTRUCTION_BIST_START = 4'b1000;
+
+    // Two edges through the synchronizer and two of the running hold. Captures after that must not
+    // read running once a run has ended with a request queued.
+    localparam int BRIDGE_EDGES = 4;
+    localparam int DRAIN_EDGES = 40;
+    // rise of a one-cycle done against a tck edge, caught by the synchronizer only from -8.0 to -1.0
+    localparam real DONE_OFFSETS_NS [6] = '{-12.0, -8.0, -4.0, -1.0, 1.0, 20.0};
+
     logic tck;
     logic trst_n;
     logic tms;
@@ -98,6 +107,10 @@ module stx_tap_status_tb;
     int edge_index;
     int stage;
     bit reset_open;
+    bit request_open;
+    bit queued;
+    bit run_ended;
+    int edges_after_end;
     logic [19:0] fail_bits;
     logic [23:0] captured;
 
@@ -140,8 +153,11 @@ module stx_tap_status_tb;
     endtask
 
     // status as a BIST_STATUS capture would take it on every rising edge
-    always @(posedge tck)
+    always @(posedge tck) begin
         captured <= u_tap.status;
+        if (run_ended)
+            edges_after_end <= edges_after_end + 1;
+    end
 
     always @(negedge tck) begin
         int next;
@@ -150,6 +166,9 @@ module stx_tap_status_tb;
             edge_index++;
             checks++;
             next = stage_of(captured);
+            // bit 0 also shows an open request, so running may read 000003 then
+            if (request_open && captured === 24'h000003)
+                next = STAGE_RUNNING;
             if (reset_open) begin
                 // Bit 3 (refused) is left out because only a request changes it. No scenario starts a new
                 // run after its core reset, so the run state must read 0 until the scenario ends.
@@ -158,6 +177,14 @@ module stx_tap_status_tb;
                 stage = next;
             end else if (next == STAGE_OTHER) begin
                 miss($sformatf("edge %0d captures %06h, which is no state", edge_index, captured));
+            end else if (queued && run_ended && stage == STAGE_RUNNING && next == STAGE_WAITING) begin
+                stage = next;
+                queued = 1'b0;
+            end else if (queued && next == STAGE_RUNNING && edges_after_end > BRIDGE_EDGES) begin
+                miss($sformatf("edge %0d captures %06h %0d tck edges after the end of the first run, expected waiting",
+                               edge_index, captured, edges_after_end));
+            end else if (queued && next == STAGE_DONE) begin
+                miss($sformatf("edge %0d captures done with a run queued", edge_index));
             end else if (next != stage && next != stage + 1) begin
                 miss($sformatf("edge %0d captures %s after %s", edge_index, stage_name(next), stage_name(stage)));
             end else begin
@@ -172,6 +199,9 @@ module stx_tap_status_tb;
         bist_running_async = 1'b0;
         bist_done_async = 1'b0;
         bist_fail_async = 20'd0;
+        bist_ack_async = 1'b0;
+        tms = 1'b0;
+        tdi = 1'b0;
         rst_n = 1'b1;
         @(negedge tck);
         trst_n = 1'b0;
@@ -187,6 +217,10 @@ module stx_tap_status_tb;
         edge_index = 0;
         stage = STAGE_IDLE;
         reset_open = 1'b0;
+        request_open = 1'b0;
+        queued = 1'b0;
+        run_ended = 1'b0;
+        edges_after_end = 0;
         checking = 1'b1;
     endtask
 
@@ -321,6 +355,100 @@ module stx_tap_status_tb;
         expect_stage(STAGE_IDLE, 8);
     endtask
 
+    // jtag
+    task automatic jtag_step(input logic tms_value, input logic tdi_value);
+        @(negedge tck);
+        tms = tms_value;
+        tdi = tdi_value;
+    endtask
+
+    // from and back to Run-Test/Idle
+    task automatic shift_register(input bit instruction_register, input logic [31:0] value, input int length);
+        jtag_step(1'b1, 1'b0);
+        if (instruction_register)
+            jtag_step(1'b1, 1'b0);
+        jtag_step(1'b0, 1'b0);
+        jtag_step(1'b0, 1'b0);
+        for (int index = 0; index < length; index++)
+            jtag_step(index == length - 1, value[index]);
+        jtag_step(1'b1, 1'b0);
+        jtag_step(1'b0, 1'b0);
+    endtask
+
+    task automatic request_run();
+        shift_register(1'b0, 32'd1, 1);
+        request_open = 1'b1;
+    endtask
+
+    // sequencer side of the handshake
+    task automatic release_acknowledge();
+        wait (bist_request === 1'b0);
+        #(3.0 * CORE_PERIOD_NS);
+        bist_ack_async = 1'b0;
+        repeat (4)
+            @(posedge tck);
+        #1;
+        request_open = 1'b0;
+    endtask
+
+    task automatic take_request();
+        wait (bist_request === 1'b1);
+        #(3.0 * CORE_PERIOD_NS);
+        bist_done_async = 1'b0;
+        bist_fail_async = 20'd0;
+        #(CORE_PERIOD_NS);
+        bist_waiting_async = 1'b1;
+        bist_ack_async = 1'b1;
+        release_acknowledge();
+    endtask
+
+    // With a request queued the sequencer raises done for one core cycle, takes the request on the
+    // next edge and raises waiting with the acknowledge on the one after.
+    task automatic finish_queued(input real offset, input logic [19:0] fail_value);
+        @(posedge tck);
+        #(TCK_PERIOD_NS + offset - CORE_PERIOD_NS);
+        bist_fail_async = fail_value;
+        #(CORE_PERIOD_NS);
+        bist_running_async = 1'b0;
+        bist_done_async = 1'b1;
+        run_ended = 1'b1;
+        #(CORE_PERIOD_NS);
+        bist_done_async = 1'b0;
+        bist_fail_async = 20'd0;
+        #(CORE_PERIOD_NS);
+        bist_waiting_async = 1'b1;
+        bist_ack_async = 1'b1;
+        release_acknowledge();
+    endtask
+
+    // a second request during a run, taken when the run ends
+    task automatic queued_run(input real offset, input logic [19:0] first_fail, input logic [19:0] second_fail);
+        string side;
+
+        side = offset < 0.0 ? "before" : "after";
+        begin_scenario($sformatf("queued run, done rising %0.1f ns %s a tck edge", offset < 0.0 ? -offset : offset, side),
+                       second_fail);
+        shift_register(1'b1, INSTRUCTION_BIST_START, 4);
+        request_run();
+        take_request();
+        expect_stage(STAGE_WAITING, 6);
+        transition(TO_RUNNING, SKEW_TOGETHER);
+        expect_stage(STAGE_RUNNING, 6);
+
+        request_run();
+        queued = 1'b1;
+        expect_stage(STAGE_RUNNING, 6);
+
+        finish_queued(offset, first_fail);
+        expect_stage(STAGE_WAITING, 2);
+        expect_stage(STAGE_WAITING, DRAIN_EDGES);
+        transition(TO_RUNNING, SKEW_TOGETHER);
+        expect_stage(STAGE_RUNNING, 6);
+        transition(TO_DONE, SKEW_TOGETHER);
+        expect_stage(STAGE_DONE, 6);
+        expect_stage(STAGE_DONE, 6);
+    endtask
+
     initial begin
         logic [19:0] fail_value;
 
@@ -357,6 +485,10 @@ module stx_tap_status_tb;
             for (int skew = SKEW_TOGETHER; skew <= SKEW_RISE_FIRST; skew++)
                 for (int delay = 0; delay <= 3; delay++)
                     reset_in_transition(to, skew, delay, 20'hF0F0F);
+
+        // runs with a request queued
+        foreach (DONE_OFFSETS_NS[index])
+            queued_run(DONE_OFFSETS_NS[index], 20'h0F0F0, 20'h36A5C);
 
         checking = 1'b0;
         if (failed_scenarios != 0) begin
