@@ -42,8 +42,8 @@ run has ended (specification, TAP). ``ID`` keeps its value from release
    * - ``tb.patch``, ``bench_plusargs``
      - ``tb/stx_top_tb.sv``
      - frame number checks of the testbench, ``restart_in_restart``,
-       ``bist_reset_capture``, ``bist_end_capture`` and
-       ``bist_start_capture``
+       ``bist_reset_capture``, ``bist_end_capture``,
+       ``bist_start_capture`` and ``bist_queued_capture``
 
 ``stx_stream_tx`` is not patched. It already carries all 64 bits, and only
 synthesis removed its bits ``[7:0]`` in release 1.3 because they were

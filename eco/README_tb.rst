@@ -52,8 +52,8 @@ again. Every such test can also be run alone with its own ``+test=NAME``.
      - reset_tap
      - 0.7
    * - ``+test=bist``
-     - bist, frame_bist, bist_start_capture
-     - 3.4
+     - bist, frame_bist, bist_start_capture, bist_queued_capture
+     - 5.1
    * - ``+test=burst``
      - burst
      - 0.5
@@ -85,9 +85,11 @@ the usual 450 us of simulated time a second. Three runs of ``bist_fault`` in
 turn with the benches before and after ``bist_end_capture`` took 1.2 s to
 1.5 s and 1.9 s to 2.9 s. ``bist_start_capture`` adds 0.645 ms (12,892
 ``tck`` cycles) to ``bist``, which takes the run from 1.37 ms to 2.01 ms.
-The ``bist`` row of the table is from a later sign-off run with that test,
-in which the runs took 51 s together. The same command just before it,
-without the test, gave 49 s, with 2.7 s for ``bist``. Sign-off notes that
+``bist_queued_capture`` adds a further 0.616 ms (12,329 ``tck`` cycles),
+which takes the run to 2.63 ms. The ``bist`` row of the table is from a
+sign-off run with that test, in which the runs took 53 s together. An
+earlier run with it gave 55 s, with 4.4 s for ``bist``, and the same command
+without it gave 60 s, with 3.4 s for ``bist``. Sign-off notes that
 the total is over the 40 s that keep gate simulation and mutant runs short,
 and ``frame_wrap`` is most of it. It stays in the bench because it is the only run with columns above
 11, so it alone sees a column above 255 that a column-0 decode on fewer than
@@ -254,6 +256,19 @@ Restart and BIST status tests
        poll reads running or done (0x000004), and the column has left
        before done
      - 1.2 to 1.8
+   * - ``bist_queued_capture``
+     - three BIST runs, each with one column of ``workload`` handed over at
+       a low ``stx_ready``. The first request is made once the column is
+       in, and the second and third during the run before, with the next
+       column offered at the closed input. ``stx_ready`` rises once the
+       column time limit has passed from the column's last beat
+     - every capture in a drain reads exactly waiting (0x000001), from
+       Update-DR in the first and from 6 ``tck`` cycles after the input
+       reopened in the others, a request during a run
+       reads 0x000003 with no beat taken, each run reads running
+       (0x000002) after the rise with its column left, and the last run
+       ends in done (0x000004)
+     - 1.5 to 1.7
 
 A ``RESTART`` written while ``RESTART_BUSY`` reads 1 joins the restart in
 progress, so the input reopens once, at row 0 of column 0. In
@@ -304,6 +319,19 @@ starts the same number of core cycles after the rise. The runs start 4,348
 clocks is exactly 25,000 core cycles. The capture that reads running right
 after one that read waiting is the one taken while the synchronized running
 is 1 and ``waiting_held`` is still set.
+
+A request made during a run is taken in the core cycle after the run ends,
+so done is high for that one core cycle. The TAP's synchronizer samples it
+only where a ``tck`` edge falls in that cycle, so the running shown must
+not wait for done to end. The drain of the queued request is held by the
+next column, which the input takes as soon as it reopens and whose records
+cannot leave while ``stx_ready`` is low. Each run of
+``bist_queued_capture`` starts a fixed number of core cycles after
+``stx_ready`` rises, and the rises before runs 1 and 2 lie half a ``tck``
+period apart in phase. Their ends are therefore at least 16 ns apart
+against ``tck``, and at most one of them can meet a ``tck`` edge while done
+is high. At the sign-off clocks the end of run 1 is sampled and that of run
+2 is not.
 
 TAP status bench
 ----------------
@@ -445,6 +473,8 @@ Results
    * - ``+test=bist_start_capture``
      - passes in 3 runs, polls 3 and 10 ``tck`` cycles after the rise read
        waiting and running, the sweep reads waiting at 3 and running at 4
+   * - ``+test=bist_queued_capture``
+     - passes, 110 captures in the last drain (0.616 ms simulated)
    * - mutants of the ECO's sign-off (eco_full, the same draw as ``make
        eco-mutants``)
      - 26 of 30 caught (at least 85%), 16 of 20 in control (at least 70%),
@@ -566,6 +596,17 @@ the test falls in it. ``bist_end_capture`` fails alone on that copy with
 ``bist_end_capture step 6, capture 897 tck cycles after Update-DR:
 BIST_STATUS 000000, expected 000002 or 000004``.
 
+On the release 1.5 RTL in which running was held until ``done_held``
+alone (``eco/rtl.patch`` of commit 40e15e2, with ``model.patch`` and this
+testbench, built with the sign-off's Verilator command),
+``bist_queued_capture`` fails alone and in the ``bist`` run with
+``bist_queued_capture drain 3, capture 6 tck cycles after the input
+reopened: BIST_STATUS 000003, expected 000001``. The earlier tests of the
+``bist`` run pass on it. With ``+period_ns`` at 8.600 ns, 8.650 ns, 8.700
+ns, 8.750 ns and 8.800 ns the test fails there in drain 2 with the same
+capture and status, and passes on the patched RTL at each period. The
+mutant draw was not run again with this test.
+
 On the release 1.3 RTL every run that reads ``ID`` fails with ``register 000
 reads 53545801``. With the release 1.3 ``ID`` value in the testbench, the
 runs ``backpressure``, ``reset_core``, ``reset_apb``, ``bist``, ``spacing``
@@ -617,11 +658,15 @@ Not tested
   the RTL only.
 - ``tck`` at other periods than 50 ns at the top. The sweep of
   ``bist_end_capture`` was run with ``clk`` periods from 8.600 ns to
-  8.800 ns only, and ``bist_start_capture`` at 8.696 ns only.
-- The change from waiting to running with a request made during a run,
-  where waiting and running are both set.
-- A core reset while a BIST request is open, as the TAP status bench makes
-  no request.
+  8.800 ns only, ``bist_start_capture`` at 8.696 ns only, and
+  ``bist_queued_capture`` at 8.696 ns and five periods from 8.600 ns to
+  8.800 ns.
+- At the top, the first 5 ``tck`` cycles after the end of a run with a
+  request waiting, where a capture may still read waiting and running
+  together. No capture of ``bist_queued_capture`` falls there. The queued
+  runs of the TAP status bench check every edge of them.
+- A core reset while a BIST request is open, as no scenario of the TAP
+  status bench resets the core with a request open.
 - A new run whose status reaches the TAP before ``core_rst_n`` is released.
 - An ``rst_n`` pulse too short to reach every reset synchronizer.
 - ``scan_mode`` at 1, where ``stx_reset_sync`` passes ``rst_n`` straight
