@@ -271,7 +271,7 @@ input. ``scan_en`` is also the test enable of every clock gate.
      - Path
    * - 0 to 15
      - ``clk``
-     - 1,252 or 1,253, except 1,265 in chain 7 and 1,298 in chain 15
+     - 1,252 or 1,253, except 1,266 in chain 7 and 1,297 in chain 15
      - ``scan_in[4e+j]``, chain ``j`` of engine ``e``, the top's
        core-domain flops on that engine's side, then ``scan_out[4e+j]``
    * - 16
@@ -280,10 +280,10 @@ input. ``scan_en`` is also the test enable of every clock gate.
      - the APB domain
    * - 17
      - ``tck``
-     - 97
+     - 98
      - the TAP, ending on the falling-edge ``tdo`` flop
 
-The 18 chains hold 20,509 flops, and ``make scan-shift-final`` shifts a
+The 18 chains hold 20,510 flops, and ``make scan-shift-final`` shifts a
 pattern through every chain of the routed netlists of both levels.
 
 Memory BIST over JTAG

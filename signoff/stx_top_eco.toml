@@ -18,11 +18,11 @@ gds = "$results/6_final.gds"
 start = "$base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # The 57 new registers of the frame number, the record's bits 7 to 0 and the stream's bits 7 to 0, and
-# the 27 new tck registers of the TAP's status and the core reset's two tck synchronizers, are added clock
+# the 28 new tck registers of the TAP's status and the core reset's two tck synchronizers, are added clock
 # sinks, and new leaf buffers carry the registers that the record clock gate's full
 # leaves (eight sinks each once the frame number joins, eight the limit) can't take; they hang on
 # one new tap buffer placed at the gate (eco_tap_*), so that the gate's load grows by one input
-# pin; no buffer or wire of the tree is changed. The 93 removed cells, as the ECO's log lists
+# pin; no buffer or wire of the tree is changed. The 89 removed cells, as the ECO's log lists
 # them, are the read multiplexer of apb_prdata[1:0] before the ID and STATUS.RESTART_BUSY changed,
 # the restart request's gates before a RESTART joined an open restart, the TAP's capture gates
 # of BIST_STATUS bits 0 to 23 that took the synchronized state and the sequencer's fail bits, with
@@ -91,6 +91,7 @@ except = [
   "u_core_reset_tck_hold.stage1$_DFF_PN0_",
   "u_core_reset_tck_hold.stage2$_DFF_PN0_",
   "u_tap.waiting_held$_DFF_PN0_",
+  "u_tap.running_last$_DFF_PN0_",
   "u_tap.running_held$_DFF_PN0_",
   "u_tap.done_held$_DFF_PN0_",
   "u_tap.fail_held[0]$_DFFE_PN0P_",
@@ -115,18 +116,18 @@ except = [
   "u_tap.fail_held[19]$_DFFE_PN0P_",
   "eco_leaf_*",
   "eco_tap_*",
-  "_12928_", "_12929_", "_12930_", "_12931_", "_12933_", "_12935_", "_12936_", "_12938_",
-  "_12939_", "_12940_", "_12941_", "_12942_", "_13881_", "_13882_", "_13884_", "_13885_",
-  "_13886_", "_13892_", "_13893_", "_13894_", "_13895_", "_13896_", "_13898_", "_13899_",
-  "_13901_", "_13903_", "_13904_", "_13906_", "_13907_", "_13909_", "_13910_", "_13912_",
-  "_13913_", "_13914_", "_13915_", "_13916_", "_13917_", "_13918_", "_13919_", "_13920_",
-  "_13921_", "_13922_", "_13924_", "_13925_", "_13926_", "_13927_", "_13928_", "_13929_",
-  "_13930_", "_13931_", "_13932_", "_13933_", "_13934_", "_13935_", "_13936_", "_13937_",
-  "_13938_", "_13939_", "_13940_", "_13941_", "_13942_", "_13943_", "_13944_", "_13945_",
-  "_13946_", "_13947_", "_13948_", "_13949_", "_13954_", "_13955_", "_13956_", "_13958_",
-  "_13959_", "_13963_", "_13964_", "_13965_", "_13966_", "_14519_", "_14520_", "_14641__20",
-  "_14642__21", "_14643__22", "_14644__23", "_14645__24", "_14646__25", "_14647__26", "_14648__27",
-  "fanout1295", "fanout1924", "fanout1925", "fanout329", "fanout330", "fanout331"]
+  "_12928_", "_12930_", "_12935_", "_12936_", "_12938_", "_12939_", "_12941_", "_12942_",
+  "_13881_", "_13882_", "_13884_", "_13885_", "_13886_", "_13892_", "_13893_", "_13894_",
+  "_13895_", "_13896_", "_13898_", "_13899_", "_13901_", "_13903_", "_13904_", "_13906_",
+  "_13907_", "_13909_", "_13910_", "_13912_", "_13913_", "_13914_", "_13915_", "_13916_",
+  "_13917_", "_13918_", "_13919_", "_13920_", "_13921_", "_13922_", "_13924_", "_13925_",
+  "_13926_", "_13927_", "_13928_", "_13929_", "_13930_", "_13931_", "_13932_", "_13933_",
+  "_13934_", "_13935_", "_13936_", "_13937_", "_13938_", "_13939_", "_13940_", "_13941_",
+  "_13942_", "_13943_", "_13944_", "_13945_", "_13946_", "_13947_", "_13948_", "_13949_",
+  "_13954_", "_13955_", "_13956_", "_13958_", "_13959_", "_13963_", "_13964_", "_13965_",
+  "_13966_", "_14519_", "_14520_", "_14641__20", "_14642__21", "_14643__22", "_14644__23", "_14645__24",
+  "_14646__25", "_14647__26", "_14648__27", "fanout1295", "fanout1924", "fanout1925", "fanout329", "fanout330",
+  "fanout331"]
 reason = "The ECO adds the new registers to existing clock leaves and to new leaves behind a tap buffer at the record clock gate, and removes the cells that the changed cones no longer use."
 
 # targets of the ECO
