@@ -963,6 +963,16 @@ commit.
      - 
      - 0
      - 430,383
+   * - eco_1_6_ (release 1.6, rel16)
+     - 6cdd4a5, 6fd7286
+     - top ECO
+     - running held two tck edges after the run; layout of 22:36 clean, one slew buffer, 412 cells added (at most 600), 89 removed; eco_full --record SIGNOFF PASS (32), mutants 27 of 30 and 16 of 20; own scripts pass
+     - +0.649
+     - 
+     - +0.112
+     - 
+     - 0
+     - 430,387
 
 .. _engine_synthesis: engine_synthesis.rst
 .. _engine_placement: engine_placement.rst
@@ -986,3 +996,4 @@ commit.
 .. _eco_1_5_bench: eco_1_5_bench.rst
 .. _check_placed_bands: check_placed_bands.rst
 .. _eco_1_5: eco_1_5.rst
+.. _eco_1_6: eco_1_6.rst

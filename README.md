@@ -12,40 +12,42 @@ with OpenROAD-flow-scripts, as an engine partition (four copies) and a top.
 
 ![Top after routing, Metal2 to Metal5](runs/pictures/top_routed.png)
 
-Release 1.5 mends three faults of release 1.4's top: a second `RESTART`
+Release 1.6 mends one fault of release 1.5's TAP. After a BIST request
+made during a run, BIST_STATUS read running through the whole drain and run
+of the second request, because the TAP held running until it had seen done,
+which the sequencer raises for a single core cycle when a request waits.
+The TAP now holds running for two `tck` edges after the synchronized running
+falls (doc/specification.rst, TAP). The mend is a further patch in `eco/`
+on the same ECO from release 1.3. The top-level test `bist_queued_capture`
+and six new scenarios of the TAP's unit bench (`make tap-status`) fail on
+release 1.5's RTL and pass on the mend (eco/README_tb.rst). The ECO's
+sign-off on the layout of commit 6cdd4a5 (eco_full on build rel16, run with
+`--record`, configuration of commit 6fd7286) gave `SIGNOFF PASS
+stx_top_eco: 32 passed` (runs/eco_1_6.rst). The release build 1.6 is one
+`make -j2 signoff` from a clean checkout of commit 6fd7286; its result is
+given below. `make -j2 signoff` builds release 1.6. To rebuild release 1.5,
+check out commit e443669 and run it there, and for release 1.4 commit
+e5bd207.
+
+| Figure | Release 1.6: eco_full of build rel16, layout of commit 6cdd4a5 |
+|---|---|
+| Setup slack, slow corner; flat across both levels | +0.649 ns; +0.275 ns |
+| Hold slack, fast corner; flat | +0.112 ns; +0.058 ns |
+| Power at the workload | 158.77 mW |
+| Column times: workload, burst, latency | 16,734; 17,973; 32,421 cycles |
+| Cells after synthesis; added by the ECO; removed; start cells moved | 12,132; 412 (at most 600); 89; 0 |
+| Static IR drop VDD, VSS (at 1.25 times); supply EM | 0.643%, 0.543% (0.803%); 0.568 |
+| Scan chains | 7, 15 and 17 at 1,266, 1,297 and 98 flops, 20,510 in all (doc/integration.rst) |
+
+Release 1.5 mended three faults of release 1.4's top: a second `RESTART`
 written while `RESTART_BUSY` read 1 dropped beats taken after the input
 reopened, a core reset just before a BIST_STATUS capture read done with
 every fail bit 0, and BIST_STATUS could read neither running nor done in
 the `tck` cycle at the end of a run (doc/interface.rst, Where requests
-meet; doc/specification.rst, TAP). The mend is a further patch in `eco/` on
-the same ECO from release 1.3, and the documents describe its function. Its
-top-level tests fail on the faulty RTL and pass on the mend, and a unit
-bench of the TAP's status under synchronizer skew and short core resets
-runs in `make tap-status` (runs/eco_1_5_bench.rst, eco/README_tb.rst). In
-the release build 1.5 (rel16) both levels of release 1.3 gave SIGNOFF PASS
-and their own scripts passed. The ECO's sign-off on the layout of commit
-1764419 (eco_full of build rel16, run with `--record` at commit 24d6a18)
-gave `SIGNOFF PASS stx_top_eco: 32 passed`, its ten own scripts passed and
-`make signoff-verdicts` passed on all 27 verdicts (runs/eco_1_5.rst).
-Release 1.5 is signed off: the release run of the ECO at commit e443669
-on that build gave `SIGNOFF PASS stx_top_eco: 33 passed; not applicable:
-rebuilt`, the engine and release 1.3's top had theirs at b9b318f, and CI
-passed at e443669 (26 of 26 in 1,058 s, runs/ci.rst). `make -j2 signoff`
-builds it; to rebuild release 1.4, check out commit e5bd207 and run it
-there. A full `make -j2 signoff` from an empty `build/` was not
-run on the final commit: the base levels are rel16's and the ECO's steps
-were run by hand with the Makefile's commands. The text below describes
-releases 1.3 and 1.4.
-
-| Figure | Release 1.5: eco_full of build rel16, layout of commit 1764419 |
-|---|---|
-| Setup slack, slow corner; flat across both levels | +0.616 ns; +0.275 ns |
-| Hold slack, fast corner; flat | +0.112 ns; +0.058 ns |
-| Power at the workload | 158.78 mW |
-| Column times: workload, burst, latency | 16,734; 17,973; 32,421 cycles |
-| Cells after synthesis; added by the ECO; removed; start cells moved | 12,052; 418 (at most 440); 93; 0 |
-| Static IR drop VDD, VSS (at 1.25 times); supply EM | 0.643%, 0.536% (0.803%); 0.568 |
-| Scan chains | 7, 15 and 17 at 1,265, 1,298 and 97 flops, 20,509 in all (doc/integration.rst) |
+meet). Its sign-off is recorded in runs/eco_1_5.rst: `SIGNOFF PASS
+stx_top_eco: 33 passed; not applicable: rebuilt` in the release run at
+commit e443669 on build rel16. The text below describes releases 1.3 and
+1.4.
 
 Release 1.3 is signed off. One `make -j2 signoff` from a clean checkout
 (the release build 1.3: commit 6935d72, build rel14, 124 minutes,
