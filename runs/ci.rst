@@ -365,3 +365,15 @@ ECO's release run, and ended ``ci: 26 passed, 0 failed, 1058 s`` (17
 minutes 38 seconds), within the 20-minute aim. The longest steps were
 ``mutants_eco`` (853 s), ``mutants_top`` (715 s) and ``engine_gpl`` (507 s).
 ``tap_status`` took 15 s and ``tap_status_fault`` 13 s.
+
+Release 1.6
+-----------
+
+``.ci/run`` of commit 6fd7286 (the two-edge hold of running, the queued runs
+of the TAP status bench, ``bist_queued_capture`` and the ECO's new
+configuration) ran in a fresh clone with ``HOME`` set to a new empty folder,
+at low priority beside the release build 1.6 and the ECO's release run, and
+ended ``ci: 26 passed, 0 failed, 1030 s`` (17 minutes 10 seconds). The
+longest steps were ``mutants_eco`` (802 s), ``mutants_top`` (647 s) and
+``engine_gpl`` (472 s). ``tap_status`` took 16 s and ``tap_status_fault``
+14 s.
