@@ -973,6 +973,16 @@ commit.
      - 
      - 0
      - 430,387
+   * - eco_1_6_ (release build 1.6)
+     - 6fd7286
+     - both levels and ECO
+     - make -j2 signoff from a clean checkout, 206 minutes; SIGNOFF PASS engine (31), top (32), ECO (33, record compared); 27 verdicts pass; figures equal to rel16's
+     - +0.649
+     - 
+     - +0.112
+     - 
+     - 0
+     - 430,387
 
 .. _engine_synthesis: engine_synthesis.rst
 .. _engine_placement: engine_placement.rst

@@ -123,3 +123,30 @@ The release run, ``signoff run -j 4 signoff/stx_top_eco.toml --release``
 in a clone of commit 6fd7286 under /work on the same build, started at
 23:32, gave ``SIGNOFF PASS stx_top_eco: 33 passed; not applicable:
 rebuilt``, with the lock and the record compared and the same figures.
+
+Release build 1.6
+-----------------
+
+``make -j2 signoff`` in a fresh clone of commit 6fd7286 under /work, with
+``build/`` a link to an empty folder, ran from 23:32 to 02:58 (206
+minutes), beside the ECO's release run, CI and the own scripts above, and
+ended with every one of its 27 verdicts 0::
+
+    SIGNOFF PASS stx_engine: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS stx_top: 32 passed; not applicable: frozen, rebuilt
+    SIGNOFF PASS stx_top_eco: 33 passed; not applicable: rebuilt
+
+The ECO's run compared its figures with runs/signoff.csv (``PASS record 19
+of 19 items``). The engine, release 1.3's top and the ECO gave exactly the
+figures of the runs on build rel16 (engine +0.237804 / +0.058102 ns and
+37.27 mW; release 1.3's top +0.684141 / +0.110576 ns and 158.68 mW; the ECO
++0.648831 / +0.111941 ns, 158.77 mW, 412 cells added, 89 removed, 0 moved,
+mutants 27 of 30 and 16 of 20). The release 1.3 top's netlist was equal to
+rel16's apart from comment lines, the plan printed the same four lines, the
+layout added the same slew buffer with a clean route, and the own scripts on
+the ECO'd top printed the same figures (flat +0.275 / +0.058 ns, supply EM
+0.568, IR 0.643% and 0.543%, 18 chains and 20,510 flops).
+
+Not run: a release run (``--release``) on this build; the one above ran on
+build rel16 at the same commit. The reroute rounds of eco_finish.tcl did not
+run in any layout of this release, since every first route was clean.

@@ -23,13 +23,19 @@ and six new scenarios of the TAP's unit bench (`make tap-status`) fail on
 release 1.5's RTL and pass on the mend (eco/README_tb.rst). The ECO's
 sign-off on the layout of commit 6cdd4a5 (eco_full on build rel16, run with
 `--record`, configuration of commit 6fd7286) gave `SIGNOFF PASS
-stx_top_eco: 32 passed` (runs/eco_1_6.rst). The release build 1.6 is one
-`make -j2 signoff` from a clean checkout of commit 6fd7286; its result is
-given below. `make -j2 signoff` builds release 1.6. To rebuild release 1.5,
-check out commit e443669 and run it there, and for release 1.4 commit
-e5bd207.
+stx_top_eco: 32 passed` (runs/eco_1_6.rst). Release 1.6 is signed off.
+One `make -j2 signoff` from a clean checkout of commit 6fd7286 (the release
+build 1.6, 206 minutes) built both levels of release 1.3 and the ECO and
+gave SIGNOFF PASS for the engine (31 passed), release 1.3's top (32) and
+the ECO'd top (33, the record compared), with all 27 own verdicts passing
+and the figures below. The release run of the ECO at that commit on build
+rel16 gave `SIGNOFF PASS stx_top_eco: 33 passed; not applicable: rebuilt`,
+and CI passed there (26 of 26 in 1,030 s, runs/ci.rst). Later commits
+change only the README, run records and the ECO's pictures. `make -j2 signoff` builds release
+1.6. To rebuild release 1.5, check out commit e443669 and run it there, and
+for release 1.4 commit e5bd207.
 
-| Figure | Release 1.6: eco_full of build rel16, layout of commit 6cdd4a5 |
+| Figure | Release 1.6: eco_full of the release build 1.6 (equal to build rel16's) |
 |---|---|
 | Setup slack, slow corner; flat across both levels | +0.649 ns; +0.275 ns |
 | Hold slack, fast corner; flat | +0.112 ns; +0.058 ns |
@@ -299,7 +305,7 @@ its SRAM macros in `PDK_ROOT` (default `/opt/pdk`).
 | `make check-routed` | the routed engine (6_eco.odb) against the same targets, utilization 51.66 to 52.34%; a verdict of `make signoff` |
 | `make early` | `signoff run --early` on the engine's placed database and the top's synthesized netlist |
 | `make coverage`, `make four-state`, `make scan-shift` | coverage at both levels, the four-state reset check, the scan shift simulation of the engine's chains |
-| `make -j2 signoff` | both levels from a clean checkout to GDS (the engine with its post-route ECO), the top's views from the engine's sign-off extraction, a full `signoff run` of each level and the own scripts below; `build/signoff/verdicts/` holds each verdict, and the target fails unless all pass (124 minutes on 15 cores for the release build 1.3, shared in part with a CI run, its release runs and an antenna probe; 103 for the release build 1.2; 259 for the release build 1.1, shared with other runs; 129 for the release build 1.0; runs/signoff_build.rst) |
+| `make -j2 signoff` | both levels from a clean checkout to GDS (the engine with its post-route ECO), the top's views from the engine's sign-off extraction, a full `signoff run` of each level and the own scripts below; `build/signoff/verdicts/` holds each verdict, and the target fails unless all pass (206 minutes for the release build 1.6, beside CI and a release run; 124 minutes on 15 cores for the release build 1.3, shared in part with a CI run, its release runs and an antenna probe; 103 for the release build 1.2; 259 for the release build 1.1, shared with other runs; 129 for the release build 1.0; runs/signoff_build.rst) |
 | `make -C flow/stx_engine finish`, `make -C flow/stx_engine eco` | the engine to GDS, estimating wires with flow/stx_engine/setRC.tcl from a run-time copy of the platform in `build/stx_engine/platform/`, then its post-route ECO on sign-off's parasitics |
 | `make power-estimate POWER_STAGE=4_cts`, `make power-estimate-fault` | the engine's power by group and unit on a stage database before routing, from placement parasitics and the urban run's pin activity that a sign-off power run simulates for that database (build/power/, runs/power.rst), and its fault run |
 | `make tap-status`, `make tap-status-fault` | the TAP's BIST status on the patched RTL with its synchronizer bits taking a change on different `tck` edges and with core resets in every state (tests/tap_status/, eco/README_tb.rst), and a fault run that must fail |
