@@ -147,6 +147,12 @@ layout added the same slew buffer with a clean route, and the own scripts on
 the ECO'd top printed the same figures (flat +0.275 / +0.058 ns, supply EM
 0.568, IR 0.643% and 0.543%, 18 chains and 20,510 flops).
 
-Not run: a release run (``--release``) on this build; the one above ran on
-build rel16 at the same commit. The reroute rounds of eco_finish.tcl did not
+The release runs (``signoff run -j 5 --release``) of all three
+configurations on this build, in the same clone, started at 03:07, gave::
+
+    SIGNOFF PASS stx_engine: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS stx_top: 32 passed; not applicable: frozen, rebuilt
+    SIGNOFF PASS stx_top_eco: 33 passed; not applicable: rebuilt
+
+The reroute rounds of eco_finish.tcl did not
 run in any layout of this release, since every first route was clean.

@@ -28,8 +28,8 @@ One `make -j2 signoff` from a clean checkout of commit 6fd7286 (the release
 build 1.6, 206 minutes) built both levels of release 1.3 and the ECO and
 gave SIGNOFF PASS for the engine (31 passed), release 1.3's top (32) and
 the ECO'd top (33, the record compared), with all 27 own verdicts passing
-and the figures below. The release run of the ECO at that commit on build
-rel16 gave `SIGNOFF PASS stx_top_eco: 33 passed; not applicable: rebuilt`,
+and the figures below. The release runs (`--release`) of that build gave
+SIGNOFF PASS at all three (the ECO: `33 passed; not applicable: rebuilt`),
 and CI passed there (26 of 26 in 1,030 s, runs/ci.rst). Later commits
 change only the README, run records and the ECO's pictures. `make -j2 signoff` builds release
 1.6. To rebuild release 1.5, check out commit e443669 and run it there, and
