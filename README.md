@@ -35,6 +35,17 @@ change only the README, run records and the ECO's pictures. `make -j2 signoff` b
 1.6. To rebuild release 1.5, check out commit e443669 and run it there, and
 for release 1.4 commit e5bd207.
 
+Not done or not tested in release 1.6 (runs/eco_1_6.rst, eco/README_tb.rst):
+the reroute rounds of flow/stx_top_eco/eco_finish.tcl have not run on a
+database with violations, since every first route of the ECO was clean. At
+the top no BIST_STATUS capture falls in the first 5 `tck` cycles after a run
+ends with a request waiting (the TAP status bench checks every edge there).
+A core reset with a BIST request open, `scan_mode` high, metastable values
+and `tck` periods other than 50 ns at the top are not tested. The mutants
+that survive sign-off's draw (3 of 30 over all modules, 4 of 20 in control,
+eco_full of the release build 1.6) all lie in release 1.3 logic. The open
+rows of signoff/pending are unchanged and are given below.
+
 | Figure | Release 1.6: eco_full of the release build 1.6 (equal to build rel16's) |
 |---|---|
 | Setup slack, slow corner; flat across both levels | +0.649 ns; +0.275 ns |
