@@ -377,3 +377,7 @@ ended ``ci: 26 passed, 0 failed, 1030 s`` (17 minutes 10 seconds). The
 longest steps were ``mutants_eco`` (802 s), ``mutants_top`` (647 s) and
 ``engine_gpl`` (472 s). ``tap_status`` took 16 s and ``tap_status_fault``
 14 s.
+
+``.ci/run`` of commit b3f1044 (the release 1.6 records on top of 6fd7286)
+ran in a fresh clone with ``HOME`` set to a new empty folder, alone on the
+machine, and ended ``ci: 26 passed, 0 failed, 725 s`` (12 minutes 5 seconds).
