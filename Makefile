@@ -189,6 +189,46 @@ fault-cases:
 	  ++kept % 1000 == 0 { print } END { print worst }' \
 	  $(ENGINE_SIGNOFF)/ir/VDD.current.csv > tests/cases/supply_em/ir/VDD.current.csv
 
+# antenna rule with a diode or driver counted only from the metal that joins it, on the merged GDS
+# (scripts/antenna_strict.py); the fault run takes the layouts of tests/cases/antenna_strict, of
+# which bad.gds must fail and good.gds and standing.gds pass
+ANTENNA_THREADS ?= 4
+.PHONY: antenna-strict-engine antenna-strict-top antenna-strict-fault antenna-cases
+antenna-strict-engine:
+	$(PYTHON) scripts/antenna_strict.py --gds $(ENGINE_RESULTS)/6_eco.gds --top stx_engine \
+	  --out build/antenna/stx_engine --threads $(ANTENNA_THREADS)
+
+antenna-strict-top:
+	$(PYTHON) scripts/antenna_strict.py --gds $(TOP_RESULTS)/$(TOP_STAGE).gds --top stx_top \
+	  --out build/antenna/stx_top_$(notdir $(TOP_RESULTS)) --threads $(ANTENNA_THREADS)
+
+antenna-strict-fault:
+	$(PYTHON) scripts/antenna_strict.py --gds tests/cases/antenna_strict/bad.gds --top antenna_case \
+	  --out build/antenna/case_bad --threads 1; test $$? -eq 1
+	$(PYTHON) scripts/antenna_strict.py --gds tests/cases/antenna_strict/good.gds --top antenna_case \
+	  --out build/antenna/case_good --threads 1
+	$(PYTHON) scripts/antenna_strict.py --gds tests/cases/antenna_strict/standing.gds --top antenna_case \
+	  --out build/antenna/case_standing --threads 1 | grep -q ', 7 up to 220 standing, 0 over'
+
+antenna-cases:
+	$(PYTHON) scripts/make_antenna_cases.py tests/cases/antenna_strict
+
+# TopMetal2 wide-line spacing (the kit's TM2.bR) on the top's GDS (scripts/topmetal_check.py); the
+# fault run takes tests/cases/topmetal, of which bad.gds must fail and good.gds pass
+.PHONY: topmetal-check-top topmetal-check-fault topmetal-cases
+topmetal-check-top:
+	$(PYTHON) scripts/topmetal_check.py --gds $(TOP_RESULTS)/$(TOP_STAGE).gds --top stx_top \
+	  --out build/topmetal/stx_top_$(notdir $(TOP_RESULTS))
+
+topmetal-check-fault:
+	$(PYTHON) scripts/topmetal_check.py --gds tests/cases/topmetal/bad.gds --top topmetal_case \
+	  --out build/topmetal/case_bad; test $$? -eq 1
+	$(PYTHON) scripts/topmetal_check.py --gds tests/cases/topmetal/good.gds --top topmetal_case \
+	  --out build/topmetal/case_good
+
+topmetal-cases:
+	$(PYTHON) scripts/make_topmetal_cases.py tests/cases/topmetal
+
 # the same checks on 100 times the current, on a Metal1 row moved half a cell row off the rail,
 # and on a report with every drop raised to 9%, each of which must fail
 supply-em-fault:
@@ -415,7 +455,7 @@ signoff-top: top-final signoff-engine
 # own scripts on the signed-off databases, each with its verdict
 SIGNOFF_SCRIPTS := supply-em-engine supply-em-top ir-check-engine ir-check-top flat-timing \
 	scan-shift-final trunk-check-engine trunk-check-top four-state four-state-final views em-ir-report \
-	bist-final check-routed
+	bist-final check-routed antenna-strict-engine antenna-strict-top topmetal-check-top
 
 signoff-scripts: signoff-engine signoff-top
 	$(MAKE) own-scripts
@@ -617,7 +657,7 @@ eco-picture:
 ECO_ENV = TOP_RESULTS=$(ECO_RESULTS) TOP_SIGNOFF=$(ECO_SIGNOFF) FLAT_TOP_SPEF_DIR=$(ECO_SIGNOFF)/parasitics \
 	BIST_TOP_SPEF_DIR=$(ECO_SIGNOFF)/parasitics
 ECO_SCRIPTS := supply-em-top ir-check-top flat-timing scan-shift-final trunk-check-top four-state-eco \
-	four-state-final views em-ir-report bist-final
+	four-state-final views em-ir-report bist-final antenna-strict-top topmetal-check-top
 ECO_VERDICT_TARGETS := $(addprefix eco-verdict-,$(ECO_SCRIPTS))
 .PHONY: eco-scripts eco-own-scripts four-state-eco $(ECO_VERDICT_TARGETS)
 eco-scripts: signoff-eco signoff-scripts
