@@ -213,6 +213,21 @@ antenna-strict-fault:
 antenna-cases:
 	$(PYTHON) scripts/make_antenna_cases.py tests/cases/antenna_strict
 
+# a diode beside every SRAM input, input port and gate behind an input port of the engine
+# (flow/common/block_diodes.tcl, scripts/block_diodes_check.tcl); the fault run takes the engine's
+# global placement, which has none and must fail
+ENGINE_KEEPOUT = $(shell sed -n 's/^export MACRO_KEEPOUT = //p' flow/stx_engine/config.mk)
+.PHONY: block-diodes-engine block-diodes-fault
+block-diodes-engine:
+	BLOCK_DIODES_ODB=$(ENGINE_RESULTS)/6_eco.odb MACRO_KEEPOUT=$(ENGINE_KEEPOUT) \
+	  openroad -no_init -threads 1 -exit scripts/block_diodes_check.tcl
+
+block-diodes-fault:
+	mkdir -p build/block_diodes
+	BLOCK_DIODES_ODB=$(ENGINE_RESULTS)/3_3_place_gp.odb MACRO_KEEPOUT=$(ENGINE_KEEPOUT) \
+	  openroad -no_init -threads 1 -exit scripts/block_diodes_check.tcl > build/block_diodes/fault.log 2>&1; \
+	  status=$$?; tail -3 build/block_diodes/fault.log; test $$status -eq 1 && grep -q '^BLOCK DIODES FAIL' build/block_diodes/fault.log
+
 # TopMetal2 wide-line spacing (the kit's TM2.bR) on the top's GDS (scripts/topmetal_check.py); the
 # fault run takes tests/cases/topmetal, of which bad.gds must fail and good.gds pass
 .PHONY: topmetal-check-top topmetal-check-fault topmetal-cases
@@ -455,7 +470,7 @@ signoff-top: top-final signoff-engine
 # own scripts on the signed-off databases, each with its verdict
 SIGNOFF_SCRIPTS := supply-em-engine supply-em-top ir-check-engine ir-check-top flat-timing \
 	scan-shift-final trunk-check-engine trunk-check-top four-state four-state-final views em-ir-report \
-	bist-final check-routed antenna-strict-engine antenna-strict-top topmetal-check-top
+	bist-final check-routed antenna-strict-engine antenna-strict-top topmetal-check-top block-diodes-engine
 
 signoff-scripts: signoff-engine signoff-top
 	$(MAKE) own-scripts

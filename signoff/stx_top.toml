@@ -71,8 +71,8 @@ load_ff = 10
 # each engine at its own sign-off figure, rounded up (37.274 mW in run engine_full of build
 # core52b, bench run urban from its first row write to its last release)
 macro_mw.stx_engine = 37.28
-sources.VDD = [["TopMetal2", 598.08, 53.78], ["TopMetal2", 1794.24, 53.78], ["TopMetal2", 2990.40, 53.78], ["TopMetal2", 598.08, 2602.42], ["TopMetal2", 1794.24, 2602.42], ["TopMetal2", 2990.40, 2602.42]]
-sources.VSS = [["TopMetal2", 598.08, 39.78], ["TopMetal2", 1794.24, 39.78], ["TopMetal2", 2990.40, 39.78], ["TopMetal2", 598.08, 2588.42], ["TopMetal2", 1794.24, 2588.42], ["TopMetal2", 2990.40, 2588.42]]
+sources.VDD = [["TopMetal2", 598.08, 54.78], ["TopMetal2", 1794.24, 54.78], ["TopMetal2", 2990.40, 54.78], ["TopMetal2", 598.08, 2602.40], ["TopMetal2", 1794.24, 2602.40], ["TopMetal2", 2990.40, 2602.40]]
+sources.VSS = [["TopMetal2", 598.08, 39.78], ["TopMetal2", 1794.24, 39.78], ["TopMetal2", 2990.40, 39.78], ["TopMetal2", 598.08, 2587.40], ["TopMetal2", 1794.24, 2587.40], ["TopMetal2", 2990.40, 2587.40]]
 
 # power goal of release 1.2, from 219.22 mW in release 1.1
 [[goal]]

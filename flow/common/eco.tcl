@@ -300,6 +300,10 @@ puts "clock cells restored: $restored"
 report_worst_slack -max
 report_worst_slack -min
 
+# antenna diodes beside the pins that this repair made (flow/common/block_diodes.tcl)
+source [file join [file dirname [file normalize [info script]]] block_diodes.tcl]
+place_block_diodes eco_block_diode_
+
 # legalize new and resized cells only
 set held {}
 foreach inst [$block getInsts] {

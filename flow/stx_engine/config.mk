@@ -81,6 +81,8 @@ export POST_CTS_TCL = $(ENGINE_FLOW)/post_cts.tcl
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+# antenna diodes at the SRAMs' inputs, the input ports and the gates behind them
+export POST_GLOBAL_ROUTE_TCL = $(ENGINE_FLOW)/post_grt.tcl
 # The router tapers the clk trunk to the layer's width near the first buffer's input, and the ECO's
 # router opened the trunk at three points (build dev13). As at the top, the trunk's wires are redrawn
 # at the rule's width after the router's last pass and fixed; on dev13's 6_final that gave TRUNK
