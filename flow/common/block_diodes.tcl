@@ -12,10 +12,10 @@
 # by rule, since a new route moves the faults to other nets. A net with a non-default rule (the
 # clock trunk) is left to the flow's own repair and listed.
 #
-# place_block_diodes PREFIX adds the diodes that are missing, as PREFIX<n>, placed in the nearest
-# row, and returns their number. An existing sg13g2_antennanp on the same net within the reach of
-# a pin counts as its diode, so a second call adds only what later repairs made. The caller
-# legalizes (detailed_placement), connects the supplies and routes the changed nets.
+# place_block_diodes PREFIX ?LEGALIZE? adds the diodes that are missing, as PREFIX<n>, placed in the
+# nearest row, legalizes them by LEGALIZE and returns their number. An existing sg13g2_antennanp
+# on the same net within the reach of a pin counts as its diode, so a second call adds only what
+# later repairs made. The caller connects the supplies and routes the changed nets.
 
 namespace eval block_diodes {
   variable master_name sg13g2_antennanp
@@ -131,7 +131,7 @@ proc block_diodes::missing {} {
   return [list [llength $targets] $missing $skipped]
 }
 
-proc block_diodes::place {prefix} {
+proc block_diodes::add {prefix} {
   variable master_name
   set block [ord::get_db_block]
   set diode [[ord::get_db] findMaster $master_name]
@@ -169,6 +169,25 @@ proc block_diodes::place {prefix} {
   return $count
 }
 
-proc place_block_diodes {prefix} {
-  return [block_diodes::place $prefix]
+# Legalization can move a diode out of its pin's reach where cells crowd, so the pins left without
+# one get another, up to three rounds; a pin still without one stops the flow.
+proc block_diodes::place {prefix legalize} {
+  set total 0
+  for {set round 1} {$round <= 3} {incr round} {
+    set added [add $prefix]
+    if {$added == 0} break
+    incr total $added
+    uplevel #0 $legalize
+  }
+  lassign [missing] count missing skipped
+  if {[llength $missing]} {
+    error "[llength $missing] pins without a diode beside them after legalization: [lrange $missing 0 9]"
+  }
+  puts "block diodes: $total added in $round rounds, each of $count pins with a diode beside it"
+  return $total
+}
+
+# LEGALIZE: the command that legalizes the new diodes (detailed_placement by default)
+proc place_block_diodes {prefix {legalize detailed_placement}} {
+  return [block_diodes::place $prefix $legalize]
 }

@@ -300,26 +300,30 @@ puts "clock cells restored: $restored"
 report_worst_slack -max
 report_worst_slack -min
 
-# antenna diodes beside the pins that this repair made (flow/common/block_diodes.tcl)
-source [file join [file dirname [file normalize [info script]]] block_diodes.tcl]
-place_block_diodes eco_block_diode_
-
 # legalize new and resized cells only
-set held {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $placements $name]} continue
-  lassign [dict get $placements $name] master location status
-  if {[[$inst getMaster] getName] ne $master || [$inst getLocation] ne $location} continue
-  if {$status eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
+set ::eco_placements $placements
+proc legalize_changed {} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::eco_placements $name]} continue
+    lassign [dict get $::eco_placements $name] master location status
+    if {[[$inst getMaster] getName] ne $master || [$inst getLocation] ne $location} continue
+    if {$status eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
   }
 }
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
+legalize_changed
+
+# antenna diodes beside the pins that this repair made (flow/common/block_diodes.tcl)
+source [file join [file dirname [file normalize [info script]]] block_diodes.tcl]
+place_block_diodes eco_block_diode_ legalize_changed
 check_placement
 
 # wires of changed nets

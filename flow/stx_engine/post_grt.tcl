@@ -6,6 +6,5 @@ source $::env(PROJECT_ROOT)/flow/common/block_diodes.tcl
 global_route -start_incremental
 place_block_diodes block_diode_
 global_connect
-detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_block_diodes.rpt
