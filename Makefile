@@ -599,6 +599,15 @@ routed-pictures:
 	klayout -b -r scripts/layout_picture.py -rd gds=$(TOP_RESULTS)/$(TOP_STAGE).gds -rd out=runs/pictures/top_routed.png
 	klayout -b -r scripts/layout_picture.py -rd gds=$(ENGINE_RESULTS)/6_eco.gds -rd out=runs/pictures/engine_routed.png
 
+# the engine's antenna diodes over its SRAMs
+.PHONY: engine-diode-picture
+engine-diode-picture:
+	mkdir -p build/pictures
+	PICTURE_ODB=$(ENGINE_RESULTS)/6_eco.odb PICTURE_CSV=build/pictures/engine_diodes.csv \
+	  openroad -no_splash -no_init -threads 1 -exit scripts/diode_cells.tcl
+	$(PYTHON) scripts/diode_picture.py build/pictures/engine_diodes.csv runs/pictures/engine_diodes.png \
+	  "stx_engine after the post-route ECO, antenna diodes"
+
 # placed top with its cells coloured by unit
 .PHONY: top-placed-picture
 top-placed-picture:

@@ -60,6 +60,14 @@ The check requires antenna areas on every signal pin of the engine's
 abstract. The top's abstract carries no antenna areas, because ``write_abstract_lef`` writes none, so an antenna check of
 the chip must read the block's GDS.
 
+Inside the engine an antenna diode (``sg13g2_antennanp``) stands beside
+every input port, every gate that an input port drives and every SRAM input
+(flow/common/block_diodes.tcl), so that a wire of the chip on an engine
+input charges no gate that only a higher metal would protect. The
+abstract's ``ANTENNADIFFAREA`` on each engine input is that diode's. At the
+top, every gate that an engine output drives through a driver joined above
+the pin's layer has a diode beside it (flow/stx_top/antennas.tcl).
+
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
 (1.32 V, -40 C). The SRAMs inside the engines are timed from the kit's
 Liberty at 1.32 V and -55 C for the fast corner.
@@ -104,7 +112,11 @@ straps that cross the die. The chip's core ring must land on the six taps of
 each rail, three on the north edge and three on the south edge. Each tap
 lies on the strap pair 36 um inside its edge, which crosses every engine's
 TopMetal1 straps. The narrower straps between that pair and the die edge
-are not meant for the ring.
+are not meant for the ring. The straps of a pair are 10 um wide and 5 um
+apart, and the edge strips hold a pair 4.8 um wide and 3 um apart, since
+TopMetal2 lines wider than 5 um that run side by side for more than 50 um
+must stand 5 um apart (TM2.bR); a ring or bump wire on TopMetal2 must keep
+the same distance.
 
 .. include:: generated/top_supply.rst
 

@@ -227,9 +227,9 @@ load_ff = 10
 # five sixths of the die's width, where the chip's core ring lands. Each lies on the TopMetal2 pair
 # 36 um inside its edge (flow/stx_top/pdn.tcl), the first that crosses the engines' straps.
 [power]
-# each engine at its own sign-off figure, rounded up (37.274 mW in run engine_full of build
-# core52b, bench run urban from its first row write to its last release)
-macro_mw.stx_engine = 37.28
+# each engine at its own sign-off figure, rounded up (37.291 mW in run engine_full of build s19,
+# release 1.7, bench run urban from its first row write to its last release)
+macro_mw.stx_engine = 37.30
 sources.VDD = [["TopMetal2", 598.08, 54.78], ["TopMetal2", 1794.24, 54.78], ["TopMetal2", 2990.40, 54.78], ["TopMetal2", 598.08, 2602.40], ["TopMetal2", 1794.24, 2602.40], ["TopMetal2", 2990.40, 2602.40]]
 sources.VSS = [["TopMetal2", 598.08, 39.78], ["TopMetal2", 1794.24, 39.78], ["TopMetal2", 2990.40, 39.78], ["TopMetal2", 598.08, 2587.40], ["TopMetal2", 1794.24, 2587.40], ["TopMetal2", 2990.40, 2587.40]]
 
