@@ -22,7 +22,12 @@ namespace eval block_diodes {
   # reach of a diode, in um (centre to centre, plus the keep-out for an SRAM pin, whose nearest row
   # lies beyond it): legalization moves a diode away where cells crowd round the ports and along
   # the SRAMs' pin edges, up to 33 um from a gate or port and 85 um from an SRAM pin on the
-  # engine's global route of release 1.7
+  # engine's global route of release 1.7. BLOCK_DIODE_GATE_REACH, _PORT_REACH, _MACRO_REACH and
+  # BLOCK_DIODE_KEEPOUT (else MACRO_KEEPOUT) set them otherwise; the engine's flow sets none.
+  # BLOCK_DIODE_SITES = 1 places each diode on a free site found here (map_sites, free_site)
+  # before legalization, BLOCK_DIODE_BLOCK_INPUTS = 0 and BLOCK_DIODE_PORT_INPUTS = 0 leave out
+  # the macros' inputs and the ports, and BLOCK_DIODE_ALLOW_MISSING = 1 lists the pins left without
+  # a diode instead of stopping; only scripts/diode_room.tcl, a probe, uses them so far.
   variable gate_reach 35.0
   variable port_reach 35.0
   variable macro_reach 50.0
@@ -54,22 +59,131 @@ proc block_diodes::row_point {rows x y width} {
   return [lrange $best 1 end]
 }
 
+# Free sites by row, for BLOCK_DIODE_SITES = 1: each row's occupied spans, from every placed
+# instance, in ::block_diodes::taken(row index), and the rows' geometry in ::block_diodes::row_of.
+proc block_diodes::map_sites {block} {
+  variable taken
+  variable row_of
+  array unset taken
+  array unset row_of
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_of([$box yMin],[$box xMin]) [list [$box xMin] [$box xMax] [$box yMin] [$row getOrient] \
+      [[$row getSite] getWidth] [$box dy]]
+  }
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    lappend spans [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]]
+  }
+  foreach key [array names row_of] {
+    lassign $row_of($key) x_min x_max y
+    set taken($key) {}
+  }
+  # rows by bottom edge
+  set by_y {}
+  foreach key [array names row_of] {
+    dict lappend by_y [lindex $row_of($key) 2] $key
+  }
+  set ys [lsort -integer [dict keys $by_y]]
+  foreach span $spans {
+    lassign $span y0 y1 x0 x1
+    set first [lsearch -sorted -integer -bisect $ys [expr {$y0}]]
+    if {$first < 0} { set first 0 }
+    for {set i $first} {$i < [llength $ys]} {incr i} {
+      set y [lindex $ys $i]
+      if {$y >= $y1} break
+      foreach key [dict get $by_y $y] {
+        lassign $row_of($key) rx0 rx1 ry o w h
+        if {$ry + $h <= $y0 || $x1 <= $rx0 || $x0 >= $rx1} continue
+        lappend taken($key) [list $x0 $x1]
+      }
+    }
+  }
+  foreach key [array names taken] {
+    set taken($key) [lsort -integer -index 0 $taken($key)]
+  }
+}
+
+# the free site nearest to (x, y) within REACH of the diode's centre, as {left bottom orient}, or
+# "" where there is none; the site is taken
+proc block_diodes::free_site {x y reach width} {
+  variable taken
+  variable row_of
+  set best ""
+  foreach key [array names row_of] {
+    lassign $row_of($key) rx0 rx1 ry orient site h
+    set dy [expr {abs($ry + $h / 2 - $y)}]
+    set room [expr {$reach - $dy}]
+    if {$room < 0} continue
+    set lo [expr {max($rx0, $x - $room - $width / 2)}]
+    set hi [expr {min($rx1, $x + $room + $width / 2)}]
+    if {$hi - $lo < $width} continue
+    # free gaps in [lo, hi]
+    set gaps {}
+    set start $lo
+    foreach span $taken($key) {
+      lassign $span s0 s1
+      if {$s1 <= $lo} continue
+      if {$s0 >= $hi} break
+      if {$s0 > $start} { lappend gaps [list $start $s0] }
+      set start [expr {max($start, $s1)}]
+    }
+    if {$start < $hi} { lappend gaps [list $start $hi] }
+    foreach gap $gaps {
+      lassign $gap g0 g1
+      # leftmost and rightmost site-aligned lefts in the gap
+      set first [expr {$rx0 + (($g0 - $rx0 + $site - 1) / $site) * $site}]
+      set last [expr {$rx0 + (($g1 - $width - $rx0) / $site) * $site}]
+      if {$last < $first} continue
+      set want [expr {$x - $width / 2}]
+      set left [expr {$rx0 + round(double($want - $rx0) / $site) * $site}]
+      set left [expr {min(max($left, $first), $last)}]
+      set distance [expr {abs($left + $width / 2 - $x) + $dy}]
+      if {$distance > $reach} continue
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $left $ry $orient $key]
+      }
+    }
+  }
+  if {$best eq ""} { return "" }
+  lassign $best distance left bottom orient key
+  set taken($key) [lsort -integer -index 0 [concat $taken($key) [list [list $left [expr {$left + $width}]]]]]
+  return [list $left $bottom $orient]
+}
+
 proc block_diodes::centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# a setting from the environment, or its default
+proc block_diodes::setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  if {$default eq ""} { error "$name is not set" }
+  return $default
+}
+
 # pins that need a diode: {net x y reach what}, coordinates in database units
-proc block_diodes::targets {block} {
+# LOADED_NETS: further nets whose gates each need a diode beside them
+proc block_diodes::targets {block {loaded_nets {}}} {
   variable master_name
-  variable gate_reach
-  variable port_reach
-  variable macro_reach
+  set gate_reach [setting BLOCK_DIODE_GATE_REACH $block_diodes::gate_reach]
+  set port_reach [setting BLOCK_DIODE_PORT_REACH $block_diodes::port_reach]
+  set macro_reach [setting BLOCK_DIODE_MACRO_REACH $block_diodes::macro_reach]
+  if {[info exists ::env(BLOCK_DIODE_KEEPOUT)]} {
+    set keepout [setting BLOCK_DIODE_KEEPOUT ""]
+  } else {
+    set keepout [setting MACRO_KEEPOUT ""]
+  }
   set dbu [$block getDbUnitsPerMicron]
   set targets {}
   set skipped {}
 
+  set block_inputs [setting BLOCK_DIODE_BLOCK_INPUTS 1]
   foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
+    if {!$block_inputs || ![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || ![$iterm isInputSignal]} continue
@@ -80,11 +194,13 @@ proc block_diodes::targets {block} {
       }
       lassign [$iterm getAvgXY] found x y
       if {!$found} { error "no shape for $what" }
-      lappend targets [list $net $x $y [expr {round(($::env(MACRO_KEEPOUT) + $macro_reach) * $dbu)}] $what]
+      lappend targets [list $net $x $y [expr {round(($keepout + $macro_reach) * $dbu)}] $what]
     }
   }
 
+  set port_inputs [setting BLOCK_DIODE_PORT_INPUTS 1]
   foreach bterm [$block getBTerms] {
+    if {!$port_inputs} break
     set net [$bterm getNet]
     if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} continue
     if {[$net getNonDefaultRule] ne "NULL"} {
@@ -93,6 +209,16 @@ proc block_diodes::targets {block} {
     }
     set box [$bterm getBBox]
     lappend targets [list $net {*}[centre $box] [expr {round($port_reach * $dbu)}] "port [$bterm getName]"]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {![$iterm isInputSignal] || [$master isBlock] || [$master getName] eq $master_name} continue
+      lappend targets [list $net {*}[centre [$inst getBBox]] [expr {round($gate_reach * $dbu)}] \
+        "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+
+  foreach net $loaded_nets {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       set master [$inst getMaster]
@@ -120,9 +246,9 @@ proc block_diodes::beside {target} {
 }
 
 # targets without a diode beside them, as {what distance-to-the-nearest-diode-or-none}
-proc block_diodes::missing {} {
+proc block_diodes::missing {{loaded_nets {}}} {
   set block [ord::get_db_block]
-  lassign [targets $block] targets skipped
+  lassign [targets $block $loaded_nets] targets skipped
   set missing {}
   foreach target $targets {
     if {[beside $target] ne ""} continue
@@ -131,7 +257,7 @@ proc block_diodes::missing {} {
   return [list [llength $targets] $missing $skipped]
 }
 
-proc block_diodes::add {prefix} {
+proc block_diodes::add {prefix {loaded_nets {}}} {
   variable master_name
   set block [ord::get_db_block]
   set diode [[ord::get_db] findMaster $master_name]
@@ -139,7 +265,10 @@ proc block_diodes::add {prefix} {
   set width [$diode getWidth]
   set rows [rows $block]
 
-  lassign [targets $block] targets skipped
+  lassign [targets $block $loaded_nets] targets skipped
+  set sites [setting BLOCK_DIODE_SITES 0]
+  if {$sites} { map_sites $block }
+  set unsited 0
   set count 0
   set index 0
   set present 0
@@ -155,7 +284,13 @@ proc block_diodes::add {prefix} {
     $net setDoNotTouch 0
     [$instance findITerm A] connect $net
     $net setDoNotTouch $held
-    lassign [row_point $rows $x $y $width] left bottom orient
+    set spot ""
+    if {$sites} {
+      set spot [free_site $x $y $reach $width]
+      if {$spot eq ""} { incr unsited }
+    }
+    if {$spot eq ""} { set spot [row_point $rows $x $y $width] }
+    lassign $spot left bottom orient
     if {$left eq ""} { error "no row for the diode of $what" }
     $instance setOrient $orient
     $instance setLocation $left $bottom
@@ -163,6 +298,9 @@ proc block_diodes::add {prefix} {
     incr count
   }
   puts "block diodes: [llength $targets] pins, $present with a diode beside them, $count added as $prefix*"
+  if {$sites} {
+    puts "block diodes: $unsited of them found no free site within reach and are left to legalization"
+  }
   if {[llength $skipped]} {
     puts "block diodes: [llength $skipped] pins on nets with a non-default rule left to the flow: $skipped"
   }
@@ -170,24 +308,33 @@ proc block_diodes::add {prefix} {
 }
 
 # Legalization can move a diode out of its pin's reach where cells crowd, so the pins left without
-# one get another, up to three rounds; a pin still without one stops the flow.
-proc block_diodes::place {prefix legalize} {
+# one get another, up to three rounds (BLOCK_DIODE_ROUNDS); a pin still without one stops the flow,
+# or with BLOCK_DIODE_ALLOW_MISSING = 1 is listed in the log.
+proc block_diodes::place {prefix legalize {loaded_nets {}}} {
+  set rounds [setting BLOCK_DIODE_ROUNDS 3]
   set total 0
-  for {set round 1} {$round <= 3} {incr round} {
-    set added [add $prefix]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set added [add $prefix $loaded_nets]
     if {$added == 0} break
     incr total $added
     uplevel #0 $legalize
   }
-  lassign [missing] count missing skipped
+  lassign [missing $loaded_nets] count missing skipped
   if {[llength $missing]} {
-    error "[llength $missing] pins without a diode beside them after legalization: [lrange $missing 0 9]"
+    set message "[llength $missing] of $count pins without a diode beside them after legalization"
+    if {![setting BLOCK_DIODE_ALLOW_MISSING 0]} {
+      error "$message: [lrange $missing 0 9]"
+    }
+    puts "block diodes: warning: $message, listed in the log"
+    foreach what $missing { puts "block diodes: no diode beside $what" }
+    return $total
   }
   puts "block diodes: $total added in $round rounds, each of $count pins with a diode beside it"
   return $total
 }
 
 # LEGALIZE: the command that legalizes the new diodes (detailed_placement by default)
-proc place_block_diodes {prefix {legalize detailed_placement}} {
-  return [block_diodes::place $prefix $legalize]
+# LOADED_NETS: further nets whose gates each need a diode beside them
+proc place_block_diodes {prefix {legalize detailed_placement} {loaded_nets {}}} {
+  return [block_diodes::place $prefix $legalize $loaded_nets]
 }
