@@ -126,7 +126,7 @@ except = [
   "_13942_", "_13943_", "_13944_", "_13945_", "_13946_", "_13947_", "_13948_", "_13949_",
   "_13954_", "_13955_", "_13956_", "_13958_", "_13959_", "_13963_", "_13964_", "_13965_",
   "_13966_", "_14519_", "_14520_", "_14641__20", "_14642__21", "_14643__22", "_14644__23", "_14645__24",
-  "_14646__25", "_14647__26", "_14648__27", "fanout1295", "fanout1924", "fanout1925", "fanout329", "fanout330",
+  "_14646__25", "_14647__26", "_14648__27", "fanout1295", "fanout1907", "fanout1908", "fanout329", "fanout330",
   "fanout331"]
 reason = "The ECO adds the new registers to existing clock leaves and to new leaves behind a tap buffer at the record clock gate, and removes the cells that the changed cones no longer use."
 

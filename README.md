@@ -332,6 +332,10 @@ its SRAM macros in `PDK_ROOT` (default `/opt/pdk`).
 | `make trunk-snap`, `make trunk-snap-fault` | the trunk widening's snap of patches to the manufacturing grid on a one-net block (tests/trunk_snap/), and its fault run on a copy without the snap (both in `make ci`) |
 | `make clock-pin-keepout-fault` | the keep-out that the engine's abstract gets at its `clk` pin (flow/stx_top/clock_pin_keepout.py) on the routed engine, and on a copy with another net's wire in the hole, which must fail |
 | `make rc-fit LEVEL=... RC_ODB=... RC_SPEF=... [RC_SIGTYPE=CLOCK] [RC_FIT_ARGS=--resistance]`, `make rc-fit-fault` | wire capacitance or resistance per routing layer fitted to a routed level's sign-off extraction (the figures of flow/stx_engine/setRC.tcl and flow/stx_top/setRC.tcl), and its fault run |
+| `make antenna-strict-engine`, `make antenna-strict-top`, `make antenna-strict-fault` | the antenna rule with a diode or driver counted only from the metal that joins it, on the merged GDS (a copy of the kit's deck made at run time, scripts/antenna_strict.py): fails on a cumulative metal ratio over 220 (limit 200) or any other antenna marker; the fault run takes tests/cases/antenna_strict (in `make ci`); verdicts of `make signoff` |
+| `make topmetal-check-top`, `make topmetal-check-fault` | TopMetal2 lines wider than 5 um kept 5 um from their neighbours over runs of more than 50 um (TM2.bR, scripts/topmetal_check.py), and its fault run on tests/cases/topmetal (in `make ci`); a verdict of `make signoff` |
+| `make block-diodes-engine`, `make block-diodes-fault` | a diode beside every SRAM input, input port and gate behind an input port of the engine (scripts/block_diodes_check.tcl), and its fault run on the engine's global placement (in `make ci`); a verdict of `make signoff` |
+| `make engine-diode-picture` | the engine's antenna diodes over its SRAMs (runs/pictures/engine_diodes.png) |
 | `make routed-pictures`, `make top-placed-picture` | the routed levels' pictures (Metal2 to Metal5) and the placed top's, cells by unit, in runs/pictures |
 | `make scan-shift-final`, `make four-state-final` | scan shift through every chain of the routed top with the engines' netlists, and the four-state check on the top's netlist |
 | `make views`, `make views-check`, `make views-fault` | the hand-off views of both levels in `build/views/` (GDS, LEF, Liberty and SPEF at each corner, netlists with and without physical-only cells, one standalone SDC per mode), each read back by openroad, sta and klayout, as part of `make signoff`, with a fault run that must fail |
