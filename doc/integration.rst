@@ -66,7 +66,10 @@ every input port, every gate that an input port drives and every SRAM input
 input charges no gate that only a higher metal would protect. The
 abstract's ``ANTENNADIFFAREA`` on each engine input is that diode's. At the
 top, every gate that an engine output drives through a driver joined above
-the pin's layer has a diode beside it (flow/stx_top/antennas.tcl).
+the pin's layer has a diode beside it (flow/stx_top/antennas.tcl). The
+top's own antenna check, which counts a diode or driver only from the metal
+that joins it, still marks five gates of release 1.7 over 220 (the README's
+known issues); a chip check of the same rule sees them in the top's GDS.
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
 (1.32 V, -40 C). The SRAMs inside the engines are timed from the kit's

@@ -381,3 +381,15 @@ longest steps were ``mutants_eco`` (802 s), ``mutants_top`` (647 s) and
 ``.ci/run`` of commit b3f1044 (the release 1.6 records on top of 6fd7286)
 ran in a fresh clone with ``HOME`` set to a new empty folder, alone on the
 machine, and ended ``ci: 26 passed, 0 failed, 725 s`` (12 minutes 5 seconds).
+
+Release 1.7
+-----------
+
+``.ci/run`` of commit 7d1569a (the antenna, TopMetal2 and block-diode checks
+with their three fault steps) ran in a fresh clone with ``HOME`` set to a new
+empty folder and the session's environment otherwise, beside the top's and
+the ECO's sign-off runs of build s19, and ended ``ci: 29 passed, 0 failed,
+1041 s`` (17 minutes 21 seconds). The longest steps were ``mutants_eco``
+(786 s), ``mutants_top`` (615 s) and ``engine_gpl`` (389 s).
+``antenna_strict_fault`` took 11 s, ``topmetal_check_fault`` 9 s and
+``block_diodes_fault`` 2 s.

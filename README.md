@@ -12,6 +12,58 @@ with OpenROAD-flow-scripts, as an engine partition (four copies) and a top.
 
 ![Top after routing, Metal2 to Metal5](runs/pictures/top_routed.png)
 
+Release 1.7 changes the layout of both levels for the kit's rules that
+sign-off does not show, and not their function. Inside the engine an
+antenna diode stands beside every SRAM input, every input port and every
+gate behind an input port (flow/common/block_diodes.tcl, 1,294 diodes), and
+the top's TopMetal2 straps stand 5 um apart with narrow pairs in the edge
+strips (TM2.bR, flow/stx_top/pdn.tcl). New own checks measure both: the
+antenna rule with a diode or driver counted only from the metal that joins
+it (`make antenna-strict-engine`, `make antenna-strict-top`), TM2.bR (`make
+topmetal-check-top`) and the engine's diodes (`make block-diodes-engine`),
+each with a fault run in CI. On build s19 (runs/antennas_1_7.rst) the
+engine, the top and the ECO'd top gave SIGNOFF PASS (31, 32 and 33 passed,
+the records compared, the engine's renewed with `--record`), CI passed 29 of
+29 (runs/ci.rst), the engine's antenna check and the TopMetal2 check pass,
+and no SRAM input is marked any more. Three things are not met and are
+listed below under known issues: the antenna check fails at the top on five
+gates, the ECO'd top's antenna check has the same nets, and the engine's
+routed utilization is 52.51% against its band of 51.66 to 52.34%, since
+the diodes take 0.35 points of its core. Release 1.7 is therefore not
+signed off as a whole; `make -j2 signoff` builds it and fails on those
+verdicts.
+
+| Figure | Release 1.7: build s19 (engine_full, top_full, eco_full) |
+|---|---|
+| Setup slack, slow corner: engine; top; ECO | +0.226 ns; +0.687 ns; +0.700 ns |
+| Hold slack, fast corner: engine; top; ECO | +0.054 ns; +0.109 ns; +0.108 ns |
+| Power at the workload: engine; ECO'd top | 37.291 mW; 158.71 mW |
+| Static IR drop of the ECO'd top, VDD and VSS | 0.645%, 0.528% |
+| Cells added by the ECO; removed; start cells moved | 414 (at most 600); 89; 0 |
+| Antenna, diode or driver counted from the metal that joins it (limit 200, 220 may stand) | engine 1 gate over 200 (200.2, a clock pin), none over 220; top 5 gates over 220 (worst 322.8) |
+| TopMetal2 wide-line spacing (TM2.bR) | top 0 markers (36 on release 1.6's grid) |
+
+Known issues of release 1.7, by the names the checks give them:
+
+- `stx_top: antenna` (`make antenna-strict-top`, and the same nets on the
+  ECO'd top): `engine_output_1733229/A` on engine 3's `res_data[50]` 322.8
+  and `engine_output_1233179/A` on engine 2's `res_data[50]` 304.2 from
+  Metal4, top buffers on engine outputs whose driver joins late, whose
+  diodes legalization left 93 and 71 um away; and the engines' hold cells
+  behind three inputs, engine 1 `hold4268/A` on `cfg_penalty[82]` 253.1,
+  engine 1 `hold4343/A` on `cfg_penalty[31]` 232.8 and engine 2
+  `hold4273/A` on `cfg_penalty[70]` 228.2 from Metal3, whose engine diode
+  11 to 15 um away joins only through Metal4. Release 1.6 had two such
+  gates over 220 at the top (241 and 224); the new routes mark other nets.
+  A diode beside each engine input pin and each gate at the top found no
+  room: the rows there are 96 to 100% full at global route
+  (`scripts/diode_room.tcl`, 642 of 812 engine pins without a free site
+  within 20 um).
+- `stx_engine: utilization` (`make check-routed`): 52.51% of the core with
+  macros, routed, against the band of 51.66 to 52.34% for the specified 52%;
+  the diodes' 7,039 um2 are the cause. One more row of core would bring it
+  to about 52.17% and moves both outlines.
+
 Release 1.6 mends one fault of release 1.5's TAP. After a BIST request
 made during a run, BIST_STATUS read running through the whole drain and run
 of the second request, because the TAP held running until it had seen done,
@@ -31,9 +83,9 @@ the ECO'd top (33, the record compared), with all 27 own verdicts passing
 and the figures below. The release runs (`--release`) of that build gave
 SIGNOFF PASS at all three (the ECO: `33 passed; not applicable: rebuilt`),
 and CI passed there (26 of 26 in 1,030 s, runs/ci.rst). Later commits
-change only the README, run records and the ECO's pictures. `make -j2 signoff` builds release
-1.6. To rebuild release 1.5, check out commit e443669 and run it there, and
-for release 1.4 commit e5bd207.
+change only the README, run records and the ECO's pictures. To rebuild
+release 1.6, check out commit 5e5b60a and run `make -j2 signoff` there; for
+release 1.5 commit e443669, and for release 1.4 commit e5bd207.
 
 Not done or not tested in release 1.6 (runs/eco_1_6.rst, eco/README_tb.rst):
 the reroute rounds of flow/stx_top_eco/eco_finish.tcl have not run on a
@@ -219,17 +271,12 @@ review (runs/outline_review.rst), and the top's post-route ECO, which the
 top no longer needs and which was removed (row `top_eco` closed,
 runs/outline52.rst).
 
-Open (signoff/pending): a stricter copy of the kit's antenna deck, a probe
-and not a project check, marks 26 places on 13 gates of the release build
-1.3 (build rel14, commit 6935d72), all traced (runs/antenna_strict.rst, row `antenna_strict`): gates
-behind eight engine inputs (worst ratio 264.5 against 200, four markers
-over 220), three SRAM address pins inside the engine (263.4), one engine
-clock pin and one buffer input of the top (200.2 each). On release 1.4's ECO'd top (build rel15) it marks 18 places on 9 gates
-(four engine inputs, three SRAM address pins and one clock pin inside the
-engine, one register input of the top), none on a net that the ECO touched. A diode beside
-every gate on the engine's inputs was tried in the engine's ECO and left
-out, because it cost setup, hold and one SRAM output's capacitance
-(runs/outline52.rst, run eco3 at 8b046e8). The engine is 91% over its cell estimate
+Open (signoff/pending): the engine's cell count (below). The antenna faults
+that sign-off does not show are no longer a pending row: since release 1.7
+the project's own check measures them (`make antenna-strict-engine`, `make
+antenna-strict-top`), and what it still marks is listed under the known
+issues of release 1.7 above (runs/antennas_1_7.rst; the probes of releases
+1.1 to 1.4 are in runs/antenna_strict.rst). The engine is 91% over its cell estimate
 with the same function, 26,768 cells after synthesis against 14,000
 (runs/engine_synthesis.rst at 7ae0a88), and 26,855 after synthesis and
 31,318 placed in release 1.3 (engine_full of rel14, row `engine_cells`), so its core is larger
