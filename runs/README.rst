@@ -983,6 +983,46 @@ commit.
      - 
      - 0
      - 430,387
+   * - antennas_1_7_ (engine, build s19)
+     - e78ad6d
+     - engine
+     - make -j2 signoff, engine to GDS with 1,294 block diodes; engine_full failed the record only (excepted endpoints 8,066 against 8,054), --record SIGNOFF PASS (30), the next run SIGNOFF PASS (31); antenna check 8 markers at 200.2, none over 220; check-routed fails at 52.51%
+     - +0.226
+     - 
+     - +0.054
+     - 
+     - 0
+     - 527,696
+   * - antennas_1_7_ (top, build s19)
+     - e78ad6d
+     - top
+     - top to GDS with TopMetal2 pairs 5 um apart; top_full SIGNOFF PASS (32) after the engine's passing run; TopMetal2 check 0 markers; antenna check fails, 5 gates over 220 (worst 322.8)
+     - +0.687
+     - 
+     - +0.109
+     - 
+     - 0
+     - 421,920
+   * - antennas_1_7_ (probe)
+     - 1eab336
+     - top
+     - global route of build s19: a diode beside every engine input pin, input port and gate behind a port or late output, after the repairs; 760 of 1,464 pins without one within reach after two rounds, not taken
+     -  
+     -  
+     -  
+     -  
+     -  
+     -  
+   * - antennas_1_7_ (ECO, build s19)
+     - 7d1569a
+     - ECO
+     - ECO layout on the top of build s19 (414 added, 89 removed, 0 moved), eco_full SIGNOFF PASS (33, record compared)
+     - +0.700
+     - 
+     - +0.108
+     - 
+     - 0
+     - 429,840
 
 .. _engine_synthesis: engine_synthesis.rst
 .. _engine_placement: engine_placement.rst
@@ -1007,3 +1047,4 @@ commit.
 .. _check_placed_bands: check_placed_bands.rst
 .. _eco_1_5: eco_1_5.rst
 .. _eco_1_6: eco_1_6.rst
+.. _antennas_1_7: antennas_1_7.rst

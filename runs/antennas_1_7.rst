@@ -201,3 +201,17 @@ block_diodes.tcl are 7,039 um2 of cells (5.44 um2 each), 0.35 points of the
 core. The core can only grow by a whole row (0.65% of its area), which would
 bring it to about 52.17%, and moves the engine's derived outline and the
 top's floorplan with it; that is not done here.
+
+Own verdicts
+------------
+
+``make own-scripts`` and ``make eco-own-scripts`` on build s19: 30 of 33
+verdicts pass (runs/release_1_7_verdicts.txt). ``antenna-strict-top`` and
+``eco-antenna-strict-top`` fail with the same 72 markers (54 over 220 on the
+five gates above; the ECO touched none of them), and ``check-routed`` fails
+on the engine's utilization. Flat timing of the ECO'd top: setup +0.262 ns,
+hold +0.054 ns; supply EM 0.478 of the bar (a Metal1 rail); IR at 1.25 times
+0.807%; 18 scan chains with 20,510 flops, the longest 1,297; the memory BIST
+on the final netlists, the four-state checks, the views, the trunk rule and
+``topmetal-check-top`` pass at both the top and the ECO'd top, and
+``antenna-strict-engine`` and ``block-diodes-engine`` pass.

@@ -29,16 +29,19 @@ and no SRAM input is marked any more. Three things are not met and are
 listed below under known issues: the antenna check fails at the top on five
 gates, the ECO'd top's antenna check has the same nets, and the engine's
 routed utilization is 52.51% against its band of 51.66 to 52.34%, since
-the diodes take 0.35 points of its core. Release 1.7 is therefore not
-signed off as a whole; `make -j2 signoff` builds it and fails on those
-verdicts.
+the diodes take 0.35 points of its core. So 30 of the 33 own verdicts pass
+(runs/release_1_7_verdicts.txt), and `make -j2 signoff` builds release 1.7
+and fails on those three. No release run (`--release`) and no clean-clone
+build of release 1.7 was made.
 
 | Figure | Release 1.7: build s19 (engine_full, top_full, eco_full) |
 |---|---|
 | Setup slack, slow corner: engine; top; ECO | +0.226 ns; +0.687 ns; +0.700 ns |
 | Hold slack, fast corner: engine; top; ECO | +0.054 ns; +0.109 ns; +0.108 ns |
 | Power at the workload: engine; ECO'd top | 37.291 mW; 158.71 mW |
-| Static IR drop of the ECO'd top, VDD and VSS | 0.645%, 0.528% |
+| Flat timing across both levels, ECO'd top: setup; hold | +0.262 ns; +0.054 ns |
+| Static IR drop of the ECO'd top, VDD and VSS (VDD at 1.25 times); supply EM | 0.645%, 0.528% (0.807%); 0.478 |
+| Scan chains of the ECO'd top | 18 chains, 20,510 flops, the longest 1,297 |
 | Cells added by the ECO; removed; start cells moved | 414 (at most 600); 89; 0 |
 | Antenna, diode or driver counted from the metal that joins it (limit 200, 220 may stand) | engine 1 gate over 200 (200.2, a clock pin), none over 220; top 5 gates over 220 (worst 322.8) |
 | TopMetal2 wide-line spacing (TM2.bR) | top 0 markers (36 on release 1.6's grid) |
