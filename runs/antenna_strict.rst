@@ -1,6 +1,10 @@
 Antennas across the engine's edge
 =================================
 
+The probes below ran before release 1.7. Since then the same rule is the
+project's own check (``make antenna-strict-engine``, ``make
+antenna-strict-top``); its runs on release 1.7 are in runs/antennas_1_7.rst.
+
 Release 1.4 (the ECO)
 ---------------------
 

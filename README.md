@@ -349,7 +349,10 @@ The project needs the installed sign-off command `signoff` (the project's
 sign-off: only SIGNOFF PASS at every level signs the design off), OpenROAD
 and OpenROAD-flow-scripts (`FLOW_HOME`, default `/opt/orfs/flow`), Yosys,
 Verilator 5, OpenSTA (`sta`), z3 (the ECO plan), Python 3 with the KLayout module, GNU make, and the IHP SG13G2 kit with
-its SRAM macros in `PDK_ROOT` (default `/opt/pdk`).
+its SRAM macros in `PDK_ROOT` (default `/opt/pdk`). KLayout (`klayout`) runs
+the antenna and TopMetal2 checks with the kit's deck, and the pictures in
+runs/pictures need Python's matplotlib (`python3 -m pip install
+matplotlib`), which CI does not use.
 
 ## Commands
 
