@@ -393,3 +393,7 @@ the ECO's sign-off runs of build s19, and ended ``ci: 29 passed, 0 failed,
 (786 s), ``mutants_top`` (615 s) and ``engine_gpl`` (389 s).
 ``antenna_strict_fault`` took 11 s, ``topmetal_check_fault`` 9 s and
 ``block_diodes_fault`` 2 s.
+
+``.ci/run`` of commit dc45610 (the release 1.7 records on top of 7d1569a) ran
+in a fresh clone with ``HOME`` set to a new empty folder, alone on the
+machine, and ended ``ci: 29 passed, 0 failed, 804 s`` (13 minutes 24 seconds).

@@ -24,7 +24,7 @@ topmetal-check-top`) and the engine's diodes (`make block-diodes-engine`),
 each with a fault run in CI. On build s19 (runs/antennas_1_7.rst) the
 engine, the top and the ECO'd top gave SIGNOFF PASS (31, 32 and 33 passed,
 the records compared, the engine's renewed with `--record`), CI passed 29 of
-29 (runs/ci.rst), the engine's antenna check and the TopMetal2 check pass,
+29 at 7d1569a and at dc45610 (1,041 and 804 s, runs/ci.rst), the engine's antenna check and the TopMetal2 check pass,
 and no SRAM input is marked any more. Three things are not met and are
 listed below under known issues: the antenna check fails at the top on five
 gates, the ECO'd top's antenna check has the same nets, and the engine's
