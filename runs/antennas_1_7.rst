@@ -10,9 +10,10 @@ from the same sources, which that commit does not change).
 Faults
 ------
 
-A copy of the kit's antenna deck in which a diode or driver protects a
-gate only from the layer whose metal joins it marked, on the release 1.6
-layout, three SRAM address inputs inside the engine (``u_prefix_c``
+The faults to mend, as measured on the release 1.6 layout with a copy of
+the kit's antenna deck in which a diode or driver protects a gate only from
+the layer whose metal joins it (that measurement was not run again here):
+three SRAM address inputs inside the engine (``u_prefix_c``
 ``B_ADDR[6]`` 264 on Metal2, ``u_prefix_b`` ``B_ADDR[7]`` 245 and
 ``B_ADDR[6]`` 242 on Metal3) and, at the top, the gates behind two engine
 inputs (``u_engine0/ld_wr_row[6]`` 241 on Metal3,

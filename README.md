@@ -57,7 +57,8 @@ Known issues of release 1.7, by the names the checks give them:
   engine 1 `hold4343/A` on `cfg_penalty[31]` 232.8 and engine 2
   `hold4273/A` on `cfg_penalty[70]` 228.2 from Metal3, whose engine diode
   11 to 15 um away joins only through Metal4. Release 1.6 had two such
-  gates over 220 at the top (241 and 224); the new routes mark other nets.
+  gates over 220 at the top (241 and 224, as measured on that layout; not
+  run again here); the new routes mark other nets.
   A diode beside each engine input pin and each gate at the top found no
   room: the rows there are 96 to 100% full at global route
   (`scripts/diode_room.tcl`, 642 of 812 engine pins without a free site
