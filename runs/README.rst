@@ -996,7 +996,7 @@ commit.
    * - antennas_1_7_ (top, build s19)
      - e78ad6d
      - top
-     - top to GDS with TopMetal2 pairs 5 um apart; top_full SIGNOFF PASS (32) after the engine's passing run; TopMetal2 check 0 markers; antenna check fails, 5 gates over 220 (worst 322.8)
+     - top to GDS with TopMetal2 pairs 5 um apart; first top_full SIGNOFF FAIL on levels alone (the engine's run then failed its record), the run after the engine's passing run SIGNOFF PASS (32, record compared); TopMetal2 check 0 markers; antenna check fails, 5 gates over 220 (worst 322.8)
      - +0.687
      - 
      - +0.109

@@ -34,7 +34,7 @@ the diodes take 0.35 points of its core. So 30 of the 33 own verdicts pass
 and fails on those three. No release run (`--release`) and no clean-clone
 build of release 1.7 was made.
 
-| Figure | Release 1.7: build s19 (engine_full, top_full, eco_full) |
+| Figure | Release 1.7: build s19, engine and top at commit e78ad6d, ECO configuration of 7d1569a (runs engine_full, top_full, eco_full and the own scripts on them) |
 |---|---|
 | Setup slack, slow corner: engine; top; ECO | +0.226 ns; +0.687 ns; +0.700 ns |
 | Hold slack, fast corner: engine; top; ECO | +0.054 ns; +0.109 ns; +0.108 ns |
@@ -63,10 +63,11 @@ Known issues of release 1.7, by the names the checks give them:
   room: the rows there are 96 to 100% full at global route
   (`scripts/diode_room.tcl`, 642 of 812 engine pins without a free site
   within 20 um).
-- `stx_engine: utilization` (`make check-routed`): 52.51% of the core with
-  macros, routed, against the band of 51.66 to 52.34% for the specified 52%;
-  the diodes' 7,039 um2 are the cause. One more row of core would bring it
-  to about 52.17% and moves both outlines.
+- `stx_engine: utilization` (`make check-routed`, 6_eco.odb of build s19
+  at e78ad6d): 52.51% of the core with macros, routed, against the band of
+  51.66 to 52.34% for the specified 52%; the diodes' 7,039 um2 are the
+  cause. One more row of core would bring it to about 52.17% and moves both
+  outlines. It is row `engine_utilization` of signoff/pending.
 
 Release 1.6 mends one fault of release 1.5's TAP. After a BIST request
 made during a run, BIST_STATUS read running through the whole drain and run
@@ -275,7 +276,8 @@ review (runs/outline_review.rst), and the top's post-route ECO, which the
 top no longer needs and which was removed (row `top_eco` closed,
 runs/outline52.rst).
 
-Open (signoff/pending): the engine's cell count (below). The antenna faults
+Open (signoff/pending): the engine's routed utilization of release 1.7
+(row `engine_utilization`, above) and the engine's cell count (below). The antenna faults
 that sign-off does not show are no longer a pending row: since release 1.7
 the project's own check measures them (`make antenna-strict-engine`, `make
 antenna-strict-top`), and what it still marks is listed under the known
