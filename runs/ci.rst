@@ -397,3 +397,8 @@ the ECO's sign-off runs of build s19, and ended ``ci: 29 passed, 0 failed,
 ``.ci/run`` of commit dc45610 (the release 1.7 records on top of 7d1569a) ran
 in a fresh clone with ``HOME`` set to a new empty folder, alone on the
 machine, and ended ``ci: 29 passed, 0 failed, 804 s`` (13 minutes 24 seconds).
+
+``.ci/run`` of commit 9f1e75b (the pending row ``engine_utilization`` and the
+records) ran in a fresh clone with ``HOME`` set to a new empty folder, alone
+on the machine, and ended ``ci: 29 passed, 0 failed, 764 s`` (12 minutes 44
+seconds).
