@@ -46,25 +46,25 @@ set macros [lmap inst $instances { expr {[[$inst getMaster] isBlock] ? $inst : [
 
 # core outline
 # Every legal core is a whole number of sites and rows, so half a site and half a row admit only
-# the derived 1747.2 x 1164.24 um.
+# the derived 1757.76 x 1171.8 um.
 set site [[lindex [$block getRows] 0] getSite]
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 set width [expr {[$core dx] / double($dbu)}]
 set height [expr {[$core dy] / double($dbu)}]
-result core [expr {abs($width - 1747.2) < $site_width / 2 && abs($height - 1164.24) < $row_height / 2}] \
-  [format "%.2f x %.2f um, %.3f:1 (1747.20 x 1164.24 um to half a site and half a row)" $width $height \
+result core [expr {abs($width - 1757.76) < $site_width / 2 && abs($height - 1171.8) < $row_height / 2}] \
+  [format "%.2f x %.2f um, %.3f:1 (1757.76 x 1171.80 um to half a site and half a row)" $width $height \
     [expr {$width / $height}]]
 
 # utilization
 # Routed, cells and macros must fill 52% of the core to within the 0.34 points that one row of core
 # height at 1.5:1 makes (0.65% of the area), so 51.66 to 52.34%. From 3_place.odb to 6_eco.odb the
-# cells grow by 40,203 um2 or 1.98 points (480,212 to 520,415 um2 in the release build 1.5, rel16),
-# so a placed engine must read 49.68 to 50.36%.
+# cells grow by 47,484 um2, antenna diodes included (480,212 to 527,696 um2 in build s19), 2.31
+# points of this core, so a placed engine must read 49.35 to 50.03%.
 set low 51.66
 set high 52.34
 if {$stage eq "placed"} {
-  set growth 1.98
+  set growth 2.31
   set low [expr {$low - $growth}]
   set high [expr {$high - $growth}]
 }

@@ -19,18 +19,25 @@
 
 namespace eval block_diodes {
   variable master_name sg13g2_antennanp
-  # reach of a diode, in um (centre to centre, plus the keep-out for an SRAM pin, whose nearest row
-  # lies beyond it): legalization moves a diode away where cells crowd round the ports and along
-  # the SRAMs' pin edges, up to 33 um from a gate or port and 85 um from an SRAM pin on the
-  # engine's global route of release 1.7. BLOCK_DIODE_GATE_REACH, _PORT_REACH, _MACRO_REACH and
-  # BLOCK_DIODE_KEEPOUT (else MACRO_KEEPOUT) set them otherwise; the engine's flow sets none.
-  # BLOCK_DIODE_SITES = 1 places each diode on a free site found here (map_sites, free_site)
-  # before legalization, BLOCK_DIODE_BLOCK_INPUTS = 0 and BLOCK_DIODE_PORT_INPUTS = 0 leave out
-  # the macros' inputs and the ports, and BLOCK_DIODE_ALLOW_MISSING = 1 lists the pins left without
-  # a diode instead of stopping; only scripts/diode_room.tcl, a probe, uses them so far.
-  variable gate_reach 35.0
+  # reach of a diode, in um: from a gate's input pin to the diode's centre, and centre to centre for
+  # a port or an SRAM pin (plus the keep-out for an SRAM pin, whose nearest row lies beyond it).
+  # A gate's diode stands within a few um, so that the router joins it on the gate's own low metal:
+  # a diode that served a port and a gate behind it from 11 to 15 um away was joined only through
+  # Metal4, while the top's Metal3 reached the gate through the port first (release 1.7).
+  # BLOCK_DIODE_GATE_REACH, _PORT_REACH, _MACRO_REACH and BLOCK_DIODE_KEEPOUT (else MACRO_KEEPOUT)
+  # set them otherwise.
+  # Each diode takes the free site nearest its pin within reach (map_sites, free_site). Where a
+  # gate has none, the gate moves, with its diode beside it, to the nearest free span that holds
+  # both within BLOCK_DIODE_MOVE_REACH; a gate on a clock net (a register) moves only with
+  # BLOCK_DIODE_MOVE_CLOCKED = 1, since a routed clock net must not change. What finds no place is
+  # put in the nearest row and left to legalization. BLOCK_DIODE_SITES = 0 leaves every diode to
+  # legalization, BLOCK_DIODE_BLOCK_INPUTS = 0 and BLOCK_DIODE_PORT_INPUTS = 0 leave out the macros'
+  # inputs and the ports, and BLOCK_DIODE_ALLOW_MISSING = 1 lists the pins left without a diode
+  # instead of stopping.
+  variable gate_reach 5.0
   variable port_reach 35.0
   variable macro_reach 50.0
+  variable move_reach 40.0
 }
 
 # rows as {x_min x_max y orient site_width}, in database units
@@ -152,6 +159,57 @@ proc block_diodes::free_site {x y reach width} {
   return [list $left $bottom $orient]
 }
 
+# Where no free site lies within a gate's reach, the gate moves to the nearest free span that holds
+# it and a diode, within BLOCK_DIODE_MOVE_REACH of where it stood, and the diode goes on the side of
+# the gate's pin (PIN_X, database units). Returns the diode's spot as free_site does, or "" where
+# the gate may not move or no span is free. The gate's own sites count as free.
+proc block_diodes::move_gate {gate pin_x width} {
+  variable taken
+  variable row_of
+  if {[$gate getPlacementStatus] ne "PLACED" || [[$gate getMaster] getType] ne "CORE"} { return "" }
+  if {![setting BLOCK_DIODE_MOVE_CLOCKED 0]} {
+    foreach iterm [$gate getITerms] {
+      set net [$iterm getNet]
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK" || ($net ne "NULL" && [$net getSigType] eq "CLOCK")} {
+        return ""
+      }
+    }
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set reach [expr {round([setting BLOCK_DIODE_MOVE_REACH $block_diodes::move_reach] * $dbu)}]
+  set box [$gate getBBox]
+  set gate_width [$box getDX]
+  set own ""
+  foreach key [array names row_of] {
+    lassign $row_of($key) rx0 rx1 ry
+    if {$ry != [$box yMin] || [$box xMin] < $rx0 || [$box xMax] > $rx1} continue
+    set span [list [$box xMin] [$box xMax]]
+    set at [lsearch -exact $taken($key) $span]
+    if {$at >= 0} {
+      set taken($key) [lreplace $taken($key) $at $at]
+      set own $key
+    }
+  }
+  if {$own eq ""} { return "" }
+  lassign [centre $box] x y
+  set spot [free_site $x $y $reach [expr {$gate_width + $width}]]
+  if {$spot eq ""} {
+    set taken($own) [lsort -integer -index 0 [concat $taken($own) [list [list [$box xMin] [$box xMax]]]]]
+    return ""
+  }
+  lassign $spot left bottom orient
+  if {$pin_x - [$box xMin] < $gate_width / 2} {
+    set diode_left $left
+    set gate_left [expr {$left + $width}]
+  } else {
+    set gate_left $left
+    set diode_left [expr {$left + $gate_width}]
+  }
+  $gate setOrient $orient
+  $gate setLocation $gate_left $bottom
+  return [list $diode_left $bottom $orient]
+}
+
 proc block_diodes::centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
@@ -194,7 +252,7 @@ proc block_diodes::targets {block {loaded_nets {}}} {
       }
       lassign [$iterm getAvgXY] found x y
       if {!$found} { error "no shape for $what" }
-      lappend targets [list $net $x $y [expr {round(($keepout + $macro_reach) * $dbu)}] $what]
+      lappend targets [list $net $x $y [expr {round(($keepout + $macro_reach) * $dbu)}] $what ""]
     }
   }
 
@@ -208,23 +266,20 @@ proc block_diodes::targets {block {loaded_nets {}}} {
       continue
     }
     set box [$bterm getBBox]
-    lappend targets [list $net {*}[centre $box] [expr {round($port_reach * $dbu)}] "port [$bterm getName]"]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {![$iterm isInputSignal] || [$master isBlock] || [$master getName] eq $master_name} continue
-      lappend targets [list $net {*}[centre [$inst getBBox]] [expr {round($gate_reach * $dbu)}] \
-        "[$inst getName]/[[$iterm getMTerm] getName]"]
-    }
+    lappend targets [list $net {*}[centre $box] [expr {round($port_reach * $dbu)}] "port [$bterm getName]" ""]
+    lappend loaded_nets $net
   }
 
+  # gates, at their input pin
   foreach net $loaded_nets {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       set master [$inst getMaster]
       if {![$iterm isInputSignal] || [$master isBlock] || [$master getName] eq $master_name} continue
-      lappend targets [list $net {*}[centre [$inst getBBox]] [expr {round($gate_reach * $dbu)}] \
-        "[$inst getName]/[[$iterm getMTerm] getName]"]
+      set what "[$inst getName]/[[$iterm getMTerm] getName]"
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} { error "no shape for $what" }
+      lappend targets [list $net $x $y [expr {round($gate_reach * $dbu)}] $what $inst]
     }
   }
   return [list $targets $skipped]
@@ -233,7 +288,7 @@ proc block_diodes::targets {block {loaded_nets {}}} {
 # the diode beside a target, or "" where there is none
 proc block_diodes::beside {target} {
   variable master_name
-  lassign $target net x y reach what
+  lassign $target net x y reach what gate
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[[$inst getMaster] getName] ne $master_name} continue
@@ -266,14 +321,15 @@ proc block_diodes::add {prefix {loaded_nets {}}} {
   set rows [rows $block]
 
   lassign [targets $block $loaded_nets] targets skipped
-  set sites [setting BLOCK_DIODE_SITES 0]
+  set sites [setting BLOCK_DIODE_SITES 1]
   if {$sites} { map_sites $block }
   set unsited 0
   set count 0
   set index 0
   set present 0
+  set moved 0
   foreach target $targets {
-    lassign $target net x y reach what
+    lassign $target net x y reach what gate
     if {[beside $target] ne ""} {
       incr present
       continue
@@ -287,6 +343,10 @@ proc block_diodes::add {prefix {loaded_nets {}}} {
     set spot ""
     if {$sites} {
       set spot [free_site $x $y $reach $width]
+      if {$spot eq "" && $gate ne ""} {
+        set spot [move_gate $gate $x $width]
+        if {$spot ne ""} { incr moved }
+      }
       if {$spot eq ""} { incr unsited }
     }
     if {$spot eq ""} { set spot [row_point $rows $x $y $width] }
@@ -299,7 +359,8 @@ proc block_diodes::add {prefix {loaded_nets {}}} {
   }
   puts "block diodes: [llength $targets] pins, $present with a diode beside them, $count added as $prefix*"
   if {$sites} {
-    puts "block diodes: $unsited of them found no free site within reach and are left to legalization"
+    puts "block diodes: $moved gates moved with their diode beside them to a free span"
+    puts "block diodes: $unsited found no place within reach and are left to legalization"
   }
   if {[llength $skipped]} {
     puts "block diodes: [llength $skipped] pins on nets with a non-default rule left to the flow: $skipped"

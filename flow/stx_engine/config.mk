@@ -44,8 +44,12 @@ export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 
 # floorplan
-export DIE_AREA = 0 0 1756.8 1171.8
-export CORE_AREA = 4.8 3.78 1752.0 1168.02
+# The core holds 52% of cells and macros once routed, at 1.5:1: 540,352 um2 of macros and the
+# 527,696 um2 of cells of the routed engine of release 1.7, its antenna diodes included (build s19),
+# need 2,053,938 um2, 1,170.2 um high, rounded up to 310 rows (1,171.80 um) and 1.5 times that to
+# 3,662 sites (1,757.76 um). The die adds ten sites at each side and a row at top and bottom.
+export DIE_AREA = 0 0 1767.36 1179.36
+export CORE_AREA = 4.8 3.78 1762.56 1175.58
 export MACRO_KEEPOUT = 40
 export MACRO_PLACE_HALO = $(MACRO_KEEPOUT) $(MACRO_KEEPOUT)
 export MAKE_TRACKS = $(PROJECT_ROOT)/flow/common/make_tracks.tcl

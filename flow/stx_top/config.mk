@@ -97,6 +97,7 @@ export SETUP_SLACK_MARGIN = 0.2
 # routing
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_grt.tcl
 # The repairs after global routing run with the incremental routes allowed to end congested
 # (pre_grt.tcl).
 export SKIP_INCREMENTAL_REPAIR = 0
