@@ -217,10 +217,24 @@ antenna-cases:
 # (flow/common/block_diodes.tcl, scripts/block_diodes_check.tcl); the fault run takes the engine's
 # global placement, which has none and must fail
 ENGINE_KEEPOUT = $(shell sed -n 's/^export MACRO_KEEPOUT = //p' flow/stx_engine/config.mk)
-.PHONY: block-diodes-engine block-diodes-fault
+.PHONY: block-diodes-engine block-diodes-fault block-diodes-top block-diodes-top-fault
 block-diodes-engine:
 	BLOCK_DIODES_ODB=$(ENGINE_RESULTS)/6_eco.odb MACRO_KEEPOUT=$(ENGINE_KEEPOUT) \
 	  openroad -no_init -threads 1 -exit scripts/block_diodes_check.tcl
+
+# a diode beside every gate of the top on an engine output whose driver joins late
+# (flow/stx_top/antennas.tcl); the fault run takes the top's database after the clock tree, before
+# the diodes, which must fail
+block-diodes-top:
+	BLOCK_DIODES_ODB=$(TOP_RESULTS)/$(TOP_STAGE).odb BLOCK_DIODES_LATE=1 MACRO_KEEPOUT=0 \
+	  ENGINE_ABSTRACT=build/stx_top/abstract openroad -no_init -threads 1 -exit scripts/block_diodes_check.tcl
+
+block-diodes-top-fault:
+	mkdir -p build/block_diodes
+	BLOCK_DIODES_ODB=$(TOP_RESULTS)/4_cts.odb BLOCK_DIODES_LATE=1 MACRO_KEEPOUT=0 \
+	  ENGINE_ABSTRACT=build/stx_top/abstract openroad -no_init -threads 1 -exit scripts/block_diodes_check.tcl \
+	  > build/block_diodes/top_fault.log 2>&1; \
+	  status=$$?; tail -3 build/block_diodes/top_fault.log; test $$status -eq 1 && grep -q '^BLOCK DIODES FAIL' build/block_diodes/top_fault.log
 
 block-diodes-fault:
 	mkdir -p build/block_diodes
@@ -470,7 +484,8 @@ signoff-top: top-final signoff-engine
 # own scripts on the signed-off databases, each with its verdict
 SIGNOFF_SCRIPTS := supply-em-engine supply-em-top ir-check-engine ir-check-top flat-timing \
 	scan-shift-final trunk-check-engine trunk-check-top four-state four-state-final views em-ir-report \
-	bist-final check-routed antenna-strict-engine antenna-strict-top topmetal-check-top block-diodes-engine
+	bist-final check-routed antenna-strict-engine antenna-strict-top topmetal-check-top block-diodes-engine \
+	block-diodes-top block-diodes-top-fault
 
 signoff-scripts: signoff-engine signoff-top
 	$(MAKE) own-scripts
@@ -681,7 +696,7 @@ eco-picture:
 ECO_ENV = TOP_RESULTS=$(ECO_RESULTS) TOP_SIGNOFF=$(ECO_SIGNOFF) FLAT_TOP_SPEF_DIR=$(ECO_SIGNOFF)/parasitics \
 	BIST_TOP_SPEF_DIR=$(ECO_SIGNOFF)/parasitics
 ECO_SCRIPTS := supply-em-top ir-check-top flat-timing scan-shift-final trunk-check-top four-state-eco \
-	four-state-final views em-ir-report bist-final antenna-strict-top topmetal-check-top
+	four-state-final views em-ir-report bist-final antenna-strict-top topmetal-check-top block-diodes-top
 ECO_VERDICT_TARGETS := $(addprefix eco-verdict-,$(ECO_SCRIPTS))
 .PHONY: eco-scripts eco-own-scripts four-state-eco $(ECO_VERDICT_TARGETS)
 eco-scripts: signoff-eco signoff-scripts

@@ -1088,9 +1088,10 @@ Sizes and margins
      - every engine input and output is a flop at its pin, and the two
        load valids also reach a clock gate's enable
    * - engine core
-     - 1,747.2 x 1,164.24 um
-     - 540,352 um2 of macros and 519,448 um2 of routed cells (the engine of
-       release 1.2) at 52% and 1.5:1, rounded to the site and the row
+     - 1,757.76 x 1,171.80 um
+     - 540,352 um2 of macros and 527,696 um2 of routed cells, antenna
+       diodes included (the engine of release 1.7), at 52% and 1.5:1, the
+       height rounded up to the row and the width to the site
    * - static IR drop
      - 0.8% a level
      - 2% at 1.25 times the workload power, shared equally between the
@@ -1114,13 +1115,15 @@ no longer follows from the settings that its table names.
 Engine
 ~~~~~~
 
-The engine's die is fixed in its configuration at 1,756.80 x 1,171.80 um, and
+The engine's die is fixed in its configuration at 1,767.36 x 1,179.36 um, and
 the core lies ten sites (4.80 um) inside the sides and one row (3.78 um)
 inside the top and bottom. The core was sized at 1.5:1 for 540,352 um2 of
-macros and the 519,448 um2 of cells that the routed engine of release 1.2
-holds, clock tree and hold repair included, so that the two fill 52% of it.
-Release 1.1 sized its core for the cells before clock gating, and the
-gated engine filled only 50.8% of that core.
+macros and the 527,696 um2 of cells that the routed engine of release 1.7
+holds, clock tree, hold repair and antenna diodes included, so that the two
+fill 52% of it: 2,053,938 um2, 1,170.2 um high, rounded up to 310 rows
+(1,171.80 um), and 1.5 times that rounded to 3,662 sites (1,757.76 um). The
+cells that the flow adds after placement, the antenna diodes among them, are
+counted in that area.
 
 In the engine's own frame the spine edge is north and the inner end east.
 The far row, flush with the south edge of the core, holds ``prefix_a``,

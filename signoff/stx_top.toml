@@ -71,8 +71,8 @@ load_ff = 10
 # each engine at its own sign-off figure, rounded up (37.291 mW in run engine_full of build s19,
 # release 1.7, bench run urban from its first row write to its last release)
 macro_mw.stx_engine = 37.30
-sources.VDD = [["TopMetal2", 598.08, 54.78], ["TopMetal2", 1794.24, 54.78], ["TopMetal2", 2990.40, 54.78], ["TopMetal2", 598.08, 2602.40], ["TopMetal2", 1794.24, 2602.40], ["TopMetal2", 2990.40, 2602.40]]
-sources.VSS = [["TopMetal2", 598.08, 39.78], ["TopMetal2", 1794.24, 39.78], ["TopMetal2", 2990.40, 39.78], ["TopMetal2", 598.08, 2587.40], ["TopMetal2", 1794.24, 2587.40], ["TopMetal2", 2990.40, 2587.40]]
+sources.VDD = [["TopMetal2", 601.60, 54.78], ["TopMetal2", 1804.80, 54.78], ["TopMetal2", 3008.00, 54.78], ["TopMetal2", 601.60, 2617.70], ["TopMetal2", 1804.80, 2617.70], ["TopMetal2", 3008.00, 2617.70]]
+sources.VSS = [["TopMetal2", 601.60, 39.78], ["TopMetal2", 1804.80, 39.78], ["TopMetal2", 3008.00, 39.78], ["TopMetal2", 601.60, 2602.70], ["TopMetal2", 1804.80, 2602.70], ["TopMetal2", 3008.00, 2602.70]]
 
 # power goal of release 1.2, from 219.22 mW in release 1.1
 [[goal]]

@@ -69,6 +69,14 @@ KLAYOUT_TECH = $(PROJECT_ROOT)/build/stx_engine/objects/ihp-sg13g2/stx_engine/ba
 eco: rc_platform
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=$(ECO_OUTPUT) \
 	  ECO_INPUT=$(ECO_INPUT) ECO_OUTPUT=$(ECO_OUTPUT) ECO_SDC=$(PROJECT_ROOT)/constraints/stx_engine/func.sdc ECO_PARASITICS=$(SIGNOFF_RUN)/parasitics
+	$(MAKE) eco_trunk_clear
+
+# the ECO's database with every net too close to the clk trunk routed again (trunk_clear.tcl), and
+# its GDS
+.PHONY: eco_trunk_clear
+eco_trunk_clear: rc_platform
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/stx_engine/trunk_clear.tcl RUN_LOG_NAME_STEM=$(ECO_OUTPUT)_trunk_clear \
+	  ECO_OUTPUT=$(ECO_OUTPUT)
 	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_.*' klayout -zz -rd design_name=stx_engine -rd in_def=$(RESULTS)/$(ECO_OUTPUT).def \
 	  -rd in_files="$(PLATFORM_GDS) $(SRAM_GDS)" -rd seal_file="" -rd out_file=$(RESULTS)/$(ECO_OUTPUT).gds \
 	  -rd tech_file=$(KLAYOUT_TECH) -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py

@@ -5,16 +5,15 @@
 # layer from these figures, though, nor the engine's own metal on the pin's net: where an output's
 # driver joins its pin only above the pin's layer, it takes the top's gates as protected, while the
 # engine's lower metal charges them with no diffusion yet. A diode goes beside each gate that such
-# an output drives, before the first route, and again after the repairs of the global route
-# (post_grt.tcl).
+# an output drives, after the repairs of the global route (post_grt.tcl).
 # Each gate on such a net gets its diode within a few um of its input pin, on a free site, or
 # moves with the diode beside it to the nearest free span (flow/common/block_diodes.tcl). The
-# tree's step (post_cts.tcl) leaves free sites beside these gates, since the rows by the engines'
-# pins are full and legalization would put a diode far from its gate. The engines' inputs have
-# their diodes inside the engine, at the port and beside every gate behind it.
-source $::env(TOP_FLOW)/late_outputs.tcl
+# tree's step and the global route's repairs keep free sites beside these gates (post_cts.tcl,
+# pre_grt.tcl), since the rows by the engines' pins are full and legalization would put a diode far
+# from its gate. The engines' inputs have their diodes inside the engine, at the port and beside
+# every gate behind it.
 set late_nets [late_output_nets]
-source $::env(PROJECT_ROOT)/flow/common/block_diodes.tcl
+source [file join $::env(TOP_FLOW) .. common block_diodes.tcl]
 set ::env(BLOCK_DIODE_BLOCK_INPUTS) 0
 set ::env(BLOCK_DIODE_PORT_INPUTS) 0
 set ::env(BLOCK_DIODE_KEEPOUT) 0

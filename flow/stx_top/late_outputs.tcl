@@ -1,6 +1,7 @@
 # The engines' outputs whose driver joins the pin only above the pin's layer, read from the engine's
 # abstract (flow/stx_top/pin_antennas.py writes the layers): late_output_nets returns their nets at
-# the top. Sourced by antennas.tcl and post_cts.tcl.
+# the top, and keep_diode_room SITES pads each gate on them by SITES on both sides for the
+# legalizations that follow. Sourced by post_cts.tcl, pre_grt.tcl and antennas.tcl.
 proc late_output_nets {} {
   set block [ord::get_db_block]
   set lef [open $::env(ENGINE_ABSTRACT)/stx_engine.lef]
@@ -49,4 +50,17 @@ proc late_output_nets {} {
   }
   puts "engine outputs joined late: [llength $late_nets] nets ([llength $late_drivers] outputs of each engine)"
   return $late_nets
+}
+
+proc keep_diode_room {sites} {
+  set gates {}
+  foreach net [late_output_nets] {
+    foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction==input"] {
+      set cell [get_cells -of_objects $pin]
+      if {[get_property $cell ref_name] in {stx_engine sg13g2_antennanp}} continue
+      lappend gates $cell
+    }
+  }
+  set_placement_padding -instances $gates -left $sites -right $sites
+  puts "gates on late-joined engine outputs padded by $sites sites: [llength $gates]"
 }

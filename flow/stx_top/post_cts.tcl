@@ -150,14 +150,5 @@ repair_timing_helper
 # route (antennas.tcl). The rows by the engines' pins are full, so the legalization here keeps three
 # sites, a diode's width, free on each side of those gates.
 source $::env(TOP_FLOW)/late_outputs.tcl
-set diode_gates {}
-foreach net [late_output_nets] {
-  foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction==input"] {
-    set cell [get_cells -of_objects $pin]
-    if {[get_property $cell ref_name] in {stx_engine sg13g2_antennanp}} continue
-    lappend diode_gates $cell
-  }
-}
-set_placement_padding -instances $diode_gates -left 3 -right 3
-puts "gates with room kept for a diode: [llength $diode_gates]"
+keep_diode_room 3
 detailed_placement

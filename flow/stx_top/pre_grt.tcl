@@ -1,4 +1,9 @@
-source $::env(TOP_FLOW)/antennas.tcl
+# room for antenna diodes
+# The repairs after the first global route keep three free sites on each side of every gate on an
+# engine output whose driver joins late, as the tree's step left them, so that the diodes placed
+# after the repairs (post_grt.tcl) stand beside their gates.
+source $::env(TOP_FLOW)/late_outputs.tcl
+keep_diode_room 3
 
 # routing room in the edge strips
 # With the top's own wire capacitance (setRC.tcl) the repairs before routing add buffers along the
