@@ -2,19 +2,19 @@ name,figure,value
 stx_engine,bench_busy_from_ns,113.048
 stx_engine,bench_busy_to_ns,292994
 stx_engine,bench_column_cycles,17214
-stx_engine,cell_area_um2,527696
-stx_engine,core_area_um2,2.03416e+06
-stx_engine,die_area_um2,2.05862e+06
-stx_engine,excepted_endpoints,8066
+stx_engine,cell_area_um2,527245
+stx_engine,core_area_um2,2.05974e+06
+stx_engine,die_area_um2,2.08435e+06
+stx_engine,excepted_endpoints,8114
 stx_engine,exceptions,12
-stx_engine,hold_slack_ns,0.05412
+stx_engine,hold_slack_ns,0.058214
 stx_engine,max_delays_ns,19.4784
 stx_engine,period_ns,8.696
-stx_engine,power_mw,37.2908
-stx_engine,setup_slack_ns,0.226133
+stx_engine,power_mw,36.9354
+stx_engine,setup_slack_ns,0.220564
 stx_engine,synth_cells,26855
-stx_engine,timed_endpoints,37966
-stx_engine,wire_length_um,1.69846e+06
+stx_engine,timed_endpoints,37990
+stx_engine,wire_length_um,1.70639e+06
 stx_top,bench_burst_column_cycles,17973
 stx_top,bench_column_cycles,16734
 stx_top,bench_column_latency,32421
