@@ -61,15 +61,17 @@ abstract. The top's abstract carries no antenna areas, because ``write_abstract_
 the chip must read the block's GDS.
 
 Inside the engine an antenna diode (``sg13g2_antennanp``) stands beside
-every input port, every gate that an input port drives and every SRAM input
-(flow/common/block_diodes.tcl), so that a wire of the chip on an engine
-input charges no gate that only a higher metal would protect. The
-abstract's ``ANTENNADIFFAREA`` on each engine input is that diode's. At the
-top, every gate that an engine output drives through a driver joined above
-the pin's layer has a diode beside it (flow/stx_top/antennas.tcl). The
-top's own antenna check, which counts a diode or driver only from the metal
-that joins it, still marks five gates of release 1.7 over 220 (the README's
-known issues); a chip check of the same rule sees them in the top's GDS.
+every input port and every SRAM input, and within 5 um of the input pin of
+every gate that an input port drives (flow/common/block_diodes.tcl, checked by
+``make block-diodes-engine``), so that a wire of the chip on an engine input
+charges no gate that only a higher metal would protect. The abstract's
+``ANTENNADIFFAREA`` on each engine input is its port diode's. At the top,
+every gate that an engine output drives through a driver joined above the
+pin's layer has a diode within 5 um of its input pin
+(flow/stx_top/antennas.tcl, checked by ``make block-diodes-top``). The rule
+that counts a diode or driver only from the metal that joins it is measured
+on the GDS by ``make antenna-strict-engine`` and ``make antenna-strict-top``;
+a chip check of the same rule reads the engine's GDS inside the top's.
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
 (1.32 V, -40 C). The SRAMs inside the engines are timed from the kit's
@@ -92,7 +94,7 @@ to every arc.
 Placement and pins
 ------------------
 
-The block is 3,588.48 x 2,642.22 um (LEF ``SIZE``), with its origin at the
+The block is 3,609.60 x 2,657.34 um (LEF ``SIZE``), with its origin at the
 lower left corner and no orientation of its own. It uses Metal1 to Metal5 for
 signals and TopMetal1 and TopMetal2 for its grid. The abstract obstructs every
 layer that the block uses over the whole outline, so the chip routes no wire

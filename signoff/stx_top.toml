@@ -68,9 +68,9 @@ load_ff = 10
 # five sixths of the die's width, where the chip's core ring lands. Each lies on the TopMetal2 pair
 # 36 um inside its edge (flow/stx_top/pdn.tcl), the first that crosses the engines' straps.
 [power]
-# each engine at its own sign-off figure, rounded up (37.291 mW in run engine_full of build s19,
-# release 1.7, bench run urban from its first row write to its last release)
-macro_mw.stx_engine = 37.30
+# each engine at its own sign-off figure, rounded up (36.935 mW in run engine_full of build s20,
+# bench run urban from its first row write to its last release)
+macro_mw.stx_engine = 36.94
 sources.VDD = [["TopMetal2", 601.60, 54.78], ["TopMetal2", 1804.80, 54.78], ["TopMetal2", 3008.00, 54.78], ["TopMetal2", 601.60, 2617.70], ["TopMetal2", 1804.80, 2617.70], ["TopMetal2", 3008.00, 2617.70]]
 sources.VSS = [["TopMetal2", 601.60, 39.78], ["TopMetal2", 1804.80, 39.78], ["TopMetal2", 3008.00, 39.78], ["TopMetal2", 601.60, 2602.70], ["TopMetal2", 1804.80, 2602.70], ["TopMetal2", 3008.00, 2602.70]]
 

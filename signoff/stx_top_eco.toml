@@ -22,7 +22,7 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # sinks, and new leaf buffers carry the registers that the record clock gate's full
 # leaves (eight sinks each once the frame number joins, eight the limit) can't take; they hang on
 # one new tap buffer placed at the gate (eco_tap_*), so that the gate's load grows by one input
-# pin; no buffer or wire of the tree is changed. The 89 removed cells, as the ECO's log lists
+# pin; no buffer or wire of the tree is changed. The 87 removed cells, as the ECO's log lists
 # them, are the read multiplexer of apb_prdata[1:0] before the ID and STATUS.RESTART_BUSY changed,
 # the restart request's gates before a RESTART joined an open restart, the TAP's capture gates
 # of BIST_STATUS bits 0 to 23 that took the synchronized state and the sequencer's fail bits, with
@@ -126,8 +126,7 @@ except = [
   "_13942_", "_13943_", "_13944_", "_13945_", "_13946_", "_13947_", "_13948_", "_13949_",
   "_13954_", "_13955_", "_13956_", "_13958_", "_13959_", "_13963_", "_13964_", "_13965_",
   "_13966_", "_14519_", "_14520_", "_14641__20", "_14642__21", "_14643__22", "_14644__23", "_14645__24",
-  "_14646__25", "_14647__26", "_14648__27", "fanout1295", "fanout1907", "fanout1908", "fanout329", "fanout330",
-  "fanout331"]
+  "_14646__25", "_14647__26", "_14648__27", "fanout1303", "fanout331", "fanout332", "fanout333"]
 reason = "The ECO adds the new registers to existing clock leaves and to new leaves behind a tap buffer at the record clock gate, and removes the cells that the changed cones no longer use."
 
 # targets of the ECO
@@ -227,9 +226,9 @@ load_ff = 10
 # five sixths of the die's width, where the chip's core ring lands. Each lies on the TopMetal2 pair
 # 36 um inside its edge (flow/stx_top/pdn.tcl), the first that crosses the engines' straps.
 [power]
-# each engine at its own sign-off figure, rounded up (37.291 mW in run engine_full of build s19,
-# release 1.7, bench run urban from its first row write to its last release)
-macro_mw.stx_engine = 37.30
+# each engine at its own sign-off figure, rounded up (36.935 mW in run engine_full of build s20,
+# bench run urban from its first row write to its last release)
+macro_mw.stx_engine = 36.94
 sources.VDD = [["TopMetal2", 601.60, 54.78], ["TopMetal2", 1804.80, 54.78], ["TopMetal2", 3008.00, 54.78], ["TopMetal2", 601.60, 2617.70], ["TopMetal2", 1804.80, 2617.70], ["TopMetal2", 3008.00, 2617.70]]
 sources.VSS = [["TopMetal2", 601.60, 39.78], ["TopMetal2", 1804.80, 39.78], ["TopMetal2", 3008.00, 39.78], ["TopMetal2", 601.60, 2602.70], ["TopMetal2", 1804.80, 2602.70], ["TopMetal2", 3008.00, 2602.70]]
 

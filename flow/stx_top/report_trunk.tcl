@@ -1,9 +1,11 @@
 source $::env(TOP_FLOW)/trunk_nets.tcl
 
-# trunk clear of its neighbours, once routed
+# trunk clear of its neighbours, and its notches at the engines' clk pins filled, once routed
 set block [ord::get_db_block]
 if {[[[$block findBTerm clk] getNet] getWire] ne "NULL"} {
   source $::env(TOP_FLOW)/trunk_clear.tcl
+  source $::env(TOP_FLOW)/trunk_pin_fill.tcl
+  trunk_pin_fill [ord::get_db_block]
 }
 
 set block [ord::get_db_block]
