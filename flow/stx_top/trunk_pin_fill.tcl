@@ -3,8 +3,10 @@
 # the trunk's wire runs beside the pin closer than the layer's spacing, the two shapes of the one
 # net leave a notch that the kit's M2.b forbids (0.18 um wide beside engine 2's pin, build s20).
 # Each such gap, where a shape of the trunk and a shape of the pin face each other across less
-# than the spacing, is filled with a rectangle of the net on that layer, as a special wire of the
-# net. A gap already filled counts as closed, so the script can run again on its own result.
+# than the spacing, is filled with a rectangle of the net on that layer, a patch of the net's own
+# wire (a special wire of a signal net is left out of the DEF, and so of the GDS). The wire's own
+# patches are not read back here, so a run on a database that already has the patch (the ECO's
+# final report, on a top that had it) adds the same rectangle again, which changes no shape.
 # Needs trunk_nets (trunk_nets.tcl).
 
 proc trunk_fill_orient {orient x y} {
@@ -78,7 +80,9 @@ proc trunk_fill_pin_shapes {iterm} {
   return $shapes
 }
 
-# the rectangle that closes a gap under SPACING between boxes A and B facing each other, or ""
+# the rectangle that closes a gap under SPACING between boxes A and B facing each other, or "": it
+# spans both boxes across the gap and their common extent along it, so that the two and the gap
+# become one solid shape
 proc trunk_fill_gap {a b spacing} {
   lassign $a ax0 ay0 ax1 ay1
   lassign $b bx0 by0 bx1 by1
@@ -87,10 +91,10 @@ proc trunk_fill_gap {a b spacing} {
   set overlap_x [expr {min($ax1, $bx1) - max($ax0, $bx0)}]
   set overlap_y [expr {min($ay1, $by1) - max($ay0, $by0)}]
   if {$gap_x > 0 && $gap_x < $spacing && $overlap_y > 0} {
-    return [list [expr {min($ax1, $bx1)}] [expr {max($ay0, $by0)}] [expr {max($ax0, $bx0)}] [expr {min($ay1, $by1)}]]
+    return [list [expr {min($ax0, $bx0)}] [expr {max($ay0, $by0)}] [expr {max($ax1, $bx1)}] [expr {min($ay1, $by1)}]]
   }
   if {$gap_y > 0 && $gap_y < $spacing && $overlap_x > 0} {
-    return [list [expr {max($ax0, $bx0)}] [expr {min($ay1, $by1)}] [expr {min($ax1, $bx1)}] [expr {max($ay0, $by0)}]]
+    return [list [expr {max($ax0, $bx0)}] [expr {min($ay0, $by0)}] [expr {min($ax1, $bx1)}] [expr {max($ay1, $by1)}]]
   }
   return ""
 }
@@ -115,7 +119,7 @@ proc trunk_pin_fill {block} {
         if {$fill ne ""} { lappend fills [list $layer {*}$fill] }
       }
     }
-    # a gap that another shape of the net already closes is left out
+    # a gap that another path shape of the net already closes is left out
     set shapes [trunk_fill_net_shapes $net]
     foreach fill [lsort -unique $fills] {
       lassign $fill layer x0 y0 x1 y1
@@ -125,8 +129,15 @@ proc trunk_pin_fill {block} {
         if {$shape_layer eq $layer && $sx0 <= $x0 && $sy0 <= $y0 && $sx1 >= $x1 && $sy1 >= $y1} { set covered 1 }
       }
       if {$covered} continue
-      set swire [odb::dbSWire_create $net ROUTED]
-      odb::dbSBox_create $swire [$tech findLayer $layer] $x0 $y0 $x1 $y1 NONE
+      # a patch of the net's own wire, a path of one point and a rectangle round it
+      set centre_x [expr {($x0 + $x1) / 2}]
+      set centre_y [expr {($y0 + $y1) / 2}]
+      set encoder [odb::dbWireEncoder]
+      $encoder append [$net getWire]
+      $encoder newPath [$tech findLayer $layer] FIXED
+      $encoder addPoint $centre_x $centre_y
+      $encoder addRect [expr {$x0 - $centre_x}] [expr {$y0 - $centre_y}] [expr {$x1 - $centre_x}] [expr {$y1 - $centre_y}]
+      $encoder end
       puts [format "trunk pin fill: %s %s (%.3f, %.3f) to (%.3f, %.3f) um" [$net getName] $layer \
         [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0] [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1]]
       incr filled

@@ -233,8 +233,8 @@ top_full are its full sign-off runs.
 | Top column time | at most 18,000 cycles | workload 16,734; burst of four worst-case columns 17,973; full latency 32,421 | top_full |
 | Engine size | estimate 14,000 cells, `UPPER_BOUNDS` 2 to 3 | 26,768 cells at P = 2 (kept), 35,670 at P = 3 before the clock gating; 26,855 by sign-off's count after synthesis and 31,318 placed and routed in release 1.3 | runs/engine_synthesis.rst at 7ae0a88; engine_full |
 | Top size | estimate 12,000 own cells | 11,832 after synthesis, 16,465 placed and routed (with repair, hold, tree and port buffers and diodes), 422,416 um2 | top_full |
-| Engine floorplan | 1.5:1 at 52% utilization | 1,747.2 x 1,164.24 um core, 1.50:1; 52.15% routed (release 1.2: 50.76%); die 2.06 mm2 against the 2.115 mm2 goal | engine_full |
-| Top floorplan | near 1.4:1, engines 2x2, channels at most 25 um | 3,588.48 x 2,642.22 um (9.48 mm2 against the 9.73 mm2 goal), 1.36:1, 24 um channels, 245 um spine with a region for each unit | top_full (runs/pictures/top_placed.png) |
+| Engine floorplan | 1.5:1 at 52% utilization | release 1.8: 1,757.76 x 1,171.80 um core, 1.50:1, derived with the antenna diodes; 51.83% routed (`make check-routed`, band 51.66 to 52.34%); die 2.084 mm2 against the 2.115 mm2 goal | engine_full of build s20 (runs/antennas_1_8.rst) |
+| Top floorplan | near 1.4:1, engines 2x2, channels at most 25 um | release 1.8: 3,609.60 x 2,657.34 um (9.59 mm2 against the 9.73 mm2 goal), 1.36:1, 24 um channels, 245 um spine with a region for each unit | top_full of build s20 (runs/pictures/top_placed.png shows release 1.3's) |
 | Mutants | 85% of 30, 70% of 20 in control | engine 27 of 30, 18 of 20; top 27 of 30, 15 of 20 | engine_full, top_full |
 | Coverage | 90% of lines and branches | engine 100% of lines, 100% of branches; top 100%, 99.195% | engine_full, top_full |
 | Power at the peak workload | grid sized for 150 mW | engine 37.273 mW while busy in the bench run `urban` (goal at most 44.0 mW); top 158.67 mW at its workload (goal at most 187 mW), all four engines busy on two columns each, with each engine at its own figure | engine_full, top_full (runs/power.rst) |
@@ -276,13 +276,14 @@ review (runs/outline_review.rst), and the top's post-route ECO, which the
 top no longer needs and which was removed (row `top_eco` closed,
 runs/outline52.rst).
 
-Open (signoff/pending): the engine's routed utilization of release 1.7
-(row `engine_utilization`, above) and the engine's cell count (below). The antenna faults
-that sign-off does not show are no longer a pending row: since release 1.7
-the project's own check measures them (`make antenna-strict-engine`, `make
-antenna-strict-top`), and what it still marks is listed under the known
-issues of release 1.7 above (runs/antennas_1_7.rst; the probes of releases
-1.1 to 1.4 are in runs/antenna_strict.rst). The engine is 91% over its cell estimate
+Open (signoff/pending): the engine's cell count (below). The engine's
+routed utilization, open in release 1.7, is met again in release 1.8 (51.83%,
+runs/antennas_1_8.rst), and its row left signoff/pending. The antenna faults
+that sign-off does not show are no longer a pending row: the project's own
+check measures them (`make antenna-strict-engine`, `make
+antenna-strict-top`), and in release 1.8 it marks no gate over 220 at either
+level (runs/antennas_1_8.rst; the probes of releases 1.1 to 1.4 are in
+runs/antenna_strict.rst). The engine is 91% over its cell estimate
 with the same function, 26,768 cells after synthesis against 14,000
 (runs/engine_synthesis.rst at 7ae0a88), and 26,855 after synthesis and
 31,318 placed in release 1.3 (engine_full of rel14, row `engine_cells`), so its core is larger
@@ -367,7 +368,7 @@ matplotlib`), which CI does not use.
 | `make mutants` | `signoff run --only mutants` at both levels |
 | `make engine-place` | engine through placement (`build/stx_engine/`) |
 | `make top-place` | engine views, then the top through placement, with the timing report of each mode |
-| `make check-placed` | the placed engine against the floorplan and scan targets: the core at the derived 1,747.2 x 1,164.24 um to half a site and half a row, utilization 49.68 to 50.36% placed (runs/check_placed_bands.rst) |
+| `make check-placed` | the placed engine against the floorplan and scan targets: the core at the derived 1,757.76 x 1,171.80 um to half a site and half a row, utilization 49.35 to 50.03% placed (runs/check_placed_bands.rst, runs/antennas_1_8.rst) |
 | `make check-placed-fault` | the same check on three faulty engines (macro turned, core one site narrower, cells worth 1% of the core removed), each of which must fail |
 | `make check-routed` | the routed engine (6_eco.odb) against the same targets, utilization 51.66 to 52.34%; a verdict of `make signoff` |
 | `make early` | `signoff run --early` on the engine's placed database and the top's synthesized netlist |
@@ -390,7 +391,8 @@ matplotlib`), which CI does not use.
 | `make rc-fit LEVEL=... RC_ODB=... RC_SPEF=... [RC_SIGTYPE=CLOCK] [RC_FIT_ARGS=--resistance]`, `make rc-fit-fault` | wire capacitance or resistance per routing layer fitted to a routed level's sign-off extraction (the figures of flow/stx_engine/setRC.tcl and flow/stx_top/setRC.tcl), and its fault run |
 | `make antenna-strict-engine`, `make antenna-strict-top`, `make antenna-strict-fault` | the antenna rule with a diode or driver counted only from the metal that joins it, on the merged GDS (a copy of the kit's deck made at run time, scripts/antenna_strict.py): fails on a cumulative metal ratio over 220 (limit 200) or any other antenna marker; the fault run takes tests/cases/antenna_strict (in `make ci`); verdicts of `make signoff` |
 | `make topmetal-check-top`, `make topmetal-check-fault` | TopMetal2 lines wider than 5 um kept 5 um from their neighbours over runs of more than 50 um (TM2.bR, scripts/topmetal_check.py), and its fault run on tests/cases/topmetal (in `make ci`); a verdict of `make signoff` |
-| `make block-diodes-engine`, `make block-diodes-fault` | a diode beside every SRAM input, input port and gate behind an input port of the engine (scripts/block_diodes_check.tcl), and its fault run on the engine's global placement (in `make ci`); a verdict of `make signoff` |
+| `make block-diodes-engine`, `make block-diodes-fault` | a diode beside every SRAM input and input port of the engine and within 5 um of the input pin of every gate behind an input port (scripts/block_diodes_check.tcl), and its fault run on the engine's global placement (in `make ci`); a verdict of `make signoff` |
+| `make block-diodes-top`, `make block-diodes-top-fault` | a diode within 5 um of the input pin of every gate of the top on an engine output whose driver joins late, and its fault run on the top after the clock tree, before the diodes; verdicts of `make signoff` |
 | `make engine-diode-picture` | the engine's antenna diodes over its SRAMs (runs/pictures/engine_diodes.png) |
 | `make routed-pictures`, `make top-placed-picture` | the routed levels' pictures (Metal2 to Metal5) and the placed top's, cells by unit, in runs/pictures |
 | `make scan-shift-final`, `make four-state-final` | scan shift through every chain of the routed top with the engines' netlists, and the four-state check on the top's netlist |
