@@ -1158,7 +1158,7 @@ channel is slightly narrower than ``c`` and the built spine slightly taller
 than ``s``. The core is inset like the engine's. The spine is 245 um where
 165 um was planned, because at 200 um the global route with every unit in
 its region overflowed where the west load banks meet the APB registers. The
-die is 3,588.48 x 2,642.22 um (9.48 mm2 against the goal of 9.73 mm2).
+die is 3,609.60 x 2,657.34 um (9.59 mm2 against the goal of 9.73 mm2).
 
 Orientations are SW R0, SE MY, NW MX and NE R180, so every engine's spine
 edge faces the spine and its inner end the centre. Rows exist only in the

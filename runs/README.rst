@@ -1024,6 +1024,36 @@ commit.
      - 0
      - 429,840
 
+   * - antennas_1_8_ (engine, build s20)
+     - 94e0f5a*, c173265
+     - engine
+     - engine to GDS on the core derived with the diodes (1,757.76 x 1,171.80 um): 1,432 block diodes within 5 um of their gates; first engine_full failed routing and DRC (one M2.b beside the clk trunk), the record and two fault cases; after the trunk-clear stage and new fault cases, --record SIGNOFF PASS (30); check-routed 51.83%, antenna check 10 markers at 200.2, none over 220
+     - +0.221
+     - 
+     - +0.058
+     - 
+     - 0
+     - 527,245
+   * - antennas_1_8_ (top, build s20)
+     - c173265, ebb452c, ce8ff99
+     - top
+     - TOP_ROW
+     - TOP_SETUP
+     - 
+     - TOP_HOLD
+     - 
+     - 0
+     - TOP_AREA
+   * - antennas_1_8_ (ECO, build s20)
+     - ce8ff99
+     - ECO
+     - ECO_ROW
+     - ECO_SETUP
+     - 
+     - ECO_HOLD
+     - 
+     - 0
+     - ECO_AREA
 .. _engine_synthesis: engine_synthesis.rst
 .. _engine_placement: engine_placement.rst
 .. _top_placement: top_placement.rst
@@ -1048,3 +1078,4 @@ commit.
 .. _eco_1_5: eco_1_5.rst
 .. _eco_1_6: eco_1_6.rst
 .. _antennas_1_7: antennas_1_7.rst
+.. _antennas_1_8: antennas_1_8.rst

@@ -75,8 +75,9 @@ check-routed``: PASS, band 51.66 to 52.34%). ``make block-diodes-engine``:
 1,588 pins, none without a diode.
 
 The stricter deck (``make antenna-strict-engine``) on ``6_eco.gds``: 10
-markers, all up to 220 (the clock pin of ``bist_done`` at 200.2), none over
-(ANTENNA-STRICT PASS).
+markers on one gate, all up to 220 (200.2 at 541.61, 278 um; the trace of the
+top's report below names it the D pin of ``write_data[23]``'s register, net
+``net794`` behind ``input795``), none over (ANTENNA-STRICT PASS).
 
 Sign-off: ``signoff run signoff/stx_engine.toml --record --out
 build/signoff/engine_full``: ``SIGNOFF PASS stx_engine: 30 passed; not
@@ -105,7 +106,26 @@ now fills that gap (``trunk pin fill: clock_trunk_engine2_net Metal2
 (1632.680, 1451.520) to (1632.860, 1452.140) um``); the report and GDS were
 made again from the same ``6_1_fill.odb``.
 
-RESULTS_TOP
+The final sign-off of the top, ``signoff run signoff/stx_top.toml --record
+--out build/signoff/top_full`` on that ``6_final``: ``SIGNOFF PASS stx_top:
+31 passed; not applicable: frozen, rebuilt, record`` (the run before it,
+with the fill as a special wire that the DEF leaves out, had failed the same
+notch). Setup +0.967 ns, hold +0.128 ns, 157.45 mW at the workload (each
+engine at 36.94 mW), 424,690 um2 of cells, wire 1.804 m, die 9.592 mm2.
+
+``make block-diodes-top``: 240 pins, none without a diode within 5 um
+(``make block-diodes-top-fault`` fails on the top after the tree, as it
+must). ``make topmetal-check-top``: 0 TM2.bR markers. ``make
+trunk-check-top`` passes.
+
+The stricter deck (``make antenna-strict-top``, 2 threads) on the final
+``6_final.gds``: 20 markers on 2 gates, all up to 220, none over
+(ANTENNA-STRICT PASS). Traced by ``scripts/antenna_trace.py`` (on the same
+layout before the fill, whose markers were the same 20): the top's
+``_13655_/A1`` (``sg13g2_mux2_1``, net ``transfer[71]``, driven by
+``u_apb_regs.transfer[71]``) at 201.1 from Metal2, and inside the engine the
+D pin of ``write_data[23]``'s register (net ``net794``) at 200.2. No gate on
+an engine input or a late-joined engine output is marked.
 
 ECO
 ---

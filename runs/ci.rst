@@ -402,3 +402,12 @@ machine, and ended ``ci: 29 passed, 0 failed, 804 s`` (13 minutes 24 seconds).
 records) ran in a fresh clone with ``HOME`` set to a new empty folder, alone
 on the machine, and ended ``ci: 29 passed, 0 failed, 764 s`` (12 minutes 44
 seconds).
+
+``.ci/run`` of commit ce8ff99 (release 1.8's flow; the later commits change
+records and documents) ran in a fresh clone with ``HOME`` set to a new
+empty folder and a bare environment but for ``PATH``, ``PDK_ROOT``,
+``FLOW_HOME`` and ``PYTHON_EXE``, at low priority beside the top's and the
+ECO's sign-off runs and strict antenna checks of build s20, and ended ``ci:
+29 passed, 0 failed, 2035 s`` (33 minutes 55 seconds from start to end),
+over the 20-minute aim and under the 180-minute limit; it was not run alone
+on the machine.

@@ -18,19 +18,19 @@ stx_engine,wire_length_um,1.70639e+06
 stx_top,bench_burst_column_cycles,17973
 stx_top,bench_column_cycles,16734
 stx_top,bench_column_latency,32421
-stx_top,cell_area_um2,422530
-stx_top,core_area_um2,9.42913e+06
-stx_top,die_area_um2,9.48155e+06
-stx_top,excepted_endpoints,1286
+stx_top,cell_area_um2,424693
+stx_top,core_area_um2,9.53921e+06
+stx_top,die_area_um2,9.59193e+06
+stx_top,excepted_endpoints,1294
 stx_top,exceptions,26
-stx_top,hold_slack_ns,0.116297
+stx_top,hold_slack_ns,0.127958
 stx_top,max_delays_ns,68.696
 stx_top,period_ns,8.696
-stx_top,power_mw,158.673
-stx_top,setup_slack_ns,0.73176
+stx_top,power_mw,157.449
+stx_top,setup_slack_ns,0.967349
 stx_top,synth_cells,11832
-stx_top,timed_endpoints,42027
-stx_top,wire_length_um,1.78749e+06
+stx_top,timed_endpoints,42031
+stx_top,wire_length_um,1.80392e+06
 stx_top_eco,bench_burst_column_cycles,17973
 stx_top_eco,bench_column_cycles,16734
 stx_top_eco,bench_column_latency,32421

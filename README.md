@@ -12,62 +12,50 @@ with OpenROAD-flow-scripts, as an engine partition (four copies) and a top.
 
 ![Top after routing, Metal2 to Metal5](runs/pictures/top_routed.png)
 
-Release 1.7 changes the layout of both levels for the kit's rules that
+Release 1.8 changes the layout of both levels for the antenna rule that
 sign-off does not show, and not their function. Inside the engine an
-antenna diode stands beside every SRAM input, every input port and every
-gate behind an input port (flow/common/block_diodes.tcl, 1,294 diodes), and
-the top's TopMetal2 straps stand 5 um apart with narrow pairs in the edge
-strips (TM2.bR, flow/stx_top/pdn.tcl). New own checks measure both: the
-antenna rule with a diode or driver counted only from the metal that joins
-it (`make antenna-strict-engine`, `make antenna-strict-top`), TM2.bR (`make
-topmetal-check-top`) and the engine's diodes (`make block-diodes-engine`),
-each with a fault run in CI. On build s19 (runs/antennas_1_7.rst) the
-engine, the top and the ECO'd top gave SIGNOFF PASS (31, 32 and 33 passed,
-the records compared, the engine's renewed with `--record`), CI passed 29 of
-29 at 7d1569a and at dc45610 (1,041 and 804 s, runs/ci.rst), the engine's antenna check and the TopMetal2 check pass,
-and no SRAM input is marked any more. Three things are not met and are
-listed below under known issues: the antenna check fails at the top on five
-gates, the ECO'd top's antenna check has the same nets, and the engine's
-routed utilization is 52.51% against its band of 51.66 to 52.34%, since
-the diodes take 0.35 points of its core. So 30 of the 33 own verdicts pass
-(runs/release_1_7_verdicts.txt), and `make -j2 signoff` builds release 1.7
-and fails on those three. No release run (`--release`) and no clean-clone
-build of release 1.7 was made.
+antenna diode stands beside every SRAM input and input port, and within
+5 um of the input pin of every gate behind an input port
+(flow/common/block_diodes.tcl, 1,432 diodes). At the top each gate on an
+engine output whose driver joins late has its diode within 5 um, on sites
+that the placement keeps free for it (flow/stx_top/antennas.tcl). The
+engine's core is derived for 52% with those diodes counted (1,757.76 x
+1,171.80 um, 310 rows), and the top's die follows it (3,609.60 x 2,657.34
+um). Two scripted stages mend what the new layout brought: a cell whose pin
+lay too close to the engine's clk trunk moves away
+(flow/stx_engine/trunk_clear.tcl), and a notch between a top trunk and an
+engine's clk pin is filled (flow/stx_top/trunk_pin_fill.tcl). The own
+checks of release 1.7 stay (`make antenna-strict-engine`, `make
+antenna-strict-top`, `make topmetal-check-top`, `make block-diodes-engine`)
+and `make block-diodes-top` is new. Build s20 (runs/antennas_1_8.rst) is a
+development build, its stages partly started by hand; each level's
+sign-off ran with `--record`, so no run has yet compared the renewed
+records, and no `make -j2 signoff` from a clean checkout of release 1.8 has
+run.
 
-| Figure | Release 1.7: build s19, engine and top at commit e78ad6d, ECO configuration of 7d1569a (runs engine_full, top_full, eco_full and the own scripts on them) |
+| Figure | Release 1.8: build s20, engine and top at commits 94e0f5a to ce8ff99 (runs engine_full, top_full, eco_full and the own scripts on them) |
 |---|---|
-| Setup slack, slow corner: engine; top; ECO | +0.226 ns; +0.687 ns; +0.700 ns |
-| Hold slack, fast corner: engine; top; ECO | +0.054 ns; +0.109 ns; +0.108 ns |
-| Power at the workload: engine; ECO'd top | 37.291 mW; 158.71 mW |
-| Flat timing across both levels, ECO'd top: setup; hold | +0.262 ns; +0.054 ns |
-| Static IR drop of the ECO'd top, VDD and VSS (VDD at 1.25 times); supply EM | 0.645%, 0.528% (0.807%); 0.478 |
-| Scan chains of the ECO'd top | 18 chains, 20,510 flops, the longest 1,297 |
-| Cells added by the ECO; removed; start cells moved | 414 (at most 600); 89; 0 |
-| Antenna, diode or driver counted from the metal that joins it (limit 200, 220 may stand) | engine 1 gate over 200 (200.2, a clock pin), none over 220; top 5 gates over 220 (worst 322.8) |
-| TopMetal2 wide-line spacing (TM2.bR) | top 0 markers (36 on release 1.6's grid) |
+| Sign-off | engine `SIGNOFF PASS stx_engine: 30 passed`; top `SIGNOFF PASS stx_top: 31 passed`; ECO'd top ECO_VERDICT (each with `--record`) |
+| Setup slack, slow corner: engine; top; ECO | +0.221 ns; +0.967 ns; ECO_SETUP |
+| Hold slack, fast corner: engine; top; ECO | +0.058 ns; +0.128 ns; ECO_HOLD |
+| Power at the workload: engine; top; ECO'd top | 36.935 mW; 157.45 mW; ECO_POWER |
+| Engine core and routed utilization with macros (52% specified) | 1,757.76 x 1,171.80 um; 51.83% (`make check-routed`, band 51.66 to 52.34%) |
+| Flat timing across both levels, top: setup; hold | FLAT_TOP |
+| Static IR drop of the top, VDD and VSS (VDD at 1.25 times); supply EM | 0.722%, 0.708% (0.903%); 0.591 of the bar (a Metal1 rail of VSS) |
+| Antenna, diode or driver counted from the metal that joins it (limit 200, 220 may stand) | engine 1 gate at 200.2; top 2 gates, worst 201.1; ECO'd top the same; none over 220 |
+| Diodes | engine 1,432 beside its SRAM inputs, ports and gates behind ports, none missing; top 240 within 5 um of the gates on late-joined engine outputs, none missing |
+| TopMetal2 wide-line spacing (TM2.bR) | top and ECO'd top 0 markers |
+| CI | 29 of 29 at ce8ff99 in 2,035 s, beside the sign-off runs (runs/ci.rst) |
 
-Known issues of release 1.7, by the names the checks give them:
+No ECO or metal-change script of the flow went unused on the new layout:
+the engine's trunk-clear stage moved one cell, the top's final report
+routed two nets again at double spacing and filled one trunk notch, and the
+ECO's finish placed 12 diodes. scripts/diode_room.tcl, a probe outside the
+build and CI, runs at commit 1eab336 and later.
 
-- `stx_top: antenna` (`make antenna-strict-top`, and the same nets on the
-  ECO'd top): `engine_output_1733229/A` on engine 3's `res_data[50]` 322.8
-  and `engine_output_1233179/A` on engine 2's `res_data[50]` 304.2 from
-  Metal4, top buffers on engine outputs whose driver joins late, whose
-  diodes legalization left 93 and 71 um away; and the engines' hold cells
-  behind three inputs, engine 1 `hold4268/A` on `cfg_penalty[82]` 253.1,
-  engine 1 `hold4343/A` on `cfg_penalty[31]` 232.8 and engine 2
-  `hold4273/A` on `cfg_penalty[70]` 228.2 from Metal3, whose engine diode
-  11 to 15 um away joins only through Metal4. Release 1.6 had two such
-  gates over 220 at the top (241 and 224, as measured on that layout; not
-  run again here); the new routes mark other nets.
-  A diode beside each engine input pin and each gate at the top found no
-  room: the rows there are 96 to 100% full at global route
-  (`scripts/diode_room.tcl`, 642 of 812 engine pins without a free site
-  within 20 um).
-- `stx_engine: utilization` (`make check-routed`, 6_eco.odb of build s19
-  at e78ad6d): 52.51% of the core with macros, routed, against the band of
-  51.66 to 52.34% for the specified 52%; the diodes' 7,039 um2 are the
-  cause. One more row of core would bring it to about 52.17% and moves both
-  outlines. It is row `engine_utilization` of signoff/pending.
+Release 1.7 (build s19, runs/antennas_1_7.rst) had five gates over 220 at
+the top and the routed engine at 52.51%; it is rebuilt by checking out
+commit 9f1e75b and running `make -j2 signoff` there.
 
 Release 1.6 mends one fault of release 1.5's TAP. After a BIST request
 made during a run, BIST_STATUS read running through the whole drain and run
