@@ -1037,23 +1037,23 @@ commit.
    * - antennas_1_8_ (top, build s20)
      - c173265, ebb452c, ce8ff99
      - top
-     - TOP_ROW
-     - TOP_SETUP
+     - top on the engine of release 1.8 (die 3,609.60 x 2,657.34 um), 240 diodes within 5 um of the gates on late-joined engine outputs; first top_full failed routing and DRC on a trunk notch at engine 2's clk pin, the second (fill as a special wire) the same; the third, with the fill as a wire patch, --record SIGNOFF PASS (31); antenna check 20 markers on 2 gates, worst 201.1, none over 220
+     - +0.967
      - 
-     - TOP_HOLD
+     - +0.128
      - 
      - 0
-     - TOP_AREA
+     - 424,690
    * - antennas_1_8_ (ECO, build s20)
      - ce8ff99
      - ECO
-     - ECO_ROW
-     - ECO_SETUP
+     - ECO layout on the top of build s20 (413 added, 87 removed, 0 moved), final report again with the fill; eco_full --record SIGNOFF PASS (32); antenna check as the top's
+     - +0.463
      - 
-     - ECO_HOLD
+     - +0.127
      - 
      - 0
-     - ECO_AREA
+     - 432,656
 .. _engine_synthesis: engine_synthesis.rst
 .. _engine_placement: engine_placement.rst
 .. _top_placement: top_placement.rst

@@ -138,9 +138,45 @@ buffers of the new top are ``fanout1303``, ``fanout331``, ``fanout332`` and
 ``fanout333``, which signoff/stx_top_eco.toml now excepts. Its final report
 and GDS were made again with the fill, from the same ``6_1_fill.odb``.
 
-RESULTS_ECO
+Sign-off: ``signoff run signoff/stx_top_eco.toml --record --out
+build/signoff/eco_full``: ``SIGNOFF PASS stx_top_eco: 32 passed; not
+applicable: rebuilt, record``, the frozen start compared with the final top.
+413 cells added (at most 600), 87 removed, 0 start cells moved; setup
++0.463 ns (goal at least 0.30), hold +0.127 ns, 157.56 mW (within 1% of
+release 1.3's 158.673 mW), 432,656 um2 of cells; mutants 27 of 30 and 16
+of 20. The top's setup slack of +0.967 ns falls to +0.463 ns in the ECO;
+the worst path (``slack`` of eco_full) runs from the input port
+``stx_ready`` to the ECO's new register ``u_stream_tx.stx_data[7]``, and
+was not analysed further.
+
+The stricter deck on the ECO'd top's ``6_final.gds``: the same 20 markers
+on the same 2 gates as the top, none over 220 (ANTENNA-STRICT PASS). ``make
+block-diodes-top``, ``make topmetal-check-top`` and ``make trunk-check-top``
+pass on the ECO'd top. 18 scan chains of 20,510 flops shift
+(``scan-shift-final``).
 
 Runs
 ----
 
-RUNS_TABLE
+In order, on build s20 (times UTC, 26 December):
+
+- 04:13 ``make -j2 signoff`` at 94e0f5a: the engine to GDS, its timing run
+  (``engine_final_timing``), its ECO and the first ``engine_full`` (failed
+  as above); the top's flow stopped at its global route (the project root
+  unknown to antennas.tcl).
+- 05:36 and 05:43 ``make -C flow/stx_top finish`` by hand: stopped at the
+  global route (44 gates without a diode), then ran with the diodes after
+  the repairs; stopped at 06:26 once the engine's layout was to change.
+- 06:10 ``make -C flow/stx_engine eco_trunk_clear`` on the ECO's database
+  (c173265): ``input741`` moved, trunk check passed.
+- 06:27 engine ``--only timing`` run, views, and the top's flow from
+  synthesis to GDS (07:18); beside it the engine's ``--record`` run.
+- 07:19 first top_full ``--record``: failed the trunk notch; ECO layout on
+  a copy of its parasitics (07:27 to 07:44).
+- 08:00 and 08:37 the top's and the ECO's final reports and GDS made again
+  with the fill: first as a special wire (left out of the DEF, so the
+  second top_full failed the same notch), then as a patch of the wire.
+- 08:51 top_full and eco_full, each ``--record``: both SIGNOFF PASS.
+- The own scripts ran by their verdict targets (``make verdict-NAME``,
+  ``make eco-verdict-NAME``) as their inputs were ready, not by ``make
+  own-scripts``; runs/release_1_8_verdicts.txt lists them.

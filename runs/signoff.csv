@@ -34,17 +34,17 @@ stx_top,wire_length_um,1.80392e+06
 stx_top_eco,bench_burst_column_cycles,17973
 stx_top_eco,bench_column_cycles,16734
 stx_top_eco,bench_column_latency,32421
-stx_top_eco,cell_area_um2,430387
-stx_top_eco,core_area_um2,9.42913e+06
-stx_top_eco,die_area_um2,9.48155e+06
-stx_top_eco,eco_cells_over_synthesis,-188
-stx_top_eco,excepted_endpoints,1354
+stx_top_eco,cell_area_um2,432656
+stx_top_eco,core_area_um2,9.53921e+06
+stx_top_eco,die_area_um2,9.59193e+06
+stx_top_eco,eco_cells_over_synthesis,-187
+stx_top_eco,excepted_endpoints,1362
 stx_top_eco,exceptions,26
-stx_top_eco,hold_slack_ns,0.111941
+stx_top_eco,hold_slack_ns,0.126714
 stx_top_eco,max_delays_ns,68.696
 stx_top_eco,period_ns,8.696
-stx_top_eco,power_mw,158.774
-stx_top_eco,setup_slack_ns,0.648831
+stx_top_eco,power_mw,157.559
+stx_top_eco,setup_slack_ns,0.462566
 stx_top_eco,synth_cells,12132
-stx_top_eco,timed_endpoints,42810
-stx_top_eco,wire_length_um,1.85912e+06
+stx_top_eco,timed_endpoints,42814
+stx_top_eco,wire_length_um,1.8731e+06

@@ -35,16 +35,18 @@ run.
 
 | Figure | Release 1.8: build s20, engine and top at commits 94e0f5a to ce8ff99 (runs engine_full, top_full, eco_full and the own scripts on them) |
 |---|---|
-| Sign-off | engine `SIGNOFF PASS stx_engine: 30 passed`; top `SIGNOFF PASS stx_top: 31 passed`; ECO'd top ECO_VERDICT (each with `--record`) |
-| Setup slack, slow corner: engine; top; ECO | +0.221 ns; +0.967 ns; ECO_SETUP |
-| Hold slack, fast corner: engine; top; ECO | +0.058 ns; +0.128 ns; ECO_HOLD |
-| Power at the workload: engine; top; ECO'd top | 36.935 mW; 157.45 mW; ECO_POWER |
+| Sign-off | engine `SIGNOFF PASS stx_engine: 30 passed`; top `SIGNOFF PASS stx_top: 31 passed`; ECO'd top `SIGNOFF PASS stx_top_eco: 32 passed` (each with `--record`) |
+| Setup slack, slow corner: engine; top; ECO | +0.221 ns; +0.967 ns; +0.463 ns |
+| Hold slack, fast corner: engine; top; ECO | +0.058 ns; +0.128 ns; +0.127 ns |
+| Power at the workload: engine; top; ECO'd top | 36.935 mW; 157.45 mW; 157.56 mW |
 | Engine core and routed utilization with macros (52% specified) | 1,757.76 x 1,171.80 um; 51.83% (`make check-routed`, band 51.66 to 52.34%) |
-| Flat timing across both levels, top: setup; hold | FLAT_TOP |
-| Static IR drop of the top, VDD and VSS (VDD at 1.25 times); supply EM | 0.722%, 0.708% (0.903%); 0.591 of the bar (a Metal1 rail of VSS) |
+| Flat timing across both levels: top; ECO'd top (setup, hold) | +0.221, +0.058 ns; +0.221, +0.058 ns (`make flat-timing`) |
+| Static IR drop, VDD and VSS (VDD at 1.25 times); supply EM: top; ECO'd top | 0.722%, 0.708% (0.903%), 0.591 of the bar; 0.724%, 0.714% (0.905%), 0.597 (Metal1 rails of VSS); engine 0.037% and 0.332 |
 | Antenna, diode or driver counted from the metal that joins it (limit 200, 220 may stand) | engine 1 gate at 200.2; top 2 gates, worst 201.1; ECO'd top the same; none over 220 |
 | Diodes | engine 1,432 beside its SRAM inputs, ports and gates behind ports, none missing; top 240 within 5 um of the gates on late-joined engine outputs, none missing |
 | TopMetal2 wide-line spacing (TM2.bR) | top and ECO'd top 0 markers |
+| ECO: cells added; removed; start cells moved; mutants | 413 (at most 600); 87; 0; 27 of 30 and 16 of 20 |
+| Scan chains of the top and the ECO'd top | 18 chains, 20,510 flops |
 | CI | 29 of 29 at ce8ff99 in 2,035 s, beside the sign-off runs (runs/ci.rst) |
 
 No ECO or metal-change script of the flow went unused on the new layout:
@@ -52,6 +54,14 @@ the engine's trunk-clear stage moved one cell, the top's final report
 routed two nets again at double spacing and filled one trunk notch, and the
 ECO's finish placed 12 diodes. scripts/diode_room.tcl, a probe outside the
 build and CI, runs at commit 1eab336 and later.
+
+Open in release 1.8: a `make -j2 signoff` from a clean checkout of its
+final commit, which would also compare the renewed records of all three
+levels; a CI run alone on the machine (the one run took 2,035 s beside
+sign-off runs, over the 20-minute aim). The ECO'd top's setup slack
+(+0.463 ns, over its goal of 0.30) lies 0.5 ns under the top's: its worst
+path runs from the input port `stx_ready` to the ECO's new register
+`u_stream_tx.stx_data[7]` (eco_full); the path was not analysed further.
 
 Release 1.7 (build s19, runs/antennas_1_7.rst) had five gates over 220 at
 the top and the routed engine at 52.51%; it is rebuilt by checking out
