@@ -1024,6 +1024,26 @@ commit.
      - 0
      - 429,840
 
+   * - antennas_1_8_ (probe, engine)
+     - 9f1e75b*
+     - engine
+     - scripts/diode_room.tcl on build s19's 4_cts.odb: of 1,385 gate pins 1,268 had no free site within 5 um of a diode (1,320 at 3 um, 1,245 at 8 um); decided the move of a gate with its diode. block_diodes.tcl with that move on build s19's 5_1_grt.odb: 170 added, 94 gates moved, none left to legalization
+     -  
+     -  
+     -  
+     -  
+     -  
+     -  
+   * - antennas_1_8_ (probe, top)
+     - 9f1e75b*
+     - top
+     - build s19's top 4_cts.odb: diodes on free sites with moves left 88 of 248 gates without a place (rows full by the engines' pins); with three sites of padding on each side of those gates in a legalization first, all 248 took a free site, none moved; decided the kept room
+     -  
+     -  
+     -  
+     -  
+     -  
+     -  
    * - antennas_1_8_ (engine, build s20)
      - 94e0f5a*, c173265
      - engine

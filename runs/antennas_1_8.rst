@@ -46,6 +46,21 @@ Changes
   from the floorplan's TopMetal2 straps), and each engine's power at the
   top is 36.94 mW, its new sign-off figure rounded up.
 
+Probes
+------
+
+Before the build, on build s19's databases (probes, not in the flow):
+``scripts/diode_room.tcl`` on the engine's ``4_cts.odb`` found no free site
+within 5 um of 1,268 of the 1,385 gate pins behind ports (1,320 at 3 um,
+1,245 at 8 um), so block_diodes.tcl moves a gate with its diode where no
+site is free; on the engine's ``5_1_grt.odb`` that placed 170 diodes and
+moved 94 gates, leaving none to legalization. On the top's ``4_cts.odb``
+the same placement with moves left 88 of 248 gates on late-joined outputs
+without a place, since the rows by the engines' pins are full; after a
+legalization with three sites of padding on each side of those gates, in a
+session of its own, all 248 diodes took a free site beside their gate. That
+decided the room kept at the top.
+
 Engine
 ------
 
