@@ -411,3 +411,10 @@ ECO's sign-off runs and strict antenna checks of build s20, and ended ``ci:
 29 passed, 0 failed, 2035 s`` (33 minutes 55 seconds from start to end),
 over the 20-minute aim and under the 180-minute limit; it was not run alone
 on the machine.
+
+``.ci/run`` of commit 851ca9d (the release 1.8 records on top of ce8ff99)
+ran in a fresh clone with ``HOME`` set to a new empty folder and a bare
+environment but for ``PATH``, ``PDK_ROOT``, ``FLOW_HOME`` and
+``PYTHON_EXE``, alone on the machine, and ended ``ci: 29 passed, 0 failed,
+683 s`` (11 minutes 24 seconds), within the 20-minute aim. Commit b48728f
+after it adds only run records.

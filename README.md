@@ -47,7 +47,7 @@ run.
 | TopMetal2 wide-line spacing (TM2.bR) | top and ECO'd top 0 markers |
 | ECO: cells added; removed; start cells moved; mutants | 413 (at most 600); 87; 0; 27 of 30 and 16 of 20 |
 | Scan chains of the top and the ECO'd top | 18 chains, 20,510 flops |
-| CI | 29 of 29 at ce8ff99 in 2,035 s, beside the sign-off runs (runs/ci.rst) |
+| CI | 29 of 29 at 851ca9d in 683 s, alone on the machine; at ce8ff99 in 2,035 s beside the sign-off runs (runs/ci.rst) |
 
 No ECO or metal-change script of the flow went unused on the new layout:
 the engine's trunk-clear stage moved one cell, the top's final report
@@ -57,8 +57,7 @@ build and CI, runs at commit 1eab336 and later.
 
 Open in release 1.8: a `make -j2 signoff` from a clean checkout of its
 final commit, which would also compare the renewed records of all three
-levels; a CI run alone on the machine (the one run took 2,035 s beside
-sign-off runs, over the 20-minute aim). The ECO'd top's setup slack
+levels. The ECO'd top's setup slack
 (+0.463 ns, over its goal of 0.30) lies 0.5 ns under the top's: its worst
 path runs from the input port `stx_ready` to the ECO's new register
 `u_stream_tx.stx_data[7]` (eco_full); the path was not analysed further.
