@@ -1074,6 +1074,16 @@ commit.
      - 
      - 0
      - 432,656
+   * - signoff_build_ (release build 1.8, rel18)
+     - bd7f35a
+     - all three
+     - make -j2 signoff from a clean checkout, 226 minutes, exit 0: engine SIGNOFF PASS (31), top SIGNOFF PASS (32), ECO'd top SIGNOFF PASS (33), each with its record compared; all 36 verdicts pass; release runs SIGNOFF PASS at all three; top netlist equal to build s20's
+     - +0.221 (engine), +0.967 (top), +0.463 (ECO)
+     - 
+     - +0.058 (engine), +0.128 (top), +0.127 (ECO)
+     - 
+     - 0
+     - 527,245; 424,693; 432,656
 .. _engine_synthesis: engine_synthesis.rst
 .. _engine_placement: engine_placement.rst
 .. _top_placement: top_placement.rst

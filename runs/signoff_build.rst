@@ -1,6 +1,138 @@
 Full builds from a clean checkout
 =================================
 
+Release build 1.8
+-----------------
+
+``make -j2 signoff`` was started at 10:23 UTC in a fresh clone of commit
+bd7f35a (build rel18), a folder beside the project's checkout so that the
+lock check applies, with ``build/`` a link to a new, empty cache folder. It
+ended at 14:09 with exit 0, after 226 minutes. No file of the clone was
+changed and no stage was started by hand. The release runs below shared the
+machine from 12:07 on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step or script
+     - Verdict
+   * - engine to GDS, post-route ECO with the trunk-clear stage, engine_full
+     - ``SIGNOFF PASS stx_engine: 31 passed; not applicable: frozen,
+       rebuilt, levels``, lock 3 of 3, record 18 of 18 compared; setup
+       +0.220564 ns, hold +0.058214 ns, 36.935 mW, 51.83% routed; 1,406
+       block diodes at global route (66 gates moved) and 26 in the ECO;
+       ``input741`` moved 1.63 um clear of the clk trunk
+       (6_eco_trunk_clear.log)
+   * - top to GDS (release 1.3's top on the new engine), top_full
+     - ``SIGNOFF PASS stx_top: 32 passed; not applicable: frozen,
+       rebuilt``, lock 3 of 3, goals 3 of 3, record 18 of 18; setup
+       +0.967349 ns, hold +0.127958 ns, 157.45 mW; 240 diodes placed within
+       5 um at global route; net1999 and net320 routed again at double
+       spacing in the final report (6_report.log)
+   * - ECO layout and eco_full
+     - ``SIGNOFF PASS stx_top_eco: 33 passed; not applicable: rebuilt``,
+       lock 2 of 2, goals 15 of 15, record 19 of 19; setup +0.46262 ns,
+       hold +0.12671 ns, 157.56 mW; 413 cells added, 87 removed, 0 moved,
+       1,246 nets rerouted, 12 diodes in the first antenna round
+   * - own scripts of both levels and of the ECO'd top
+     - all 33 pass (runs/release_1_8_verdicts.txt)
+   * - ``make signoff-verdicts``
+     - all 36 verdicts 0
+
+The build repeats the development build s20 (runs/antennas_1_8.rst), whose
+stages were partly started by hand: the top's ``6_final.v`` is equal to
+s20's, the engine's differs only in the source paths that Yosys writes into
+528 wire names, and the sign-off figures above equal s20's to the digits
+that its records give. ``make integration-tables``, run in the clone after
+the build, rewrote doc/generated/ without a difference from the committed
+tables.
+
+Figures of the own scripts (verdict logs in ``build/signoff/verdicts``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Top (or engine)
+     - ECO'd top (``eco-*``)
+   * - flat timing, func, setup at the slow corner and hold at the fast
+     - +0.221, +0.058 ns
+     - +0.221, +0.058 ns
+   * - IR drop, VDD and VSS (VDD at 1.25 times)
+     - 0.7223%, 0.7082% (0.9029%); engine 0.0368%, 0.0338% (0.0460%)
+     - 0.7236%, 0.7135% (0.9045%)
+   * - supply EM, worst of the bar
+     - 0.5909 (Metal1, VSS); TopMetal2 0.2839; engine 0.3600
+     - 0.5968
+   * - antenna with diodes counted from their metal
+     - engine 10 markers, 200.2; top 20 markers on 2 gates, 201.1; 0 over
+       220
+     - 20 markers, 0 over 220
+   * - diodes beside their gates
+     - engine 1,588 pins, none without; top 240 pins, none without; the
+       fault run fails as it must
+     - 240 pins, none without
+   * - TM2.bR
+     - 0 markers
+     - 0 markers
+   * - trunk rule
+     - engine 1 net, 124 shapes; top 9 nets, 210 shapes
+     - 9 nets, 212 shapes
+   * - scan shift
+     - 18 chains, 20,425 flops
+     - 18 chains, 20,510 flops
+   * - routed utilization (``make check-routed``)
+     - 51.83%, band 51.66 to 52.34%
+     -
+   * - memory BIST on the final netlist, four-state, views, EM and IR
+       report
+     - pass
+     - pass
+
+The release runs were made in the same clone on this build's databases,
+each with ``-j 4`` and an ``--out`` of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+   * - ``signoff run signoff/stx_engine.toml --release -j 4 --out
+       build/signoff/engine_release`` (12:07 to 12:23)
+     - ``SIGNOFF PASS stx_engine: 31 passed; not applicable: frozen,
+       rebuilt, levels``
+   * - ``signoff run signoff/stx_top.toml --release -j 4 --out
+       build/signoff/top_release`` (13:01 to 13:26)
+     - ``SIGNOFF PASS stx_top: 32 passed; not applicable: frozen,
+       rebuilt``
+   * - ``signoff run signoff/stx_top_eco.toml --release -j 4 --out
+       build/signoff/eco_release`` (13:28 to 14:16)
+     - ``SIGNOFF PASS stx_top_eco: 33 passed; not applicable: rebuilt``,
+       goals 15 of 15 and record 19 of 19
+
+The ECO'd top's worst setup paths, read in eco_full's slow-corner report
+and both tops' ``6_final.v``: they run from ``stx_ready`` through the
+stream register's load enable (``_07601_``, then ``fanout429``,
+``fanout428`` and ``fanout427``). The ECO connects five of its new gates
+for the stream's bits 7 to 0 to ``_07601_``'s output and four to the
+output of each of the three buffers, which go from 4 to 8 loads
+(sg13g2_buf_1). ``_07601_`` then drives 73.4 fF against 38.3 fF in
+top_full. Slack: +0.4626 ns at ``stx_data[7]``, +0.5344 at
+``stx_data[6]``, +0.5428 at the old ``stx_data[45]``, against the top's
+worst of +0.9673 at ``stx_data[55]``. The ECO script's report of the edited
+database (6_eco.log) read +1.320 ns on the worst path, as it times the edit
+with the top's extraction, which holds no wire of the new connections. The
+path meets its goal of 0.30 ns, and no repair was made.
+
+The mutants that survived eco_full's draw (``mutants/mutants.csv``): in all
+modules number 2 (stx_mbist.v:109, a state bit inverted in the memory
+BIST), 4 (stx_engine_pass.v:215, a bypass cost bit stuck at 0) and 23
+(stx_sram_1p_512x32.v:20, the wrapper's write stuck at 0); in control 93,
+100 and 104 (stx_engine_backtrace.v:133 and :33, the backtrace's start and
+its clock gate's enable) and 95 (stx_sync.v:13, the restart synchronizer's
+first stage never reset). Numbers 6, 25 and 101 were proved equivalent and
+12 set aside.
+
 Release build 1.4
 -----------------
 
