@@ -418,3 +418,10 @@ environment but for ``PATH``, ``PDK_ROOT``, ``FLOW_HOME`` and
 ``PYTHON_EXE``, alone on the machine, and ended ``ci: 29 passed, 0 failed,
 683 s`` (11 minutes 24 seconds), within the 20-minute aim. Commit b48728f
 after it adds only run records.
+
+``.ci/run`` of commit ccaaabd (the records of the release build 1.8 on top
+of bd7f35a) ran in a fresh clone with ``HOME`` set to a new empty folder and
+a bare environment but for ``PATH``, ``PDK_ROOT``, ``FLOW_HOME`` and
+``PYTHON_EXE``, alone on the machine, and ended ``ci: 29 passed, 0 failed,
+806 s`` (13 minutes 26 seconds), within the 20-minute aim. The commit after
+it adds only this record and the README's line on it.
