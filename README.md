@@ -165,7 +165,7 @@ Open (signoff/pending): the engine's cell count. The engine is 91% over
 its cell estimate with the same function, 26,768 cells after synthesis
 against 14,000 (runs/engine_synthesis.rst at 7ae0a88), and 26,855 after
 synthesis and 32,665 placed and routed in release 1.8 (engine_full of
-rel18; row `engine_cells`, whose text gives release 1.3's 31,318), so its
+rel18; row `engine_cells`, whose text took these figures after the build), so its
 core is larger than the plan's and the top with it. The antenna faults that
 sign-off does not show are measured by the project's own check (`make
 antenna-strict-engine`, `make antenna-strict-top`); in release 1.8 it marks
