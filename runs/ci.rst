@@ -425,3 +425,9 @@ a bare environment but for ``PATH``, ``PDK_ROOT``, ``FLOW_HOME`` and
 ``PYTHON_EXE``, alone on the machine, and ended ``ci: 29 passed, 0 failed,
 806 s`` (13 minutes 26 seconds), within the 20-minute aim. The commit after
 it adds only this record and the README's line on it.
+
+``.ci/run`` of commit 9bd9f38 (the pending row's new counts and the
+regenerated doc/generated/pending.rst on top of f0d3c8a) ran the same way,
+alone on the machine, and ended ``ci: 29 passed, 0 failed, 749 s`` (12
+minutes 29 seconds). The commit after it adds only this record and the
+README's line on it.

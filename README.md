@@ -35,7 +35,8 @@ and all 36 verdicts passed (runs/release_1_8_verdicts.txt). The release
 runs (`signoff run --release`) of that build gave SIGNOFF PASS at all
 three levels. To rebuild release 1.8, check out commit bd7f35a and run
 `make -j2 signoff` there. CI (`make ci`) passed at commit ccaaabd,
-the records of this build, with 29 of 29 in 806 s (runs/ci.rst).
+the records of this build, with 29 of 29 in 806 s, and at 9bd9f38 in 749 s
+(runs/ci.rst).
 
 `make -j2 signoff` builds the engine (with its post-route ECO and the
 trunk-clear stage), release 1.3's top on it, their sign-off and own
